@@ -1,0 +1,469 @@
+=====================================
+Moraine-TnL specification
+=====================================
+
+Moraine-TnL is the vertex engine of an instrument-cluster display controller. It
+takes 64-bit packets from the command processor on ``fabric_clk``, runs the
+OpenGL ES 1.0 Common-Lite vertex pipeline in S15.16 fixed point on ``core_clk``,
+and sends transformed, lit and clipped vertices to the rasterizer as 128-bit
+beats. The block is ``moraine_tnl`` in IHP SG13G2, signed off flat at 140 MHz in
+the slow corner (1.08 V, 125 C). The ports and packets are specified in the
+interface document; this document describes how the engine is built.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units and data flow
+===================
+
+Packets enter at the west edge through a registered input stage and an 8 x 64
+asynchronous FIFO with gray pointers. The decoder reads the FIFO on the core
+clock. Vertex packets are written into the input vertex buffer that is filling,
+and configuration packets go to the banks, registers or microcode store that
+they name. Two vertices are stored per 64-bit buffer word (vertex 2k in the low
+half for lane 0, vertex 2k+1 in the high half for lane 1), so one read feeds
+both lanes.
+
+The sequencer runs micro-instructions from the 64-word microcode store and
+drives both lanes in lockstep. Each lane is a pipelined 32 x 32 multiplier, a
+64-bit saturating accumulator, a 32-entry register file and a write-back stage.
+The Newton unit computes reciprocal, inverse square root, log2 and exp2 for both
+lanes. Finished vertices go through per-lane staging registers to the output
+formatter, which packs 128-bit beats into the output buffer that the east port
+drains.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Module
+     - Clock
+   * - Packet input, FIFO, reset handshake
+     - ``u_fifo``
+     - ``tnl_fifo``
+     - fabric write, core read
+   * - Packet decoder and bank copy engine
+     - ``u_decoder``
+     - ``tnl_decoder``
+     - core
+   * - Microcoded sequencer and clock control
+     - ``u_sequencer``
+     - ``tnl_sequencer``
+     - core
+   * - MAC lanes
+     - ``u_lane0``, ``u_lane1``
+     - ``tnl_lane``
+     - core
+   * - Newton unit
+     - ``u_newton``
+     - ``tnl_newton``
+     - core
+   * - Output formatter and east port
+     - ``u_formatter``
+     - ``tnl_formatter``
+     - core
+
+The lane count is the top-level parameter ``LANES``. Two lanes is the built
+configuration. With one lane the sequencer runs each vertex program twice per
+buffer word, once for each half.
+
+Number formats
+==============
+
+S15.16
+------
+
+Every value at the ports is a two's complement 32-bit integer ``m`` that stands
+for ``m / 65536``. The range is -32768.0 to 32767.99998, and one LSB is
+1.526e-5.
+
+Register values
+---------------
+
+A lane register holds a 32-bit mantissa ``m`` and an 8-bit signed exponent
+``e`` (-128 to 127), and stands for ``m * 2^(e-16)``. A plain S15.16 value has
+``e = 0``. Results of the Newton unit and of normalized matrix write-back carry
+their own exponent, so that a reciprocal of a large number or a tiny
+determinant keeps 30 significant bits.
+
+Block-normalized matrices
+-------------------------
+
+A matrix is stored as 16 mantissas followed by one exponent word (17 words),
+column-major (element at row ``r``, column ``c`` is word ``4c + r``). Element
+``k`` stands for ``m_k * 2^(E-16)``, where ``E`` is the signed integer in bits
+7:0 of the exponent word (bits 31:8 are its sign extension). The 3 x 3 normal
+matrix uses 9 mantissas (word ``3c + r``) and its exponent word at offset 9.
+Matrices that the engine computes are normalized so that the largest magnitude
+has exactly 31 significant bits. Loaded matrices are stored as the host sends
+them.
+
+Accumulator and write-back
+--------------------------
+
+One MAC cycle multiplies operand A (``mA``, ``eA``) by operand B (``mB``,
+``eB``). The product ``p = mA * mB`` is exact in 64 bits. The term exponent is
+``q = eA + eB`` (9 bits, signed). The accumulator starts at zero for the first
+term of a result and adds ``+p`` or ``-p`` for each term, saturating to the
+64-bit range after every addition. The accumulator then stands for
+``acc * 2^(q-32)``. All terms of one result must have the same ``q``; the
+write-back uses the ``q`` of the last term.
+
+The write-back computes ``r = acc * 2^(q-16)`` as an integer with rounding half
+up, that is with ``s = 16 - q``:
+
+* ``s >= 63``: ``r = 0``;
+* ``1 <= s <= 62``: ``r = (acc + 2^(s-1)) >> s``, computed in 65 bits;
+* ``s <= 0``: ``r = acc * 2^(-s)``, saturated to the 64-bit range.
+
+``sat32(r)`` clamps ``r`` to -2^31 .. 2^31-1. The write-back modes are:
+
+.. list-table:: Write-back modes
+   :header-rows: 1
+
+   * - Code
+     - Mode
+     - Mantissa written
+     - Exponent written
+   * - 0
+     - SAT
+     - ``sat32(r)``
+     - 0
+   * - 1
+     - MAX0
+     - ``max(0, sat32(r))``
+     - 0
+   * - 2
+     - CLAMP01
+     - ``sat32(r)`` clamped to 0 .. 65536
+     - 0
+   * - 3
+     - KEEP
+     - ``sat32`` of ``acc`` rounded at ``s = 16``
+     - ``q`` clamped to -128 .. 127
+   * - 4
+     - NSCAN
+     - nothing; the scan register takes ``max(scan, nbits(acc))``
+     - nothing
+   * - 5
+     - NWRITE
+     - ``sat32`` of ``acc`` rounded at ``s = scan - 31``
+     - ``q - 16 + s`` clamped to -128 .. 127
+   * - 6
+     - MASKF
+     - ``sat32(r)`` if the selected flag is set, else 0
+     - 0
+   * - 7
+     - EXPW
+     - ``q`` clamped to -128 .. 127, sign-extended to 32 bits
+     - 0
+
+``nbits(acc)`` is the bit length of ``acc`` for ``acc >= 0`` and of ``-acc - 1``
+for ``acc < 0`` (0 for an accumulator of 0 or -1). The scan register is cleared
+by the CLRS instruction. In NWRITE with a scan register of 0 the result is
+mantissa 0 and exponent 0. KEEP and EXPW serve to copy register values with
+their exponents through the multiplier, with B = ONE.
+
+Destination FLAG sets flag ``fsel`` to ``sat32(r) > 0`` in mode SAT and to
+``sat32(r) >= 0`` in mode MAX0. Destination NEWTON sends ``acc`` and ``q``
+unsaturated to the Newton unit (see below), whatever the mode.
+
+Micro-instruction set
+=====================
+
+A micro-instruction is one 64-bit word. Word 0 of the store is the entry table
+and is never executed:
+
+.. list-table:: Entry table (word 0)
+   :header-rows: 1
+
+   * - Bits
+     - Program
+   * - 5:0
+     - vertex program, lighting off
+   * - 11:6
+     - vertex program, lighting on (one- and two-sided)
+   * - 17:12
+     - derived-matrix program
+   * - 23:18
+     - light-prepare program
+
+Bits 63:60 hold the opcode: 0 for VMAC, 1 for CTRL.
+
+VMAC
+----
+
+A VMAC issues ``nres x nterm`` MAC cycles (at most 16), one per cycle, result by
+result. For result ``i`` (0 to ``nres-1``) and term ``t`` (0 to ``nterm-1``) the
+A operand is read at ``abase + i*a_rstride + t*a_tstride`` and the B operand at
+``bbase + i*b_rstride + t*b_tstride``, and the result is written at
+``dbase + i``.
+
+.. list-table:: VMAC fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 59:58
+     - ``nres``
+     - results minus one
+   * - 57:56
+     - ``nterm``
+     - terms minus one
+   * - 55:53
+     - ``asrc``
+     - 0 REG, 1 MTX, 2 LGT, 3 LGTI, 4 SCR, 5 CURMV, 6 CURP, 7 IVB
+   * - 52:45
+     - ``abase``
+     - A base address (register number in bits 4:0 for REG)
+   * - 44:42
+     - ``a_tstride``
+     - A step per term, 0 to 7
+   * - 41:39
+     - ``a_rstride``
+     - A step per result, 0 to 7
+   * - 38:37
+     - ``aexp``
+     - exponent of a bank A operand: 0 none (``eA = 0``), 1 the word at
+       ``abase + 16``, 2 the word at ``abase + 9``
+   * - 36:35
+     - ``bsrc``
+     - 0 REG, 1 IVB, 2 ONE (mantissa 65536, exponent 0), 3 ONEREG (ONE for
+       term 0, then REG at ``bbase + i*b_rstride + (t-1)*b_tstride``)
+   * - 34:30
+     - ``bbase``
+     - B base (register number, or buffer word offset 0 to 15)
+   * - 29:27
+     - ``b_tstride``
+     - B step per term
+   * - 26:24
+     - ``b_rstride``
+     - B step per result
+   * - 23:21
+     - ``dtype``
+     - 0 REG, 1 NEWTON, 2 FMT, 3 FLAG, 4 MTX, 5 LGT, 6 LGTI, 7 SCR
+   * - 20:13
+     - ``dbase``
+     - destination base (register, bank word or staging slot)
+   * - 12:10
+     - ``wbmode``
+     - write-back mode
+   * - 9:8
+     - ``nop``
+     - Newton operation: 0 RCP, 1 RSQ, 2 LOG2, 3 EXP2
+   * - 7:4
+     - ``neg``
+     - bit ``t`` set: term ``t`` is subtracted
+   * - 3
+     - ``cross``
+     - cross-product addressing
+   * - 2
+     - ``fsel``
+     - flag select for FLAG and MASKF
+   * - 1
+     - ``acc``
+     - add the result to the destination register (REG destination, SAT
+       family modes), saturating to 32 bits
+   * - 0
+     - ``aone``
+     - the A operand of term 0 is the constant 1.0 (mantissa 65536, exponent
+       0); terms 1 and up read A at ``abase + i*a_rstride + t*a_tstride``
+
+Addresses wrap within the source (32 registers, 256 bank words, 16 buffer words
+per pair). A REG operand carries its register exponent. MTX, LGT and SCR are the
+lane's own banks at absolute addresses. LGTI adds ``28 * light`` to the address,
+where ``light`` is the current light of the light loop. CURMV reads the current
+modelview level (matrix bank word ``51 + 17L`` for ``L <= 10``, scratch bank word
+``17(L-11)`` above), and CURP the current projection level (matrix bank word
+``17P``). IVB reads the draining input buffer at word ``16 * pair + offset``
+and takes the lane's half. A destination of NEWTON writes the Newton result to
+register ``dbase + i``. A bank destination LGTI adds ``28 * light``.
+
+With ``cross`` set the instruction has three results of two terms, and element
+``k`` of a 3-vector operand lies at ``base + k * tstride``. Result ``i`` is
+``a[(i+1)%3] * b[(i+2)%3] - a[(i+2)%3] * b[(i+1)%3]``, the cross product
+``a x b``; the ``neg`` field is ignored.
+
+A bank A operand with ``aexp`` set costs one extra cycle, in which the sequencer
+reads the exponent word.
+
+CTRL
+----
+
+.. list-table:: CTRL operations (bits 59:56), target in bits 5:0
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Action
+   * - 0
+     - END
+     - end of program
+   * - 1
+     - EMIT
+     - wait until the formatter is free, then hand it the staged vertices
+   * - 2
+     - SYNC
+     - wait until every result in flight is written
+   * - 3
+     - JMP
+     - jump to target
+   * - 4
+     - LOOP
+     - select the lowest enabled light, or jump to target if there is none
+   * - 5
+     - ENDL
+     - select the next enabled light and jump to target, or fall through
+   * - 6
+     - BDIR
+     - jump to target if the current light is directional
+   * - 7
+     - BNTWO
+     - jump to target if two-sided lighting is off
+   * - 8
+     - CLRS
+     - clear the scan register
+
+Issue rules
+-----------
+
+The sequencer issues at most one MAC cycle per cycle and never reorders. A MAC
+cycle waits while a register that it reads, or the register that its result
+will write, has a result pending in either lane. A bank read waits while a
+bank write is in flight. A result for the formatter staging waits while the
+formatter is packing. A result for NEWTON waits while that lane has two Newton
+operations in flight. These interlocks are in hardware, so the programs need no
+padding, and SYNC is needed only before a program ends with bank writes that a
+later program reads.
+
+MAC lane
+========
+
+Pipeline
+--------
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R0
+     - sequencer issues; bank and buffer addresses go to the SRAMs
+   * - R1
+     - SRAM access; read data registered at the macro
+   * - R2
+     - register file read, operand select, multiplier input registers
+   * - M1, M2
+     - 32 x 32 signed multiplier, product register
+   * - AC
+     - accumulate and saturate, one-cycle loop
+   * - W1
+     - shift and round; Newton request; scoreboard release
+   * - W2
+     - saturate, mode, write to register file, bank or staging
+
+A dependent instruction can issue in the cycle its producer is in W1, so the
+latency from the last term of a result to the first read of it is six cycles.
+
+Newton unit
+===========
+
+*Algorithms, tables and error bounds: see the Newton unit section written with
+the unit.*
+
+The unit takes one request per lane per cycle: operation, a 64-bit signed
+operand ``x`` and exponent ``q``, standing for ``x * 2^(q-32)``, and a
+destination register. It returns a register value (mantissa, exponent) to that
+lane, at most 20 cycles after the request is registered, whatever the other
+requests in flight (at most two per lane).
+
+Memories
+========
+
+.. list-table:: Matrix bank (``u_mtx_bank0``, ``u_mtx_bank1``)
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 - 33
+     - projection levels 0 and 1 (``17P``)
+   * - 34 - 50
+     - combined matrix P x MV
+   * - 51 - 237
+     - modelview levels 0 to 10 (``51 + 17L``)
+   * - 238 - 247
+     - normal matrix (3 x 3 and exponent)
+   * - 248 - 253
+     - viewport ``ox``, ``sx``, ``oy``, ``sy``, ``oz``, ``sz``
+   * - 254 - 255
+     - unused
+
+.. list-table:: Light bank (``u_lgt_bank0``, ``u_lgt_bank1``)
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - ``28i + 0`` - ``28i + 8``
+     - light ``i`` ambient, diffuse and specular colour (r, g, b each)
+   * - ``28i + 9`` - ``28i + 12``
+     - position x, y, z, w; after light-prepare of a directional light, the
+       unit vector L in 9 to 11
+   * - ``28i + 13``
+     - cosine of the spot cutoff
+   * - ``28i + 14`` - ``28i + 16``
+     - spot direction x, y, z; after light-prepare of a directional light, the
+       half vector H
+   * - ``28i + 17``
+     - spot exponent
+   * - ``28i + 18`` - ``28i + 20``
+     - constant, linear and quadratic attenuation
+   * - ``28i + 21`` - ``28i + 26``
+     - diffuse and specular products of light ``i`` and the material
+   * - ``28i + 27``
+     - light-prepare scratch word
+   * - 224 - 240
+     - material (emission, ambient, diffuse, specular RGBA, shininess)
+   * - 241 - 244
+     - scene ambient RGBA
+   * - 245 - 255
+     - light-prepare results (see the programs)
+
+.. list-table:: Scratch bank (``u_scr_bank0``, ``u_scr_bank1``)
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 - 84
+     - modelview levels 11 to 15 (``17(L-11)``)
+   * - 85 - 159
+     - spills
+   * - 160 - 254
+     - staged light and material words
+   * - 255
+     - unused
+
+Staged words are numbered ``21i + j`` for light bank word ``28i + j`` of light
+``i``, ``168 + j``
+for material word ``224 + j`` and ``185 + j`` for scene ambient word
+``241 + j``. Staged word
+``n`` is kept in scratch bank ``n mod 2`` at word ``160 + n / 2``, so each bank
+holds half of them.
+
+.. list-table:: Input vertex buffers (``u_ivb0``, ``u_ivb1``), word ``16p + c``
+   :header-rows: 1
+
+   * - ``c``
+     - Component
+   * - 0 - 3
+     - position x, y, z, w
+   * - 4 - 6
+     - normal x, y, z
+   * - 8 - 11
+     - colour r, g, b, a
+   * - 7, 12 - 15
+     - not written
+
+Each buffer holds 16 pairs (32 vertices).
