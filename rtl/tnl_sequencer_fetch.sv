@@ -1,0 +1,265 @@
+// Microcode fetch of the sequencer. Reads run up to three words ahead of the
+// control stage, and a word that arrives while the queue is empty goes straight
+// to the control stage. Program flow depends only on the configuration and the
+// light loop, so every branch is resolved here as its word arrives and dropped,
+// and each word passed on carries the light it runs for. An END restarts fetch
+// at the program entry for the next vertex pair, or stops it after the last one.
+module tnl_sequencer_fetch #(
+  parameter int STEP = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // job start
+  input  logic        restart,
+  input  logic [5:0]  restart_addr,
+
+  // running job
+  input  logic [5:0]  run_entry,
+  input  logic        run_repeat,
+  input  logic [5:0]  run_count,
+  input  logic [7:0]  light_en,
+  input  logic [7:0]  light_dir,
+  input  logic        two_sided,
+
+  // microcode store
+  output logic        uc_en,
+  output logic [5:0]  uc_addr,
+  input  logic [63:0] uc_rdata,
+
+  // next word for the control stage
+  output logic        head_valid,
+  output logic [63:0] head_word,
+  output logic [2:0]  head_light,
+  input  logic        head_take
+);
+
+  localparam int DEPTH = 3;
+  localparam logic [3:0] OPCODE_CTRL = 4'd1;
+  localparam logic [3:0] CTRL_END    = 4'd0;
+  localparam logic [3:0] CTRL_JMP    = 4'd3;
+  localparam logic [3:0] CTRL_LOOP   = 4'd4;
+  localparam logic [3:0] CTRL_ENDL   = 4'd5;
+  localparam logic [3:0] CTRL_BDIR   = 4'd6;
+  localparam logic [3:0] CTRL_BNTWO  = 4'd7;
+
+  logic        fetch_on;
+  logic [5:0]  fetch_pc;
+  logic [5:0]  fetch_vertex;
+  logic [2:0]  fetch_light;
+  logic        read_d1;
+  logic        read_d2;
+  logic [63:0] queue [DEPTH];
+  logic [2:0]  queue_light [DEPTH];
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+
+  // light loop
+  logic [7:0] lights_above;
+  logic [2:0] first_light;
+  logic [2:0] next_light;
+
+  assign lights_above = light_en & ~((8'd2 << fetch_light) - 8'd1);
+
+  always_comb begin
+    first_light = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (light_en[index]) begin
+        first_light = 3'(index);
+      end
+    end
+  end
+
+  always_comb begin
+    next_light = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (lights_above[index]) begin
+        next_light = 3'(index);
+      end
+    end
+  end
+
+  // arriving word
+  logic       arrive;
+  logic       arrive_ctrl;
+  logic [3:0] arrive_op;
+  logic       arrive_end;
+  logic       flow;
+  logic       taken;
+  logic       more_pairs;
+  logic       redirect;
+  logic       halt;
+  logic       keep;
+  logic [5:0] redirect_addr;
+
+  assign arrive      = read_d2 & ~restart;
+  assign arrive_ctrl = arrive & (uc_rdata[63:60] == OPCODE_CTRL);
+  assign arrive_op   = uc_rdata[59:56];
+  assign arrive_end  = arrive_ctrl & (arrive_op == CTRL_END);
+  assign more_pairs  = run_repeat & ((7'(fetch_vertex) + 7'(STEP)) < 7'(run_count));
+
+  always_comb begin
+    flow  = 1'b0;
+    taken = 1'b0;
+    if (arrive_ctrl) begin
+      case (arrive_op)
+        CTRL_JMP: begin
+          flow  = 1'b1;
+          taken = 1'b1;
+        end
+        CTRL_LOOP: begin
+          flow  = 1'b1;
+          taken = light_en == 8'd0;
+        end
+        CTRL_ENDL: begin
+          flow  = 1'b1;
+          taken = lights_above != 8'd0;
+        end
+        CTRL_BDIR: begin
+          flow  = 1'b1;
+          taken = light_dir[fetch_light];
+        end
+        CTRL_BNTWO: begin
+          flow  = 1'b1;
+          taken = ~two_sided;
+        end
+        default: begin
+          flow  = 1'b0;
+          taken = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  assign redirect      = (flow & taken) | (arrive_end & more_pairs);
+  assign halt          = arrive_end & ~more_pairs;
+  assign redirect_addr = flow ? uc_rdata[5:0] : run_entry;
+  assign keep          = arrive & ~flow;
+
+  // read request
+  logic       kill_d1;
+  logic       keep_d1;
+  logic [2:0] occupancy;
+  logic       read_want;
+  logic [5:0] read_addr;
+
+  assign kill_d1 = restart | redirect | halt;
+  assign keep_d1 = read_d1 & ~kill_d1;
+
+  always_comb begin
+    if (restart) begin
+      occupancy = 3'd0;
+    end else begin
+      occupancy = 3'(queue_count) + 3'(keep) + 3'(keep_d1);
+    end
+  end
+
+  assign read_want = restart | redirect | (fetch_on & ~halt);
+
+  always_comb begin
+    if (restart) begin
+      read_addr = restart_addr;
+    end else if (redirect) begin
+      read_addr = redirect_addr;
+    end else begin
+      read_addr = fetch_pc;
+    end
+  end
+
+  assign uc_en   = read_want & (occupancy < 3'(DEPTH));
+  assign uc_addr = read_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_on     <= 1'b0;
+      fetch_pc     <= '0;
+      fetch_vertex <= '0;
+      fetch_light  <= '0;
+      read_d1      <= 1'b0;
+      read_d2      <= 1'b0;
+    end else begin
+      fetch_on <= read_want;
+      fetch_pc <= uc_en ? read_addr + 6'd1 : read_addr;
+      read_d1  <= uc_en;
+      read_d2  <= keep_d1;
+      if (restart) begin
+        fetch_vertex <= '0;
+      end else if (arrive_end & more_pairs) begin
+        fetch_vertex <= fetch_vertex + 6'(STEP);
+      end
+      if (restart | arrive_end) begin
+        fetch_light <= '0;
+      end else if (arrive_ctrl & (arrive_op == CTRL_LOOP) & ~taken) begin
+        fetch_light <= first_light;
+      end else if (arrive_ctrl & (arrive_op == CTRL_ENDL) & taken) begin
+        fetch_light <= next_light;
+      end
+    end
+  end
+
+  // word queue
+  logic [63:0] queue_word;
+  logic [2:0]  queue_word_light;
+  logic        bypass;
+  logic        push;
+  logic        pop;
+
+  always_comb begin
+    case (queue_head)
+      2'd0: begin
+        queue_word       = queue[0];
+        queue_word_light = queue_light[0];
+      end
+      2'd1: begin
+        queue_word       = queue[1];
+        queue_word_light = queue_light[1];
+      end
+      default: begin
+        queue_word       = queue[2];
+        queue_word_light = queue_light[2];
+      end
+    endcase
+  end
+
+  assign head_valid = (queue_count != 2'd0) | keep;
+  assign head_word  = (queue_count != 2'd0) ? queue_word : uc_rdata;
+  assign head_light = (queue_count != 2'd0) ? queue_word_light : fetch_light;
+  assign bypass     = head_take & (queue_count == 2'd0);
+  assign push       = keep & ~bypass;
+  assign pop        = head_take & (queue_count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+    end else if (restart) begin
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+      if (push) begin
+        queue_tail <= (queue_tail == 2'(DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
+      end
+      if (pop) begin
+        queue_head <= (queue_head == 2'(DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
+      end
+    end
+  end
+
+  // the data write does not wait for the control stage, only the pointers do
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        queue[entry]       <= '0;
+        queue_light[entry] <= '0;
+      end
+    end else if (keep) begin
+      queue[queue_tail]       <= uc_rdata;
+      queue_light[queue_tail] <= fetch_light;
+    end
+  end
+
+endmodule
