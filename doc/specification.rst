@@ -173,21 +173,32 @@ unsaturated to the Newton unit (see below), whatever the mode.
 Micro-instruction set
 =====================
 
-A micro-instruction is one 64-bit word. Word 0 of the store is the entry table
-and is never executed:
+A micro-instruction is one 64-bit word. The sequencer fetches from a program
+space of 256 words. Words 0 to 63 are the microcode store, which the host loads
+with MICROCODE packets after every core reset. Words 64 to 255 are the routine
+ROM, which is fixed in the logic and holds the long common sequences (the
+transforms, the light loop bodies, the derived-matrix and light-prepare work).
+The programs in the store are short and call routines with CALL, so a host can
+replace a whole program, or any routine, by code of its own in the store.
+
+We chose the ROM because the complete set of vertex, derived-matrix and
+light-prepare programs needs about 160 words of vector micro-instructions, and
+the store holds 64.
+
+Word 0 of the store is the entry table and is never executed:
 
 .. list-table:: Entry table (word 0)
    :header-rows: 1
 
    * - Bits
      - Program
-   * - 5:0
+   * - 7:0
      - vertex program, lighting off
-   * - 11:6
+   * - 15:8
      - vertex program, lighting on (one- and two-sided)
-   * - 17:12
+   * - 23:16
      - derived-matrix program
-   * - 23:18
+   * - 31:24
      - light-prepare program
 
 Bits 63:60 hold the opcode: 0 for VMAC, 1 for CTRL.
@@ -228,7 +239,8 @@ A operand is read at ``abase + i*a_rstride + t*a_tstride`` and the B operand at
    * - 38:37
      - ``aexp``
      - exponent of a bank A operand: 0 none (``eA = 0``), 1 the word at
-       ``abase + 16``, 2 the word at ``abase + 9``
+       ``abase + 16``, 2 the word at ``abase + 9``; for CURMV and CURP the
+       offset counts from the start of the current level, not from ``abase``
    * - 36:35
      - ``bsrc``
      - 0 REG, 1 IVB, 2 ONE (mantissa 65536, exponent 0), 3 ONEREG (ONE for
@@ -293,7 +305,7 @@ reads the exponent word.
 CTRL
 ----
 
-.. list-table:: CTRL operations (bits 59:56), target in bits 5:0
+.. list-table:: CTRL operations (bits 59:56), target in bits 7:0
    :header-rows: 1
 
    * - Code
@@ -326,6 +338,16 @@ CTRL
    * - 8
      - CLRS
      - clear the scan register
+   * - 9
+     - CALL
+     - push the next address on the return stack (4 entries) and jump to
+       target
+   * - 10
+     - RET
+     - jump to the address on top of the return stack and pop it
+   * - 11
+     - BNLIT
+     - jump to target if lighting is off
 
 Issue rules
 -----------

@@ -1,0 +1,173 @@
+=====================
+Design review record
+=====================
+
+The plan was reviewed before design work by reading concrete cases through it.
+Each row gives the failing case, its severity, the change that answers it and
+the test or run that covers it. Rows R1 to R11 come from the first review of
+the plan and rows P1 to P4 from a second reading of it. Rows D1 and up are
+faults that we found while writing the specification. Bench runs are named by
+their plusargs (``test=throughput`` and so on); the runs are described in the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - One directional light, shininess 32, lockstep lanes and a Newton unit
+       that takes one request every 10 cycles: lane 1 waits 10 cycles more
+       and squaring on the lane adds 20, so a pair takes 83 cycles.
+     - The Newton unit takes a request from each lane in the same cycle and
+       interleaves them on its multiplier. Powers are ``exp2(s log2 x)``. The
+       specification gives the schedule of one vertex pair.
+     - ``test=throughput`` prints ``cycles_per_vertex`` against the goal of
+       40, with a second point at shininess 128.
+   * - R2
+     - serious
+     - Twelve modelview pushes: 16 modelview, 2 projection and 2 derived
+       matrices need 333 words in a 256-word bank.
+     - Modelview levels 0 to 10, the projection stack and the derived
+       matrices stay in the matrix bank (248 words). Levels 11 to 15 live in
+       the scratch bank.
+     - ``test=stack`` pushes 15 distinct matrices, transforms at each level
+       and pops back to level 0.
+   * - R3
+     - serious
+     - With one dot product per micro-instruction the vertex and derived
+       programs need 68 words in a 64-word store.
+     - Vector micro-instructions of up to 16 MAC cycles with strides, cross
+       products and four results. Every program is listed word by word.
+     - The assembler fails over 64 words (its own test). ``test=config``
+       loads the full set once and runs every program.
+   * - R4
+     - serious
+     - Shininess 10.3 or a spot exponent of 2.5 cannot be raised without 16
+       chained square roots.
+     - log2 and exp2 in the Newton unit, with stated error bounds.
+     - ``test=exponents`` with fractional, zero and 128 exponents and n.h of
+       0 and 1.
+   * - R5
+     - serious
+     - A modelview load followed by a projection load: the derived program
+       reads the bank while the decoder writes it. A microcode packet after a
+       matrix packet overwrites the running program.
+     - A configuration packet waits until the sequencer is idle. The derived
+       program runs once after a run of configuration packets, before the
+       next vertex or flush.
+     - ``test=config`` with back-to-back matrix, microcode and enable packets
+       between vertex batches.
+   * - R6
+     - serious
+     - A core reset alone in mid-packet: the west port takes 2 to 4 more
+       words, and after release the decoder reads a data word as a header.
+     - The west port stops on a clock edge when the reset request is seen,
+       and a packet-length tracker on the fabric side drops the rest of the
+       interrupted packet.
+     - ``test=reset_core`` resets the core at each word position, checks
+       that no word is taken during reset and that the next packet decodes.
+   * - R7
+     - serious
+     - Inferred gates on ``sg13g2_lgcp_1`` have no test enable, so in shift
+       mode 448 flops on chain 0 miss the clock.
+     - Every gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+       ``sg13g2_lgcp_1`` is never used.
+     - The scan shift simulation through every chain and the gating-share
+       script on the synthesized and final netlists.
+   * - R8
+     - serious
+     - Lighting off while the host sends light positions each frame: about
+       400 light-bank enables in a transform-only run.
+     - Light and material packets that arrive with lighting off are staged in
+       the scratch banks and copied when lighting is turned on.
+     - ``test=transform`` carries light and material packets and the bench
+       counts zero light-bank enables.
+   * - R9
+     - serious
+     - A core reset between the two beats of a vertex with ``vtx_ready`` low:
+       the rasterizer pairs beats of different vertices from then on.
+     - Bit 127 marks the first beat of a vertex. Colour beats always have it
+       clear.
+     - ``test=reset_core`` resets between beats, and the checker finds the
+       next vertex by the marker.
+   * - R10
+     - minor
+     - A fabric reset alone on an empty FIFO at pointer 13: the write pointer
+       jumps to 0 and the core can read a stale word.
+     - A pointer is cleared only after both sides have stopped, through a
+       handshake between the two sides (see P3).
+     - ``test=reset_fabric`` resets at each phase of a word transfer, from a
+       random start state.
+   * - R11
+     - serious
+     - The planning outline of 2040 x 1360 um gives 49.4% utilization, and at
+       53% the north macro row does not fit beside the keep-out.
+     - The outline is restated as about 2012 x 1341 um, ``u_obuf_hi`` moves to
+       a second tier below the keep-out, and the floorplan check compares
+       each row with its free width.
+     - The floorplan check in CI and the first placement run in runs/.
+   * - P1
+     - serious
+     - A positional light 300 units away: the squared length saturates at
+       32,768, so diffuse light is 66% too bright. With w = 1000 and
+       x = 900, 1/w in S15.16 puts the vertex 4 pixels off.
+     - The Newton unit takes the unsaturated accumulator with its exponent
+       and returns a normalized mantissa and exponent, which the write-back
+       of the multiply that uses it applies. Only final values saturate.
+     - ``test=edges`` and ``test=workload`` against the model, and the case
+       generator's check of both cases against a floating-point reference.
+   * - P2
+     - serious
+     - Derived matrices are written through an S15.16 write-back: an
+       orthographic 0 to 1280 projection puts x = 1280 five pixels off, and a
+       modelview scale of 0.01 loses its normal matrix.
+     - A two-pass normalized write-back (NSCAN, NWRITE) gives derived
+       matrices a common exponent. Cofactors and the determinant stay in
+       mantissa and exponent form, and the reciprocal of the determinant
+       comes from the unsaturated accumulator.
+     - ``test=config`` and ``test=edges`` against the model, and the case
+       generator's check against the floating-point reference.
+   * - P3
+     - serious
+     - A reset asserted asynchronously across domains: ``pkt_ready`` falls
+       between fabric edges, so the tracker and the command processor count
+       differently. A fabric reset clears the read side in the middle of a
+       core cycle and disturbs the decoder.
+     - Each side stops on its own clock edge once it sees the synchronized
+       request, and the two sides clear their pointers and restart through a
+       gray-coded four-state handshake. The minimum reset lengths include it.
+     - ``test=reset_core``, ``test=reset_fabric`` and ``test=reset_both``,
+       and the FIFO unit bench.
+   * - P4
+     - serious
+     - Eight lights, the material and the scene ambient colour staged with
+       lighting off need 213 words in each scratch bank, which has 171 free.
+     - Staged words are split between the two scratch banks by parity (95
+       words each, leaving 75 for spills), and the copy engine moves them
+       from either scratch bank to both light banks. Light colours carry no
+       alpha, so a light needs 21 words.
+     - ``test=config`` stages all eight lights and the material with
+       lighting off and then enables lighting.
+   * - D1
+     - serious
+     - With per-light products of light and material colours, 8 lights of
+       24 words and their products do not fit in a 256-word light bank.
+     - A light takes 28 words (21 loaded, 6 products, one spare), the
+       material 17, the scene ambient 4 and the constant colour term 3, for
+       248 words.
+     - ``test=workload`` with eight lights against the model.
+   * - D2
+     - serious
+     - A gated unit that drives a handshake from its state can pop a FIFO
+       word or accept a job in a cycle where its own clock is stopped, and
+       the word is lost.
+     - Every handshake output of a gated unit is qualified with its root
+       gate enable.
+     - ``test=idle`` followed by traffic, and every run that starts from
+       idle.
