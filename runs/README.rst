@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+Each run below took the netlist through placement with ``make place`` and was
+timed at the slow corner with ``constraints/func.sdc``, ideal clocks and
+placement parasitics (``flow/report_timing.tcl``). Utilization counts
+standard cells without fill plus macros over the core less the keep-out, as
+``scripts/check_floorplan.py`` reports it. The outline of every run is the
+planning outline of 2012 x 1341 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Cells
+     - Flops
+     - Utilization
+     - core_clk WNS / TNS (ns)
+     - fabric_clk WNS (ns)
+     - Record
+   * - bring-up
+     - stand-ins for all six units
+     - 43,794
+     - 7,521
+     - 66.1%
+     - -1.468 / -85.2
+     - 0.000
+     - `flow_bringup.rst <flow_bringup.rst>`_
+   * - units-1
+     - real decoder, sequencer, lanes and Newton unit, stand-in FIFO and
+       formatter
+     - 56,288
+     - 7,777
+     - 69.5%
+     - -0.297 / -7.8
+     - 0.000
+     - `units_place.rst <units_place.rst>`_
+   * - units-2
+     - as units-1, with a bound on ``scan_en`` in the flow's constraints
+     - 56,288
+     - 7,777
+     - 69.6%
+     - -0.263 / -1.1
+     - 0.000
+     - `units_place.rst <units_place.rst>`_
+
+The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
+``fabric_clk``. The floorplan check is seen failing on a macro moved into the
+keep-out in `floorplan_check_fault.rst <floorplan_check_fault.rst>`_.
