@@ -1,0 +1,737 @@
+=========
+Microcode
+=========
+
+The engine runs four resident programs: the vertex program with lighting off
+(``unlit``), the vertex program with lighting on (``lit``), the derived-matrix
+program (``derived``) and the light-prepare program (``prepare``). They live in
+the 256-word program space. The 64-word loadable store holds the entry table and
+the four top-level programs, which are short and mostly made of CALLs and
+branches. The routine ROM (words 64 to 255) holds the long sequences: the
+position transform, the per-vertex lighting work, the light loop bodies, the
+derived matrices and light-prepare. A host that wants a program of its own
+writes it into the store and calls whichever routines it can reuse.
+
+The configuration programs turn what the host loaded into forms that the vertex
+programs read cheaply: the combined matrix, the normal matrix, the light and
+material products, the directional lights folded through the normal matrix and
+the constant colour term C0. The vertex programs then need no division other
+than the reciprocal of w, and every power is ``exp2(s log2 x)`` through the
+Newton unit.
+
+.. list-table:: Space used
+   :header-rows: 1
+
+   * - Part
+     - Words used
+     - Size
+     - Spare
+   * - Store (entry table and programs)
+     - 45
+     - 64
+     - 19
+   * - Routine ROM
+     - 152
+     - 192
+     - 40
+
+Sources and tools
+=================
+
+The store programs are ``ucode/unlit.uc``, ``ucode/lit.uc``, ``ucode/derived.uc``
+and ``ucode/prepare.uc``. The routines are ``ucode/rom/vertex.uc``,
+``ucode/rom/light.uc``, ``ucode/rom/derived.uc`` and ``ucode/rom/prepare.uc``,
+placed from word 64 in that order. ``ucode/asm.py`` assembles the ROM from its
+own files, since the ROM is fixed in logic and cannot depend on the store, and
+then the store programs against the ROM labels.
+
+.. code-block:: sh
+
+   python3 ucode/asm.py                                 # build/ucode/ucode.hex
+   python3 ucode/asm.py --rom rtl/tnl_sequencer_rom.sv  # also the ROM module
+   python3 ucode/asm.py --list --list-rom               # listings
+   python3 tests/ucode/run.py                           # all microcode tests
+   tests/ucode/pair_rate.sh                             # pair rate on the RTL
+   python3 model/schedule.py --table                    # schedule of one pair
+
+``build/ucode/ucode.hex`` holds the 64 store words as the host loads them, after
+a header line. ``rtl/tnl_sequencer_rom.sv`` is generated and must be written
+again whenever a ROM source changes. A test compares the committed file with a
+fresh one.
+
+``model/isa.py`` runs a program space bit-exactly on one lane,
+``model/gl_reference.py`` is the double-precision reference and
+``model/schedule.py`` is the cycle model. From Python, ``asm.assemble()`` gives
+the 64 store words, ``asm.program_space()`` the 256 words of store and ROM, and
+``asm.rom_image()`` the 192 ROM words alone, which follow a store image loaded
+by a host. ``Lane.run(space, entry, ctx)`` takes the 256-word space, and
+``Context`` has a ``lighting`` field for BNLIT.
+
+Assembly language
+=================
+
+One line holds one micro-instruction, a label (``name:``) or a directive.
+Comments start with ``#``. Labels are global to all files of a set. A file
+whose first line is ``.rom`` goes into the ROM.
+
+.. list-table:: Directives
+   :header-rows: 1
+
+   * - Directive
+     - Meaning
+   * - ``.rom``
+     - the file holds routines for the ROM
+   * - ``.entry NAME``
+     - the next instruction is the entry of ``unlit``, ``lit``, ``derived`` or
+       ``prepare`` (store files only)
+   * - ``.reg NAME N``
+     - ``NAME`` stands for register ``rN`` in this file
+   * - ``.set NAME VALUE``
+     - ``NAME`` stands for a number in this file
+
+A VMAC is written ``mac RxT DEST = A * B [MODE] [OPTIONS]`` with ``R`` results
+of ``T`` terms. An address is ``base/rstride/tstride`` (missing strides are 0),
+and a bank A operand may end in ``^16`` or ``^9`` for its exponent word. For
+CURMV and CURP that word is counted from the start of the current level, so
+``curmv 4/1^16`` reads the level's exponent word, not word 20 of the level. For
+example, ``mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1`` is the clip transform.
+
+.. list-table:: Operands
+   :header-rows: 1
+
+   * - Place
+     - Forms
+   * - A
+     - ``rN/rs/ts``, ``mtx``, ``lgt``, ``lgti``, ``scr``, ``curmv``, ``curp`` or
+       ``ivb`` followed by an address, or ``one`` (a single term of 1.0)
+   * - B
+     - ``rN/rs/ts``, ``ivb ADDRESS``, ``one``, ``onereg rN/rs/ts``
+   * - DEST
+     - ``rN``, ``rcp rN``, ``rsq rN``, ``log2 rN``, ``exp2 rN``, ``fmt SLOT``,
+       ``flag0``, ``flag1``, ``mtx N``, ``lgt N``, ``lgti N``, ``scr N``, or
+       ``none`` for NSCAN
+   * - MODE
+     - ``sat`` (default), ``max0``, ``clamp01``, ``keep``, ``nscan``,
+       ``nwrite``, ``maskf``, ``expw``
+   * - OPTIONS
+     - ``neg=0,2`` (terms subtracted), ``acc``, ``aone``, ``cross`` (written
+       ``3x2``), ``f1`` (flag 1 for MASKF)
+
+CTRL instructions are ``end``, ``emit``, ``sync``, ``clrs``, ``ret``, and
+``jmp``, ``call``, ``loop``, ``endl``, ``bdir``, ``bntwo``, ``bnlit`` with a
+label or a word number. The assembler stops with a file and line when the store
+programs need more than 64 words or the routines more than 192, when a routine
+jumps or calls into the store, on an entry in the ROM, on IVB for both A and B,
+on a stride or base out of range, on more than 16 MAC cycles, on ``acc`` outside
+a register destination or the SAT family, on a flag written in a mode other
+than SAT or MAX0, and on a result whose terms provably carry different
+exponents. For that last check it follows register exponents through the text:
+SAT-family and EXPW results and LOG2 have exponent 0, while KEEP, NWRITE and the
+other Newton results carry their own. Every register is unknown again at a file
+start, at a routine entry and after a CALL.
+
+Programs
+========
+
+Vertex program, lighting off
+----------------------------
+
+``unlit`` calls ``position`` and clamps the vertex colour into slots 8 to 11.
+``position`` takes 1/w from the unsaturated accumulator of row 3 of P x MV, puts
+the clip coordinates in r0 to r3 and slots 0 to 3, and writes
+``ox + sx (x / w)`` and its y and z counterparts to slots 4 to 6. The colour
+comes last so that its staging write does not wait for the previous pair's
+hand-over.
+
+Vertex program, lighting on
+---------------------------
+
+The eye normal ``n = N x normal`` is not normalized. We take ``log2(n.n)`` once
+per vertex and fold it in where it is needed:
+
+* specular ``(n.H / |n|)^s = exp2(s log2(n.H) - (s/2) log2(n.n))``,
+* ``1/|n| = exp2(-log2(n.n) / 2)`` for the diffuse term.
+
+LOG2 of a product that is zero or negative returns -32768, so the power is 0
+without a test, and a shininess of 0 gives 1. The specular term is masked with
+the flag ``n.L > 0``. Light-prepare stores ``N^T L`` and ``N^T H`` for each
+directional light, so ``n.L`` and ``n.H`` come from the normal as it stands in
+the buffer, without waiting for ``n``.
+
+``lit`` selects one of three paths with LOOP and BDIR.
+
+* The first enabled light is directional (the throughput case).
+  ``directional_first`` does the per-vertex work, the position and that light's
+  front colour in one scheduled sequence, so that the position transform fills
+  the LOG2 and EXP2 waits. With two-sided lighting,
+  ``directional_back_first`` adds the back colour.
+* The first light is positional. ``lit_begin`` forms ``n``, C0 in both colours,
+  the front alpha, ``log2(n.n)``, the position and ``1/|n|``, and the loop
+  starts with that light.
+* No light is enabled. The position is computed and C0 with the alpha is
+  clamped into the colour slots.
+
+Each light body leaves its diffuse term pending: the diffuse product of the
+light in r24 to r26 and the factor ``max(0, n.L) k / |n|`` in r27 (front) and
+r28 (back), where ``k`` is 1 for a directional light and the attenuation and
+spot factor for a positional one. If ENDL finds another light, ``lit_more``
+adds the pending term with ``acc`` before the next body. After the last light,
+the clamp adds it on the way to the staging slots
+(``mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01``). That saves a dependent
+accumulation at the end of the pair, where nothing else is left to issue.
+
+For a positional light the same forms hold with ``log2 k`` added, where
+``log2 k = e log2(s.d) - log2(k0 + (k1 + k2 d) d)`` (the spot exponent is 0 for
+a spot that is off). The half vector ``u + (0, 0, 1)`` is left unnormalized and
+contributes ``-(s/2) log2(h.h)``. The ambient term of a positional light is
+attenuated and spotted, so the body adds it, while the ambient terms of
+directional lights are part of C0. The back colour uses ``-n`` and is skipped
+by BNTWO when two-sided lighting is off.
+
+Derived matrices
+----------------
+
+``derived_matrices`` copies the modelview into r0 to r15 as bare mantissas,
+then forms P x MV column by column twice, once with NSCAN and once with NWRITE
+into MTX 34 to 49. Its exponent word is the NWRITE exponent plus the modelview
+exponent, which EXPW forms from one element written again into a register and
+the modelview's own exponent word. Row 3 is copied to SCR 85 to 88 with an
+exponent word at SCR 101, so ``position`` can take 1/w from the accumulator of
+a single row.
+
+For the normal matrix we take the cross products of the modelview columns
+(``b x c``, ``c x a``, ``a x b`` are the columns of the cofactor matrix), scan
+and write them normalized into registers, and take the reciprocal of the
+determinant from the unsaturated accumulator of ``a . (b x c)``. The products
+of the cofactors and 1/det stay below 2^62, and a scan of twice the square of
+the normalized 1/det gives 62 or 63 bits, so NWRITE keeps 28 to 31 bits. The
+eye normal is normalized per vertex, so the stored exponent word is the
+constant -14 (from RCP of 1.0) instead of the true exponent. ``N x normal``
+then stays near 1 for any modelview scale.
+
+With lighting on, the ``derived`` program also calls ``prepare_lights``,
+because the folded light vectors depend on the normal matrix and a new
+modelview does not start light-prepare by itself.
+
+Light prepare
+-------------
+
+``prepare_lights`` loads the material colours once. For each enabled light it
+forms the diffuse and specular products, then either divides a positional light
+by w and clears the spot exponent of a spot that is off, or normalizes a
+directional light's direction into L and ``L + (0, 0, 1)`` into H and stores
+``N^T L`` and ``N^T H``. After the loop it writes C0, the alpha and the
+constants of the specular exponent.
+
+Light-prepare never overwrites a value that it reads, and dividing by w = 1.0
+is exact, so a second run leaves every bank word as it was. This matters
+because the program runs again whenever the material, a light or the light
+model changes, and with every derived-matrix run while lighting is on.
+
+Conventions between programs
+============================
+
+No register survives from one program to the next. Calls nest at most two
+deep in the resident set (``lit`` calls ``lit_begin``, which calls
+``position``). The return stack holds four, and ``model/isa.py`` stops a
+program that calls a fifth level or returns with an empty stack.
+
+Within ``lit`` the routines pass values in these registers.
+
+.. list-table:: Registers passed between the lit routines
+   :header-rows: 1
+
+   * - Registers
+     - Contents
+     - Written by
+   * - r0 - r3
+     - clip coordinates (free after ``position``)
+     - ``position``, ``directional_first``
+   * - r4
+     - 1/w
+     - ``position``, ``directional_first``
+   * - r8 - r10
+     - ``n = N x normal``
+     - ``lit_begin``, ``directional_first``
+   * - r11
+     - ``1/|n|``
+     - ``lit_begin``, ``directional_first``
+   * - r13
+     - ``log2(n.n)``, next to r12 (``log2 n.H``), r14 and r15 for the EXP2
+       terms
+     - ``lit_begin``, ``directional_first``
+   * - r17 - r19
+     - back colour
+     - ``lit_begin``, ``directional_back_first``, bodies
+   * - r20 - r22
+     - front colour
+     - ``lit_begin``, ``directional_first``, bodies
+   * - r24 - r26
+     - pending diffuse product
+     - every body
+   * - r27, r28
+     - pending diffuse factor, front and back
+     - every body
+
+Words left in the banks
+=======================
+
+The configuration programs leave the words below. For the words that
+light-prepare writes, this table is the reference for the light bank map. The
+vertex programs read nothing else that the host did not load.
+
+.. list-table:: Matrix and scratch bank words written by derived
+   :header-rows: 1
+
+   * - Bank and words
+     - Contents
+   * - MTX 34 - 50
+     - P x MV, block-normalized, column-major, exponent word at 50
+   * - MTX 238 - 246
+     - inverse transpose of the modelview's upper 3 x 3, mantissas of 28 to 31
+       bits, column-major (element at row ``r``, column ``c`` is word
+       ``238 + 3c + r``)
+   * - MTX 247
+     - -14, the exponent word of the normal matrix
+   * - SCR 85 - 88, 101
+     - row 3 of P x MV and its exponent word
+
+.. list-table:: Light record of light ``i`` after light-prepare (word ``28i + j``)
+   :header-rows: 1
+
+   * - ``j``
+     - Directional light
+     - Positional light
+   * - 0 - 8
+     - ambient, diffuse, specular as loaded
+     - as loaded
+   * - 9 - 11
+     - direction as loaded (not normalized)
+     - ``P / w``
+   * - 12
+     - 0 as loaded
+     - 1.0
+   * - 13
+     - not used
+     - cosine of the spot cutoff as loaded
+   * - 14 - 16
+     - ``N^T L``, S15.16
+     - spot direction as loaded
+   * - 17
+     - not used
+     - spot exponent, 0 when the cutoff cosine is -1 or less
+   * - 18 - 20
+     - ``N^T H``, S15.16
+     - attenuation as loaded
+   * - 21 - 23
+     - diffuse product, light times material
+     - same
+   * - 24 - 26
+     - specular product, light times material
+     - same
+   * - 27
+     - not written
+     - not written
+
+``N^T L`` is ``L`` through the transposed normal matrix, so that
+``(N^T L) . normal = (N x normal) . L``. It carries the normal matrix's
+exponent of -14 and is stored in S15.16.
+
+.. list-table:: Light bank words after light-prepare, common part
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 224 - 244
+     - material and scene ambient as loaded
+   * - 245, 250
+     - shininess / 2
+   * - 246 - 248
+     - C0: emission, material ambient times scene ambient, and the ambient
+       terms of the directional lights
+   * - 249
+     - material diffuse alpha
+   * - 251
+     - 0.5
+   * - 252 - 254
+     - not written
+   * - 255
+     - 1.0
+
+Listing
+=======
+
+Produced by ``python3 ucode/asm.py --list --list-rom``, as address, encoding,
+label and disassembly. Branch and call targets are word numbers in the
+encoding and labels in the text.
+
+.. code-block:: text
+
+     0  000000002a250501  entry table: unlit 1, lit 5, derived 37, prepare 42
+     1  1900000000000040  unlit                  call position
+     2  0ce1009000410800                         mac 4x1 fmt 8 = ivb 8/1 * one clamp01
+     3  1100000000000000                         emit
+     4  1000000000000000                         end
+     5  140000000000001f  lit                    loop lit_none
+     6  1600000000000017                         bdir lit_first_directional
+     7  1900000000000046                         call lit_begin
+     8  160000000000000b  lit_light              bdir lit_directional
+     9  1900000000000071                         call positional
+    10  130000000000000c                         jmp lit_next
+    11  1900000000000060  lit_directional        call directional
+    12  1500000000000013  lit_next               endl lit_more
+    13  1700000000000010                         bntwo lit_front
+    14  09023c9f00418800                         mac 3x2 fmt 12 = r17/1/7 * onereg r28 clamp01
+    15  005f20100041e800                         mac 1x1 fmt 15 = lgt 249 * one clamp01
+    16  0902909ec0410800  lit_front              mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+    17  1100000000000000                         emit
+    18  1000000000000000                         end
+    19  08030086c0028002  lit_more               mac 3x1 r20 = r24/1 * r27 acc
+    20  1700000000000008                         bntwo lit_light
+    21  0803008700022002                         mac 3x1 r17 = r24/1 * r28 acc
+    22  1300000000000008                         jmp lit_light
+    23  190000000000004e  lit_first_directional  call directional_first
+    24  170000000000001b                         bntwo lit_next_one_sided
+    25  190000000000006f                         call directional_back_first
+    26  130000000000000c                         jmp lit_next
+    27  1500000000000013  lit_next_one_sided     endl lit_more
+    28  0902909ec0410800                         mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+    29  1100000000000000                         emit
+    30  1000000000000000                         end
+    31  1900000000000040  lit_none               call position
+    32  1700000000000022                         bntwo lit_none_front
+    33  0c5ec09000418800                         mac 4x1 fmt 12 = lgt 246/1 * one clamp01
+    34  0c5ec09000410800  lit_none_front         mac 4x1 fmt 8 = lgt 246/1 * one clamp01
+    35  1100000000000000                         emit
+    36  1000000000000000                         end
+    37  1900000000000094  derived                call derived_matrices
+    38  1b00000000000028                         bnlit derived_done
+    39  19000000000000b5                         call prepare_lights
+    40  1200000000000000  derived_done           sync
+    41  1000000000000000                         end
+    42  19000000000000b5  prepare                call prepare_lights
+    43  1200000000000000                         sync
+    44  1000000000000000                         end
+
+.. code-block:: text
+
+    64  038aa42808208000  position               mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+    65  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+    66  080000810000a000                         mac 3x1 r5 = r0/1 * r4
+    67  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
+    68  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+    69  1a00000000000000                         ret
+    70  0a3dccc908010000  lit_begin              mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
+    71  020104020821a200                         mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+    72  085ec09000028000                         mac 3x1 r20 = lgt 246/1 * one
+    73  085ec09000022000                         mac 3x1 r17 = lgt 246/1 * one
+    74  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
+    75  1900000000000040                         call position
+    76  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
+    77  1a00000000000000                         ret
+    78  0262440908218200  directional_first      mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+    79  0a3dccc908010000                         mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
+    80  038aa42808208000                         mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+    81  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
+    82  020104020821a200                         mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+    83  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+    84  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
+    85  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+    86  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
+    87  080000810000a000                         mac 3x1 r5 = r0/1 * r4
+    88  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
+    89  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+    90  085ec09000028000                         mac 3x1 r20 = lgt 246/1 * one
+    91  0002001000600000                         mac 1x1 flag0 = r16 * one
+    92  00020002c0036000                         mac 1x1 r27 = r16 * r11
+    93  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+    94  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
+    95  1a00000000000000                         ret
+    96  0262440908218200  directional            mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+    97  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
+    98  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
+    99  0002001000600000                         mac 1x1 flag0 = r16 * one
+   100  00020002c0036000                         mac 1x1 r27 = r16 * r11
+   101  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+   102  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+   103  170000000000006e                         bntwo directional_done
+   104  0262440908218270  directional_back       mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
+   105  0261c40908020470                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
+   106  0002001000600004                         mac 1x1 flag1 = r16 * one
+   107  00020002c0038000                         mac 1x1 r28 = r16 * r11
+   108  015e14030823a320                         mac 1x2 exp2 r29 = lgt 240/0/5 * r12/0/1 neg=1
+   109  0863008740023806                         mac 3x1 r17 = lgti 24/1 * r29 maskf acc f1
+   110  1a00000000000000  directional_done       ret
+   111  085ec09000022000  directional_back_first mac 3x1 r17 = lgt 246/1 * one
+   112  1300000000000068                         jmp directional_back
+   113  086120900000a000  positional             mac 3x1 r5 = lgti 9/1 * one
+   114  0ba010a80800a0f2                         mac 3x4 r5 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
+   115  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
+   116  0200a40148208100                         mac 1x3 rsq r4 = r5/0/1 * r5/0/1
+   117  0800a0810003a000                         mac 3x1 r29 = r5/1 * r4
+   118  0200a40748000000                         mac 1x3 r0 = r5/0/1 * r29/0/1
+   119  0062401000002000                         mac 1x1 r1 = lgti 18 * one
+   120  0162641800004000                         mac 1x2 r2 = lgti 19/0/1 * onereg r0
+   121  010024180021c200                         mac 1x2 log2 r14 = r1/0/1 * onereg r0
+   122  0361a41f486004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r29/0/1 max0 neg=0,1,2,3
+   123  0261c4074821e270                         mac 1x3 log2 r15 = lgti 14/0/1 * r29/0/1 neg=0,1,2
+   124  0201040748006000                         mac 1x3 r3 = r8/0/1 * r29/0/1
+   125  016204038801e011                         mac 1x2 r15 = lgti 16/0/1 * r14/0/1 neg=0 aone
+   126  0001e01000202300                         mac 1x1 exp2 r1 = r15 * one
+   127  0000201000003804                         mac 1x1 r1 = r1 * one maskf f1
+   128  0103c4100003e001                         mac 1x2 r31 = r30/0/1 * one aone
+   129  0203a40208218200                         mac 1x3 log2 r12 = r29/0/1 * r8/0/1
+   130  0203a4074821c200                         mac 1x3 log2 r14 = r29/0/1 * r29/0/1
+   131  0203a40208000000                         mac 1x3 r0 = r29/0/1 * r8/0/1
+   132  035e14030822e360                         mac 1x4 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1,2
+   133  0000600040020400                         mac 1x1 r16 = r3 * r1 max0
+   134  0002001000600000                         mac 1x1 flag0 = r16 * one
+   135  085c80804000a000                         mac 3x1 r5 = lgt 228/1 * r1
+   136  00020002c0036000                         mac 1x1 r27 = r16 * r11
+   137  0860008141028002                         mac 3x1 r20 = lgti 0/1 * r5/1 acc
+   138  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+   139  1700000000000093                         bntwo positional_done
+   140  0000001000218210                         mac 1x1 log2 r12 = r0 * one neg=0
+   141  035e140308204360                         mac 1x4 exp2 r2 = lgt 240/0/5 * r12/0/1 neg=1,2
+   142  0000600040020410                         mac 1x1 r16 = r3 * r1 max0 neg=0
+   143  0002001000600004                         mac 1x1 flag1 = r16 * one
+   144  00020002c0038000                         mac 1x1 r28 = r16 * r11
+   145  0860008141022002                         mac 3x1 r17 = lgti 0/1 * r5/1 acc
+   146  0863008080023806                         mac 3x1 r17 = lgti 24/1 * r2 maskf acc f1
+   147  1a00000000000000  positional_done        ret
+   148  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
+   149  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
+   150  0ca1009000010000                         mac 4x1 r8 = curmv 8/1 * one
+   151  0ca1809000018000                         mac 4x1 r12 = curmv 12/1 * one
+   152  1800000000000000                         clrs
+   153  0fc010a008001000                         mac 4x4 none = curp 0/1/4^16 * r0/0/1 nscan
+   154  0fc010a108001000                         mac 4x4 none = curp 0/1/4^16 * r4/0/1 nscan
+   155  0fc010a208001000                         mac 4x4 none = curp 0/1/4^16 * r8/0/1 nscan
+   156  0fc010a308001000                         mac 4x4 none = curp 0/1/4^16 * r12/0/1 nscan
+   157  0fc010a008845400                         mac 4x4 mtx 34 = curp 0/1/4^16 * r0/0/1 nwrite
+   158  0fc010a10884d400                         mac 4x4 mtx 38 = curp 0/1/4^16 * r4/0/1 nwrite
+   159  0fc010a208855400                         mac 4x4 mtx 42 = curp 0/1/4^16 * r8/0/1 nwrite
+   160  0fc010a30885d400                         mac 4x4 mtx 46 = curp 0/1/4^16 * r12/0/1 nwrite
+   161  03c010a008021400                         mac 1x4 r16 = curp 0/1/4^16 * r0/0/1 nwrite
+   162  00a0002400865c00                         mac 1x1 mtx 50 = curmv 0^16 * r16 expw
+   163  0c24a21000eaa000                         mac 4x1 scr 85 = mtx 37/4 * one
+   164  00a0002400ecbc00                         mac 1x1 scr 101 = curmv 0^16 * r16 expw
+   165  1800000000000000                         clrs
+   166  0900840208001008                         mac 3x2 none = r4/0/1 * r8/0/1 nscan cross
+   167  0901040008001008                         mac 3x2 none = r8/0/1 * r0/0/1 nscan cross
+   168  0900040108001008                         mac 3x2 none = r0/0/1 * r4/0/1 nscan cross
+   169  0900840208021408                         mac 3x2 r16 = r4/0/1 * r8/0/1 nwrite cross
+   170  0901040008027408                         mac 3x2 r19 = r8/0/1 * r0/0/1 nwrite cross
+   171  090004010802d408                         mac 3x2 r22 = r0/0/1 * r4/0/1 nwrite cross
+   172  02a0042408232000                         mac 1x3 rcp r25 = curmv 0/0/1^16 * r16/0/1
+   173  1800000000000000                         clrs
+   174  0103200640001000                         mac 1x2 none = r25 * r25 nscan
+   175  08020086409dd400                         mac 3x1 mtx 238 = r16/1 * r25 nwrite
+   176  08026086409e3400                         mac 3x1 mtx 241 = r19/1 * r25 nwrite
+   177  0802c086409e9400                         mac 3x1 mtx 244 = r22/1 * r25 nwrite
+   178  0000001000234001                         mac 1x1 rcp r26 = one * one
+   179  00034010009efc00                         mac 1x1 mtx 247 = r26 * one expw
+   180  1a00000000000000                         ret
+   181  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
+   182  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
+   183  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
+   184  085c009000018000                         mac 3x1 r12 = lgt 224/1 * one
+   185  085e208001018002                         mac 3x1 r12 = lgt 241/1 * r0/1 acc
+   186  0000e0100001e000                         mac 1x1 r15 = r7 * one
+   187  000000100002e001                         mac 1x1 r23 = one * one
+   188  14000000000000d1                         loop prepare_done
+   189  0860608101c2a000  prepare_light          mac 3x1 lgti 21 = lgti 3/1 * r4/1
+   190  0860c08201c30000                         mac 3x1 lgti 24 = lgti 6/1 * r8/1
+   191  16000000000000c7                         bdir prepare_directional
+   192  0061801000220000                         mac 1x1 rcp r16 = lgti 12 * one
+   193  0861208400c12000                         mac 3x1 lgti 9 = lgti 9/1 * r16
+   194  0000001000c18001                         mac 1x1 lgti 12 = one * one
+   195  0161841000600005                         mac 1x2 flag1 = lgti 12/0/1 * one aone
+   196  0062201000c23804                         mac 1x1 lgti 17 = lgti 17 * one maskf f1
+   197  15000000000000bd                         endl prepare_light
+   198  13000000000000d1                         jmp prepare_done
+   199  0860008001018002  prepare_directional    mac 3x1 r12 = lgti 0/1 * r0/1 acc
+   200  0861209000020000                         mac 3x1 r16 = lgti 9/1 * one
+   201  0202040408226100                         mac 1x3 rsq r19 = r16/0/1 * r16/0/1
+   202  08020084c0028000                         mac 3x1 r20 = r16/1 * r19
+   203  0a3dc5c508c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
+   204  0102c4100002c000                         mac 1x2 r22 = r22/0/1 * one
+   205  0202840508230100                         mac 1x3 rsq r24 = r20/0/1 * r20/0/1
+   206  0802808600028000                         mac 3x1 r20 = r20/1 * r24
+   207  0a3dc5c508c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
+   208  15000000000000bd                         endl prepare_light
+   209  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
+   210  0102e01000232000                         mac 1x2 rcp r25 = r23 * one
+   211  005e000640bea000                         mac 1x1 lgt 245 = lgt 240 * r25
+   212  005e000640bf4000                         mac 1x1 lgt 250 = lgt 240 * r25
+   213  0003201000bf6000                         mac 1x1 lgt 251 = r25 * one
+   214  0000001000bfe001                         mac 1x1 lgt 255 = one * one
+   215  1a00000000000000                         ret
+
+Accuracy
+========
+
+``tests/ucode/test_programs.py`` runs every program on ``model/isa.py`` with
+the bit-exact ``model/newton.py`` and compares each vertex with
+``model/gl_reference.py`` fed the same quantized packet values. The limits are
+2^-16 of ``max(|w|, 1)`` for clip coordinates, 1/64 pixel for window
+coordinates and 2^-9 for colours. The scenes cover directional, positional and
+spot lights with attenuation, up to eight lights, two-sided lighting, no light,
+modelview levels 5, 10, 11 and 15 and projection level 1, modelview scales from
+0.001 to 100 with S15.16 and normalized matrices, normals of length 0.05 and
+3, shininess and spot exponents of 0, 2.5, 10.3 and 128, and a new modelview
+with lighting on followed by the derived program alone.
+
+.. list-table:: Largest error over the random scenes
+   :header-rows: 1
+
+   * - Quantity
+     - Largest error
+   * - Clip coordinates, relative to ``max(|w|, 1)``
+     - 6.1e-6
+   * - Window coordinates
+     - 0.0053 pixel
+   * - Front colour
+     - 3.5e-4
+   * - Back colour
+     - 6.9e-5
+
+.. list-table:: Review cases
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - Orthographic 0 - 1280 sent normalized, identity modelview, x = 1280
+     - window x = 1280.0 (1275.0 if the host sends S15.16)
+   * - Modelview scale 0.01 (determinant 1e-6), S15.16 and normalized
+     - colours equal to the unscaled modelview
+   * - Positional light 300 units away, normal at 45 degrees
+     - diffuse 0.353561, reference 0.353553
+   * - w = 1000, x = 900
+     - x / w = 0.899994, 0.44 x 2^-16 below 0.9
+
+Schedule of one vertex pair
+===========================
+
+The throughput case has one directional light, an infinite viewer, one-sided
+lighting and a material with specular colour and shininess 10.3. Both lanes
+issue together and see the same stalls, so the pair's schedule is one lane's.
+
+``model/schedule.py`` steps the sequencer cycle by cycle as the RTL builds it:
+the fetch with its two-cycle store and ROM reads and three-word queue, flow
+words (branches, CALL, RET) dropped in the fetch, the control stage, the issue
+interlocks and the scoreboard, the lane pipeline up to W1, and the Newton unit
+with its four slots, front end, multiplier and rotating priority. Newton
+latencies come out of that model and are not parameters. Alone, RCP, RSQ and
+EXP2 answer 13 cycles after the request at W1 and LOG2 10, and the second
+lane's answer follows one cycle later. A reader of a Newton result therefore
+issues 20 (LOG2 17) cycles after the last term at the earliest, more when other
+operations hold the multiplier. The formatter is taken to read the staging
+registers of a pair for 4 cycles. The estimate is the steady-state period over
+ten runs, at the worst of the four phases of the Newton unit's priority.
+
+``tests/ucode/pair_rate.sh`` runs the assembled programs on
+``tnl_sequencer`` and ``tnl_newton`` in Verilator, with lanes that release
+registers and send Newton requests at W1 and a formatter that stays busy 4
+cycles per hand-over, and compares the hand-over interval with the model. Both
+give 80 cycles for ``lit`` and 43 for ``unlit``. Run with a ROM module that is
+out of date, the script reports 89 cycles for ``lit`` and fails.
+
+The table gives the issue cycles of each micro-instruction of one pair in the
+steady state, counted from the pair's first issue, with its word address. The
+flow words (LOOP, BDIR, CALL, RET, BNTWO, ENDL) are dropped in the fetch and
+take no issue cycle.
+
+.. code-block:: text
+
+   0-2       78  mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+   3-12      79  mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
+   13-17     80  mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+   18        81  mac 1x1 fmt 11 = lgt 249 * one clamp01
+   19-21     82  mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+   22-38     83  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+   40        84  mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
+   41-42     85  mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+   43-45     86  mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
+   46-48     87  mac 3x1 r5 = r0/1 * r4
+   49-51     88  mac 3x1 r24 = lgti 21/1 * one
+   52-57     89  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+   58-60     90  mac 3x1 r20 = lgt 246/1 * one
+   61        91  mac 1x1 flag0 = r16 * one
+   63        92  mac 1x1 r27 = r16 * r11
+   64-66     93  mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+   67-70     94  mac 4x1 fmt 0 = r0/1 * one
+   71-76     28  mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+   77        29  emit
+
+The pair takes 80 cycles (40 per vertex), which meets the goal of 80. A
+shininess of 128 gives the same figure. Of the 80 cycles, 75 issue MAC cycles
+and exponent reads and one the EMIT, 2 are bubbles (cycle 39 waits for
+``log2(n.n)`` and cycle 62 for ``1/|n|``), and END and the fetch restart take
+the last 2. The pair is therefore bound by the work it issues, but its longest
+chain (``n``, ``log2(n.n)``, EXP2, the specular accumulation and the clamp) is
+nearly as long. Removing six cycles of work gains only two (see below).
+
+Two rules shaped the order. The lane takes at most two Newton operations in
+flight, and the pair needs five (``log2 n.H``, ``log2 n.n``, 1/w, ``1/|n|`` and
+the specular EXP2). ``log2 n.H`` goes first, from the normal in the buffer, so
+its slot is free again when ``n`` is ready for ``log2 n.n``. The reciprocal of
+w takes the other slot during the LOG2 wait, and the two EXP2 operations share
+the slots after it. The clip transform fills the LOG2 wait, and the window
+coordinates and the colour set-up fill the EXP2 wait.
+
+.. list-table:: Cycles per pair, model of the RTL
+   :header-rows: 1
+
+   * - Case
+     - Earlier programs
+     - Now
+   * - One directional light (throughput case)
+     - 88
+     - 80
+   * - The same, two-sided
+     - 136
+     - 136
+   * - Two directional lights
+     - 146
+     - 132
+   * - One positional light, or one spot
+     - 249
+     - 239
+   * - Eight lights, four of them positional
+     - 1134
+     - 954
+   * - Lighting on, no light enabled
+     - 59
+     - 44
+   * - Lighting off
+     - 45
+     - 43
+
+The earlier programs were the 159-word set before the split into store and
+ROM, placed in the ROM for this comparison. The estimator of that time gave
+97 cycles for them, because it charged every CTRL word an issue cycle and used
+Newton latencies of 18 and 14 cycles.
+
+We also measured two changes of the instruction set with the model, each with
+``directional_first`` reordered to suit it, and neither gains enough to
+propose. Three Newton operations in flight per lane give 79 cycles
+(``--newton-slots 3``). Accumulation into a staging slot (``acc`` with an FMT
+destination, the slot taking ``mode(slot + result)``), which would drop the
+front registers, the copy of the diffuse product and the final clamp, gives 78.
+Both together give 76.7. The pair stays bound by its own MAC cycles and by the
+chain through two dependent Newton operations.
+
+Known limits
+============
+
+* The eye position of a positional light is ``MV x position`` without a
+  division by its w, which is right for the usual affine modelview.
+* The cone test of a spot is ``s.d - cos >= 0`` in S15.16. With the spot off
+  (cosine -1) a vertex exactly behind the light can fail it by one LSB of
+  rounding and lose that light.
+* A P x MV element whose four products all come close to 2^62 saturates the
+  64-bit accumulator. Only host matrices normalized to 31 bits in both factors
+  can reach it.
+* The cycle figures assume a formatter that reads a pair's staging registers in
+  4 cycles. The formatter is not built yet.

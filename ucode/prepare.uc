@@ -1,0 +1,7 @@
+# Light-prepare program
+
+.entry prepare
+prepare:
+    call prepare_lights
+    sync
+    end

@@ -1,0 +1,56 @@
+.rom
+# Derived matrices: P x MV, its row 3 and the normal matrix
+
+derived_matrices:
+
+# modelview mantissas, exponent 0
+    mac 4x1 r0 = curmv 0/1 * one
+    mac 4x1 r4 = curmv 4/1 * one
+    mac 4x1 r8 = curmv 8/1 * one
+    mac 4x1 r12 = curmv 12/1 * one
+
+# P x MV, scan then write
+    clrs
+    mac 4x4 none = curp 0/1/4^16 * r0/0/1 nscan
+    mac 4x4 none = curp 0/1/4^16 * r4/0/1 nscan
+    mac 4x4 none = curp 0/1/4^16 * r8/0/1 nscan
+    mac 4x4 none = curp 0/1/4^16 * r12/0/1 nscan
+    mac 4x4 mtx 34 = curp 0/1/4^16 * r0/0/1 nwrite
+    mac 4x4 mtx 38 = curp 0/1/4^16 * r4/0/1 nwrite
+    mac 4x4 mtx 42 = curp 0/1/4^16 * r8/0/1 nwrite
+    mac 4x4 mtx 46 = curp 0/1/4^16 * r12/0/1 nwrite
+
+# The registers hold the modelview without its exponent, so one element is
+# written again into r16 and EXPW adds the modelview exponent to its own.
+    mac 1x4 r16 = curp 0/1/4^16 * r0/0/1 nwrite
+    mac 1x1 mtx 50 = curmv 0^16 * r16 expw
+
+# row 3 again with an exponent word 16 words on, for the reciprocal of w
+    mac 4x1 scr 85 = mtx 37/4 * one
+    mac 1x1 scr 101 = curmv 0^16 * r16 expw
+
+# cofactors, the columns a x b cyclic
+    clrs
+    mac 3x2 none = r4/0/1 * r8/0/1 cross nscan
+    mac 3x2 none = r8/0/1 * r0/0/1 cross nscan
+    mac 3x2 none = r0/0/1 * r4/0/1 cross nscan
+    mac 3x2 r16 = r4/0/1 * r8/0/1 cross nwrite
+    mac 3x2 r19 = r8/0/1 * r0/0/1 cross nwrite
+    mac 3x2 r22 = r0/0/1 * r4/0/1 cross nwrite
+
+# 1 / det, with the modelview exponent
+    mac 1x3 rcp r25 = curmv 0/0/1^16 * r16/0/1
+
+# Cofactors times 1/det stay below 2^62, and twice the square of a normalized
+# mantissa has 62 or 63 bits, so that scan keeps 28 to 31 bits.
+    clrs
+    mac 1x2 none = r25/0/0 * r25/0/0 nscan
+    mac 3x1 mtx 238 = r16/1 * r25 nwrite
+    mac 3x1 mtx 241 = r19/1 * r25 nwrite
+    mac 3x1 mtx 244 = r22/1 * r25 nwrite
+
+# The normal is normalized per vertex, so the exponent word is a constant
+# (-14, from 1/1.0) that keeps N x normal near 1 at any modelview scale.
+    mac 1x1 rcp r26 = one * one
+    mac 1x1 mtx 247 = r26 * one expw
+    ret
