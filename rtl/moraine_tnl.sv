@@ -128,7 +128,7 @@ module moraine_tnl #(
   logic        two_sided;
   logic [3:0]  mv_level;
   logic        p_level;
-  logic [23:0] entry_table;
+  logic [31:0] entry_table;
   logic        cfg_own;
   logic        dec_mtx_en;
   logic        dec_mtx_we;

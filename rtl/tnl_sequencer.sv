@@ -1,8 +1,9 @@
 // Microcoded sequencer of the two MAC lanes. Jobs from the decoder start a
 // program from the entry table, once per vertex pair for a vertex buffer. Words
-// are fetched ahead of a control stage that expands each VMAC into one MAC
-// cycle per clock, and an issue stage holds each cycle back until the registers,
-// banks and formatter staging it touches are ready.
+// are fetched ahead from the microcode store or the routine ROM into a control
+// stage that expands each VMAC into one MAC cycle per clock, and an issue stage
+// holds each cycle back until the registers, banks and staging it touches are
+// ready.
 module tnl_sequencer #(
   parameter int LANES = 2
 ) (
@@ -26,7 +27,7 @@ module tnl_sequencer #(
   input  logic        two_sided,
   input  logic [3:0]  mv_level,
   input  logic        p_level,
-  input  logic [23:0] entry_table,
+  input  logic [31:0] entry_table,
 
   // microcode store
   output logic        uc_en,
@@ -96,14 +97,17 @@ module tnl_sequencer #(
 
   // fetch
   logic        restart;
-  logic [5:0]  restart_addr;
-  logic [5:0]  run_entry;
+  logic [7:0]  restart_addr;
+  logic [7:0]  run_entry;
   logic        run_repeat;
   logic [5:0]  run_count;
   logic        head_valid;
   logic [63:0] head_word;
   logic [2:0]  head_light;
   logic        head_take;
+  logic        rom_en;
+  logic [7:0]  rom_addr;
+  logic [63:0] rom_rdata;
 
   tnl_sequencer_fetch #(
     .STEP (STEP)
@@ -115,16 +119,48 @@ module tnl_sequencer #(
     .run_entry      (run_entry),
     .run_repeat     (run_repeat),
     .run_count      (run_count),
+    .lighting_en    (lighting_en),
     .light_en       (light_en),
     .light_dir      (light_dir),
     .two_sided      (two_sided),
     .uc_en          (uc_en),
     .uc_addr        (uc_addr),
     .uc_rdata       (uc_rdata),
+    .rom_en         (rom_en),
+    .rom_addr       (rom_addr),
+    .rom_rdata      (rom_rdata),
     .head_valid     (head_valid),
     .head_word      (head_word),
     .head_light     (head_light),
     .head_take      (head_take)
+  );
+
+  // routine ROM
+  // The address and the data are both registered, so a ROM word arrives two
+  // cycles after its read and stays until the next one, like the store's.
+  logic        rom_pending;
+  logic [7:0]  rom_address;
+  logic [63:0] rom_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rom_pending <= 1'b0;
+      rom_address <= '0;
+      rom_rdata   <= '0;
+    end else begin
+      rom_pending <= rom_en;
+      if (rom_en) begin
+        rom_address <= rom_addr;
+      end
+      if (rom_pending) begin
+        rom_rdata <= rom_word;
+      end
+    end
+  end
+
+  tnl_sequencer_rom u_rom (
+    .address (rom_address),
+    .data    (rom_word)
   );
 
   // control stage

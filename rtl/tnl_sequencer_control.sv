@@ -23,12 +23,12 @@ module tnl_sequencer_control #(
   input  logic        two_sided,
   input  logic [3:0]  mv_level,
   input  logic        p_level,
-  input  logic [23:0] entry_table,
+  input  logic [31:0] entry_table,
 
   // fetch
   output logic        restart,
-  output logic [5:0]  restart_addr,
-  output logic [5:0]  run_entry,
+  output logic [7:0]  restart_addr,
+  output logic [7:0]  run_entry,
   output logic        run_repeat,
   output logic [5:0]  run_count,
   input  logic        head_valid,
@@ -136,7 +136,7 @@ module tnl_sequencer_control #(
   logic       run_buffer;
   logic [5:0] vertex;
   logic       accept;
-  logic [5:0] job_entry;
+  logic [7:0] job_entry;
   logic       more_pairs;
 
   assign job_ready  = clk_en & ~job_active;
@@ -146,11 +146,11 @@ module tnl_sequencer_control #(
 
   always_comb begin
     if (job_kind == 2'd0) begin
-      job_entry = lighting_en ? entry_table[11:6] : entry_table[5:0];
+      job_entry = lighting_en ? entry_table[15:8] : entry_table[7:0];
     end else if (job_kind == 2'd1) begin
-      job_entry = entry_table[17:12];
+      job_entry = entry_table[23:16];
     end else begin
-      job_entry = entry_table[23:18];
+      job_entry = entry_table[31:24];
     end
   end
 
@@ -319,6 +319,8 @@ module tnl_sequencer_control #(
 
   // operand addresses
   logic [5:0] a_step;
+  logic       a_level;
+  logic [7:0] a_base;
   logic [7:0] a_addr;
   logic [4:0] b_addr;
   logic [3:0] ivb_offset;
@@ -331,7 +333,10 @@ module tnl_sequencer_control #(
     end
   end
 
-  assign a_addr     = abase + 8'(a_step) + a_offset;
+  // the exponent word of a stack level lies 16 or 9 words from the level start
+  assign a_level    = (asrc == SRC_CURMV) | (asrc == SRC_CURP);
+  assign a_base     = (exp_phase & a_level) ? 8'd0 : abase;
+  assign a_addr     = a_base + 8'(a_step) + a_offset;
   assign b_addr     = bbase + 5'(b_row) * 5'(b_rstride) + 5'(b_term) * 5'(b_tstride);
   assign ivb_offset = ((asrc == SRC_IVB) & ~a_one) ? a_addr[3:0] : b_addr[3:0];
 

@@ -1,9 +1,9 @@
-// Microcode fetch of the sequencer. Reads run up to three words ahead of the
-// control stage, and a word that arrives while the queue is empty goes straight
-// to the control stage. Program flow depends only on the configuration and the
-// light loop, so every branch is resolved here as its word arrives and dropped,
-// and each word passed on carries the light it runs for. An END restarts fetch
-// at the program entry for the next vertex pair, or stops it after the last one.
+// Fetch of the sequencer over the 256-word program space. Words 0 to 63 come
+// from the microcode store and 64 to 255 from the routine ROM, both two cycles
+// after the read, and reads run up to three words ahead of the control stage.
+// Program flow depends only on the configuration, the light loop and the
+// return stack, so every branch, CALL and RET is resolved here as its word
+// arrives and is dropped, and each word passed on carries the light it runs for.
 module tnl_sequencer_fetch #(
   parameter int STEP = 2
 ) (
@@ -12,12 +12,13 @@ module tnl_sequencer_fetch #(
 
   // job start
   input  logic        restart,
-  input  logic [5:0]  restart_addr,
+  input  logic [7:0]  restart_addr,
 
   // running job
-  input  logic [5:0]  run_entry,
+  input  logic [7:0]  run_entry,
   input  logic        run_repeat,
   input  logic [5:0]  run_count,
+  input  logic        lighting_en,
   input  logic [7:0]  light_en,
   input  logic [7:0]  light_dir,
   input  logic        two_sided,
@@ -27,6 +28,11 @@ module tnl_sequencer_fetch #(
   output logic [5:0]  uc_addr,
   input  logic [63:0] uc_rdata,
 
+  // routine ROM, with the store's timing
+  output logic        rom_en,
+  output logic [7:0]  rom_addr,
+  input  logic [63:0] rom_rdata,
+
   // next word for the control stage
   output logic        head_valid,
   output logic [63:0] head_word,
@@ -35,6 +41,7 @@ module tnl_sequencer_fetch #(
 );
 
   localparam int DEPTH = 3;
+  localparam int CALL_DEPTH = 4;
   localparam logic [3:0] OPCODE_CTRL = 4'd1;
   localparam logic [3:0] CTRL_END    = 4'd0;
   localparam logic [3:0] CTRL_JMP    = 4'd3;
@@ -42,18 +49,27 @@ module tnl_sequencer_fetch #(
   localparam logic [3:0] CTRL_ENDL   = 4'd5;
   localparam logic [3:0] CTRL_BDIR   = 4'd6;
   localparam logic [3:0] CTRL_BNTWO  = 4'd7;
+  localparam logic [3:0] CTRL_CALL   = 4'd9;
+  localparam logic [3:0] CTRL_RET    = 4'd10;
+  localparam logic [3:0] CTRL_BNLIT  = 4'd11;
 
   logic        fetch_on;
-  logic [5:0]  fetch_pc;
+  logic [7:0]  fetch_pc;
   logic [5:0]  fetch_vertex;
   logic [2:0]  fetch_light;
   logic        read_d1;
   logic        read_d2;
+  logic        rom_d1;
+  logic        rom_d2;
+  logic [7:0]  word_addr_d1;
+  logic [7:0]  word_addr_d2;
   logic [63:0] queue [DEPTH];
   logic [2:0]  queue_light [DEPTH];
   logic [1:0]  queue_count;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
+
+  logic [CALL_DEPTH-1:0][7:0] return_stack;
 
   // light loop
   logic [7:0] lights_above;
@@ -81,30 +97,37 @@ module tnl_sequencer_fetch #(
   end
 
   // arriving word
-  logic       arrive;
-  logic       arrive_ctrl;
-  logic [3:0] arrive_op;
-  logic       arrive_end;
-  logic       flow;
-  logic       taken;
-  logic       more_pairs;
-  logic       redirect;
-  logic       halt;
-  logic       keep;
-  logic [5:0] redirect_addr;
+  logic [63:0] arrive_word;
+  logic        arrive;
+  logic        arrive_ctrl;
+  logic [3:0]  arrive_op;
+  logic        arrive_end;
+  logic        arrive_call;
+  logic        arrive_return;
+  logic        flow;
+  logic        taken;
+  logic        more_pairs;
+  logic        redirect;
+  logic        halt;
+  logic        keep;
+  logic [7:0]  redirect_addr;
+  logic [7:0]  redirect_next;
 
-  assign arrive      = read_d2 & ~restart;
-  assign arrive_ctrl = arrive & (uc_rdata[63:60] == OPCODE_CTRL);
-  assign arrive_op   = uc_rdata[59:56];
-  assign arrive_end  = arrive_ctrl & (arrive_op == CTRL_END);
-  assign more_pairs  = run_repeat & ((7'(fetch_vertex) + 7'(STEP)) < 7'(run_count));
+  assign arrive_word   = rom_d2 ? rom_rdata : uc_rdata;
+  assign arrive        = read_d2 & ~restart;
+  assign arrive_ctrl   = arrive & (arrive_word[63:60] == OPCODE_CTRL);
+  assign arrive_op     = arrive_word[59:56];
+  assign arrive_end    = arrive_ctrl & (arrive_op == CTRL_END);
+  assign arrive_call   = arrive_ctrl & (arrive_op == CTRL_CALL);
+  assign arrive_return = arrive_ctrl & (arrive_op == CTRL_RET);
+  assign more_pairs    = run_repeat & ((7'(fetch_vertex) + 7'(STEP)) < 7'(run_count));
 
   always_comb begin
     flow  = 1'b0;
     taken = 1'b0;
     if (arrive_ctrl) begin
       case (arrive_op)
-        CTRL_JMP: begin
+        CTRL_JMP, CTRL_CALL, CTRL_RET: begin
           flow  = 1'b1;
           taken = 1'b1;
         end
@@ -124,6 +147,10 @@ module tnl_sequencer_fetch #(
           flow  = 1'b1;
           taken = ~two_sided;
         end
+        CTRL_BNLIT: begin
+          flow  = 1'b1;
+          taken = ~lighting_en;
+        end
         default: begin
           flow  = 1'b0;
           taken = 1'b0;
@@ -132,17 +159,48 @@ module tnl_sequencer_fetch #(
     end
   end
 
-  assign redirect      = (flow & taken) | (arrive_end & more_pairs);
-  assign halt          = arrive_end & ~more_pairs;
-  assign redirect_addr = flow ? uc_rdata[5:0] : run_entry;
-  assign keep          = arrive & ~flow;
+  // Each candidate is incremented before the select, which keeps the adder off
+  // the path from the arriving word to the next fetch address.
+  always_comb begin
+    if (!flow) begin
+      redirect_addr = run_entry;
+      redirect_next = run_entry + 8'd1;
+    end else if (arrive_op == CTRL_RET) begin
+      redirect_addr = return_stack[0];
+      redirect_next = return_stack[0] + 8'd1;
+    end else begin
+      redirect_addr = arrive_word[7:0];
+      redirect_next = arrive_word[7:0] + 8'd1;
+    end
+  end
+
+  assign redirect = (flow & taken) | (arrive_end & more_pairs);
+  assign halt     = arrive_end & ~more_pairs;
+  assign keep     = arrive & ~flow;
+
+  // return stack
+  // Entry 0 is the top. A CALL pushes the oldest entry out of the bottom, and
+  // a RET leaves the bottom entry in place, so the stack never needs a count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_stack <= '0;
+    end else if (restart | arrive_end) begin
+      return_stack <= '0;
+    end else if (arrive_call) begin
+      return_stack <= {return_stack[CALL_DEPTH-2:0], word_addr_d2 + 8'd1};
+    end else if (arrive_return) begin
+      return_stack <= {return_stack[CALL_DEPTH-1], return_stack[CALL_DEPTH-1:1]};
+    end
+  end
 
   // read request
   logic       kill_d1;
   logic       keep_d1;
   logic [2:0] occupancy;
   logic       read_want;
-  logic [5:0] read_addr;
+  logic       read_go;
+  logic [7:0] read_addr;
+  logic [7:0] read_next;
 
   assign kill_d1 = restart | redirect | halt;
   assign keep_d1 = read_d1 & ~kill_d1;
@@ -160,15 +218,22 @@ module tnl_sequencer_fetch #(
   always_comb begin
     if (restart) begin
       read_addr = restart_addr;
+      read_next = restart_addr + 8'd1;
     end else if (redirect) begin
       read_addr = redirect_addr;
+      read_next = redirect_next;
     end else begin
       read_addr = fetch_pc;
+      read_next = fetch_pc + 8'd1;
     end
   end
 
-  assign uc_en   = read_want & (occupancy < 3'(DEPTH));
-  assign uc_addr = read_addr;
+  // the store is enabled for words 0 to 63 only
+  assign read_go  = read_want & (occupancy < 3'(DEPTH));
+  assign uc_en    = read_go & (read_addr[7:6] == 2'd0);
+  assign uc_addr  = read_addr[5:0];
+  assign rom_en   = read_go & (read_addr[7:6] != 2'd0);
+  assign rom_addr = read_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,11 +243,23 @@ module tnl_sequencer_fetch #(
       fetch_light  <= '0;
       read_d1      <= 1'b0;
       read_d2      <= 1'b0;
+      rom_d1       <= 1'b0;
+      rom_d2       <= 1'b0;
+      word_addr_d1 <= '0;
+      word_addr_d2 <= '0;
     end else begin
       fetch_on <= read_want;
-      fetch_pc <= uc_en ? read_addr + 6'd1 : read_addr;
-      read_d1  <= uc_en;
+      fetch_pc <= read_go ? read_next : read_addr;
+      read_d1  <= read_go;
       read_d2  <= keep_d1;
+      rom_d1   <= rom_en;
+      rom_d2   <= rom_d1;
+      if (read_go) begin
+        word_addr_d1 <= read_addr;
+      end
+      if (keep_d1) begin
+        word_addr_d2 <= word_addr_d1;
+      end
       if (restart) begin
         fetch_vertex <= '0;
       end else if (arrive_end & more_pairs) begin
@@ -223,7 +300,7 @@ module tnl_sequencer_fetch #(
   end
 
   assign head_valid = (queue_count != 2'd0) | keep;
-  assign head_word  = (queue_count != 2'd0) ? queue_word : uc_rdata;
+  assign head_word  = (queue_count != 2'd0) ? queue_word : arrive_word;
   assign head_light = (queue_count != 2'd0) ? queue_word_light : fetch_light;
   assign bypass     = head_take & (queue_count == 2'd0);
   assign push       = keep & ~bypass;
@@ -257,7 +334,7 @@ module tnl_sequencer_fetch #(
         queue_light[entry] <= '0;
       end
     end else if (keep) begin
-      queue[queue_tail]       <= uc_rdata;
+      queue[queue_tail]       <= arrive_word;
       queue_light[queue_tail] <= fetch_light;
     end
   end

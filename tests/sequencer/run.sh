@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sequencer unit bench: builds and runs it in Verilator for two lanes and one
+# Sequencer unit bench in Verilator, for two lanes and one, then the assembled programs
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,10 +10,11 @@ rtl=$root/rtl
 
 command -v verilator >/dev/null || { echo "verilator not found"; exit 1; }
 
-# both builds side by side, two compile jobs each, without C++ optimization
+# two builds side by side, two compile jobs each, without C++ optimization
 build_bench() {
-  local lanes=$1
-  local out=$build/lanes$lanes
+  local out=$1
+  local lanes=$2
+  local rom=$3
   mkdir -p "$out"
   verilator --binary --timing -j 2 --timescale 1ns/100ps \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
@@ -22,6 +23,7 @@ build_bench() {
     -I"$bench" \
     "$bench/sequencer_reference_pkg.sv" \
     "$bench/sequencer_cases_pkg.sv" \
+    "$rom" \
     "$rtl/tnl_clock_control.sv" \
     "$rtl/tnl_sequencer_fetch.sv" \
     "$rtl/tnl_sequencer_control.sv" \
@@ -31,27 +33,30 @@ build_bench() {
     "$bench/tb_tnl_sequencer.sv" > "$out/build.log" 2>&1
 }
 
-build_bench 2 &
-build_two=$!
-build_bench 1 &
-build_one=$!
-wait $build_two || { cat "$build/lanes2/build.log"; exit 1; }
-wait $build_one || { cat "$build/lanes1/build.log"; exit 1; }
+build_pair() {
+  local prefix=$1
+  local rom=$2
+  build_bench "$build/${prefix}2" 2 "$rom" &
+  local build_two=$!
+  build_bench "$build/${prefix}1" 1 "$rom" &
+  local build_one=$!
+  wait $build_two || { cat "$build/${prefix}2/build.log"; exit 1; }
+  wait $build_one || { cat "$build/${prefix}1/build.log"; exit 1; }
+}
 
 passed=0
 failed=0
-for lanes in 2 1; do
-  out=$build/lanes$lanes
-  if "$out/Vtb_tnl_sequencer" +seed="$seed" > "$out/run.log" 2>&1; then
-    status=0
-  else
-    status=1
-  fi
-  cat "$out/run.log"
-  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -1 || true)
+run_bench() {
+  local log=$1
+  shift
+  local status=0
+  "$@" > "$log" 2>&1 || status=1
+  cat "$log"
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
   if [ -z "$line" ]; then
     failed=$((failed + 1))
-    continue
+    return
   fi
   passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
@@ -59,7 +64,35 @@ for lanes in 2 1; do
   if [ $status -ne 0 ] && [ "$(echo "$line" | cut -d' ' -f3)" -eq 0 ]; then
     failed=$((failed + 1))
   fi
+}
+
+# unit cases on the bench's loadable ROM
+build_pair lanes "$bench/model/tnl_sequencer_rom.sv"
+for lanes in 2 1; do
+  run_bench "$build/lanes$lanes/run.log" "$build/lanes$lanes/Vtb_tnl_sequencer" +seed="$seed"
 done
+
+# The assembled programs run on the ROM built with them. STORE_IMAGE and
+# ROM_SOURCE take another pair of files instead.
+if [ -n "${STORE_IMAGE:-}" ] && [ -n "${ROM_SOURCE:-}" ]; then
+  store=$STORE_IMAGE
+  rom=$ROM_SOURCE
+else
+  mkdir -p "$build/program"
+  store=$build/program/store.hex
+  rom=$build/program/tnl_sequencer_rom.sv
+  rm -f "$store" "$rom"
+  python3 "$root/ucode/asm.py" -o "$store" --rom "$rom" > "$build/program/asm.log" 2>&1 || cat "$build/program/asm.log"
+fi
+if [ -f "$store" ] && [ -f "$rom" ]; then
+  build_pair program "$rom"
+  for lanes in 2 1; do
+    run_bench "$build/program$lanes/run.log" "$build/program$lanes/Vtb_tnl_sequencer" +seed="$seed" +store="$store"
+  done
+else
+  echo "no assembled programs to run"
+  failed=$((failed + 1))
+fi
 
 echo "sequencer: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

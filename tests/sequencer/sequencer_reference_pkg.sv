@@ -47,6 +47,17 @@ package sequencer_reference_pkg;
   localparam int C_BDIR  = 6;
   localparam int C_BNTWO = 7;
   localparam int C_CLRS  = 8;
+  localparam int C_CALL  = 9;
+  localparam int C_RET   = 10;
+  localparam int C_BNLIT = 11;
+
+  // program space: store words below STORE_WORDS, ROM words above
+  localparam int SPACE_WORDS = 256;
+  localparam int STORE_WORDS = 64;
+  localparam int CALL_DEPTH  = 4;
+
+  // contents of the bench's ROM model
+  logic [63:0] rom_words [SPACE_WORDS];
 
   // lane codes at R2
   localparam int K_REG = 0;
@@ -118,6 +129,8 @@ package sequencer_reference_pkg;
     int ivb_addr;
     int emit_seq;
     int sync_seq;
+    int word_addr;
+    int word_seq;
   } op_t;
 
   typedef struct {
@@ -200,7 +213,7 @@ package sequencer_reference_pkg;
     word        = '0;
     word[63:60] = 4'd1;
     word[59:56] = 4'(operation);
-    word[5:0]   = 6'(target);
+    word[7:0]   = 8'(target);
     return word;
   endfunction
 
@@ -217,16 +230,18 @@ package sequencer_reference_pkg;
   // A program image with its state and jobs
   class test_case;
     string       name;
-    logic [63:0] image [64];
+    logic [63:0] image [SPACE_WORDS];
     config_t     cfg;
     job_t        jobs[$];
     spot_t       spots[$];
     string       problems[$];
     int          burst;
+    int          store_reads;
+    int          measure;
 
     function new(string case_name);
       name = case_name;
-      for (int index = 0; index < 64; index++) begin
+      for (int index = 0; index < SPACE_WORDS; index++) begin
         image[index] = ctrl(C_END, 0);
       end
       cfg.lighting_en = 0;
@@ -236,10 +251,12 @@ package sequencer_reference_pkg;
       cfg.mv_level    = 0;
       cfg.p_level     = 0;
       burst           = 0;
+      store_reads     = -1;
+      measure         = 0;
     endfunction
 
     function automatic void entries(int unlit, int lit, int derived, int prepare);
-      image[0] = 64'({6'(prepare), 6'(derived), 6'(lit), 6'(unlit)});
+      image[0] = 64'({8'(prepare), 8'(derived), 8'(lit), 8'(unlit)});
     endfunction
 
     function automatic void add_job(int kind, int buffer, int count);
@@ -266,29 +283,34 @@ package sequencer_reference_pkg;
   class expectation;
     op_t   ops[$];
     emit_t emits[$];
+    int    run_first[$];
     int    emit_seq;
     int    sync_seq;
+    int    word_addr;
+    int    word_seq;
     int    lanes;
     int    failed;
 
     function new(int lane_count);
-      lanes    = lane_count;
-      emit_seq = 0;
-      sync_seq = 0;
-      failed   = 0;
+      lanes     = lane_count;
+      emit_seq  = 0;
+      sync_seq  = 0;
+      word_addr = 0;
+      word_seq  = 0;
+      failed    = 0;
     endfunction
 
-    function automatic void run_job(logic [63:0] image[64], config_t cfg, int kind, int buffer, int count);
+    function automatic void run_job(logic [63:0] image[SPACE_WORDS], config_t cfg, int kind, int buffer, int count);
       int entry;
       int step;
       int vertex;
       step = (lanes == 1) ? 1 : 2;
       if (kind == 0) begin
-        entry = (cfg.lighting_en != 0) ? int'(image[0][11:6]) : int'(image[0][5:0]);
+        entry = (cfg.lighting_en != 0) ? int'(image[0][15:8]) : int'(image[0][7:0]);
       end else if (kind == 1) begin
-        entry = int'(image[0][17:12]);
+        entry = int'(image[0][23:16]);
       end else begin
-        entry = int'(image[0][23:18]);
+        entry = int'(image[0][31:24]);
       end
       vertex = 0;
       do begin
@@ -297,22 +319,29 @@ package sequencer_reference_pkg;
       end while (kind == 0 && vertex < count);
     endfunction
 
-    function automatic void run_program(logic [63:0] image[64], config_t cfg, int entry, int buffer, int count, int vertex);
+    function automatic void run_program(logic [63:0] image[SPACE_WORDS], config_t cfg, int entry, int buffer, int count, int vertex);
       int pc;
       int light;
       int steps;
+      int stack [CALL_DEPTH];
       logic [63:0] word;
       pc    = entry;
       light = 0;
       steps = 0;
+      foreach (stack[depth]) begin
+        stack[depth] = 0;
+      end
+      run_first.push_back(ops.size());
       forever begin
         steps++;
         if (steps > 4096) begin
           failed = 1;
           return;
         end
-        word = image[pc];
-        pc   = (pc + 1) % 64;
+        word      = image[pc];
+        word_addr = pc;
+        word_seq++;
+        pc        = (pc + 1) % SPACE_WORDS;
         if (word[63:60] == 4'd0) begin
           expand_vmac(word, cfg, light, buffer, vertex);
         end else if (word[63:60] == 4'd1) begin
@@ -331,11 +360,11 @@ package sequencer_reference_pkg;
               sync_seq++;
             end
             C_JMP: begin
-              pc = int'(word[5:0]);
+              pc = int'(word[7:0]);
             end
             C_LOOP: begin
               if (cfg.light_en == 0) begin
-                pc = int'(word[5:0]);
+                pc = int'(word[7:0]);
               end else begin
                 light = lowest_light(cfg.light_en, -1);
               end
@@ -343,17 +372,37 @@ package sequencer_reference_pkg;
             C_ENDL: begin
               if (lowest_light(cfg.light_en, light) >= 0) begin
                 light = lowest_light(cfg.light_en, light);
-                pc    = int'(word[5:0]);
+                pc    = int'(word[7:0]);
               end
             end
             C_BDIR: begin
               if (cfg.light_dir[light]) begin
-                pc = int'(word[5:0]);
+                pc = int'(word[7:0]);
               end
             end
             C_BNTWO: begin
               if (cfg.two_sided == 0) begin
-                pc = int'(word[5:0]);
+                pc = int'(word[7:0]);
+              end
+            end
+            C_BNLIT: begin
+              if (cfg.lighting_en == 0) begin
+                pc = int'(word[7:0]);
+              end
+            end
+
+            // the bottom entry stays when the stack pops
+            C_CALL: begin
+              for (int depth = CALL_DEPTH - 1; depth > 0; depth--) begin
+                stack[depth] = stack[depth - 1];
+              end
+              stack[0] = pc;
+              pc       = int'(word[7:0]);
+            end
+            C_RET: begin
+              pc = stack[0];
+              for (int depth = 0; depth < CALL_DEPTH - 1; depth++) begin
+                stack[depth] = stack[depth + 1];
               end
             end
             C_CLRS: begin
@@ -393,6 +442,8 @@ package sequencer_reference_pkg;
       op.ivb         = 0;
       op.ivb_addr    = 0;
       op.emit_seq    = emit_seq;
+      op.word_addr   = word_addr;
+      op.word_seq    = word_seq;
       op.sync_seq    = sync_seq;
       return op;
     endfunction
@@ -513,7 +564,7 @@ package sequencer_reference_pkg;
         op.kind      = OP_EXP;
         op.a_kind    = kind;
         op.bank      = bank;
-        op.bank_addr = (offset + abase + ((aexp == 1) ? 16 : 9)) % 256;
+        op.bank_addr = (offset + ((asrc == CURMV || asrc == CURP) ? 0 : abase) + ((aexp == 1) ? 16 : 9)) % 256;
         ops.push_back(op);
       end
 

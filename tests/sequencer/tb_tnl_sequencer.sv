@@ -8,6 +8,8 @@ module tb_tnl_sequencer;
   parameter int LANES = 2;
   parameter int SEED  = 1;
 
+  localparam logic [63:0] ROM_POISON = 64'h0fa5_a5a5_a5a5_a5a5;
+
   // free clock and root gates
   logic clk;
   logic rst_n;
@@ -69,7 +71,7 @@ module tb_tnl_sequencer;
   logic            two_sided;
   logic [3:0]      mv_level;
   logic            p_level;
-  logic [23:0]     entry_table;
+  logic [31:0]     entry_table;
   logic            uc_en;
   logic [5:0]      uc_addr;
   logic [63:0]     uc_rdata;
@@ -201,7 +203,8 @@ module tb_tnl_sequencer;
   endfunction
 
   // microcode store, read data two cycles after the address and held
-  logic [63:0] ucode [64];
+  logic [63:0] ucode [STORE_WORDS];
+  int          store_reads;
   logic        uc_pending;
   logic [5:0]  uc_read_addr;
 
@@ -212,6 +215,15 @@ module tb_tnl_sequencer;
       uc_rdata <= ucode[uc_read_addr];
     end
   end
+
+  // a second ROM instance, to read out a fixed ROM for the reference
+  logic [7:0]  probe_address;
+  logic [63:0] probe_data;
+
+  tnl_sequencer_rom u_rom_probe (
+    .address (probe_address),
+    .data    (probe_data)
+  );
 
   // decoder: presents queued jobs on its own gated clock
   job_t job_queue[$];
@@ -257,6 +269,7 @@ module tb_tnl_sequencer;
     logic       last;
     logic [2:0] dest_type;
     logic [4:0] dest;
+    logic [1:0] newton_op;
   } stage_t;
 
   stage_t lane_stage [1:5];
@@ -268,7 +281,7 @@ module tb_tnl_sequencer;
         lane_stage[stage] <= '0;
       end
     end else begin
-      lane_stage[1] <= {op_valid, op_last, op_dest_type, op_dest_addr[4:0]};
+      lane_stage[1] <= {op_valid, op_last, op_dest_type, op_dest_addr[4:0], op_newton_op};
       for (int stage = 2; stage <= 5; stage++) begin
         lane_stage[stage] <= lane_stage[stage - 1];
       end
@@ -287,11 +300,15 @@ module tb_tnl_sequencer;
   assign lane_active    = op_valid | op_exp_load | op_clr_scan | lane_busy;
 
   // Newton unit: random latency per request, one response per lane and cycle
+  // A fixed latency counts from the request at W1 to the response, as in the
+  // Newton unit's own figures, and is used for throughput runs.
   logic newton_request;
   int   newton_due [2][$];
   int   newton_reg [2][$];
   int   newton_open;
   int   newton_max_latency;
+  int   newton_log2_latency;
+  int   newton_latency;
 
   assign newton_request = lane_stage[4].valid & lane_stage[4].last & (lane_stage[4].dest_type == 3'd1);
   assign newton_busy    = (newton_open != 0) | (nt_rsp_valid != 2'b00);
@@ -307,7 +324,11 @@ module tb_tnl_sequencer;
       for (int lane = 0; lane < LANES; lane++) begin
         int pick;
         if (newton_request) begin
-          newton_due[lane].push_back(cycle + 1 + $urandom_range(newton_max_latency - 1));
+          if (newton_latency != 0) begin
+            newton_due[lane].push_back(cycle - 1 + ((lane_stage[4].newton_op == 2'd2) ? newton_log2_latency : newton_latency));
+          end else begin
+            newton_due[lane].push_back(cycle + 1 + $urandom_range(newton_max_latency - 1));
+          end
           newton_reg[lane].push_back(lane_stage[4].dest);
           if (newton_due[lane].size() > 2) begin
             fail($sformatf("lane %0d has %0d Newton operations in flight", lane, newton_due[lane].size()));
@@ -333,9 +354,10 @@ module tb_tnl_sequencer;
     end
   end
 
-  // formatter: busy for a random time after each hand-over
+  // formatter: busy for a random time after each hand-over, or a fixed one
   int   format_left;
   logic format_ready;
+  int   format_cycles;
 
   assign fmt_busy         = format_left != 0;
   assign emit_ready       = format_ready & ~fmt_busy & cg_en_formatter;
@@ -347,11 +369,11 @@ module tb_tnl_sequencer;
       format_ready <= 1'b0;
     end else begin
       if (emit_valid & emit_ready) begin
-        format_left <= 1 + $urandom_range(9);
+        format_left <= (format_cycles != 0) ? format_cycles : 1 + $urandom_range(9);
       end else if (format_left != 0) begin
         format_left <= format_left - 1;
       end
-      format_ready <= $urandom_range(9) < 6;
+      format_ready <= (format_cycles != 0) || ($urandom_range(9) < 6);
     end
   end
 
@@ -369,6 +391,7 @@ module tb_tnl_sequencer;
   int         staging_total [int];
   int         staging_done [int];
   int         mac_cycles[$];
+  int         op_cycles[$];
 
   typedef struct {
     int when;
@@ -419,6 +442,7 @@ module tb_tnl_sequencer;
     end
     want = expected.ops[op_index];
     op_index++;
+    op_cycles.push_back(cycle);
     check_field("kind", kind, want.kind);
 
     // reads issued at R0
@@ -600,6 +624,10 @@ module tb_tnl_sequencer;
         fail("seq_idle with work in flight");
       end
 
+      if (uc_en) begin
+        store_reads++;
+      end
+
       read_d2 = read_d1;
       read_d1 = read_now;
     end
@@ -608,10 +636,17 @@ module tb_tnl_sequencer;
   // test driver
   int tests_passed;
   int tests_failed;
+  bit hung;
+
+  function automatic int expected_progress();
+    return ((op_index < expected.ops.size()) ? op_index : expected.ops.size())
+         + ((emit_index < expected.emits.size()) ? emit_index : expected.emits.size());
+  endfunction
 
   task automatic run_test(test_case tc);
     int start_errors;
     int waited;
+    int settle;
     int quiet;
     int progress;
     start_errors = errors;
@@ -620,13 +655,25 @@ module tb_tnl_sequencer;
     end
 
     // the decoder changes programs and state only while the sequencer is idle
+    settle = 0;
     while (!seq_idle || job_valid) begin
       @(posedge clk);
+      settle++;
+      if (settle >= 10000) begin
+        hung = 1;
+        tests_failed++;
+        $display("FAIL %s: not run, the sequencer stays busy", tc.name);
+        return;
+      end
     end
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < STORE_WORDS; index++) begin
       ucode[index] = tc.image[index];
     end
-    entry_table = tc.image[0][23:0];
+    // the ROM holds a VMAC below its own range, which shows a store word taken from it
+    for (int index = 0; index < SPACE_WORDS; index++) begin
+      rom_words[index] = (index < STORE_WORDS) ? ROM_POISON : tc.image[index];
+    end
+    entry_table = tc.image[0][31:0];
     lighting_en = 1'(tc.cfg.lighting_en);
     light_en    = 8'(tc.cfg.light_en);
     light_dir   = 8'(tc.cfg.light_dir);
@@ -651,6 +698,7 @@ module tb_tnl_sequencer;
     staging_total.delete();
     staging_done.delete();
     mac_cycles.delete();
+    op_cycles.delete();
     for (int seq = 0; seq <= expected.emits.size(); seq++) begin
       staging_total[seq] = 0;
       staging_done[seq]  = 0;
@@ -663,17 +711,19 @@ module tb_tnl_sequencer;
 
     // hand the jobs to the decoder and run to the end
     @(negedge clk);
+    store_reads = 0;
     foreach (tc.jobs[index]) begin
       job_queue.push_back(tc.jobs[index]);
     end
     // a hang shows as no operation and no EMIT for a thousand cycles
     waited = 0;
     quiet  = 0;
+    // operations beyond the expected list are no progress, so a runaway program shows as a hang too
     forever begin
-      progress = op_index + emit_index;
+      progress = expected_progress();
       @(posedge clk);
       waited++;
-      quiet = (op_index + emit_index == progress) ? quiet + 1 : 0;
+      quiet = (expected_progress() == progress) ? quiet + 1 : 0;
       if (job_queue.size() == 0 && !job_valid && seq_idle && op_index == expected.ops.size() && emit_index == expected.emits.size()) begin
         break;
       end
@@ -684,8 +734,10 @@ module tb_tnl_sequencer;
     end
 
     // with no packets every root gate closes once the formatter is done
-    while (fmt_busy) begin
+    settle = 0;
+    while (fmt_busy && settle < 1000) begin
       @(posedge clk);
+      settle++;
     end
     repeat (6) @(posedge clk);
     if (cg_en_decoder | cg_en_sequencer | cg_en_lanes | cg_en_newton | cg_en_formatter) begin
@@ -697,13 +749,22 @@ module tb_tnl_sequencer;
     if (tc.burst != 0) begin
       check_bursts(tc.burst);
     end
+    if (tc.store_reads >= 0 && store_reads > tc.store_reads) begin
+      fail($sformatf("%s: %0d store reads, at most %0d expected", tc.name, store_reads, tc.store_reads));
+    end
 
     if (errors == start_errors) begin
       tests_passed++;
       $display("PASS %s: %0d operations, %0d EMITs, %0d cycles", tc.name, expected.ops.size(), expected.emits.size(), waited);
+      if (tc.store_reads >= 0) begin
+        $display("     %0d store reads", store_reads);
+      end
     end else begin
       tests_failed++;
       $display("FAIL %s", tc.name);
+    end
+    if (tc.measure != 0) begin
+      report_throughput(tc);
     end
   endtask
 
@@ -736,27 +797,69 @@ module tb_tnl_sequencer;
     end
   endfunction
 
+  // Steady-state period of the runs of the last job, from the first operation
+  // of one run to that of the next, and the schedule of one run by word.
+  function automatic void report_throughput(test_case tc);
+    int  count;
+    int  runs;
+    int  first;
+    int  last;
+    int  start;
+    int  stop;
+    int  index;
+    real period;
+    count = tc.jobs[tc.jobs.size() - 1].count;
+    runs  = (LANES == 1) ? count : (count + 1) / 2;
+    last  = expected.run_first.size() - 1;
+    first = last - runs + 3;
+    if (first >= last || expected.run_first[last] >= op_cycles.size()) begin
+      fail($sformatf("%s: too few runs to measure", tc.name));
+      return;
+    end
+    period = real'(op_cycles[expected.run_first[last]] - op_cycles[expected.run_first[first]]) / real'(last - first);
+    $display("     %0.1f cycles per pair over runs %0d to %0d (%0d operations per pair)",
+             (LANES == 1) ? 2.0 * period : period, first, last, (LANES == 1) ? 2 * (expected.run_first[first + 1] - expected.run_first[first]) : expected.run_first[first + 1] - expected.run_first[first]);
+    start = expected.run_first[first];
+    stop  = expected.run_first[first + 1];
+    index = start;
+    while (index < stop) begin
+      int word_end;
+      word_end = index;
+      while (word_end + 1 < stop && expected.ops[word_end + 1].word_seq == expected.ops[index].word_seq) begin
+        word_end++;
+      end
+      $display("     %4d-%-4d word %3d", op_cycles[index] - op_cycles[start], op_cycles[word_end] - op_cycles[start], expected.ops[index].word_addr);
+      index = word_end + 1;
+    end
+  endfunction
+
   initial begin
-    int seed;
+    int    seed;
+    string image_file;
     seed = SEED;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    newton_max_latency = 20;
-    errors             = 0;
-    tests_passed       = 0;
-    tests_failed       = 0;
-    cycle              = 0;
-    entry_table        = '0;
-    lighting_en        = 1'b0;
-    light_en           = '0;
-    light_dir          = '0;
-    two_sided          = 1'b0;
-    mv_level           = '0;
-    p_level            = 1'b0;
-    last_bank_write    = -100;
-    last_write         = -100;
-    last_response      = -100;
-    last_hand_over     = -100;
+    hung                = 0;
+    newton_max_latency  = 20;
+    newton_latency      = 0;
+    newton_log2_latency = 0;
+    format_cycles       = 0;
+    probe_address       = 8'd0;
+    errors              = 0;
+    tests_passed        = 0;
+    tests_failed        = 0;
+    cycle               = 0;
+    entry_table         = '0;
+    lighting_en         = 1'b0;
+    light_en            = '0;
+    light_dir           = '0;
+    two_sided           = 1'b0;
+    mv_level            = '0;
+    p_level             = 1'b0;
+    last_bank_write     = -100;
+    last_write          = -100;
+    last_response       = -100;
+    last_hand_over      = -100;
     for (int number = 0; number < 32; number++) begin
       reg_ready[number]      = 0;
       newton_wait[0][number] = 0;
@@ -767,11 +870,47 @@ module tb_tnl_sequencer;
     @(negedge clk);
     rst_n = 1'b1;
 
+    // unit cases, or the assembled store image with the ROM it was built with
     begin
       test_case cases[$];
-      sequencer_cases::all(cases);
+      if ($value$plusargs("store=%s", image_file)) begin
+        logic [63:0] image [SPACE_WORDS];
+        int          rom_used;
+        for (int index = 0; index < SPACE_WORDS; index++) begin
+          image[index] = '0;
+        end
+        $readmemh(image_file, image, 0, STORE_WORDS - 1);
+        rom_used = 0;
+        for (int index = STORE_WORDS; index < SPACE_WORDS; index++) begin
+          probe_address = 8'(index);
+          #1;
+          image[index] = probe_data;
+          if (probe_data != '0) begin
+            rom_used++;
+          end
+        end
+        if (image[0] == '0 || rom_used == 0) begin
+          fail($sformatf("no program: entry table %h, %0d ROM words", image[0], rom_used));
+        end
+        newton_latency      = 18;
+        newton_log2_latency = 14;
+        format_cycles       = 4;
+        void'($value$plusargs("newton=%d", newton_latency));
+        void'($value$plusargs("newton_log2=%d", newton_log2_latency));
+        void'($value$plusargs("format=%d", format_cycles));
+        $display("store image %s, %0d ROM words, Newton %0d (LOG2 %0d), formatter %0d", image_file, rom_used, newton_latency, newton_log2_latency, format_cycles);
+        sequencer_cases::programs(cases, image);
+      end else begin
+        sequencer_cases::all(cases);
+      end
+      // a sequencer that never goes idle again leaves the other cases unrun
       foreach (cases[index]) begin
-        run_test(cases[index]);
+        if (hung) begin
+          tests_failed++;
+          $display("FAIL %s: not run after a hang", cases[index].name);
+        end else begin
+          run_test(cases[index]);
+        end
       end
     end
 
