@@ -310,5 +310,8 @@ undefined for a vertex with ``w <= 0``, whose clip code marks it.
 Resets
 ======
 
-*Minimum lengths, the reset handshake between the clocks and what each port
-shows are given with the FIFO.*
+The Resets document gives the minimum length of each reset, what each port
+shows during and after it, and the recovery time. In short, each reset pin must
+stay low for at least three cycles of each clock, no port takes a transfer while
+the logic behind it is in reset, and ``pkt_ready`` is high again at most 16
+``fabric_clk`` cycles after the later release.

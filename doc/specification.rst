@@ -393,8 +393,8 @@ latency from the last term of a result to the first read of it is six cycles.
 Newton unit
 ===========
 
-*Algorithms, tables and error bounds: see the Newton unit section written with
-the unit.*
+The Newton unit document gives the algorithms, the seed tables, the error
+bounds and the schedule of the four request slots.
 
 The unit takes one request per lane per cycle: operation, a 64-bit signed
 operand ``x`` and exponent ``q``, standing for ``x * 2^(q-32)``, and a
@@ -431,27 +431,23 @@ Memories
    * - ``28i + 0`` - ``28i + 8``
      - light ``i`` ambient, diffuse and specular colour (r, g, b each)
    * - ``28i + 9`` - ``28i + 12``
-     - position x, y, z, w; after light-prepare of a directional light, the
-       unit vector L in 9 to 11
+     - position x, y, z, w
    * - ``28i + 13``
      - cosine of the spot cutoff
    * - ``28i + 14`` - ``28i + 16``
-     - spot direction x, y, z; after light-prepare of a directional light, the
-       half vector H
+     - spot direction x, y, z
    * - ``28i + 17``
      - spot exponent
    * - ``28i + 18`` - ``28i + 20``
      - constant, linear and quadratic attenuation
-   * - ``28i + 21`` - ``28i + 26``
-     - diffuse and specular products of light ``i`` and the material
-   * - ``28i + 27``
-     - light-prepare scratch word
+   * - ``28i + 21`` - ``28i + 27``
+     - light-prepare results for light ``i``
    * - 224 - 240
      - material (emission, ambient, diffuse, specular RGBA, shininess)
    * - 241 - 244
      - scene ambient RGBA
    * - 245 - 255
-     - light-prepare results (see the programs)
+     - light-prepare results
 
 .. list-table:: Scratch bank (``u_scr_bank0``, ``u_scr_bank1``)
    :header-rows: 1
@@ -466,6 +462,11 @@ Memories
      - staged light and material words
    * - 255
      - unused
+
+Light-prepare writes the words that the vertex programs read: products of
+the light and material colours, and for a directional light the direction
+folded into the normal matrix, which replaces the spot direction and
+attenuation words of that light. The Microcode document lists every such word.
 
 Staged words are numbered ``21i + j`` for light bank word ``28i + j`` of light
 ``i``, ``168 + j``

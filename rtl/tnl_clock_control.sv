@@ -61,10 +61,13 @@ module tnl_clock_control (
     end
   end
 
-  assign cg_en_decoder   = enable[0];
-  assign cg_en_sequencer = enable[1];
-  assign cg_en_lanes     = enable[2];
-  assign cg_en_newton    = enable[3];
-  assign cg_en_formatter = enable[4];
+  // Every unit is clocked while the core reset is held. A simulation that
+  // starts with the reset already low applies it to a flop only at a clock
+  // edge, and a unit behind a closed gate would keep its power-up state.
+  assign cg_en_decoder   = enable[0] | ~rst_n;
+  assign cg_en_sequencer = enable[1] | ~rst_n;
+  assign cg_en_lanes     = enable[2] | ~rst_n;
+  assign cg_en_newton    = enable[3] | ~rst_n;
+  assign cg_en_formatter = enable[4] | ~rst_n;
 
 endmodule

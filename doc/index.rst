@@ -1,0 +1,19 @@
+===========
+Moraine-TnL
+===========
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   resets
+   fifo
+   decoder
+   sequencer
+   microcode
+   lane
+   newton
+   formatter
+   verification
+   design_review

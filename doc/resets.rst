@@ -1,0 +1,62 @@
+Resets
+======
+
+``fabric_rst_n`` and ``core_rst_n`` are asynchronous and active low. Inside the
+engine each one is asserted at once and released at the second rising edge of
+its own clock after the pin rises. The two sides of the packet FIFO then run a
+handshake across the clocks, so that either reset alone, or both in any order,
+leaves the FIFO empty on both sides and the decoder on a packet header.
+
+Reset length
+------------
+
+Each reset pin must stay low for at least three cycles of each clock, that is
+30 ns with the nominal 100 MHz ``fabric_clk`` and 140 MHz ``core_clk``. Both
+clocks must run during a reset and until ``pkt_ready`` is high again.
+
+The length is set by the other clock domain, which must see every reset in its
+synchronizer. A pulse that it misses can stop the packet input for good, with
+one side of the FIFO waiting for a reset that the other side never saw. A pulse
+of two cycles can also hand the decoder a stale word.
+
+At power-up both pins are low. They may be released in either order.
+
+What the ports show
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``fabric_rst_n`` low
+     - ``core_rst_n`` low
+   * - ``pkt_ready``
+     - low from the falling edge of the pin
+     - low from at most four ``fabric_clk`` edges after the falling edge
+   * - ``pkt_ready`` after the release
+     - high after the recovery
+     - high after the recovery. The rest of the packet that was cut is then
+       taken and dropped.
+   * - ``vtx_valid``
+     - not affected. Vertices decoded before the reset still leave.
+     - low from the falling edge of the pin
+   * - ``vtx_valid`` after the release
+     - not affected
+     - low until the first new vertex
+
+A fabric reset drops every word that the core had not yet read, and the decoder
+drops the packet it had started. The command processor must start again with a
+header. A core reset drops every word in the FIFO, and the command processor may
+carry on with the packet it was sending.
+
+Recovery
+--------
+
+``pkt_ready`` is high again at most 16 ``fabric_clk`` cycles after the later of
+the two pins rises. Between the release and ``pkt_ready`` lie the reset
+synchronizer and four crossings (the core's CLEAR and release to the fabric, the
+fabric's WAIT to the core, and the core's RUN back to the fabric). Each crossing
+takes up to three edges of the receiving clock, plus one for the state register.
+For a core reset at the nominal clocks this adds up to about 144 ns, or 15
+``fabric_clk`` cycles. The FIFO bench, with the clocks up to 3% off nominal,
+measured at most 13 cycles.

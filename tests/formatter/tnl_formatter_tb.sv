@@ -1,0 +1,450 @@
+// Unit bench of the output formatter and the east port
+`timescale 1ps / 1ps
+
+module tnl_formatter_tb;
+
+  parameter int LANES = 2;
+
+  localparam int HALF_PS     = 3571;
+  localparam longint WATCHDOG_PS = 64'd2_000_000_000;
+
+  logic             core_clk;
+  logic             rst_n;
+  logic             clk_en;
+  logic             gate_open;
+  logic             clk;
+  logic             want_clock;
+  logic [1:0]       stg_we;
+  logic [1:0][3:0]  stg_slot;
+  logic [1:0][31:0] stg_data;
+  logic             emit_valid;
+  logic [1:0]       emit_count;
+  logic             emit_two_sided;
+  logic             emit_ready;
+  logic             busy;
+  logic             active;
+  logic             obuf_en;
+  logic             obuf_we;
+  logic [7:0]       obuf_addr;
+  logic [127:0]     obuf_wdata;
+  logic [127:0]     obuf_rdata;
+  logic [127:0]     vtx_data;
+  logic             vtx_valid;
+  logic             vtx_ready;
+
+  int unsigned seed;
+  int          errors;
+
+  tnl_formatter #(
+    .LANES (LANES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clk_en         (clk_en),
+    .stg_we         (stg_we),
+    .stg_slot       (stg_slot),
+    .stg_data       (stg_data),
+    .emit_valid     (emit_valid),
+    .emit_count     (emit_count),
+    .emit_two_sided (emit_two_sided),
+    .emit_ready     (emit_ready),
+    .busy           (busy),
+    .active         (active),
+    .obuf_en        (obuf_en),
+    .obuf_we        (obuf_we),
+    .obuf_addr      (obuf_addr),
+    .obuf_wdata     (obuf_wdata),
+    .obuf_rdata     (obuf_rdata),
+    .vtx_data       (vtx_data),
+    .vtx_valid      (vtx_valid),
+    .vtx_ready      (vtx_ready)
+  );
+
+  // output buffer on the free clock, as at the top level
+  tnl_sram #(
+    .ADDR_WIDTH (8),
+    .DATA_WIDTH (64)
+  ) u_obuf_lo (
+    .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .en      (obuf_en),
+    .we      (obuf_we),
+    .addr    (obuf_addr),
+    .wdata   (obuf_wdata[63:0]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (obuf_rdata[63:0])
+  );
+
+  tnl_sram #(
+    .ADDR_WIDTH (8),
+    .DATA_WIDTH (64)
+  ) u_obuf_hi (
+    .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .en      (obuf_en),
+    .we      (obuf_we),
+    .addr    (obuf_addr),
+    .wdata   (obuf_wdata[127:64]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (obuf_rdata[127:64])
+  );
+
+  // clock gate of the unit: enabled by active, by the sequencer, or at random
+  logic idle_tick;
+
+  assign clk_en = active | want_clock | idle_tick;
+
+  always @(core_clk or clk_en) begin
+    if (!core_clk) begin
+      gate_open = clk_en;
+    end
+  end
+
+  assign clk = core_clk & gate_open;
+
+  initial begin
+    core_clk = 1'b0;
+    forever #(HALF_PS) core_clk = ~core_clk;
+  end
+
+  // reference
+  logic [31:0]  stage [2][16];
+  logic [127:0] expected [$];
+  logic         staged;
+
+  function automatic logic [5:0] clip_code(logic [31:0] x, logic [31:0] y, logic [31:0] z, logic [31:0] w);
+    longint sx;
+    longint sy;
+    longint sz;
+    longint sw;
+    sx = longint'(signed'(x));
+    sy = longint'(signed'(y));
+    sz = longint'(signed'(z));
+    sw = longint'(signed'(w));
+    return {sz > sw, sz < -sw, sy > sw, sy < -sw, sx > sw, sx < -sw};
+  endfunction
+
+  task automatic expect_vertex(int lane, logic two_sided);
+    expected.push_back({1'b1, two_sided, clip_code(stage[lane][0], stage[lane][1], stage[lane][2], stage[lane][3]),
+                        24'd0, stage[lane][4], stage[lane][5], stage[lane][6]});
+    expected.push_back({stage[lane][8], stage[lane][9], stage[lane][10], stage[lane][11]});
+    if (two_sided) begin
+      expected.push_back({stage[lane][12], stage[lane][13], stage[lane][14], stage[lane][15]});
+    end
+  endtask
+
+  // edge values for the clip code
+  function automatic logic [31:0] pick_w();
+    case ($urandom_range(7))
+      0: return 32'h8000_0000;
+      1: return 32'h7FFF_FFFF;
+      2: return 32'd0;
+      3: return 32'hFFFF_FFFF;
+      4: return 32'h0001_0000;
+      5: return 32'(-int'($urandom_range(1 << 20)));
+      default: return $urandom();
+    endcase
+  endfunction
+
+  function automatic logic [31:0] pick_coordinate(logic [31:0] w);
+    case ($urandom_range(9))
+      0: return w;
+      1: return -w;
+      2: return w + 32'd1;
+      3: return w - 32'd1;
+      4: return -w + 32'd1;
+      5: return -w - 32'd1;
+      6: return 32'h8000_0000;
+      7: return 32'h7FFF_FFFF;
+      default: return $urandom();
+    endcase
+  endfunction
+
+  // sequencer side: staging writes, then an emit
+  task automatic write_slots(int lane, int slots [$], logic [31:0] values [$]);
+    while (slots.size() != 0) begin
+      want_clock = 1'b1;
+      stg_we[lane]   = 1'b1;
+      stg_slot[lane] = 4'(slots.pop_front());
+      stg_data[lane] = values.pop_front();
+      stage[lane][stg_slot[lane]] = stg_data[lane];
+      @(posedge core_clk);
+      #1;
+      staged = 1'b1;
+      stg_we = 2'b00;
+      if ($urandom_range(3) == 0) begin
+        want_clock = 1'b0;
+        repeat ($urandom_range(3)) @(posedge core_clk);
+        #1;
+      end
+    end
+    want_clock = 1'b0;
+  endtask
+
+  task automatic fill_lane(int lane, logic everything);
+    int          slots [$];
+    logic [31:0] values [$];
+    logic [31:0] w;
+    w = pick_w();
+    for (int slot = 0; slot < 16; slot++) begin
+      if (slot != 7 && (everything || $urandom_range(2) != 0)) begin
+        slots.push_back(slot);
+      end
+    end
+    slots.shuffle();
+    foreach (slots[index]) begin
+      if (slots[index] == 3) begin
+        values.push_back(w);
+      end else if (slots[index] < 3) begin
+        values.push_back(pick_coordinate(w));
+      end else begin
+        values.push_back($urandom());
+      end
+    end
+    write_slots(lane, slots, values);
+  endtask
+
+  int emits;
+
+  task automatic emit(logic everything);
+    int   count;
+    logic two_sided;
+    while (busy) begin
+      @(posedge core_clk);
+      #1;
+    end
+    count     = (LANES > 1 && $urandom_range(1) == 1) ? 2 : 1;
+    two_sided = $urandom_range(1);
+    for (int lane = 0; lane < count; lane++) begin
+      fill_lane(lane, everything);
+    end
+    repeat ($urandom_range(2)) @(posedge core_clk);
+    #1;
+    want_clock     = 1'b1;
+    emit_valid     = 1'b1;
+    emit_count     = 2'(count);
+    emit_two_sided = two_sided;
+    do begin
+      @(posedge core_clk);
+    end while (!emit_ready);
+    #1;
+    for (int lane = 0; lane < count; lane++) begin
+      expect_vertex(lane, two_sided);
+    end
+    staged = 1'b0;
+    emits++;
+    emit_valid = 1'b0;
+    want_clock = 1'b0;
+  endtask
+
+  // rasterizer: vtx_ready patterns
+  int ready_mode;
+  int ready_percent;
+
+  always @(posedge core_clk) begin
+    #1;
+    case (ready_mode)
+      0: vtx_ready = 1'b1;
+      1: vtx_ready = 1'b0;
+      2: vtx_ready = $urandom_range(99) < ready_percent;
+      default: vtx_ready = ($urandom_range(15) == 0) ? ~vtx_ready : vtx_ready;
+    endcase
+    idle_tick = $urandom_range(7) == 0;
+  end
+
+  // checks at every edge of the free clock
+  int          beats;
+  int          most_waiting;
+  int          write_cycles_while_draining;
+  logic [127:0] held_data;
+  logic         held_valid;
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      if (vtx_valid && vtx_ready) begin
+        if (expected.size() == 0) begin
+          $display("ERROR: beat %h with none expected", vtx_data);
+          errors++;
+        end else begin
+          if (vtx_data !== expected[0]) begin
+            $display("ERROR: beat %0d is %h, expected %h", beats, vtx_data, expected[0]);
+            errors++;
+          end
+          void'(expected.pop_front());
+        end
+        beats++;
+      end
+      if (emit_ready && !clk_en) begin
+        $display("ERROR: emit_ready while the clock is stopped");
+        errors++;
+      end
+      if (expected.size() > most_waiting) begin
+        most_waiting = expected.size();
+      end
+      if (obuf_en && obuf_we && vtx_valid) begin
+        write_cycles_while_draining++;
+      end
+    end
+    ticked = gate_open;
+  end
+
+  // between edges: the port holds while the clock is stopped, and active covers all
+  logic ticked;
+
+  always @(negedge core_clk) begin
+    if (rst_n) begin
+      if (!ticked && (vtx_valid !== held_valid || (vtx_valid && vtx_data !== held_data))) begin
+        $display("ERROR: port changed while the clock was stopped");
+        errors++;
+      end
+      if ((expected.size() != 0 || staged) && !active) begin
+        $display("ERROR: active low with %0d beats to send", expected.size());
+        errors++;
+      end
+    end
+    held_valid = vtx_valid;
+    held_data  = vtx_data;
+  end
+
+  task automatic wait_drained();
+    int guard;
+    guard = 0;
+    while ((expected.size() != 0 || busy) && guard < 20000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (expected.size() != 0) begin
+      $display("ERROR: %0d beats never left", expected.size());
+      errors++;
+    end
+  endtask
+
+  initial begin
+    int  start_beats;
+    int  cycles;
+    real rate;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    errors         = 0;
+    emits          = 0;
+    beats          = 0;
+    most_waiting   = 0;
+    write_cycles_while_draining = 0;
+    staged         = 1'b0;
+    rst_n          = 1'b0;
+    want_clock     = 1'b1;
+    idle_tick      = 1'b0;
+    stg_we         = 2'b00;
+    stg_slot       = '0;
+    stg_data       = '0;
+    emit_valid     = 1'b0;
+    emit_count     = 2'd0;
+    emit_two_sided = 1'b0;
+    ready_mode     = 0;
+    ready_percent  = 50;
+    vtx_ready      = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #1;
+    rst_n = 1'b1;
+    want_clock = 1'b0;
+
+    // every slot written once before the first emits
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_lane(lane, 1'b1);
+    end
+
+    // random traffic under every vtx_ready pattern
+    for (int phase = 0; phase < 40; phase++) begin
+      ready_mode    = phase % 4;
+      ready_percent = int'($urandom_range(100));
+      repeat (10 + int'($urandom_range(20))) begin
+        emit(1'b0);
+      end
+      if (ready_mode == 1) begin
+        ready_mode = 2;
+      end
+    end
+    ready_mode = 0;
+    wait_drained();
+
+    // stall the port until the buffer is full and packing waits
+    ready_mode = 1;
+    forever begin
+      cycles = 0;
+      while (busy && cycles < 40) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (busy) begin
+        break;
+      end
+      #1;
+      emit(1'b0);
+    end
+    if (most_waiting < 260) begin
+      $display("ERROR: packing stopped with %0d beats waiting, not a full buffer", most_waiting);
+      errors++;
+    end
+    #1;
+    ready_mode = 3;
+    wait_drained();
+
+    // about 200 beats buffered, then drained with no writes
+    ready_mode = 1;
+    while (expected.size() < 200) begin
+      emit(1'b0);
+    end
+    while (busy) begin
+      @(posedge core_clk);
+    end
+    repeat (10) @(posedge core_clk);
+    #1;
+    ready_mode  = 0;
+    start_beats = beats;
+    cycles      = 0;
+    while (beats == start_beats) begin
+      @(posedge core_clk);
+    end
+    while (expected.size() != 0) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    rate = real'(beats - start_beats - 1) / real'(cycles);
+    $display("drain rate %0.4f beats per cycle over %0d cycles", rate, cycles);
+    if (rate < 0.999) begin
+      $display("ERROR: drain rate %0.4f below one beat per cycle", rate);
+      errors++;
+    end
+    wait_drained();
+
+    // long random run with collisions between packing and the port
+    ready_mode    = 2;
+    ready_percent = 90;
+    repeat (300) begin
+      emit(1'b0);
+    end
+    ready_mode = 0;
+    wait_drained();
+
+    $display("emits %0d, beats %0d, most waiting %0d, writes while the port was busy %0d",
+             emits, beats, most_waiting, write_cycles_while_draining);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG_PS);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
