@@ -105,6 +105,7 @@ module moraine_tnl #(
     .fabric_rst_n      (fabric_rst_sync_n),
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_sync_n),
+    .scan_en           (scan_en),
     .pkt_data          (pkt_data),
     .pkt_valid         (pkt_valid),
     .pkt_ready         (pkt_ready),

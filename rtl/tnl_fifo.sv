@@ -8,6 +8,7 @@ module tnl_fifo (
   input  logic        fabric_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // west port
   input  logic [63:0] pkt_data,
@@ -130,11 +131,23 @@ module tnl_fifo (
     end
   end
 
+  // One gate per entry, because synthesis infers none on the fabric side,
+  // where every clear passes the reset bypass behind test_mode.
   for (genvar index = 0; index < 8; index++) begin : g_entry
-    always_ff @(posedge fabric_clk) begin
-      if (write && wr_bin[2:0] == index) begin
-        entry[index] <= in_data;
-      end
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write & (wr_bin[2:0] == index);
+
+    tnl_clock_gate u_entry_gate (
+      .clk     (fabric_clk),
+      .en      (entry_write),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= in_data;
     end
   end
 

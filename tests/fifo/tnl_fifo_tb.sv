@@ -47,6 +47,7 @@ module tnl_fifo_tb;
     .fabric_rst_n (fabric_rst_n),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (1'b0),
     .pkt_data     (pkt_data),
     .pkt_valid    (pkt_valid),
     .pkt_ready    (pkt_ready),
