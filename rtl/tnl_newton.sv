@@ -1,9 +1,8 @@
 // Newton unit: reciprocal, inverse square root, log2 and exp2 for both lanes.
-// A request is parked in one of its lane's two slots, and the four slots share
-// one front end and one multiplier. Slot k has first claim on the front end two
-// cycles before it has first claim on the multiplier, and priority rotates every
-// cycle, so each operation gets its turns within four cycles and answers at most
-// 18 cycles after its request.
+// A request is parked in one of its lane's two slots, together with the
+// magnitude and bit length of its operand. The four slots share one front end
+// and one multiplier. A rotating priority gives each slot a turn at both within
+// four cycles, so an operation answers at most 18 cycles after its request.
 module tnl_newton (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,6 +38,8 @@ module tnl_newton (
   logic [3:0][1:0]  slot_special;
   logic [3:0]       slot_negative;
   logic [3:0]       slot_power_of_two;
+  logic [3:0][6:0]  slot_length;
+  logic [3:0][6:0]  slot_fixed_shift;
   logic [3:0][6:0]  slot_index;
   logic [3:0][31:0] slot_operand;
   logic [3:0][31:0] slot_term;
@@ -50,49 +51,45 @@ module tnl_newton (
   assign alloc_slot[0] = slot_busy[0] ? 2'd1 : 2'd0;
   assign alloc_slot[1] = slot_busy[2] ? 2'd3 : 2'd2;
 
-  // rotating priority: slot k first at the multiplier when the phase is k,
-  // and at the front end two cycles earlier
+  // Rotating priority: slot k is first at the multiplier when the phase is k,
+  // and at the front end two cycles earlier. Both grants are registers, worked
+  // out a cycle ahead (see next grants), so the operand selects start at a flop.
   logic [1:0] phase;
   logic       grant_valid;
   logic [1:0] grant;
   logic       front_grant_valid;
   logic [1:0] front_grant;
 
-  always_comb begin
-    grant_valid = 1'b0;
-    grant = phase;
-    front_grant_valid = 1'b0;
-    front_grant = phase;
-    for (int k = 3; k >= 0; k--) begin
-      if (slot_ready[phase + 2'(k)]) begin
-        grant_valid = 1'b1;
-        grant = phase + 2'(k);
-      end
-      if (slot_raw[phase + 2'(k + 2)]) begin
-        front_grant_valid = 1'b1;
-        front_grant = phase + 2'(k + 2);
-      end
-    end
-  end
-
   // front end
-  logic        front_valid;
-  logic [1:0]  front_slot;
-  logic [31:0] front_operand;
-  logic [31:0] front_term;
-  logic [6:0]  front_index;
-  logic [9:0]  front_exp;
-  logic [1:0]  front_special;
-  logic        front_negative;
-  logic        front_power_of_two;
+  logic [1:0]        request_negative;
+  logic [1:0][63:0]  request_magnitude;
+  logic [1:0][6:0]   request_length;
+  logic [1:0][6:0]   request_fixed_shift;
+  logic              front_valid;
+  logic [1:0]        front_slot;
+  logic [31:0]       front_operand;
+  logic [31:0]       front_term;
+  logic [6:0]        front_index;
+  logic [9:0]        front_exp;
+  logic [1:0]        front_special;
+  logic              front_power_of_two;
 
   tnl_newton_front u_front (
     .clk              (clk),
     .rst_n            (rst_n),
+    .req_x            (req_x),
+    .req_q            (req_q),
+    .req_negative     (request_negative),
+    .req_magnitude    (request_magnitude),
+    .req_length       (request_length),
+    .req_fixed_shift  (request_fixed_shift),
     .in_valid         (front_grant_valid),
     .in_slot          (front_grant),
     .in_op            (slot_op[front_grant]),
-    .in_x             ({slot_term[front_grant], slot_operand[front_grant]}),
+    .in_magnitude     ({slot_term[front_grant], slot_operand[front_grant]}),
+    .in_negative      (slot_negative[front_grant]),
+    .in_length        (slot_length[front_grant]),
+    .in_fixed_shift   (slot_fixed_shift[front_grant]),
     .in_q             (slot_exp[front_grant][8:0]),
     .out_valid        (front_valid),
     .out_slot         (front_slot),
@@ -101,7 +98,6 @@ module tnl_newton (
     .out_index        (front_index),
     .out_exp          (front_exp),
     .out_special      (front_special),
-    .out_negative     (front_negative),
     .out_power_of_two (front_power_of_two)
   );
 
@@ -191,27 +187,30 @@ module tnl_newton (
       end
       OP_LOG2: begin
         if (issue_pass == 2'd0) begin
+          next_a = -issue_operand;
           next_b = {16'd0, log2_curve};
+          next_addend = {1'b0, log2_slope};
         end else begin
-          next_b = {1'b0, log2_slope, 8'd0} - issue_term;
           next_addend = log2_level;
         end
       end
       OP_EXP2: begin
-        case (issue_pass)
-          2'd0: begin
-            next_b = {16'd0, exp2_c2};
-          end
-          2'd1: begin
-            next_b = {2'd0, exp2_c1} + issue_term;
-          end
-          default: begin
-            next_a = 28'(exp2_scale);
-          end
-        endcase
+        if (issue_pass == 2'd0) begin
+          next_b = {16'd0, exp2_c2};
+        end else if (issue_pass == 2'd2) begin
+          next_a = 28'(exp2_scale);
+        end
       end
     endcase
   end
+
+  // The halves of b are unsigned in a full product and signed in a split one.
+  // They are extended here, so the multiplier starts straight from registers.
+  logic signed [16:0] next_b_high;
+  logic signed [16:0] next_b_low;
+
+  assign next_b_high = signed'({next_split & next_b[31], next_b[31:16]});
+  assign next_b_low = signed'({next_split & next_b[15], next_b[15:0]});
 
   // issue registers
   logic               mul_valid;
@@ -220,8 +219,8 @@ module tnl_newton (
   logic [1:0]         mul_pass;
   logic               mul_last;
   logic signed [27:0] mul_a;
-  logic [31:0]        mul_b;
-  logic               mul_split;
+  logic signed [16:0] mul_b_high;
+  logic signed [16:0] mul_b_low;
   logic [23:0]        mul_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,8 +237,8 @@ module tnl_newton (
     mul_pass   <= issue_pass;
     mul_last   <= issue_last;
     mul_a      <= next_a;
-    mul_b      <= next_b;
-    mul_split  <= next_split;
+    mul_b_high <= next_b_high;
+    mul_b_low  <= next_b_low;
     mul_addend <= next_addend;
   end
 
@@ -248,12 +247,12 @@ module tnl_newton (
   logic signed [44:0] product_low;
 
   tnl_newton_mul u_mul (
-    .clk   (clk),
-    .a     (mul_a),
-    .b     (mul_b),
-    .split (mul_split),
-    .high  (product_high),
-    .low   (product_low)
+    .clk    (clk),
+    .a      (mul_a),
+    .b_high (mul_b_high),
+    .b_low  (mul_b_low),
+    .high   (product_high),
+    .low    (product_low)
   );
 
   logic        product_valid;
@@ -279,7 +278,10 @@ module tnl_newton (
     product_addend <= mul_addend;
   end
 
-  // product sum with the pass constant: 1 for a residual, y0 and rounding for a result
+  // Product sum with the pass constant: 1 for a residual, y0 and rounding for a
+  // result. The first passes of LOG2 and EXP2 also add in the constant of the
+  // next factor (S*2^8 - t, c1 + t), so the next issue only selects it. LOG2
+  // takes -d there, and 2^17 - 1 turns the floor of -d*C into a ceiling.
   logic signed [65:0] addend;
   logic signed [65:0] sum;
 
@@ -294,12 +296,16 @@ module tnl_newton (
         end
       end
       OP_LOG2: begin
-        if (product_pass == 2'd1) begin
+        if (product_pass == 2'd0) begin
+          addend = {18'd0, product_addend[22:0], 25'd0} + 66'sd131071;
+        end else begin
           addend = {5'd0, product_addend, 37'd0} + (66'sd1 <<< 44);
         end
       end
       OP_EXP2: begin
-        if (product_pass == 2'd2) begin
+        if (product_pass == 2'd0) begin
+          addend = {25'd0, exp2_c1, 11'd0};
+        end else if (product_pass == 2'd2) begin
           addend = 66'sd1 <<< 25;
         end
       end
@@ -355,10 +361,40 @@ module tnl_newton (
     endcase
   end
 
+  // The slot's result fields go along with the last pass, so the result stage
+  // starts from registers. The exponent and its saturation tests are prepared
+  // here for both values of the rounding carry.
+  logic signed [9:0]  product_exp;
+  logic signed [11:0] product_exponent;
+  logic [1:0]         product_over;
+  logic [1:0]         product_under;
+
+  assign product_exp = slot_exp[product_slot];
+
+  always_comb begin
+    case (product_op)
+      OP_RCP: product_exponent = -12'(product_exp) - 12'sd15;
+      OP_RSQ: product_exponent = -12'(product_exp >>> 1) - 12'sd15;
+      default: product_exponent = 12'(product_exp) - 12'sd14;
+    endcase
+  end
+
+  assign product_over = {product_exponent > 12'sd126, product_exponent > 12'sd127};
+  assign product_under = {product_exponent < -12'sd129, product_exponent < -12'sd128};
+
   // final stage registers
   logic               final_valid;
   logic [1:0]         final_slot;
   logic signed [32:0] final_value;
+  logic [1:0]         final_op;
+  logic signed [9:0]  final_exp;
+  logic [7:0]         final_exponent;
+  logic [1:0]         final_over;
+  logic [1:0]         final_under;
+  logic [1:0]         final_special;
+  logic               final_negate;
+  logic               final_power_of_two;
+  logic [4:0]         final_dest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,32 +405,93 @@ module tnl_newton (
   end
 
   always_ff @(posedge clk) begin
-    final_slot  <= product_slot;
-    final_value <= result;
+    final_slot         <= product_slot;
+    final_value        <= result;
+    final_op           <= product_op;
+    final_exp          <= product_exp;
+    final_exponent     <= product_exponent[7:0];
+    final_over         <= product_over;
+    final_under        <= product_under;
+    final_special      <= slot_special[product_slot];
+    final_negate       <= product_op == OP_RCP && slot_negative[product_slot];
+    final_power_of_two <= slot_power_of_two[product_slot];
+    final_dest         <= slot_dest[product_slot];
+  end
+
+  // next grants, from the raw and ready bits as they will be
+  logic [3:0] raw_next;
+  logic [3:0] ready_next;
+  logic       front_grant_next_valid;
+  logic [1:0] front_grant_next;
+  logic       grant_next_valid;
+  logic [1:0] grant_next;
+
+  always_comb begin
+    raw_next = slot_raw;
+    if (front_grant_valid) begin
+      raw_next[front_grant] = 1'b0;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (req_valid[lane]) begin
+        raw_next[alloc_slot[lane]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    ready_next = slot_ready;
+    if (front_valid) begin
+      ready_next[front_slot] = 1'b1;
+    end
+    if (grant_valid) begin
+      ready_next[grant] = 1'b0;
+    end
+    if (product_valid && !product_last) begin
+      ready_next[product_slot] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    front_grant_next_valid = 1'b0;
+    front_grant_next = phase + 2'd1;
+    grant_next_valid = 1'b0;
+    grant_next = phase + 2'd1;
+    for (int k = 3; k >= 0; k--) begin
+      if (raw_next[phase + 2'(k + 3)]) begin
+        front_grant_next_valid = 1'b1;
+        front_grant_next = phase + 2'(k + 3);
+      end
+      if (ready_next[phase + 2'(k + 1)]) begin
+        grant_next_valid = 1'b1;
+        grant_next = phase + 2'(k + 1);
+      end
+    end
   end
 
   // slot control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
+      front_grant_valid <= 1'b0;
+      front_grant <= 2'd0;
+      grant_valid <= 1'b0;
+      grant <= 2'd0;
       slot_busy <= '0;
       slot_raw <= '0;
       slot_ready <= '0;
       slot_pass <= '0;
     end else begin
       phase <= phase + 2'd1;
-      if (front_grant_valid) begin
-        slot_raw[front_grant] <= 1'b0;
-      end
+      front_grant_valid <= front_grant_next_valid;
+      front_grant <= front_grant_next;
+      grant_valid <= grant_next_valid;
+      grant <= grant_next;
+      slot_raw <= raw_next;
+      slot_ready <= ready_next;
       if (front_valid) begin
-        slot_ready[front_slot] <= 1'b1;
         slot_pass[front_slot] <= 2'd0;
       end
-      if (grant_valid) begin
-        slot_ready[grant] <= 1'b0;
-      end
       if (product_valid && !product_last) begin
-        slot_ready[product_slot] <= 1'b1;
         slot_pass[product_slot] <= product_pass + 2'd1;
       end
       if (final_valid) begin
@@ -403,27 +500,28 @@ module tnl_newton (
       for (int lane = 0; lane < 2; lane++) begin
         if (req_valid[lane]) begin
           slot_busy[alloc_slot[lane]] <= 1'b1;
-          slot_raw[alloc_slot[lane]] <= 1'b1;
         end
       end
     end
   end
 
-  // slot contents: the request as it comes, then the front end's operands, then pass results
+  // slot contents: the request with its magnitude, then the front end's operands, then pass results
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (req_valid[lane]) begin
-        slot_op[alloc_slot[lane]]      <= req_op[lane];
-        slot_dest[alloc_slot[lane]]    <= req_dest[lane];
-        slot_exp[alloc_slot[lane]]     <= 10'(signed'(req_q[lane]));
-        slot_operand[alloc_slot[lane]] <= req_x[lane][31:0];
-        slot_term[alloc_slot[lane]]    <= req_x[lane][63:32];
+        slot_op[alloc_slot[lane]]          <= req_op[lane];
+        slot_dest[alloc_slot[lane]]        <= req_dest[lane];
+        slot_exp[alloc_slot[lane]]         <= 10'(signed'(req_q[lane]));
+        slot_negative[alloc_slot[lane]]    <= request_negative[lane];
+        slot_length[alloc_slot[lane]]      <= request_length[lane];
+        slot_fixed_shift[alloc_slot[lane]] <= request_fixed_shift[lane];
+        slot_operand[alloc_slot[lane]]     <= request_magnitude[lane][31:0];
+        slot_term[alloc_slot[lane]]        <= request_magnitude[lane][63:32];
       end
     end
     if (front_valid) begin
       slot_exp[front_slot]          <= front_exp;
       slot_special[front_slot]      <= front_special;
-      slot_negative[front_slot]     <= front_negative;
       slot_power_of_two[front_slot] <= front_power_of_two;
       slot_index[front_slot]        <= front_index;
       slot_operand[front_slot]      <= front_operand;
@@ -438,19 +536,18 @@ module tnl_newton (
   end
 
   // result: power-of-two override, rounding carry, exponent
-  logic [1:0]         final_op;
-  logic signed [9:0]  final_exp;
   logic signed [32:0] value;
+  logic [31:0]        value_negated;
   logic [31:0]        mantissa;
+  logic [31:0]        mantissa_negated;
   logic               carry;
-  logic signed [11:0] exponent;
-
-  assign final_op = slot_op[final_slot];
-  assign final_exp = slot_exp[final_slot];
+  logic [7:0]         exponent;
+  logic               over;
+  logic               under;
 
   always_comb begin
     value = final_value;
-    if (slot_power_of_two[final_slot]) begin
+    if (final_power_of_two) begin
       if (final_op == OP_RCP) begin
         value = 33'sd1 <<< 31;
       end else if (final_op == OP_RSQ) begin
@@ -459,38 +556,43 @@ module tnl_newton (
     end
   end
 
+  // A negative reciprocal is negated beside the saturation tests, not after them.
+  assign value_negated = -value[31:0];
+
   always_comb begin
     if (value >= (33'sd1 <<< 31)) begin
       mantissa = 32'h4000_0000;
+      mantissa_negated = 32'hC000_0000;
       carry = 1'b1;
     end else if (value < (33'sd1 <<< 30)) begin
       mantissa = 32'h4000_0000;
+      mantissa_negated = 32'hC000_0000;
       carry = 1'b0;
     end else begin
       mantissa = value[31:0];
+      mantissa_negated = value_negated;
       carry = 1'b0;
     end
   end
 
-  always_comb begin
-    case (final_op)
-      OP_RCP: exponent = -12'(final_exp) - 12'sd15 + 12'(carry);
-      OP_RSQ: exponent = -12'(final_exp >>> 1) - 12'sd15 + 12'(carry);
-      default: exponent = 12'(final_exp) - 12'sd14 + 12'(carry);
-    endcase
-  end
+  assign exponent = final_exponent + 8'(carry);
+  assign over = carry ? final_over[1] : final_over[0];
+  assign under = carry ? final_under[1] : final_under[0];
 
   // saturation and special operands
   logic [31:0] out_mant;
   logic [7:0]  out_exp;
+  logic [31:0] largest;
+
+  assign largest = final_negate ? 32'h8000_0001 : 32'h7FFF_FFFF;
 
   always_comb begin
-    out_mant = mantissa;
-    out_exp = exponent[7:0];
-    if (exponent > 12'sd127) begin
-      out_mant = 32'h7FFF_FFFF;
+    out_mant = final_negate ? mantissa_negated : mantissa;
+    out_exp = exponent;
+    if (over) begin
+      out_mant = largest;
       out_exp = 8'd127;
-    end else if (exponent < -12'sd128) begin
+    end else if (under) begin
       out_mant = 32'd0;
       out_exp = 8'd0;
     end
@@ -498,9 +600,9 @@ module tnl_newton (
       out_mant = (32'(final_exp) <<< 16) + 32'(final_value[16:0]);
       out_exp = 8'd0;
     end
-    case (slot_special[final_slot])
+    case (final_special)
       SPECIAL_MAX: begin
-        out_mant = 32'h7FFF_FFFF;
+        out_mant = largest;
         out_exp = 8'd127;
       end
       SPECIAL_ZERO: begin
@@ -514,9 +616,6 @@ module tnl_newton (
       default: begin
       end
     endcase
-    if (final_op == OP_RCP && slot_negative[final_slot]) begin
-      out_mant = -out_mant;
-    end
   end
 
   // response registers, at most one per cycle
@@ -532,9 +631,11 @@ module tnl_newton (
       response_exp <= '0;
     end else begin
       rsp_valid <= {final_valid && final_slot[1], final_valid && !final_slot[1]};
-      response_dest <= slot_dest[final_slot];
-      response_mant <= out_mant;
-      response_exp <= out_exp;
+      if (final_valid) begin
+        response_dest <= final_dest;
+        response_mant <= out_mant;
+        response_exp <= out_exp;
+      end
     end
   end
 

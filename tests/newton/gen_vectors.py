@@ -85,6 +85,11 @@ def build_stream(rng, count):
             gap = {"full": 0, "rsq": 0, "sparse": rng.randint(0, 12), "single": 24}[kind]
             stream.append((lane, op, x, q, gap))
         position += size
+    # The only LOG2 window whose result depends on how the first pass rounds
+    # S * 2^8 - t (segment 15, d = 81328128, where d*C is a multiple of 2^17).
+    # It goes last, so the stream before it stays as it was.
+    for q in (0, 40, -40):
+        stream.append((0, LOG2, (1 << 31) | (15 << 27) | 81328128, q, 0))
     return stream
 
 

@@ -16,7 +16,7 @@ fi
 python3 tests/newton/test_model.py
 
 python3 tests/newton/gen_vectors.py --count 3000 --seed 1 --out "$out/vectors.hex"
-verilator --binary --timing -j 0 --top-module tb_newton -Mdir "$out/obj" \
+verilator --binary --timing -j 4 --top-module tb_newton -Mdir "$out/obj" \
   tests/newton/tb_newton.sv rtl/tnl_newton.sv rtl/tnl_newton_front.sv rtl/tnl_newton_mul.sv rtl/tnl_newton_rom.sv \
   > "$out/verilator.log"
 "$out/obj/Vtb_newton" +vectors="$out/vectors.hex"

@@ -60,6 +60,7 @@ module tb_newton;
   int latency_max [4];
   int latency_min [4];
   int latency_count [4];
+  int latency_histogram [4][64];
 
   function automatic void fail(input string message);
     failed++;
@@ -96,6 +97,7 @@ module tb_newton;
       passed++;
     end
     latency_count[op]++;
+    if (latency < 64) latency_histogram[op][latency]++;
     if (latency > latency_max[op]) latency_max[op] = latency;
     if (latency < latency_min[op]) latency_min[op] = latency;
   endtask
@@ -133,6 +135,9 @@ module tb_newton;
       latency_max[i] = 0;
       latency_min[i] = 1000;
       latency_count[i] = 0;
+      for (int n = 0; n < 64; n++) begin
+        latency_histogram[i][n] = 0;
+      end
     end
     for (int l = 0; l < 2; l++) begin
       lane_next[l] = 0;
@@ -218,7 +223,13 @@ module tb_newton;
 
     for (int i = 0; i < 4; i++) begin
       if (latency_count[i] > 0) begin
+        string counts;
+        counts = "";
+        for (int n = latency_min[i]; n <= latency_max[i] && n < 64; n++) begin
+          counts = {counts, $sformatf(" %0d:%0d", n, latency_histogram[i][n])};
+        end
         $display("op %0d: %0d results, latency %0d to %0d cycles", i, latency_count[i], latency_min[i], latency_max[i]);
+        $display("op %0d latency histogram (cycles:results):%s", i, counts);
       end
     end
     if (answered < total) begin
