@@ -6,11 +6,13 @@ The engine runs four resident programs: the vertex program with lighting off
 (``unlit``), the vertex program with lighting on (``lit``), the derived-matrix
 program (``derived``) and the light-prepare program (``prepare``). They live in
 the 256-word program space. The 64-word loadable store holds the entry table and
-the four top-level programs, which are short and mostly made of CALLs and
-branches. The routine ROM (words 64 to 255) holds the long sequences: the
-position transform, the per-vertex lighting work, the light loop bodies, the
-derived matrices and light-prepare. A host that wants a program of its own
-writes it into the store and calls whichever routines it can reuse.
+the four top-level programs, which are mostly made of CALLs and branches. The
+exception is the throughput path of ``lit``, whose 17 micro-instructions sit in
+the store to save the cost of a CALL and a RET per vertex pair. The routine ROM
+(words 64 to 255) holds the other long sequences: the position transform, the
+per-vertex lighting work, the light loop bodies, the derived matrices and
+light-prepare. A host that wants a program of its own writes it into the store
+and calls whichever routines it can reuse.
 
 The configuration programs turn what the host loaded into forms that the vertex
 programs read cheaply: the combined matrix, the normal matrix, the light and
@@ -27,13 +29,13 @@ Newton unit.
      - Size
      - Spare
    * - Store (entry table and programs)
-     - 45
+     - 61
      - 64
-     - 19
+     - 3
    * - Routine ROM
-     - 152
+     - 134
      - 192
-     - 40
+     - 58
 
 Sources and tools
 =================
@@ -161,10 +163,11 @@ the buffer, without waiting for ``n``.
 ``lit`` selects one of three paths with LOOP and BDIR.
 
 * The first enabled light is directional (the throughput case).
-  ``directional_first`` does the per-vertex work, the position and that light's
-  front colour in one scheduled sequence, so that the position transform fills
-  the LOG2 and EXP2 waits. With two-sided lighting,
-  ``directional_back_first`` adds the back colour.
+  ``lit_first_directional`` does the per-vertex work, the position and that
+  light's front colour in one scheduled sequence, so that the position
+  transform fills the LOG2 and EXP2 waits. With two-sided lighting,
+  ``directional_back_first`` adds the back colour. This sequence is written
+  out in the store rather than called in the ROM (see the schedule below).
 * The first light is positional. ``lit_begin`` forms ``n``, C0 in both colours,
   the front alpha, ``log2(n.n)``, the position and ``1/|n|``, and the loop
   starts with that light.
@@ -246,26 +249,26 @@ Within ``lit`` the routines pass values in these registers.
      - Written by
    * - r0 - r3
      - clip coordinates (free after ``position``)
-     - ``position``, ``directional_first``
+     - ``position``, ``lit_first_directional``
    * - r4
      - 1/w
-     - ``position``, ``directional_first``
+     - ``position``, ``lit_first_directional``
    * - r8 - r10
      - ``n = N x normal``
-     - ``lit_begin``, ``directional_first``
+     - ``lit_begin``, ``lit_first_directional``
    * - r11
      - ``1/|n|``
-     - ``lit_begin``, ``directional_first``
+     - ``lit_begin``, ``lit_first_directional``
    * - r13
      - ``log2(n.n)``, next to r12 (``log2 n.H``), r14 and r15 for the EXP2
        terms
-     - ``lit_begin``, ``directional_first``
+     - ``lit_begin``, ``lit_first_directional``
    * - r17 - r19
      - back colour
      - ``lit_begin``, ``directional_back_first``, bodies
    * - r20 - r22
      - front colour
-     - ``lit_begin``, ``directional_first``, bodies
+     - ``lit_begin``, ``lit_first_directional``, bodies
    * - r24 - r26
      - pending diffuse product
      - every body
@@ -367,18 +370,18 @@ encoding and labels in the text.
 
 .. code-block:: text
 
-     0  000000002a250501  entry table: unlit 1, lit 5, derived 37, prepare 42
+     0  000000003a350501  entry table: unlit 1, lit 5, derived 53, prepare 58
      1  1900000000000040  unlit                  call position
      2  0ce1009000410800                         mac 4x1 fmt 8 = ivb 8/1 * one clamp01
      3  1100000000000000                         emit
      4  1000000000000000                         end
-     5  140000000000001f  lit                    loop lit_none
+     5  140000000000002f  lit                    loop lit_none
      6  1600000000000017                         bdir lit_first_directional
      7  1900000000000046                         call lit_begin
      8  160000000000000b  lit_light              bdir lit_directional
-     9  1900000000000071                         call positional
+     9  190000000000005f                         call positional
     10  130000000000000c                         jmp lit_next
-    11  1900000000000060  lit_directional        call directional
+    11  190000000000004e  lit_directional        call directional
     12  1500000000000013  lit_next               endl lit_more
     13  1700000000000010                         bntwo lit_front
     14  09023c9f00418800                         mac 3x2 fmt 12 = r17/1/7 * onereg r28 clamp01
@@ -390,28 +393,44 @@ encoding and labels in the text.
     20  1700000000000008                         bntwo lit_light
     21  0803008700022002                         mac 3x1 r17 = r24/1 * r28 acc
     22  1300000000000008                         jmp lit_light
-    23  190000000000004e  lit_first_directional  call directional_first
-    24  170000000000001b                         bntwo lit_next_one_sided
-    25  190000000000006f                         call directional_back_first
-    26  130000000000000c                         jmp lit_next
-    27  1500000000000013  lit_next_one_sided     endl lit_more
-    28  0902909ec0410800                         mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
-    29  1100000000000000                         emit
-    30  1000000000000000                         end
-    31  1900000000000040  lit_none               call position
-    32  1700000000000022                         bntwo lit_none_front
-    33  0c5ec09000418800                         mac 4x1 fmt 12 = lgt 246/1 * one clamp01
-    34  0c5ec09000410800  lit_none_front         mac 4x1 fmt 8 = lgt 246/1 * one clamp01
-    35  1100000000000000                         emit
-    36  1000000000000000                         end
-    37  1900000000000094  derived                call derived_matrices
-    38  1b00000000000028                         bnlit derived_done
-    39  19000000000000b5                         call prepare_lights
-    40  1200000000000000  derived_done           sync
-    41  1000000000000000                         end
-    42  19000000000000b5  prepare                call prepare_lights
-    43  1200000000000000                         sync
-    44  1000000000000000                         end
+    23  0262440908218200  lit_first_directional  mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+    24  0a3dccc908010000                         mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
+    25  038aa42808208000                         mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+    26  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
+    27  020104020821a200                         mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+    28  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+    29  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
+    30  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+    31  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
+    32  080000810000a000                         mac 3x1 r5 = r0/1 * r4
+    33  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
+    34  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+    35  085ec09000028000                         mac 3x1 r20 = lgt 246/1 * one
+    36  0002001000600000                         mac 1x1 flag0 = r16 * one
+    37  00020002c0036000                         mac 1x1 r27 = r16 * r11
+    38  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+    39  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
+    40  170000000000002b                         bntwo lit_next_one_sided
+    41  190000000000005d                         call directional_back_first
+    42  130000000000000c                         jmp lit_next
+    43  1500000000000013  lit_next_one_sided     endl lit_more
+    44  0902909ec0410800                         mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+    45  1100000000000000                         emit
+    46  1000000000000000                         end
+    47  1900000000000040  lit_none               call position
+    48  1700000000000032                         bntwo lit_none_front
+    49  0c5ec09000418800                         mac 4x1 fmt 12 = lgt 246/1 * one clamp01
+    50  0c5ec09000410800  lit_none_front         mac 4x1 fmt 8 = lgt 246/1 * one clamp01
+    51  1100000000000000                         emit
+    52  1000000000000000                         end
+    53  1900000000000082  derived                call derived_matrices
+    54  1b00000000000038                         bnlit derived_done
+    55  19000000000000a3                         call prepare_lights
+    56  1200000000000000  derived_done           sync
+    57  1000000000000000                         end
+    58  19000000000000a3  prepare                call prepare_lights
+    59  1200000000000000                         sync
+    60  1000000000000000                         end
 
 .. code-block:: text
 
@@ -429,144 +448,126 @@ encoding and labels in the text.
     75  1900000000000040                         call position
     76  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
     77  1a00000000000000                         ret
-    78  0262440908218200  directional_first      mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
-    79  0a3dccc908010000                         mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
-    80  038aa42808208000                         mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
-    81  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
-    82  020104020821a200                         mac 1x3 log2 r13 = r8/0/1 * r8/0/1
-    83  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    84  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
-    85  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
-    86  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-    87  080000810000a000                         mac 3x1 r5 = r0/1 * r4
-    88  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
-    89  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
-    90  085ec09000028000                         mac 3x1 r20 = lgt 246/1 * one
-    91  0002001000600000                         mac 1x1 flag0 = r16 * one
-    92  00020002c0036000                         mac 1x1 r27 = r16 * r11
-    93  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
-    94  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
-    95  1a00000000000000                         ret
-    96  0262440908218200  directional            mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
-    97  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-    98  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
-    99  0002001000600000                         mac 1x1 flag0 = r16 * one
-   100  00020002c0036000                         mac 1x1 r27 = r16 * r11
-   101  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
-   102  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
-   103  170000000000006e                         bntwo directional_done
-   104  0262440908218270  directional_back       mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
-   105  0261c40908020470                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
-   106  0002001000600004                         mac 1x1 flag1 = r16 * one
-   107  00020002c0038000                         mac 1x1 r28 = r16 * r11
-   108  015e14030823a320                         mac 1x2 exp2 r29 = lgt 240/0/5 * r12/0/1 neg=1
-   109  0863008740023806                         mac 3x1 r17 = lgti 24/1 * r29 maskf acc f1
-   110  1a00000000000000  directional_done       ret
-   111  085ec09000022000  directional_back_first mac 3x1 r17 = lgt 246/1 * one
-   112  1300000000000068                         jmp directional_back
-   113  086120900000a000  positional             mac 3x1 r5 = lgti 9/1 * one
-   114  0ba010a80800a0f2                         mac 3x4 r5 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
-   115  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
-   116  0200a40148208100                         mac 1x3 rsq r4 = r5/0/1 * r5/0/1
-   117  0800a0810003a000                         mac 3x1 r29 = r5/1 * r4
-   118  0200a40748000000                         mac 1x3 r0 = r5/0/1 * r29/0/1
-   119  0062401000002000                         mac 1x1 r1 = lgti 18 * one
-   120  0162641800004000                         mac 1x2 r2 = lgti 19/0/1 * onereg r0
-   121  010024180021c200                         mac 1x2 log2 r14 = r1/0/1 * onereg r0
-   122  0361a41f486004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r29/0/1 max0 neg=0,1,2,3
-   123  0261c4074821e270                         mac 1x3 log2 r15 = lgti 14/0/1 * r29/0/1 neg=0,1,2
-   124  0201040748006000                         mac 1x3 r3 = r8/0/1 * r29/0/1
-   125  016204038801e011                         mac 1x2 r15 = lgti 16/0/1 * r14/0/1 neg=0 aone
-   126  0001e01000202300                         mac 1x1 exp2 r1 = r15 * one
-   127  0000201000003804                         mac 1x1 r1 = r1 * one maskf f1
-   128  0103c4100003e001                         mac 1x2 r31 = r30/0/1 * one aone
-   129  0203a40208218200                         mac 1x3 log2 r12 = r29/0/1 * r8/0/1
-   130  0203a4074821c200                         mac 1x3 log2 r14 = r29/0/1 * r29/0/1
-   131  0203a40208000000                         mac 1x3 r0 = r29/0/1 * r8/0/1
-   132  035e14030822e360                         mac 1x4 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1,2
-   133  0000600040020400                         mac 1x1 r16 = r3 * r1 max0
-   134  0002001000600000                         mac 1x1 flag0 = r16 * one
-   135  085c80804000a000                         mac 3x1 r5 = lgt 228/1 * r1
-   136  00020002c0036000                         mac 1x1 r27 = r16 * r11
-   137  0860008141028002                         mac 3x1 r20 = lgti 0/1 * r5/1 acc
-   138  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
-   139  1700000000000093                         bntwo positional_done
-   140  0000001000218210                         mac 1x1 log2 r12 = r0 * one neg=0
-   141  035e140308204360                         mac 1x4 exp2 r2 = lgt 240/0/5 * r12/0/1 neg=1,2
-   142  0000600040020410                         mac 1x1 r16 = r3 * r1 max0 neg=0
-   143  0002001000600004                         mac 1x1 flag1 = r16 * one
-   144  00020002c0038000                         mac 1x1 r28 = r16 * r11
-   145  0860008141022002                         mac 3x1 r17 = lgti 0/1 * r5/1 acc
-   146  0863008080023806                         mac 3x1 r17 = lgti 24/1 * r2 maskf acc f1
-   147  1a00000000000000  positional_done        ret
-   148  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
-   149  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
-   150  0ca1009000010000                         mac 4x1 r8 = curmv 8/1 * one
-   151  0ca1809000018000                         mac 4x1 r12 = curmv 12/1 * one
-   152  1800000000000000                         clrs
-   153  0fc010a008001000                         mac 4x4 none = curp 0/1/4^16 * r0/0/1 nscan
-   154  0fc010a108001000                         mac 4x4 none = curp 0/1/4^16 * r4/0/1 nscan
-   155  0fc010a208001000                         mac 4x4 none = curp 0/1/4^16 * r8/0/1 nscan
-   156  0fc010a308001000                         mac 4x4 none = curp 0/1/4^16 * r12/0/1 nscan
-   157  0fc010a008845400                         mac 4x4 mtx 34 = curp 0/1/4^16 * r0/0/1 nwrite
-   158  0fc010a10884d400                         mac 4x4 mtx 38 = curp 0/1/4^16 * r4/0/1 nwrite
-   159  0fc010a208855400                         mac 4x4 mtx 42 = curp 0/1/4^16 * r8/0/1 nwrite
-   160  0fc010a30885d400                         mac 4x4 mtx 46 = curp 0/1/4^16 * r12/0/1 nwrite
-   161  03c010a008021400                         mac 1x4 r16 = curp 0/1/4^16 * r0/0/1 nwrite
-   162  00a0002400865c00                         mac 1x1 mtx 50 = curmv 0^16 * r16 expw
-   163  0c24a21000eaa000                         mac 4x1 scr 85 = mtx 37/4 * one
-   164  00a0002400ecbc00                         mac 1x1 scr 101 = curmv 0^16 * r16 expw
-   165  1800000000000000                         clrs
-   166  0900840208001008                         mac 3x2 none = r4/0/1 * r8/0/1 nscan cross
-   167  0901040008001008                         mac 3x2 none = r8/0/1 * r0/0/1 nscan cross
-   168  0900040108001008                         mac 3x2 none = r0/0/1 * r4/0/1 nscan cross
-   169  0900840208021408                         mac 3x2 r16 = r4/0/1 * r8/0/1 nwrite cross
-   170  0901040008027408                         mac 3x2 r19 = r8/0/1 * r0/0/1 nwrite cross
-   171  090004010802d408                         mac 3x2 r22 = r0/0/1 * r4/0/1 nwrite cross
-   172  02a0042408232000                         mac 1x3 rcp r25 = curmv 0/0/1^16 * r16/0/1
-   173  1800000000000000                         clrs
-   174  0103200640001000                         mac 1x2 none = r25 * r25 nscan
-   175  08020086409dd400                         mac 3x1 mtx 238 = r16/1 * r25 nwrite
-   176  08026086409e3400                         mac 3x1 mtx 241 = r19/1 * r25 nwrite
-   177  0802c086409e9400                         mac 3x1 mtx 244 = r22/1 * r25 nwrite
-   178  0000001000234001                         mac 1x1 rcp r26 = one * one
-   179  00034010009efc00                         mac 1x1 mtx 247 = r26 * one expw
-   180  1a00000000000000                         ret
-   181  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
-   182  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
-   183  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
-   184  085c009000018000                         mac 3x1 r12 = lgt 224/1 * one
-   185  085e208001018002                         mac 3x1 r12 = lgt 241/1 * r0/1 acc
-   186  0000e0100001e000                         mac 1x1 r15 = r7 * one
-   187  000000100002e001                         mac 1x1 r23 = one * one
-   188  14000000000000d1                         loop prepare_done
-   189  0860608101c2a000  prepare_light          mac 3x1 lgti 21 = lgti 3/1 * r4/1
-   190  0860c08201c30000                         mac 3x1 lgti 24 = lgti 6/1 * r8/1
-   191  16000000000000c7                         bdir prepare_directional
-   192  0061801000220000                         mac 1x1 rcp r16 = lgti 12 * one
-   193  0861208400c12000                         mac 3x1 lgti 9 = lgti 9/1 * r16
-   194  0000001000c18001                         mac 1x1 lgti 12 = one * one
-   195  0161841000600005                         mac 1x2 flag1 = lgti 12/0/1 * one aone
-   196  0062201000c23804                         mac 1x1 lgti 17 = lgti 17 * one maskf f1
-   197  15000000000000bd                         endl prepare_light
-   198  13000000000000d1                         jmp prepare_done
-   199  0860008001018002  prepare_directional    mac 3x1 r12 = lgti 0/1 * r0/1 acc
-   200  0861209000020000                         mac 3x1 r16 = lgti 9/1 * one
-   201  0202040408226100                         mac 1x3 rsq r19 = r16/0/1 * r16/0/1
-   202  08020084c0028000                         mac 3x1 r20 = r16/1 * r19
-   203  0a3dc5c508c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
-   204  0102c4100002c000                         mac 1x2 r22 = r22/0/1 * one
-   205  0202840508230100                         mac 1x3 rsq r24 = r20/0/1 * r20/0/1
-   206  0802808600028000                         mac 3x1 r20 = r20/1 * r24
-   207  0a3dc5c508c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
-   208  15000000000000bd                         endl prepare_light
-   209  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
-   210  0102e01000232000                         mac 1x2 rcp r25 = r23 * one
-   211  005e000640bea000                         mac 1x1 lgt 245 = lgt 240 * r25
-   212  005e000640bf4000                         mac 1x1 lgt 250 = lgt 240 * r25
-   213  0003201000bf6000                         mac 1x1 lgt 251 = r25 * one
-   214  0000001000bfe001                         mac 1x1 lgt 255 = one * one
-   215  1a00000000000000                         ret
+    78  0262440908218200  directional            mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+    79  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
+    80  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
+    81  0002001000600000                         mac 1x1 flag0 = r16 * one
+    82  00020002c0036000                         mac 1x1 r27 = r16 * r11
+    83  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+    84  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+    85  170000000000005c                         bntwo directional_done
+    86  0262440908218270  directional_back       mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
+    87  0261c40908020470                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
+    88  0002001000600004                         mac 1x1 flag1 = r16 * one
+    89  00020002c0038000                         mac 1x1 r28 = r16 * r11
+    90  015e14030823a320                         mac 1x2 exp2 r29 = lgt 240/0/5 * r12/0/1 neg=1
+    91  0863008740023806                         mac 3x1 r17 = lgti 24/1 * r29 maskf acc f1
+    92  1a00000000000000  directional_done       ret
+    93  085ec09000022000  directional_back_first mac 3x1 r17 = lgt 246/1 * one
+    94  1300000000000056                         jmp directional_back
+    95  086120900000a000  positional             mac 3x1 r5 = lgti 9/1 * one
+    96  0ba010a80800a0f2                         mac 3x4 r5 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
+    97  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
+    98  0200a40148208100                         mac 1x3 rsq r4 = r5/0/1 * r5/0/1
+    99  0800a0810003a000                         mac 3x1 r29 = r5/1 * r4
+   100  0200a40748000000                         mac 1x3 r0 = r5/0/1 * r29/0/1
+   101  0062401000002000                         mac 1x1 r1 = lgti 18 * one
+   102  0162641800004000                         mac 1x2 r2 = lgti 19/0/1 * onereg r0
+   103  010024180021c200                         mac 1x2 log2 r14 = r1/0/1 * onereg r0
+   104  0361a41f486004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r29/0/1 max0 neg=0,1,2,3
+   105  0261c4074821e270                         mac 1x3 log2 r15 = lgti 14/0/1 * r29/0/1 neg=0,1,2
+   106  0201040748006000                         mac 1x3 r3 = r8/0/1 * r29/0/1
+   107  016204038801e011                         mac 1x2 r15 = lgti 16/0/1 * r14/0/1 neg=0 aone
+   108  0001e01000202300                         mac 1x1 exp2 r1 = r15 * one
+   109  0000201000003804                         mac 1x1 r1 = r1 * one maskf f1
+   110  0103c4100003e001                         mac 1x2 r31 = r30/0/1 * one aone
+   111  0203a40208218200                         mac 1x3 log2 r12 = r29/0/1 * r8/0/1
+   112  0203a4074821c200                         mac 1x3 log2 r14 = r29/0/1 * r29/0/1
+   113  0203a40208000000                         mac 1x3 r0 = r29/0/1 * r8/0/1
+   114  035e14030822e360                         mac 1x4 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1,2
+   115  0000600040020400                         mac 1x1 r16 = r3 * r1 max0
+   116  0002001000600000                         mac 1x1 flag0 = r16 * one
+   117  085c80804000a000                         mac 3x1 r5 = lgt 228/1 * r1
+   118  00020002c0036000                         mac 1x1 r27 = r16 * r11
+   119  0860008141028002                         mac 3x1 r20 = lgti 0/1 * r5/1 acc
+   120  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+   121  1700000000000081                         bntwo positional_done
+   122  0000001000218210                         mac 1x1 log2 r12 = r0 * one neg=0
+   123  035e140308204360                         mac 1x4 exp2 r2 = lgt 240/0/5 * r12/0/1 neg=1,2
+   124  0000600040020410                         mac 1x1 r16 = r3 * r1 max0 neg=0
+   125  0002001000600004                         mac 1x1 flag1 = r16 * one
+   126  00020002c0038000                         mac 1x1 r28 = r16 * r11
+   127  0860008141022002                         mac 3x1 r17 = lgti 0/1 * r5/1 acc
+   128  0863008080023806                         mac 3x1 r17 = lgti 24/1 * r2 maskf acc f1
+   129  1a00000000000000  positional_done        ret
+   130  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
+   131  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
+   132  0ca1009000010000                         mac 4x1 r8 = curmv 8/1 * one
+   133  0ca1809000018000                         mac 4x1 r12 = curmv 12/1 * one
+   134  1800000000000000                         clrs
+   135  0fc010a008001000                         mac 4x4 none = curp 0/1/4^16 * r0/0/1 nscan
+   136  0fc010a108001000                         mac 4x4 none = curp 0/1/4^16 * r4/0/1 nscan
+   137  0fc010a208001000                         mac 4x4 none = curp 0/1/4^16 * r8/0/1 nscan
+   138  0fc010a308001000                         mac 4x4 none = curp 0/1/4^16 * r12/0/1 nscan
+   139  0fc010a008845400                         mac 4x4 mtx 34 = curp 0/1/4^16 * r0/0/1 nwrite
+   140  0fc010a10884d400                         mac 4x4 mtx 38 = curp 0/1/4^16 * r4/0/1 nwrite
+   141  0fc010a208855400                         mac 4x4 mtx 42 = curp 0/1/4^16 * r8/0/1 nwrite
+   142  0fc010a30885d400                         mac 4x4 mtx 46 = curp 0/1/4^16 * r12/0/1 nwrite
+   143  03c010a008021400                         mac 1x4 r16 = curp 0/1/4^16 * r0/0/1 nwrite
+   144  00a0002400865c00                         mac 1x1 mtx 50 = curmv 0^16 * r16 expw
+   145  0c24a21000eaa000                         mac 4x1 scr 85 = mtx 37/4 * one
+   146  00a0002400ecbc00                         mac 1x1 scr 101 = curmv 0^16 * r16 expw
+   147  1800000000000000                         clrs
+   148  0900840208001008                         mac 3x2 none = r4/0/1 * r8/0/1 nscan cross
+   149  0901040008001008                         mac 3x2 none = r8/0/1 * r0/0/1 nscan cross
+   150  0900040108001008                         mac 3x2 none = r0/0/1 * r4/0/1 nscan cross
+   151  0900840208021408                         mac 3x2 r16 = r4/0/1 * r8/0/1 nwrite cross
+   152  0901040008027408                         mac 3x2 r19 = r8/0/1 * r0/0/1 nwrite cross
+   153  090004010802d408                         mac 3x2 r22 = r0/0/1 * r4/0/1 nwrite cross
+   154  02a0042408232000                         mac 1x3 rcp r25 = curmv 0/0/1^16 * r16/0/1
+   155  1800000000000000                         clrs
+   156  0103200640001000                         mac 1x2 none = r25 * r25 nscan
+   157  08020086409dd400                         mac 3x1 mtx 238 = r16/1 * r25 nwrite
+   158  08026086409e3400                         mac 3x1 mtx 241 = r19/1 * r25 nwrite
+   159  0802c086409e9400                         mac 3x1 mtx 244 = r22/1 * r25 nwrite
+   160  0000001000234001                         mac 1x1 rcp r26 = one * one
+   161  00034010009efc00                         mac 1x1 mtx 247 = r26 * one expw
+   162  1a00000000000000                         ret
+   163  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
+   164  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
+   165  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
+   166  085c009000018000                         mac 3x1 r12 = lgt 224/1 * one
+   167  085e208001018002                         mac 3x1 r12 = lgt 241/1 * r0/1 acc
+   168  0000e0100001e000                         mac 1x1 r15 = r7 * one
+   169  000000100002e001                         mac 1x1 r23 = one * one
+   170  14000000000000bf                         loop prepare_done
+   171  0860608101c2a000  prepare_light          mac 3x1 lgti 21 = lgti 3/1 * r4/1
+   172  0860c08201c30000                         mac 3x1 lgti 24 = lgti 6/1 * r8/1
+   173  16000000000000b5                         bdir prepare_directional
+   174  0061801000220000                         mac 1x1 rcp r16 = lgti 12 * one
+   175  0861208400c12000                         mac 3x1 lgti 9 = lgti 9/1 * r16
+   176  0000001000c18001                         mac 1x1 lgti 12 = one * one
+   177  0161841000600005                         mac 1x2 flag1 = lgti 12/0/1 * one aone
+   178  0062201000c23804                         mac 1x1 lgti 17 = lgti 17 * one maskf f1
+   179  15000000000000ab                         endl prepare_light
+   180  13000000000000bf                         jmp prepare_done
+   181  0860008001018002  prepare_directional    mac 3x1 r12 = lgti 0/1 * r0/1 acc
+   182  0861209000020000                         mac 3x1 r16 = lgti 9/1 * one
+   183  0202040408226100                         mac 1x3 rsq r19 = r16/0/1 * r16/0/1
+   184  08020084c0028000                         mac 3x1 r20 = r16/1 * r19
+   185  0a3dc5c508c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
+   186  0102c4100002c000                         mac 1x2 r22 = r22/0/1 * one
+   187  0202840508230100                         mac 1x3 rsq r24 = r20/0/1 * r20/0/1
+   188  0802808600028000                         mac 3x1 r20 = r20/1 * r24
+   189  0a3dc5c508c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
+   190  15000000000000ab                         endl prepare_light
+   191  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
+   192  0102e01000232000                         mac 1x2 rcp r25 = r23 * one
+   193  005e000640bea000                         mac 1x1 lgt 245 = lgt 240 * r25
+   194  005e000640bf4000                         mac 1x1 lgt 250 = lgt 240 * r25
+   195  0003201000bf6000                         mac 1x1 lgt 251 = r25 * one
+   196  0000001000bfe001                         mac 1x1 lgt 255 = one * one
+   197  1a00000000000000                         ret
 
 Accuracy
 ========
@@ -634,8 +635,10 @@ ten runs, at the worst of the four phases of the Newton unit's priority.
 ``tnl_sequencer`` and ``tnl_newton`` in Verilator, with lanes that release
 registers and send Newton requests at W1 and a formatter that stays busy 4
 cycles per hand-over, and compares the hand-over interval with the model. Both
-give 80 cycles for ``lit`` and 43 for ``unlit``. Run with a ROM module that is
-out of date, the script reports 89 cycles for ``lit`` and fails.
+give 78 cycles for ``lit`` and 43 for ``unlit``. The throughput path calls no
+routine, so this script does not notice a ROM module that is out of date.
+``tests/ucode/test_asm.py`` compares the committed module with a fresh one
+instead.
 
 The table gives the issue cycles of each micro-instruction of one pair in the
 steady state, counted from the pair's first issue, with its word address. The
@@ -644,33 +647,43 @@ take no issue cycle.
 
 .. code-block:: text
 
-   0-2       78  mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
-   3-12      79  mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
-   13-17     80  mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
-   18        81  mac 1x1 fmt 11 = lgt 249 * one clamp01
-   19-21     82  mac 1x3 log2 r13 = r8/0/1 * r8/0/1
-   22-38     83  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-   40        84  mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
-   41-42     85  mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
-   43-45     86  mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-   46-48     87  mac 3x1 r5 = r0/1 * r4
-   49-51     88  mac 3x1 r24 = lgti 21/1 * one
-   52-57     89  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
-   58-60     90  mac 3x1 r20 = lgt 246/1 * one
-   61        91  mac 1x1 flag0 = r16 * one
-   63        92  mac 1x1 r27 = r16 * r11
-   64-66     93  mac 3x1 r20 = lgti 24/1 * r23 maskf acc
-   67-70     94  mac 4x1 fmt 0 = r0/1 * one
-   71-76     28  mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
-   77        29  emit
+   0-2       23  mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+   3-12      24  mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
+   13-17     25  mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+   18        26  mac 1x1 fmt 11 = lgt 249 * one clamp01
+   19-21     27  mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+   22-38     28  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+   39        29  mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
+   40-41     30  mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+   42-44     31  mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
+   45-47     32  mac 3x1 r5 = r0/1 * r4
+   48-50     33  mac 3x1 r24 = lgti 21/1 * one
+   51-56     34  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+   57-59     35  mac 3x1 r20 = lgt 246/1 * one
+   60        36  mac 1x1 flag0 = r16 * one
+   62        37  mac 1x1 r27 = r16 * r11
+   63-65     38  mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+   66-69     39  mac 4x1 fmt 0 = r0/1 * one
+   70-75     44  mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+   76        45  emit
 
-The pair takes 80 cycles (40 per vertex), which meets the goal of 80. A
-shininess of 128 gives the same figure. Of the 80 cycles, 75 issue MAC cycles
-and exponent reads and one the EMIT, 2 are bubbles (cycle 39 waits for
-``log2(n.n)`` and cycle 62 for ``1/|n|``), and END and the fetch restart take
-the last 2. The pair is therefore bound by the work it issues, but its longest
-chain (``n``, ``log2(n.n)``, EXP2, the specular accumulation and the clamp) is
-nearly as long. Removing six cycles of work gains only two (see below).
+The pair takes 78 cycles (39 per vertex), against the goal of 80. A shininess
+of 128 gives the same figure. Of the 78 cycles, 75 issue MAC cycles and
+exponent reads and one the EMIT, cycle 61 is a bubble (the diffuse factor waits
+for ``1/|n|``), and the END takes the last cycle in the control stage. The pair
+is therefore bound by the work it issues, but its longest chain (``n``,
+``log2(n.n)``, EXP2, the diffuse factor and the clamp) is nearly as long. The
+top-level bench measures the same 78 cycles for every pair of the throughput
+run, 39.00 cycles per vertex, because the sequencer starts the next job's
+program before the last pair of a buffer ends (see the Sequencer document).
+
+The flow words decide the pair boundary. While the final clamp issues, the EMIT
+and the END wait in the fetch queue and hold two of its three places, so the
+words at the start of the next pair are read one at a time, two cycles apart.
+When this sequence was a ROM routine, the next pair reached its first MAC
+through LOOP, BDIR and a CALL, and the pair ended through a RET, which cost two
+issue cycles per pair (80 cycles). Written out in the store, it is reached
+through LOOP and BDIR alone. The price is 16 store words.
 
 Two rules shaped the order. The lane takes at most two Newton operations in
 flight, and the pair needs five (``log2 n.H``, ``log2 n.n``, 1/w, ``1/|n|`` and
@@ -688,13 +701,13 @@ coordinates and the colour set-up fill the EXP2 wait.
      - Now
    * - One directional light (throughput case)
      - 88
-     - 80
+     - 78
    * - The same, two-sided
      - 136
-     - 136
+     - 134
    * - Two directional lights
      - 146
-     - 132
+     - 130
    * - One positional light, or one spot
      - 249
      - 239
@@ -713,14 +726,15 @@ ROM, placed in the ROM for this comparison. The estimator of that time gave
 97 cycles for them, because it charged every CTRL word an issue cycle and used
 Newton latencies of 18 and 14 cycles.
 
-We also measured two changes of the instruction set with the model, each with
-``directional_first`` reordered to suit it, and neither gains enough to
-propose. Three Newton operations in flight per lane give 79 cycles
-(``--newton-slots 3``). Accumulation into a staging slot (``acc`` with an FMT
+Two changes of the instruction set were measured with the model against the
+earlier 80-cycle schedule, each with the sequence reordered to suit it, and
+neither gained enough to propose. Three Newton operations in flight per lane
+gave 79 cycles. Accumulation into a staging slot (``acc`` with an FMT
 destination, the slot taking ``mode(slot + result)``), which would drop the
-front registers, the copy of the diffuse product and the final clamp, gives 78.
-Both together give 76.7. The pair stays bound by its own MAC cycles and by the
-chain through two dependent Newton operations.
+front registers, the copy of the diffuse product and the final clamp, gave 78,
+and both together 76.7. With the present schedule a third Newton slot gains
+nothing (``--newton-slots 3`` gives 78). The pair stays bound by its own MAC
+cycles and by the chain through two dependent Newton operations.
 
 Known limits
 ============
@@ -733,5 +747,5 @@ Known limits
 * A P x MV element whose four products all come close to 2^62 saturates the
   64-bit accumulator. Only host matrices normalized to 31 bits in both factors
   can reach it.
-* The cycle figures assume a formatter that reads a pair's staging registers in
-  4 cycles. The formatter is not built yet.
+* The cycle figures take the formatter to read a pair's staging registers in 4
+  cycles, which holds for a one-sided pair while the east port drains.

@@ -97,10 +97,11 @@ module tnl_sequencer #(
 
   // fetch
   logic        restart;
-  logic [7:0]  restart_addr;
-  logic [7:0]  run_entry;
-  logic        run_repeat;
-  logic [5:0]  run_count;
+  logic        job_taken;
+  logic        job_vertices;
+  logic        job_waiting;
+  logic [7:0]  job_entry;
+  logic        job_prefetched;
   logic        head_valid;
   logic [63:0] head_word;
   logic [2:0]  head_light;
@@ -109,16 +110,21 @@ module tnl_sequencer #(
   logic [7:0]  rom_addr;
   logic [63:0] rom_rdata;
 
+  assign job_vertices = job_kind == 2'd0;
+  assign job_waiting  = job_valid & job_vertices;
+
   tnl_sequencer_fetch #(
     .STEP (STEP)
   ) u_fetch (
     .clk            (clk),
     .rst_n          (rst_n),
     .restart        (restart),
-    .restart_addr   (restart_addr),
-    .run_entry      (run_entry),
-    .run_repeat     (run_repeat),
-    .run_count      (run_count),
+    .job_taken      (job_taken),
+    .job_waiting    (job_waiting),
+    .job_entry      (job_entry),
+    .job_repeat     (job_vertices),
+    .job_count      (job_count),
+    .job_prefetched (job_prefetched),
     .lighting_en    (lighting_en),
     .light_en       (light_en),
     .light_dir      (light_dir),
@@ -221,10 +227,9 @@ module tnl_sequencer #(
     .p_level             (p_level),
     .entry_table         (entry_table),
     .restart             (restart),
-    .restart_addr        (restart_addr),
-    .run_entry           (run_entry),
-    .run_repeat          (run_repeat),
-    .run_count           (run_count),
+    .job_taken           (job_taken),
+    .job_entry           (job_entry),
+    .job_prefetched      (job_prefetched),
     .head_valid          (head_valid),
     .head_word           (head_word),
     .head_light          (head_light),
@@ -363,7 +368,7 @@ module tnl_sequencer #(
   logic sequencer_busy;
   logic in_flight;
 
-  assign sequencer_busy = job_active | word_valid | slot_valid;
+  assign sequencer_busy = job_active | job_prefetched | word_valid | slot_valid;
   assign in_flight      = pipe_busy | ~newton_idle;
   assign seq_idle       = ~sequencer_busy & ~in_flight & ~emit_pending;
 

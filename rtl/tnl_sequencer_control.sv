@@ -27,10 +27,9 @@ module tnl_sequencer_control #(
 
   // fetch
   output logic        restart,
-  output logic [7:0]  restart_addr,
-  output logic [7:0]  run_entry,
-  output logic        run_repeat,
-  output logic [5:0]  run_count,
+  output logic        job_taken,
+  output logic [7:0]  job_entry,
+  input  logic        job_prefetched,
   input  logic        head_valid,
   input  logic [63:0] head_word,
   input  logic [2:0]  head_light,
@@ -134,14 +133,14 @@ module tnl_sequencer_control #(
   // job state
   logic       run_vertex_job;
   logic       run_buffer;
+  logic [5:0] run_count;
   logic [5:0] vertex;
   logic       accept;
-  logic [7:0] job_entry;
   logic       more_pairs;
 
   assign job_ready  = clk_en & ~job_active;
   assign accept     = job_valid & job_ready;
-  assign run_repeat = run_vertex_job;
+  assign job_taken  = accept;
   assign more_pairs = run_vertex_job & ((7'(vertex) + 7'(STEP)) < 7'(run_count));
 
   always_comb begin
@@ -473,9 +472,15 @@ module tnl_sequencer_control #(
     end
   end
 
-  assign restart      = accept;
-  assign restart_addr = job_entry;
-  assign head_take    = head_valid & (~word_valid | word_done) & ~restart;
+  // The job ends as its last END is taken, so the next job can be accepted while
+  // that END is in the control stage. Words behind it belong to a job that the
+  // fetch started early, and they wait until that job is accepted.
+  logic head_end;
+
+  assign head_end = (head_word[63:60] == OPCODE_CTRL) & (head_word[59:56] == CTRL_END);
+
+  assign restart   = accept & ~job_prefetched;
+  assign head_take = head_valid & (~word_valid | word_done) & ~restart & (job_active | accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,14 +522,12 @@ module tnl_sequencer_control #(
       run_vertex_job <= 1'b0;
       run_buffer     <= 1'b0;
       run_count      <= '0;
-      run_entry      <= '0;
       vertex         <= '0;
     end else if (accept) begin
       job_active     <= 1'b1;
       run_vertex_job <= job_kind == 2'd0;
       run_buffer     <= job_buffer;
       run_count      <= job_count;
-      run_entry      <= job_entry;
       vertex         <= '0;
     end else if (is_ctrl & (ctrl_op == CTRL_END)) begin
       if (more_pairs) begin
@@ -532,6 +535,8 @@ module tnl_sequencer_control #(
       end else begin
         job_active <= 1'b0;
       end
+    end else if (head_take & head_end & ~more_pairs) begin
+      job_active <= 1'b0;
     end
   end
 

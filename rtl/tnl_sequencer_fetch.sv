@@ -4,20 +4,24 @@
 // Program flow depends only on the configuration, the light loop and the
 // return stack, so every branch, CALL and RET is resolved here as its word
 // arrives and is dropped, and each word passed on carries the light it runs for.
+// When a vertex job is already waiting at the last END of a job, the fetch
+// goes on into that job's program instead of stopping.
 module tnl_sequencer_fetch #(
   parameter int STEP = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
 
-  // job start
+  // job on the job port
   input  logic        restart,
-  input  logic [7:0]  restart_addr,
+  input  logic        job_taken,
+  input  logic        job_waiting,
+  input  logic [7:0]  job_entry,
+  input  logic        job_repeat,
+  input  logic [5:0]  job_count,
+  output logic        job_prefetched,
 
-  // running job
-  input  logic [7:0]  run_entry,
-  input  logic        run_repeat,
-  input  logic [5:0]  run_count,
+  // configuration
   input  logic        lighting_en,
   input  logic [7:0]  light_en,
   input  logic [7:0]  light_dir,
@@ -55,6 +59,9 @@ module tnl_sequencer_fetch #(
 
   logic        fetch_on;
   logic [7:0]  fetch_pc;
+  logic [7:0]  run_entry;
+  logic        run_repeat;
+  logic [5:0]  run_count;
   logic [5:0]  fetch_vertex;
   logic [2:0]  fetch_light;
   logic        read_d1;
@@ -107,6 +114,8 @@ module tnl_sequencer_fetch #(
   logic        flow;
   logic        taken;
   logic        more_pairs;
+  logic        last_end;
+  logic        prefetch;
   logic        redirect;
   logic        halt;
   logic        keep;
@@ -121,6 +130,8 @@ module tnl_sequencer_fetch #(
   assign arrive_call   = arrive_ctrl & (arrive_op == CTRL_CALL);
   assign arrive_return = arrive_ctrl & (arrive_op == CTRL_RET);
   assign more_pairs    = run_repeat & ((7'(fetch_vertex) + 7'(STEP)) < 7'(run_count));
+  assign last_end      = arrive_end & ~more_pairs;
+  assign prefetch      = last_end & job_waiting & ~job_prefetched;
 
   always_comb begin
     flow  = 1'b0;
@@ -162,7 +173,10 @@ module tnl_sequencer_fetch #(
   // Each candidate is incremented before the select, which keeps the adder off
   // the path from the arriving word to the next fetch address.
   always_comb begin
-    if (!flow) begin
+    if (prefetch) begin
+      redirect_addr = job_entry;
+      redirect_next = job_entry + 8'd1;
+    end else if (!flow) begin
       redirect_addr = run_entry;
       redirect_next = run_entry + 8'd1;
     end else if (arrive_op == CTRL_RET) begin
@@ -174,8 +188,8 @@ module tnl_sequencer_fetch #(
     end
   end
 
-  assign redirect = (flow & taken) | (arrive_end & more_pairs);
-  assign halt     = arrive_end & ~more_pairs;
+  assign redirect = (flow & taken) | (arrive_end & more_pairs) | prefetch;
+  assign halt     = last_end & ~prefetch;
   assign keep     = arrive & ~flow;
 
   // return stack
@@ -217,8 +231,8 @@ module tnl_sequencer_fetch #(
 
   always_comb begin
     if (restart) begin
-      read_addr = restart_addr;
-      read_next = restart_addr + 8'd1;
+      read_addr = job_entry;
+      read_next = job_entry + 8'd1;
     end else if (redirect) begin
       read_addr = redirect_addr;
       read_next = redirect_next;
@@ -260,7 +274,7 @@ module tnl_sequencer_fetch #(
       if (keep_d1) begin
         word_addr_d2 <= word_addr_d1;
       end
-      if (restart) begin
+      if (restart | prefetch) begin
         fetch_vertex <= '0;
       end else if (arrive_end & more_pairs) begin
         fetch_vertex <= fetch_vertex + 6'(STEP);
@@ -271,6 +285,27 @@ module tnl_sequencer_fetch #(
         fetch_light <= first_light;
       end else if (arrive_ctrl & (arrive_op == CTRL_ENDL) & taken) begin
         fetch_light <= next_light;
+      end
+    end
+  end
+
+  // job as the fetch sees it, which runs ahead of the control stage's own copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_entry      <= '0;
+      run_repeat     <= 1'b0;
+      run_count      <= '0;
+      job_prefetched <= 1'b0;
+    end else begin
+      if (restart | prefetch) begin
+        run_entry  <= job_entry;
+        run_repeat <= job_repeat;
+        run_count  <= job_count;
+      end
+      if (job_taken) begin
+        job_prefetched <= 1'b0;
+      end else if (prefetch) begin
+        job_prefetched <= 1'b1;
       end
     end
   end

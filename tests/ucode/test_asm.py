@@ -14,8 +14,8 @@ BUILD = os.path.join(scenes.ROOT, "build", "ucode")
 ROM_FILE = os.path.join(scenes.ROOT, "rtl", "tnl_sequencer_rom.sv")
 
 # resident set, as listed in doc/microcode.rst
-STORE_USED = 45
-ROM_USED = 152
+STORE_USED = 61
+ROM_USED = 134
 
 
 def source_file(text):

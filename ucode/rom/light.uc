@@ -38,7 +38,7 @@ directional_back:
 directional_done:
     ret
 
-# back colour of the first light, after directional_first
+# back colour of the first light, after lit_first_directional
 directional_back_first:
     mac 3x1 back = lgt 246/1 * one
     jmp directional_back

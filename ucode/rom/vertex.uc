@@ -1,17 +1,12 @@
 .rom
-# Vertex routines: position, per-vertex lighting values, first directional light
+# Vertex routines: position and the per-vertex lighting values
 
 .reg rw 4
 .reg n 8
 .reg rsqn 11
-.reg lgh 12
 .reg lgn 13
-.reg ndl 16
 .reg back 17
 .reg front 20
-.reg sp 23
-.reg dpr 24
-.reg ndlr 27
 
 # clip coordinates to slots 0-3, window coordinates to slots 4-6
 position:
@@ -32,28 +27,4 @@ lit_begin:
     mac 1x1 fmt 11 = lgt 249 * one clamp01
     call position
     mac 1x1 exp2 rsqn = lgt 251 * lgn neg=0
-    ret
-
-# The first light of a vertex, when it is directional, together with the
-# per-vertex work of lit_begin and the position. The order is a schedule: the
-# position transform fills the LOG2 and EXP2 waits. The diffuse term is left
-# pending in dpr and ndlr for the final clamp.
-directional_first:
-    mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1
-    mac 3x3 n = mtx 238/1/3^9 * ivb 4/0/1
-    mac 1x4 rcp rw = scr 85/0/1^16 * ivb 0/0/1
-    mac 1x1 fmt 11 = lgt 249 * one clamp01
-    mac 1x3 log2 lgn = n/0/1 * n/0/1
-    mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    mac 1x1 exp2 rsqn = lgt 251 * lgn neg=0
-    mac 1x2 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1
-    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0
-    mac 3x1 r5 = r0/1 * rw
-    mac 3x1 dpr = lgti 21/1 * one
-    mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
-    mac 3x1 front = lgt 246/1 * one
-    mac 1x1 flag0 = ndl * one
-    mac 1x1 ndlr = ndl * rsqn
-    mac 3x1 front = lgti 24/1 * sp maskf acc
-    mac 4x1 fmt 0 = r0/1 * one
     ret
