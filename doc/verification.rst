@@ -34,7 +34,13 @@ the edges of both clocks, so no outcome depends on the simulator's event order.
 
 A reset that a run applies later holds its pin low for a given number of rising
 edges of both clocks. The minimum of the reset section is three of each, which
-is what the runs use unless they say otherwise.
+is what the runs use unless they say otherwise. The pin is then released a
+fixed fraction of a period later, or, for the phase sweeps, a given time after a
+rising edge of the other side's clock.
+
+``test_mode`` is a bench signal that the stimulus can raise between resets.
+``scan_en`` and ``scan_in`` stay low, so with ``test_mode`` high the engine is
+in capture mode, where only the reset synchronizers are bypassed.
 
 Packet driver
 -------------
@@ -91,14 +97,17 @@ The bench also fails a run in these cases:
 * ``pkt_ready`` is high at a fabric edge during a fabric reset, or after the
   fourth fabric edge of a core reset.
 * ``pkt_ready`` is still low 16 fabric cycles after the later pin was released.
+* ``pkt_ready`` comes back outside the recovery window of a reset of one pin
+  (see Recovery windows).
+* A gated clock rises away from a rising edge of its root clock.
 
 During the power-up reset the first edge of each clock is not judged. A flop
 whose reset input starts at 0 sees no falling edge and resets only at its first
 clock edge, and the bench must not blame the design for the value it held
 before that.
 
-SRAM enable counting
---------------------
+SRAM enable and clock-gate counting
+-----------------------------------
 
 The bench contains its own models of the three kit macros in use
 (``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
@@ -111,12 +120,26 @@ counter of ``tnl_tb_pkg`` chosen by its instance path (``%m`` contains
 bound to each of the eleven macro instances, so a build with other models cannot
 pass silently.
 
-The stimulus can take a snapshot of the counters and later require that no
-SRAM was enabled, that no light bank was enabled, or that a given set of SRAMs
-was enabled since the snapshot.
-
 ``tb/sg13g2_slgcp_1.sv`` models the kit's clock gate. Its latch is open while
-``CLK`` is low, and ``GCLK`` is ``CLK`` and the latched ``GATE | SCE``.
+``CLK`` is low, and ``GCLK`` is ``CLK`` and the latched ``GATE | SCE``. The model
+counts the rising edges of ``GCLK`` in the same way, one counter for each of the
+six root gates (``u_cg_decoder`` to ``u_cg_formatter``) and each of the eight
+FIFO entry gates (``g_entry[0]`` to ``g_entry[7]``). The clock generators note
+the time of every rising edge just before they raise the clock, and the model
+counts a ``GCLK`` edge that does not fall at that time on its root clock
+(``core_clk`` for the root gates, ``fabric_clk`` for the entries). Any such
+edge fails the run at the end. A gate fed from the wrong clock or the wrong
+edge is caught this way, even where the data it clocks comes out right.
+
+A gate-level simulation takes the cell from Liberty, so no model registers and
+the bench prints that the pulses are not counted. The gate checks are then left
+out and nothing else changes. With the bench model, exactly one model must be
+bound to each of the fourteen instances.
+
+The stimulus can take a snapshot of the counters and later require that no
+SRAM was enabled and no gate pulsed, that no light bank was enabled, that a
+given set of SRAMs was enabled and a given set of gates pulsed, or that only a
+given set of SRAMs was enabled since the snapshot.
 
 Watchdogs
 ---------
@@ -151,7 +174,8 @@ engine sends out, in order. It holds the decoder's state and two
   and packs the staging slots of each vertex into beats as the interface
   describes, clip code included.
 * Programs run from the loaded store followed by the routine ROM, both taken
-  from the assembler.
+  from the assembler. A store image that the host loads in place of the
+  resident one runs the same way, entry table included.
 
 A new model starts with every bank word undefined (``None``), and the generator
 starts a new model for each segment after a core reset. A program that reads a
@@ -189,9 +213,11 @@ stimulus line is an op (bits 79:72), an argument (71:64) and data (63:0).
      - data: expected entry that the checker must reach
    * - 05
      - RESET
-     - argument: 1 core, 2 fabric, 3 both, 4 between beats, 8 fabric first;
-       data: word position (7:0), delay in ps (23:8), core edges (31:24),
-       fabric edges (39:32), skew between the pins in ps (55:40)
+     - argument: 1 core, 2 fabric, 3 both, 4 between beats, 8 fabric first,
+       16 release after the other clock; data: word position (7:0), delay in
+       ps (23:8), core edges (31:24), fabric edges (39:32), skew between the
+       pins in ps (55:40), release after the other clock's edge in 100 ps
+       (63:56)
    * - 06
      - SEGMENT
      - start of the reload after a core reset
@@ -201,8 +227,13 @@ stimulus line is an op (bits 79:72), an argument (71:64) and data (63:0).
        probability of high in 1/256 (39:32)
    * - 08
      - ENABLES
-     - argument: 0 snapshot, 1 none, 2 no light bank, 3 the SRAMs whose bits
-       are set in data (bit order of ``tnl_tb_pkg``)
+     - argument: 0 snapshot, 1 no SRAM and no gate, 2 no light bank, 3 the
+       SRAMs and gates whose bits are set in data, 4 only the SRAMs whose bits
+       are set; data: SRAMs (10:0) and gates (29:16), in the order of
+       ``tnl_tb_pkg``
+   * - 09
+     - TEST
+     - argument: the new ``test_mode``, changed only while both pins are high
    * - FF
      - END
      - end of the stimulus
@@ -231,7 +262,8 @@ Runs
        eight lights and the material. The vertices are sent back to back, so
        the engine sets the pace. ``FIGURE window_start_ns`` and
        ``FIGURE window_end_ns`` mark the second frame's output for the power
-       window, and every SRAM but the scratch banks must be enabled.
+       window. Every SRAM but the scratch banks must be enabled, and every
+       root gate and FIFO entry gate must pulse.
      - R3, D1
    * - ``test=throughput``
      - One directional light and a material with specular colour and
@@ -243,8 +275,10 @@ Runs
      - R1
    * - ``test=idle``
      - Clocks running and no packets for 2,000 core cycles after reset, then a
-       short burst of work and a second idle window. No SRAM may be enabled in
-       either window.
+       short burst of work and a second idle window. No SRAM may be enabled and
+       no root or entry gate may pulse in either window. The first window
+       starts 20 core cycles after the reset and the second 100 cycles after
+       the last beat, when every enable has fallen.
      - D2
    * - ``test=transform``
      - The workload's frames with lighting off, still carrying the light and
@@ -265,7 +299,8 @@ Runs
        level, lit by a directional and a positional light (lighting off for two
        levels), a push at the top, pops back to level 0 with vertices at each
        level, a pop at level 0, and the projection stack with a push at the top
-       and a pop at the bottom.
+       and a pop at the bottom. The push from level 11 to 12, with the engine
+       otherwise idle, may enable the scratch banks only.
      - R2
    * - ``test=exponents``
      - Shininess 0, 0.5, 10.3 and 128 with n.h of exactly 1 and of 0, and spot
@@ -276,7 +311,9 @@ Runs
      - Clip-code edges at x, y and z equal to w and -w and one LSB either side,
        w of 0, negative, one LSB and 32767, x = 900 with w = 1000, colours
        outside 0 to 1, a modelview that saturates the eye coordinates, zero,
-       tiny and huge normals, and a positional light 300 units away.
+       tiny and huge normals, and a positional light 300 units away. Then the
+       register test below, the resident store loaded again and three lit
+       vertices.
      - P1
    * - ``test=backpressure``
      - Random ``vtx_ready``, one-cycle toggling, long low bursts, and
@@ -294,11 +331,16 @@ Runs
    * - ``test=reset_fabric``
      - Fabric resets at each word position of a vertex packet, each at six
        delays from a quarter cycle to about 2.8 fabric cycles after the word,
-       with traffic running, and one reset of 25 fabric cycles.
+       with traffic running, and one reset of 25 fabric cycles. Then seven
+       fabric resets released 0.4 to 6.4 ns after a ``core_clk`` edge, in
+       steps of 1 ns.
      - R10
    * - ``test=reset_both``
      - Both resets at the minimum length, together, the core first or the
-       fabric side first, with skews of 0 to 30 ns.
+       fabric side first, with skews of 0 to 30 ns. Then ten core resets
+       released 0.4 to 9.4 ns after a ``fabric_clk`` edge, in steps of 1 ns.
+       In the capture-mode phase that follows, four fabric and four core
+       resets with ``test_mode`` high are spread over the same phases.
      - P3
 
 Reset runs
@@ -324,6 +366,105 @@ stops if any of them changes another vertex's beats.
 The R9 case takes a vertex start, holds ``vtx_ready`` low and resets the core
 two and five cycles later, while the colour beat waits at the port.
 
+The phase sweeps release a reset at 1 ns steps after an edge of the other
+clock, so the FIFO handshake meets every phase of the crossing. Each sweep
+reset hits a packet in flight. The checker then requires the words after the
+recovery to come out (no vertex may be lost beyond the lossy window, and a
+core reset's reload must produce its whole segment) and no stale word to be
+decoded (every beat must match). The recovery window below is checked for
+every reset.
+
+Recovery windows
+----------------
+
+For a reset of one pin the bench knows when ``pkt_ready`` must come back, not
+only the limit of 16 cycles. We count the fabric edges after the release at
+which ``pkt_ready`` is still low. With ``c1, c2, ...`` and ``f1, f2, ...`` the
+core and fabric edges after the release, a core reset goes like this:
+
+#. The core reset synchronizer releases the core side at ``c2``.
+#. The core handshake's own synchronizers come out of reset showing RUN and a
+   fabric reset, so they need ``c3`` and ``c4`` to fill. The core enters CLEAR
+   at ``c5`` and WAIT at ``c6``.
+#. The fabric side, in CLEAR since the reset, samples the core in CLEAR at the
+   first fabric edge ``e`` at or after ``c5`` and enters WAIT two edges later.
+   Depending on where the release falls in both periods, ``e`` is ``f3``,
+   ``f4`` or ``f5``.
+#. The core samples WAIT at its next edge and enters RUN two core edges later.
+#. The fabric samples RUN at its next edge, which comes 14.3 to 31.4 ns after
+   it entered WAIT, that is two or three fabric cycles at the nominal clocks.
+   ``pkt_ready`` is set two edges later, and the bench sees it high at the
+   edge after that.
+
+So ``pkt_ready`` is low for 6 or 7 edges from ``e`` on, and the count is 9 to
+12. For a fabric reset the fabric side enters CLEAR at ``f5`` and WAIT at
+``f6``, the core sees WAIT and enters RUN, and the count is 10 or 11 in the
+same way. In capture mode the pin releases its own side at once, which takes
+two edges off that side's part. Core resets then need 8 to 11 cycles and fabric
+resets 8 or 9.
+
+.. list-table:: Recovery windows at the nominal clocks, fabric cycles
+   :header-rows: 1
+
+   * - Reset
+     - Functional
+     - ``test_mode`` high
+   * - ``core_rst_n`` alone
+     - 9 to 12
+     - 8 to 11
+   * - ``fabric_rst_n`` alone
+     - 10 or 11
+     - 8 or 9
+   * - both pins
+     - at most 16
+     - at most 16
+
+The windows are exact. ``tests/cases/recovery_windows.py`` models the reset
+synchronizers and both handshake sides edge by edge, and over 5,000 random
+release times and clock phases for each case it prints the windows in the
+table. It also gave the same count as the RTL for each of 1,694 resets that the
+bench applied.
+
+The lower bounds matter as much as the upper ones. A core side that leaves WAIT
+before it has seen the fabric side there, or one that misreads the fabric
+state, gets back to RUN before the fabric side has reached WAIT, and
+``pkt_ready`` is back after 7 or 8 cycles. A reset synchronizer that is not
+bypassed in test mode adds two edges, which only the capture-mode windows can
+see. The windows are checked only at the nominal periods, and the bench says
+so when it runs at another one.
+
+Register test program
+=====================
+
+The host may load any program into the store, and the edges run does so with
+``tests/cases/registers.uc``. Its image, ``tests/cases/registers.hex``, is
+written by ``python3 ucode/asm.py tests/cases/registers.uc -o
+tests/cases/registers.hex`` and committed. The generator stops if the image is
+not that of the source, or if the vertex entry is odd.
+
+The entry table points the unlit and lit entries at word 2 and the derived and
+prepare entries at an END in word 1. The resident image has its unlit program
+at word 1, so a fault that sets bit 0 of the loaded entry table only shows with
+an even entry like this one. The program does the following for each vertex:
+
+#. It writes all 32 registers with distinct positive values formed from the
+   normal and the colour (the values, their squares, sums, differences and
+   products).
+#. It sends two RCP results to r30 and r31 while r0 to r25 hold live values,
+   copies them to exponent 0, and then sends LOG2, RSQ, EXP2 and RCP results
+   to r26 to r29 while r30 and r31 hold theirs.
+#. It passes every register through the multiplier once more, where a wrong
+   exponent changes the value.
+#. It writes one group of registers to the staging slots, picked by a 1.0 in
+   one of x, y, z and w (four terms, three of them multiplied by zero).
+
+With lighting off a vertex shows seven registers, so four vertices per lane
+cover r0 to r19 and r24 to r31. The same eight vertices with two-sided
+lighting add the back colour, which carries r20 to r23. The generator checks
+that the model's registers are all different after each batch. The store is
+then loaded with the resident image again and three lit vertices follow, which
+also run the derived-matrix and light-prepare programs from the reloaded store.
+
 Random start state
 ==================
 
@@ -334,7 +475,7 @@ whatever state the flops and memories start in, and nothing is judged before
 it acts. Every bench variable has an initializer. Our own runs add
 ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` to a build with
 ``--x-initial unique``, which randomizes every flop and memory word of the
-design.
+design. The seed also moves the clock phases.
 
 Precision cases
 ===============
@@ -379,7 +520,9 @@ project root with Verilator, for example::
        rtl/*.sv tb/tnl_tb.sv
    build/bench/obj/Vtnl_tb +test=workload +period_ns=7.142
 
-``+cases=DIR`` reads the case files from another folder.
+``+cases=DIR`` reads the case files from another folder. After a change to
+``tests/cases/registers.uc`` the image must be written again with ``asm.py`` as
+shown above, before the cases.
 
 Each check of the bench and of the generator was seen to fail on a bad input.
 
@@ -404,6 +547,15 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - generator stops
    * - one lane's viewport word changed before a fabric reset
      - generator stops on the loss check
+   * - the workload's snapshot moved after its drain, and the SRAMs taken out
+       of its load check
+     - ``u_cg_decoder never pulsed under load``
+   * - a clock-gate model that does not count, as in a netlist simulation
+     - every run passes and says that pulses are not counted
+   * - one word added to ``tests/cases/registers.hex``
+     - generator stops because the image is not that of its source
+   * - the register test with its vertex entry on word 3
+     - generator stops because the entry must be even
 
 We also ran the bench on eight faults planted in a copy of the RTL. Five made
 runs fail: light ``w`` tested the wrong way, the two-sided flag taken from
@@ -412,13 +564,55 @@ and a matrix packet that leaves the derived matrices as they are. Three passed.
 An ENABLE that no longer marks the light-prepare work stale changes nothing,
 because the derived-matrix program, which such an ENABLE still starts, does
 that work when lighting is on. A clock-gate hold-off of 0 and a formatter
-wake-up without the pending emit only change when the clocks run.
+wake-up without the pending emit only change when the clocks run, and fewer
+gate pulses are allowed.
+
+The gate, recovery, register and copy checks were each seen to catch faults
+planted in a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Outcome
+   * - root enable hold-off that never counts down
+     - ``test=idle``: ``u_cg_decoder`` pulsed 2001 times while idle
+   * - lane wake condition stuck at 1
+     - ``test=idle``: ``u_cg_lane0`` pulsed 2001 times while idle
+   * - test enable of ``u_cg_lane1`` stuck at 1
+     - ``test=idle``: ``u_cg_lane1`` pulsed 2001 times while idle
+   * - FIFO entry 0 gated from an inverted ``fabric_clk``
+     - ``test=idle``: ``g_entry[0]`` rose 19 times away from a rising edge
+   * - core handshake leaving WAIT at once
+     - ``test=reset_core``: 7 cycles after a core reset, 9 to 12 expected
+   * - bit 0 of the core's view of the fabric state stuck at 0
+     - ``test=reset_core``: 7 cycles after a core reset
+   * - fabric reset synchronizer not bypassed in test mode
+     - ``test=reset_both``: 10 cycles after a fabric reset, 8 or 9 expected
+   * - core reset synchronizer not bypassed in test mode
+     - ``test=reset_both``: 12 cycles after a core reset, 8 to 11 expected
+   * - bit 0 of the loaded entry table stuck at 1
+     - ``test=edges``: beat 74 mismatch
+   * - exponent of r30 in lane 0 written by every Newton response
+     - ``test=edges``: beat 75 mismatch
+   * - matrix bank enabled with a copy read from the scratch banks
+     - ``test=stack``: 17 enables of ``u_mtx_bank0``
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. Before these checks the bench caught 20 of 30 and 14 of 20,
+and with them it catches 27 of 30 and 15 of 20. The three survivors of the
+first draw (the ``r1_mac | r1_exp | r1_clr_scan`` enable of ``op_ivb_buf`` in
+``tnl_sequencer_issue.sv``, ``held`` in the formatter port's ``pending``, and
+bit 0 of ``beat`` in the formatter's first beat) were proved equivalent by the
+check while the FIFO entries shared one clock. Its prover does not take the
+entry store with a clock gate per entry, so they now count as survivors.
 
 Results
 =======
 
-All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in under 2 s
-together after a build of about 10 s on four threads.
+All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in 2.5 s
+together after a build of about 13 s on four threads. They also pass in the
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -430,58 +624,58 @@ together after a build of about 10 s on four threads.
    * - ``test=workload``
      - 47,031
      - 56
-     - window 197,094 to 331,735 ns
+     - window 197,097 to 331,738 ns, every gate pulsed
    * - ``test=throughput``
-     - 35,890
+     - 34,920
      - 820
-     - 40.19 cycles per vertex, 40.21 at shininess 128
+     - 39.00 cycles per vertex, 39.00 at shininess 128
    * - ``test=idle``
-     - 5,632
+     - 5,633
      - 7
-     - no SRAM enable in either window
+     - no SRAM enable and no gate pulse in either window
    * - ``test=transform``
      - 46,551
      - 58
      - no light-bank enable with lighting off
    * - ``test=config``
-     - 25,849
+     - 25,799
      - 91
      -
    * - ``test=stack``
-     - 42,688
+     - 42,803
      - 75
-     -
+     - scratch banks alone for the push to level 12
    * - ``test=exponents``
-     - 12,024
+     - 11,977
      - 64
      -
    * - ``test=edges``
-     - 5,996
-     - 37
-     -
+     - 9,556
+     - 56
+     - 16 of them from the register test
    * - ``test=backpressure``
-     - 22,021
+     - 21,586
      - 204
      - output buffer reached 256 beats
    * - ``test=reset_core``
-     - 38,111
+     - 38,027
      - 59
-     - 21 resets, 2 between beats, recovery at most 11 fabric cycles
+     - 21 resets, 2 between beats, recovery 10 or 11 fabric cycles
    * - ``test=reset_fabric``
-     - 41,474
-     - 242
-     - 43 resets, 67 lossy vertices lost
+     - 47,257
+     - 278
+     - 50 resets, 80 lossy vertices lost, recovery 10 or 11 fabric cycles
    * - ``test=reset_both``
-     - 18,350
-     - 20
-     - 8 resets
+     - 47,863
+     - 65
+     - 26 resets; core resets 10 or 11, in test mode 8 to 10 (core) and 8
+       or 9 (fabric) fabric cycles
 
-The throughput is 0.5% over the goal of 40 cycles per vertex.
+The throughput is within the goal of 40 cycles per vertex.
 
-With random initial values, seeds 2, 3, 5, 6 and 8 pass every run, and seeds 1,
-4 and 7 fail every run at the power-up reset. There the synchronized core reset
-starts at 0 and never falls, and the clock control holds every gate enable low
-during the reset. The formatter's clock then never ticks, so its port registers
-keep their random start values. Seed 4 shows ``vtx_valid`` high during the
-reset, and seeds 1 and 7 send a random beat right after it. Gate-level runs from
-a random start can meet the same case.
+Over 100 phase seeds the reset runs all pass and show recoveries of 10 to 12
+cycles for core resets, 10 or 11 for fabric resets, and 8 to 10 and 8 or 9 in
+capture mode. The extremes of 9 cycles (11 in capture mode) need a release
+within 1.4 ns of a fabric edge and a core edge at a matching distance from it,
+which the releases of these runs did not hit. Every run also passes over 30
+phase seeds, and over random initial values with seeds 1 to 10.

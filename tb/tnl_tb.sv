@@ -15,6 +15,7 @@ module tnl_tb;
   localparam logic [7:0] OP_SEGMENT = 8'h06;
   localparam logic [7:0] OP_READY   = 8'h07;
   localparam logic [7:0] OP_ENABLES = 8'h08;
+  localparam logic [7:0] OP_TEST    = 8'h09;
   localparam logic [7:0] OP_END     = 8'hFF;
 
   // expected-entry tags
@@ -29,6 +30,7 @@ module tnl_tb;
   localparam int RESET_FABRIC = 2;
   localparam int RESET_BEATS  = 4;
   localparam int RESET_FABRIC_FIRST = 8;
+  localparam int RESET_ALIGNED = 16;
 
   // vtx_ready modes
   localparam int READY_HIGH   = 0;
@@ -42,10 +44,19 @@ module tnl_tb;
   localparam int COUNT_NONE       = 1;
   localparam int COUNT_NO_LIGHT   = 2;
   localparam int COUNT_ACTIVE     = 3;
+  localparam int COUNT_ONLY       = 4;
+  localparam int GATE_BIT         = 16;
 
   // reset limits
   localparam int CORE_RESET_SEEN_EDGES = 4;
   localparam int RECOVERY_MAX_FABRIC   = 16;
+
+  // Recovery of pkt_ready in fabric edges after the release, for a reset of
+  // the core pin, the fabric pin or both, then the same in test mode. The
+  // windows of one pin are the extremes over every phase of the nominal
+  // clocks. Both pins together are held to the general limit alone.
+  localparam int RECOVERY_LEAST [6] = '{9, 10, 0, 8, 8, 0};
+  localparam int RECOVERY_MOST  [6] = '{12, 11, 16, 11, 9, 16};
 
   localparam int STIM_DEPTH   = 1 << 16;
   localparam int EXPECT_DEPTH = 1 << 16;
@@ -64,6 +75,7 @@ module tnl_tb;
   logic         vtx_valid;
   logic         vtx_ready;
   logic [7:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   moraine_tnl dut (
     .fabric_clk   (fabric_clk),
@@ -76,7 +88,7 @@ module tnl_tb;
     .vtx_data     (vtx_data),
     .vtx_valid    (vtx_valid),
     .vtx_ready    (vtx_ready),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
@@ -136,6 +148,9 @@ module tnl_tb;
     #(fabric_phase);
     forever begin
       #(fabric_period / 2.0);
+      if (!fabric_clk) begin
+        fabric_rise_ns = $realtime;
+      end
       fabric_clk = ~fabric_clk;
     end
   end
@@ -146,6 +161,9 @@ module tnl_tb;
     #(core_phase);
     forever begin
       #(core_period / 2.0);
+      if (!core_clk) begin
+        core_rise_ns = $realtime;
+      end
       core_clk = ~core_clk;
     end
   end
@@ -179,11 +197,17 @@ module tnl_tb;
     end
   endtask
 
-  // enable counters
+  // enable and gate pulse counters
   longint unsigned enable_baseline [SRAM_SLOTS] = '{default: 0};
+  longint unsigned gate_baseline   [GATE_SLOTS] = '{default: 0};
+  bit              gates_counted = 0;
 
   function automatic longint unsigned enables_since(int index);
     return sram_enables[index] - enable_baseline[index];
+  endfunction
+
+  function automatic longint unsigned pulses_since(int index);
+    return gate_pulses[index] - gate_baseline[index];
   endfunction
 
   task automatic check_models_bound();
@@ -197,11 +221,41 @@ module tnl_tb;
     end
   endtask
 
+  // A netlist simulation takes the gate cell from Liberty, so no model
+  // registers and the gate checks are left out rather than failed.
+  task automatic check_gates_bound();
+    gates_counted = gate_model_used();
+    if (!gates_counted) begin
+      $display("tnl_tb: no bench model of sg13g2_slgcp_1 in use, clock-gate pulses not counted");
+      return;
+    end
+    for (int i = 0; i < GATE_OTHER; i++) begin
+      if (gate_instances[i] != 1) begin
+        fail($sformatf("%0d clock-gate models bound as %s, expected 1", gate_instances[i], gate_name(i)));
+      end
+    end
+    if (gate_instances[GATE_OTHER] != 0) begin
+      fail($sformatf("%0d clock-gate models outside the known instances", gate_instances[GATE_OTHER]));
+    end
+  endtask
+
+  task automatic check_gate_edges();
+    for (int i = 0; i < GATE_SLOTS; i++) begin
+      if (gate_off_edge[i] != 0) begin
+        fail($sformatf("%s gated clock rose %0d times away from a rising edge of its root clock",
+                       gate_name(i), gate_off_edge[i]));
+      end
+    end
+  endtask
+
   task automatic enable_action(int action, logic [63:0] required);
     case (action)
       COUNT_START: begin
         for (int i = 0; i < SRAM_SLOTS; i++) begin
           enable_baseline[i] = sram_enables[i];
+        end
+        for (int i = 0; i < GATE_SLOTS; i++) begin
+          gate_baseline[i] = gate_pulses[i];
         end
       end
       COUNT_NONE: begin
@@ -211,6 +265,14 @@ module tnl_tb;
           end
         end
         $display("tnl_tb: no SRAM enabled in the idle window");
+        if (gates_counted) begin
+          for (int i = 0; i < GATE_SLOTS; i++) begin
+            if (pulses_since(i) != 0) begin
+              fail($sformatf("%s pulsed %0d times while idle", gate_name(i), pulses_since(i)));
+            end
+          end
+          $display("tnl_tb: no clock gate pulsed in the idle window");
+        end
       end
       COUNT_NO_LIGHT: begin
         if (enables_since(SRAM_LGT0) != 0 || enables_since(SRAM_LGT1) != 0) begin
@@ -226,6 +288,22 @@ module tnl_tb;
           end
         end
         $display("tnl_tb: SRAM enables present under load");
+        if (gates_counted && required[GATE_BIT +: GATE_OTHER] != 0) begin
+          for (int i = 0; i < GATE_OTHER; i++) begin
+            if (required[GATE_BIT + i] && pulses_since(i) == 0) begin
+              fail($sformatf("%s never pulsed under load", gate_name(i)));
+            end
+          end
+          $display("tnl_tb: clock-gate pulses present under load");
+        end
+      end
+      COUNT_ONLY: begin
+        for (int i = 0; i < SRAM_SLOTS; i++) begin
+          if (!required[i] && enables_since(i) != 0) begin
+            fail($sformatf("%s enabled %0d times, where only other SRAMs may be", sram_name(i), enables_since(i)));
+          end
+        end
+        $display("tnl_tb: only the expected SRAMs enabled");
       end
       default: fail($sformatf("unknown enable action %0d", action));
     endcase
@@ -234,6 +312,11 @@ module tnl_tb;
   task automatic print_enables();
     for (int i = 0; i < SRAM_OTHER; i++) begin
       $display("tnl_tb: %-10s %0d enables", sram_name(i), sram_enables[i]);
+    end
+    if (gates_counted) begin
+      for (int i = 0; i < GATE_OTHER; i++) begin
+        $display("tnl_tb: %-14s %0d pulses", gate_name(i), gate_pulses[i]);
+      end
     end
   endtask
 
@@ -246,7 +329,15 @@ module tnl_tb;
   int     fabric_recovery = 0;
   int     recovery_worst = 0;
   bit     recovery_pending = 0;
+  int     recovery_kind = RESET_CORE | RESET_FABRIC;
+  bit     recovery_bypass = 0;
+  bit     nominal_clocks = 0;
   longint resets_applied = 0;
+
+  // recovery seen per kind (core, fabric, both), and again in test mode
+  int recovery_count [6] = '{default: 0};
+  int recovery_least [6] = '{default: 1000};
+  int recovery_most  [6] = '{default: 0};
 
   task automatic checker_jump();
     // the east port restarts with the next segment's first vertex
@@ -278,7 +369,8 @@ module tnl_tb;
     pkt_valid = 1'b0;
   endtask
 
-  task automatic apply_reset(int kind, int offset_ps, int core_cycles, int fabric_cycles, int skew_ps);
+  task automatic apply_reset(int kind, int offset_ps, int core_cycles, int fabric_cycles, int skew_ps,
+                             int release_ps);
     #(offset_ps / 1000.0);
     step_off_edges();
     resets_applied++;
@@ -308,21 +400,70 @@ module tnl_tb;
         repeat (fabric_cycles) @(posedge fabric_clk);
       end
     join
-    if ((kind & RESET_FABRIC_FIRST) != 0) begin
-      #(fabric_period * 0.6);
+    if ((kind & RESET_ALIGNED) != 0) begin
+      // release a given time after a rising edge of the other side's clock
+      if ((kind & RESET_FABRIC) != 0) begin
+        @(posedge core_clk);
+      end else begin
+        @(posedge fabric_clk);
+      end
+      #(release_ps / 1000.0);
       step_off_edges();
+      core_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
-    end
-    #(core_period * 0.3);
-    step_off_edges();
-    core_rst_n = 1'b1;
-    if ((kind & RESET_FABRIC) != 0) begin
-      #(fabric_period * 0.6);
+    end else begin
+      if ((kind & RESET_FABRIC_FIRST) != 0) begin
+        #(fabric_period * 0.6);
+        step_off_edges();
+        fabric_rst_n = 1'b1;
+      end
+      #(core_period * 0.3);
       step_off_edges();
-      fabric_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      if ((kind & RESET_FABRIC) != 0) begin
+        #(fabric_period * 0.6);
+        step_off_edges();
+        fabric_rst_n = 1'b1;
+      end
     end
     recovery_pending = 1'b1;
+    recovery_kind = kind & (RESET_CORE | RESET_FABRIC);
+    recovery_bypass = test_mode;
     fabric_recovery = 0;
+  endtask
+
+  function automatic int recovery_class(int kind, bit bypass);
+    return (kind - 1) + (bypass ? 3 : 0);
+  endfunction
+
+  function automatic string recovery_label(int index);
+    string label;
+    case (index % 3)
+      0: label = "core resets";
+      1: label = "fabric resets";
+      default: label = "resets of both pins";
+    endcase
+    return index >= 3 ? {label, " in test mode"} : label;
+  endfunction
+
+  task automatic check_recovery(int cycles);
+    int index;
+    int least;
+    int most;
+    index = recovery_class(recovery_kind, recovery_bypass);
+    recovery_count[index]++;
+    if (cycles < recovery_least[index]) begin
+      recovery_least[index] = cycles;
+    end
+    if (cycles > recovery_most[index]) begin
+      recovery_most[index] = cycles;
+    end
+    least = nominal_clocks ? RECOVERY_LEAST[index] : 0;
+    most = nominal_clocks ? RECOVERY_MOST[index] : RECOVERY_MAX_FABRIC;
+    if (cycles < least || cycles > most) begin
+      fail($sformatf("pkt_ready high %0d fabric cycles after a release, expected %0d to %0d for %s",
+                     cycles, least, most, recovery_label(index)));
+    end
   endtask
 
   // no word may be taken while a reset is active
@@ -349,6 +490,7 @@ module tnl_tb;
     if (recovery_pending && core_rst_n && fabric_rst_n) begin
       if (pkt_ready) begin
         recovery_pending <= 1'b0;
+        check_recovery(fabric_recovery);
         if (fabric_recovery > recovery_worst) begin
           recovery_worst <= fabric_recovery;
         end
@@ -398,7 +540,8 @@ module tnl_tb;
 
   task automatic fire_reset(int kind, logic [63:0] data);
     fork
-      apply_reset(kind, int'(data[23:8]), int'(data[31:24]), int'(data[39:32]), int'(data[55:40]));
+      apply_reset(kind, int'(data[23:8]), int'(data[31:24]), int'(data[39:32]), int'(data[55:40]),
+                  100 * int'(data[63:56]));
     join_none
   endtask
 
@@ -596,6 +739,14 @@ module tnl_tb;
           enable_action(int'(argument), data);
           ip++;
         end
+        OP_TEST: begin
+          if (!core_rst_n || !fabric_rst_n) begin
+            fail("test_mode changed during a reset");
+          end
+          test_mode = argument[0];
+          $display("tnl_tb: test_mode %0d at core cycle %0d", test_mode, core_cycle);
+          ip++;
+        end
         OP_END: begin
           pkt_valid = 1'b0;
           break;
@@ -755,6 +906,7 @@ module tnl_tb;
       core_period = 7.142;
     end
     fabric_period = 10.0;
+    nominal_clocks = core_period > 7.07 && core_period < 7.22;
     core_phase = real'($urandom_range(0, 999)) / 1000.0 * core_period;
     fabric_phase = real'($urandom_range(0, 999)) / 1000.0 * fabric_period;
     clocks_set = 1'b1;
@@ -789,6 +941,7 @@ module tnl_tb;
     checking = 1'b1;
     #1;
     check_models_bound();
+    check_gates_bound();
     repeat (8) @(posedge core_clk);
     repeat (8) @(posedge fabric_clk);
     #(real'($urandom_range(0, 9000)) / 1000.0);
@@ -820,6 +973,16 @@ module tnl_tb;
       $display("tnl_tb: %0d vertices lost to fabric resets, as allowed", lossy_skipped);
     end
     print_enables();
+    check_gate_edges();
+    for (int i = 0; i < 6; i++) begin
+      if (recovery_count[i] > 0) begin
+        $display("tnl_tb: recovery after %s (%0d): %0d to %0d fabric cycles",
+                 recovery_label(i), recovery_count[i], recovery_least[i], recovery_most[i]);
+      end
+    end
+    if (!nominal_clocks) begin
+      $display("tnl_tb: recovery windows of single resets not checked at this core period");
+    end
     $display("tnl_tb: %0d words sent, %0d beats and %0d vertices checked, %0d resets, worst recovery %0d fabric cycles",
              words_taken, beat_count, vertex_count, resets_applied, recovery_worst);
     if (split_beats > 0) begin

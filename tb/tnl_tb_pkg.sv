@@ -1,4 +1,4 @@
-// SRAM enable counters shared by the macro models and the bench
+// SRAM enable and clock-gate pulse counters shared by the cell models and the bench
 package tnl_tb_pkg;
 
   localparam int SRAM_SLOTS = 12;
@@ -62,6 +62,70 @@ package tnl_tb_pkg;
 
   function automatic void sram_count(int index);
     sram_enables[index]++;
+  endfunction
+
+  // clock gates: the six root gates on core_clk, then the FIFO entry gates on fabric_clk
+  localparam int GATE_SLOTS = 15;
+
+  localparam int GATE_DECODER   = 0;
+  localparam int GATE_SEQUENCER = 1;
+  localparam int GATE_LANE0     = 2;
+  localparam int GATE_LANE1     = 3;
+  localparam int GATE_NEWTON    = 4;
+  localparam int GATE_FORMATTER = 5;
+  localparam int GATE_ENTRY0    = 6;
+  localparam int GATE_OTHER     = 14;
+
+  longint unsigned gate_pulses    [GATE_SLOTS] = '{default: 0};
+  longint unsigned gate_off_edge  [GATE_SLOTS] = '{default: 0};
+  int              gate_instances [GATE_SLOTS] = '{default: 0};
+
+  // The bench writes these just before it raises each clock, so a cell model
+  // that sees GCLK rise can tell whether its root clock rose at that time.
+  realtime core_rise_ns   = -1.0;
+  realtime fabric_rise_ns = -1.0;
+
+  function automatic string gate_name(int index);
+    case (index)
+      GATE_DECODER:   return "u_cg_decoder";
+      GATE_SEQUENCER: return "u_cg_sequencer";
+      GATE_LANE0:     return "u_cg_lane0";
+      GATE_LANE1:     return "u_cg_lane1";
+      GATE_NEWTON:    return "u_cg_newton";
+      GATE_FORMATTER: return "u_cg_formatter";
+      GATE_OTHER:     return "other";
+      default:        return $sformatf("g_entry[%0d]", index - GATE_ENTRY0);
+    endcase
+  endfunction
+
+  function automatic bit gate_model_used();
+    for (int i = 0; i < GATE_SLOTS; i++) begin
+      if (gate_instances[i] != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int gate_register(string path);
+    int index;
+    index = GATE_OTHER;
+    for (int i = 0; i < GATE_OTHER; i++) begin
+      if (path_contains(path, gate_name(i))) begin
+        index = i;
+      end
+    end
+    gate_instances[index]++;
+    return index;
+  endfunction
+
+  function automatic void gate_pulse(int index, realtime now);
+    realtime root;
+    root = index < GATE_ENTRY0 ? core_rise_ns : fabric_rise_ns;
+    gate_pulses[index]++;
+    if (now != root) begin
+      gate_off_edge[index]++;
+    end
   endfunction
 
 endpackage

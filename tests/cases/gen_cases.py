@@ -32,6 +32,7 @@ OP_RESET = 0x05
 OP_SEGMENT = 0x06
 OP_READY = 0x07
 OP_ENABLES = 0x08
+OP_TEST = 0x09
 OP_END = 0xFF
 
 TAG_BEAT = 0x00
@@ -44,6 +45,7 @@ RESET_CORE = 1
 RESET_FABRIC = 2
 RESET_BEATS = 4
 RESET_FABRIC_FIRST = 8
+RESET_ALIGNED = 16
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -54,9 +56,11 @@ COUNT_START = 0
 COUNT_NONE = 1
 COUNT_NO_LIGHT = 2
 COUNT_ACTIVE = 3
+COUNT_ONLY = 4
 
+# SRAMs in bits 10:0, clock gates in bits 29:16 (six root gates, then the FIFO entries)
 SRAM_BITS = {"mtx": 0x003, "lgt": 0x00C, "scr": 0x030, "ivb": 0x0C0,
-             "ucode": 0x100, "obuf": 0x600}
+             "ucode": 0x100, "obuf": 0x600, "gates": 0x3FFF << 16}
 
 MARK_WINDOW_START = 1
 MARK_WINDOW_END = 2
@@ -329,10 +333,15 @@ class Run:
         self.commands.append((OP_ENABLES, action, mask))
 
     def reset(self, kind, position=0, offset_ps=0, core_cycles=CORE_RESET_CYCLES,
-              fabric_cycles=FABRIC_RESET_CYCLES, skew_ps=0):
+              fabric_cycles=FABRIC_RESET_CYCLES, skew_ps=0, release_ps=0):
+        """With RESET_ALIGNED the pin is released release_ps (in steps of 100 ps)
+        after a rising edge of the other side's clock."""
         data = (position | (offset_ps << 8) | (core_cycles << 24) | (fabric_cycles << 32)
-                | (skew_ps << 40))
+                | (skew_ps << 40) | ((release_ps // 100) << 56))
         self.commands.append((OP_RESET, kind, data))
+
+    def test_mode(self, value):
+        self.commands.append((OP_TEST, int(value), 0))
 
     def segment(self):
         """Starts over after a core reset: the host reloads everything."""
@@ -491,7 +500,7 @@ def run_workload(image, settings):
     run.mark(per_frame * count - 1, MARK_WINDOW_END)
     frames(run, image, True, per_frame, count, settings["workload_gap"])
     run.drain()
-    run.enables(COUNT_ACTIVE, ("mtx", "lgt", "ivb", "ucode", "obuf"))
+    run.enables(COUNT_ACTIVE, ("mtx", "lgt", "ivb", "ucode", "obuf", "gates"))
     return run
 
 
@@ -671,7 +680,17 @@ def run_stack(image, settings):
     run.set_matrix(levels[0])
     send_vertices(run, screen_vertices(rng, 2))
     for level in range(1, 16):
-        run.send(stack_packet())
+        if level == 12:
+            # a push between two scratch levels enables the scratch banks alone
+            run.flush()
+            run.drain()
+            run.wait(20)
+            run.enables(COUNT_START)
+            run.send(stack_packet())
+            run.wait(300)
+            run.enables(COUNT_ONLY, ("scr",))
+        else:
+            run.send(stack_packet())
         if level % 4 == 1:
             send_vertices(run, screen_vertices(rng, 1))
         run.set_matrix(levels[level])
@@ -795,8 +814,56 @@ def run_edges(image, settings):
     precision_far_light(run)
     run.vertex((0.0, 0.0, 0.0, 1.0), (1.0, 0.0, 0.0))
     run.flush()
+
+    # a host program in the store, then the resident image again
+    registers_test(run)
+    run.load_microcode(image)
+    run.set_enable(True, 0x06, False)
+    send_vertices(run, screen_vertices(run.random, 3))
+    run.flush()
     run.drain()
     return run
+
+
+REGISTERS_SOURCE = CASES / "registers.uc"
+REGISTERS_IMAGE = CASES / "registers.hex"
+
+
+def registers_image():
+    """The committed store image of the register test, checked against its source."""
+    fresh = asm.build([str(REGISTERS_SOURCE)])
+    lines = REGISTERS_IMAGE.read_text().splitlines()
+    words = [int(line, 16) for line in lines if line and not line.startswith("//")]
+    if words != fresh.store:
+        raise SystemExit("%s is not the image of %s; run python3 ucode/asm.py %s -o %s" % (
+            REGISTERS_IMAGE.relative_to(ROOT), REGISTERS_SOURCE.relative_to(ROOT),
+            REGISTERS_SOURCE.relative_to(ROOT), REGISTERS_IMAGE.relative_to(ROOT)))
+    if fresh.entries["unlit"] % 2:
+        raise SystemExit("the register test must start on an even word")
+    return words
+
+
+def registers_test(run):
+    """Loads the register test over the resident store and runs it with
+    lighting off (seven values per vertex) and with two-sided lighting (eleven).
+    Each lane reports register group g for a vertex whose position has a 1.0
+    in component g. The seven values fall from 1.9 to 1.1, so that every
+    register is positive and no colour beat has bit 127 set."""
+    image = registers_image()
+    run.load_microcode(image)
+    rng = run.random
+    for lighting in (False, True):
+        run.set_enable(lighting, 0, lighting)
+        for group in range(4):
+            for _ in range(2):
+                position = tuple(1.0 if k == group else 0.0 for k in range(4))
+                values = sorted((rng.uniform(1.1, 1.9) for _ in range(7)), reverse=True)
+                run.vertex(position, values[0:3], values[3:7])
+        run.flush()
+        for lane in run.engine.lanes:
+            values = list(zip(lane.mant, lane.exp))
+            if len(set(values)) != 32:
+                raise SystemExit("run %s: the register test leaves equal registers" % run.name)
 
 
 def run_backpressure(image, settings):
@@ -853,10 +920,11 @@ def traffic(run, rng, count, drain=True):
 
 
 def core_reset_event(run, image, rng, packet, position, offset_ps, kind=RESET_CORE, skew_ps=0,
-                     core_cycles=CORE_RESET_CYCLES, fabric_cycles=FABRIC_RESET_CYCLES, lighting=True):
+                     core_cycles=CORE_RESET_CYCLES, fabric_cycles=FABRIC_RESET_CYCLES, lighting=True,
+                     release_ps=0):
     """Resets the core (alone or with the fabric side) once the packet has
     sent `position` words, then reloads the engine in a new segment."""
-    run.reset(kind, position, offset_ps, core_cycles, fabric_cycles, skew_ps)
+    run.reset(kind, position, offset_ps, core_cycles, fabric_cycles, skew_ps, release_ps)
     run.send(packet, model=False)
     run.gap(200)
     run.segment()
@@ -864,7 +932,7 @@ def core_reset_event(run, image, rng, packet, position, offset_ps, kind=RESET_CO
 
 
 def run_reset_core(image, settings):
-    run = Run("reset_core", settings["reset_budget"], 10)
+    run = Run("reset_core", settings["reset_core_budget"], 10)
     rng = run.random
     reload(run, image, rng)
     traffic(run, rng, 4)
@@ -903,8 +971,14 @@ def run_reset_core(image, settings):
 
 LOSSY_PACKETS = 4
 
+# released reset sweeps: 1 ns steps from 0.4 ns after an edge of the other clock
+SWEEP_START_PS = 400
+SWEEP_CORE_STEPS = 7
+SWEEP_FABRIC_STEPS = 10
 
-def fabric_reset_event(run, rng, position, offset_ps, fabric_cycles=FABRIC_RESET_CYCLES, after=3):
+
+def fabric_reset_event(run, rng, position, offset_ps, fabric_cycles=FABRIC_RESET_CYCLES, after=3,
+                       kind=RESET_FABRIC, release_ps=0):
     """A fabric reset while the third of four vertex packets is sent. Any of
     the four can be lost: the two ahead of it may still sit in the FIFO, and
     the one after it may have started before the reset lands."""
@@ -915,7 +989,7 @@ def fabric_reset_event(run, rng, position, offset_ps, fabric_cycles=FABRIC_RESET
     run.lossy = set(range(start, start + LOSSY_PACKETS))
     for index, packet in enumerate(packets):
         if index == 2:
-            run.reset(RESET_FABRIC, position, offset_ps, CORE_RESET_CYCLES, fabric_cycles)
+            run.reset(kind, position, offset_ps, CORE_RESET_CYCLES, fabric_cycles, release_ps=release_ps)
         run.send(packet)
     run.lossy = set()
     run.drain()
@@ -954,6 +1028,11 @@ def run_reset_fabric(image, settings):
             fabric_reset_event(run, rng, position, offset)
             number += 1
     fabric_reset_event(run, rng, 3, 400, fabric_cycles=25)
+
+    # the release swept over a core period in steps of 1 ns
+    for step in range(SWEEP_CORE_STEPS):
+        fabric_reset_event(run, rng, 1 + step % 6, 700 * step, kind=RESET_FABRIC | RESET_ALIGNED,
+                           release_ps=SWEEP_START_PS + 1000 * step)
     traffic(run, rng, 4)
     return run
 
@@ -972,6 +1051,29 @@ def run_reset_both(image, settings):
         packet = vertex_packet(*screen_vertices(rng, 1)[0])
         core_reset_event(run, image, rng, packet, position, 600 + 1700 * number, kind=kind, skew_ps=skew)
     traffic(run, rng, 4)
+
+    # the core release swept over a fabric period in steps of 1 ns
+    aligned = RESET_CORE | RESET_ALIGNED
+    for step in range(SWEEP_FABRIC_STEPS):
+        traffic(run, rng, 2, drain=step % 2 == 0)
+        packet = vertex_packet(*screen_vertices(rng, 1)[0])
+        core_reset_event(run, image, rng, packet, step % 7, 900 * step, kind=aligned,
+                         release_ps=SWEEP_START_PS + 1000 * step)
+    traffic(run, rng, 3)
+
+    # capture mode: test_mode high with the clocks running, so each pin acts
+    # on its side without the release delay of the reset synchronizer
+    run.test_mode(True)
+    for step in range(0, SWEEP_CORE_STEPS, 2):
+        fabric_reset_event(run, rng, 2 + step % 4, 1300 * step, kind=RESET_FABRIC | RESET_ALIGNED,
+                           release_ps=SWEEP_START_PS + 1000 * step)
+    for step in range(0, SWEEP_FABRIC_STEPS, 3):
+        packet = vertex_packet(*screen_vertices(rng, 1)[0])
+        core_reset_event(run, image, rng, packet, 1 + step % 5, 1100 * step, kind=aligned,
+                         release_ps=SWEEP_START_PS + 1000 * step)
+        traffic(run, rng, 2)
+    run.test_mode(False)
+    traffic(run, rng, 3)
     return run
 
 
@@ -1061,12 +1163,13 @@ SETTINGS = {
     "config_budget": 40000,
     "stack_budget": 65000,
     "exponents_budget": 20000,
-    "edges_budget": 10000,
+    "edges_budget": 15000,
     "backpressure_fill": 100,
     "backpressure_hold": 6000,
     "backpressure_budget": 35000,
     "fabric_phases": 6,
-    "reset_budget": 65000,
+    "reset_core_budget": 57000,
+    "reset_budget": 72000,
 }
 
 RUNS = (run_workload, run_throughput, run_idle, run_transform, run_config, run_stack,
