@@ -304,8 +304,10 @@ a receiver can find the first beat of a vertex after either side was reset.
    * - 5
      - z > w
 
-Window coordinates are ``sx * x/w + ox`` and likewise for y and z. They are
-undefined for a vertex with ``w <= 0``, whose clip code marks it.
+Window coordinates are ``sx * x/w + ox`` and likewise for y and z. For a
+vertex with ``w <= 0`` they are computed the same way and mean nothing, and
+such a vertex has a nonzero clip code unless x, y and z are zero too (the
+point (0, 0, 0, 0) gets code 0).
 
 Resets
 ======

@@ -469,11 +469,10 @@ folded into the normal matrix, which replaces the spot direction and
 attenuation words of that light. The Microcode document lists every such word.
 
 Staged words are numbered ``21i + j`` for light bank word ``28i + j`` of light
-``i``, ``168 + j``
-for material word ``224 + j`` and ``185 + j`` for scene ambient word
-``241 + j``. Staged word
-``n`` is kept in scratch bank ``n mod 2`` at word ``160 + n / 2``, so each bank
-holds half of them.
+``i``, ``168 + j`` for material word ``224 + j`` and ``185 + j`` for scene
+ambient word ``241 + j``. Staged word ``n`` is kept in scratch bank ``n mod 2``
+at word ``160 + n / 2``, so each bank holds half of them (95 words) and 75
+words are left for spills.
 
 .. list-table:: Input vertex buffers (``u_ivb0``, ``u_ivb1``), word ``16p + c``
    :header-rows: 1
@@ -490,3 +489,172 @@ holds half of them.
      - not written
 
 Each buffer holds 16 pairs (32 vertices).
+
+Every macro is enabled only for an access. In idle (clocks running, no
+packets) no macro is enabled, and with lighting off the light banks are never
+enabled, because light, material and light-model packets then go to the
+scratch banks. The memory enable is forced low while ``scan_en`` is high.
+
+Throughput
+==========
+
+A vertex pair in the throughput case (one directional light, a material with
+specular colour and fractional shininess) issues 75 MAC cycles and their
+exponent reads, and the sequencer starts the next pair while the last results
+of the previous one are still in flight. The Microcode document gives the
+schedule of one pair cycle by cycle. It comes to 78 cycles per pair in the
+cycle model. The bench's throughput run measures 39.00 cycles per vertex over
+500 vertices in steady state, against the goal of 40, and the same at
+shininess 128. The first directional light's sequence lies in the store
+rather than the ROM, because a routine call and return cost two fetch
+bubbles per pair.
+
+The decoder takes 12 core cycles to write a vertex into the input buffer and
+the west port 7 fabric cycles (about 10 core cycles) to take its packet, so
+neither limits the lanes. The output buffer drains one beat per cycle, and a
+vertex needs two beats.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk`` (func)
+     - ``core_clk``
+     - 7.142 ns
+     - 0.215 ns
+     - 0.05 ns
+   * - ``fabric_clk`` (func)
+     - ``fabric_clk``
+     - 10.0 ns
+     - 0.30 ns
+     - 0.05 ns
+   * - both (shift)
+     - same ports
+     - 40.0 ns
+     - 1.2 ns
+     - 0.05 ns
+
+The functional clocks are asynchronous. The only paths between them are the
+FIFO's gray pointers and reset handshake states through two-flop
+synchronizers, the FIFO's entries read under a synchronized pointer, and the
+reset requests. Each is bounded by ``set_max_delay`` of one core period with
+the hold check removed.
+
+Each domain has an active-low reset that is asserted at once and released
+through a two-flop reset synchronizer in its own domain. In test mode the
+synchronizers are bypassed, so the tester controls both resets. The two sides
+of the FIFO never clear their pointers on a reset pin directly. Each side stops
+on its own clock edge when it sees a reset request from either pin, and the two
+sides clear and restart together through a handshake (the Packet input and
+FIFO document). Each reset pin must stay low for at least three cycles of each
+clock (30 ns at the nominal clocks), and ``pkt_ready`` is high again at most 16
+``fabric_clk`` cycles after the later release. The Resets document gives what
+each port shows.
+
+A fabric reset alone drops the packet being received. A vertex packet is
+dropped whole, and an interrupted configuration packet leaves its target
+undefined until the host sends it again. The core keeps its banks and finishes
+the vertices already decoded. A core reset alone clears the decoder, sequencer,
+lanes, Newton unit, formatter and output buffer, holds ``vtx_valid`` low and
+leaves the banks and the microcode store undefined, so the host must load the
+microcode and the configuration again. The fabric side then drops the rest of
+the interrupted packet before the next header enters the FIFO.
+
+There are two modes. In ``func`` both test pins are low. In ``shift`` both
+clock ports run at 25 MHz, ``scan_en`` and ``test_mode`` are high and every flop
+is on one of eight scan chains. Chain 0 holds the fabric domain and chains 1 to
+7 the core domain, balanced within 10%, so no chain crosses clocks and no
+lockup latch is needed. Synchronizer stages are stitched first stage then
+second, and no chain ends on a first stage. Capture runs in functional mode at
+the functional clocks.
+
+Clock gating
+============
+
+Each core unit has one root gate beside the clock root (``u_cg_decoder``,
+``u_cg_sequencer``, ``u_cg_lane0``, ``u_cg_lane1``, ``u_cg_newton``,
+``u_cg_formatter``), enabled by a register in the sequencer's clock control.
+An enable rises one cycle before the unit must act and falls four cycles after
+its last activity, and all of them are held high while the core reset is
+asserted. A unit's handshake outputs are qualified with its own enable, so a
+unit never pops a FIFO word or takes a job in a cycle where its clock is
+stopped. Inside the units, synthesis infers a gate for every register group
+with a common load enable (register-file words, pipeline stages, staging and
+buffer registers). The FIFO entries have explicit gates on ``fabric_clk``.
+Every gate, root, explicit or inferred, is ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``. Free-running flops are the synchronizers, the clock
+control, the FIFO pointers and handshake, and the SRAM read-capture flags.
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle sized for 53% utilization, counted as standard
+cells without fill plus the macros over the core less the keep-out. A 250 um
+square at the northeast corner is kept clear of cells, macros, wires and grid
+on every layer. Routing uses Metal1 to TopMetal1, and nothing is drawn on
+TopMetal2.
+
+The lanes are mirrored about the horizontal centre line, lane 0 in the south
+half and lane 1 in the north half. Each half has a row of macros along its
+die edge with the pin edge facing the centre. The south row holds
+``u_mtx_bank0``, ``u_lgt_bank0`` and ``u_obuf_lo``. The north row holds
+``u_mtx_bank1``, ``u_lgt_bank1`` and ``u_scr_bank1``, and ``u_obuf_hi`` stands
+in a second tier at the east end of the north half, 40 um below the keep-out.
+The input vertex buffers stand back to back on the centre line at the west,
+east of the FIFO strip, and the microcode store and ``u_scr_bank0`` are at the
+centre. The Physical design document gives the positions, the outline
+derivation, the pins and the power grid with its ten TopMetal1 supply pins.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Standard cells after synthesis
+     - 59,068 (ceiling 62,000 at the top level)
+     - synthesis of all units
+   * - Lane
+     - about 18,000 cells each, 8,300 of them the register file
+     - synthesis
+   * - Newton unit
+     - about 11,000 cells
+     - synthesis
+   * - Macros
+     - 720,142 um2
+     - kit LEF sizes
+   * - Outline at 53%
+     - 2315 x 1555 um
+     - the Physical design document
+   * - SRAM read path
+     - 5.13 to 5.29 ns clock to output plus 5% derate, which leaves about
+       1.3 ns for wire, skew and setup, so the capture register stands within
+       100 um of the pins
+     - kit Liberty, slow corner
+   * - Accumulate and saturate
+     - at most 5.5 ns of logic from the product register, one cycle
+     - lane synthesis reaches 5.44 ns
+   * - Newton latency
+     - 13 to 17 cycles (LOG2 10 to 14) measured, at most 18 by the schedule,
+       against 20
+     - Newton unit bench
+   * - Minimum reset length
+     - three cycles of each clock
+     - the handshake model in the FIFO unit tests
+
+The cell count is about twice the planned 31,000. The lane's register file of
+32 words with two exponent-carrying read ports and the accumulate port, and a
+Newton unit that keeps four operations in flight, are each larger than
+planned. With one lane the block would come to about 41,000 cells but would
+lose three macros and half its throughput, so the block is built with two
+lanes.
