@@ -49,8 +49,14 @@ set_input_delay 0 -clock core_clk [get_ports {core_rst_n test_mode}]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_clock_groups -asynchronous -group core_clk -group fabric_clk
 
+# The lanes' accumulate loop cannot be pipelined and has 5.5 ns of logic in
+# its budget. Unbounded, synthesis stretches it to about 6.9 ns to save area,
+# which leaves too little of the period for the clock tree and wires.
+set accumulators {u_lane0.accumulator*/D g_lane1.u_lane1.accumulator*/D}
+set_max_delay 5.5 -to [get_pins $accumulators]
+
 set_thread_count 8
-synthesize
+synthesize -stages $out_dir/stages
 
 file mkdir $out_dir
 write_netlist $out_dir/moraine_tnl.v
@@ -58,3 +64,4 @@ write_hints $out_dir/hints
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+report_checks -to [get_pins $accumulators] > $out_dir/accumulate.txt
