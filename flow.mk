@@ -3,65 +3,166 @@
 include tools/tools.mk
 
 FLOW_DIR := build/flow
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/moraine_tnl.v
 FLOW_WORK := $(FLOW_DIR)/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/moraine_tnl/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/moraine_tnl/base
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+PLACE_ODB := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_DIR)/moraine_tnl.place.def
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_DIR)/moraine_tnl.final.def
+FINAL_GDS := $(FLOW_DIR)/moraine_tnl.gds
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+STAMP = python3 scripts/stamp.py
 
-.PHONY: synth floorplan place early check-floorplan FORCE
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place cts grt route final early check-floorplan check-sdc check-layout check-supplies ci-flow ci-equiv FORCE
+
+# Every stage depends on a stamp of its inputs instead of the inputs
+# themselves. The stamp is rewritten only when the content of an input
+# changes, so touching a file rebuilds nothing.
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ --text "$(SYNTH_VERSION)" $(RTL_FILES) tools/synth.tcl constraints/common.sdc constraints/func.sdc
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(RUN_SYNTHESIS) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	$(call CHECK_SYNTH_LOG,$(SYNTH_DIR)/synth.log)
+	python3 tools/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.rst
 
 synth: $(SYNTH_NETLIST)
 
-# The list of RTL files is a prerequisite too, so that a changed list synthesizes again.
-$(SYNTH_DIR)/rtl_files.txt: FORCE
-	mkdir -p $(SYNTH_DIR)
-	echo $(RTL_FILES) | cmp -s - $@ || echo $(RTL_FILES) > $@
+# floorplan
+# The flow reads the netlist and the flow constraints from its results
+# folder, so both are copied there. Each stage removes only its own results.
+# Later results stay, since make has already looked at them, and their
+# stamps decide whether they are still good.
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/common.sdc constraints/flow.sdc tools/tools.mk \
+  flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/grid_vias.tcl flow/supply_pins.tcl flow/make_tracks.tcl
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_DIR)/rtl_files.txt tools/synth.tcl $(SDC_FILES)
-	mkdir -p $(SYNTH_DIR)
-	$(RUN_SYNTHESIS) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
-	python3 tools/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.rst
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ --text "$(LAYOUT_VERSION)" --config flow/config.mk floorplan $(FLOORPLAN_INPUTS)
 
-# The layout starts from the netlist and the flow's constraints as they
-# are. The flow is told not to remake these two, and then does not see them
-# change either, so its first database goes too.
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.*
-	cp $< $@
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan
+	rm -f $(FLOW_RESULTS)/[12]_*
+	mkdir -p $(FLOW_RESULTS) $(LOGS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(RUN_LAYOUT) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; false)
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.*
-	cp constraints/flow.sdc $@
+floorplan: $(FLOORPLAN_ODB)
 
-# The layout steps do not follow our hooks, so later results go first.
-FLOORPLAN_HOOKS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/supply_pins.tcl
-PLACE_HOOKS := flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl
+# placement
+$(STAMPS)/place: $(FLOORPLAN_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk placement $(FLOORPLAN_ODB) $(FLOW_RESULTS)/2_floorplan.sdc \
+	  flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_HOOKS)
-	rm -f $(FLOW_RESULTS)/[2-6]_*
-	$(RUN_LAYOUT) floorplan
+$(PLACE_ODB): $(STAMPS)/place
+	rm -f $(FLOW_RESULTS)/3_*
+	$(RUN_LAYOUT) do-place > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; false)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
-	rm -f $(FLOW_RESULTS)/[3-6]_*
-	$(RUN_LAYOUT) place
-
-$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+$(PLACED_DEF): $(PLACE_ODB)
 	$(call WRITE_DEF,$<,$@)
 	$(call REPORT_TIMING,$<,constraints/func.sdc,$(FLOW_DIR)/place_timing.txt)
 	grep -E 'wns|period_min' $(FLOW_DIR)/place_timing.txt
 	$(call DRAW,$@,$(FLOW_DIR)/place.png)
 
-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-
 place: $(PLACED_DEF)
 
+# clock tree
+$(STAMPS)/cts: $(PLACE_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk "clock tree" $(PLACE_ODB) $(FLOW_RESULTS)/3_place.sdc \
+	  constraints/flow.sdc constraints/common.sdc flow/clock_place.tcl flow/post_cts.tcl
+
+$(CTS_ODB): $(STAMPS)/cts
+	rm -f $(FLOW_RESULTS)/4_*
+	$(RUN_LAYOUT) do-cts > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; false)
+	$(call REPORT_TIMING,$@,constraints/func.sdc,$(FLOW_DIR)/cts_timing.txt)
+	grep -E 'wns|period_min' $(FLOW_DIR)/cts_timing.txt
+
+cts: $(CTS_ODB)
+
+# global routing
+$(STAMPS)/grt: $(CTS_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk "global routing" $(CTS_ODB) $(FLOW_RESULTS)/4_cts.sdc flow/route_layers.tcl
+
+$(GRT_ODB): $(STAMPS)/grt
+	rm -f $(FLOW_RESULTS)/5_1_* $(FLOW_REPORTS)/congestion*
+	$(RUN_LAYOUT) do-5_1_grt > $(LOGS)/grt.log 2>&1 || (tail -20 $(LOGS)/grt.log; false)
+	touch $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+	$(call REPORT_TIMING,$@,constraints/func.sdc,$(FLOW_DIR)/grt_timing.txt)
+	grep -E 'wns|period_min' $(FLOW_DIR)/grt_timing.txt
+
+grt: $(GRT_ODB)
+
+# detailed routing, antenna repair and fill cells
+# Detailed routing takes most of the run, so it starts only from a global
+# route without overflow and with timing nearly met.
+$(STAMPS)/route: $(GRT_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk "detailed routing" $(GRT_ODB) $(FLOW_RESULTS)/5_1_grt.sdc
+
+$(ROUTE_ODB): $(STAMPS)/route
+	python3 scripts/route_ready.py $(FLOW_DIR)/grt_timing.txt $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(RUN_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; false)
+
+route: $(ROUTE_ODB)
+
+# final database, DEF and GDS
+$(STAMPS)/final: $(ROUTE_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk finishing $(ROUTE_ODB) $(FLOW_RESULTS)/5_route.sdc
+
+$(FINAL_ODB): $(STAMPS)/final
+	rm -f $(FLOW_RESULTS)/6_*
+	$(RUN_LAYOUT) do-finish do-gds > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
+
+# The sign-off reads a DEF, so the final one is written from the database
+# with its keep-out obstructions, which the flow's own DEF leaves out.
+$(FINAL_DEF): $(FINAL_ODB)
+	$(call WRITE_DEF,$<,$@)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(call REPORT_TIMING,$<,constraints/func.sdc,$(FLOW_DIR)/final_timing.txt)
+	$(call DRAW,$@,$(FLOW_DIR)/final.png)
+
+final: $(FINAL_DEF)
+
+# checks of the placed layout
+check-sdc: $(PLACE_ODB)
+	$(call CHECK_SDC,$<,constraints/func.sdc)
+	$(call CHECK_SDC,$<,constraints/shift.sdc)
+	$(call CHECK_SDC,$<,constraints/flow.sdc)
+
+check-layout: $(PLACE_ODB)
+	$(call CHECK_LAYOUT,$<)
+
+check-supplies: $(PLACED_DEF)
+	python3 scripts/supply_sources.py $<
+
 early: $(PLACED_DEF)
-	signoff run signoff/moraine_tnl.toml --early $(PLACED_DEF)
+	signoff run signoff/moraine_tnl.toml -j 8 --early $(PLACED_DEF) --out build/signoff/early
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+ci-flow: check-sdc check-layout check-supplies early check-floorplan
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(FLOW_DIR)/equiv
+
+ci-equiv: $(PLACE_ODB)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(call WRITE_NETLIST,$<,$(EQUIV_DIR)/inputs/moraine_tnl.v,scan_out)
+	$(call WRITE_REFERENCE,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES))
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
+	$(call RUN_EQUIV,$(EQUIV_DIR))

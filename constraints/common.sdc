@@ -66,9 +66,15 @@ set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 if {$test_pins eq "free"} {
-  # scan_en reaches both domains, so it gets a bound instead of a port
-  # delay. This keeps its buffer tree shallow.
-  set_max_delay [expr {0.5 * $core_period}] -from [get_ports scan_en]
+  # scan_en reaches both domains. It is launched from the core clock so
+  # that its endpoints count as timed, and bounded to half a core period
+  # in either domain without the clock latencies, which keeps its buffer
+  # tree shallow. It has no port budget, so it takes the plain clock and not
+  # the tree's mean arrival, which would eat 2.6 ns of the bound.
+  set_input_delay -clock core_clk 0.0 [get_ports scan_en]
+  set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
+  # The tester holds scan_en for many cycles around each change, so it has no hold check.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # resets
@@ -79,18 +85,31 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fa
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # clock domain crossings
-# Gray pointers and reset requests reach the other domain only through
-# two-flop synchronizers. Bound each hop to one core period, without hold.
-set fabric_sync_first [get_cells {u_fifo.u_sync_rd_gray.stage1*}]
-set core_sync_first [get_cells {u_fifo.u_sync_wr_gray.stage1*}]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_sync_first
-# Hold does not apply across the asynchronous boundary.
-set_false_path -hold -from [get_clocks core_clk] -to $fabric_sync_first
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_sync_first
-# Hold does not apply across the asynchronous boundary.
-set_false_path -hold -from [get_clocks fabric_clk] -to $core_sync_first
-# FIFO words are read only under a synchronized write pointer, at least two
-# core cycles after they were written. Bound them like the pointers.
-set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_fifo.mem*}] -to [get_clocks core_clk]
-# Hold does not apply across the asynchronous boundary.
-set_false_path -hold -from [get_cells {u_fifo.mem*}] -to [get_clocks core_clk]
+# Every crossing is bounded to one core period, so that it settles within a
+# cycle of either clock, and has no hold check.
+proc bound_crossing {from to} {
+  global core_period
+  # one core period, whatever the phase between the clocks
+  set_max_delay $core_period -ignore_clock_latency -from $from -to $to
+  # Hold does not apply across the asynchronous boundary.
+  set_false_path -hold -from $from -to $to
+}
+
+# The write and read pointers are gray-coded, so one bit changes per step,
+# and enter two-flop synchronizers on the other side.
+bound_crossing [get_clocks fabric_clk] [get_cells {u_fifo.u_wr_ptr_sync.stage1*}]
+bound_crossing [get_clocks core_clk] [get_cells {u_fifo.u_rd_ptr_sync.stage1*}]
+
+# The reset handshake states step in gray order (RUN, STOP, CLEAR, WAIT) and
+# enter two-flop synchronizers on the other side.
+bound_crossing [get_clocks fabric_clk] [get_cells {u_fifo.u_core_handshake.u_state_sync.stage1*}]
+bound_crossing [get_clocks core_clk] [get_cells {u_fifo.u_fabric_handshake.u_state_sync.stage1*}]
+
+# Each side's synchronized reset is a stop request to the other side, seen
+# through a two-flop synchronizer there.
+bound_crossing [get_clocks core_clk] [get_cells {u_fifo.u_fabric_handshake.u_reset_sync.stage1*}]
+bound_crossing [get_clocks fabric_clk] [get_cells {u_fifo.u_core_handshake.u_reset_sync.stage1*}]
+
+# The eight FIFO entries are read only below the synchronized write pointer,
+# at least two core cycles after they were written.
+bound_crossing [get_cells {u_fifo.entry*}] [get_clocks core_clk]

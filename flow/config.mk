@@ -1,4 +1,6 @@
 # moraine_tnl on ihp-sg13g2
+# A stage reruns when the lines under its heading change. Lines above the
+# first heading count for the floorplan.
 
 export DESIGN_NAME = moraine_tnl
 export DESIGN_NICKNAME = moraine_tnl
@@ -21,10 +23,17 @@ export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(SRAM
 export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
+# layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# runs repeat only on a fixed thread count
+export NUM_CORES = 8
+
 # floorplan
 # The outline comes from the measured area at 53% utilization (3:2).
-export OUTLINE_WIDTH ?= 2012
-export OUTLINE_HEIGHT ?= 1341
+export OUTLINE_WIDTH = 2315
+export OUTLINE_HEIGHT = 1555
 export CORE_MARGIN = 17.5
 export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(OUTLINE_WIDTH) $(CORE_MARGIN) | awk '{print $$1 - $$2}') $(shell echo $(OUTLINE_HEIGHT) $(CORE_MARGIN) | awk '{print $$1 - $$2}')
@@ -37,7 +46,8 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/grid_vias.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
@@ -46,9 +56,27 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+# clock tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8
+# sinks at most. Unbounded, the tree builder spent 600 ps of skew on timing
+# and 4,600 buffers, so skew is held to 150 ps. The arguments replace the
+# cluster and distance settings, which are repeated in them.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_place.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+# Timing is repaired in the hook, after the constraints are read again
+# against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
-# runs repeat only on a fixed thread count
-export NUM_CORES = 8
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+
+# detailed routing
+# Decap cells break the kit's Metal1 rule M1.b, so only fill cells go in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# finishing
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

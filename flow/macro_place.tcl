@@ -29,8 +29,16 @@ proc find_macro {master_pattern wrapper} {
 }
 
 # Places the macro with the lower left corner of its outline at x y.
+# place_macro moves it to the nearest routing track, which can push a macro
+# flush with the east core edge 0.04 um past it, so it is stepped back.
 proc put_macro {inst x y orientation} {
+  set core_urx [[[ord::get_db_block] getCoreArea] xMax]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  while {[[$inst getBBox] xMax] > $core_urx} {
+    set x [expr {$x - 0.1}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -77,6 +85,9 @@ set ucode_x [expr {$core_urx - $::env(PORT_STRIP_WIDTH) - $halo - [macro_width $
 set ucode_y [expr {$centre_y - [macro_height $ucode] / 2.0}]
 put_macro $ucode $ucode_x $ucode_y MX
 
-# scratch bank of lane 0 under the store, pins down to the lane
+# scratch bank of lane 0 under the east end of the store, pins down to the lane
+# Under the west end it left a pocket east of the bank that lane 0 reached
+# only through the channel below the store, which overflowed.
 set inst [find_macro $bank u_scr_bank0]
-put_macro $inst $ucode_x [expr {$ucode_y - $gap - [macro_height $inst]}] R0
+set x [expr {$ucode_x + [macro_width $ucode] - [macro_width $inst]}]
+put_macro $inst $x [expr {$ucode_y - $gap - [macro_height $inst]}] R0

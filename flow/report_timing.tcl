@@ -1,4 +1,4 @@
-# Placed timing at the slow corner: worst and total slack per clock, worst paths
+# Slow-corner timing of a database: worst and total slack per clock, worst paths
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -6,9 +6,22 @@ foreach lib [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG1
   read_liberty $lib
 }
 read_db $::env(TIMING_ODB)
+
+# Once the tree is built, port budgets count from its mean arrival.
+set stage [string index [file tail $::env(TIMING_ODB)] 0]
+set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage >= 6} {
+  read_spef [file rootname $::env(TIMING_ODB)].spef
+} elseif {$stage == 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 foreach clock {core_clk fabric_clk} {
   set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]

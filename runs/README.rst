@@ -6,7 +6,7 @@ Each run below took the netlist through placement with ``make place`` and was
 timed at the slow corner with ``constraints/func.sdc``, ideal clocks and
 placement parasitics (``flow/report_timing.tcl``). Utilization counts
 standard cells without fill plus macros over the core less the keep-out, as
-``scripts/check_floorplan.py`` reports it. The outline of every run is the
+``scripts/check_floorplan.py`` reports it. The first three runs used the
 planning outline of 2012 x 1341 um.
 
 .. list-table::
@@ -45,7 +45,33 @@ planning outline of 2012 x 1341 um.
      - -0.263 / -1.1
      - 0.000
      - `units_place.rst <units_place.rst>`_
+   * - outline-1
+     - as units-2, with the accumulate bound, at 2284 x 1534 um
+     - 56,755
+     - 7,777
+     - 53.2%
+     - -0.713 / -318.6
+     - 0.000
+     - `outline_real_units.rst <outline_real_units.rst>`_
+   * - units-3
+     - all units real, at 2284 x 1534 um
+     - 59,068
+     - 8,076
+     - 54.5%
+     - -1.084 / -16.2
+     - 0.000
+     - `outline_real_units.rst <outline_real_units.rst>`_
+   * - units-4
+     - as units-3, at 2315 x 1555 um
+     - 59,068
+     - 8,076
+     - 52.9%
+     - -0.708 / -11.2
+     - 0.000
+     - `outline_real_units.rst <outline_real_units.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the
-keep-out in `floorplan_check_fault.rst <floorplan_check_fault.rst>`_.
+keep-out in `floorplan_check_fault.rst <floorplan_check_fault.rst>`_, and the
+checks of ``make ci-flow`` and ``make ci-equiv`` on their own bad inputs in
+`ci_flow.rst <ci_flow.rst>`_.

@@ -75,12 +75,6 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the two-flop reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets released while the chains shift"
-
 # FIFO between the fabric and core clocks
 [[crossing]]
 scheme = "synchroniser"
@@ -88,9 +82,19 @@ from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
 reason = "gray-coded FIFO pointers, one bit changes per step"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_fabric_handshake.state", "u_fifo.u_core_handshake.state"]
+reason = "reset handshake states, which step in gray order (RUN, STOP, CLEAR, WAIT)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.stage2", "u_fabric_rst_sync.stage2"]
+reason = "each side's synchronized reset, which the other side's handshake takes as a stop request"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_fifo.mem"]
-reason = "FIFO words are read only below the synchronized write pointer"
+from = ["u_fifo.entry"]
+reason = "FIFO entries are read only below the synchronized write pointer, two core cycles or more after they were written"
 
 # scan
 [[inserted]]
@@ -99,6 +103,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# supply sources at the centres of the supply pins, written by scripts/supply_sources.py from the placed DEF
 [power]
-sources.VDD = [["TopMetal1", 196.2, 670.5], ["TopMetal1", 598.6, 670.5], ["TopMetal1", 1001.0, 670.5], ["TopMetal1", 1403.4, 670.5], ["TopMetal1", 1805.8, 670.5]]
-sources.VSS = [["TopMetal1", 206.2, 670.5], ["TopMetal1", 608.6, 670.5], ["TopMetal1", 1011.0, 670.5], ["TopMetal1", 1413.4, 670.5], ["TopMetal1", 1815.8, 670.5]]
+sources.VDD = [["TopMetal1", 226.5, 777.5], ["TopMetal1", 689.5, 777.5], ["TopMetal1", 1152.5, 777.5], ["TopMetal1", 1615.5, 777.5], ["TopMetal1", 2078.5, 777.5]]
+sources.VSS = [["TopMetal1", 236.5, 777.5], ["TopMetal1", 699.5, 777.5], ["TopMetal1", 1162.5, 777.5], ["TopMetal1", 1625.5, 777.5], ["TopMetal1", 2088.5, 777.5]]
