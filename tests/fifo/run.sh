@@ -6,13 +6,13 @@ build=${BUILD:-$root/build/ports/fifo}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 mkdir -p "$build"
 
-sources="$root/rtl/tnl_sync.sv $root/rtl/tnl_reset_sync.sv $root/rtl/tnl_clock_gate.sv $root/tb/sg13g2_slgcp_1.sv $root/rtl/tnl_fifo_handshake.sv $root/rtl/tnl_fifo.sv"
+sources="$root/rtl/tnl_sync.sv $root/rtl/tnl_reset_sync.sv $root/rtl/tnl_clock_gate.sv $root/tb/tnl_tb_pkg.sv $root/tb/sg13g2_slgcp_1.sv $root/rtl/tnl_fifo_handshake.sv $root/rtl/tnl_fifo.sv"
 
 # PLANT=1 builds a copy of the FIFO whose tracker never drops a cut packet
 if [ "${PLANT:-0}" = 1 ]; then
   sed 's/dropping <= remaining_next != 8.d0;/dropping <= 1'"'"'b0;/' "$root/rtl/tnl_fifo.sv" > "$build/tnl_fifo.sv"
   cmp -s "$root/rtl/tnl_fifo.sv" "$build/tnl_fifo.sv" && { echo "planted bug did not apply"; exit 2; }
-  sources="$root/rtl/tnl_sync.sv $root/rtl/tnl_reset_sync.sv $root/rtl/tnl_clock_gate.sv $root/tb/sg13g2_slgcp_1.sv $root/rtl/tnl_fifo_handshake.sv $build/tnl_fifo.sv"
+  sources="$root/rtl/tnl_sync.sv $root/rtl/tnl_reset_sync.sv $root/rtl/tnl_clock_gate.sv $root/tb/tnl_tb_pkg.sv $root/tb/sg13g2_slgcp_1.sv $root/rtl/tnl_fifo_handshake.sv $build/tnl_fifo.sv"
 fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
