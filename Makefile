@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench check ci signoff
+.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff
 
 all: place
 
@@ -37,6 +37,10 @@ bench:
 	signoff run signoff/moraine_tnl.toml --only lock,design,bench --out build/signoff/bench
 
 check: test-model test-units bench
+
+# share of flops behind clock gates and the unit root gates
+check-gating: $(SYNTH_NETLIST)
+	python3 scripts/check_gating.py $(SYNTH_NETLIST)
 
 ci:
 	bash .ci/run
