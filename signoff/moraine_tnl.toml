@@ -59,14 +59,19 @@ output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The bench counts macro enables in its own models, so netlist simulations
+# use them too.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/tnl_tb_pkg.sv", "tb/tnl_tb_sram.sv", "tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/tnl_tb_pkg.sv", "tb/tnl_tb_sram.sv", "tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/tnl_tb_pkg.sv", "tb/tnl_tb_sram.sv", "tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # resets
 [[crossing]]
