@@ -1,0 +1,119 @@
+# Moraine-TnL
+
+Moraine-TnL is the fixed-point transform and lighting engine of an
+instrument-cluster display controller. It takes 64-bit configuration and
+vertex packets on a 100 MHz fabric clock, runs the OpenGL ES 1.0 Common-Lite
+vertex pipeline in S15.16 with saturation on a 140 MHz core clock (two
+microcoded multiply-accumulate lanes, a shared reciprocal, inverse square root,
+log2 and exp2 unit), and sends transformed, lit and clipped vertices to the
+rasterizer as 128-bit beats. It is one flat block, `moraine_tnl`, in IHP
+SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
+
+![Placed moraine_tnl](doc/layout.png)
+
+Routed layout (2315 x 1555 um) from the first run to GDS: the lane 0 macro row
+along the south edge, lane 1 along the north edge, the input vertex buffers
+back to back at the west, the microcode store and a scratch bank at the
+centre, `u_obuf_hi` below the keep-out at the northeast corner.
+
+## Targets and results
+
+Figures come from commit cfc7acc unless the row says otherwise. "CI" means the
+run of `bash .ci/run` on a fresh clone of that commit.
+
+| Target | Bar | Measured | Run |
+| --- | --- | --- | --- |
+| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass | CI, `signoff --only lock,design,bench` |
+| Throughput, one directional light | at most 40 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | CI, `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | `signoff --only coverage` |
+| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,310 (lanes 17,917 and 17,641, Newton 11,005) | CI synthesis |
+| Placed core_clk WNS, slow corner, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.343 ns (TNS -9.9 ns) | CI placement |
+| Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | CI placement |
+| Utilization, cells and macros over the core less the keep-out | 53% (52 to 54) | 52.8% | CI floorplan check |
+| Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check |
+| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 7 x 1,076, 0.0% spread | CI floorplan check |
+| Flops behind clock gates | at least 92% | about 98% expected with the FIFO entry gates; not yet measured on the final netlist | open |
+| Equivalence, placed netlist against the RTL | proved | proved | CI `make ci-equiv` |
+| Early sign-off (lock, sdc, constrained, exceptions) on the placed DEF | pass | pass | CI `make ci-flow` |
+| Routed setup and hold, func and shift, slow and fast corners | not negative | setup +1.23 ns (func, slow), hold +0.24 ns (func, fast), +0.06 ns (shift, fast) | first whole sign-off run, read before it ended (see Status) |
+| Static IR drop at the workload's power, ten supply pins as sources | 1.6% | 0.39% (4.7 mV on VDD, 4.5 mV on VSS, 44.6 mW) | same run |
+| DRC (kit decks) | no marker | 2,580 M2.b markers in the back-end deck, 262 in the wells deck; extra rules still running | same run |
+| Full sign-off | SIGNOFF PASS | not reached | open |
+| Idle and transform-only power ratios (own script) | 15%, 55% of full load | not measured yet | open |
+
+## Status
+
+Closed:
+
+- Specification with every unit, the microcode listing and the vertex-pair
+  schedule; the interface with every packet and output beat; the design
+  review record (R1 to R11, P1 to P4 and our own D1, D2).
+- Bit-exact model, RTL of every unit at full size with `LANES = 2`, eleven
+  SRAMs behind wrappers, root clock gates and synchronizers.
+- The twelve-run bench written from the specification, passing, with
+  mutants and coverage above their bars.
+- Constraints for `func` and `shift`, the flow through placement on the
+  designed floorplan meeting the placement bar, and CI (about 5 minutes).
+
+Open:
+
+- The block is not signed off. The first layout to GDS (runs/, "First layout
+  to GDS") was built from the RTL as it stood before the last sequencer and
+  microcode change, and its whole sign-off run had not finished when these
+  figures were taken: its timing, power and IR drop had passed as read from
+  the run's folders, and DRC showed 2,580 Metal2 spacing (M2.b) and 262 well
+  markers. The next routed run must start from the current RTL.
+- The cell count, 58,310, is nearly twice the planned 31,000 (still under the
+  62,000 ceiling). The lanes' 32-word register files (8,300 cells each) and
+  the Newton unit's four request slots are larger than planned. One lane would
+  come nearest 31,000 but drops three SRAMs and half the throughput, so the
+  block is built with two. `LANES = 3` is not built: the input buffer word
+  holds two vertices.
+- The project's own sign-off scripts (scan shift simulation, four-state
+  reset simulation, gating share, power ratios, SRAM enable counts from the
+  power runs, IR drop at 1.25 times full load, clock-pin slew) are not
+  written yet; the bench checks SRAM enables and gate pulses in its runs.
+- The microcode store has 3 spare words after the throughput path moved into
+  it.
+- RTL freeze is not declared.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file; `moraine_tnl.sv` is the top |
+| `ucode/` | microcode programs, routine ROM sources and the assembler |
+| `model/` | bit-exact model of the engine, the Newton unit and the lanes; floating-point reference |
+| `tb/` | top-level testbench and its macro and cell models |
+| `tests/` | stimulus and expected beats of the bench runs (`tests/cases/`), unit benches and model tests |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
+| `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks for the flow |
+| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, unit documents, verification plan, design review record |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
+
+## Tools
+
+The sign-off is the machine's `signoff` command (version 1.6d), configured in
+`signoff/moraine_tnl.toml`; only its SIGNOFF PASS counts as signed off. The
+block also needs Verilator, OpenROAD and OpenROAD-flow-scripts with the
+ihp-sg13g2 platform, the IHP SG13G2 kit under `$PDK_ROOT`, Python 3, and the
+team's synthesis, layout, simulation and equivalence tools, whose versions and
+command lines are in `tools/`.
+
+## Commands
+
+| Command | What it does |
+| --- | --- |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench and its mutants through sign-off, the flow to placement with its checks, equivalence and the early sign-off run |
+| `make bench` | the twelve bench runs through sign-off |
+| `make ucode` | assembles the microcode image and regenerates the routine ROM |
+| `make cases` | regenerates the stimulus and expected beats from the model |
+| `make place` | synthesis, floorplan and placement into `build/flow/` |
+| `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
+| `make signoff` | a whole sign-off run |
+
+`build/` is where every result goes; it can be a link to a cache folder.
