@@ -69,6 +69,15 @@ planning outline of 2012 x 1341 um.
      - -0.708 / -11.2
      - 0.000
      - `outline_real_units.rst <outline_real_units.rst>`_
+   * - ci-7b7f614
+     - the committed RTL of commit 7b7f614 (Newton front end fixed, early job
+       start), from an empty build folder by ``bash .ci/run``
+     - 58,310
+     - 8,145
+     - 52.8%
+     - -0.343 / -9.9
+     - 0.000
+     - `gating_check.rst <gating_check.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the
