@@ -63,7 +63,12 @@ Open:
   microcode change, and its whole sign-off run had not finished when these
   figures were taken: its timing, power and IR drop had passed as read from
   the run's folders, and DRC showed 2,580 Metal2 spacing (M2.b) and 262 well
-  markers. The next routed run must start from the current RTL.
+  markers. Their causes were found (the input buffers abut across the centre
+  line, and rows of fill end within 1.6 um of the SRAMs' wells), but the fix
+  was not landed: with it, placement of the same RTL fell to a core_clk WNS of
+  -2.0 ns on a path from the core reset synchronizer through the root gate
+  enables to the microcode store's enable, which needs a look first. The next
+  routed run must start from the current RTL.
 - The cell count, 58,310, is nearly twice the planned 31,000 (still under the
   62,000 ceiling). The lanes' 32-word register files (8,300 cells each) and
   the Newton unit's four request slots are larger than planned. One lane would
