@@ -47,8 +47,8 @@ module tnl_clock_control (
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= '0;
-      hold   <= '0;
+      enable <= '1;
+      hold   <= {UNITS{HOLD}};
     end else begin
       for (int unit = 0; unit < UNITS; unit++) begin
         enable[unit] <= wake[unit] | (hold[unit] != '0);
@@ -61,13 +61,15 @@ module tnl_clock_control (
     end
   end
 
-  // Every unit is clocked while the core reset is held. A simulation that
-  // starts with the reset already low applies it to a flop only at a clock
-  // edge, and a unit behind a closed gate would keep its power-up state.
-  assign cg_en_decoder   = enable[0] | ~rst_n;
-  assign cg_en_sequencer = enable[1] | ~rst_n;
-  assign cg_en_lanes     = enable[2] | ~rst_n;
-  assign cg_en_newton    = enable[3] | ~rst_n;
-  assign cg_en_formatter = enable[4] | ~rst_n;
+  // Every gate is open while the core reset is held, through the enables'
+  // reset value rather than the reset itself, which stays out of the gate
+  // enables. A simulation that starts with the reset already low applies it
+  // to a flop only at a clock edge, and a unit behind a closed gate would
+  // keep its power-up state.
+  assign cg_en_decoder   = enable[0];
+  assign cg_en_sequencer = enable[1];
+  assign cg_en_lanes     = enable[2];
+  assign cg_en_newton    = enable[3];
+  assign cg_en_formatter = enable[4];
 
 endmodule
