@@ -116,11 +116,12 @@ the scratch bank of lane 0, where lane 0 reached a pocket east of the bank.
      - 20
      - 0.000
 
-These rows before the ``scan_en`` row were timed with the repair that the
-mistimed enable had driven. What stays over lies in gcells at SRAM edges that
-hold one to five tracks of TopMetal1, a track or two over. The gate before
-detailed routing lets up to 25 such gcells through, and detailed routing
-then ended with no violation.
+The rows before the ``scan_en`` row were timed with the repair that the
+mistimed enable had driven. What stays over lies at the corners and edges of
+the SRAMs, a track or three at a time, and moves between 1 and 41 gcells with
+any small change. Detailed routing cleared it in every run, so the gate before
+detailed routing lets up to 50 gcells through, by 3 tracks at most, and fails
+on the hundreds that real congestion gave.
 
 Grid vias
 =========
@@ -148,6 +149,84 @@ stage now removes only its own results, and the later stamps take the
 constraints that each stage reads, so an unchanged database with changed
 constraints still reruns.
 
+First sign-off run
+==================
+
+The first whole run (``build/signoff/full``) judged the layout of the RTL of
+19:22. All but the DRC decks ended within 17 minutes, and two of the extra
+decks were still running after 90 minutes, so they were stopped. Its verdict
+was FAIL, mostly on pending rows under which nothing failed any more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Result
+   * - passed
+     - lock, design, size, bench, coverage, structure, mutants, constrained,
+       exceptions, sdc, goals
+   * - passed but for a stale pending row
+     - placement, macros, grid, routing, antenna, equiv, gatesim, power, ir,
+       lvs, corners, parasitics, clocks
+   * - timing
+     - setup -0.231 ns at func/slow on 6 endpoints, slew 2.82 ns against
+       2.507 ns on 3 pins of one net
+   * - crossings
+     - ``core_rst_n`` reaches the enables of 1,119 clock gates
+   * - rtl
+     - the RTL could not be read
+   * - drc
+     - not finished
+   * - record
+     - no ``runs/signoff.csv`` yet
+
+Its figures: 44.6 mW, hold slack 0.057 ns, 39 cycles per vertex, 58,061
+cells in synthesis::
+
+  fail setup/func/slow_1p08V_125C: -0.2308 ns (at least 0), u_sequencer.u_issue.op_a_reg[4]$_DFFE_PP0P_/Q to u_lane0.operand_a[25]$_DFFE_PP_/D; 6 of 18440 endpoints miss, by 0.804 ns in all
+  fail slew/func/slow_1p08V_125C: 3 pins over; worst _078282_/A2 2.82 ns (at most 2.507), _069401_/A 2.82 ns (at most 2.507)
+  fail reset/core_rst_n: core_rst_n reaches clockgate$_1222.GATE, which is no flip-flop, core_rst_n reaches clockgate$_1223.GATE, which is no flip-flop, core_rst_n reaches clockgate$_1255.GATE, which is no flip-flop and 1116 more
+
+The failing setup paths and the slew both come from weak gates (NAND4,
+NOR4, A22OI of drive 1) on nets of 40 to 120 fF, which the estimates before
+routing priced lower than extraction. Repairs now aim 20% below the slew
+limit (``SLEW_MARGIN``). Keeping 0.15 ns of setup slack in hand as well
+made the global route worse (-0.546 ns, 40 gcells over) and was dropped.
+
+The crossing comes from synthesis. The clock control ORs the inverted core
+reset into every root gate enable, so that every unit is clocked while the
+reset is held. That reset is the synchronizer's output behind the test
+bypass, and synthesis rewrites the bypass as ``core_rst_n & stage2``, since
+``stage2`` is low whenever ``core_rst_n`` is. The raw port then reaches the
+enables of the root gates and of the 1,113 gates behind them. Functionally it
+is sound, because ``stage2`` holds the path low until the reset is released,
+but the reset check is structural. The RTL must keep the reset out of the
+enables. The clock control's enable registers now reset to ones in place of
+the OR (commit 2b5df26); the crossing check has not been run again since.
+
+The rtl check could not read the RTL: its first reader left a ``$mem_v2``
+cell without a model, and its second stopped at a signed constant in
+``rtl/tnl_lane.sv:114``. ``make ci-equiv`` proves the placed netlist equal to
+the RTL in its place.
+
+The main DRC deck found 2,580 M2.b markers along the seam where ``u_ivb0``
+and ``u_ivb1`` abutted, whose Metal2 stood 0.05 um apart, and 262 NW.b1
+markers, 258 across that seam and 3 under the north row, where fill cells
+ended 1.6 um from the SRAMs' n-wells (1.8 um required). The mend is to keep a
+5 um seam between the input buffers and to stop rows 2 um short of every
+macro.
+
+Second layout
+=============
+
+A second layout with the seam, the cut rows and the slew margin met both
+clocks at the slow corner after extraction with our own report, and detailed
+routing ended with no violation. These three settings are not in the
+committed flow yet: on the RTL with the clock control's reset fix, the same
+settings placed at a core_clk WNS of -0.914 ns (``u_fifo.rd_bin`` to
+``u_decoder.state``), against -0.343 ns without them and the placement bar of
+-0.357 ns, so they wait for a look at that path.
+
 Results
 =======
 
@@ -155,18 +234,32 @@ Results
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - cells placed (no fill)
-     - 1,081,999 um2, 52.8%
-   * - cells final (no fill)
-     - 1,130,422 um2, 54.2%
-   * - global route wire
-     - 6,267,040 um
-   * - vias
-     - 584,365
+     - First layout
+     - Second layout
+   * - cells placed, no fill (um2)
+     - 1,081,999 (52.8%)
+     - 1,080,905 (52.8%)
+   * - cells final, no fill (um2)
+     - 1,130,422 (54.2%)
+     - 1,140,456 (54.5%)
+   * - ``core_clk`` tree buffers, skew (ps)
+     - 2,228, 189
+     - 4,202, 185
+   * - global route overflow (gcells)
+     - 20
+     - 41
+   * - global route wire (um)
+     - 6,267,040
+     - 6,346,150
+   * - routed wire (um), vias
+     - 4,910,800, 584,365
+     - 4,980,586, 592,076
    * - router violations
      - 0
-   * - slow-corner WNS, extracted, own report
-     - 0.000 ns (``core_clk``), 0.000 ns (``fabric_clk``)
+     - 0
+   * - slow-corner WNS, extracted, own report (ns)
+     - 0.000, 0.000
+     - 0.000, 0.000
    * - clock gating share
      - 98.2% (7,995 of 8,145 flops)
+     - 98.2%
