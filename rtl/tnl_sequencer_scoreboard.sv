@@ -80,14 +80,10 @@ module tnl_sequencer_scoreboard #(
     end
   end
 
-  // A Newton result releases its register a cycle after the response, from
-  // the registered pending bits. Releasing it in the response cycle put the
-  // Newton unit's response, the issue decision and a far bank's read enable
-  // in one cycle, which missed timing at placement.
   always_comb begin
     reg_busy = reg_pending & ~release_mask;
     for (int lane = 0; lane < LANES; lane++) begin
-      reg_busy = reg_busy | newton_pending[lane];
+      reg_busy = reg_busy | newton_left[lane];
     end
   end
 
