@@ -78,6 +78,23 @@ planning outline of 2012 x 1341 um.
      - -0.343 / -9.9
      - 0.000
      - `gating_check.rst <gating_check.rst>`_
+   * - ci-2b5df26
+     - commit 2b5df26 (clock control's enables reset to open), by
+       ``bash .ci/run``
+     - 58,044
+     - 8,145
+     - 52.8%
+     - -0.373 / -7.8
+     - 0.000
+     - `layout_to_gds.rst <layout_to_gds.rst>`_
+   * - ci-21289d4
+     - as ci-2b5df26, with Newton results released a cycle later (reverted)
+     - 58,044
+     - 8,145
+     - 52.8%
+     - -0.705 / -6.0
+     - 0.000
+     - `layout_to_gds.rst <layout_to_gds.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

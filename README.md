@@ -18,7 +18,7 @@ centre, `u_obuf_hi` below the keep-out at the northeast corner.
 
 ## Targets and results
 
-Figures come from commit cfc7acc unless the row says otherwise. "CI" means the
+Figures come from the CI run of commit 2b5df26 (the RTL, flow and bench as they stand at the top of main) unless the row says otherwise. "CI" means the
 run of `bash .ci/run` on a fresh clone of that commit.
 
 | Target | Bar | Measured | Run |
@@ -27,13 +27,13 @@ run of `bash .ci/run` on a fresh clone of that commit.
 | Throughput, one directional light | at most 40 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | CI, `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | `signoff --only coverage` |
-| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,310 (lanes 17,917 and 17,641, Newton 11,005) | CI synthesis |
-| Placed core_clk WNS, slow corner, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.343 ns (TNS -9.9 ns) | CI placement |
+| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,044 (per unit in runs/) | CI synthesis |
+| Placed core_clk WNS, slow corner, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.373 ns (TNS -7.8 ns), missed by 16 ps; -0.343 ns at commit 7b7f614 | CI placement |
 | Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | CI placement |
 | Utilization, cells and macros over the core less the keep-out | 53% (52 to 54) | 52.8% | CI floorplan check |
 | Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check |
 | Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 7 x 1,076, 0.0% spread | CI floorplan check |
-| Flops behind clock gates | at least 92% | about 98% expected with the FIFO entry gates; not yet measured on the final netlist | open |
+| Flops behind clock gates, with a root gate per unit | at least 92% | 98.2% (7,995 of 8,145) | CI `scripts/check_gating.py` |
 | Equivalence, placed netlist against the RTL | proved | proved | CI `make ci-equiv` |
 | Early sign-off (lock, sdc, constrained, exceptions) on the placed DEF | pass | pass | CI `make ci-flow` |
 | Routed setup and hold, func and shift, slow and fast corners | not negative | setup +1.23 ns (func, slow), hold +0.24 ns (func, fast), +0.06 ns (shift, fast) | first whole sign-off run, read before it ended (see Status) |
@@ -54,10 +54,17 @@ Closed:
 - The twelve-run bench written from the specification, passing, with
   mutants and coverage above their bars.
 - Constraints for `func` and `shift`, the flow through placement on the
-  designed floorplan meeting the placement bar, and CI (about 5 minutes).
+  designed floorplan, and CI (about 5 minutes, all 14 steps pass).
 
 Open:
 
+- The placement bar is missed by 16 ps (-0.373 ns against -0.357 ns) since
+  the clock control's reset fix. The worst placed paths move between runs:
+  the Newton response through the scoreboard to a far bank's read enable
+  (-0.373 ns now), and the microcode fetch from the store's read data back to
+  its address (-0.705 ns in one placement). The fetch needs an RTL fix that
+  takes the store address from a register; a later Newton release was tried
+  and reverted (runs/, git history).
 - The block is not signed off. The first layout to GDS (runs/, "First layout
   to GDS") was built from the RTL as it stood before the last sequencer and
   microcode change, and its whole sign-off run had not finished when these
