@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 SYNTH_DIR := $(FLOW_DIR)/synth
@@ -48,7 +48,7 @@ synth: $(SYNTH_NETLIST)
 # Later results stay, since make has already looked at them, and their
 # stamps decide whether they are still good.
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/common.sdc constraints/flow.sdc tools/tools.mk \
-  flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/grid_vias.tcl flow/supply_pins.tcl flow/make_tracks.tcl
+  flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/cut_rows.tcl flow/pdn.tcl flow/grid_vias.tcl flow/supply_pins.tcl flow/make_tracks.tcl flow/layer_rc.tcl
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ --text "$(LAYOUT_VERSION)" --config flow/config.mk floorplan $(FLOORPLAN_INPUTS)
@@ -99,6 +99,7 @@ $(STAMPS)/grt: $(CTS_ODB) FORCE
 $(GRT_ODB): $(STAMPS)/grt
 	rm -f $(FLOW_RESULTS)/5_1_* $(FLOW_REPORTS)/congestion*
 	$(RUN_LAYOUT) do-5_1_grt > $(LOGS)/grt.log 2>&1 || (tail -20 $(LOGS)/grt.log; false)
+	# A missing congestion report counts as no overflow.
 	touch $(FLOW_REPORTS)/congestion_post_recover_power.rpt
 	$(call REPORT_TIMING,$@,constraints/func.sdc,$(FLOW_DIR)/grt_timing.txt)
 	grep -E 'wns|period_min' $(FLOW_DIR)/grt_timing.txt
@@ -107,7 +108,7 @@ grt: $(GRT_ODB)
 
 # detailed routing, antenna repair and fill cells
 # Detailed routing takes most of the run, so it starts only from a global
-# route without overflow and with timing nearly met.
+# route with next to no overflow and timing nearly met.
 $(STAMPS)/route: $(GRT_ODB) FORCE
 	@$(STAMP) $@ --config flow/config.mk "detailed routing" $(GRT_ODB) $(FLOW_RESULTS)/5_1_grt.sdc
 

@@ -8,3 +8,8 @@ set fabric_setup_uncertainty 0.30
 set test_pins free
 
 source constraints/common.sdc
+
+# Estimates before routing price long nets lower than extraction, and drive-1
+# gates left on 60 to 100 fF missed setup by 0.2 ns after routing. Repairs
+# keep every slew under 1 ns, which sizes such gates up early.
+set_max_transition 1.0 [current_design]

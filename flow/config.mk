@@ -22,6 +22,7 @@ export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib $(foreach sram,$(SRAM
 export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # layers
 export MIN_ROUTING_LAYER = Metal2
@@ -43,6 +44,8 @@ export FIFO_STRIP_WIDTH = 120
 export PORT_STRIP_WIDTH = 100
 export MACRO_HALO = 40
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export IVB_SEAM = 5
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/cut_rows.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -55,6 +58,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
+# A net from a weak gate went over the slew limit once extracted, so repairs
+# aim 20% below it.
+export SLEW_MARGIN = 20
 
 # clock tree
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8

@@ -73,11 +73,14 @@ put_macro $inst [expr {$core_urx - [macro_width $inst]}] \
   [expr {$keepout_lly - $halo - [macro_height $inst]}] R0
 
 # input vertex buffers, back to back on the centre line
+# Abutted, their Metal2 and n-wells stand 0.05 um apart across the seam and
+# break M2.b and NW.b1, so they keep a seam as wide as the rows' halo.
 set x [expr {$core_llx + $::env(FIFO_STRIP_WIDTH)}]
+set seam [expr {$::env(IVB_SEAM) / 2.0}]
 set inst [find_macro $buffer u_ivb0]
-put_macro $inst $x [expr {$centre_y - [macro_height $inst]}] R0
+put_macro $inst $x [expr {$centre_y - $seam - [macro_height $inst]}] R0
 set inst [find_macro $buffer u_ivb1]
-put_macro $inst $x $centre_y MX
+put_macro $inst $x [expr {$centre_y + $seam}] MX
 
 # microcode store on the centre line, pins up to the sequencer
 set ucode [find_macro $store u_ucode]

@@ -11,7 +11,7 @@ read_db $::env(TIMING_ODB)
 set stage [string index [file tail $::env(TIMING_ODB)] 0]
 set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $::env(TIMING_SDC)
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }

@@ -1,11 +1,12 @@
-=====================
-First layout to GDS
-=====================
+=============
+Layout to GDS
+=============
 
-This run took all units from RTL to GDS and through a whole sign-off run. The
-RTL is the list of ``design.json`` as it stood at 19:22, copied into
-``build/flow/rtl``, with the clock gate for each FIFO entry. From synthesis
-to the GDS the flow takes about two and a half minutes on eight threads:
+These runs took all units from RTL to GDS and through whole sign-off runs.
+The first two used the list of ``design.json`` as it stood at 19:22, with the
+clock gate for each FIFO entry, copied into ``build/flow/rtl``. From
+synthesis to the GDS the flow takes about two and a half minutes on eight
+threads:
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,8 @@ to the GDS the flow takes about two and a half minutes on eight threads:
    * - final report, GDS merge
      - 20
 
-The sign-off run (``build/signoff/full``) took about an hour, most of it in
-the DRC decks.
+A whole sign-off run takes about 17 minutes for everything but the DRC,
+whose two longest extra decks ran for over 90 minutes without ending.
 
 Clock tree
 ==========
@@ -70,8 +71,8 @@ The flow now bounds skew to 150 ps and starts the root gates beside the
 sequencer without fixing them. On the final netlist ``core_clk`` got 2,228
 buffers in 20 to 24 levels, 3.08 to 3.27 ns of latency and 189 ps of skew.
 The count moves by a thousand buffers from one placement to the next, and
-most of the depth is balancing: the trunk from the root runs through over a dozen
-buffers of fanout 1 or 2.
+most of the depth is balancing: the trunk from the root runs through over a
+dozen buffers of fanout 1 or 2.
 
 After the tree, repair first met a miss of 4.1 ns on the test enables of the
 clock gates. ``scan_en`` took its input delay from the tree's mean arrival,
@@ -202,7 +203,8 @@ enables of the root gates and of the 1,113 gates behind them. Functionally it
 is sound, because ``stage2`` holds the path low until the reset is released,
 but the reset check is structural. The RTL must keep the reset out of the
 enables. The clock control's enable registers now reset to ones in place of
-the OR (commit 2b5df26); the crossing check has not been run again since.
+the OR (commit 2b5df26), and the crossings check passes on the third
+layout.
 
 The rtl check could not read the RTL: its first reader left a ``$mem_v2``
 cell without a model, and its second stopped at a signed constant in
@@ -212,20 +214,77 @@ the RTL in its place.
 The main DRC deck found 2,580 M2.b markers along the seam where ``u_ivb0``
 and ``u_ivb1`` abutted, whose Metal2 stood 0.05 um apart, and 262 NW.b1
 markers, 258 across that seam and 3 under the north row, where fill cells
-ended 1.6 um from the SRAMs' n-wells (1.8 um required). The mend is to keep a
-5 um seam between the input buffers and to stop rows 2 um short of every
-macro.
+ended 1.6 um from the SRAMs' n-wells (1.8 um required). The second layout
+kept a 5 um seam between the input buffers and stopped rows 2 um short of
+every macro.
 
 Second layout
 =============
 
-A second layout with the seam, the cut rows and the slew margin met both
-clocks at the slow corner after extraction with our own report, and detailed
-routing ended with no violation. These three settings are not in the
-committed flow yet: on the RTL with the clock control's reset fix, the same
-settings placed at a core_clk WNS of -0.914 ns (``u_fifo.rd_bin`` to
-``u_decoder.state``), against -0.343 ns without them and the placement bar of
--0.357 ns, so they wait for a look at that path.
+The second layout added the seam, the cut rows and the slew margin, on the
+same RTL. Its whole sign-off run (``build/signoff/full2``) ended OPEN, with
+24 checks passed and the DRC's extra decks stopped after 45 minutes, so that
+the third layout could be judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second layout
+   * - drc
+     - M2.b gone, 4 NW.b1 left under the north row and ``u_scr_bank0``
+   * - slack
+     - setup -0.205 ns at func/slow on 4 endpoints
+   * - electrical
+     - 303.5 fF against 300 fF on ``u_decoder.mtx_addr_q[4]``
+   * - crossings
+     - as in the first layout
+   * - rtl, record
+     - as in the first layout
+
+The remaining NW.b1 markers lay between the SRAMs and the last row below
+them, which ended 2.2 um short. A fill cell's n-well reaches 0.4 um past its
+row and an SRAM's 0.2 um past its outline, which left 1.6 um. Rows now stop
+4 um short of a macro above or below them.
+
+The setup misses again ran through drive-1 gates on nets of 60 to 100 fF,
+now in the operand selection of the sequencer. Global-route timing showed
+them met. The sign-off extracts the slow corner with 12% more capacitance
+than the platform's nominal figures, which the flow used, so the flow now
+scales them by corner (``flow/layer_rc.tcl``), and its constraints keep every
+slew under 1 ns, which sizes up such gates before routing.
+
+Third layout
+============
+
+The third layout takes the committed RTL of 6b8ff2f, in which the clock
+control resets its enable registers instead of ORing the reset into the
+enables. It reached the GDS with no router violation, and 28 gcells over
+capacity after global routing. A trial sign-off run on slack, electrical,
+crossings and clocks passed all four, with 0.326 ns of setup slack and
+0.081 ns of hold slack on the step before the rows were cut 4 um short.
+
+Its whole sign-off run (``build/signoff/full3``) passed 27 checks, the DRC
+among them: every deck, main and extra, found no marker. The latch-up deck
+alone took 2 hours 10 minutes. The verdict was FAIL only because the pending
+row for the DRC was still there, and rtl and record stay open::
+
+  FAIL  drc          3 of 4 items passed, 7808 s
+          fail pending/*: nothing fails under the pending row moraine_tnl:drc: remove the row
+  SIGNOFF FAIL moraine_tnl (not signed off): 27 passed; failed: drc; open: rtl, record; not applicable: frozen, rebuilt, levels, faults
+
+The setup slack is 0.426 ns, the hold slack 0.024 ns (shift mode at the fast
+corner), and power 49.1 mW at 39 cycles per vertex. The row for the DRC is
+removed.
+
+At placement, with ideal clocks, the third layout reads -0.918 ns on the
+sign-off's slow-corner capacitance, which ``report_timing.tcl`` now uses, and
+-0.675 ns on the platform's nominal one, on the second stage of lane 0's
+multiplier, against the placement bar of -0.357 ns. The settings of the
+second layout had already placed the RTL of 2b5df26 at -0.914 ns
+(``u_fifo.rd_bin`` to ``u_decoder.state``), against -0.343 ns without them.
+Placement repairs no timing, and the tree and global-route repairs closed
+these paths, but the placement bar is missed.
 
 Results
 =======
@@ -236,30 +295,52 @@ Results
    * - Figure
      - First layout
      - Second layout
+     - Third layout
    * - cells placed, no fill (um2)
      - 1,081,999 (52.8%)
      - 1,080,905 (52.8%)
+     - 1,102,752 (53.4%)
    * - cells final, no fill (um2)
      - 1,130,422 (54.2%)
      - 1,140,456 (54.5%)
+     - 1,184,515 (55.8%)
    * - ``core_clk`` tree buffers, skew (ps)
      - 2,228, 189
      - 4,202, 185
+     - 4,256, 189
    * - global route overflow (gcells)
      - 20
      - 41
-   * - global route wire (um)
-     - 6,267,040
-     - 6,346,150
+     - 28
    * - routed wire (um), vias
      - 4,910,800, 584,365
      - 4,980,586, 592,076
+     - 5,164,027, 603,470
    * - router violations
      - 0
      - 0
-   * - slow-corner WNS, extracted, own report (ns)
-     - 0.000, 0.000
-     - 0.000, 0.000
+     - 0
+   * - sign-off setup slack, func/slow (ns)
+     - -0.231
+     - -0.205
+     - 0.426
+   * - sign-off hold slack (ns)
+     - 0.057
+     - 0.008
+     - 0.024
+   * - power (mW)
+     - 44.6
+     - 44.9
+     - 49.1
    * - clock gating share
-     - 98.2% (7,995 of 8,145 flops)
      - 98.2%
+     - 98.2%
+     - 98.2% (7,995 of 8,145 flops)
+
+Not checked
+===========
+
+The shift mode is not searched for crossings. Density is not checked by the
+DRC run. The rtl check cannot read the RTL, and ``make ci-equiv`` stands in
+for it. ``runs/signoff.csv`` is not written, since recording takes a whole
+run of its own.

@@ -172,6 +172,7 @@ class Check:
         margin = float(settings["CORE_MARGIN"])
         size = float(settings["KEEPOUT_SIZE"])
         self.halo = float(settings["MACRO_HALO"])
+        self.seam = float(settings["IVB_SEAM"])
         self.planned = float(settings["PLANNED_UTILIZATION"])
         self.top_layer = settings["MAX_ROUTING_LAYER"]
         self.core = (margin, margin, self.width - margin, self.height - margin)
@@ -292,8 +293,8 @@ class Check:
                 "north row": abs(box[3] - core[3]) < ROW_SNAP,
                 "under keep-out": box[3] <= keepout[1] - self.halo + 0.01 and box[1] > centre_y
                 and abs(box[2] - core[2]) < ROW_SNAP,
-                "below centre": abs(box[3] - centre_y) < ROW_SNAP,
-                "above centre": abs(box[1] - centre_y) < ROW_SNAP,
+                "below centre": abs(box[3] + self.seam / 2 - centre_y) < ROW_SNAP,
+                "above centre": abs(box[1] - self.seam / 2 - centre_y) < ROW_SNAP,
                 "across centre": box[1] < centre_y < box[3],
                 "south half": box[3] < centre_y,
             }[place]
@@ -310,7 +311,7 @@ class Check:
             for second in names[index + 1:]:
                 b = self.placed_macros[second][3]
                 gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
-                back_to_back = {first, second} == {"u_ivb0", "u_ivb1"} and abs(gap) < 0.01
+                back_to_back = {first, second} == {"u_ivb0", "u_ivb1"} and abs(gap - self.seam) < 0.5
                 if gap < 2 * self.halo - 0.5 and not back_to_back:
                     close.append(f"{first} and {second} {gap:.1f} um apart")
             grown = (a[0] - self.halo, a[1] - self.halo, a[2] + self.halo, a[3] + self.halo)

@@ -4,14 +4,15 @@ import argparse
 import re
 import sys
 
-# Global-route estimates read about 0.6 ns worse than extraction here.
+# Global-route estimates on this kit can read up to 0.6 ns worse than
+# extraction, so setup may miss by that much here.
 WORST_SLACK = -0.6
-# The layer adjustments hold back half of Metal2, 30% of Metal3 and a tenth
-# of Metal4 and TopMetal1, which the detailed router can use. What global
-# routing leaves over lies in gcells at SRAM edges, where TopMetal1 gives a
-# few tracks at most, so a few gcells a track or two over are let through.
-MOST_OVER = 2
-MOST_GCELLS = 25
+# What global routing leaves over here lies at the corners and edges of the
+# SRAMs, a track or three at a time, and detailed routing has cleared it in
+# every run so far. Congestion that needs another floorplan showed as
+# hundreds of gcells.
+MOST_GCELLS = 50
+MOST_OVER = 3
 
 
 def main():

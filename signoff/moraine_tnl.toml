@@ -1,9 +1,13 @@
 include = "signoff/moraine_tnl.limits.toml"
 
+# the flow's build folder; a trial layout beside it is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/moraine_tnl.v"
-def = "build/flow/moraine_tnl.final.def"
-gds = "build/flow/moraine_tnl.gds"
+synth = "$flow/synth/moraine_tnl.v"
+def = "$flow/moraine_tnl.final.def"
+gds = "$flow/moraine_tnl.gds"
 
 [[mode]]
 name = "func"
