@@ -11,14 +11,14 @@ SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 
 ![Placed moraine_tnl](doc/layout.png)
 
-Routed layout (2315 x 1555 um) from the first run to GDS: the lane 0 macro row
+Routed layout (2315 x 1555 um) of the third run to GDS, DRC and LVS clean: the lane 0 macro row
 along the south edge, lane 1 along the north edge, the input vertex buffers
 back to back at the west, the microcode store and a scratch bank at the
 centre, `u_obuf_hi` below the keep-out at the northeast corner.
 
 ## Targets and results
 
-Figures come from the CI run of commit 2b5df26 (the RTL, flow and bench as they stand at the top of main) unless the row says otherwise. "CI" means the
+Figures come from the CI run of commit fe1ec2e and from the whole sign-off run of the third layout (RTL of 6b8ff2f, flow of fe1ec2e, `build/signoff/full3`) unless the row says otherwise. "CI" means the
 run of `bash .ci/run` on a fresh clone of that commit.
 
 | Target | Bar | Measured | Run |
@@ -27,19 +27,19 @@ run of `bash .ci/run` on a fresh clone of that commit.
 | Throughput, one directional light | at most 40 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | CI, `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | `signoff --only coverage` |
-| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,044 (per unit in runs/) | CI synthesis |
-| Placed core_clk WNS, slow corner, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.373 ns (TNS -7.8 ns), missed by 16 ps; -0.343 ns at commit 7b7f614 | CI placement |
+| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,032 (per unit in runs/) | sign-off size check |
+| Placed core_clk WNS, slow corner, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.918 ns (TNS -17.2 ns) with the slow corner's wire capacitance; -0.373 ns on nominal wires at 2b5df26 | CI placement |
 | Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | CI placement |
-| Utilization, cells and macros over the core less the keep-out | 53% (52 to 54) | 52.8% | CI floorplan check |
+| Utilization, cells and macros over the core less the keep-out | 53% (52 to 54) | 53.4% placed, 55.1% routed (with tree and repair buffers) | CI floorplan check, sign-off |
 | Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check |
 | Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 7 x 1,076, 0.0% spread | CI floorplan check |
 | Flops behind clock gates, with a root gate per unit | at least 92% | 98.2% (7,995 of 8,145) | CI `scripts/check_gating.py` |
 | Equivalence, placed netlist against the RTL | proved | proved | CI `make ci-equiv` |
 | Early sign-off (lock, sdc, constrained, exceptions) on the placed DEF | pass | pass | CI `make ci-flow` |
-| Routed setup and hold, func and shift, slow and fast corners | not negative | setup +1.23 ns (func, slow), hold +0.24 ns (func, fast), +0.06 ns (shift, fast) | first whole sign-off run, read before it ended (see Status) |
-| Static IR drop at the workload's power, ten supply pins as sources | 1.6% | 0.39% (4.7 mV on VDD, 4.5 mV on VSS, 44.6 mW) | same run |
-| DRC (kit decks) | no marker | 2,580 M2.b markers in the back-end deck, 262 in the wells deck; extra rules still running | same run |
-| Full sign-off | SIGNOFF PASS | not reached | open |
+| Routed setup and hold, func and shift, slow and fast corners, extracted | not negative | setup +0.426 ns, hold +0.024 ns | whole sign-off run |
+| Static IR drop at the workload's power, ten supply pins as sources | 1.6% | 0.42% (49.1 mW) | whole sign-off run |
+| DRC (all kit decks) and LVS | no marker | clean | whole sign-off run |
+| Full sign-off | SIGNOFF PASS | FAIL on a stale pending row, since removed; otherwise OPEN on `rtl` (the checker cannot read the RTL) and `record`; 27 checks pass | whole sign-off run |
 | Idle and transform-only power ratios (own script) | 15%, 55% of full load | not measured yet | open |
 
 ## Status
@@ -58,34 +58,29 @@ Closed:
 
 Open:
 
-- The placement bar is missed by 16 ps (-0.373 ns against -0.357 ns) since
-  the clock control's reset fix. The worst placed paths move between runs:
-  the Newton response through the scoreboard to a far bank's read enable
-  (-0.373 ns now), and the microcode fetch from the store's read data back to
-  its address (-0.705 ns in one placement). The fetch needs an RTL fix that
-  takes the store address from a register; a later Newton release was tried
-  and reverted (runs/, git history).
-- The block is not signed off. The first layout to GDS (runs/, "First layout
-  to GDS") was built from the RTL as it stood before the last sequencer and
-  microcode change, and its whole sign-off run had not finished when these
-  figures were taken: its timing, power and IR drop had passed as read from
-  the run's folders, and DRC showed 2,580 Metal2 spacing (M2.b) and 262 well
-  markers. Their causes were found (the input buffers abut across the centre
-  line, and rows of fill end within 1.6 um of the SRAMs' wells), but the fix
-  was not landed: with it, placement of the same RTL fell to a core_clk WNS of
-  -2.0 ns on a path from the core reset synchronizer through the root gate
-  enables to the microcode store's enable, which needs a look first. The next
-  routed run must start from the current RTL.
-- The cell count, 58,310, is nearly twice the planned 31,000 (still under the
+- The placement bar is missed: -0.918 ns on the slow corner's wire
+  capacitance against -0.357 ns (-0.373 ns on nominal wires at 2b5df26). The
+  worst placed paths move between runs (lane multiplier, the Newton response
+  to a far bank's read enable, the microcode fetch from the store's read data
+  back to its address); the fetch needs an RTL fix that takes the store
+  address from a register. After the tree and repair, routed setup is met.
+- The block is not signed off. The whole run on the third layout passed every
+  check but `rtl`, which cannot read the RTL (the FIFO entry array written by
+  eight gated clocks leaves a memory cell without a model), and `record`,
+  which needs a whole run with `--record`. `make ci-equiv` proves the placed
+  netlist equal to the RTL in place of `rtl`. The routed layout was built
+  from the RTL of 6b8ff2f, which is the RTL at the top of main.
+- The cell count, 58,032, is nearly twice the planned 31,000 (still under the
   62,000 ceiling). The lanes' 32-word register files (8,300 cells each) and
   the Newton unit's four request slots are larger than planned. One lane would
   come nearest 31,000 but drops three SRAMs and half the throughput, so the
   block is built with two. `LANES = 3` is not built: the input buffer word
   holds two vertices.
-- The project's own sign-off scripts (scan shift simulation, four-state
-  reset simulation, gating share, power ratios, SRAM enable counts from the
-  power runs, IR drop at 1.25 times full load, clock-pin slew) are not
-  written yet; the bench checks SRAM enables and gate pulses in its runs.
+- Of the project's own sign-off scripts only the gating share exists. The scan
+  shift simulation, the four-state reset simulation, the power ratios, the SRAM
+  enable counts from the power runs, IR drop at 1.25 times full load and the
+  clock-pin slew are not written yet; the bench checks SRAM enables and gate
+  pulses in its own runs.
 - The microcode store has 3 spare words after the throughput path moved into
   it.
 - RTL freeze is not declared.
