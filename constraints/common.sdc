@@ -112,4 +112,4 @@ bound_crossing [get_clocks fabric_clk] [get_cells {u_fifo.u_core_handshake.u_res
 
 # The eight FIFO entries are read only below the synchronized write pointer,
 # at least two core cycles after they were written.
-bound_crossing [get_cells {u_fifo.entry*}] [get_clocks core_clk]
+bound_crossing [get_cells {u_fifo.g_entry*.word*}] [get_clocks core_clk]

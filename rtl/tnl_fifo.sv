@@ -146,9 +146,15 @@ module tnl_fifo (
       .gclk    (entry_clk)
     );
 
+    // A register of its own in each block: an array written under eight
+    // clocks reads as a memory, which the netlist comparison cannot model.
+    logic [63:0] word;
+
     always_ff @(posedge entry_clk) begin
-      entry[index] <= in_data;
+      word <= in_data;
     end
+
+    assign entry[index] = word;
   end
 
   // write pointer, cleared only in CLEAR

@@ -102,7 +102,7 @@ reason = "each side's synchronized reset, which the other side's handshake takes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.entry"]
+from = ["u_fifo.g_entry*.word"]
 reason = "FIFO entries are read only below the synchronized write pointer, two core cycles or more after they were written"
 
 # scan
