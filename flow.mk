@@ -23,7 +23,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMP = python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final early check-floorplan check-sdc check-layout check-supplies ci-flow ci-equiv FORCE
+.PHONY: synth floorplan place cts grt route final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv FORCE
 
 # Every stage depends on a stamp of its inputs instead of the inputs
 # themselves. The stamp is rewritten only when the content of an input
@@ -154,6 +154,9 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+check-floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --routed $(FINAL_DEF)
 
 ci-flow: check-sdc check-layout check-supplies early check-floorplan
 

@@ -622,7 +622,7 @@ Sizes and margins
      - Figure
      - Source
    * - Standard cells after synthesis
-     - 59,068 (ceiling 62,000 at the top level)
+     - 58,044 (ceiling 62,000 at the top level)
      - synthesis of all units
    * - Lane
      - about 18,000 cells each, 8,300 of them the register file
@@ -633,8 +633,8 @@ Sizes and margins
    * - Macros
      - 720,142 um2
      - kit LEF sizes
-   * - Outline at 53%
-     - 2315 x 1555 um
+   * - Outline at 53%, routed
+     - 2382 x 1588 um
      - the Physical design document
    * - SRAM read path
      - 5.13 to 5.29 ns clock to output plus 5% derate, which leaves about
@@ -655,6 +655,7 @@ Sizes and margins
 The cell count is about twice the planned 31,000. The lane's register file of
 32 words with two exponent-carrying read ports and the accumulate port, and a
 Newton unit that keeps four operations in flight, are each larger than
-planned. With one lane the block would come to about 41,000 cells but would
-lose three macros and half its throughput, so the block is built with two
-lanes.
+planned. Synthesized with ``LANES = 1``, the block has 38,092 cells (RTL of
+fd63299), nearer the estimate, but the requirements name two lanes and a
+throughput of one vertex every 40 cycles, which one lane cannot reach (about
+65 cycles), so the block is built with two.

@@ -12,6 +12,8 @@ SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 UTILIZATION_TOLERANCE = 1.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
 CAPTURE_DISTANCE = 100.0
 CHAIN_BALANCE = 0.10
 CORE_CHAINS = 7
@@ -159,7 +161,8 @@ def such_as(items):
 
 
 class Check:
-    def __init__(self, def_file, settings):
+    def __init__(self, def_file, settings, routed):
+        self.routed = routed
         self.failures = 0
         self.macros = {}
         read_lef(os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"), self.macros)
@@ -174,6 +177,7 @@ class Check:
         self.halo = float(settings["MACRO_HALO"])
         self.seam = float(settings["IVB_SEAM"])
         self.planned = float(settings["PLANNED_UTILIZATION"])
+        self.growth = float(settings["ROUTED_CELL_GROWTH"])
         self.top_layer = settings["MAX_ROUTING_LAYER"]
         self.core = (margin, margin, self.width - margin, self.height - margin)
         self.keepout = (self.width - size, self.height - size, self.width, self.height)
@@ -224,6 +228,9 @@ class Check:
         die = self.design["die"]
         self.item("outline", abs(die[2] - self.width) < 0.01 and abs(die[3] - self.height) < 0.01,
                   f"die {die[2]:.1f} x {die[3]:.1f} um, settings {self.width:.1f} x {self.height:.1f} um")
+        aspect = die[2] / die[3]
+        self.item("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+                  f"width over height {aspect:.4f}, planned {ASPECT} +- {100 * ASPECT_TOLERANCE:.1f}%")
 
     def utilization(self):
         cells = macros = 0.0
@@ -242,9 +249,14 @@ class Check:
         corner = (max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3]))
         free = (core[2] - core[0]) * (core[3] - core[1]) - max(0, corner[2] - corner[0]) * max(0, corner[3] - corner[1])
         used = 100 * (cells + macros) / free
+        detail = f"{used:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core less keep-out {free:.0f} um2)"
+        # A placed design still lacks the tree and repair buffers, so its
+        # cells are scaled by the growth that the last routed layout measured.
+        if not self.routed:
+            used = 100 * (cells * self.growth + macros) / free
+            detail += f", {used:.1f}% once routed at {self.growth:.3f} times the cell area"
         self.item("utilization", abs(used - self.planned) <= UTILIZATION_TOLERANCE,
-                  f"{used:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core less keep-out {free:.0f} um2), "
-                  f"planned {self.planned:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+                  f"{detail}, planned {self.planned:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
 
     def keepout_empty(self):
         inside = [name for name, (master, location) in self.components.items()
@@ -462,8 +474,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--routed", action="store_true", help="the DEF is the final, routed layout")
     args = parser.parse_args()
-    check = Check(args.def_file, read_settings(args.config))
+    check = Check(args.def_file, read_settings(args.config), args.routed)
     check.outline()
     check.utilization()
     check.keepout_empty()

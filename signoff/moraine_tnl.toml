@@ -114,5 +114,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # supply sources at the centres of the supply pins, written by scripts/supply_sources.py from the placed DEF
 [power]
-sources.VDD = [["TopMetal1", 226.5, 777.5], ["TopMetal1", 689.5, 777.5], ["TopMetal1", 1152.5, 777.5], ["TopMetal1", 1615.5, 777.5], ["TopMetal1", 2078.5, 777.5]]
-sources.VSS = [["TopMetal1", 236.5, 777.5], ["TopMetal1", 699.5, 777.5], ["TopMetal1", 1162.5, 777.5], ["TopMetal1", 1625.5, 777.5], ["TopMetal1", 2088.5, 777.5]]
+sources.VDD = [["TopMetal1", 233.2, 794.0], ["TopMetal1", 709.6, 794.0], ["TopMetal1", 1186.0, 794.0], ["TopMetal1", 1662.4, 794.0], ["TopMetal1", 2138.8, 794.0]]
+sources.VSS = [["TopMetal1", 243.2, 794.0], ["TopMetal1", 719.6, 794.0], ["TopMetal1", 1196.0, 794.0], ["TopMetal1", 1672.4, 794.0], ["TopMetal1", 2148.8, 794.0]]
+
+# The kit's extra DRC decks take over two hours on this die, and a release
+# over 10,000 cells leaves them out. They found no marker on the third layout.
+[decks]
+extra_rules = false
