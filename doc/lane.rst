@@ -95,9 +95,16 @@ Datapath
 
 The multiplier cuts B into bytes. M1 forms the four 40-bit products of A with
 each byte, the top byte signed and the others unsigned, and M2 adds them at
-their byte offsets. A negated term is handled in M2 as well. The complemented
-partials are added with a carry of 4, which gives ``-p`` without any logic in
-the accumulate loop. ``-p`` cannot overflow, because ``|p| <= 2^62``.
+their byte offsets. Each product is the sum of two half products, the upper
+half of A (signed) and the lower half (unsigned) times the byte. The operand
+registers are duplicated so that no operand bit drives more than one half
+product (four copies of A, two of B). A negated term is handled in M2 as well.
+Each partial is complemented before it is shifted, and a one is added at the
+bottom of every partial (``2^0 + 2^8 + 2^16 + 2^24``), which gives ``-p``
+without any logic in the accumulate loop. ``-p`` cannot overflow, because
+``|p| <= 2^62``. The term sign is registered with the partials in eight copies,
+one per half partial, since a single flop driving all complement gates was
+slow in the placed block.
 
 AC adds the product to the accumulator, or to zero for ``op_first``, in 65 bits
 and saturates the sum to the 64-bit range. The loop is a single adder and a
@@ -147,19 +154,21 @@ Each word loads only when written, which lets synthesis gate its clock.
      - mantissa, exponent
    * - read C
      - W2
-     - destination register
+     - destination register, one-hot from W1
      - mantissa, for ``op_accumulate``
    * - write
      - W2
-     - destination register
+     - destination register, one-hot from W1
      - mode result
    * - Newton write
      - any cycle with ``nt_rsp_valid``
      - ``nt_rsp_dest``
      - ``nt_rsp_mant``, ``nt_rsp_exp``
 
-The sequencer never lets both write ports hit one word in the same cycle. If
-they did, the W2 write would win.
+The destination register is decoded in W1 into a one-hot register
+(``w2_register``), which selects the word for the W2 write, and four copies of
+it select one byte each of read C, so neither starts from an address decoder. The sequencer never lets both write
+ports hit one word in the same cycle. If they did, the W2 write would win.
 
 Flags and scan register
 -----------------------
@@ -227,7 +236,9 @@ Write-back
      -
 
 The W1 outputs are registers. The W2 outputs are decoded from the W2 registers
-and reach the bank ports and the staging registers in the same cycle.
+and reach the bank ports and the staging registers in the same cycle. The bank
+and staging data are taken before the register accumulate, which only a REG
+destination uses, so the read C path is not part of their timing.
 
 A few combinations are not defined by the instruction set, and the lane handles
 them as follows. NSCAN writes nothing and gives no release whatever the
@@ -313,6 +324,11 @@ cells, so the block constraints must carry that bound.
 The lane has 1,873 flops, 1,280 of them in the register file, and the flat
 build has 18,960 cells. The W2 read port takes 624 cells (7,776 um2) of the
 register file.
+
+These figures are from the lane as first written. The copies of the operand,
+sign and destination registers that the placed block needed (Datapath and
+Register file above) bring a lane to about 18,150 cells in the block's flat
+synthesis, against 17,750 before them.
 
 Unit bench
 ----------

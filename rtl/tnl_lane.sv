@@ -127,6 +127,8 @@ module tnl_lane #(
   logic [31:0] reg_old_mantissa;
   logic        register_write;
   logic [4:0]  register_write_addr;
+  logic [31:0] w2_register;
+  logic [3:0][31:0] w2_read_select;
   logic [31:0] register_write_mantissa;
   logic [7:0]  register_write_exponent;
 
@@ -138,10 +140,10 @@ module tnl_lane #(
     .read_b_addr     (op_b_reg),
     .read_b_mantissa (reg_b_mantissa),
     .read_b_exponent (reg_b_exponent),
-    .read_c_addr     (register_write_addr),
+    .write_select    (w2_register),
+    .read_c_select   (w2_read_select),
     .read_c_mantissa (reg_old_mantissa),
     .write_enable    (register_write),
-    .write_addr      (register_write_addr),
     .write_mantissa  (register_write_mantissa),
     .write_exponent  (register_write_exponent),
     .newton_enable   (nt_rsp_valid),
@@ -249,17 +251,17 @@ module tnl_lane #(
   assign r2_term.result.accumulate = op_accumulate;
 
   // M1, M2 and AC slots
-  logic        m1_valid;
-  logic        m1_clear;
-  logic        m2_valid;
-  logic        m2_clear;
-  logic        ac_valid;
-  logic        ac_clear;
-  term_t       m1_term;
-  term_t       m2_term;
-  term_t       ac_term;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
+  logic             m1_valid;
+  logic             m1_clear;
+  logic             m2_valid;
+  logic             m2_clear;
+  logic             ac_valid;
+  logic             ac_clear;
+  term_t            m1_term;
+  term_t            m2_term;
+  term_t            ac_term;
+  logic [3:0][31:0] operand_a;
+  logic [1:0][31:0] operand_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,8 +284,8 @@ module tnl_lane #(
   always_ff @(posedge clk) begin
     if (op_valid) begin
       m1_term   <= r2_term;
-      operand_a <= mantissa_a;
-      operand_b <= mantissa_b;
+      operand_a <= {4{mantissa_a}};
+      operand_b <= {2{mantissa_b}};
     end
   end
 
@@ -308,7 +310,7 @@ module tnl_lane #(
     .product_load (m2_valid),
     .operand_a    (operand_a),
     .operand_b    (operand_b),
-    .negate       (m2_term.negate),
+    .negate       (m1_term.negate),
     .product      (product)
   );
 
@@ -461,16 +463,22 @@ module tnl_lane #(
     end
   end
 
+  // The destination register is decoded in W1, so the register file write and
+  // the read of the old value for the accumulate start from flops. The read
+  // takes four copies, since one flop driving 32 gates cost 2.3 ns of buffers.
   always_ff @(posedge clk) begin
     if (w1_valid) begin
       w2_value    <= w1_value;
       w2_exponent <= w1_written_exponent;
       w2_result   <= w1_result;
+      w2_register <= 32'd1 << w1_result.dest_addr[4:0];
+      w2_read_select <= {4{32'd1 << w1_result.dest_addr[4:0]}};
     end
   end
 
   // W2 write-back
   logic [1:0]  flags;
+  logic [31:0] shaped;
   logic [31:0] mantissa;
   logic        condition;
   logic        to_register;
@@ -486,6 +494,7 @@ module tnl_lane #(
     .flag         (flags[w2_result.fsel]),
     .accumulate   (accumulate),
     .old_mantissa (reg_old_mantissa),
+    .shaped       (shaped),
     .mantissa     (mantissa),
     .condition    (condition)
   );
@@ -507,14 +516,17 @@ module tnl_lane #(
   end
 
   // banks and staging
+  // These take the mode result ahead of the register accumulate, which only a
+  // REG destination uses. That keeps the read of the old register value off
+  // the paths into the banks and the staging.
   assign bank_we    = w2_valid & (w2_result.dest_type >= DEST_MTX) & (w2_result.dest_type <= DEST_SCR);
   assign bank_sel   = w2_result.dest_type[1:0];
   assign bank_addr  = w2_result.dest_addr;
-  assign bank_wdata = mantissa;
+  assign bank_wdata = shaped;
 
   assign fmt_we   = w2_valid & (w2_result.dest_type == DEST_FMT);
   assign fmt_slot = w2_result.dest_addr[3:0];
-  assign fmt_data = mantissa;
+  assign fmt_data = shaped;
 
   // clock request
   assign active = op_valid | op_exp_load | op_clr_scan |

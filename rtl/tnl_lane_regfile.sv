@@ -10,13 +10,13 @@ module tnl_lane_regfile (
   output logic [31:0] read_b_mantissa,
   output logic [7:0]  read_b_exponent,
 
-  // old destination value in W2
-  input  logic [4:0]  read_c_addr,
-  output logic [31:0] read_c_mantissa,
+  // W2 destination word, one-hot, for the write and the old value
+  input  logic [31:0]       write_select,
+  input  logic [3:0][31:0]  read_c_select,
+  output logic [31:0]       read_c_mantissa,
 
   // W2 write
   input  logic        write_enable,
-  input  logic [4:0]  write_addr,
   input  logic [31:0] write_mantissa,
   input  logic [7:0]  write_exponent,
 
@@ -34,7 +34,7 @@ module tnl_lane_regfile (
     logic write_hit;
     logic newton_hit;
 
-    assign write_hit  = write_enable & (write_addr == 5'(word));
+    assign write_hit  = write_enable & write_select[word];
     assign newton_hit = newton_enable & (newton_addr == 5'(word));
 
     // the sequencer never lets both ports hit one word, W2 wins if they do
@@ -53,6 +53,16 @@ module tnl_lane_regfile (
   assign read_a_exponent = exponent[read_a_addr];
   assign read_b_mantissa = mantissa[read_b_addr];
   assign read_b_exponent = exponent[read_b_addr];
-  assign read_c_mantissa = mantissa[read_c_addr];
+
+  // Each byte of the old value has its own copy of the select.
+  always_comb begin
+    read_c_mantissa = '0;
+    for (int word = 0; word < 32; word++) begin
+      for (int part = 0; part < 4; part++) begin
+        read_c_mantissa[8 * part +: 8] = read_c_mantissa[8 * part +: 8] |
+                                             (mantissa[word][8 * part +: 8] & {8{read_c_select[part][word]}});
+      end
+    end
+  end
 
 endmodule

@@ -5,6 +5,7 @@ module tnl_lane_writeback (
   input  logic        flag,
   input  logic        accumulate,
   input  logic [31:0] old_mantissa,
+  output logic [31:0] shaped,
   output logic [31:0] mantissa,
   output logic        condition
 );
@@ -26,8 +27,6 @@ module tnl_lane_writeback (
   assign saturated = fits ? value[31:0] : (value[63] ? MIN32 : MAX32);
 
   // mode
-  logic [31:0] shaped;
-
   always_comb begin
     case (mode)
       MODE_MAX0: begin
