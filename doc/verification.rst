@@ -244,7 +244,9 @@ counts from the driver's next change, a quarter cycle after that edge.
 
 An expected line is a tag (bits 135:128) and a beat (127:0). Tag 00 is a beat,
 01 a beat of a lossy vertex, 10 the start of a segment, 20 a mark that prints a
-``FIGURE`` line when the next beat is taken, and FF the end.
+``FIGURE`` line when the next beat is taken (or, for marks 7 and 8, opens a
+window and checks its cycle count against the range in the mark), and FF the
+end.
 
 Runs
 ====
@@ -284,7 +286,10 @@ Runs
      - The workload's frames with lighting off, still carrying the light and
        material packets, at the rate the workload reaches (one vertex every
        507 fabric cycles). No light-bank enable is allowed. Lighting is then
-       turned on for two vertices, which checks the staged copies.
+       turned on for two vertices, which checks the staged copies. Last come
+       160 unlit vertices back to back, whose middle 96 must take the cycle
+       model's 43 cycles a pair (``model/schedule.py``), within 4 cycles, so
+       a Newton slot that issues late shows.
      - R8
    * - ``test=config``
      - Back-to-back matrix, microcode, stack, enable, light, viewport and
@@ -600,12 +605,25 @@ planted in a copy of the RTL:
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic. Before these checks the bench caught 20 of 30 and 14 of 20,
-and with them it catches 27 of 30 and 15 of 20. The three survivors of the
-first draw (the ``r1_mac | r1_exp | r1_clr_scan`` enable of ``op_ivb_buf`` in
+and with them it caught 27 of 30 and 15 of 20. The three survivors of that
+draw (the ``r1_mac | r1_exp | r1_clr_scan`` enable of ``op_ivb_buf`` in
 ``tnl_sequencer_issue.sv``, ``held`` in the formatter port's ``pending``, and
 bit 0 of ``beat`` in the formatter's first beat) were proved equivalent by the
-check while the FIFO entries shared one clock. Its prover does not take the
-entry store with a clock gate per entry, so they now count as survivors.
+check while the FIFO entries shared one clock.
+
+Once the FIFO words became registers of their own, the check's prover again
+set aside the equivalent mutants, and the draw on the RTL of 8ff9100 left two
+survivors. ``u_newton.phase[1]`` stuck at 0 in the Newton unit's grant makes
+a slot that alone is ready in its last claim cycle issue one cycle late. No
+value changes, so only the rate shows it, and ``test=transform`` now ends
+with a window that must match the cycle model (the mutant takes 44 cycles a
+pair instead of 43). ``u_newton.product_exponent[3]`` stuck at 1 in
+``product_exponent > 127`` is equivalent: setting bit 3 of a 12-bit signed
+value never moves it across 127, since values from 0 to 127 stay below 128,
+negative values stay negative and larger ones only grow. An exhaustive loop
+over the 4,096 values and a SAT proof of ``(a > 127) == ((a | 8) > 127)``
+agree, but the check's prover does not settle it, so it stays listed as a
+survivor. The bench now catches 29 of 30 and 20 of 20.
 
 Results
 =======
@@ -634,9 +652,9 @@ simulator.
      - 7
      - no SRAM enable and no gate pulse in either window
    * - ``test=transform``
-     - 46,551
-     - 58
-     - no light-bank enable with lighting off
+     - 49,991
+     - 218
+     - no light-bank enable with lighting off, 96 vertices in 2,064 cycles
    * - ``test=config``
      - 25,799
      - 91

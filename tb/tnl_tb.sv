@@ -808,18 +808,30 @@ module tnl_tb;
     return 1'b1;
   endfunction
 
+  task automatic check_rate(int vertices, int least, int most);
+    longint cycles;
+    cycles = core_cycle - measure_start;
+    $display("tnl_tb: %0d vertices in %0d core cycles, %0d to %0d by the cycle model",
+             vertices, cycles, least, most);
+    if (cycles < longint'(least) || cycles > longint'(most)) begin
+      fail($sformatf("%0d vertices took %0d core cycles, the cycle model gives %0d to %0d",
+                     vertices, cycles, least, most));
+    end
+  endtask
+
   task automatic apply_marks();
-    logic [63:0] data;
+    logic [127:0] data;
     while (exp_tag(exp_index) == TAG_MARK) begin
-      data = expected[exp_index][63:0];
+      data = expected[exp_index][127:0];
       case (int'(data[7:0]))
         1: $display("FIGURE window_start_ns %0d", longint'($realtime));
         2: $display("FIGURE window_end_ns %0d", longint'($realtime));
-        3, 5: measure_start = core_cycle;
+        3, 5, 7: measure_start = core_cycle;
         4: $display("FIGURE cycles_per_vertex %0.2f",
                     real'(core_cycle - measure_start) / real'(data[47:16]));
         6: $display("FIGURE cycles_per_vertex_shininess128 %0.2f",
                     real'(core_cycle - measure_start) / real'(data[47:16]));
+        8: check_rate(int'(data[47:16]), int'(data[95:64]), int'(data[127:96]));
         default: fail($sformatf("unknown mark %0d at expected entry %0d", data[7:0], exp_index));
       endcase
       exp_index++;

@@ -14,6 +14,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import engine as eng  # noqa: E402
 from model import gl_reference  # noqa: E402
+from model import schedule  # noqa: E402
+from model.isa import entry_address  # noqa: E402
 from ucode import asm  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -68,6 +70,8 @@ MARK_MEASURE_START = 3
 MARK_MEASURE_END = 4
 MARK_MEASURE128_START = 5
 MARK_MEASURE128_END = 6
+MARK_RATE_START = 7
+MARK_RATE_END = 8
 
 # reset lengths at the minimum of the reset section, in cycles of each clock
 CORE_RESET_CYCLES = 3
@@ -310,9 +314,10 @@ class Run:
             self.expected.append((tag, beat))
         self.vertex_total += 1
 
-    def mark(self, vertex, kind, count=0):
-        """Marks the vertex with this output number (from 0 in the run)."""
-        self.marks[vertex] = kind | (count << 16)
+    def mark(self, vertex, kind, count=0, least=0, most=0):
+        """Marks the vertex with this output number (from 0 in the run). A
+        rate mark carries the least and most core cycles of its window."""
+        self.marks[vertex] = kind | (count << 16) | (least << 64) | (most << 96)
 
     def gap(self, cycles):
         self.commands.append((OP_GAP, 0, cycles))
@@ -509,6 +514,7 @@ def run_transform(image, settings):
     per_frame = settings["workload_vertices"]
     run.enables(COUNT_START)
     frames(run, image, False, per_frame, settings["workload_frames"], settings["transform_gap"])
+    unlit_stream(run, settings)
     run.drain()
     run.enables(COUNT_NO_LIGHT)
     run.enables(COUNT_ACTIVE, ("mtx", "scr", "ivb", "ucode", "obuf"))
@@ -519,6 +525,38 @@ def run_transform(image, settings):
     run.flush()
     run.drain()
     return run
+
+
+def unlit_periods():
+    """Cycles per pair of the unlit program in the cycle model, one figure per
+    phase of the Newton unit's priority. The program has no branch, so the
+    scene does not matter."""
+    machine, ivb = schedule.throughput_machine()
+    machine.scene.lighting = False
+    entry = entry_address(machine.space, "unlit")
+    return [schedule.estimate(machine.space, entry, lambda _: machine.context(ivb), machine.lane,
+                              params={"phase": phase})[0] for phase in range(4)]
+
+
+def unlit_stream(run, settings):
+    """Unlit vertices back to back after a flush, so that every job holds 16
+    pairs. Each pair waits for the RCP of w in both lanes, and the scoreboard
+    holds the reader, so a Newton pass that is issued late costs cycles but
+    never changes a beat. The window spans whole jobs from the second on and
+    must last as long as in the cycle model, to within a few cycles."""
+    count = settings["rate_vertices"]
+    skip = settings["rate_skip"]
+    if run.engine.count or run.engine.lighting or count % eng.BUFFER_VERTICES or skip % eng.BUFFER_VERTICES:
+        raise SystemExit("run %s: the unlit window must cover whole jobs with lighting off" % run.name)
+    periods = unlit_periods()
+    pairs = (count - 2 * skip) // 2
+    least = int(min(periods) * pairs) - settings["rate_slack"]
+    most = int(math.ceil(max(periods) * pairs)) + settings["rate_slack"]
+    start = run.vertex_total
+    run.mark(start + skip, MARK_RATE_START)
+    run.mark(start + count - skip, MARK_RATE_END, 2 * pairs, least, most)
+    send_vertices(run, screen_vertices(run.random, count))
+    run.flush()
 
 
 def run_throughput(image, settings):
@@ -1154,6 +1192,9 @@ SETTINGS = {
     "transform_gap": 500,
     "workload_budget": 70000,
     "transform_budget": 70000,
+    "rate_vertices": 160,
+    "rate_skip": 32,
+    "rate_slack": 4,
     "throughput_vertices": 560,
     "throughput_skip": 30,
     "throughput128_vertices": 260,
