@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff
+.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff own-checks
 
 all: place
 
 include flow.mk
+include scripts/netsim.mk
+include scripts/power.mk
 
 # microcode image for the host and the routine ROM in the RTL
 ucode:
@@ -45,5 +47,15 @@ check-gating: $(SYNTH_NETLIST)
 ci:
 	bash .ci/run
 
-signoff:
-	signoff run signoff/moraine_tnl.toml --out build/signoff/full
+# the project's own checks of the final layout
+OWN_CHECKS := check-gating check-floorplan-final check-scan check-reset check-power check-ir check-gds check-clock-slew
+
+own-checks: $(OWN_CHECKS)
+
+# The whole sign-off of the final layout, built first from the sources. The
+# own checks run even when the sign-off fails, and either failing fails.
+signoff: $(FINAL_DEF)
+	status=0; \
+	signoff run signoff/moraine_tnl.toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
