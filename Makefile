@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff own-checks
+.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff own-checks picture
 
 all: place
 
@@ -57,5 +57,9 @@ own-checks: $(OWN_CHECKS)
 signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run signoff/moraine_tnl.toml --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	exit $$status
+
+# the README's picture of the final layout
+picture: $(FINAL_DEF)
+	convert $(FLOW_DIR)/final.png -resize 900x -background white -flatten -colors 128 PNG8:doc/layout.png
