@@ -2,102 +2,221 @@
 Runs
 ====
 
-Each run below took the netlist through placement with ``make place`` and was
-timed at the slow corner with ``constraints/func.sdc``, ideal clocks and
-placement parasitics (``flow/report_timing.tcl``). Utilization counts
-standard cells without fill plus macros over the core less the keep-out, as
-``scripts/check_floorplan.py`` reports it. The first three runs used the
-planning outline of 2012 x 1341 um.
+Each run below took the netlist through placement with ``make place`` or to
+the GDS with ``make final``. Placed timing is at the slow corner with
+``constraints/func.sdc``, ideal clocks and placement parasitics
+(``flow/report_timing.tcl``); from layout-3 on it uses the slow corner's wire
+capacitance, which reads 0.2 to 0.3 ns worse than the platform's nominal
+figures. Routed setup and hold come from the whole sign-off run (every mode
+and corner, extracted), or from the flow's own report on the extracted final
+database where no sign-off run judged the layout. Utilization counts standard
+cells without fill plus macros over the core less the keep-out, placed for
+placement runs and routed for the others, as ``scripts/check_floorplan.py``
+reports it. Overflow is the gcells over capacity after global routing and
+its repair, and DRC the kit decks' markers in the sign-off run. The first
+three runs used the planning outline of 2012 x 1341 um. ``fabric_clk`` met
+its bar in every run (WNS 0.000 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Netlist
+     - Stage reached
      - Cells
-     - Flops
      - Utilization
      - core_clk WNS / TNS (ns)
-     - fabric_clk WNS (ns)
+     - Hold (ns)
+     - Overflow (gcells)
+     - DRC markers
      - Record
    * - bring-up
      - stand-ins for all six units
+     - placement
      - 43,794
-     - 7,521
      - 66.1%
      - -1.468 / -85.2
-     - 0.000
+     - -
+     - -
+     - -
      - `flow_bringup.rst <flow_bringup.rst>`_
    * - units-1
-     - real decoder, sequencer, lanes and Newton unit, stand-in FIFO and
-       formatter
+     - real decoder, sequencer, lanes and Newton unit, stand-in FIFO and formatter
+     - placement
      - 56,288
-     - 7,777
      - 69.5%
      - -0.297 / -7.8
-     - 0.000
+     - -
+     - -
+     - -
      - `units_place.rst <units_place.rst>`_
    * - units-2
      - as units-1, with a bound on ``scan_en`` in the flow's constraints
+     - placement
      - 56,288
-     - 7,777
      - 69.6%
      - -0.263 / -1.1
-     - 0.000
+     - -
+     - -
+     - -
      - `units_place.rst <units_place.rst>`_
    * - outline-1
      - as units-2, with the accumulate bound, at 2284 x 1534 um
+     - placement
      - 56,755
-     - 7,777
      - 53.2%
      - -0.713 / -318.6
-     - 0.000
+     - -
+     - -
+     - -
      - `outline_real_units.rst <outline_real_units.rst>`_
    * - units-3
      - all units real, at 2284 x 1534 um
+     - placement
      - 59,068
-     - 8,076
      - 54.5%
      - -1.084 / -16.2
-     - 0.000
+     - -
+     - -
+     - -
      - `outline_real_units.rst <outline_real_units.rst>`_
    * - units-4
      - as units-3, at 2315 x 1555 um
+     - placement
      - 59,068
-     - 8,076
      - 52.9%
      - -0.708 / -11.2
-     - 0.000
+     - -
+     - -
+     - -
      - `outline_real_units.rst <outline_real_units.rst>`_
    * - ci-7b7f614
-     - the committed RTL of commit 7b7f614 (Newton front end fixed, early job
-       start), from an empty build folder by ``bash .ci/run``
+     - 7b7f614 (Newton front end fixed, early job start), by ``bash .ci/run``
+     - placement
      - 58,310
-     - 8,145
      - 52.8%
      - -0.343 / -9.9
-     - 0.000
+     - -
+     - -
+     - -
      - `gating_check.rst <gating_check.rst>`_
    * - ci-2b5df26
-     - commit 2b5df26 (clock control's enables reset to open), by
-       ``bash .ci/run``
+     - 2b5df26 (clock control's enables reset to open), by ``bash .ci/run``
+     - placement
      - 58,044
-     - 8,145
      - 52.8%
      - -0.373 / -7.8
-     - 0.000
+     - -
+     - -
+     - -
      - `layout_to_gds.rst <layout_to_gds.rst>`_
    * - ci-21289d4
-     - as ci-2b5df26, with Newton results released a cycle later (reverted)
+     - as ci-2b5df26, Newton results released a cycle later (reverted)
+     - placement
      - 58,044
-     - 8,145
      - 52.8%
      - -0.705 / -6.0
-     - 0.000
+     - -
+     - -
+     - -
      - `layout_to_gds.rst <layout_to_gds.rst>`_
+   * - layout-1
+     - RTL of 19:22, 2315 x 1555 um
+     - GDS, sign-off
+     - 58,061
+     - 54.2%
+     - -0.231 (sign-off)
+     - 0.057
+     - 20
+     - 2,842 (main deck; extra decks stopped)
+     - `layout_to_gds.rst <layout_to_gds.rst>`_
+   * - layout-2
+     - as layout-1, with the seam, cut rows and slew margin
+     - GDS, sign-off
+     - 58,061
+     - 54.5%
+     - -0.205 (sign-off)
+     - 0.008
+     - 41
+     - 4 (extra decks stopped)
+     - `layout_to_gds.rst <layout_to_gds.rst>`_
+   * - layout-3
+     - 6b8ff2f
+     - GDS, sign-off
+     - 58,032
+     - 55.8%
+     - -0.918 / -17.2 placed; +0.426 (sign-off)
+     - 0.024
+     - 28
+     - 0 (all decks)
+     - `layout_to_gds.rst <layout_to_gds.rst>`_
+   * - rtl-fifo
+     - fd63299 (FIFO words as registers), 2315 x 1555 um
+     - GDS, rtl and crossings
+     - 58,044
+     - 55.8%
+     - 0.000 (flow, extracted)
+     - -
+     - 28
+     - not run
+     - `rtl_check.rst <rtl_check.rst>`_
+   * - outline-2
+     - fd63299 at 2382 x 1588 um
+     - GDS
+     - 58,044
+     - 52.4%
+     - -0.710 / -6.1 placed; 0.000 (flow, extracted)
+     - -
+     - 10
+     - not run
+     - `placement_bar.rst <placement_bar.rst>`_
+   * - p1 to p7
+     - lane and Newton trials at 2315 x 1555 um
+     - placement
+     - -
+     - -
+     - -0.269 to -0.865
+     - -
+     - -
+     - -
+     - `placement_bar.rst <placement_bar.rst>`_
+   * - p8
+     - lane copies at 2382 x 1588 um
+     - placement
+     - -
+     - -
+     - -0.523 / -114.8
+     - -
+     - -
+     - -
+     - `placement_bar.rst <placement_bar.rst>`_
+   * - freeze
+     - 8ff9100 (p9), 2382 x 1588 um
+     - GDS, sign-off, own checks
+     - 59,022
+     - 53.5%
+     - -0.279 / -1.6 placed; +0.206 (sign-off)
+     - 0.043
+     - 15
+     - 0 (main deck; extra decks off)
+     - `freeze.rst <freeze.rst>`_
+   * - freeze-clean
+     - e2756a1 (RTL of 8ff9100), from a clean checkout by ``make signoff``
+     - GDS, sign-off (PASS), own checks
+     - 59,022
+     - 53.5%
+     - -0.279 / -1.6 placed; +0.206 (sign-off)
+     - 0.043
+     - 15
+     - 0 (main deck; extra decks off)
+     - `freeze.rst <freeze.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the
-keep-out in `floorplan_check_fault.rst <floorplan_check_fault.rst>`_, and the
-checks of ``make ci-flow`` and ``make ci-equiv`` on their own bad inputs in
-`ci_flow.rst <ci_flow.rst>`_.
+keep-out in `floorplan_check_fault.rst <floorplan_check_fault.rst>`_, and on
+the outline of 2315 x 1555 um, which is not 3:2 and left the routed
+utilization at 55.8%, in `freeze.rst <freeze.rst>`_. The checks
+of ``make ci-flow`` and ``make ci-equiv`` are seen failing on their own bad
+inputs in `ci_flow.rst <ci_flow.rst>`_, the netlist simulations in
+`netlist_checks.rst <netlist_checks.rst>`_ and the power, IR, TopMetal2 and
+clock-slew checks in `power_checks.rst <power_checks.rst>`_.

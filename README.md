@@ -9,38 +9,57 @@ log2 and exp2 unit), and sends transformed, lit and clipped vertices to the
 rasterizer as 128-bit beats. It is one flat block, `moraine_tnl`, in IHP
 SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 
-![Placed moraine_tnl](doc/layout.png)
+![Routed moraine_tnl](doc/layout.png)
 
-Routed layout (2315 x 1555 um) of the third run to GDS, DRC and LVS clean: the lane 0 macro row
-along the south edge, lane 1 along the north edge, the input vertex buffers
-back to back at the west, the microcode store and a scratch bank at the
-centre, `u_obuf_hi` below the keep-out at the northeast corner.
+Routed layout of the RTL freeze (2382 x 1588 um, written by `make picture`):
+the lane 0 macro row along the south edge, lane 1 along the north edge, the
+input vertex buffers back to back at the west, the microcode store and a
+scratch bank at the centre, `u_obuf_hi` below the keep-out at the northeast
+corner.
+
+## RTL freeze
+
+The RTL is frozen at commit 8ff9100, with the outline fixed at
+2382 x 1588 um (3:2). The freeze layout has 1,201,800 um2 of standard cells
+without fill after routing, which with 720,142 um2 of macros is 53.5% of the
+core less the keep-out (physical design document in `flow/README.rst`, record
+in `runs/freeze.rst`). From here on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from the CI run of commit fe1ec2e and from the whole sign-off run of the third layout (RTL of 6b8ff2f, flow of fe1ec2e, `build/signoff/full3`) unless the row says otherwise. "CI" means the
-run of `bash .ci/run` on a fresh clone of that commit.
+Figures come from `make signoff` on a clean checkout of e2756a1, which built
+the freeze layout (RTL and flow of 8ff9100) from the sources in 25 minutes,
+gave the same figures as the first whole run of that layout
+(`build/signoff/full4`) and ran every own check on it, and from CI, unless
+the row says otherwise.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass | CI, `signoff --only lock,design,bench` |
+| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass (16 of 16 items) | CI, sign-off |
 | Throughput, one directional light | at most 40 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | CI, `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | `signoff --only coverage` |
-| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,032 (per unit in runs/) | sign-off size check |
-| Placed core_clk WNS, slow corner, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.918 ns (TNS -17.2 ns) with the slow corner's wire capacitance; -0.373 ns on nominal wires at 2b5df26 | CI placement |
-| Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | CI placement |
-| Utilization, cells and macros over the core less the keep-out | 53% (52 to 54) | 53.4% placed, 55.1% routed (with tree and repair buffers) | CI floorplan check, sign-off |
-| Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check |
-| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 7 x 1,076, 0.0% spread | CI floorplan check |
-| Flops behind clock gates, with a root gate per unit | at least 92% | 98.2% (7,995 of 8,145) | CI `scripts/check_gating.py` |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 (one equivalent survivor) | CI, `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | CI, sign-off |
+| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 59,022 (per unit in `runs/`) | sign-off size check |
+| Placed core_clk WNS, slow corner and its wire capacitance, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.279 ns (TNS -1.6 ns) | `make place`, CI |
+| Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | `make place`, CI |
+| Utilization, cells and macros over the core less the keep-out, routed | 53% (52 to 54), 3:2 | 53.5%, 2382 x 1588 um | `make check-floorplan-final` |
+| Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check, `make check-gds` |
+| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 1,160 to 1,161 (0.1% spread), shifted through on the routed netlist | CI floorplan check, `make check-scan` |
+| No unknown control output after reset, from unknown flops | none | none in three release orders | `make check-reset` |
+| Flops behind clock gates, with a root gate per unit | at least 92% | 98.3% (8,585 of 8,735) | `make check-gating` |
 | Equivalence, placed netlist against the RTL | proved | proved | CI `make ci-equiv` |
-| Early sign-off (lock, sdc, constrained, exceptions) on the placed DEF | pass | pass | CI `make ci-flow` |
-| Routed setup and hold, func and shift, slow and fast corners, extracted | not negative | setup +0.426 ns, hold +0.024 ns | whole sign-off run |
-| Static IR drop at the workload's power, ten supply pins as sources | 1.6% | 0.42% (49.1 mW) | whole sign-off run |
-| DRC (all kit decks) and LVS | no marker | clean | whole sign-off run |
-| Full sign-off | SIGNOFF PASS | FAIL on a stale pending row, since removed; otherwise OPEN on `rtl` (the checker cannot read the RTL) and `record`; 27 checks pass | whole sign-off run |
-| Idle and transform-only power ratios (own script) | 15%, 55% of full load | not measured yet | open |
+| Final netlist against the RTL | proved | passes; 517 of 28,665 points by 20,000 random cycles | sign-off `rtl` |
+| Routed setup and hold, func and shift, slow, typical and fast corners, extracted | not negative | setup +0.206 ns, hold +0.043 ns | sign-off `slack` |
+| Power, workload, typical corner | recorded | 49.7 mW | sign-off `power` |
+| Idle and transform-only cell power against full load | 15%, 55% | 10.0%, 24.4% | `make check-power` |
+| SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
+| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.40%; 0.536% VDD, 0.486% VSS | sign-off `ir`, `make check-ir` |
+| Clock-tree slew | within the constraints' limit | 155.9 ps worst against 1.0 ns (only the flow's constraints set one) | `make check-clock-slew` |
+| DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable), own checks all pass | `make signoff` on a clean checkout of e2756a1 |
+
+The block is one flat level, so no flat timing across a hierarchy is needed.
 
 ## Status
 
@@ -51,39 +70,40 @@ Closed:
   review record (R1 to R11, P1 to P4 and our own D1, D2).
 - Bit-exact model, RTL of every unit at full size with `LANES = 2`, eleven
   SRAMs behind wrappers, root clock gates and synchronizers.
-- The twelve-run bench written from the specification, passing, with
-  mutants and coverage above their bars.
-- Constraints for `func` and `shift`, the flow through placement on the
-  designed floorplan, and CI (about 5 minutes, all 14 steps pass).
+- The twelve-run bench written from the specification, passing, with mutants
+  and coverage above their bars; coverage runs in CI.
+- Constraints for `func` and `shift`, the flow to GDS on the designed
+  floorplan, the placement bar, and CI.
+- The routed full-size GDS with a whole sign-off run in both modes and every
+  corner, recorded in `runs/signoff.csv`; every own check runs on it from
+  `make signoff`; RTL freeze with its outline.
 
-Open:
+Open and known weak:
 
-- The placement bar is missed: -0.918 ns on the slow corner's wire
-  capacitance against -0.357 ns (-0.373 ns on nominal wires at 2b5df26). The
-  worst placed paths move between runs (lane multiplier, the Newton response
-  to a far bank's read enable, the microcode fetch from the store's read data
-  back to its address); the fetch needs an RTL fix that takes the store
-  address from a register. After the tree and repair, routed setup is met.
-- The block is not signed off. The whole run on the third layout passed every
-  check but `rtl`, which cannot read the RTL (the FIFO entry array written by
-  eight gated clocks leaves a memory cell without a model), and `record`,
-  which needs a whole run with `--record`. `make ci-equiv` proves the placed
-  netlist equal to the RTL in place of `rtl`. The routed layout was built
-  from the RTL of 6b8ff2f, which is the RTL at the top of main.
-- The cell count, 58,032, is nearly twice the planned 31,000 (still under the
-  62,000 ceiling). The lanes' 32-word register files (8,300 cells each) and
-  the Newton unit's four request slots are larger than planned. One lane would
-  come nearest 31,000 but drops three SRAMs and half the throughput, so the
-  block is built with two. `LANES = 3` is not built: the input buffer word
-  holds two vertices.
-- Of the project's own sign-off scripts only the gating share exists. The scan
-  shift simulation, the four-state reset simulation, the power ratios, the SRAM
-  enable counts from the power runs, IR drop at 1.25 times full load and the
-  clock-pin slew are not written yet; the bench checks SRAM enables and gate
-  pulses in its own runs.
-- The microcode store has 3 spare words after the throughput path moved into
-  it.
-- RTL freeze is not declared.
+- The placement bar is met by 78 ps only. The worst placed path moves from one
+  placement to the next, and the Newton unit's multiply and the microcode
+  fetch (store read data back to its address) reached -0.42 to -0.87 ns in
+  trial placements (`runs/placement_bar.rst`). A registered store address was
+  tried and broke the sequencer bench's routine-fetch case, so it was not kept.
+- The cell count, 59,022, is nearly twice the planned 31,000 (under the 62,000
+  ceiling). The lanes' 32-word register files and the Newton unit's four
+  request slots are larger than planned. With `LANES = 1` the block
+  synthesizes to 38,092 cells, nearer the estimate, but the requirements name
+  two lanes and 40 cycles per vertex, which one lane cannot reach. `LANES = 3`
+  is not built: the input buffer word holds two vertices.
+- The mutant `product_exponent[3]` stuck at 1 in the Newton unit survives. It
+  is equivalent (setting bit 3 never moves a 12-bit value across 127), argued
+  in the verification plan, but the check's prover does not settle it.
+- The final netlist's comparison with the RTL rests on random cycles for 517
+  compare points in lane 1's multiplier.
+- The kit's extra DRC decks and its density rules did not run on the freeze
+  layout. The extra decks (over two hours) found nothing on the third layout,
+  and a release over 10,000 cells leaves them out.
+- Hold slack is 43 ps at the fast corner, on a scan input into a scan data pin.
+- Power is at the typical corner from activity without cell delays, so glitch
+  power is left out. The scan and reset simulations run without timing, and
+  the reset run covers power-up only.
+- The crossings check does not search the shift mode.
 
 ## Layout of the repository
 
@@ -96,8 +116,8 @@ Open:
 | `tests/` | stimulus and expected beats of the bench runs (`tests/cases/`), unit benches and model tests |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
 | `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks for the flow |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks: floorplan, gating, scan shift, reset, power, IR drop, GDS and clock slew |
+| `signoff/` | sign-off configuration and the locked limits (nothing is pending) |
 | `doc/` | specification, interface, unit documents, verification plan, design review record |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
@@ -106,21 +126,24 @@ Open:
 
 The sign-off is the machine's `signoff` command (version 1.6d), configured in
 `signoff/moraine_tnl.toml`; only its SIGNOFF PASS counts as signed off. The
-block also needs Verilator, OpenROAD and OpenROAD-flow-scripts with the
-ihp-sg13g2 platform, the IHP SG13G2 kit under `$PDK_ROOT`, Python 3, and the
-team's synthesis, layout, simulation and equivalence tools, whose versions and
-command lines are in `tools/`.
+block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
+with the ihp-sg13g2 platform, Yosys, KLayout, ImageMagick for the picture, the
+IHP SG13G2 kit under `$PDK_ROOT`, Python 3, and the team's synthesis, layout,
+simulation and equivalence tools, whose versions and command lines are in
+`tools/`.
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, unit benches, the bench and its mutants through sign-off, the flow to placement with its checks, equivalence and the early sign-off run |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the flow to placement with its checks, equivalence and the early sign-off run |
 | `make bench` | the twelve bench runs through sign-off |
 | `make ucode` | assembles the microcode image and regenerates the routine ROM |
 | `make cases` | regenerates the stimulus and expected beats from the model |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
-| `make signoff` | a whole sign-off run |
+| `make final` | the flow to the GDS into `build/flow/` |
+| `make signoff` | the flow to the GDS from the sources, a whole sign-off run, then the own checks (`make own-checks`) |
+| `make picture` | the README's picture of the final layout |
 
 `build/` is where every result goes; it can be a link to a cache folder.
