@@ -119,6 +119,18 @@ equalled the first run's, so the record check passed::
 The mutant check there ran with the rate window of ac97f55 and caught 29 of
 30 and 20 of 20. All eight own checks passed with the figures above.
 
+CI's floorplan check
+====================
+
+CI on 8fbaeb3 failed its floorplan check on the freeze placement, which the
+check judged by the third layout's growth from placement to routing::
+
+  FAIL  utilization: 51.9% (cells 1142470 um2, macros 720142 um2, core less keep-out 3590835 um2), 54.2% once routed at 1.074 times the cell area, planned 53% +- 1
+
+The freeze layout grew by 1.052 (1,201,800 over 1,142,470 um2), with less
+repair than the third layout needed, and its routed utilization is 53.5%.
+The growth setting now holds that figure, and the check passes at 53.5%.
+
 Not checked
 ===========
 
