@@ -31,8 +31,9 @@ report, a review finding or a failing test, named in its commit.
 Figures come from `make signoff` on a clean checkout of e2756a1, which built
 the freeze layout (RTL and flow of 8ff9100) from the sources in 25 minutes,
 gave the same figures as the first whole run of that layout
-(`build/signoff/full4`) and ran every own check on it, and from CI, unless
-the row says otherwise.
+(`build/signoff/full4`) and ran every own check on it, and from CI on a
+fresh clone of 3ddf896 (`bash .ci/run`, 15 of 15 steps, about 7 minutes),
+unless the row says otherwise.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
