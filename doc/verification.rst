@@ -697,3 +697,21 @@ capture mode. The extremes of 9 cycles (11 in capture mode) need a release
 within 1.4 ns of a fabric edge and a core edge at a matching distance from it,
 which the releases of these runs did not hit. Every run also passes over 30
 phase seeds, and over random initial values with seeds 1 to 10.
+
+Netlist checks
+==============
+
+Beyond the sign-off's own simulation of the netlist, ``make signoff`` runs
+three checks of the routed netlist with the kit's cell models and no timing.
+The scan shift check traces the eight chains in the netlist, starts every flop
+at a random value, runs 64 functional fabric cycles and then shifts a random
+pattern through all chains, which must come out after exactly each chain's
+length with every flop known. The reset check starts from unknown flops and
+memories, holds both resets for three cycles of the slower clock, releases
+them together or in either order, and requires ``pkt_ready`` and
+``vtx_valid`` to be known and low until the FIFO recovers, and every beat of
+``test=transform``'s packets to be known and correct. The power runs take
+``test=idle``, ``test=transform`` and ``test=workload`` on the routed netlist,
+each window under 50,000 cycles, and count SRAM enables at the macro pins
+from the same activity. The scripts and their results are described in the
+records of the netlist checks and the power checks under ``runs/``.
