@@ -25,6 +25,51 @@ document) is 2382 x 1588 um. The freeze layout there reads::
   PASS  aspect: width over height 1.5000, planned 1.5 +- 0.5%
   PASS  utilization: 53.5% (cells 1201800 um2, macros 720142 um2, core less keep-out 3590835 um2), planned 53% +- 1
 
+Cells by unit
+=============
+
+Synthesis of the freeze RTL, counted by ``tools/unit_cells.py``, beside the
+same RTL synthesized with ``LANES = 1`` (RTL of fd63299, whose lanes lacked
+the register copies):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``LANES = 2`` (8ff9100)
+     - ``LANES = 1`` (fd63299)
+   * - ``u_fifo``
+     - 937
+     - 940
+   * - ``u_decoder``
+     - 2,084
+     - 1,979
+   * - ``u_sequencer``
+     - 3,833
+     - 3,557
+   * - ``u_lane0``
+     - 18,156
+     - 17,731
+   * - ``u_lane1``
+     - 18,109
+     - 0
+   * - ``u_newton``
+     - 11,009
+     - 10,549
+   * - ``u_formatter``
+     - 3,075
+     - 2,123
+   * - top level
+     - 1,831
+     - 1,213
+   * - total
+     - 59,034
+     - 38,092
+
+One lane comes nearer the estimate of 31,000 cells, but the requirements name
+two lanes and one vertex every 40 cycles, which one lane cannot sustain, so
+the block keeps two. The sign-off's own count of the freeze netlist is 59,022.
+
 Flow
 ====
 
