@@ -176,9 +176,26 @@ The freeze layout grew by 1.052 (1,201,800 over 1,142,470 um2), with less
 repair than the third layout needed, and its routed utilization is 53.5%.
 The growth setting now holds that figure, and the check passes at 53.5%.
 
+Extra DRC decks
+===============
+
+A separate run of the drc check with the kit's extra decks turned on
+(``build/signoff/drc_extra``, a copy of the configuration without the
+``[decks]`` table) judged the same layout. The front-end, back-end and wells
+decks and five of the six extra decks found no marker. The latch-up deck had
+not ended after the check's limit of 180 minutes, so the check stopped with
+an error::
+
+  ERROR drc          2 of 3 items passed, 11112 s
+          error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+On the third layout, 4% smaller, the same deck ended clean after 2 hours
+10 minutes.
+
 Not checked
 ===========
 
-The kit's extra DRC decks and its density rules were not run on this layout.
+The kit's latch-up deck did not finish on this layout, and its density rules
+were not run.
 The shift mode is not searched for crossings. Power is at the typical corner
 from activity without cell delays, so glitch power is left out.

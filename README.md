@@ -97,9 +97,11 @@ Open and known weak:
   in the verification plan, but the check's prover does not settle it.
 - The final netlist's comparison with the RTL rests on random cycles for 517
   compare points in lane 1's multiplier.
-- The kit's extra DRC decks and its density rules did not run on the freeze
-  layout. The extra decks (over two hours) found nothing on the third layout,
-  and a release over 10,000 cells leaves them out.
+- The sign-off leaves out the kit's extra DRC decks, as a release over 10,000
+  cells does. A separate run with them on found no marker in five of the six
+  on the freeze layout; the latch-up deck did not end within the check's
+  180 minutes (it ended clean after 2 hours 10 minutes on the third layout).
+  The density rules are not checked.
 - Hold slack is 43 ps at the fast corner, on a scan input into a scan data pin.
 - Power is at the typical corner from activity without cell delays, so glitch
   power is left out. The scan and reset simulations run without timing, and
