@@ -60,3 +60,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_vertex"
 max = 40
+
+# outline fixed at RTL freeze: 2382 x 1588 um, 3:2 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3782616
