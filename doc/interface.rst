@@ -250,6 +250,24 @@ replaces programs only between vertex batches in the same way.
 A FLUSH packet sends every vertex received so far to the lanes without waiting
 for the input buffer to fill. Vertices are always output in arrival order.
 
+Microcode load
+--------------
+
+The microcode store holds unknown words after power-up, and a reset in the
+middle of a MICROCODE packet leaves it partly written. The engine therefore runs
+no program until a MICROCODE packet has been written in full. A flag records
+this. A core reset clears it, the first payload word of every MICROCODE packet
+clears it, and the last payload word sets it. While the flag is clear, VERTEX
+and FLUSH packets are taken with their payloads and ignored, and no vertex,
+derived-matrix or light-prepare program starts. Every other packet takes effect
+as usual, and the programs that it calls for run before the first vertex or
+FLUSH that arrives once the flag is set.
+
+The host must load the microcode after every core reset and before its first
+vertex. The flag follows the last MICROCODE packet only, so a host that loads
+the store in several packets sends all of them before any vertex. A MICROCODE
+packet with no payload changes neither the store nor the flag.
+
 Output beats
 ============
 

@@ -47,7 +47,39 @@ What the ports show
 A fabric reset drops every word that the core had not yet read, and the decoder
 drops the packet it had started. The command processor must start again with a
 header. A core reset drops every word in the FIFO, and the command processor may
-carry on with the packet it was sending.
+carry on with the packet it was sending. A core reset also returns the
+configuration to its state after power-up and clears the microcode flag, so
+the engine ignores vertices until the microcode has been loaded again (see
+Microcode load in the interface specification).
+
+Packets lost by a fabric reset
+------------------------------
+
+A fabric reset can drop packets that ``pkt_ready`` took in full. The FIFO holds
+eight words, so a configuration packet that waits at the decoder for the lanes
+can have complete packets behind it, and all of them are lost with it. The
+command processor cannot tell which packets were lost. Vertices that the decoder
+had taken are not lost. They still leave, computed with every packet ahead of
+them, since the decoder takes packets in order.
+
+After a fabric reset the command processor recovers in four steps.
+
+1. It waits for ``pkt_ready``.
+2. It sends a FLUSH packet and waits until the output is quiet, that is
+   ``vtx_valid`` has stayed low for 8,192 ``core_clk`` cycles with
+   ``vtx_ready`` high. It counts the vertices that left since the reset.
+3. It sends its whole configuration again: the microcode image in one
+   MICROCODE packet, 15 modelview pops and one projection pop (a pop at level
+   0 is ignored), the MATRIX of each stack level with a push between levels up
+   to the current ones, VIEWPORT, a LIGHT packet for every light it uses,
+   MATERIAL, LIGHTMODEL, and ENABLE last.
+4. It sends again, in order, every vertex after the last one that left.
+
+Every packet of step 3 sets state that does not depend on what was there
+before, so the result is the same whether a lost packet had taken effect or
+not. The 8,192 cycles are more than the longest time between two vertices of
+the stock programs, which is one pair with eight spot lights and two-sided
+lighting. A host with longer programs of its own waits correspondingly longer.
 
 Recovery
 --------

@@ -172,6 +172,7 @@ module tnl_decoder (
   logic        prepare_dirty;
   logic [9:0]  pending;
   logic [5:0]  store_index;
+  logic        store_valid;
 
   logic        copy_staging;
   logic        copy_source_scratch;
@@ -196,6 +197,9 @@ module tnl_decoder (
   logic [63:0] data_q;
 
   // header decode
+  // Until a MICROCODE packet has been written in full, the store may hold
+  // random words, so vertices and flushes are taken as packets to ignore and
+  // no program starts.
   logic [3:0] header_type;
   logic       header_take;
 
@@ -203,6 +207,10 @@ module tnl_decoder (
     if (rd_data[63:56] >= 8'h01 && rd_data[63:56] <= 8'h0a) begin
       header_type = rd_data[59:56];
     end else begin
+      header_type = PKT_OTHER;
+    end
+
+    if (!store_valid && (header_type == PKT_VERTEX || header_type == PKT_FLUSH)) begin
       header_type = PKT_OTHER;
     end
   end
@@ -584,6 +592,7 @@ module tnl_decoder (
       prepare_dirty       <= 1'b0;
       pending             <= 10'd0;
       store_index         <= 6'd0;
+      store_valid         <= 1'b0;
       copy_staging        <= 1'b0;
       copy_source_scratch <= 1'b0;
       copy_target         <= TARGET_MTX;
@@ -671,6 +680,10 @@ module tnl_decoder (
             store_index <= packet_fields[5:0];
             state       <= (words_left == 8'd0) ? S_POST : S_PAYLOAD;
 
+            if (packet_type == PKT_MICROCODE && words_left != 8'd0) begin
+              store_valid <= 1'b0;
+            end
+
             case (packet_type)
               PKT_MATRIX, PKT_VIEWPORT: begin
                 derived_dirty <= 1'b1;
@@ -724,6 +737,9 @@ module tnl_decoder (
                 end
               end else if (packet_config) begin
                 state <= S_POST;
+                if (packet_type == PKT_MICROCODE) begin
+                  store_valid <= 1'b1;
+                end
               end else begin
                 state <= S_HEADER;
               end
