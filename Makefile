@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff own-checks picture
+.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -59,6 +59,13 @@ signoff: $(FINAL_DEF)
 	signoff run signoff/moraine_tnl.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	exit $$status
+
+# The kit's extra DRC decks on the final layout, in a run of their own since
+# the latch-up deck alone takes hours. The run prints PASS for drc only when
+# every deck ended without a marker.
+drc-extra: $(FINAL_DEF)
+	signoff run signoff/moraine_tnl_extra.toml --only drc --out build/signoff/drc_extra | tee build/signoff/drc_extra.log
+	grep -q '^PASS  drc' build/signoff/drc_extra.log
 
 # the README's picture of the final layout
 picture: $(FINAL_DEF)

@@ -1,123 +1,12 @@
-include = "signoff/moraine_tnl.limits.toml"
-
-# the flow's build folder; a trial layout beside it is judged with -D flow=FOLDER
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/synth/moraine_tnl.v"
-def = "$flow/moraine_tnl.final.def"
-gds = "$flow/moraine_tnl.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# clock, reset and test pins
-[[timing.port]]
-name = "fabric_*"
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = "core_*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "test_mode"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_en"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# scan chains, at 40% of the period of their clock in every mode
-[[timing.port]]
-name = "scan_*"
-input_pct = [0, 40]
-output_pct = [0, 40]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# functional ports while the chains shift
-[[timing.port]]
-name = "pkt_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = "vtx_*"
-modes = ["shift"]
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 3.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# The bench counts macro enables in its own models, so netlist simulations
-# use them too.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/tnl_tb_pkg.sv", "tb/tnl_tb_sram.sv", "tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/tnl_tb_pkg.sv", "tb/tnl_tb_sram.sv", "tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/tnl_tb_pkg.sv", "tb/tnl_tb_sram.sv", "tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through the two-flop reset synchronizers"
-
-# FIFO between the fabric and core clocks
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "gray-coded FIFO pointers, one bit changes per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.u_fabric_handshake.state", "u_fifo.u_core_handshake.state"]
-reason = "reset handshake states, which step in gray order (RUN, STOP, CLEAR, WAIT)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_rst_sync.stage2", "u_fabric_rst_sync.stage2"]
-reason = "each side's synchronized reset, which the other side's handshake takes as a stop request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.g_entry*.word"]
-reason = "FIFO entries are read only below the synchronized write pointer, two core cycles or more after they were written"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+include = ["signoff/moraine_tnl.limits.toml", "signoff/moraine_tnl.common.toml"]
 
 # supply sources at the centres of the supply pins, written by scripts/supply_sources.py from the placed DEF
 [power]
 sources.VDD = [["TopMetal1", 233.2, 794.0], ["TopMetal1", 709.6, 794.0], ["TopMetal1", 1186.0, 794.0], ["TopMetal1", 1662.4, 794.0], ["TopMetal1", 2138.8, 794.0]]
 sources.VSS = [["TopMetal1", 243.2, 794.0], ["TopMetal1", 719.6, 794.0], ["TopMetal1", 1196.0, 794.0], ["TopMetal1", 1672.4, 794.0], ["TopMetal1", 2148.8, 794.0]]
 
-# The kit's extra DRC decks take over two hours on this die, and a release
-# over 10,000 cells leaves them out. They found no marker on the third layout.
+# The kit's extra DRC decks take over three hours on this die, and a release
+# over 10,000 cells leaves them out. They run on the same layout from
+# signoff/moraine_tnl_extra.toml.
 [decks]
 extra_rules = false

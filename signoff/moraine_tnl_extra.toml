@@ -1,0 +1,7 @@
+# The kit's extra DRC decks in a run of their own, on the same layout as the
+# whole sign-off run: signoff run signoff/moraine_tnl_extra.toml --only drc.
+# The latch-up deck runs on one core for over three hours on this die, so
+# every time-out is multiplied by eight.
+include = ["signoff/moraine_tnl.limits.toml", "signoff/moraine_tnl.common.toml"]
+name = "moraine_tnl"
+patience = 8
