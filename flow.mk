@@ -23,7 +23,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMP = python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv FORCE
+.PHONY: synth floorplan place cts grt route final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
 
 # Every stage depends on a stamp of its inputs instead of the inputs
 # themselves. The stamp is rewritten only when the content of an input
@@ -170,3 +170,28 @@ ci-equiv: $(PLACE_ODB)
 	$(call WRITE_REFERENCE,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES))
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
 	$(call RUN_EQUIV,$(EQUIV_DIR))
+
+# known-risk figures of the final layout
+# The databases are read as they stand, so the figures of a layout that
+# another run built can be taken without rebuilding it.
+RISK_DIR := $(FLOW_DIR)/risk
+RISK_THREADS ?= 3
+# the whole sign-off run's extraction of the same layout, a file per corner
+RISK_SPEF_DIR ?= build/signoff/full/parasitics
+
+risk-figures:
+	rm -rf $(RISK_DIR)
+	mkdir -p $(RISK_DIR)
+	$(call RISK_FIGURES,$(FINAL_ODB),$(RISK_SPEF_DIR)/slow_1p08V_125C.spef,slow,$(RISK_THREADS),$(RISK_DIR)/slow.log) \
+	  || (tail -20 $(RISK_DIR)/slow.log; false)
+	$(call RISK_FIGURES,$(FINAL_ODB),$(RISK_SPEF_DIR)/fast_1p32V_m40C.spef,fast,$(RISK_THREADS),$(RISK_DIR)/fast.log) \
+	  || (tail -20 $(RISK_DIR)/fast.log; false)
+	$(call CHANNEL_USAGE,$(GRT_ODB),$(shell sed -n 's/^export MACRO_HALO = //p' flow/config.mk),$(RISK_DIR)/channels.log) \
+	  || (tail -20 $(RISK_DIR)/channels.log; false)
+	NEWTON_BUILD=$(CURDIR)/$(RISK_DIR)/newton bash tests/newton/run.sh > $(RISK_DIR)/newton.log 2>&1 \
+	  || (tail -20 $(RISK_DIR)/newton.log; false)
+	python3 scripts/risk_figures.py --folder $(RISK_DIR) | tee $(RISK_DIR)/figures.txt; exit $${PIPESTATUS[0]}
+
+# pin tables of the integration notes from the final DEF as it stands
+pin-table:
+	python3 scripts/pin_table.py $(FINAL_DEF) --out doc/integration_pins.inc

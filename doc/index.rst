@@ -6,6 +6,7 @@ Moraine-TnL
    :maxdepth: 1
 
    specification
+   integration
    interface
    resets
    fifo

@@ -622,8 +622,8 @@ Sizes and margins
      - Figure
      - Source
    * - Standard cells after synthesis
-     - 58,044 (ceiling 62,000 at the top level)
-     - synthesis of all units
+     - 59,022 (ceiling 62,000 at the top level)
+     - synthesis of the RTL freeze (8ff9100), sign-off count
    * - Lane
      - about 18,000 cells each, 8,300 of them the register file
      - synthesis
@@ -652,10 +652,80 @@ Sizes and margins
      - three cycles of each clock
      - the handshake model in the FIFO unit tests
 
-The cell count is about twice the planned 31,000. The lane's register file of
-32 words with two exponent-carrying read ports and the accumulate port, and a
-Newton unit that keeps four operations in flight, are each larger than
-planned. Synthesized with ``LANES = 1``, the block has 38,092 cells (RTL of
-fd63299), nearer the estimate, but the requirements name two lanes and a
-throughput of one vertex every 40 cycles, which one lane cannot reach (about
-65 cycles), so the block is built with two.
+Planned size by unit
+--------------------
+
+The block was planned at about 31,000 cells and synthesizes to 59,022 with
+two lanes. The plan gave only the total, so the estimate below splits it in
+the proportions of the freeze synthesis (52.5% of each unit's count, rounded
+to tens). The split therefore does not say which unit was misjudged. The last
+column names what makes each unit as large as it is, from its RTL and the
+freeze netlist. Cells are counted by ``tools/unit_cells.py`` on the netlist of
+the RTL freeze (8ff9100), whose total of 59,034 counts 12 cells more than the
+sign-off's own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Estimate
+     - Why it is larger
+   * - ``u_fifo``
+     - 937
+     - 490
+     - The eight 64-bit entries are registers (512 flops) behind their own
+       clock gates, with a 64-bit input register, so that the entries can
+       be read across the clock boundary under the synchronized pointer.
+   * - ``u_decoder``
+     - 2,084
+     - 1,090
+     - A 64-bit data register, the entry table, one address register per
+       bank, and the copy engine for stack pushes and staged light records.
+   * - ``u_sequencer``
+     - 3,833
+     - 2,010
+     - The routine ROM (words 64 to 255) is logic, not a macro. The fetch
+       queue holds three 64-bit words, and the scoreboard keeps 96 pending
+       bits (32 for registers, 64 for Newton results).
+   * - ``u_lane0``
+     - 18,156
+     - 9,540
+     - The 32-word register file is flops (1,024 mantissa and 256 exponent
+       bits) with two read ports and the accumulate port. Operand A and the
+       write-back register select are held in four copies each (128 flops
+       apiece), because one flop driving 32 loads cost 2.3 ns of buffers. The
+       32 x 32 multiplier keeps 160 bits of partial products.
+   * - ``u_lane1``
+     - 18,109
+     - 9,520
+     - As lane 0.
+   * - ``u_newton``
+     - 11,009
+     - 5,780
+     - Four request slots, so that four operations stay in flight, each with
+       its own operand, term, exponent and shift registers, the seed tables
+       as logic, and the 28 x 32 multiplier with registered half products.
+   * - ``u_formatter``
+     - 3,075
+     - 1,610
+     - Staging registers for 15 words per lane (960 flops), a two-entry skid
+       buffer of 128-bit beats and the 128-bit port register.
+   * - top level
+     - 1,831
+     - 960
+     - The read-capture registers at the eleven SRAMs (512 flops and their
+       read flags), which stand beside the macros rather than in a unit.
+   * - total
+     - 59,034
+     - 31,000
+     -
+
+Every unit also carries the clock gates that synthesis infers for its
+register groups, 1,508 of the netlist's 1,522 gates (the other 14 are the
+root and FIFO entry gates of the RTL). The scan flops are not in these counts, since
+the flops are swapped for their scan twins during layout, one for one.
+Synthesized with ``LANES = 1`` the block has 38,092 cells (RTL of fd63299),
+nearer the estimate, but the requirements name two lanes and a throughput of
+one vertex every 40 cycles, which one lane cannot reach (about 65 cycles), so
+the block is built with two.
