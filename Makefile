@@ -10,6 +10,7 @@ all: place
 include flow.mk
 include scripts/netsim.mk
 include scripts/power.mk
+include views.mk
 
 # microcode image for the host and the routine ROM in the RTL
 ucode:
@@ -52,12 +53,14 @@ OWN_CHECKS := check-gating check-floorplan-final check-scan check-reset check-po
 
 own-checks: $(OWN_CHECKS)
 
-# The whole sign-off of the final layout, built first from the sources. The
-# own checks run even when the sign-off fails, and either failing fails.
+# The whole sign-off of the final layout, built first from the sources, then
+# the hand-off views. The own checks and the views are made even when the
+# sign-off fails, and any of the three failing fails.
 signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run signoff/moraine_tnl.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # The kit's extra DRC decks on the final layout, in a run of their own since

@@ -713,5 +713,7 @@ them together or in either order, and requires ``pkt_ready`` and
 ``test=transform``'s packets to be known and correct. The power runs take
 ``test=idle``, ``test=transform`` and ``test=workload`` on the routed netlist,
 each window under 50,000 cycles, and count SRAM enables at the macro pins
-from the same activity. The scripts and their results are described in the
+from the same activity. Idle standard-cell power must stay within 15% of the
+workload's, and transform-only total power, cells and macros together, within
+55% of the workload's total. The scripts and their results are described in the
 records of the netlist checks and the power checks under ``runs/``.

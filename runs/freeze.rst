@@ -145,7 +145,8 @@ Own checks
 
 All eight passed on this layout: gating 98.3% (8,585 of 8,735 flops), the
 routed floorplan, the scan shift through all eight chains, the reset run,
-power ratios (idle 10.0%, transform 24.4%), SRAM enables, IR drop at 1.25
+power ratios (idle 10.0% of standard-cell power, transform 27.2% of total
+power and 24.4% of standard-cell power), SRAM enables, IR drop at 1.25
 times full load (0.536% on VDD) and no TopMetal2 shape. The figures are in
 `netlist_checks.rst <netlist_checks.rst>`_ and
 `power_checks.rst <power_checks.rst>`_.

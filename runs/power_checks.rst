@@ -14,8 +14,8 @@ bench cases of ac97f55. Results go to ``build/power/flow3``.
      - Judges
      - Time on build/flow3
    * - ``check-power``
-     - idle and transform-only standard-cell power against full load, SRAM
-       enables in each run
+     - idle standard-cell power and transform-only total power against full
+       load, SRAM enables in each run
      - 2.5 min with ``make -j 3`` (three simulations and three power runs)
    * - ``check-ir``
      - static drop on VDD and VSS at 1.25 times full-load power
@@ -50,7 +50,9 @@ against 4,000 to 90,000 in its window. OpenSTA's ``read_saif`` annotated every o
 Power runs in ``sta`` at the typical corner (``sg13g2_stdcell_typ_1p20V_25C``
 and the SRAMs' ``typ_1p20V_25C`` views), which is the corner of the
 sign-off's power check, with the flow's SPEF and ``constraints/func.sdc``.
-Standard-cell power is the total less the macro group.
+Standard-cell power is the total less the macro group. Idle is judged on
+standard-cell power and transform-only on total power, cells and macros
+together, and the check prints the other figure beside each.
 
 Results
 =======
@@ -64,6 +66,7 @@ Results
      - Standard cells (mW)
      - Macros (mW)
      - Cells against full load
+     - Total against full load
      - Limit
    * - idle
      - 2,000
@@ -71,19 +74,22 @@ Results
      - 7.219
      - 0.465
      - 14.9%
-     - 15%
+     - 14.7%
+     - 15% on cells
    * - transform
      - 45,108
      - 16.037
      - 13.709
      - 2.328
      - 28.3%
-     - 55%
+     - 30.8%
+     - 55% on total
    * - workload
      - 18,852
      - 52.128
      - 48.523
      - 3.605
+     - 100%
      - 100%
      -
 
@@ -211,6 +217,11 @@ Seen failing
    * - power ratios
      - the transform run's activity and power given as the idle run
      - ``FAIL: idle: standard-cell power 28.3% of full load, over 15%``
+   * - transform on total power
+     - a copy of the freeze layout's power files with the transform run's
+       macro power raised to 20 mW in ``transform.power.json``
+     - ``FAIL: transform: total power 60.7% of full load, over 55%``, with
+       standard-cell power at 24.4%
    * - SRAM enables
      - the same, and the workload's given as the transform run
      - ``FAIL: idle: u_ivb0 enabled in 2852 cycles`` (nine such lines),
@@ -271,23 +282,27 @@ with the other own checks:
      - Standard cells (mW)
      - Macros (mW)
      - Cells over full load
+     - Total over full load
    * - idle
      - 2,000
      - 5.360
      - 4.895
      - 0.465
      - 10.0%
+     - 10.2%
    * - transform
      - 45,108
      - 14.340
      - 12.012
      - 2.328
      - 24.4%
+     - 27.2%
    * - workload
      - 18,852
      - 52.743
      - 49.166
      - 3.576
+     - 100%
      - 100%
 
 No SRAM was enabled in idle and neither light bank in transform. At 1.25

@@ -71,23 +71,25 @@ $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.activity.json $(POWER_SPEF) scripts/po
 	test -s $@
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
-	python3 scripts/power_ratios.py $(POWER_DIR)
+	set -o pipefail; python3 scripts/power_ratios.py $(POWER_DIR) | tee $(POWER_DIR)/power_ratios.txt
 
 # IR drop at the workload power with every toggle count scaled, sources at the
 # layout's TopMetal1 supply pins
 # The activity is scaled because the grid solver adds set_pdnsim_inst_power to
 # the timer's own instance power instead of replacing it: an override of
 # exactly the simulated power doubled the drop.
-check-ir: $(POWER_DIR)/workload.activity.json $(POWER_DEF) scripts/ir_drop.tcl scripts/ir_drop.py
-	mkdir -p $(POWER_DIR)/ir
-	python3 scripts/ir_drop.py scale --saif $(POWER_DIR)/workload.saif --scaled $(POWER_DIR)/ir/workload_scaled.saif \
+$(POWER_DIR)/ir/ir.log: $(POWER_DIR)/workload.activity.json $(POWER_DEF) $(POWER_SPEF) scripts/ir_drop.tcl scripts/ir_drop.py
+	mkdir -p $(@D)
+	python3 scripts/ir_drop.py scale --saif $(POWER_DIR)/workload.saif --scaled $(@D)/workload_scaled.saif \
 	  --scale $(POWER_SCALE)
 	IR_LEFS="$(POWER_LEFS)" IR_LIBS="$(POWER_TYP_LIBS)" IR_DEF=$(POWER_DEF) IR_SPEF=$(POWER_SPEF) \
-	  IR_SAIF=$(POWER_DIR)/workload.saif IR_SCALED_SAIF=$(POWER_DIR)/ir/workload_scaled.saif IR_SCOPE=$(POWER_SCOPE) \
-	  IR_SUPPLY=$(POWER_SUPPLY) IR_OUT=$(POWER_DIR)/ir openroad -no_init -exit scripts/ir_drop.tcl > $(POWER_DIR)/ir/ir.log 2>&1 \
-	  || (tail -20 $(POWER_DIR)/ir/ir.log; false)
-	python3 scripts/ir_drop.py judge --folder $(POWER_DIR)/ir --log $(POWER_DIR)/ir/ir.log --supply $(POWER_SUPPLY) \
-	  --library $(POWER_TYP_CELLS) --limit-pct $(IR_LIMIT_PCT) --scale $(POWER_SCALE)
+	  IR_SAIF=$(POWER_DIR)/workload.saif IR_SCALED_SAIF=$(@D)/workload_scaled.saif IR_SCOPE=$(POWER_SCOPE) \
+	  IR_SUPPLY=$(POWER_SUPPLY) IR_OUT=$(@D) openroad -no_init -exit scripts/ir_drop.tcl > $@ 2>&1 \
+	  || (tail -20 $@; false)
+
+check-ir: $(POWER_DIR)/ir/ir.log
+	set -o pipefail; python3 scripts/ir_drop.py judge --folder $(POWER_DIR)/ir --log $< --supply $(POWER_SUPPLY) \
+	  --library $(POWER_TYP_CELLS) --limit-pct $(IR_LIMIT_PCT) --scale $(POWER_SCALE) | tee $(POWER_DIR)/ir/ir_drop.txt
 
 check-gds:
 	python3 scripts/check_gds.py $(POWER_GDS)

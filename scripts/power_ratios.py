@@ -7,8 +7,10 @@ import re
 import sys
 
 RUNS = ("idle", "transform", "workload")
-# standard-cell power of a run as a share of the workload's
-RATIO_LIMITS = {"idle": 0.15, "transform": 0.55}
+# a run's power as a share of the workload's: idle on standard cells alone,
+# transform on the total with the macros
+RATIO_LIMITS = {"idle": ("cells", 0.15), "transform": ("total", 0.55)}
+FIGURE_NAMES = {"cells": "standard-cell power", "total": "total power"}
 LIGHT_BANKS = ("u_lgt_bank0", "u_lgt_bank1")
 MIN_ANNOTATED = 0.99
 MAX_CYCLES = 50000
@@ -68,13 +70,23 @@ def main():
     full = runs["workload"]
     print()
     print(f"{'run':10} {'total mW':>9} {'cells mW':>9} {'macros mW':>9} {'cells/full':>10} {'total/full':>10}")
+    judged = []
     for run, figures in runs.items():
-        cells_ratio = figures["cells_mw"] / full["cells_mw"]
-        total_ratio = figures["total_mw"] / full["total_mw"]
+        ratios = {"cells": figures["cells_mw"] / full["cells_mw"], "total": figures["total_mw"] / full["total_mw"]}
         print(f"{run:10} {figures['total_mw']:9.3f} {figures['cells_mw']:9.3f} {figures['macro_mw']:9.3f} "
-              f"{cells_ratio:10.1%} {total_ratio:10.1%}")
-        if run in RATIO_LIMITS and cells_ratio > RATIO_LIMITS[run]:
-            failures.append(f"{run}: standard-cell power {cells_ratio:.1%} of full load, over {RATIO_LIMITS[run]:.0%}")
+              f"{ratios['cells']:10.1%} {ratios['total']:10.1%}")
+        if run not in RATIO_LIMITS:
+            continue
+        figure, limit = RATIO_LIMITS[run]
+        other = "total" if figure == "cells" else "cells"
+        verdict = "pass" if ratios[figure] <= limit else "FAIL"
+        judged.append(f"{run}: {FIGURE_NAMES[figure]} {ratios[figure]:.1%} of full load, limit {limit:.0%}, {verdict} "
+                      f"({FIGURE_NAMES[other]} {ratios[other]:.1%})")
+        if ratios[figure] > limit:
+            failures.append(f"{run}: {FIGURE_NAMES[figure]} {ratios[figure]:.1%} of full load, over {limit:.0%}")
+    print()
+    for line in judged:
+        print(line)
 
     # SRAM enables from the activity, beside the bench's own counters
     print()

@@ -1,0 +1,84 @@
+# Hand-off views of the final layout, included after flow.mk and scripts/power.mk
+
+include tools/views.mk
+
+VIEWS_DIR := build/views
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+views_libs_slow = $(POWER_SLOW_LIBS)
+views_libs_typ = $(POWER_TYP_LIBS)
+views_libs_fast = $(POWER_FAST_LIBS)
+
+VIEWS := $(VIEWS_DIR)/moraine_tnl.gds $(VIEWS_DIR)/moraine_tnl.lef \
+  $(VIEWS_DIR)/moraine_tnl.v $(VIEWS_DIR)/moraine_tnl.pg.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/moraine_tnl_$(corner).lib $(VIEWS_DIR)/moraine_tnl_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/moraine_tnl_$(mode).sdc)
+
+.PHONY: views views-power
+
+views: $(VIEWS) views-power
+	@ls -l $(VIEWS) $(VIEWS_DIR)/power/*
+
+# GDS, already merged with the kit's cells and the SRAMs
+$(VIEWS_DIR)/moraine_tnl.gds: $(FINAL_DEF) scripts/check_views.py
+	mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+	python3 scripts/check_views.py gds $@ --def $(FINAL_DEF)
+
+# abstract and netlists
+$(VIEWS_DIR)/moraine_tnl.lef $(VIEWS_DIR)/moraine_tnl.v $(VIEWS_DIR)/moraine_tnl.pg.v &: $(FINAL_DEF) flow/views/abstract.tcl scripts/check_views.py
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_LEF=$(VIEWS_DIR)/moraine_tnl.lef VIEWS_NETLIST=$(VIEWS_DIR)/moraine_tnl.v \
+	  VIEWS_PG_NETLIST=$(VIEWS_DIR)/moraine_tnl.pg.v $(call RUN_VIEWS,flow/views/abstract.tcl,$(VIEWS_LOGS)/abstract.log)
+	test -s $(VIEWS_DIR)/moraine_tnl.v
+	grep -q 'VDD' $(VIEWS_DIR)/moraine_tnl.pg.v
+	python3 scripts/check_views.py lef $(VIEWS_DIR)/moraine_tnl.lef --def $(FINAL_DEF) --netlist $(VIEWS_DIR)/moraine_tnl.v
+
+# functional constraints for the timing models
+# write_timing_model counts a port's driving cell into every arc, the clock
+# port's too, so the models are written without set_driving_cell.
+$(VIEWS_DIR)/timing/func.sdc: constraints/func.sdc constraints/common.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
+	sed 's|constraints/common.sdc|$(@D)/common.sdc|' constraints/func.sdc > $@
+	! grep -n set_driving_cell $(@D)/common.sdc $@
+	grep -q '^source $(@D)/common.sdc' $@
+
+# parasitics and timing model, one corner a session
+# With several corners loaded, a model takes the slow corner's clock to
+# output at the fast corner too.
+$(VIEWS_DIR)/moraine_tnl_%.lib $(VIEWS_DIR)/moraine_tnl_%.spef: $(FINAL_DEF) $(VIEWS_DIR)/timing/func.sdc $(VIEWS_DIR)/moraine_tnl.v \
+  flow/views/timing.tcl scripts/check_views.py
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_LIBS="$(views_libs_$*)" VIEWS_CORNER=$* VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	  VIEWS_SDC=$(VIEWS_DIR)/timing/func.sdc VIEWS_SPEF=$(VIEWS_DIR)/moraine_tnl_$*.spef VIEWS_LIB=$(VIEWS_DIR)/moraine_tnl_$*.lib \
+	  $(call RUN_VIEWS,flow/views/timing.tcl,$(VIEWS_LOGS)/timing_$*.log)
+	python3 scripts/check_views.py spef $(VIEWS_DIR)/moraine_tnl_$*.spef
+	python3 scripts/check_views.py liberty $(VIEWS_DIR)/moraine_tnl_$*.lib --reference $(firstword $(views_libs_$*)) \
+	  --netlist $(VIEWS_DIR)/moraine_tnl.v
+
+# constraints of each mode, self-contained
+$(VIEWS_DIR)/moraine_tnl_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/moraine_tnl_typ.spef constraints/%.sdc constraints/common.sdc \
+  flow/views/constraints.tcl scripts/check_views.py
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_LIBS="$(views_libs_typ)" VIEWS_SPEF=$(VIEWS_DIR)/moraine_tnl_typ.spef \
+	  VIEWS_MODE_SDC=constraints/$*.sdc VIEWS_OUT_SDC=$@ $(call RUN_VIEWS,flow/views/constraints.tcl,$(VIEWS_LOGS)/sdc_$*.log)
+	python3 scripts/check_views.py sdc $@
+
+# power of the three runs, IR drop per rail and its picture
+views-power: check-power check-ir
+	mkdir -p $(VIEWS_DIR)/power
+	cp $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.txt) $(POWER_DIR)/power_ratios.txt $(VIEWS_DIR)/power/
+	for rail in VDD VSS; do \
+	  { sed -n "/^Net *: $$rail\$$/,/^Percentage drop/p" $(POWER_DIR)/ir/ir.log; \
+	    echo "Sources (x, y, size in um, volts):"; cat $(POWER_DIR)/ir/$$rail.vsrc; \
+	    grep -E "^($$rail|power|limit)" $(POWER_DIR)/ir/ir_drop.txt; } > $(VIEWS_DIR)/power/ir_$$rail.txt || exit 1; \
+	  grep -q 'Worstcase IR drop' $(VIEWS_DIR)/power/ir_$$rail.txt || exit 1; \
+	  test $$(grep -c ',' $(POWER_DIR)/ir/$$rail.vsrc) -eq 5 || exit 1; \
+	done
+	python3 scripts/ir_picture.py --folder $(POWER_DIR)/ir --supply $(POWER_SUPPLY) --out $(VIEWS_DIR)/power/ir_drop.png
+	for file in $(foreach run,$(POWER_RUNS),$(run).power.txt) power_ratios.txt ir_VDD.txt ir_VSS.txt ir_drop.png; do \
+	  test -s $(VIEWS_DIR)/power/$$file || { echo "$(VIEWS_DIR)/power/$$file is empty"; exit 1; }; \
+	done

@@ -53,7 +53,7 @@ unless the row says otherwise.
 | Final netlist against the RTL | proved | passes; 517 of 28,665 points by 20,000 random cycles | sign-off `rtl` |
 | Routed setup and hold, func and shift, slow, typical and fast corners, extracted | not negative | setup +0.206 ns, hold +0.043 ns | sign-off `slack` |
 | Power, workload, typical corner | recorded | 49.7 mW | sign-off `power` |
-| Idle and transform-only cell power against full load | 15%, 55% | 10.0%, 24.4% | `make check-power` |
+| Idle standard-cell power and transform-only total power against full load | 15%, 55% | 10.0%, 27.2% (24.4% on cells) | `make check-power` |
 | SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
 | Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.40%; 0.536% VDD, 0.486% VSS | sign-off `ir`, `make check-ir` |
 | Clock-tree slew | within the constraints' limit | 155.9 ps worst against 1.0 ns (only the flow's constraints set one) | `make check-clock-slew` |
@@ -146,7 +146,8 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
 | `make final` | the flow to the GDS into `build/flow/` |
-| `make signoff` | the flow to the GDS from the sources, a whole sign-off run, then the own checks (`make own-checks`) |
+| `make signoff` | the flow to the GDS from the sources, a whole sign-off run, then the own checks (`make own-checks`) and the hand-off views |
+| `make views` | the block's views for chip integration into `build/views/` (GDS, LEF, netlists, timing models and SPEF at three corners, mode constraints, power and IR reports) |
 | `make picture` | the README's picture of the final layout |
 
 `build/` is where every result goes; it can be a link to a cache folder.
