@@ -54,13 +54,15 @@ OWN_CHECKS := check-gating check-floorplan-final check-scan check-reset check-po
 own-checks: $(OWN_CHECKS)
 
 # The whole sign-off of the final layout, built first from the sources, then
-# the hand-off views. The own checks and the views are made even when the
-# sign-off fails, and any of the three failing fails.
+# the hand-off views and the known-risk figures from the sign-off's
+# extraction. Every step runs even when an earlier one fails, and any failing
+# fails.
 signoff: $(FINAL_DEF)
 	status=0; \
 	signoff run signoff/moraine_tnl.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory risk-figures || status=1; \
 	exit $$status
 
 # The kit's extra DRC decks on the final layout, in a run of their own since
