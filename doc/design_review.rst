@@ -5,7 +5,7 @@ Design review record
 The plan was reviewed before design work by reading concrete cases through it.
 Each row gives the failing case, its severity, the change that answers it and
 the test or run that covers it. Rows R1 to R11 come from the first review of
-the plan and rows P1 to P4 from a second reading of it. Rows D1 and up are
+the plan and rows P1 to P6 from a second reading of it. Rows D1 and up are
 faults that we found while writing the specification. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
@@ -154,6 +154,36 @@ verification plan.
        alpha, so a light needs 21 words.
      - ``test=config`` stages all eight lights and the material with
        lighting off and then enables lighting.
+   * - P5
+     - serious
+     - After power-up the microcode store holds random words, and a core
+       reset in the middle of a MICROCODE packet leaves it partly written. A
+       vertex or FLUSH sent before the reload starts a program from that
+       store, which can hang the sequencer, so that ``pkt_ready`` stays low,
+       or send vertices computed by random code.
+     - A flag in the decoder records a completed load. A core reset clears
+       it, a MICROCODE packet clears it when it starts writing and sets it
+       with its last word. While it is clear, VERTEX and FLUSH packets are
+       taken and ignored and no program starts.
+     - ``test=reset_core`` starts from random store words and sends vertices
+       before the first load, after a core reset in it and after a reload cut
+       by a fabric reset. No beat may leave, no word may wait long, and the
+       store must hold the image after the load.
+   * - P6
+     - serious
+     - A MATRIX waits at the decoder for earlier vertices to leave the lanes,
+       an ENABLE that turns lighting on is behind it, and a MATERIAL has
+       started. A fabric reset drops all three, although ``pkt_ready`` took
+       the ENABLE in full, and the host cannot tell. The vertices that
+       follow come out unlit.
+     - The Resets document gives the host's recovery: a FLUSH, a quiet
+       output for 8,192 core cycles, the whole configuration with ENABLE
+       last, and the vertices after the last one out. The longest gap
+       between output vertices of the stock programs is 4,871 cycles.
+     - ``test=reset_fabric`` drops a held MATRIX with the ENABLE behind it,
+       and a held VIEWPORT with an ENABLE and part of a MATERIAL, follows the
+       recovery and checks every beat against the stream the host meant. It
+       also measures the longest gap.
    * - D1
      - serious
      - With per-light products of light and material colours, 8 lights of

@@ -256,8 +256,8 @@ Microcode load
 The microcode store holds unknown words after power-up, and a reset in the
 middle of a MICROCODE packet leaves it partly written. The engine therefore runs
 no program until a MICROCODE packet has been written in full. A flag records
-this. A core reset clears it, the first payload word of every MICROCODE packet
-clears it, and the last payload word sets it. While the flag is clear, VERTEX
+this. A core reset clears it, every MICROCODE packet clears it when the
+decoder starts to write it, and its last payload word sets it. While the flag is clear, VERTEX
 and FLUSH packets are taken with their payloads and ignored, and no vertex,
 derived-matrix or light-prepare program starts. Every other packet takes effect
 as usual, and the programs that it calls for run before the first vertex or

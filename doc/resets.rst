@@ -55,9 +55,11 @@ Microcode load in the interface specification).
 Packets lost by a fabric reset
 ------------------------------
 
-A fabric reset can drop packets that ``pkt_ready`` took in full. The FIFO holds
-eight words, so a configuration packet that waits at the decoder for the lanes
-can have complete packets behind it, and all of them are lost with it. The
+A fabric reset can drop packets that ``pkt_ready`` took in full. The FIFO
+holds eight words and its input register a ninth, so a configuration packet
+that waits at the decoder for the lanes can have complete packets behind it,
+and all of them are lost with it. A MATRIX packet held there, for example,
+leaves room for a whole ENABLE packet behind its payload. The
 command processor cannot tell which packets were lost. Vertices that the decoder
 had taken are not lost. They still leave, computed with every packet ahead of
 them, since the decoder takes packets in order.
@@ -65,9 +67,11 @@ them, since the decoder takes packets in order.
 After a fabric reset the command processor recovers in four steps.
 
 1. It waits for ``pkt_ready``.
-2. It sends a FLUSH packet and waits until the output is quiet, that is
-   ``vtx_valid`` has stayed low for 8,192 ``core_clk`` cycles with
-   ``vtx_ready`` high. It counts the vertices that left since the reset.
+2. It sends a FLUSH packet and then waits until the output is quiet. The
+   wait ends once ``vtx_valid`` has stayed low and ``vtx_ready`` high for
+   8,192 ``core_clk`` cycles in a row, and starts again whenever
+   ``vtx_valid`` is high or ``vtx_ready`` is low. At the end of the wait it
+   counts the vertices that left since the reset.
 3. It sends its whole configuration again: the microcode image in one
    MICROCODE packet, 15 modelview pops and one projection pop (a pop at level
    0 is ignored), the MATRIX of each stack level with a push between levels up
@@ -77,9 +81,14 @@ After a fabric reset the command processor recovers in four steps.
 
 Every packet of step 3 sets state that does not depend on what was there
 before, so the result is the same whether a lost packet had taken effect or
-not. The 8,192 cycles are more than the longest time between two vertices of
-the stock programs, which is one pair with eight spot lights and two-sided
-lighting. A host with longer programs of its own waits correspondingly longer.
+not. The 8,192 cycles are more than the longest time between two output
+vertices of the stock programs with packets sent back to back. With eight
+spot lights, attenuation and two-sided lighting a pair takes 1,800 cycles,
+and the longest gap, 4,871 cycles, falls across an ENABLE that turns
+lighting off, eight LIGHT packets, a MATERIAL and an ENABLE that turns it
+on again, since the derived-matrix and light-prepare programs and the copy
+of the staged lights run in it (bench run ``test=reset_fabric``). A host
+with longer programs of its own waits correspondingly longer.
 
 Recovery
 --------

@@ -70,9 +70,18 @@ processor that sees the reset:
 * The next header is presented in the first fabric cycle after the pins are
   released. It must then wait for ``pkt_ready`` and decode, which the outputs
   that follow check.
+* A fabric reset that the stimulus marks for recovery drops whatever the
+  driver was sending, even a header that was only offered, and the driver goes
+  on at the start of the recovery in the stimulus.
 
 A segment starts with what the host sends after a core reset: the microcode
 store, viewport, matrices, material, light model, lights and enables.
+
+For the recovery after a fabric reset that loses packets, the driver acts as
+the host in the Resets document. It sends a FLUSH, waits until ``vtx_valid``
+has been low for 8,192 core cycles with ``vtx_ready`` high and notes how many
+vertices have left by then. After the whole configuration it sends the
+vertices of the interrupted block again, leaving out the ones that had left.
 
 Output checker
 --------------
@@ -90,6 +99,13 @@ Two kinds of expected entries relax the comparison around resets:
   and the first beat after it must carry the vertex marker (bit 127).
 * The vertices of packets that a fabric reset can lose are marked lossy. When a
   vertex start arrives, lossy vertices that do not match it are passed over.
+
+The stimulus can open a silent window, in which no beat may leave at all and
+every word must be taken within a given number of fabric cycles. This is how
+the bench checks that vertices ahead of a microcode load are dropped and that
+the engine does not hang on them. A pair of marks can also open a window over
+which the bench measures the longest time between two vertex starts and
+requires it to stay below a limit.
 
 The bench also fails a run in these cases:
 
@@ -136,6 +152,12 @@ the bench prints that the pulses are not counted. The gate checks are then left
 out and nothing else changes. With the bench model, exactly one model must be
 bound to each of the fourteen instances.
 
+The model of ``u_ucode`` starts from random words when the stimulus gives a
+seed, as the store does after power-up. The words come from a splitmix64
+generator in ``tnl_tb_pkg``, so every simulator draws the same ones. The model
+also copies every word written into the package, and the stimulus can require
+that the store holds a given image.
+
 The stimulus can take a snapshot of the counters and later require that no
 SRAM was enabled and no gate pulsed, that no light bank was enabled, that a
 given set of SRAMs was enabled and a given set of gates pulsed, or that only a
@@ -173,6 +195,10 @@ engine sends out, in order. It holds the decoder's state and two
   both lanes for each pair, lane 0 on the low half and lane 1 on the high half,
   and packs the staging slots of each vertex into beats as the interface
   describes, clip code included.
+* The microcode flag of the interface is kept as ``store_loaded``. A core
+  reset clears it and a MICROCODE packet with a payload sets it. While it is
+  clear, VERTEX and FLUSH packets are dropped, so no program runs. A MICROCODE
+  packet cut by a fabric reset clears it (``cut_microcode``).
 * Programs run from the loaded store followed by the routine ROM, both taken
   from the assembler. A store image that the host loads in place of the
   resident one runs the same way, entry table included.
@@ -198,7 +224,8 @@ stimulus line is an op (bits 79:72), an argument (71:64) and data (63:0).
      - Argument and data
    * - 00
      - SETUP
-     - data: watchdog budget in core cycles (first line only)
+     - data: watchdog budget in core cycles (31:0) and the seed of random
+       microcode store words (63:32), 0 for none (first line only)
    * - 01
      - WORD
      - argument bit 0: header; data: the packet word
@@ -214,10 +241,10 @@ stimulus line is an op (bits 79:72), an argument (71:64) and data (63:0).
    * - 05
      - RESET
      - argument: 1 core, 2 fabric, 3 both, 4 between beats, 8 fabric first,
-       16 release after the other clock; data: word position (7:0), delay in
-       ps (23:8), core edges (31:24), fabric edges (39:32), skew between the
-       pins in ps (55:40), release after the other clock's edge in 100 ps
-       (63:56)
+       16 release after the other clock, 32 the host recovers; data: word
+       position (7:0), delay in ps (23:8), core edges (31:24), fabric edges
+       (39:32), skew between the pins in ps (55:40), release after the other
+       clock's edge in 100 ps (63:56)
    * - 06
      - SEGMENT
      - start of the reload after a core reset
@@ -234,6 +261,24 @@ stimulus line is an op (bits 79:72), an argument (71:64) and data (63:0).
    * - 09
      - TEST
      - argument: the new ``test_mode``, changed only while both pins are high
+   * - 0A
+     - STORE
+     - argument: store word; data: the word that the microcode store must hold
+   * - 0B
+     - SILENT
+     - argument 1 opens a silent window, with data the most fabric cycles a
+       word may wait; argument 0 closes it
+   * - 0C
+     - QUIET
+     - data: core cycles of quiet output to wait for
+   * - 0D
+     - RECOVER
+     - start of the host's recovery after a fabric reset
+   * - 0E
+     - RESEND
+     - data: output number of the block's first vertex (31:0), counted from
+       0 in the run, and the number of vertex packets in the block (47:32),
+       which follow
    * - FF
      - END
      - end of the stimulus
@@ -245,8 +290,9 @@ counts from the driver's next change, a quarter cycle after that edge.
 An expected line is a tag (bits 135:128) and a beat (127:0). Tag 00 is a beat,
 01 a beat of a lossy vertex, 10 the start of a segment, 20 a mark that prints a
 ``FIGURE`` line when the next beat is taken (or, for marks 7 and 8, opens a
-window and checks its cycle count against the range in the mark), and FF the
-end.
+window and checks its cycle count against the range in the mark, and for marks
+9 and 10 opens a window and checks the longest time between vertex starts in
+it against the upper limit in the mark), and FF the end.
 
 Runs
 ====
@@ -326,20 +372,22 @@ Runs
        lanes stall, with two-sided lighting (three beats per vertex).
      -
    * - ``test=reset_core``
-     - Core resets at each word position of a vertex packet and at several
+     - Starts with the microcode load below, from random store words. Then
+       core resets at each word position of a vertex packet and at several
        positions of light, matrix, microcode, enable and flush packets, with
        delays of 0.3 to 12 ns, half of them with vertices still in the lanes.
        Two resets fall between the beats of a vertex with ``vtx_ready`` low,
        two are longer (40 core edges, and 12 core and 9 fabric edges), and one
        hits the reload itself.
-     - R6, R9
+     - R6, R9, P5
    * - ``test=reset_fabric``
      - Fabric resets at each word position of a vertex packet, each at six
        delays from a quarter cycle to about 2.8 fabric cycles after the word,
        with traffic running, and one reset of 25 fabric cycles. Then seven
        fabric resets released 0.4 to 6.4 ns after a ``core_clk`` edge, in
-       steps of 1 ns.
-     - R10
+       steps of 1 ns. Last come two resets that lose complete packets (see
+       below), each followed by the host's recovery.
+     - R10, P6
    * - ``test=reset_both``
      - Both resets at the minimum length, together, the core first or the
        fabric side first, with skews of 0 to 30 ns. Then ten core resets
@@ -378,6 +426,94 @@ recovery to come out (no vertex may be lost beyond the lossy window, and a
 core reset's reload must produce its whole segment) and no stale word to be
 decoded (every beat must match). The recovery window below is checked for
 every reset.
+
+Microcode load
+--------------
+
+``test=reset_core`` starts with random words in the microcode store (seed 3),
+as after power-up, and checks the microcode flag in three places:
+
+#. After power-up, 5 and then 40 vertices, each group with a FLUSH, before
+   any MICROCODE packet.
+#. After a core reset at word 23 of the first MICROCODE packet, which leaves
+   the store partly written, four vertices and a FLUSH. Then the camera, two
+   lights, the material, the light model, an ENABLE that turns lighting on, an
+   empty MICROCODE packet and three more vertices with a FLUSH.
+#. After a reload cut at word 40 by a fabric reset, three vertices and a
+   FLUSH.
+
+Each of these is a silent window, in which no beat may leave and every word
+must be taken within 2,000 fabric cycles. The window ends 3,000 core cycles
+after the last FLUSH with a VIEWPORT and a projection MATRIX. Both wait for
+idle lanes, so they are taken only when no program is stuck. The whole image
+is then loaded, the bench compares the 64 store words with it, and the
+vertices that follow are checked against the model. In the second place the
+configuration sent before the load leaves the derived matrices and the
+light-prepare work stale, so the first vertex after the load must run both
+programs first, as the model does.
+
+Packets lost by a fabric reset
+------------------------------
+
+``test=reset_fabric`` ends with two fabric resets that drop complete packets,
+each followed by the host's recovery from the Resets document. A configuration
+packet is held at the decoder while earlier vertices keep the lanes busy, and
+the reset falls while packets behind it wait in the FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held at the decoder
+     - Behind it at the reset
+     - Lanes busy with
+   * - MATRIX, with its 8 payload words in the FIFO entries
+     - ENABLE that turns lighting on, taken into the input register; MATERIAL
+       header offered with ``pkt_ready`` low
+     - 50 unlit vertices
+   * - VIEWPORT, with its 3 payload words in the FIFO
+     - ENABLE that turns on two-sided lighting; MATERIAL header and 3 payload
+       words
+     - 12 vertices lit by eight spot lights
+
+The input register in front of the FIFO holds a ninth word, so the whole
+ENABLE behind a held MATRIX gets in, as in the failing case of row P6. The
+modelview stack stands at level 1, so the recovery sends 15 pops, one
+projection pop, the projection, level 0, a push and level 1. In the second
+event the lit vertices ahead of the VIEWPORT leave over about 8,700 core
+cycles, so a host that stopped waiting early would count too few of them and
+send some again.
+
+The expected beats come from a model of the stream as the host meant it,
+with every lost packet in place, so the vertices after the recovery must be
+lit as the lost ENABLE asked. The generator replays the recovery with each
+combination of lost packets taken or not and stops if any of them gives other
+beats. It also stops if the recovery without its ENABLE would give the same
+beats, since the check could not fail then.
+
+After the second recovery the bench measures the longest time between two
+vertex starts over 37 vertices lit by eight spot lights with attenuation and
+two-sided lighting, with configuration packets between batches of six. It must
+stay below the host's quiet time of 8,192 core cycles.
+
+.. list-table:: Time between vertex starts, core cycles
+   :header-rows: 1
+
+   * - Between two vertices
+     - Cycles
+   * - the pairs of a batch
+     - 1,800
+   * - a LIGHT packet
+     - 2,794
+   * - a MATRIX packet
+     - 3,205
+   * - the whole configuration of the recovery
+     - 4,597
+   * - ENABLE off, eight LIGHT packets, MATERIAL and ENABLE on
+     - 4,871
+
+The longest gap is thus not one pair but a pair after the derived-matrix and
+light-prepare programs and the copy of the staged lights, and the quiet time
+is 1.68 times that.
 
 Recovery windows
 ----------------
@@ -561,6 +697,22 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - generator stops because the image is not that of its source
    * - the register test with its vertex entry on word 3
      - generator stops because the entry must be even
+   * - one word of the image changed in a STORE line of ``test=reset_core``
+     - store word 5 holds another word than the image
+   * - the ENABLE left out of the first recovery in ``test=reset_fabric``
+     - mismatch at beat 669, the colour of the first vertex sent again is
+       unlit
+   * - the ENABLE left out of the second recovery
+     - mismatch at beat 712, the back colour flag is missing
+   * - a quiet time of 1,000 core cycles
+     - the host counts 0 of 20 vertices out, sends all 20 again and the run
+       fails at beat 712
+   * - the gap limit at 3,000 core cycles
+     - 4,871 core cycles between two vertices
+   * - the ENABLE left out of the recovery, in the generator
+     - generator stops because the beats depend on which packets were lost
+   * - a lost ENABLE that repeats the enables in force
+     - generator stops because the lost ENABLE does not change the vertices
 
 We also ran the bench on eight faults planted in a copy of the RTL. Five made
 runs fail: light ``w`` tested the wrong way, the two-sided flag taken from
@@ -602,6 +754,13 @@ planted in a copy of the RTL:
      - ``test=edges``: beat 75 mismatch
    * - matrix bank enabled with a copy read from the scratch banks
      - ``test=stack``: 17 enables of ``u_mtx_bank0``
+   * - decoder without the microcode flag
+     - ``test=reset_core``: a vertex packet waits 2,001 fabric cycles for
+       ``pkt_ready`` after power-up, as the random program hangs (with store
+       seed 1 instead, a vertex leaves after the core reset in the first load)
+   * - flag not cleared when a MICROCODE packet starts writing
+     - ``test=reset_core``: a vertex leaves after the reload cut by a fabric
+       reset
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic. Before these checks the bench caught 20 of 30 and 14 of 20,
@@ -628,7 +787,7 @@ survivor. The bench now catches 29 of 30 and 20 of 20.
 Results
 =======
 
-All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in 2.5 s
+All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in 3.5 s
 together after a build of about 13 s on four threads. They also pass in the
 simulator.
 
@@ -676,13 +835,15 @@ simulator.
      - 204
      - output buffer reached 256 beats
    * - ``test=reset_core``
-     - 38,027
-     - 59
-     - 21 resets, 2 between beats, recovery 10 or 11 fabric cycles
+     - 56,506
+     - 71
+     - 23 resets, 2 between beats, recovery 10 to 12 fabric cycles, the store
+       image checked twice
    * - ``test=reset_fabric``
-     - 47,257
-     - 278
-     - 50 resets, 80 lossy vertices lost, recovery 10 or 11 fabric cycles
+     - 129,195
+     - 395
+     - 52 resets, 79 lossy vertices lost, recovery 10 or 11 fabric cycles,
+       longest gap 4,871 cycles
    * - ``test=reset_both``
      - 47,863
      - 65
@@ -696,7 +857,9 @@ cycles for core resets, 10 or 11 for fabric resets, and 8 to 10 and 8 or 9 in
 capture mode. The extremes of 9 cycles (11 in capture mode) need a release
 within 1.4 ns of a fabric edge and a core edge at a matching distance from it,
 which the releases of these runs did not hit. Every run also passes over 30
-phase seeds, and over random initial values with seeds 1 to 10.
+phase seeds, and over random initial values with seeds 1 to 10. With the
+microcode load and the lost packets added, ``test=reset_core`` and
+``test=reset_fabric`` pass over 40 phase seeds and 10 random starts.
 
 Netlist checks
 ==============

@@ -134,6 +134,7 @@ class Engine:
         self.pending = 0
         self.derived_dirty = False
         self.prepare_dirty = False
+        self.store_loaded = False
         for lane in self.lanes:
             lane.reset()
 
@@ -220,6 +221,8 @@ class Engine:
             raise ValueError("packet of %d words with length %d" % (len(words), length))
         payload = list(words[1:])
 
+        if kind in (VERTEX, FLUSH) and not self.store_loaded:
+            return []
         if kind == VERTEX:
             self.vertex(payload)
         elif kind == FLUSH:
@@ -350,3 +353,10 @@ class Engine:
             self.ucode[address] = word & MASK64
             if address == 0:
                 self.entry_table = word & MASK64
+        if payload:
+            self.store_loaded = True
+
+    def cut_microcode(self):
+        """A MICROCODE packet cut by a fabric reset after its first payload
+        word has cleared the store flag, whatever it wrote."""
+        self.store_loaded = False

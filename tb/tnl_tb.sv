@@ -16,6 +16,11 @@ module tnl_tb;
   localparam logic [7:0] OP_READY   = 8'h07;
   localparam logic [7:0] OP_ENABLES = 8'h08;
   localparam logic [7:0] OP_TEST    = 8'h09;
+  localparam logic [7:0] OP_STORE   = 8'h0A;
+  localparam logic [7:0] OP_SILENT  = 8'h0B;
+  localparam logic [7:0] OP_QUIET   = 8'h0C;
+  localparam logic [7:0] OP_RECOVER = 8'h0D;
+  localparam logic [7:0] OP_RESEND  = 8'h0E;
   localparam logic [7:0] OP_END     = 8'hFF;
 
   // expected-entry tags
@@ -31,6 +36,7 @@ module tnl_tb;
   localparam int RESET_BEATS  = 4;
   localparam int RESET_FABRIC_FIRST = 8;
   localparam int RESET_ALIGNED = 16;
+  localparam int RESET_RECOVER = 32;
 
   // vtx_ready modes
   localparam int READY_HIGH   = 0;
@@ -126,6 +132,15 @@ module tnl_tb;
   int     lossy_skipped = 0;
   bit     after_core_reset = 0;
   longint measure_start = 0;
+
+  // longest time between vertex starts in a marked window
+  bit     gap_open = 0;
+  longint gap_last = 0;
+  longint gap_longest = 0;
+
+  // a window in which no beat may leave and every word must be taken in time
+  bit     silent = 0;
+  int     word_limit = 0;
 
   // failure report
   bit failed = 0;
@@ -333,6 +348,9 @@ module tnl_tb;
   bit     recovery_bypass = 0;
   bit     nominal_clocks = 0;
   longint resets_applied = 0;
+  bit     recover_due = 0;
+  logic   recover_ready = 0;
+  logic   recover_valid = 0;
 
   // recovery seen per kind (core, fabric, both), and again in test mode
   int recovery_count [6] = '{default: 0};
@@ -374,6 +392,11 @@ module tnl_tb;
     #(offset_ps / 1000.0);
     step_off_edges();
     resets_applied++;
+    if ((kind & RESET_RECOVER) != 0) begin
+      recover_due = 1'b1;
+      recover_ready = pkt_ready;
+      recover_valid = pkt_valid;
+    end
     if ((kind & RESET_FABRIC_FIRST) != 0) begin
       assert_fabric_reset();
       #(skew_ps / 1000.0);
@@ -591,11 +614,27 @@ module tnl_tb;
     end
   endtask
 
+  // The host gives up what it was sending and starts its recovery.
+  task automatic skip_to_recovery();
+    $display("tnl_tb: fabric reset at stimulus entry %0d, %0d words of the packet taken, pkt_valid %0d and pkt_ready %0d",
+             ip, packet_taken, recover_valid, recover_ready);
+    while (stim_op(ip) != OP_RECOVER) begin
+      if (stim_op(ip) == OP_END) begin
+        fail("fabric reset with no recovery left in the stimulus");
+      end
+      ip++;
+    end
+    ip++;
+    recover_due = 1'b0;
+  endtask
+
   task automatic handle_resets();
     if (fabric_reset_event) begin
       fabric_reset_event = 1'b0;
       pkt_valid = 1'b0;
-      if (packet_started()) begin
+      if (recover_due) begin
+        skip_to_recovery();
+      end else if (packet_started()) begin
         skip_packet();
       end
       packet_open = 1'b0;
@@ -619,6 +658,7 @@ module tnl_tb;
   endfunction
 
   task automatic send_word(logic [63:0] word, bit header);
+    int waited;
     if (header) begin
       packet_length = int'(word[55:48]);
       packet_taken = 0;
@@ -628,8 +668,13 @@ module tnl_tb;
     end
     pkt_data = word;
     pkt_valid = 1'b1;
+    waited = 0;
     forever begin
       fabric_step();
+      waited++;
+      if (word_limit > 0 && waited > word_limit) begin
+        fail($sformatf("stimulus entry %0d waited %0d fabric cycles for pkt_ready", ip, waited));
+      end
       if (word_taken) begin
         words_taken++;
         packet_taken++;
@@ -685,6 +730,57 @@ module tnl_tb;
     end
   endtask
 
+  // the host's wait for an idle output: vtx_valid low with vtx_ready high
+  int quiet_count = 0;
+
+  task automatic wait_quiet(longint cycles);
+    longint quiet;
+    quiet = 0;
+    pkt_valid = 1'b0;
+    while (quiet < cycles) begin
+      @(posedge core_clk);
+      last_progress = core_cycle;
+      quiet = (vtx_valid || !vtx_ready) ? 0 : quiet + 1;
+      if (reset_pending()) begin
+        break;
+      end
+    end
+    // output numbers also count the lossy vertices passed over
+    quiet_count = vertex_count + lossy_skipped;
+    $display("tnl_tb: output quiet at core cycle %0d, output number %0d reached", core_cycle, quiet_count);
+    fabric_step();
+  endtask
+
+  // The host sends again the vertices of a block that had not left when the
+  // output fell quiet. The block's first vertex has output number `first`,
+  // counted from 0 in the run.
+  task automatic resend(int first, int count);
+    int out;
+    out = quiet_count - first;
+    if (out < 0 || out > count) begin
+      fail($sformatf("%0d vertices out, expected %0d to %0d before the block is sent again",
+                     quiet_count, first, first + count));
+    end
+    $display("tnl_tb: %0d of %0d vertices of the block out, %0d sent again", out, count, count - out);
+    ip++;
+    for (int i = 0; i < out; i++) begin
+      if (!stim_header(ip)) begin
+        fail($sformatf("stimulus entry %0d: block to send again is short", ip));
+      end
+      skip_packet();
+    end
+  endtask
+
+  task automatic check_store(int address, logic [63:0] word);
+    if (store_words[address] !== word) begin
+      fail($sformatf("microcode store word %0d holds %016x, the image has %016x",
+                     address, store_words[address], word));
+    end
+    if (address == STORE_WORDS - 1) begin
+      $display("tnl_tb: microcode store holds the image at core cycle %0d", core_cycle);
+    end
+  endtask
+
   task automatic run_driver();
     logic [63:0] data;
     logic [7:0]  argument;
@@ -727,6 +823,25 @@ module tnl_tb;
         end
         OP_SEGMENT: begin
           fail($sformatf("stimulus entry %0d: segment reached without a core reset", ip));
+        end
+        OP_RECOVER: begin
+          fail($sformatf("stimulus entry %0d: recovery reached without a fabric reset", ip));
+        end
+        OP_STORE: begin
+          check_store(int'(argument), data);
+          ip++;
+        end
+        OP_SILENT: begin
+          silent = argument[0];
+          word_limit = argument[0] ? int'(data[31:0]) : 0;
+          ip++;
+        end
+        OP_QUIET: begin
+          wait_quiet(longint'(data));
+          ip++;
+        end
+        OP_RESEND: begin
+          resend(int'(data[31:0]), int'(data[47:32]));
         end
         OP_READY: begin
           ready_mode = int'(argument);
@@ -819,6 +934,23 @@ module tnl_tb;
     end
   endtask
 
+  task automatic note_gap();
+    if (core_cycle - gap_last > gap_longest) begin
+      gap_longest = core_cycle - gap_last;
+    end
+    gap_last = core_cycle;
+  endtask
+
+  task automatic close_gap_window(int vertices, int limit);
+    note_gap();
+    gap_open = 1'b0;
+    $display("tnl_tb: longest time between vertex starts over %0d vertices: %0d core cycles, limit %0d",
+             vertices, gap_longest, limit);
+    if (gap_longest >= longint'(limit)) begin
+      fail($sformatf("%0d core cycles between two vertices, not below %0d", gap_longest, limit));
+    end
+  endtask
+
   task automatic apply_marks();
     logic [127:0] data;
     while (exp_tag(exp_index) == TAG_MARK) begin
@@ -832,6 +964,12 @@ module tnl_tb;
         6: $display("FIGURE cycles_per_vertex_shininess128 %0.2f",
                     real'(core_cycle - measure_start) / real'(data[47:16]));
         8: check_rate(int'(data[47:16]), int'(data[95:64]), int'(data[127:96]));
+        9: begin
+          gap_open = 1'b1;
+          gap_last = core_cycle;
+          gap_longest = 0;
+        end
+        10: close_gap_window(int'(data[47:16]), int'(data[127:96]));
         default: fail($sformatf("unknown mark %0d at expected entry %0d", data[7:0], exp_index));
       endcase
       exp_index++;
@@ -857,9 +995,15 @@ module tnl_tb;
       fail($sformatf("first beat after a core reset has no vertex marker: %032x", beat));
     end
     after_core_reset = 1'b0;
+    if (silent) begin
+      fail($sformatf("beat %0d left in a silent window: %032x", beat_count, beat));
+    end
     apply_marks();
     if (beat[127]) begin
       skip_lost_vertices(beat);
+    end
+    if (gap_open && beat[127]) begin
+      note_gap();
     end
     tag = exp_tag(exp_index);
     if (tag == TAG_END || tag == TAG_SEGMENT) begin
@@ -940,6 +1084,7 @@ module tnl_tb;
       fail($sformatf("no stimulus in %s", stim_file));
     end
     watchdog_cycles = int'(stim[0][31:0]);
+    store_seed = longint'(stim[0][63:32]);
     $display("tnl_tb: test %s, core period %0.3f ns, fabric period %0.3f ns, phases %0.3f and %0.3f ns",
              test_name, core_period, fabric_period, core_phase, fabric_phase);
 

@@ -64,6 +64,26 @@ package tnl_tb_pkg;
     sram_enables[index]++;
   endfunction
 
+  // microcode store: random start words when the run gives a seed, and a copy
+  // of every word written, which the bench compares with the loaded image
+  localparam int STORE_WORDS = 64;
+
+  longint unsigned store_seed = 0;
+  logic [63:0]     store_words [STORE_WORDS];
+
+  // splitmix64, so that every simulator draws the same words
+  function automatic logic [63:0] store_random(int address);
+    longint unsigned value;
+    value = store_seed + 64'h9E3779B97F4A7C15 * longint'(address + 1);
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic void store_note(int address, logic [63:0] word);
+    store_words[address % STORE_WORDS] = word;
+  endfunction
+
   // clock gates: the six root gates on core_clk, then the FIFO entry gates on fabric_clk
   localparam int GATE_SLOTS = 15;
 

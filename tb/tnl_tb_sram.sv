@@ -47,6 +47,15 @@ module tnl_tb_sram #(
 
   initial begin
     slot = tnl_tb_pkg::sram_register($sformatf("%m"));
+
+    // The bench sets the seed at time 0, so the store is filled just after.
+    #0.5;
+    if (slot == tnl_tb_pkg::SRAM_UCODE && tnl_tb_pkg::store_seed != 0) begin
+      for (int i = 0; i < 2 ** ADDR_WIDTH; i++) begin
+        memory[i] = DATA_WIDTH'(tnl_tb_pkg::store_random(i));
+        tnl_tb_pkg::store_note(i, 64'(memory[i]));
+      end
+    end
   end
 
   // write-through read when both enables are high
@@ -56,6 +65,9 @@ module tnl_tb_sram #(
     end
     if (port_men && port_wen) begin
       memory[port_addr] <= merged;
+      if (slot == tnl_tb_pkg::SRAM_UCODE) begin
+        tnl_tb_pkg::store_note(int'(port_addr), 64'(merged));
+      end
       if (port_ren) begin
         read_data <= merged;
       end

@@ -35,6 +35,11 @@ OP_SEGMENT = 0x06
 OP_READY = 0x07
 OP_ENABLES = 0x08
 OP_TEST = 0x09
+OP_STORE = 0x0A
+OP_SILENT = 0x0B
+OP_QUIET = 0x0C
+OP_RECOVER = 0x0D
+OP_RESEND = 0x0E
 OP_END = 0xFF
 
 TAG_BEAT = 0x00
@@ -48,6 +53,7 @@ RESET_FABRIC = 2
 RESET_BEATS = 4
 RESET_FABRIC_FIRST = 8
 RESET_ALIGNED = 16
+RESET_RECOVER = 32
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -72,6 +78,8 @@ MARK_MEASURE128_START = 5
 MARK_MEASURE128_END = 6
 MARK_RATE_START = 7
 MARK_RATE_END = 8
+MARK_GAP_START = 9
+MARK_GAP_END = 10
 
 # reset lengths at the minimum of the reset section, in cycles of each clock
 CORE_RESET_CYCLES = 3
@@ -285,11 +293,11 @@ class Run:
     # program words above the store, fixed in the logic
     rom = []
 
-    def __init__(self, name, budget, seed):
+    def __init__(self, name, budget, seed, store_seed=0):
         self.name = name
         self.budget = budget
         self.random = random.Random(seed)
-        self.commands = [(OP_SETUP, 0, budget)]
+        self.commands = [(OP_SETUP, 0, budget | (store_seed << 32))]
         self.expected = []
         self.engine = eng.Engine(self.rom)
         self.scene = Scene()
@@ -347,6 +355,27 @@ class Run:
 
     def test_mode(self, value):
         self.commands.append((OP_TEST, int(value), 0))
+
+    def check_store(self, image):
+        for address, word in enumerate(image[:eng.STORE_WORDS]):
+            self.commands.append((OP_STORE, address, word & MASK64))
+
+    def silent(self, word_limit):
+        """No beat may leave until silent_end, and every word must be taken
+        within word_limit fabric cycles."""
+        self.commands.append((OP_SILENT, 1, word_limit))
+
+    def silent_end(self):
+        self.commands.append((OP_SILENT, 0, 0))
+
+    def quiet(self, cycles):
+        self.commands.append((OP_QUIET, 0, cycles))
+
+    def recover(self):
+        self.commands.append((OP_RECOVER, 0, 0))
+
+    def resend(self, first, count):
+        self.commands.append((OP_RESEND, 0, first | (count << 32)))
 
     def segment(self):
         """Starts over after a core reset: the host reloads everything."""
@@ -970,8 +999,9 @@ def core_reset_event(run, image, rng, packet, position, offset_ps, kind=RESET_CO
 
 
 def run_reset_core(image, settings):
-    run = Run("reset_core", settings["reset_core_budget"], 10)
+    run = Run("reset_core", settings["reset_core_budget"], 10, store_seed=settings["store_seed"])
     rng = run.random
+    microcode_load(run, image, settings)
     reload(run, image, rng)
     traffic(run, rng, 4)
 
@@ -1055,7 +1085,7 @@ def check_losses(run, snapshot, start, packets):
 
 
 def run_reset_fabric(image, settings):
-    run = Run("reset_fabric", settings["reset_budget"], 11)
+    run = Run("reset_fabric", settings["reset_fabric_budget"], 11)
     rng = run.random
     reload(run, image, rng)
     traffic(run, rng, 4)
@@ -1072,6 +1102,7 @@ def run_reset_fabric(image, settings):
         fabric_reset_event(run, rng, 1 + step % 6, 700 * step, kind=RESET_FABRIC | RESET_ALIGNED,
                            release_ps=SWEEP_START_PS + 1000 * step)
     traffic(run, rng, 4)
+    lost_packets(run, image, settings)
     return run
 
 
@@ -1113,6 +1144,257 @@ def run_reset_both(image, settings):
     run.test_mode(False)
     traffic(run, rng, 3)
     return run
+
+
+# microcode load
+def probe(run):
+    """Configuration packets that wait for idle lanes, so they are only taken
+    when no program is stuck. Both repeat the camera set-up."""
+    run.set_viewport(*SCREEN)
+    run.set_matrix(CAMERA, projection=True)
+
+
+def ignored_vertices(run, rng, settings, counts):
+    """Vertex batches and flushes that the engine must take and drop."""
+    run.silent(settings["ucode_word_limit"])
+    for count in counts:
+        send_vertices(run, screen_vertices(rng, count))
+        run.flush()
+    run.wait(settings["ucode_settle"])
+    probe(run)
+    run.wait(200)
+    run.silent_end()
+
+
+def microcode_load(run, image, settings):
+    """Vertices ahead of a complete load are dropped: after power-up, after a
+    core reset in the middle of the first load and after a reload cut by a
+    fabric reset. The run must start from random store words."""
+    rng = random.Random(13)
+
+    # the store holds random words after power-up
+    ignored_vertices(run, rng, settings, (5, 40))
+
+    # a core reset part way through the first load
+    run.reset(RESET_CORE, 23, 2100)
+    run.send(microcode_packet(image), model=False)
+    run.gap(200)
+    run.segment()
+    ignored_vertices(run, rng, settings, (4,))
+
+    # Configuration before the load takes effect, and the programs that it
+    # calls for run before the first vertex after the load. An empty
+    # MICROCODE packet changes nothing.
+    run.set_viewport(*SCREEN)
+    run.set_matrix(CAMERA, projection=True)
+    run.set_matrix(object_matrix(0.5))
+    run.set_light(0, directional_light())
+    run.set_light(2, make_light((1.0, 2.0, -4.0, 1.0), attenuation=(1.0, 0.05, 0.01)))
+    run.set_material(make_material())
+    run.set_scene_ambient((0.2, 0.2, 0.2, 1.0))
+    run.set_enable(True, 0x05, False)
+    run.send(microcode_packet(image, 0, 0))
+    ignored_vertices(run, rng, settings, (3,))
+
+    # the whole image, then vertices
+    start = len(run.engine.jobs)
+    run.load_microcode(image)
+    run.wait(300)
+    run.check_store(image)
+    traffic(run, rng, 7)
+    if run.engine.jobs[start:start + 3] != ["derived", "prepare", "lit"]:
+        raise SystemExit("run %s: the first vertex after the load does not run the waiting programs" % run.name)
+
+    # a reload cut by a fabric reset leaves the flag clear
+    run.reset(RESET_FABRIC, 40, 1300)
+    run.send(microcode_packet(image), model=False)
+    run.engine.cut_microcode()
+    run.gap(100)
+    ignored_vertices(run, rng, settings, (3,))
+    run.load_microcode(image)
+    run.wait(300)
+    run.check_store(image)
+    traffic(run, rng, 5)
+
+
+# packets lost by a fabric reset
+class Host:
+    """The command processor's own copy of its configuration, which it sends
+    again after a fabric reset, in the order of the Resets document."""
+
+    def __init__(self, image):
+        self.image = image
+        self.projection = IDENTITY
+        self.modelview = [IDENTITY]
+        self.viewport = SCREEN
+        self.lights = {}
+        self.material = make_material()
+        self.ambient = (0.2, 0.2, 0.2, 1.0)
+        self.enable = (False, 0, False)
+
+    def matrix(self, matrix, projection=False):
+        if projection:
+            self.projection = matrix
+        else:
+            self.modelview[-1] = matrix
+        return matrix_packet(matrix, projection)
+
+    def push(self):
+        self.modelview.append(self.modelview[-1])
+        return stack_packet()
+
+    def set_viewport(self, viewport):
+        self.viewport = viewport
+        return viewport_packet(*viewport)
+
+    def light(self, index, light):
+        self.lights[index] = light
+        return light_packet(index, light)
+
+    def set_material(self, material):
+        self.material = material
+        return material_packet(material)
+
+    def set_ambient(self, ambient):
+        self.ambient = ambient
+        return lightmodel_packet(ambient)
+
+    def set_enable(self, lighting, lights=0, two_sided=False):
+        self.enable = (lighting, lights, two_sided)
+        return enable_packet(lighting, lights, two_sided)
+
+    def configuration(self):
+        packets = [microcode_packet(self.image)]
+        packets += [stack_packet(pop=True)] * (eng.MV_LEVELS - 1)
+        packets.append(stack_packet(projection=True, pop=True))
+        packets.append(matrix_packet(self.projection, projection=True))
+        for level, matrix in enumerate(self.modelview):
+            if level:
+                packets.append(stack_packet())
+            packets.append(matrix_packet(matrix))
+        packets.append(viewport_packet(*self.viewport))
+        packets += [light_packet(index, light) for index, light in sorted(self.lights.items())]
+        packets += [material_packet(self.material), lightmodel_packet(self.ambient)]
+        packets.append(enable_packet(*self.enable))
+        return packets
+
+
+def vertex_beats(engine, packets):
+    engine = copy.deepcopy(engine)
+    start = len(engine.vertices)
+    for packet in packets:
+        engine.packet(packet)
+    return [beats for _, beats in engine.vertices[start:]]
+
+
+def check_lost_packets(run, snapshot, lost, recovery):
+    """Whether or not each lost packet took effect, the recovery gives the
+    same vertices, and they differ when the host leaves out the ENABLE."""
+    want = vertex_beats(snapshot, lost + recovery)
+    for taken in itertools.product((False, True), repeat=len(lost)):
+        packets = [packet for flag, packet in zip(taken, lost) if flag]
+        if vertex_beats(snapshot, packets + recovery) != want:
+            raise SystemExit("run %s: the recovery depends on which packets the reset lost" % run.name)
+    without = [packet for packet in recovery if eng.field(packet[0], 63, 56) != eng.ENABLE]
+    if vertex_beats(snapshot, without) == want:
+        raise SystemExit("run %s: the lost ENABLE does not change the vertices" % run.name)
+
+
+def lost_packets_event(run, host, rng, settings, busy_count, held, behind, trigger, after):
+    """Vertices keep the lanes busy while `held` waits at the decoder with
+    the packets of `behind` after it. The fabric reset fires at `trigger`
+    (packet of behind, word position, delay in ps), the vertices in `after`
+    are never sent before it, and the host recovers as the Resets document
+    says."""
+    if run.engine.count:
+        raise SystemExit("run %s: vertices are still buffered before a lost-packet event" % run.name)
+    first = run.vertex_total
+    busy = [vertex_packet(*v) for v in screen_vertices(rng, busy_count)]
+    queued = [vertex_packet(*v) for v in after]
+    for packet in busy:
+        run.send(packet)
+    snapshot_held = copy.deepcopy(run.engine)
+    run.send(held)
+    target, position, offset = trigger
+    for index, packet in enumerate(behind):
+        if index == target:
+            run.reset(RESET_FABRIC | RESET_RECOVER, position, offset)
+        run.send(packet)
+    for packet in queued:
+        run.send(packet, model=False)
+
+    run.recover()
+    recovery = [flush_packet()] + host.configuration() + queued + [flush_packet()]
+    run.flush()
+    run.quiet(settings["quiet_cycles"])
+    for packet in host.configuration():
+        run.send(packet)
+    run.resend(first, len(busy) + len(queued))
+    for packet in busy:
+        run.send(packet, model=False)
+    for packet in queued:
+        run.send(packet)
+    run.flush()
+    run.drain()
+    check_lost_packets(run, snapshot_held, [held] + behind, recovery)
+    if run.vertex_total - first != len(busy) + len(queued):
+        raise SystemExit("run %s: the block sent again is not the vertices of the event" % run.name)
+
+
+def lost_packets(run, image, settings):
+    """Complete packets lost behind a configuration packet held at the
+    decoder, and the host's recovery."""
+    rng = random.Random(14)
+    host = Host(image)
+    lights = spot_lights()
+    set_up = [microcode_packet(image), host.set_viewport(SCREEN), host.matrix(CAMERA, projection=True),
+              host.matrix(object_matrix(0.2)), host.push(), host.matrix(object_matrix(0.6))]
+    set_up += [host.light(index, light) for index, light in enumerate(lights)]
+    set_up += [host.set_material(make_material()), host.set_ambient((0.15, 0.15, 0.2, 1.0)),
+               host.set_enable(False, 0x05, False)]
+    for packet in set_up:
+        run.send(packet)
+    traffic(run, rng, 6)
+
+    # A MATRIX held at the decoder fills the FIFO entries with its payload.
+    # The ENABLE behind it still gets into the input register, and the
+    # MATERIAL header is offered but not taken.
+    held = host.matrix(object_matrix(0.9))
+    behind = [host.set_enable(True, 0x05, False), host.set_material(make_material(shininess=24.0))]
+    lost_packets_event(run, host, rng, settings, settings["lost_unlit_vertices"], held, behind, (0, 0, 40000),
+                       screen_vertices(rng, 6))
+
+    # A VIEWPORT held with the ENABLE and the start of a MATERIAL in the
+    # FIFO. The lit vertices ahead of it are slow, so a host that did not
+    # wait for the output to fall quiet would send some of them twice.
+    run.send(host.set_enable(True, 0xFF, False))
+    traffic(run, rng, 4)
+    held = host.set_viewport((600.0, 650.0, 340.0, 370.0, 0.5, 0.5))
+    behind = [host.set_enable(True, 0xFF, True), host.set_material(make_material(shininess=40.0))]
+    busy = settings["lost_lit_vertices"]
+    resumed = run.vertex_total + busy
+    after = screen_vertices(rng, 8)
+    run.mark(resumed, MARK_GAP_START)
+    lost_packets_event(run, host, rng, settings, busy, held, behind, (1, 4, 300), after)
+
+    # The longest output gap of the stock programs must stay below the
+    # host's quiet time. Between batches come a matrix, a light, the whole
+    # configuration, and lights staged while lighting is off.
+    changes = [[host.matrix(object_matrix(1.3))],
+               [host.light(3, lights[6])],
+               host.configuration(),
+               [host.set_enable(False, 0xFF, True)] + [host.light(index, lights[7 - index]) for index in range(8)]
+               + [host.set_material(make_material(shininess=64.0)), host.set_enable(True, 0xFF, True)]]
+    batch = settings["gap_batch"]
+    count = len(after) + batch * (len(changes) + 1)
+    run.mark(resumed + count - 1, MARK_GAP_END, count - 1, most=settings["quiet_cycles"])
+    for packets in changes:
+        send_vertices(run, screen_vertices(rng, batch))
+        for packet in packets:
+            run.send(packet)
+    send_vertices(run, screen_vertices(rng, batch))
+    run.flush()
+    run.drain()
 
 
 # precision cases, against the floating-point reference
@@ -1209,8 +1491,16 @@ SETTINGS = {
     "backpressure_hold": 6000,
     "backpressure_budget": 35000,
     "fabric_phases": 6,
-    "reset_core_budget": 57000,
+    "reset_core_budget": 85000,
     "reset_budget": 72000,
+    "reset_fabric_budget": 190000,
+    "store_seed": 3,
+    "ucode_word_limit": 2000,
+    "ucode_settle": 3000,
+    "lost_unlit_vertices": 50,
+    "lost_lit_vertices": 12,
+    "quiet_cycles": 8192,
+    "gap_batch": 6,
 }
 
 RUNS = (run_workload, run_throughput, run_idle, run_transform, run_config, run_stack,
