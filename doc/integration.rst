@@ -34,8 +34,10 @@ Outline and blockages
    * - TopMetal2
      - nothing drawn, free for the chip
 
-The keep-out is empty on every layer. The final DEF carries it as blockages,
-so the chip's router sees it:
+The keep-out is empty on every layer and is meant for the chip's process
+monitor. The block's own DEF carries it as blockages, which kept the block's
+router out of it, and the LEF abstract leaves it open on every layer, so the
+chip can place and route there:
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,8 @@ so the chip's router sees it:
      - 2132, 1338 to 2382, 1588
 
 Outside the keep-out every layer up to TopMetal1 is used by the block's own
-wiring and grid, so the chip may cross the block only on TopMetal2.
+wiring and grid, so the abstract obstructs Metal1 to TopMetal1 over the die
+less the keep-out, and the chip may cross the block only on TopMetal2.
 
 Pins
 ====
