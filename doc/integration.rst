@@ -284,9 +284,11 @@ Resets document gives what each port shows.
        not affected.
    * - ``core_rst_n``
      - clears the decoder, sequencer, lanes, Newton unit, formatter and
-       output buffer, holds ``vtx_valid`` low and leaves the banks and the
-       microcode store undefined, so the host loads the microcode and the
-       configuration again. ``pkt_ready`` falls within four ``fabric_clk``
+       output buffer and holds ``vtx_valid`` low. The configuration returns
+       to its power-up state and the microcode counts as not loaded, so the
+       engine ignores vertices until the host has loaded the microcode again
+       (interface specification, Microcode load), and then the
+       configuration. ``pkt_ready`` falls within four ``fabric_clk``
        edges, and the rest of the interrupted packet is taken and dropped.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, so
