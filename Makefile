@@ -57,9 +57,12 @@ own-checks: $(OWN_CHECKS)
 # the hand-off views and the known-risk figures from the sign-off's
 # extraction. Every step runs even when an earlier one fails, and any failing
 # fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_DEF)
 	status=0; \
-	signoff run signoff/moraine_tnl.toml --out build/signoff/full || status=1; \
+	signoff run signoff/moraine_tnl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \

@@ -16,6 +16,7 @@ PLACED_DEF := $(FLOW_DIR)/moraine_tnl.place.def
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+ECO_ODB := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/moraine_tnl.final.def
 FINAL_GDS := $(FLOW_DIR)/moraine_tnl.gds
@@ -23,7 +24,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMP = python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
+.PHONY: synth floorplan place cts grt route eco final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
 
 # Every stage depends on a stamp of its inputs instead of the inputs
 # themselves. The stamp is rewritten only when the content of an input
@@ -119,13 +120,31 @@ $(ROUTE_ODB): $(STAMPS)/route
 
 route: $(ROUTE_ODB)
 
+# timing ECO after routing
+# The ECO writes the database of the flow's own fill step, which finishing
+# then reads, so it runs in every build and writes the routed database as it
+# is when nothing misses. Its script runs through the flow's run target to
+# get the flow's settings. The target is named here, since a change to
+# tools.mk would rerun the floorplan.
+$(STAMPS)/eco: $(ROUTE_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk eco $(ROUTE_ODB) $(FLOW_RESULTS)/5_route.sdc \
+	  flow/eco.tcl constraints/eco.sdc constraints/flow.sdc constraints/common.sdc flow/layer_rc.tcl
+
+$(ECO_ODB): $(STAMPS)/eco
+	rm -f $(FLOW_RESULTS)/6_1_fill.*
+	$(RUN_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; false)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	grep '^ECO' $(LOGS)/eco.log
+
+eco: $(ECO_ODB)
+
 # final database, DEF and GDS
-$(STAMPS)/final: $(ROUTE_ODB) FORCE
-	@$(STAMP) $@ --config flow/config.mk finishing $(ROUTE_ODB) $(FLOW_RESULTS)/5_route.sdc
+$(STAMPS)/final: $(ECO_ODB) FORCE
+	@$(STAMP) $@ --config flow/config.mk finishing $(ECO_ODB) $(FLOW_RESULTS)/6_1_fill.sdc
 
 $(FINAL_ODB): $(STAMPS)/final
-	rm -f $(FLOW_RESULTS)/6_*
-	$(RUN_LAYOUT) do-finish do-gds > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
+	rm -f $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_1_merged.gds
+	$(RUN_LAYOUT) do-6_final.sdc do-6_report do-gds > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
 
 # The sign-off reads a DEF, so the final one is written from the database
 # with its keep-out obstructions, which the flow's own DEF leaves out.
@@ -142,6 +161,7 @@ check-sdc: $(PLACE_ODB)
 	$(call CHECK_SDC,$<,constraints/func.sdc)
 	$(call CHECK_SDC,$<,constraints/shift.sdc)
 	$(call CHECK_SDC,$<,constraints/flow.sdc)
+	$(call CHECK_SDC,$<,constraints/eco.sdc)
 
 check-layout: $(PLACE_ODB)
 	$(call CHECK_LAYOUT,$<)

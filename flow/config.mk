@@ -87,5 +87,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 # Decap cells break the kit's Metal1 rule M1.b, so only fill cells go in.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# eco
+export ECO_SDC_FILE = $(PROJECT_DIR)/constraints/eco.sdc
+
 # finishing
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

@@ -210,6 +210,16 @@ its bar in every run (WNS 0.000 ns).
      - 15
      - 0 (main deck; extra decks off)
      - `freeze.rst <freeze.rst>`_
+   * - eco
+     - the freeze layout with the timing ECO after routing
+     - GDS, sign-off slack, electrical and layout checks
+     - 59,022
+     - 53.5%
+     - +0.206 (sign-off)
+     - 0.091
+     - 15
+     - 0 (main deck; extra decks off)
+     - `eco.rst <eco.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

@@ -7,7 +7,7 @@ import re
 import sys
 
 # flow/config.mk is split by these headings, in flow order
-STAGES = ["floorplan", "placement", "clock tree", "global routing", "detailed routing", "finishing"]
+STAGES = ["floorplan", "placement", "clock tree", "global routing", "detailed routing", "eco", "finishing"]
 
 
 def digest(data):

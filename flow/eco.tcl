@@ -1,0 +1,226 @@
+# Timing ECO on the routed database, with a local placement and reroute
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# libraries and database
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/5_route.odb
+
+# The port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The sign-off times the slow corner with 1.12 times the extracted
+# capacitance and the fast corner with 0.88 (as in layer_rc.tcl). The timer
+# takes no such factor, so the SPEF is copied once for each corner with its
+# capacitances scaled.
+proc scale_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      regexp {^\*\S+} $line section
+      if {$section eq "*D_NET" && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+        set line $head[format %.6g [expr {$value * $scale}]]
+      }
+    } elseif {$section eq "*CAP" && [regexp {^(\d+\s.*\s)(\S+)$} $line -> head value]} {
+      set line $head[format %.6g [expr {$value * $scale}]]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+proc extract_corners {} {
+  set spef $::env(OBJECTS_DIR)/6_1_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    scale_spef $spef $spef.$corner $scale
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
+  }
+  file delete $spef
+}
+
+proc port_hold_slack {side ports corner} {
+  get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -corner $corner $side $ports] 0] slack
+}
+
+proc worst_endpoint {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -corner $corner] 0]
+  get_full_name [get_property $path endpoint]
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    set port_hold [expr {min([port_hold_slack -from [all_inputs] $corner], [port_hold_slack -to [all_outputs] $corner])}]
+    puts [format "ECO %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), port hold %.3f ns" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $port_hold]
+    puts "ECO $label $corner: worst setup at [worst_endpoint max $corner], worst hold at [worst_endpoint min $corner]"
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+proc timing_violations {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# timing as routed
+extract_corners
+report_slack before
+report_checks -path_delay min -from [all_inputs] -corner fast -format full_clock_expanded -digits 3
+report_checks -path_delay min -to [all_outputs] -corner fast -format full_clock_expanded -digits 3
+
+set limits_missed [limit_violations]
+if {$limits_missed + [timing_violations] == 0} {
+  puts "ECO: no setup, hold, slew, capacitance or fanout violation, database written unchanged"
+  write_db $results/6_1_fill.odb
+  exit
+}
+
+# cells and connections before the repair
+remove_fillers
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# repairs
+# Design repair runs only on a missed limit, since it also buffers nets
+# against crosstalk, which no limit asks for. Hold repair pads only the ends
+# that miss. Otherwise it keeps slack in hand at every end that meets hold
+# narrowly, 240 buffers where five ends missed.
+global_route -start_incremental
+if {$limits_missed > 0} {
+  repair_design
+}
+repair_timing -setup -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+
+# Only new and resized cells move, so every other cell is locked while the
+# changed ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changed cells and nets
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+set added_masters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict incr added_masters [[$inst getMaster] getName]
+  } else {
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$before ne [cell_state $inst]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "ECO: $added cells added, $resized resized, $removed removed, $moved moved, [dict size $touched] nets to route again"
+dict for {master count} $added_masters {
+  puts "ECO: added $count $master"
+}
+
+# local reroute
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1
+  set stream [open $reports/6_1_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  puts "ECO: $markers router violations after detailed routing"
+} else {
+  puts "ECO: the repairs changed nothing, the routing stays as it was"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing after the ECO
+extract_corners
+report_slack after
+write_db $results/6_1_fill.odb
