@@ -655,14 +655,13 @@ Sizes and margins
 Planned size by unit
 --------------------
 
-The block was planned at about 31,000 cells and synthesizes to 59,022 with
-two lanes. The plan gave only the total, so the estimate below splits it in
-the proportions of the freeze synthesis (52.5% of each unit's count, rounded
-to tens). The split therefore does not say which unit was misjudged. The last
-column names what makes each unit as large as it is, from its RTL and the
-freeze netlist. Cells are counted by ``tools/unit_cells.py`` on the netlist of
-the RTL freeze (8ff9100), whose total of 59,034 counts 12 cells more than the
-sign-off's own count.
+The block was planned at about 31,000 cells and synthesizes to about 59,000
+with two lanes, under the ceiling of 62,000. The table gives the plan's
+estimate for each unit beside its synthesized count, and what makes the unit
+larger where it is. Cells are counted by ``tools/unit_cells.py`` on the
+synthesized netlist of the final RTL (``build/flow/synth/unit_cells.rst``),
+which counts a few cells more than the sign-off's size check. The two lanes
+alone account for 23,300 of the 28,000 cells over the plan.
 
 .. list-table::
    :header-rows: 1
@@ -672,52 +671,55 @@ sign-off's own count.
      - Estimate
      - Why it is larger
    * - ``u_fifo``
-     - 937
-     - 490
-     - The eight 64-bit entries are registers (512 flops) behind their own
-       clock gates, with a 64-bit input register, so that the entries can
-       be read across the clock boundary under the synchronized pointer.
+     - 938
+     - 2,000
+     - It is smaller. The eight 64-bit entries are registers (512 flops)
+       behind their own clock gates, with a 64-bit input register.
    * - ``u_decoder``
-     - 2,084
-     - 1,090
+     - 2,035
+     - 1,500
      - A 64-bit data register, the entry table, one address register per
-       bank, and the copy engine for stack pushes and staged light records.
+       bank, and the copy engine for stack pushes and staged light records,
+       which the plan did not count.
    * - ``u_sequencer``
-     - 3,833
-     - 2,010
+     - 3,837
+     - 2,500
      - The routine ROM (words 64 to 255) is logic, not a macro. The fetch
        queue holds three 64-bit words, and the scoreboard keeps 96 pending
        bits (32 for registers, 64 for Newton results).
    * - ``u_lane0``
-     - 18,156
-     - 9,540
+     - 18,102
+     - 6,500
      - The 32-word register file is flops (1,024 mantissa and 256 exponent
        bits) with two read ports and the accumulate port. Operand A and the
        write-back register select are held in four copies each (128 flops
        apiece), because one flop driving 32 loads cost 2.3 ns of buffers. The
-       32 x 32 multiplier keeps 160 bits of partial products.
+       32 x 32 multiplier keeps 160 bits of partial products. The plan's
+       figure allowed for neither the register file in flops nor the copies.
    * - ``u_lane1``
-     - 18,109
-     - 9,520
+     - 18,206
+     - 6,500
      - As lane 0.
    * - ``u_newton``
-     - 11,009
-     - 5,780
+     - 11,026
+     - 7,000
      - Four request slots, so that four operations stay in flight, each with
        its own operand, term, exponent and shift registers, the seed tables
        as logic, and the 28 x 32 multiplier with registered half products.
    * - ``u_formatter``
-     - 3,075
-     - 1,610
-     - Staging registers for 15 words per lane (960 flops), a two-entry skid
-       buffer of 128-bit beats and the 128-bit port register.
+     - 3,046
+     - 3,500
+     - It is smaller. Staging registers for 15 words per lane (960 flops), a
+       two-entry skid buffer of 128-bit beats and the 128-bit port register.
    * - top level
-     - 1,831
-     - 960
+     - 1,796
+     - 1,500
      - The read-capture registers at the eleven SRAMs (512 flops and their
-       read flags), which stand beside the macros rather than in a unit.
+       read flags), which stand beside the macros rather than in a unit. The
+       plan's line also held the clock gates, which synthesis puts in the
+       units instead.
    * - total
-     - 59,034
+     - 58,986
      - 31,000
      -
 
