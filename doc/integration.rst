@@ -9,11 +9,11 @@ TopMetal1 supply pins where the chip's TopMetal2 straps drop in. It runs
 is signed off at the slow corner (1.08 V, 125 C), with hold at the fast
 corner (1.32 V, -40 C). The ports and packets are in the interface document.
 
-Unless a table says otherwise, the figures here come from the layout of the
-RTL freeze (8ff9100) and its whole sign-off run, recorded in the Runs
-document (Layout of the RTL freeze), which we call the freeze run below. Some
-of them will move with the final layout, and are to be taken again from its
-run.
+Unless a table says otherwise, the figures here come from ``make signoff`` on
+a clean checkout of 755e1c3, which built the final layout from the sources,
+passed the whole sign-off and ran every own check, the hand-off views and
+the known-risk figures. We call it the final run below, and the Runs
+document records it (Closure).
 
 Outline and blockages
 =====================
@@ -58,7 +58,7 @@ Pins
 
 The packet port and ``fabric_clk`` are on the west edge, the vertex port,
 ``core_clk`` and ``core_rst_n`` on the east edge, and the test pins on the
-south edge between two SRAMs. The table below is generated from the freeze
+south edge between two SRAMs. The table below is generated from the final
 layout's final DEF by ``scripts/pin_table.py`` and must be generated again
 from the final layout. Bits of a bus are not in order along the edge, so the
 chip takes each pin's place from the DEF or the abstract.
@@ -105,16 +105,16 @@ the pins comes on top.
      - VDD
      - VSS
      - Run
-   * - workload power, 49.7 mW
+   * - workload power, 47.7 mW
      - 1.6%
      - 0.40%
-     - 0.36%
-     - freeze run, sign-off ``ir``
-   * - 1.25 times the workload's simulated power, 65.9 mW
+     - 0.32%
+     - final run, sign-off ``ir``
+   * - 1.25 times the workload's simulated power, 63.6 mW
      - 2%
-     - 0.536%
-     - 0.486%
-     - freeze layout, ``make check-ir``
+     - 0.537%
+     - 0.436%
+     - final run, ``make check-ir``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
 extraction and activity from netlist simulation without cell delays, so
@@ -129,25 +129,25 @@ glitch power is left out. Shift mode was not measured.
      - SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 49.7
-     - 46.1
+     - 47.7
+     - 44.1
      - 3.6
-     - freeze run, sign-off ``power``
+     - final run, sign-off ``power``
    * - workload, lit vertices
-     - 52.7
-     - 49.2
+     - 50.9
+     - 47.3
      - 3.6
-     - freeze layout, ``make check-power``
+     - final run, ``make check-power``
    * - transform only, lighting off
-     - 14.3
-     - 12.0
+     - 13.9
+     - 11.6
      - 2.3
-     - freeze layout, ``make check-power``
+     - final run, ``make check-power``
    * - idle, clocks running, no packets
-     - 5.4
-     - 4.9
+     - 5.2
+     - 4.7
      - 0.5
-     - freeze layout, ``make check-power``
+     - final run, ``make check-power``
 
 Idle power is mostly the clock tree up to the root gates and the SRAM clock
 pins, which have no gate in front of them.
@@ -158,7 +158,7 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the freeze layout's extraction
+variation derates, on the final run's sign-off extraction of each corner
 (``make risk-figures``). Port registers are the first and last registers on
 the paths of ports with a budget (packet, vertex and scan ports). Skew is
 the spread of the arrivals over the set.
@@ -176,36 +176,37 @@ the spread of the arrivals over the set.
    * - ``core_clk``
      - 7.142
      - slow
-     - 3.32 to 3.41 (mean 3.36)
-     - 0.086
-     - 3.27 to 3.48
-     - 0.210
+     - 3.70 to 3.89 (mean 3.74)
+     - 0.190
+     - 3.53 to 3.89 (mean 3.77)
+     - 0.361
    * - ``core_clk``
      - 7.142
      - fast
-     - 1.41 to 1.45 (mean 1.43)
-     - 0.039
-     - 1.39 to 1.47
-     - 0.080
+     - 1.50 to 1.58 (mean 1.57)
+     - 0.082
+     - 1.43 to 1.59 (mean 1.55)
+     - 0.160
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 1.41 to 1.44 (mean 1.43)
-     - 0.028
-     - 1.39 to 1.44
-     - 0.047
+     - 1.19 to 1.21 (mean 1.20)
+     - 0.015
+     - 1.19 to 1.22 (mean 1.21)
+     - 0.025
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.60 to 0.62 (mean 0.61)
-     - 0.014
-     - 0.60 to 0.62
+     - 0.50 to 0.52 (mean 0.51)
+     - 0.018
+     - 0.50 to 0.52 (mean 0.51)
      - 0.022
 
-There are 143 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
-8,133 and 613 sinks in all. The sign-off's own extraction gives a mean
-``core_clk`` arrival at the port registers of 3.475 ns at the slow corner
-and 1.443 ns at the fast corner (freeze run).
+There are 142 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
+8,134 and 613 sinks in all. The sign-off's port-skew check, which counts from
+the mean over all sinks, finds every port register on ``core_clk`` within
+0.119 ns of 3.767 ns at the slow corner and within 0.043 ns of 1.545 ns at
+the fast one (limit 0.5 ns).
 
 Port budgets
 ============
@@ -319,8 +320,8 @@ functional operation ``test_mode`` and ``scan_en`` must be held low.
      - ``scan_in[7:1]``, ``scan_out[7:1]``
 
 No chain crosses clocks, so the block has no lockup latch. The chain lengths
-follow the stitching of the freeze layout and move slightly with the final
-one.
+are those of the final layout, and ``make check-scan`` shifts through all
+eight on its netlist.
 
 SRAM test pins
 ==============
@@ -354,39 +355,42 @@ Checks on the layout
    * - DRC, the kit's main KLayout deck (590 rules: front end, back end,
        wells)
      - no marker
-     - every whole sign-off run, here the freeze run
+     - every whole sign-off run, here the final run
    * - DRC, the kit's extra decks
-     - no marker in five of the six; the latch-up deck had not ended after
-       180 minutes (it ended clean after 2 hours 10 minutes on the third,
-       4% smaller layout)
-     - a separate drc run on the freeze layout (Runs, Layout of the RTL
-       freeze, Extra DRC decks)
+     - in a run of their own on the final layout, recorded in the Runs
+       document (Closure)
+     - ``make drc-extra`` on the final layout, a run of its own (Runs,
+       Closure)
    * - LVS
-     - clean
-     - freeze run
+     - clean, 523,732 instances, 77,353 nets and 220 ports compared
+     - final run
    * - Antenna
      - no net breaks a rule
-     - freeze run
+     - final run
    * - Setup, func, slow corner, extracted
-     - +0.206 ns
-     - freeze run
+     - +0.455 ns
+     - final run
    * - Hold, fast corner, extracted
-     - +0.043 ns
-     - freeze run
+     - +0.022 ns inside the block (formatter staging to an output buffer
+       SRAM's data pin); +0.219 ns on the output ports
+     - final run
 
 The SRAMs are black boxes to these decks, and density was not checked.
 
 Known limits
 ============
 
-* Hold slack is 43 ps at the fast corner, on a scan input into a scan data
-  pin.
-* The placement bar is met by 78 ps only. The Newton unit's multiply and the
-  microcode fetch reached -0.42 to -0.87 ns in trial placements.
+* Hold slack is 22 ps at the fast corner, from a formatter staging register
+  into a data pin of the output buffer SRAM ``u_obuf_hi``. The port paths
+  carry the 0.12 ns margin of the physical design document.
+* The placement bar is met by 3 ps (placed ``core_clk`` WNS -0.354 ns
+  against -0.357 ns). The Newton unit's multiply and the microcode fetch
+  reached -0.42 to -0.87 ns in trial placements.
 * The final netlist's comparison with the RTL rests on 20,000 random cycles
-  for 517 compare points in lane 1's multiplier.
-* The latch-up deck has not ended on a layout of this size, and the density
-  rules are not checked.
+  for 511 compare points in lane 1's multiplier.
+* The kit's extra DRC decks take hours on this die, so they run apart from
+  the sign-off run. The density rules are not checked, since the block
+  carries no fill.
 * Power is at the typical corner from activity without cell delays, so
   glitch power is left out. The scan and reset simulations run without
   timing, and the reset run covers power-up only.

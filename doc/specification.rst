@@ -622,8 +622,8 @@ Sizes and margins
      - Figure
      - Source
    * - Standard cells after synthesis
-     - 59,022 (ceiling 62,000 at the top level)
-     - synthesis of the RTL freeze (8ff9100), sign-off count
+     - 58,974 (ceiling 62,000 at the top level)
+     - synthesis of the final RTL, sign-off count (final run of 755e1c3)
    * - Lane
      - about 18,000 cells each, 8,300 of them the register file
      - synthesis

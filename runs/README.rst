@@ -220,6 +220,26 @@ its bar in every run (WNS 0.000 ns).
      - 15
      - 0 (main deck; extra decks off)
      - `eco.rst <eco.rst>`_
+   * - case5
+     - a19cbe1 (decoder's microcode flag), 2382 x 1588 um, no ECO stage
+     - GDS, sign-off slack and electrical
+     - 58,974
+     - -
+     - -0.354 / -1.9 placed; +0.455 (sign-off)
+     - 0.022
+     - 28
+     - not run
+     - `closure.rst <closure.rst>`_
+   * - final
+     - 755e1c3, from a clean checkout by ``make signoff``, with the ECO stage
+     - GDS, sign-off (PASS), own checks, views
+     - 58,974
+     - 53.8%
+     - -0.354 / -1.9 placed; +0.455 (sign-off)
+     - 0.022
+     - 28
+     - 0 (main deck); extra decks in a run of their own
+     - `closure.rst <closure.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

@@ -11,102 +11,135 @@ SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 
 ![Routed moraine_tnl](doc/layout.png)
 
-Routed layout of the RTL freeze (2382 x 1588 um, written by `make picture`):
-the lane 0 macro row along the south edge, lane 1 along the north edge, the
-input vertex buffers back to back at the west, the microcode store and a
-scratch bank at the centre, `u_obuf_hi` below the keep-out at the northeast
-corner.
-
-## RTL freeze
-
-The RTL is frozen at commit 8ff9100, with the outline fixed at
-2382 x 1588 um (3:2). The freeze layout has 1,201,800 um2 of standard cells
-without fill after routing, which with 720,142 um2 of macros is 53.5% of the
-core less the keep-out (physical design document in `flow/README.rst`, record
-in `runs/freeze.rst`). From here on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+Final layout, 2382 x 1588 um, written by `make picture` from `make signoff` on
+a clean checkout of 755e1c3: the lane 0 macro row along the south edge, lane
+1 along the north edge, the input vertex buffers back to back at the west,
+the microcode store and a scratch bank at the centre, `u_obuf_hi` below the
+keep-out at the northeast corner.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of e2756a1, which built
-the freeze layout (RTL and flow of 8ff9100) from the sources in 25 minutes,
-gave the same figures as the first whole run of that layout
-(`build/signoff/full4`) and ran every own check on it, and from CI on a
-fresh clone of 3ddf896 (`bash .ci/run`, 15 of 15 steps, about 7 minutes),
-unless the row says otherwise.
+Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of 755e1c3 (empty build folder, 35.5 minutes), which built the final layout
+from the sources and ran the whole sign-off, every own check, the hand-off
+views and the known-risk figures (record in `runs/closure.rst`), and from CI
+on a fresh clone of the same commit (`bash .ci/run`, 15 of 15 steps), unless
+the row says otherwise. Later commits change only documents and records.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass (16 of 16 items) | CI, sign-off |
+| Bench, 12 runs against the bit-exact model, review cases 5 and 6 in the reset runs | all pass | 12 of 12 pass (16 of 16 items) | CI, sign-off `bench` |
 | Throughput, one directional light | at most 40 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 (one equivalent survivor) | CI, `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 98.3% lines, 98.2% branches | CI, sign-off |
-| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 59,022 (per unit in `runs/`) | sign-off size check |
-| Placed core_clk WNS, slow corner and its wire capacitance, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.279 ns (TNS -1.6 ns) | `make place`, CI |
-| Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | `make place`, CI |
-| Utilization, cells and macros over the core less the keep-out, routed | 53% (52 to 54), 3:2 | 53.5%, 2382 x 1588 um | `make check-floorplan-final` |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 (one equivalent survivor) | CI, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.4% branches | CI, sign-off `coverage` |
+| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,974 (by unit in the specification) | sign-off `size` |
+| Placed core_clk WNS, slow corner and its wire capacitance, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.354 ns (TNS -1.9 ns) | CI `make ci-flow` |
+| Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | CI `make ci-flow` |
+| Die area, fixed at RTL freeze | at most 3,782,616 um2 (2382 x 1588 um, 3:2) | 3,782,616 um2 | sign-off `goals` |
+| Utilization, cells and macros over the core less the keep-out, routed | 53% (52 to 54) | 53.8% | `make check-floorplan-final` |
 | Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check, `make check-gds` |
-| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 1,160 to 1,161 (0.1% spread), shifted through on the routed netlist | CI floorplan check, `make check-scan` |
+| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 1,160 to 1,161 (0.1% spread), shifted through on the routed netlist | `make check-scan` |
 | No unknown control output after reset, from unknown flops | none | none in three release orders | `make check-reset` |
-| Flops behind clock gates, with a root gate per unit | at least 92% | 98.3% (8,585 of 8,735) | `make check-gating` |
+| Flops behind clock gates, with a root gate per unit | at least 92% | 98.3% (8,586 of 8,736) | `make check-gating` |
 | Equivalence, placed netlist against the RTL | proved | proved | CI `make ci-equiv` |
-| Final netlist against the RTL | proved | passes; 517 of 28,665 points by 20,000 random cycles | sign-off `rtl` |
-| Routed setup and hold, func and shift, slow, typical and fast corners, extracted | not negative | setup +0.206 ns, hold +0.043 ns | sign-off `slack` |
-| Power, workload, typical corner | recorded | 49.7 mW | sign-off `power` |
-| Idle standard-cell power and transform-only total power against full load | 15%, 55% | 10.0%, 27.2% (24.4% on cells) | `make check-power` |
+| Final netlist against the RTL | proved | passes; 511 of 28,668 points by 20,000 random cycles | sign-off `rtl` |
+| Routed setup and hold, func and shift, slow, typical and fast corners, extracted, 5% OCV | not negative | setup +0.455 ns, hold +0.022 ns (ports +0.219 ns) | sign-off `slack` |
+| Port hold margin for the chip, fast corner | 0.12 ns (physical design document) | repaired by the ECO stage (16 cells) | `make eco` |
+| Power, workload, typical corner | recorded | 47.7 mW | sign-off `power` |
+| Idle standard-cell power and transform-only total power against full load | 15%, 55% | 10.0%, 27.3% (24.5% on cells) | `make check-power` |
 | SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
-| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.40%; 0.536% VDD, 0.486% VSS | sign-off `ir`, `make check-ir` |
-| Clock-tree slew | within the constraints' limit | 155.9 ps worst against 1.0 ns (only the flow's constraints set one) | `make check-clock-slew` |
+| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.40%; 0.537% VDD, 0.436% VSS | sign-off `ir`, `make check-ir` |
+| Clock-tree slew | within the constraints' limit | 187.1 ps worst against 1.0 ns | `make check-clock-slew` |
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable), own checks all pass | `make signoff` on a clean checkout of e2756a1 |
+| DRC, the kit's extra decks | no marker | run of its own on the final layout, see `runs/closure.rst` | `make drc-extra` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable), own checks, views and risk figures all pass | `make signoff` on a clean checkout of 755e1c3 |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
+Density is left to the chip's fill run, since the block carries no fill.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and documents of the commit that first
+carries this section. `make signoff` from a clean checkout builds the final
+layout and everything below from the committed files; none of it is
+committed except the picture and the report excerpts in `runs/`.
+
+| View | Built as | By |
+| --- | --- | --- |
+| GDS, merged with the kit's cells and the SRAMs | `build/views/moraine_tnl.gds` | `make views` |
+| LEF abstract: outline, pins by layer and edge, Metal1 to TopMetal1 obstructed over the die less the keep-out, TopMetal2 free | `build/views/moraine_tnl.lef` | `make views` |
+| Liberty timing models, functional mode, slow, typical and fast corners | `build/views/moraine_tnl_{slow,typ,fast}.lib` | `make views` |
+| Final netlist without and with supply pins | `build/views/moraine_tnl.v`, `moraine_tnl.pg.v` | `make views` |
+| SPEF per corner | `build/views/moraine_tnl_{slow,typ,fast}.spef` | `make views` |
+| Constraints of `func` and `shift` at the boundary | `build/views/moraine_tnl_{func,shift}.sdc` | `make views` |
+| Power of the idle, transform-only and eight-light runs; IR drop per rail at 1.25 times full load with its five sources; picture of the drop | `build/views/power/` | `make views` |
+| Known-risk figures and clock insertion and skew | `build/flow/risk/figures.txt` | `make risk-figures` |
+| Whole sign-off report | `build/signoff/full/report.json` | `make signoff` |
+| The kit's extra DRC decks | `build/signoff/drc_extra/` | `make drc-extra` (hours) |
+
+The integration notes (`doc/integration.rst`) give the chip team the outline,
+pins, blockages, supply taps, clocks, port budgets, resets, scan, power, SRAM
+test pins and the checks run on the final layout.
 
 ## Status
 
 Closed:
 
-- Specification with every unit, the microcode listing and the vertex-pair
-  schedule; the interface with every packet and output beat; the design
-  review record (R1 to R11, P1 to P4 and our own D1, D2).
+- Specification with every unit, the microcode listing, the vertex-pair
+  schedule and the planned size by unit; the interface with every packet,
+  output beat, the microcode load and the host's recovery from a fabric
+  reset; the design review record (R1 to R11, P1 to P6 and our own D1, D2).
 - Bit-exact model, RTL of every unit at full size with `LANES = 2`, eleven
   SRAMs behind wrappers, root clock gates and synchronizers.
-- The twelve-run bench written from the specification, passing, with mutants
-  and coverage above their bars; coverage runs in CI.
-- Constraints for `func` and `shift`, the flow to GDS on the designed
-  floorplan, the placement bar, and CI.
-- The routed full-size GDS with a whole sign-off run in both modes and every
-  corner, recorded in `runs/signoff.csv`; every own check runs on it from
-  `make signoff`; RTL freeze with its outline.
+- The twelve-run bench written from the specification, passing, with review
+  cases 5 and 6 in the reset runs, mutants and coverage above their bars.
+- Constraints for `func` and `shift`, the flow to GDS with a timing ECO stage
+  after routing, the placement bar, and CI.
+- The final layout with a whole sign-off run in both modes and every corner
+  (SIGNOFF PASS), recorded in `runs/signoff.csv`; every own check, the
+  hand-off views and the known-risk figures from `make signoff`.
+- Integration notes for the chip team (`doc/integration.rst`).
 
 Open and known weak:
 
-- The placement bar is met by 78 ps only. The worst placed path moves from one
-  placement to the next, and the Newton unit's multiply and the microcode
-  fetch (store read data back to its address) reached -0.42 to -0.87 ns in
-  trial placements (`runs/placement_bar.rst`). A registered store address was
-  tried and broke the sequencer bench's routine-fetch case, so it was not kept.
-- The cell count, 59,022, is nearly twice the planned 31,000 (under the 62,000
-  ceiling). The lanes' 32-word register files and the Newton unit's four
-  request slots are larger than planned. With `LANES = 1` the block
-  synthesizes to 38,092 cells, nearer the estimate, but the requirements name
-  two lanes and 40 cycles per vertex, which one lane cannot reach. `LANES = 3`
-  is not built: the input buffer word holds two vertices.
+- The kit's extra DRC decks run on the final layout in a run of their own
+  (`make drc-extra`), which takes hours; its outcome is in
+  `runs/closure.rst`.
+- The placement bar is met by 3 ps (-0.354 ns against -0.357 ns). The worst
+  placed path moves from one placement to the next, and the Newton unit's
+  multiply and the microcode fetch reached -0.42 to -0.87 ns in trial
+  placements (`runs/placement_bar.rst`).
+- The cell count, 58,974, is nearly twice the planned 31,000 (under the
+  62,000 ceiling). The lanes' register files in flops and their register
+  copies make up most of it (specification, planned size by unit). `LANES =
+  3` is not built, and `LANES = 1` cannot reach 40 cycles per vertex.
+- Hold slack is 22 ps at the fast corner, from a formatter staging register
+  into a data pin of `u_obuf_hi`. The ECO stage repairs only paths that
+  miss, and its margin covers the port paths alone.
+- The hold margin on the port paths assumes a chip clock tree within 150 ps
+  of skew and a chip trunk no longer than ours; our own `core_clk` port
+  registers spread over 190 ps at the slow corner.
+- The ECO stage's slow-corner setup reads about 90 ps worse than the
+  sign-off's on the same path; the cause is not confirmed.
 - The mutant `product_exponent[3]` stuck at 1 in the Newton unit survives. It
-  is equivalent (setting bit 3 never moves a 12-bit value across 127), argued
-  in the verification plan, but the check's prover does not settle it.
-- The final netlist's comparison with the RTL rests on random cycles for 517
+  is equivalent, argued in the verification plan, but the check's prover does
+  not settle it.
+- The final netlist's comparison with the RTL rests on random cycles for 511
   compare points in lane 1's multiplier.
-- The sign-off leaves out the kit's extra DRC decks, as a release over 10,000
-  cells does. A separate run with them on found no marker in five of the six
-  on the freeze layout; the latch-up deck did not end within the check's
-  180 minutes (it ended clean after 2 hours 10 minutes on the third layout).
-  The density rules are not checked.
-- Hold slack is 43 ps at the fast corner, on a scan input into a scan data pin.
-- Power is at the typical corner from activity without cell delays, so glitch
-  power is left out. The scan and reset simulations run without timing, and
-  the reset run covers power-up only.
-- The crossings check does not search the shift mode.
+- The bench's fabric-reset run checks the host's recovery, but nothing in it
+  fails if a later RTL change stops the ENABLE behind a held MATRIX from
+  being lost; that loss was shown only by a probe outside the bench. Under
+  Verilator's random initial values with seeds 14 and 16, every bench run
+  stops at the first core cycle on `vtx_valid` high during reset, since the
+  reset pin is low from time zero without a falling edge.
+- The three SPEF views come from one extraction (the platform has one rule
+  file), and the mode constraints count port budgets from internal clock
+  pins, which suits flat timing with the netlist better than the Liberty
+  models.
+- Density is not checked (no fill in the block). Power is at the typical
+  corner from activity without cell delays, so glitch power is left out. The
+  scan and reset simulations run without timing, and the reset run covers
+  power-up only. The crossings check does not search the shift mode.
 
 ## Layout of the repository
 
@@ -118,17 +151,18 @@ Open and known weak:
 | `tb/` | top-level testbench and its macro and cell models |
 | `tests/` | stimulus and expected beats of the bench runs (`tests/cases/`), unit benches and model tests |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
-| `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks for the flow |
+| `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks, the ECO stage, view and risk-figure scripts; the physical design document |
 | `scripts/` | the project's own checks: floorplan, gating, scan shift, reset, power, IR drop, GDS and clock slew |
-| `signoff/` | sign-off configuration and the locked limits (nothing is pending) |
-| `doc/` | specification, interface, unit documents, verification plan, design review record |
+| `signoff/` | sign-off configuration (the whole run, and the extra DRC decks in a run of their own) and the locked limits; nothing is pending |
+| `doc/` | specification, interface, resets, integration notes, unit documents, verification plan, design review record |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
 
 ## Tools
 
 The sign-off is the machine's `signoff` command (version 1.6d), configured in
-`signoff/moraine_tnl.toml`; only its SIGNOFF PASS counts as signed off. The
+`signoff/moraine_tnl.toml` (and `signoff/moraine_tnl_extra.toml` for the
+kit's extra DRC decks); only its SIGNOFF PASS counts as signed off. The
 block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys, KLayout, ImageMagick for the picture, the
 IHP SG13G2 kit under `$PDK_ROOT`, Python 3, and the team's synthesis, layout,
@@ -145,8 +179,10 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make cases` | regenerates the stimulus and expected beats from the model |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
-| `make final` | the flow to the GDS into `build/flow/` |
-| `make signoff` | the flow to the GDS from the sources, a whole sign-off run, then the own checks (`make own-checks`) and the hand-off views |
+| `make final` | the flow to the GDS into `build/flow/`, with the ECO stage after routing (`make eco`) |
+| `make signoff` | the flow to the GDS from the sources, a whole sign-off run, then the own checks (`make own-checks`), the hand-off views and the known-risk figures; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make drc-extra` | the kit's extra DRC decks on the final layout, in a sign-off run of their own (hours) |
+| `make risk-figures`, `make pin-table` | the known-risk figures from the sign-off run's extraction; the integration notes' pin table from the final DEF |
 | `make views` | the block's views for chip integration into `build/views/` (GDS, LEF, netlists, timing models and SPEF at three corners, mode constraints, power and IR reports) |
 | `make picture` | the README's picture of the final layout |
 
