@@ -240,6 +240,17 @@ its bar in every run (WNS 0.000 ns).
      - 28
      - 0 (main deck); extra decks in a run of their own
      - `closure.rst <closure.rst>`_
+   * - release
+     - 62a6cc0, from a clean checkout by ``make signoff`` and
+       ``signoff --release``
+     - GDS, sign-off (PASS twice), own checks, views
+     - 58,974
+     - 53.8%
+     - -0.354 / -1.9 placed; +0.455 (sign-off)
+     - 0.022
+     - 28
+     - 0 (main deck)
+     - `release.rst <release.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

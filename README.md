@@ -53,16 +53,24 @@ the row says otherwise. Later commits change only documents and records.
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
 | DRC, the kit's extra decks | no marker | run of its own on the final layout, see `runs/closure.rst` | `make drc-extra` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable), own checks, views and risk figures all pass | `make signoff` on a clean checkout of 755e1c3 |
+| Release | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, record 20 of 20), and the same from `make signoff` | clean checkout of 62a6cc0, `runs/release.rst` |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 Density is left to the chip's fill run, since the block carries no fill.
 
 ## Release 1.0
 
-Release 1.0 is the design, flow and documents of the commit that first
-carries this section. `make signoff` from a clean checkout builds the final
-layout and everything below from the committed files; none of it is
-committed except the picture and the report excerpts in `runs/`.
+Release 1.0 is commit 62a6cc0. On a clean checkout of it with an empty build
+folder, `make signoff` gave SIGNOFF PASS (30 passed, record 20 of 20 against
+the committed `runs/signoff.csv`) with every own check, the views and the
+risk figures passing, in 34 minutes, and `signoff run
+signoff/moraine_tnl.toml --release` on the same build passed in 21 minutes
+(`runs/release.rst`). Its final database and DEF equal those of the run of
+755e1c3 byte for byte. Later commits change only documents and records.
+
+`make signoff` builds the final layout and everything below from the
+committed files; none of it is committed except the picture and the report
+excerpts in `runs/`.
 
 | View | Built as | By |
 | --- | --- | --- |
