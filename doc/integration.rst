@@ -357,8 +357,8 @@ Checks on the layout
      - no marker
      - every whole sign-off run, here the final run
    * - DRC, the kit's extra decks
-     - in a run of their own on the final layout, recorded in the Runs
-       document (Closure)
+     - no marker (862 rules with the main deck; the latch-up deck alone took
+       2 hours 35 minutes)
      - ``make drc-extra`` on the final layout, a run of its own (Runs,
        Closure)
    * - LVS
@@ -388,9 +388,9 @@ Known limits
   reached -0.42 to -0.87 ns in trial placements.
 * The final netlist's comparison with the RTL rests on 20,000 random cycles
   for 511 compare points in lane 1's multiplier.
-* The kit's extra DRC decks take hours on this die, so they run apart from
-  the sign-off run. The density rules are not checked, since the block
-  carries no fill.
+* The kit's extra DRC decks take 2 hours 43 minutes on this die, so they run
+  apart from the sign-off run. The density rules are not checked, since the
+  block carries no fill.
 * Power is at the typical corner from activity without cell delays, so
   glitch power is left out. The scan and reset simulations run without
   timing, and the reset run covers power-up only.

@@ -238,7 +238,7 @@ its bar in every run (WNS 0.000 ns).
      - -0.354 / -1.9 placed; +0.455 (sign-off)
      - 0.022
      - 28
-     - 0 (main deck); extra decks in a run of their own
+     - 0 (all decks; extra decks in a run of their own)
      - `closure.rst <closure.rst>`_
    * - release
      - 62a6cc0, from a clean checkout by ``make signoff`` and

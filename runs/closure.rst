@@ -132,9 +132,20 @@ Extra DRC decks
 ``make drc-extra`` runs the drc check with the kit's extra decks on the final
 layout in a sign-off run of its own (``signoff/moraine_tnl_extra.toml``,
 every time-out multiplied by eight), from the same build as the whole run.
-It was started on that build's GDS (MD5 f5bc0e66ad11a0d7b0e16983744a5fa2).
-When this record was first written, two of the six extra decks had ended
-without a marker (16 and 17 minutes) and the other four were still running.
+It read that build's GDS (MD5 f5bc0e66ad11a0d7b0e16983744a5fa2), whose cells
+and shapes the release build's GDS equals (`release.rst <release.rst>`_).
+Every deck ended, and none found a marker::
+
+  PASS  drc          3 of 3 items passed, 9789 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The check ran 862 rules. The six extra decks run four at a time on one core
+each. Five took 580 to 6,486 seconds (10 to 108 minutes), and the latch-up
+deck, with its two rules LU.c and LU.c1, 9,302 seconds (2 hours 35
+minutes). On the freeze layout
+it had not ended within the earlier limit of 180 minutes while the whole
+sign-off ran beside it; here every time-out is eight times the default.
 
 An earlier start of the same decks on the freeze layout in this round was
 stopped after 45 minutes, to leave memory for the whole run of the final

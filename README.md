@@ -51,7 +51,7 @@ the row says otherwise. Later commits change only documents and records.
 | Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.40%; 0.537% VDD, 0.436% VSS | sign-off `ir`, `make check-ir` |
 | Clock-tree slew | within the constraints' limit | 187.1 ps worst against 1.0 ns | `make check-clock-slew` |
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
-| DRC, the kit's extra decks | no marker | run of its own on the final layout, see `runs/closure.rst` | `make drc-extra` |
+| DRC, the kit's extra decks | no marker | no marker in any deck (862 rules, 2 hours 43 minutes; latch-up deck 2 hours 35 minutes) on the final layout | `make drc-extra`, `runs/closure.rst` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable), own checks, views and risk figures all pass | `make signoff` on a clean checkout of 755e1c3 |
 | Release | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, record 20 of 20), and the same from `make signoff` | clean checkout of 62a6cc0, `runs/release.rst` |
 
@@ -105,14 +105,12 @@ Closed:
   after routing, the placement bar, and CI.
 - The final layout with a whole sign-off run in both modes and every corner
   (SIGNOFF PASS), recorded in `runs/signoff.csv`; every own check, the
-  hand-off views and the known-risk figures from `make signoff`.
+  hand-off views and the known-risk figures from `make signoff`; the kit's
+  extra DRC decks clean on it in a run of their own.
 - Integration notes for the chip team (`doc/integration.rst`).
 
 Open and known weak:
 
-- The kit's extra DRC decks run on the final layout in a run of their own
-  (`make drc-extra`), which takes hours; its outcome is in
-  `runs/closure.rst`.
 - The placement bar is met by 3 ps (-0.354 ns against -0.357 ns). The worst
   placed path moves from one placement to the next, and the Newton unit's
   multiply and the microcode fetch reached -0.42 to -0.87 ns in trial
