@@ -49,7 +49,8 @@ ECO stage on the final layout
 
 The ECO stage (`eco.rst <eco.rst>`_) read the routed database of the final
 layout. With the 0.12 ns margin on the port paths, hold at the fast corner
-read -0.083 ns on 39 port paths before it::
+read -0.083 ns before it, on 17 endpoints (TNS -0.364 ns), and one net
+missed its slew limit::
 
   ECO before fast: setup 2.371 ns (TNS 0.000), hold -0.083 ns (TNS -0.364), port hold -0.083 ns
   ECO: 16 cells added, 3 resized, 0 removed, 0 moved, 38 nets to route again
