@@ -40,6 +40,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	$(RUN_SYNTHESIS) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	$(call CHECK_SYNTH_LOG,$(SYNTH_DIR)/synth.log)
 	python3 tools/unit_cells.py $@ > $(SYNTH_DIR)/unit_cells.rst
+	python3 tools/unit_cells.py $@ --liberty $(SLOW_LIBS) > $(SYNTH_DIR)/unit_area.rst
 
 synth: $(SYNTH_NETLIST)
 
