@@ -731,3 +731,66 @@ Synthesized with ``LANES = 1`` the block has 38,092 cells (RTL of fd63299),
 nearer the estimate, but the requirements name two lanes and a throughput of
 one vertex every 40 cycles, which one lane cannot reach (about 65 cycles), so
 the block is built with two.
+
+Area recovery
+-------------
+
+Release 1.0 is 58,974 cells and 929,667 um2 of standard cells after synthesis.
+Release 1.1 takes at least 20% off both figures (at most 47,180 cells and
+743,700 um2) without giving up any function. The split of the 1.0 netlist by
+unit and cell type, and the trial syntheses behind the figures below, are in
+the run record on the area of release 1.0. Flops are 46% of the area and the
+two register files 24%, so the plan starts there. Savings are from trial
+syntheses of the whole block and do not add exactly, because synthesis trades
+area against the slack that is left.
+
+.. list-table:: Area recovery plan
+   :header-rows: 1
+
+   * - Change
+     - Saving (both lanes where it applies)
+     - Effect
+   * - Register file with one write port. A Newton result is written through
+       the W2 port in a cycle without a W2 write and is parked in the lane
+       until then. Reads of a parked register take the parked value.
+     - about 6,500 cells and 53,000 um2, since no flop needs a choice
+       between two write data buses
+     - The write data bus fans out to every word. The read ports gain a
+       bypass from the parked entries. No change to the sequencer, the
+       microcode or throughput. The park depth follows from at most two
+       Newton operations in flight per lane (MAC lane document).
+   * - One copy of operand A, operand B, the term sign and the W2 register
+       select, in place of four, two, eight and four
+     - about 290 flops and 290 cells per lane, 26,000 um2 in all
+     - The copies were added for placed timing on the 1.0 die. The smaller
+       die shortens the wires, and the placed timing decides.
+   * - Fewer register words, as the microcode allows (32 to 24 or fewer)
+     - about 2,300 cells and 56,000 um2 at 24 words, about 5,000 cells at 16
+     - The register field stays 5 bits. The assembler rejects a register
+       above the last word, and so must a host's own microcode. The programs
+       keep their cycle counts.
+   * - Formatter staging written into the output buffer as it is formed,
+       with flops only for what the beat header needs
+     - up to about 900 flops, 1,300 cells and 50,000 um2
+     - More, narrower writes to the output buffer (one per staged word), so
+       more buffer enables per vertex. Beat order and content stay as they
+       are. Space for a pair is reserved before its first staged word.
+   * - At most 40 flops behind one inferred clock gate, in place of the
+       synthesis default of about five
+     - about 340 cells and 12,000 um2
+     - A gate drives more clock pins, so the clock slew at the gated flops
+       must be checked at layout.
+
+We leave three other candidates as they are. The Newton unit keeps four
+request slots: with one slot per lane, the reciprocal of ``w`` would wait for
+the inverse square root, log2 and exp2 chain of the light, about 58 cycles a
+pair in place of 39. The sequencer keeps its three-word fetch queue, which
+covers the two-cycle store read at one word per cycle. The read-capture
+registers at the memories stay, since memory read data must be registered at
+once and no unit takes the same data into a register without logic between.
+
+The first three changes reach about 794,000 um2 and 49,600 cells in trial,
+and the formatter change and the wider gates about 732,000 um2 and 48,000
+cells. The area target is then met, and the cell target needs 20 register
+words or fewer. Scan keeps eight chains, now shorter. Throughput, the
+per-vertex cycle counts and every output beat stay those of release 1.0.
