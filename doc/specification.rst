@@ -736,7 +736,7 @@ Area recovery
 -------------
 
 Release 1.0 is 58,974 cells and 929,667 um2 of standard cells after synthesis.
-Release 1.1 takes at least 20% off both figures (at most 47,180 cells and
+Release 1.1 takes at least 20% off both figures (at most 47,179 cells and
 743,700 um2) without giving up any function. The split of the 1.0 netlist by
 unit and cell type, and the trial syntheses behind the figures below, are in
 the run record on the area of release 1.0. Flops are 46% of the area and the
@@ -752,34 +752,44 @@ area against the slack that is left.
      - Effect
    * - Register file with one write port. A Newton result is written through
        the W2 port in a cycle without a W2 write and is parked in the lane
-       until then. Reads of a parked register take the parked value.
-     - about 6,500 cells and 53,000 um2, since no flop needs a choice
-       between two write data buses
-     - The write data bus fans out to every word. The read ports gain a
-       bypass from the parked entries. No change to the sequencer, the
-       microcode or throughput. The park depth follows from at most two
-       Newton operations in flight per lane (MAC lane document).
+       until then. Reads A, B and C of a parked register take the parked
+       value, and a W2 write to a parked register cancels the parked entry,
+       since that write is always the newer one.
+     - about 6,500 cells and 53,000 um2 in trial, since no flop needs a
+       choice between two write data buses, less the parked entries and
+       their bypass
+     - The write data bus fans out to every word, and the read ports gain a
+       bypass. No change to the sequencer, the microcode or throughput. Two
+       parked entries per lane are enough (MAC lane document), and the lane
+       bench checks that they never overflow.
    * - One copy of operand A, operand B, the term sign and the W2 register
        select, in place of four, two, eight and four
-     - about 290 flops and 290 cells per lane, 26,000 um2 in all
-     - The copies were added for placed timing on the 1.0 die. The smaller
-       die shortens the wires, and the placed timing decides.
+     - 231 flops per lane, about 570 cells and 26,000 um2 in all
+     - The copies were added for placed timing on the 1.0 die. A trial
+       placement without them on the smaller die meets the placement bar
+       with 0.1 ns to spare (run record on the area of release 1.0).
    * - Fewer register words, as the microcode allows (32 to 24 or fewer)
-     - about 2,300 cells and 56,000 um2 at 24 words, about 5,000 cells at 16
-     - The register field stays 5 bits. The assembler rejects a register
-       above the last word, and so must a host's own microcode. The programs
-       keep their cycle counts.
+     - about 2,300 cells and 56,000 um2 at 24 words, about 3,500 cells at 20
+     - The register field stays 5 bits. A read of a word at or above the
+       count gives zero and a write to it is dropped. The assembler rejects
+       such a register, and a host's own microcode must keep to the count, so
+       a 1.0 store image that uses high registers must be assembled again.
+       The programs keep their cycle counts.
    * - Formatter staging written into the output buffer as it is formed,
        with flops only for what the beat header needs
-     - up to about 900 flops, 1,300 cells and 50,000 um2
-     - More, narrower writes to the output buffer (one per staged word), so
-       more buffer enables per vertex. Beat order and content stay as they
-       are. Space for a pair is reserved before its first staged word.
-   * - At most 40 flops behind one inferred clock gate, in place of the
-       synthesis default of about five
-     - about 340 cells and 12,000 um2
-     - A gate drives more clock pins, so the clock slew at the gated flops
-       must be checked at layout.
+     - up to about 750 flops, since the clip coordinates ``xc``, ``yc`` and
+       ``zc`` must be held until ``wc`` arrives
+     - Both lanes write staged words in the same cycles, so the buffer needs
+       a layout or a holding queue that takes two words a cycle. Buffer space
+       for each vertex is reserved before its first staged word, only lanes
+       below the emit count and slots of the beat layout write, and the port
+       reads only beats of completed vertices. Beat order and content stay as
+       they are. Buffer writes per pair rise from 8 to about 16.
+   * - At most 8 flops behind one inferred clock gate, in place of the
+       synthesis default of 5
+     - about 380 cells and 13,000 um2 in trial (879 gates in place of 1,400)
+     - Each gate drives 8 clock pins at most, against 64 at the FIFO entry
+       gates today, so no buffer is needed behind it.
 
 We leave three other candidates as they are. The Newton unit keeps four
 request slots: with one slot per lane, the reciprocal of ``w`` would wait for
@@ -789,8 +799,11 @@ covers the two-cycle store read at one word per cycle. The read-capture
 registers at the memories stay, since memory read data must be registered at
 once and no unit takes the same data into a register without logic between.
 
-The first three changes reach about 794,000 um2 and 49,600 cells in trial,
-and the formatter change and the wider gates about 732,000 um2 and 48,000
-cells. The area target is then met, and the cell target needs 20 register
-words or fewer. Scan keeps eight chains, now shorter. Throughput, the
-per-vertex cycle counts and every output beat stay those of release 1.0.
+The first three changes reach about 794,000 um2 and 49,600 cells in trial at
+24 words, and the formatter change and the wider gates about 740,000 um2 and
+48,000 cells. The area target is then met, and the cell target needs 20
+register words or fewer, which the microcode must show without a cycle lost.
+The smaller outline is a change at chip level, since the outline and the
+supply taps move. Scan keeps eight chains, and the seven core chains get
+shorter. Throughput, the per-vertex cycle counts and every output beat stay
+those of release 1.0.

@@ -104,3 +104,17 @@ results, since synthesis trades area against the remaining slack.
    * - release 1.0 with at most 40 flops behind a clock gate
      - 58,632
      - 917,970
+
+A trial placement checked the copies. The trial netlist had one write bus,
+no copies and at most 8 flops behind a clock gate (51,539 cells, 836,958 um2;
+its register file drops a Newton write that meets a W2 write, so it serves
+for placement only). Placed on a 2326 x 1551 um outline with the flow's
+scripts at 4 threads, core_clk reached a WNS of -0.250 ns at the slow corner
+against the bar of -0.357 ns, and every macro, row, chain and pin rule of the
+floorplan check passed. The worst paths were not in the multipliers:
+
+.. code-block:: text
+
+   Startpoint: u_sequencer.u_fetch.rom_d2         -> u_ucode store     -0.250
+   Startpoint: u_lane0.w1_result[4]               -> u_mtx_bank0       -0.149
+   Startpoint: g_lane1.u_lane1.accumulator[40]    -> w2_value[38]      -0.132
