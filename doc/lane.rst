@@ -48,8 +48,9 @@ The release follows a result through the stages like this. If the last term is
 in R2 in cycle ``t``, then ``sb_release`` and ``nt_req`` are asserted in cycle
 ``t+4`` and the register file is written at the end of ``t+5``. The sequencer
 can issue a dependent instruction in ``t+4``, and that instruction reads the
-register in R2 in ``t+6``, after the write. The register file is plain flops,
-so we need no bypass.
+register in R2 in ``t+6``, after the write. The W2 write goes straight into the
+flops, so it needs no bypass. Newton results are written later and read from
+where they wait (see Register file).
 
 Controls
 --------
@@ -96,15 +97,14 @@ Datapath
 The multiplier cuts B into bytes. M1 forms the four 40-bit products of A with
 each byte, the top byte signed and the others unsigned, and M2 adds them at
 their byte offsets. Each product is the sum of two half products, the upper
-half of A (signed) and the lower half (unsigned) times the byte. The operand
-registers are duplicated so that no operand bit drives more than one half
-product (four copies of A, two of B). A negated term is handled in M2 as well.
+half of A (signed) and the lower half (unsigned) times the byte. A and B are
+held in one register each, so an operand bit drives every half product that
+uses it. A negated term is handled in M2 as well.
 Each partial is complemented before it is shifted, and a one is added at the
 bottom of every partial (``2^0 + 2^8 + 2^16 + 2^24``), which gives ``-p``
 without any logic in the accumulate loop. ``-p`` cannot overflow, because
-``|p| <= 2^62``. The term sign is registered with the partials in eight copies,
-one per half partial, since a single flop driving all complement gates was
-slow in the placed block.
+``|p| <= 2^62``. The term sign is registered once with the partials and drives
+all complement gates.
 
 AC adds the product to the accumulator, or to zero for ``op_first``, in 65 bits
 and saturates the sum to the 64-bit range. The loop is a single adder and a
@@ -133,9 +133,17 @@ mantissa for ``op_accumulate``.
 Register file
 -------------
 
-The register file holds 32 words of a 32-bit mantissa and an 8-bit exponent in
-flops without reset, so a program must write a register before reading it.
-Each word loads only when written, which lets synthesis gate its clock.
+The register file (``tnl_lane_regfile``) holds ``REGISTERS`` words of a 32-bit
+mantissa and an 8-bit exponent in flops without reset, so a program must write
+a register before reading it. ``REGISTERS`` is a parameter of ``tnl_lane`` from
+1 to 32, 32 by default, and register numbers stay 5 bits wide. A word at or
+above ``REGISTERS`` reads as zero, mantissa and exponent, and ignores both the
+W2 write and Newton results. Its release and Newton request go out as for any
+other register. Each word loads only when written, which lets synthesis gate
+its clock. Reset clears the park described below, but not the words.
+
+The W2 write and the Newton results share one write port. A second port would
+put a 2:1 multiplexer in front of every flop, about 3,250 cells per lane.
 
 .. list-table:: Register file ports
    :header-rows: 1
@@ -154,21 +162,69 @@ Each word loads only when written, which lets synthesis gate its clock.
      - mantissa, exponent
    * - read C
      - W2
-     - destination register, one-hot from W1
+     - ``w2_register``
      - mantissa, for ``op_accumulate``
    * - write
      - W2
-     - destination register, one-hot from W1
+     - ``w2_register``
      - mode result
-   * - Newton write
+   * -
+     - any cycle without a W2 write
+     - oldest parked result
+     - parked result
+   * - Newton result
      - any cycle with ``nt_rsp_valid``
      - ``nt_rsp_dest``
-     - ``nt_rsp_mant``, ``nt_rsp_exp``
+     - ``nt_rsp_mant``, ``nt_rsp_exp``, into the park
 
 The destination register is decoded in W1 into a one-hot register
-(``w2_register``), which selects the word for the W2 write, and four copies of
-it select one byte each of read C, so neither starts from an address decoder. The sequencer never lets both write
-ports hit one word in the same cycle. If they did, the W2 write would win.
+(``w2_register``), which selects both the word that W2 writes and the word that
+read C returns, so neither starts from an address decoder.
+
+A Newton result is parked at the end of the cycle ``r`` in which it arrives. It
+is written into its word in a later cycle in which W2 writes no register, the
+oldest parked result first. Until then reads A, B and C take it from the park
+instead of the word. Every read therefore gives exactly what a file that wrote
+the result at the end of ``r`` would give, which is how the two write ports of
+release 1.0 behaved. The sequencer releases the register in ``r``, and the
+first reader reads it in R2 at ``r+2``, so a result written in ``r+1`` would
+need no bypass. Behind a run of register writes, though, a result can wait for
+many cycles.
+
+Two rules keep the park in program order:
+
+* A W2 write to a word cancels a parked result for that word.
+* A newer result for a word cancels the parked one and is parked itself.
+
+A result that arrives in the cycle in which W2 writes its own word is dropped,
+because the W2 write won in that case in release 1.0 too. The sequencer never
+lets this happen.
+
+A W2 write that meets a parked result for its word is always the younger of
+the two. A register is pending in the
+scoreboard from the issue of a NEWTON result's last term until its response, and
+the first term of a REG result waits while its destination is pending. A REG
+result for that register issues in ``r`` at the earliest and writes in W2 at
+``r+7``. A REG result ahead of the NEWTON result keeps the register pending
+until its release in W1 and writes one cycle later, before the NEWTON result's
+first term can issue.
+
+Two park slots are enough. The sequencer lets at
+most two Newton operations per lane be in flight, counted from the issue of the
+last term to the response. The W2 slot of a Newton result writes no register,
+so it is a free cycle for the park, and it comes no later than the response,
+since the Newton unit answers one cycle after the request at the earliest (10
+cycles in practice). Now take any run of cycles from ``s`` to ``t``. A result
+arriving in it whose own W2 slot lies after ``s`` brings a free cycle within
+the run. Every other result arriving in it belongs to an operation that was
+issued before ``s`` and answered at ``s`` or later, and there are at most two of
+these. The park, which loses one result in every free cycle, never holds more
+than two.
+
+The worst case is two Newton results followed by a single-term REG result in
+every cycle. Both results park and stay there until the writes stop. A third
+Newton result can issue only in the cycle of the first response, and its free
+W2 slot writes the oldest parked result long before its own response arrives.
 
 Flags and scan register
 -----------------------
@@ -248,99 +304,133 @@ and staging destinations take only the mantissa of KEEP and NWRITE.
 
 ``active`` is asserted while any stage holds work. That covers an
 ``op_valid``, ``op_exp_load`` or ``op_clr_scan`` request in R2, a term or CLRS
-in M1 to AC, a result or CLRS in W1, and a write in W2.
+in M1 to AC, a result or CLRS in W1, a write in W2 and a parked Newton result.
 
 Timing and size
 ---------------
 
-We synthesized one lane at 7.142 ns in the slow corner (1.08 V, 125 C), with
-1.0 ns input delay and 2.0 ns output delay at its pins. The default build meets
-the clock with 0.08 ns to spare by the synthesis layout estimate, because area
-recovery lengthens every stage up to the clock. A build for speed reaches a
-6.03 ns period by the same estimate. The stage arrivals below are from timing
-with ideal clocks and fan-out wire loads, clock-to-output included.
+The figures below are from the synthesis of the whole block (``make synth``) at
+7.142 ns in the slow corner (1.08 V, 125 C). The block has 53,549 cells, 868,920
+um2 of standard cells and 8,394 flops, against 58,974 cells, 929,667 um2 and
+8,736 flops in release 1.0. Lane 0 has 15,366 cells and lane 1 15,537. The table
+splits lane 0 by giving each gate to the registers that it feeds most, so the
+read multiplexers of A and B count with the operand registers.
 
-.. list-table:: Stage arrival in ns
+.. list-table:: Cells of lane 0
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+     - Flops
+     - Cells in 1.0
+     - Area in 1.0
+   * - register file, park and write port
+     - 3,493
+     - 93,349
+     - 1,372
+     - 6,180
+     - 111,854
+   * - operand registers, read A and B
+     - 2,403
+     - 27,267
+     - 64
+     - 2,418
+     - 32,630
+   * - ``tnl_lane_multiplier``
+     - 5,674
+     - 64,867
+     - 225
+     - 5,656
+     - 64,919
+   * - rest of the pipeline, ``w2_register``
+     - 3,796
+     - 49,545
+     - 336
+     - 3,846
+     - 55,757
+   * - Total
+     - 15,366
+     - 235,028
+     - 1,997
+     - 18,100
+     - 265,159
+
+The park adds 92 flops per lane, and the single operand, sign and select
+registers save 263.
+
+The stage arrivals below are the latest endpoint of each stage in the block's
+timing with fan-out wire loads and ideal clocks, clock-to-output included. The
+endpoints need their data at 6.2 to 6.7 ns in this timing.
+
+.. list-table:: Stage arrival in ns, lane 0 and lane 1
    :header-rows: 1
 
    * - Stage
-     - Default build
-     - Speed build
-   * - R2 (from the ``op_*`` inputs)
-     - 6.18
-     - 6.07
+     - Now
+     - Release 1.0
+   * - R2 (from the sequencer's ``op_*`` registers)
+     - 4.63, 4.73
+     - 4.01, 4.16
    * - M1
-     - 7.06
-     - 6.96
+     - 7.51, 7.52
+     - 7.73, 7.61
    * - M2
-     - 6.91
-     - 6.22
+     - 7.38, 7.26
+     - 7.81, 7.36
    * - AC
-     - 6.87
-     - 4.30
+     - 5.27, 5.22
+     - 5.31, 5.38
    * - W1
-     - 7.05
-     - 6.49
+     - 7.49, 7.16
+     - 7.80, 7.46
    * - W2 to the register file
-     - 5.43
-     - 5.16
-   * - W2 to the bank and staging ports
-     - 4.36
-     - 4.26
+     - 8.25, 9.32
+     - 6.69, 6.86
+
+R2 is 0.6 ns later. Its latest path runs from the operand kind through the
+select of A, which now has the park as one more source. Every bit of
+the write data now drives the 32 flops of its column directly, and synthesis
+leaves the buffers of these 40 nets per lane to layout. In this timing the
+unbuffered net adds 1.9 ns to the W2 path, which reaches it at 6.32 and 7.40 ns.
+The layout estimate of synthesis counts those buffers as built and finds the
+clock met with 0.10 ns to spare (0.009 ns in release 1.0). Its latest path is
+lane 0's M1, from ``operand_b`` to the partial products.
+
+Release 1.0 carried four copies of A, two of B, eight of the term sign and four
+of the read C select because its placed block needed them (Placement bar, Fixes
+kept). There a single sign flop reached its complement gates through 1.5 ns of
+buffers, and a single one-hot bit reached the 32 gates of its word's read
+through 2.3 ns. Synthesis does not see this, so only placement can show whether
+the single registers close. The copies are the known fix.
 
 The accumulate loop runs from the accumulator and the ``op_first`` bit through
 the 65-bit adder and the overflow test to the saturation multiplexer. It cannot
 be pipelined, so it has a budget of 5.5 ns of logic, which leaves the rest of
-the period for clock skew and wires. The speed build closes it at 4.30 ns.
-Without a bound, synthesis lets it grow to 6.87 ns to save area. A 5.5 ns
-maximum delay into the accumulator brings it down to 5.38 ns for 32 more
-cells, so the block constraints must carry that bound.
-
-.. list-table:: Cells of one lane (hierarchy kept)
-   :header-rows: 1
-
-   * - Module
-     - Cells
-     - Area (um2)
-   * - ``tnl_lane_regfile``
-     - 8,293
-     - 132,104
-   * - ``tnl_lane_multiplier``
-     - 5,873
-     - 64,986
-   * - ``tnl_lane_shifter``
-     - 1,814
-     - 16,625
-   * - ``tnl_lane_writeback``
-     - 584
-     - 5,491
-   * - ``tnl_lane`` (pipeline, accumulator, control)
-     - 2,226
-     - 35,096
-   * - Total
-     - 18,790
-     - 254,303
-
-The lane has 1,873 flops, 1,280 of them in the register file, and the flat
-build has 18,960 cells. The W2 read port takes 624 cells (7,776 um2) of the
-register file.
-
-These figures are from the lane as first written. The copies of the operand,
-sign and destination registers that the placed block needed (Datapath and
-Register file above) bring a lane to about 18,150 cells in the block's flat
-synthesis, against 17,750 before them.
+the period for clock skew and wires. In a synthesis of the lane alone, a build
+for speed closed it at 4.30 ns, and without a bound synthesis let it grow to
+6.87 ns to save area. The block constraints therefore carry a 5.5 ns maximum
+delay into the accumulator.
 
 Unit bench
 ----------
 
-``tests/lane/run.sh`` builds ``tb_lane`` in Verilator and runs it for three
-seeds (``LANE=0`` selects the other half of the buffer word). The bench acts as
-the sequencer, with a scoreboard that reads a register two cycles after its
-release and answers Newton requests after 1 to 20 cycles with random values.
-Every cycle it compares the releases, Newton requests, register file writes,
-bank, staging and flag writes and ``active`` with ``lane_reference_pkg``. The
-reference computes the write-back rules in 128-bit integers. At the end it
-compares the register file, flags and scan register.
+``tests/lane/run.sh`` builds ``tb_lane`` in Verilator for both lanes with 32
+and with 24 registers and runs each build for three seeds (``LANE`` and
+``REGISTERS`` pick one build). The 12 runs take about two minutes. The bench
+acts as the sequencer, with a scoreboard that reads a register two cycles after
+its release, or one cycle after its Newton response, and answers Newton
+requests after 1 to 20 cycles with random values. Every cycle it compares the
+releases, Newton requests, W2 register writes, bank, staging and flag writes
+and ``active`` with ``lane_reference_pkg``. The reference computes the
+write-back rules in 128-bit integers. At the end it compares the register file,
+flags and scan register.
+
+Two more models check the register file in every cycle. One is the file of
+release 1.0, in which both writes land at the end of the cycle and the W2 write
+wins, and every read A, B and C must equal it. The other applies the park rules
+above to the responses and W2 writes and must agree with the valid slots and
+their registers in order. More than two parked results fail as an overflow.
 
 The bench first loads all registers through KEEP and then runs directed cases:
 
@@ -353,30 +443,105 @@ The bench first loads all registers through KEEP and then runs directed cases:
 * KEEP and EXPW with ``q`` clamped at both ends
 * CLAMP01
 * accumulate with 32-bit saturation
+* Newton results behind runs of back-to-back register writes, with responses
+  after 2, 3, 5, 8, 13 and 20 cycles. These cases read parked registers from
+  one cycle after arrival on, park a newer result for a parked register,
+  accumulate into a parked register, keep the park full with a new pair of
+  Newton results at every pair of responses, and issue three Newton results in
+  a row.
+* responses that arrive in the W2 cycle of a write to their own register, which
+  the sequencer never allows
 
 After that, 200,000 cycles of random results follow, with gaps, block
-exponents and CLRS between them.
+exponents and CLRS between them. With 24 registers, about a quarter of the
+random register numbers fall on the missing words.
 
-.. list-table:: Bench results, lane 1
+.. list-table:: Bench results, both lanes
    :header-rows: 1
 
-   * - Seed
+   * - Registers
+     - Seed
      - Cycles
      - Results
      - Checks passed
      - Failed
-   * - 1
-     - 200,007
-     - 43,281
-     - 1,400,082
+   * - 32
+     - 1
+     - 200,006
+     - 44,338
+     - 2,014,452
      - 0
-   * - 2
-     - 200,022
-     - 42,802
-     - 1,400,187
+   * - 32
+     - 2
+     - 200,016
+     - 43,795
+     - 2,014,479
      - 0
-   * - 3
-     - 200,017
-     - 42,759
-     - 1,400,152
+   * - 32
+     - 3
+     - 200,009
+     - 43,733
+     - 2,014,259
      - 0
+   * - 24
+     - 1
+     - 200,006
+     - 44,338
+     - 2,014,482
+     - 0
+   * - 24
+     - 2
+     - 200,016
+     - 43,795
+     - 2,014,514
+     - 0
+   * - 24
+     - 3
+     - 200,009
+     - 43,733
+     - 2,014,289
+     - 0
+
+Lane 0 and lane 1 give the same counts, because the stimulus does not depend on
+the lane. With 32 registers and seed 1, the park held two results in 411
+cycles. Reads found their register parked 804 times one cycle after arrival,
+152 times after two, 144 after three and 373 times later. Six accumulates read
+a parked register, six W2 writes and six newer results cancelled a parked one,
+and eight responses met the W2 write of their register.
+
+Each fault below was put into a copy of the lane or the bench and run for lane
+1 and seed 1, with 32 registers unless noted.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Checks failed
+     - First message
+   * - read A without the park bypass
+     - 143
+     - read A of r7 gives fffffffe e-32, expected 00000003 e-12
+   * - read C without the park bypass
+     - 17
+     - register write 1 r14 fedcb970 e0, expected 1 r14 fffdade3 e0
+   * - W2 write does not cancel a parked result
+     - 50
+     - active 1, expected 0
+   * - newer result does not cancel a parked one
+     - 31
+     - read A of r14 gives d8ee948b e-8, expected fffdaf0b e-9
+   * - result kept when W2 writes its register in the same cycle
+     - 69
+     - active 1, expected 0
+   * - one park slot
+     - 254
+     - read B of r14 gives fedcba98 e-100, expected d8ee948b e-8
+   * - results for missing words parked (24 registers)
+     - 21
+     - park 01 r24 r24, expected 00 r0 r0
+   * - parked result left out of ``active``
+     - 31
+     - active 0, expected 1
+   * - bench allows three Newton operations in flight
+     - 37
+     - park overflow, 3 results parked

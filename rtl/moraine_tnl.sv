@@ -734,11 +734,12 @@ module moraine_tnl #(
   end
 
   // output formatter and east port
-  logic        obuf_en;
-  logic        obuf_we;
-  logic [7:0]  obuf_addr;
-  logic [127:0] obuf_wdata;
-  logic [127:0] obuf_rdata;
+  logic [1:0]       obuf_en;
+  logic [1:0]       obuf_we;
+  logic [1:0][7:0]  obuf_addr;
+  logic [127:0]     obuf_wdata;
+  logic [3:0]       obuf_wmask;
+  logic [127:0]     obuf_rdata;
 
   tnl_formatter #(
     .LANES (LANES)
@@ -746,6 +747,8 @@ module moraine_tnl #(
     .clk            (clk_formatter),
     .rst_n          (core_rst_sync_n),
     .clk_en         (cg_en_formatter),
+    .lighting_en    (lighting_en),
+    .two_sided      (two_sided),
     .stg_we         (stg_we),
     .stg_slot       (stg_slot),
     .stg_data       (stg_data),
@@ -759,12 +762,14 @@ module moraine_tnl #(
     .obuf_we        (obuf_we),
     .obuf_addr      (obuf_addr),
     .obuf_wdata     (obuf_wdata),
+    .obuf_wmask     (obuf_wmask),
     .obuf_rdata     (obuf_rdata),
     .vtx_data       (vtx_data),
     .vtx_valid      (vtx_valid),
     .vtx_ready      (vtx_ready)
   );
 
+  // the buffer halves have their own address, for two staging writes in a cycle
   tnl_sram #(
     .ADDR_WIDTH (8),
     .DATA_WIDTH (64)
@@ -772,11 +777,11 @@ module moraine_tnl #(
     .clk     (core_clk),
     .rst_n   (core_rst_sync_n),
     .scan_en (scan_en),
-    .en      (obuf_en),
-    .we      (obuf_we),
-    .addr    (obuf_addr),
+    .en      (obuf_en[0]),
+    .we      (obuf_we[0]),
+    .addr    (obuf_addr[0]),
     .wdata   (obuf_wdata[63:0]),
-    .wmask   ({64{1'b1}}),
+    .wmask   ({{32{obuf_wmask[1]}}, {32{obuf_wmask[0]}}}),
     .rdata   (obuf_rdata[63:0])
   );
 
@@ -787,11 +792,11 @@ module moraine_tnl #(
     .clk     (core_clk),
     .rst_n   (core_rst_sync_n),
     .scan_en (scan_en),
-    .en      (obuf_en),
-    .we      (obuf_we),
-    .addr    (obuf_addr),
+    .en      (obuf_en[1]),
+    .we      (obuf_we[1]),
+    .addr    (obuf_addr[1]),
     .wdata   (obuf_wdata[127:64]),
-    .wmask   ({64{1'b1}}),
+    .wmask   ({{32{obuf_wmask[3]}}, {32{obuf_wmask[2]}}}),
     .rdata   (obuf_rdata[127:64])
   );
 

@@ -10,6 +10,7 @@ module tnl_formatter_port (
   input  logic         read_ok,
   output logic         read_issue,
   input  logic [127:0] read_data,
+  output logic         read_taken,
   output logic         pending,
 
   // east port
@@ -46,6 +47,7 @@ module tnl_formatter_port (
   assign credits    = {2'b00, vtx_valid} + {1'b0, count_now} + {2'b00, held} + {2'b00, in_flight};
   assign read_issue = read_ok & (credits <= 3'd3);
   assign move       = held & ~count_now[1];
+  assign read_taken = move;
   assign pending    = in_flight | held | (count_now != 2'd0) | vtx_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

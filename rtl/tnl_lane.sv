@@ -4,7 +4,8 @@
 // scoreboard release are served, and W2 saturates it to 32 bits, applies the
 // write-back mode and writes the register file, a bank, the staging or a flag.
 module tnl_lane #(
-  parameter int LANE = 0
+  parameter int LANE      = 0,
+  parameter int REGISTERS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -127,29 +128,34 @@ module tnl_lane #(
   logic [31:0] reg_old_mantissa;
   logic        register_write;
   logic [4:0]  register_write_addr;
-  logic [31:0] w2_register;
-  logic [3:0][31:0] w2_read_select;
   logic [31:0] register_write_mantissa;
   logic [7:0]  register_write_exponent;
+  logic        newton_parked;
 
-  tnl_lane_regfile u_regfile (
+  logic [REGISTERS-1:0] w2_register;
+
+  tnl_lane_regfile #(
+    .REGISTERS (REGISTERS)
+  ) u_regfile (
     .clk             (clk),
+    .rst_n           (rst_n),
     .read_a_addr     (op_a_reg),
     .read_a_mantissa (reg_a_mantissa),
     .read_a_exponent (reg_a_exponent),
     .read_b_addr     (op_b_reg),
     .read_b_mantissa (reg_b_mantissa),
     .read_b_exponent (reg_b_exponent),
-    .write_select    (w2_register),
-    .read_c_select   (w2_read_select),
-    .read_c_mantissa (reg_old_mantissa),
     .write_enable    (register_write),
+    .write_addr      (register_write_addr),
+    .write_select    (w2_register),
     .write_mantissa  (register_write_mantissa),
     .write_exponent  (register_write_exponent),
+    .read_c_mantissa (reg_old_mantissa),
     .newton_enable   (nt_rsp_valid),
     .newton_addr     (nt_rsp_dest),
     .newton_mantissa (nt_rsp_mant),
-    .newton_exponent (nt_rsp_exp)
+    .newton_exponent (nt_rsp_exp),
+    .newton_parked   (newton_parked)
   );
 
   // R2 block exponent
@@ -260,8 +266,8 @@ module tnl_lane #(
   term_t            m1_term;
   term_t            m2_term;
   term_t            ac_term;
-  logic [3:0][31:0] operand_a;
-  logic [1:0][31:0] operand_b;
+  logic [31:0]      operand_a;
+  logic [31:0]      operand_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,8 +290,8 @@ module tnl_lane #(
   always_ff @(posedge clk) begin
     if (op_valid) begin
       m1_term   <= r2_term;
-      operand_a <= {4{mantissa_a}};
-      operand_b <= {2{mantissa_b}};
+      operand_a <= mantissa_a;
+      operand_b <= mantissa_b;
     end
   end
 
@@ -464,15 +470,15 @@ module tnl_lane #(
   end
 
   // The destination register is decoded in W1, so the register file write and
-  // the read of the old value for the accumulate start from flops. The read
-  // takes four copies, since one flop driving 32 gates cost 2.3 ns of buffers.
+  // the read of the old value for the accumulate start from flops.
   always_ff @(posedge clk) begin
     if (w1_valid) begin
       w2_value    <= w1_value;
       w2_exponent <= w1_written_exponent;
       w2_result   <= w1_result;
-      w2_register <= 32'd1 << w1_result.dest_addr[4:0];
-      w2_read_select <= {4{32'd1 << w1_result.dest_addr[4:0]}};
+      for (int word = 0; word < REGISTERS; word++) begin
+        w2_register[word] <= (w1_result.dest_addr[4:0] == 5'(word));
+      end
     end
   end
 
@@ -531,6 +537,6 @@ module tnl_lane #(
   // clock request
   assign active = op_valid | op_exp_load | op_clr_scan |
                   m1_valid | m1_clear | m2_valid | m2_clear | ac_valid | ac_clear |
-                  w1_valid | w1_clear | w2_valid;
+                  w1_valid | w1_clear | w2_valid | newton_parked;
 
 endmodule

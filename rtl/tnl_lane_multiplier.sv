@@ -1,35 +1,32 @@
 // Two-stage 32 x 32 signed multiplier for the MAC lane, with the term sign
 module tnl_lane_multiplier (
-  input  logic             clk,
-  input  logic             partial_load,
-  input  logic             product_load,
-  input  logic [3:0][31:0] operand_a,
-  input  logic [1:0][31:0] operand_b,
-  input  logic             negate,
-  output logic [63:0]      product
+  input  logic        clk,
+  input  logic        partial_load,
+  input  logic        product_load,
+  input  logic [31:0] operand_a,
+  input  logic [31:0] operand_b,
+  input  logic        negate,
+  output logic [63:0] product
 );
 
   // M1: A times each byte of B, the top byte signed
   // Each partial is formed as two half products, the upper half of A signed
-  // and the lower unsigned. Every half takes its own register copy of its
-  // operands (A per partial, B per half), to keep the operand fan-out low.
+  // and the lower unsigned.
   logic signed [39:0] partial [4];
-  logic [1:0]         partial_negate [4];
-  logic signed [8:0]  multiplier [2][4];
+  logic               partial_negate;
+  logic signed [8:0]  multiplier [4];
   logic signed [24:0] upper [4];
   logic signed [24:0] lower [4];
 
   for (genvar index = 0; index < 4; index++) begin : g_partial
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      if (index == 3) begin : g_signed
-        assign multiplier[half][index] = $signed({operand_b[half][31], operand_b[half][31:24]});
-      end else begin : g_unsigned
-        assign multiplier[half][index] = $signed({1'b0, operand_b[half][8 * index +: 8]});
-      end
+    if (index == 3) begin : g_signed
+      assign multiplier[index] = $signed({operand_b[31], operand_b[31:24]});
+    end else begin : g_unsigned
+      assign multiplier[index] = $signed({1'b0, operand_b[8 * index +: 8]});
     end
 
-    assign upper[index] = $signed(operand_a[index][31:16]) * multiplier[1][index];
-    assign lower[index] = $signed({1'b0, operand_a[index][15:0]}) * multiplier[0][index];
+    assign upper[index] = $signed(operand_a[31:16]) * multiplier[index];
+    assign lower[index] = $signed({1'b0, operand_a[15:0]}) * multiplier[index];
   end
 
   always_ff @(posedge clk) begin
@@ -40,13 +37,9 @@ module tnl_lane_multiplier (
     end
   end
 
-  // The term sign is registered once per half partial. A single flop driving
-  // every complement gate cost 1.5 ns of buffers in the placed block.
   always_ff @(posedge clk) begin
     if (partial_load) begin
-      for (int index = 0; index < 4; index++) begin
-        partial_negate[index] <= {2{negate}};
-      end
+      partial_negate <= negate;
     end
   end
 
@@ -59,11 +52,11 @@ module tnl_lane_multiplier (
   logic [63:0] correction;
 
   for (genvar index = 0; index < 4; index++) begin : g_align
-    assign flipped[index] = partial[index] ^ {{20{partial_negate[index][1]}}, {20{partial_negate[index][0]}}};
+    assign flipped[index] = partial[index] ^ {40{partial_negate}};
     assign aligned[index] = 64'($signed(flipped[index])) << (8 * index);
   end
 
-  assign correction = {39'd0, partial_negate[3][0], 7'd0, partial_negate[2][0], 7'd0, partial_negate[1][0], 7'd0, partial_negate[0][0]};
+  assign correction = {39'd0, partial_negate, 7'd0, partial_negate, 7'd0, partial_negate, 7'd0, partial_negate};
 
   always_ff @(posedge clk) begin
     if (product_load) begin

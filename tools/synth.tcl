@@ -58,7 +58,9 @@ set accumulators {u_lane0.accumulator*/D g_lane1.u_lane1.accumulator*/D}
 set_max_delay 5.5 -to [get_pins $accumulators]
 
 set_thread_count 8
-synthesize -stages $out_dir/stages
+# The highest effort builds the block about 2,200 cells smaller than the
+# default, in about 80 s in place of 10.
+synthesize -effort max -stages $out_dir/stages
 
 file mkdir $out_dir
 write_netlist $out_dir/moraine_tnl.v

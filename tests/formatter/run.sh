@@ -8,17 +8,24 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 port="$root/rtl/tnl_formatter_port.sv"
+formatter="$root/rtl/tnl_formatter.sv"
 
-# PLANT=1 builds a copy of the port that issues one read too many
-if [ "${PLANT:-0}" = 1 ]; then
-  sed 's/(credits <= 3.d3)/(credits <= 3'"'"'d4)/' "$port" > "$build/tnl_formatter_port.sv"
-  cmp -s "$port" "$build/tnl_formatter_port.sv" && { echo "planted bug did not apply"; exit 2; }
-  port="$build/tnl_formatter_port.sv"
-fi
+# planted faults: 1 a port that issues one read too many, 2 the follow bit left in
+# the beats, 3 a reservation one entry short
+plant() {
+  sed "$2" "$1" > "$build/$(basename "$1")"
+  cmp -s "$1" "$build/$(basename "$1")" && { echo "planted bug did not apply"; exit 2; }
+  echo "$build/$(basename "$1")"
+}
+case "${PLANT:-0}" in
+  1) port=$(plant "$port" 's/(credits <= 3.d3)/(credits <= 3'"'"'d4)/') ;;
+  2) formatter=$(plant "$formatter" 's/beat\[119\] = 1.b0;/beat[119] = view[119];/') ;;
+  3) formatter=$(plant "$formatter" 's/> 10.d256)/> 10'"'"'d257)/') ;;
+esac
 
 sources="$root/rtl/tnl_sram.sv $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-  $port $root/rtl/tnl_formatter.sv $root/tests/formatter/tnl_formatter_tb.sv"
+  $port $formatter $root/tests/formatter/tnl_formatter_tb.sv"
 
 failed=0
 for lanes in 2 1; do

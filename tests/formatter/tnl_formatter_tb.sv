@@ -14,6 +14,8 @@ module tnl_formatter_tb;
   logic             gate_open;
   logic             clk;
   logic             want_clock;
+  logic             lighting_en;
+  logic             two_sided;
   logic [1:0]       stg_we;
   logic [1:0][3:0]  stg_slot;
   logic [1:0][31:0] stg_data;
@@ -23,10 +25,11 @@ module tnl_formatter_tb;
   logic             emit_ready;
   logic             busy;
   logic             active;
-  logic             obuf_en;
-  logic             obuf_we;
-  logic [7:0]       obuf_addr;
+  logic [1:0]       obuf_en;
+  logic [1:0]       obuf_we;
+  logic [1:0][7:0]  obuf_addr;
   logic [127:0]     obuf_wdata;
+  logic [3:0]       obuf_wmask;
   logic [127:0]     obuf_rdata;
   logic [127:0]     vtx_data;
   logic             vtx_valid;
@@ -41,6 +44,8 @@ module tnl_formatter_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .clk_en         (clk_en),
+    .lighting_en    (lighting_en),
+    .two_sided      (two_sided),
     .stg_we         (stg_we),
     .stg_slot       (stg_slot),
     .stg_data       (stg_data),
@@ -54,6 +59,7 @@ module tnl_formatter_tb;
     .obuf_we        (obuf_we),
     .obuf_addr      (obuf_addr),
     .obuf_wdata     (obuf_wdata),
+    .obuf_wmask     (obuf_wmask),
     .obuf_rdata     (obuf_rdata),
     .vtx_data       (vtx_data),
     .vtx_valid      (vtx_valid),
@@ -68,11 +74,11 @@ module tnl_formatter_tb;
     .clk     (core_clk),
     .rst_n   (rst_n),
     .scan_en (1'b0),
-    .en      (obuf_en),
-    .we      (obuf_we),
-    .addr    (obuf_addr),
+    .en      (obuf_en[0]),
+    .we      (obuf_we[0]),
+    .addr    (obuf_addr[0]),
     .wdata   (obuf_wdata[63:0]),
-    .wmask   ({64{1'b1}}),
+    .wmask   ({{32{obuf_wmask[1]}}, {32{obuf_wmask[0]}}}),
     .rdata   (obuf_rdata[63:0])
   );
 
@@ -83,11 +89,11 @@ module tnl_formatter_tb;
     .clk     (core_clk),
     .rst_n   (rst_n),
     .scan_en (1'b0),
-    .en      (obuf_en),
-    .we      (obuf_we),
-    .addr    (obuf_addr),
+    .en      (obuf_en[1]),
+    .we      (obuf_we[1]),
+    .addr    (obuf_addr[1]),
     .wdata   (obuf_wdata[127:64]),
-    .wmask   ({64{1'b1}}),
+    .wmask   ({{32{obuf_wmask[3]}}, {32{obuf_wmask[2]}}}),
     .rdata   (obuf_rdata[127:64])
   );
 
@@ -162,14 +168,30 @@ module tnl_formatter_tb;
     endcase
   endfunction
 
-  // sequencer side: staging writes, then an emit
-  task automatic write_slots(int lane, int slots [$], logic [31:0] values [$]);
+  // Sequencer side. The lanes run in lockstep, so both write the same slot in the
+  // same cycle. Every beat slot is written for each pair, the clip slots only in
+  // part, and stray writes go to slot 7, to the back colour when one-sided, and to
+  // slots that are written again later with their final value.
+  logic back;
+  int   force_sides;
+
+  task automatic write_slots(int slots [$], logic [1:0] lanes [$], logic [31:0] values [$][2]);
     while (slots.size() != 0) begin
+      logic [1:0]  which;
+      logic [31:0] value [2];
+      int          slot;
+      slot  = slots.pop_front();
+      which = lanes.pop_front();
+      value = values.pop_front();
       want_clock = 1'b1;
-      stg_we[lane]   = 1'b1;
-      stg_slot[lane] = 4'(slots.pop_front());
-      stg_data[lane] = values.pop_front();
-      stage[lane][stg_slot[lane]] = stg_data[lane];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (which[lane]) begin
+          stg_we[lane]   = 1'b1;
+          stg_slot[lane] = 4'(slot);
+          stg_data[lane] = value[lane];
+          stage[lane][slot] = value[lane];
+        end
+      end
       @(posedge core_clk);
       #1;
       staged = 1'b1;
@@ -183,55 +205,117 @@ module tnl_formatter_tb;
     want_clock = 1'b0;
   endtask
 
-  task automatic fill_lane(int lane, logic everything);
+  task automatic fill_pair(logic everything);
     int          slots [$];
-    logic [31:0] values [$];
-    logic [31:0] w;
-    w = pick_w();
+    logic [1:0]  lanes [$];
+    logic [31:0] values [$][2];
+    logic [31:0] w [2];
+    logic [1:0]  all_lanes;
+    int          count;
+
+    all_lanes = LANES > 1 ? 2'b11 : 2'b01;
+    for (int lane = 0; lane < 2; lane++) begin
+      w[lane] = pick_w();
+    end
+
+    // every beat slot, clip slots in part, then the strays; the last write wins
     for (int slot = 0; slot < 16; slot++) begin
-      if (slot != 7 && (everything || $urandom_range(2) != 0)) begin
+      if (slot == 7 || (slot >= 12 && !back)) begin
+        continue;
+      end
+      if (slot >= 4 || everything || $urandom_range(2) != 0) begin
         slots.push_back(slot);
       end
     end
-    slots.shuffle();
-    foreach (slots[index]) begin
-      if (slots[index] == 3) begin
-        values.push_back(w);
-      end else if (slots[index] < 3) begin
-        values.push_back(pick_coordinate(w));
-      end else begin
-        values.push_back($urandom());
+    count = slots.size();
+    for (int index = 0; index < count; index++) begin
+      if ($urandom_range(7) == 0) begin
+        slots.push_back(slots[$urandom_range(count - 1)]);
+      end
+      if ($urandom_range(9) == 0) begin
+        slots.push_back(back || $urandom_range(1) == 0 ? 7 : 12 + $urandom_range(3));
       end
     end
-    write_slots(lane, slots, values);
+    slots.shuffle();
+
+    foreach (slots[index]) begin
+      logic [31:0] value [2];
+      for (int lane = 0; lane < 2; lane++) begin
+        if (slots[index] == 3) begin
+          value[lane] = w[lane];
+        end else if (slots[index] < 3) begin
+          value[lane] = pick_coordinate(w[lane]);
+        end else begin
+          value[lane] = $urandom();
+        end
+      end
+      values.push_back(value);
+      lanes.push_back(all_lanes);
+    end
+
+    // now and then a slot written again by one lane alone
+    if (LANES > 1 && $urandom_range(3) == 0) begin
+      int slot;
+      slot = slots[$urandom_range(slots.size() - 1)];
+      slots.push_back(slot);
+      lanes.push_back(2'($urandom_range(1, 2)));
+      values.push_back('{$urandom(), $urandom()});
+    end
+    write_slots(slots, lanes, values);
   endtask
 
   int emits;
 
-  task automatic emit(logic everything);
-    int   count;
-    logic two_sided;
+  // the configuration changes only between pairs
+  task automatic configure();
+    case (force_sides)
+      1: begin lighting_en = 1'b1; two_sided = 1'b0; end
+      2: begin lighting_en = 1'b1; two_sided = 1'b1; end
+      default: begin
+        lighting_en = $urandom_range(3) != 0;
+        two_sided   = $urandom_range(1);
+      end
+    endcase
+    back = lighting_en & two_sided;
+  endtask
+
+  // gives up, with full set, when busy stays high for patience cycles
+  logic full;
+
+  task automatic emit(logic everything, int patience = 1 << 30);
+    int count;
+    int waited;
+    // one edge for busy to see the new configuration, as the sequencer's jobs allow
+    configure();
+    want_clock = 1'b1;
+    @(posedge core_clk);
+    #1;
+    want_clock = 1'b0;
+    waited = 0;
+    full   = 1'b0;
     while (busy) begin
+      if (waited == patience) begin
+        full = 1'b1;
+        return;
+      end
       @(posedge core_clk);
       #1;
+      waited++;
     end
-    count     = (LANES > 1 && $urandom_range(1) == 1) ? 2 : 1;
-    two_sided = $urandom_range(1);
-    for (int lane = 0; lane < count; lane++) begin
-      fill_lane(lane, everything);
-    end
+    count = (LANES > 1 && $urandom_range(1) == 1) ? 2 : 1;
+    fill_pair(everything);
     repeat ($urandom_range(2)) @(posedge core_clk);
     #1;
     want_clock     = 1'b1;
     emit_valid     = 1'b1;
     emit_count     = 2'(count);
-    emit_two_sided = two_sided;
+    emit_two_sided = back;
     do begin
       @(posedge core_clk);
     end while (!emit_ready);
     #1;
     for (int lane = 0; lane < count; lane++) begin
-      expect_vertex(lane, two_sided);
+      expect_vertex(lane, back);
     end
     staged = 1'b0;
     emits++;
@@ -283,8 +367,24 @@ module tnl_formatter_tb;
       if (expected.size() > most_waiting) begin
         most_waiting = expected.size();
       end
-      if (obuf_en && obuf_we && vtx_valid) begin
+      if (obuf_we != 2'b00 && vtx_valid) begin
         write_cycles_while_draining++;
+      end
+      if (obuf_en != 2'b00 && !gate_open) begin
+        $display("ERROR: buffer access in a cycle without a formatter edge");
+        errors++;
+      end
+      if (stg_we == 2'b11 && stg_slot[0] != stg_slot[1]) begin
+        $display("ERROR: lanes write slots %0d and %0d in one cycle", stg_slot[0], stg_slot[1]);
+        errors++;
+      end
+      if ((dut.slot_write[0] & dut.slot_write[1]) != 2'b00) begin
+        $display("ERROR: both lanes write one buffer macro");
+        errors++;
+      end
+      if (dut.accept && (dut.slot_write[0] | dut.slot_write[1]) != 2'b00) begin
+        $display("ERROR: staging write in the hand-over cycle");
+        errors++;
       end
     end
     ticked = gate_open;
@@ -339,6 +439,9 @@ module tnl_formatter_tb;
     rst_n          = 1'b0;
     want_clock     = 1'b1;
     idle_tick      = 1'b0;
+    force_sides    = 0;
+    lighting_en    = 1'b0;
+    two_sided      = 1'b0;
     stg_we         = 2'b00;
     stg_slot       = '0;
     stg_data       = '0;
@@ -354,9 +457,8 @@ module tnl_formatter_tb;
     want_clock = 1'b0;
 
     // every slot written once before the first emits
-    for (int lane = 0; lane < LANES; lane++) begin
-      fill_lane(lane, 1'b1);
-    end
+    configure();
+    fill_pair(1'b1);
 
     // random traffic under every vtx_ready pattern
     for (int phase = 0; phase < 40; phase++) begin
@@ -372,25 +474,22 @@ module tnl_formatter_tb;
     ready_mode = 0;
     wait_drained();
 
-    // stall the port until the buffer is full and packing waits
-    ready_mode = 1;
-    forever begin
-      cycles = 0;
-      while (busy && cycles < 40) begin
-        @(posedge core_clk);
-        cycles++;
+    // Stall the port until the buffer cannot take the next pair, then let part
+    // of it drain, sixteen times. With four beats in the port, a full buffer holds at
+    // least 257 - 2n beats of its 256, n being 2 or 3 for the pair refused.
+    for (int round = 0; round < 16; round++) begin
+      ready_mode = 1;
+      do begin
+        emit(1'b0, 40);
+      end while (!full);
+      if (expected.size() < 261 - LANES * (back ? 3 : 2)) begin
+        $display("ERROR: busy with %0d beats waiting, not a full buffer", expected.size());
+        errors++;
       end
-      if (busy) begin
-        break;
-      end
+      ready_mode = 0;
+      repeat ($urandom_range(1, 12)) @(posedge core_clk);
       #1;
-      emit(1'b0);
     end
-    if (most_waiting < 260) begin
-      $display("ERROR: packing stopped with %0d beats waiting, not a full buffer", most_waiting);
-      errors++;
-    end
-    #1;
     ready_mode = 3;
     wait_drained();
 
@@ -422,7 +521,7 @@ module tnl_formatter_tb;
     end
     wait_drained();
 
-    // long random run with collisions between packing and the port
+    // long random run with collisions between staging writes and the port
     ready_mode    = 2;
     ready_percent = 90;
     repeat (300) begin

@@ -1,8 +1,9 @@
 // Unit bench of the MAC lane
 
 module tb_lane #(
-  parameter int LANE   = 1,
-  parameter int CYCLES = 200000
+  parameter int LANE      = 1,
+  parameter int REGISTERS = 32,
+  parameter int CYCLES    = 200000
 );
 
   import lane_reference_pkg::*;
@@ -43,6 +44,7 @@ module tb_lane #(
     logic [1:0]  newton_op;
     logic        fsel;
     logic        accumulate;
+    logic        stray;
     logic [31:0] mtx;
     logic [31:0] lgt;
     logic [31:0] scr;
@@ -51,10 +53,16 @@ module tb_lane #(
 
   typedef struct packed {
     int          due;
+    logic        stray;
     logic [4:0]  dest;
     logic [31:0] mantissa;
     logic [7:0]  exponent;
   } response_t;
+
+  typedef struct packed {
+    logic [4:0] addr;
+    int         arrival;
+  } parked_t;
 
   // lane under test
   logic        clk = 1'b0;
@@ -104,7 +112,8 @@ module tb_lane #(
   always #5 clk = ~clk;
 
   tnl_lane #(
-    .LANE (LANE)
+    .LANE      (LANE),
+    .REGISTERS (REGISTERS)
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -213,8 +222,15 @@ module tb_lane #(
   longint       model_acc;
   int           ready_cycle [32];
   int           newton_in_flight;
+  int           newton_delay;
   response_t    responses [$];
   step_t        queue [$];
+
+  // register file of release 1.0 and the park, cycle by cycle
+  logic [31:0]  file_mantissa [32];
+  logic [7:0]   file_exponent [32];
+  bit           file_known [32];
+  parked_t      park_model [$];
 
   // expected events by cycle
   bit           expect_release [16];
@@ -250,6 +266,13 @@ module tb_lane #(
   int cover_accumulate_saturated;
   int cover_newton;
   int cover_back_to_back;
+  int cover_park_most;
+  int cover_park_full;
+  int cover_park_read [5];
+  int cover_park_old;
+  int cover_park_write;
+  int cover_park_newer;
+  int cover_stray;
 
   function automatic void fail(string message);
     errors++;
@@ -521,8 +544,10 @@ module tb_lane #(
 
     case (dest)
       DEST_REG: begin
-        model_mantissa[step.dest_addr[4:0]] = 32'(value);
-        model_exponent[step.dest_addr[4:0]] = 8'(exponent);
+        if (int'(step.dest_addr[4:0]) < REGISTERS) begin
+          model_mantissa[step.dest_addr[4:0]] = 32'(value);
+          model_exponent[step.dest_addr[4:0]] = 8'(exponent);
+        end
       end
       DEST_FLAG: begin
         // the flag takes sat32 of the scaled value, not the masked or clamped one
@@ -599,9 +624,18 @@ module tb_lane #(
   endfunction
 
   function automatic void claim(step_t step, int issue);
-    int dest;
+    int        dest;
+    response_t response;
     if (step.kind != 2'(KIND_TERM) || !step.last) begin
       return;
+    end
+    if (step.stray) begin
+      response.due      = issue + 5;
+      response.stray    = 1'b1;
+      response.dest     = step.dest_addr[4:0];
+      response.mantissa = random_mantissa();
+      response.exponent = random_exponent();
+      responses.push_back(response);
     end
     dest = int'(step.dest_type);
     if (step.a_kind == 3'(A_REG) && ready_cycle[step.a_reg] == issue) begin
@@ -665,9 +699,16 @@ module tb_lane #(
     nt_rsp_dest  = response.dest;
     nt_rsp_mant  = response.mantissa;
     nt_rsp_exp   = response.exponent;
-    model_mantissa[response.dest] = response.mantissa;
-    model_exponent[response.dest] = response.exponent;
-    ready_cycle[response.dest]    = now + 1;
+    // A stray response meets the W2 write of its register, which wins.
+    if (response.stray) begin
+      cover_stray++;
+      return;
+    end
+    if (int'(response.dest) < REGISTERS) begin
+      model_mantissa[response.dest] = response.mantissa;
+      model_exponent[response.dest] = response.exponent;
+    end
+    ready_cycle[response.dest] = now + 1;
     newton_in_flight--;
   endtask
 
@@ -680,8 +721,8 @@ module tb_lane #(
     dest = expect_dest[slot];
 
     checks++;
-    if (active !== (expect_active[slot] != 0)) begin
-      fail($sformatf("active %b, expected %b", active, expect_active[slot] != 0));
+    if (active !== (expect_active[slot] != 0 || park_model.size() != 0)) begin
+      fail($sformatf("active %b, expected %b", active, expect_active[slot] != 0 || park_model.size() != 0));
     end
 
     checks++;
@@ -704,7 +745,8 @@ module tb_lane #(
                      expect_newton_dest[slot]));
     end
     if (nt_req === 1'b1) begin
-      response.due      = cycle + 1 + below(20);
+      response.due      = cycle + ((newton_delay != 0) ? newton_delay : 1 + below(20));
+      response.stray    = 1'b0;
       response.dest     = nt_dest;
       response.mantissa = random_mantissa();
       response.exponent = random_exponent();
@@ -751,6 +793,123 @@ module tb_lane #(
     expect_dest[slot]    = NONE;
     expect_active[slot]  = 0;
   endtask
+
+  // Every read must give what the register file of release 1.0 gives in the
+  // same cycle. That file takes both writes at the end of the cycle, and the W2
+  // write wins. Words it has not been given yet are not compared.
+  function automatic void check_read(string port, logic [4:0] addr, logic [31:0] mantissa,
+                                     logic [7:0] exponent, bit with_exponent);
+    if (!file_known[addr]) begin
+      return;
+    end
+    checks++;
+    if (mantissa !== file_mantissa[addr] || (with_exponent && exponent !== file_exponent[addr])) begin
+      fail($sformatf("read %s of r%0d gives %h e%0d, expected %h e%0d", port, addr, mantissa,
+                     $signed(exponent), file_mantissa[addr], $signed(file_exponent[addr])));
+    end
+  endfunction
+
+  function automatic void update_file();
+    if (nt_rsp_valid && int'(nt_rsp_dest) < REGISTERS) begin
+      file_mantissa[nt_rsp_dest] = nt_rsp_mant;
+      file_exponent[nt_rsp_dest] = nt_rsp_exp;
+      file_known[nt_rsp_dest]    = 1'b1;
+    end
+    if (dut.register_write && int'(dut.register_write_addr) < REGISTERS) begin
+      file_mantissa[dut.register_write_addr] = dut.register_write_mantissa;
+      file_exponent[dut.register_write_addr] = dut.register_write_exponent;
+      file_known[dut.register_write_addr]    = 1'b1;
+    end
+  endfunction
+
+  function automatic int parked_at(logic [4:0] addr);
+    foreach (park_model[index]) begin
+      if (park_model[index].addr == addr) begin
+        return index;
+      end
+    end
+    return NONE;
+  endfunction
+
+  function automatic void cover_parked_read(logic [4:0] addr);
+    int index;
+    index = parked_at(addr);
+    if (index != NONE) begin
+      cover_park_read[(cycle - park_model[index].arrival > 4) ? 4 : cycle - park_model[index].arrival]++;
+    end
+  endfunction
+
+  // The park holds Newton results in arrival order and writes the oldest in a
+  // cycle without a W2 write. A W2 write or a newer result for the same register
+  // cancels a parked one. More than two results parked is an overflow.
+  function automatic void check_park();
+    logic [1:0] valid;
+    valid = {park_model.size() > 1, park_model.size() > 0};
+    checks++;
+    if (dut.u_regfile.park_valid !== valid ||
+        (valid[0] && dut.u_regfile.park[0].addr !== park_model[0].addr) ||
+        (valid[1] && dut.u_regfile.park[1].addr !== park_model[1].addr)) begin
+      fail($sformatf("park %b r%0d r%0d, expected %b r%0d r%0d", dut.u_regfile.park_valid,
+                     dut.u_regfile.park[0].addr, dut.u_regfile.park[1].addr, valid,
+                     valid[0] ? park_model[0].addr : 5'd0, valid[1] ? park_model[1].addr : 5'd0));
+    end
+  endfunction
+
+  function automatic void update_park();
+    bit         write;
+    logic [4:0] addr;
+    parked_t    entry;
+    write = dut.register_write;
+    addr  = dut.register_write_addr;
+    if (!write && park_model.size() != 0) begin
+      void'(park_model.pop_front());
+    end
+    for (int index = park_model.size() - 1; index >= 0; index--) begin
+      if (write && park_model[index].addr == addr) begin
+        park_model.delete(index);
+        cover_park_write++;
+      end else if (nt_rsp_valid && park_model[index].addr == nt_rsp_dest) begin
+        park_model.delete(index);
+        cover_park_newer++;
+      end
+    end
+    if (nt_rsp_valid && int'(nt_rsp_dest) < REGISTERS && !(write && addr == nt_rsp_dest)) begin
+      entry.addr    = nt_rsp_dest;
+      entry.arrival = cycle;
+      park_model.push_back(entry);
+    end
+    if (park_model.size() > 2) begin
+      fail($sformatf("park overflow, %0d results parked", park_model.size()));
+    end
+    if (park_model.size() > cover_park_most) begin
+      cover_park_most = park_model.size();
+    end
+    if (park_model.size() == 2) begin
+      cover_park_full++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check_read("A", op_a_reg, dut.reg_a_mantissa, dut.reg_a_exponent, 1'b1);
+      check_read("B", op_b_reg, dut.reg_b_mantissa, dut.reg_b_exponent, 1'b1);
+      if (dut.register_write) begin
+        check_read("C", dut.register_write_addr, dut.reg_old_mantissa, 8'd0, 1'b0);
+      end
+      check_park();
+      if (op_valid && op_a_kind == 3'(A_REG)) begin
+        cover_parked_read(op_a_reg);
+      end
+      if (op_valid && op_b_kind == 2'(B_REG)) begin
+        cover_parked_read(op_b_reg);
+      end
+      if (dut.register_write && dut.accumulate && parked_at(dut.register_write_addr) != NONE) begin
+        cover_park_old++;
+      end
+      update_park();
+      update_file();
+    end
+  end
 
   // Sampled before the next drive, active still sees the inputs of the step
   // issued a cycle earlier, alongside the M1 register of that step.
@@ -813,8 +972,14 @@ module tb_lane #(
         return 1'b1;
       end
     end
-    return (responses.size() != 0) || (newton_in_flight != 0);
+    return (responses.size() != 0) || (newton_in_flight != 0) || (park_model.size() != 0);
   endfunction
+
+  task automatic settle();
+    for (int index = 0; index < 200 && outstanding(); index++) begin
+      tick();
+    end
+  endtask
 
   // directed cases
   task automatic directed_accumulator();
@@ -972,6 +1137,153 @@ module tb_lane #(
     run_queue();
   endtask
 
+  // Newton results parked behind back-to-back register writes
+  // A position counts issue cycles from the first step. The steps are placed so
+  // that none stalls, except where noted: the run writes r0 to r7 in turn, and a
+  // Newton result issued at position p arrives at p + 4 + delay.
+  function automatic step_t run_step(int position);
+    step_t step;
+    step           = new_term();
+    step.a_kind    = 3'(A_MTX);
+    step.mtx       = random_mantissa();
+    step.dest_type = 3'(DEST_REG);
+    step.dest_addr = 8'(position % 8);
+    return step;
+  endfunction
+
+  function automatic step_t read_step(int position, int a_reg, int b_reg);
+    step_t step;
+    step        = run_step(position);
+    step.a_kind = 3'(A_REG);
+    step.a_reg  = 5'(a_reg);
+    step.mode   = 3'(MODE_KEEP);
+    if (b_reg != NONE) begin
+      step.b_kind = 2'(B_REG);
+      step.b_reg  = 5'(b_reg);
+    end
+    return step;
+  endfunction
+
+  function automatic step_t newton_step(int dest);
+    step_t step;
+    step           = new_term();
+    step.a_kind    = 3'(A_MTX);
+    step.mtx       = random_mantissa();
+    step.dest_type = 3'(DEST_NEWTON);
+    step.dest_addr = 8'(dest);
+    step.newton_op = 2'(below(4));
+    return step;
+  endfunction
+
+  // Two results park, and reads follow from one cycle after arrival. A newer
+  // result for the second register arrives while the old one is parked, and an
+  // accumulate into that register reads and cancels the newer one in W2.
+  task automatic park_cancel(int delay, int first, int second);
+    step_t steps [];
+    steps = new[16 + 2 * delay];
+    foreach (steps[position]) begin
+      steps[position] = run_step(position);
+    end
+    steps[0]         = newton_step(first);
+    steps[1]         = newton_step(second);
+    steps[5 + delay] = read_step(5 + delay, first, NONE);
+    steps[6 + delay] = read_step(6 + delay, first, second);
+    // its free W2 slot writes the first result
+    steps[7 + delay] = newton_step(second);
+    for (int position = 8 + delay; position <= 10 + delay; position++) begin
+      steps[position] = read_step(position, first, NONE);
+    end
+    steps[12 + 2 * delay]            = read_step(12 + 2 * delay, second, NONE);
+    steps[12 + 2 * delay].mode       = 3'(MODE_SAT);
+    steps[12 + 2 * delay].dest_addr  = 8'(second);
+    steps[12 + 2 * delay].accumulate = 1'b1;
+    // stalls until the accumulate is released
+    steps[13 + 2 * delay] = read_step(13 + 2 * delay, second, first);
+    foreach (steps[position]) begin
+      queue.push_back(steps[position]);
+    end
+    run_queue();
+    settle();
+  endtask
+
+  // Two Newton results issue as soon as the last two arrive, and every other
+  // cycle writes a register, which keeps the park at two for most of the time.
+  task automatic park_stream(int delay, int blocks);
+    int    length;
+    int    base;
+    step_t steps [];
+    length = 4 + delay;
+    steps  = new[(blocks + 1) * length];
+    foreach (steps[position]) begin
+      steps[position] = run_step(position);
+    end
+    for (int block = 0; block <= blocks; block++) begin
+      base = block * length;
+      if (block < blocks) begin
+        steps[base]     = newton_step(16 + (2 * block) % 8);
+        steps[base + 1] = newton_step(17 + (2 * block) % 8);
+      end
+      if (block > 0) begin
+        for (int position = base + 2; position < base + length; position++) begin
+          steps[position] = read_step(position, 16 + (2 * block - 2) % 8, 17 + (2 * block - 2) % 8);
+        end
+      end
+    end
+    foreach (steps[position]) begin
+      queue.push_back(steps[position]);
+    end
+    run_queue();
+    settle();
+  endtask
+
+  // Three Newton results in a row ahead of a run. The third waits for the first
+  // response and then takes the first result out of the park with its free W2
+  // slot, so the other two stay parked until the run ends.
+  task automatic park_three(int delay);
+    step_t steps [];
+    steps = new[24 + delay];
+    foreach (steps[position]) begin
+      steps[position] = run_step(position);
+    end
+    for (int index = 0; index < 3; index++) begin
+      steps[index] = newton_step(20 + index);
+    end
+    steps[23 + delay] = read_step(23 + delay, 21, 22);
+    foreach (steps[position]) begin
+      queue.push_back(steps[position]);
+    end
+    run_queue();
+    settle();
+  endtask
+
+  // A response in the W2 cycle of a write to its own register is lost, as it
+  // was with two write ports. The sequencer never allows this.
+  task automatic park_stray();
+    step_t step;
+    for (int index = 0; index < 8; index++) begin
+      step           = run_step(index);
+      step.dest_addr = 8'(8 + index);
+      step.stray     = 1'b1;
+      queue.push_back(step);
+      queue.push_back(read_step(index + 1, 8 + index, NONE));
+      run_queue();
+      settle();
+    end
+  endtask
+
+  task automatic directed_park();
+    int delays [6] = '{2, 3, 5, 8, 13, 20};
+    settle();
+    foreach (delays[index]) begin
+      newton_delay = delays[index];
+      park_cancel(delays[index], 8 + index, 14 + index);
+      park_stream(delays[index], 12);
+      park_three(delays[index]);
+    end
+    newton_delay = 0;
+    park_stray();
+  endtask
+
   // random results
   task automatic random_result();
     step_t step;
@@ -1052,12 +1364,19 @@ module tb_lane #(
       ready_cycle[index]    = 0;
       model_mantissa[index] = 32'd0;
       model_exponent[index] = 8'd0;
+      file_mantissa[index]  = 32'd0;
+      file_exponent[index]  = 8'd0;
+      file_known[index]     = (index >= REGISTERS);
+    end
+    for (int index = 0; index < 5; index++) begin
+      cover_park_read[index] = 0;
     end
     model_flags      = 2'b00;
     model_scan       = 0;
     model_block      = 8'd0;
     model_acc        = 0;
     newton_in_flight = 0;
+    newton_delay     = 0;
     cycle            = 0;
     drive(new_step(KIND_IDLE));
     drive_newton(0);
@@ -1081,6 +1400,7 @@ module tb_lane #(
     directed_copies();
     directed_clamp();
     directed_accumulate();
+    directed_park();
 
     while (cycle < CYCLES && errors < 20) begin
       if (queue.size() == 0) begin
@@ -1101,7 +1421,11 @@ module tb_lane #(
     repeat (2) tick();
 
     // final state
-    for (int index = 0; index < 32; index++) begin
+    checks++;
+    if (dut.u_regfile.park_valid !== 2'b00) begin
+      fail($sformatf("park %b left at the end", dut.u_regfile.park_valid));
+    end
+    for (int index = 0; index < REGISTERS; index++) begin
       checks++;
       if (dut.u_regfile.mantissa[index] !== model_mantissa[index] ||
           dut.u_regfile.exponent[index] !== model_exponent[index]) begin
@@ -1116,13 +1440,19 @@ module tb_lane #(
                      model_scan));
     end
 
-    $display("tb_lane: lane %0d, seed %0d, %0d cycles, %0d results", LANE, seed, cycle, results);
+    $display("tb_lane: lane %0d, %0d registers, seed %0d, %0d cycles, %0d results", LANE, REGISTERS,
+             seed, cycle, results);
     $display("tb_lane: accumulator saturated %0d, s >= 63 %0d, left saturated %0d, ties %0d",
              cover_acc_saturated, cover_shift_zero, cover_left_saturated, cover_tie);
     $display("tb_lane: nscan %0d, nwrite %0d (empty %0d), maskf open %0d closed %0d",
              cover_nscan, cover_nwrite, cover_nwrite_empty, cover_maskf_open, cover_maskf_closed);
     $display("tb_lane: accumulate saturated %0d, newton %0d, reads right after release %0d",
              cover_accumulate_saturated, cover_newton, cover_back_to_back);
+    $display("tb_lane: park most %0d, full %0d cycles, reads at r+1 %0d, r+2 %0d, r+3 %0d, later %0d, accumulate %0d",
+             cover_park_most, cover_park_full, cover_park_read[1], cover_park_read[2], cover_park_read[3],
+             cover_park_read[4], cover_park_old);
+    $display("tb_lane: parked results cancelled by W2 %0d, by a newer result %0d, stray responses %0d",
+             cover_park_write, cover_park_newer, cover_stray);
     $display("tb_lane: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $fatal(1, "tb_lane: %0d errors", errors);
