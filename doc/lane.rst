@@ -292,7 +292,7 @@ Write-back
      -
 
 The W1 outputs are registers. The W2 outputs are decoded from the W2 registers
-and reach the bank ports and the staging registers in the same cycle. The bank
+and reach the bank ports and the formatter staging port in the same cycle. The bank
 and staging data are taken before the register accumulate, which only a REG
 destination uses, so the read C path is not part of their timing.
 
