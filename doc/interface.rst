@@ -268,6 +268,13 @@ vertex. The flag follows the last MICROCODE packet only, so a host that loads
 the store in several packets sends all of them before any vertex. A MICROCODE
 packet with no payload changes neither the store nor the flag.
 
+A vertex program must write every output word of the beats that it emits
+(window coordinates, front colour, and back colour when two-sided) for each
+vertex, and the clip coordinates before its EMIT. A word that the program does
+not write is undefined in the beat, since the formatter writes staged words
+straight into the output buffer and keeps no copy from the vertex before. The
+stock programs write every word.
+
 Output beats
 ============
 

@@ -627,8 +627,9 @@ latencies come out of that model and are not parameters. Alone, RCP, RSQ and
 EXP2 answer 13 cycles after the request at W1 and LOG2 10, and the second
 lane's answer follows one cycle later. A reader of a Newton result therefore
 issues 20 (LOG2 17) cycles after the last term at the earliest, more when other
-operations hold the multiplier. The formatter is taken to read the staging
-registers of a pair for 4 cycles. The estimate is the steady-state period over
+operations hold the multiplier. The formatter is taken to be busy for 4 cycles
+after each hand-over, which is more than the one cycle that it takes while the
+output buffer has room. The estimate is the steady-state period over
 ten runs, at the worst of the four phases of the Newton unit's priority.
 
 ``tests/ucode/pair_rate.sh`` runs the assembled programs on
@@ -747,5 +748,6 @@ Known limits
 * A P x MV element whose four products all come close to 2^62 saturates the
   64-bit accumulator. Only host matrices normalized to 31 bits in both factors
   can reach it.
-* The cycle figures take the formatter to read a pair's staging registers in 4
-  cycles, which holds for a one-sided pair while the east port drains.
+* The cycle figures take the formatter to be busy for 4 cycles after each
+  hand-over. It is busy for one while the output buffer has room for a pair,
+  so the figures hold while the east port drains.

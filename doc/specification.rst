@@ -29,9 +29,11 @@ The sequencer runs micro-instructions from the 64-word microcode store and
 drives both lanes in lockstep. Each lane is a pipelined 32 x 32 multiplier, a
 64-bit saturating accumulator, a 32-entry register file and a write-back stage.
 The Newton unit computes reciprocal, inverse square root, log2 and exp2 for both
-lanes. Finished vertices go through per-lane staging registers to the output
-formatter, which packs 128-bit beats into the output buffer that the east port
-drains.
+lanes. The lanes write each finished output value through the output formatter
+straight into its place in the output buffer, and the formatter writes each
+vertex's header (marker, two-sided flag and clip code) when the sequencer hands
+the pair over. The east port
+drains the buffer in 128-bit beats.
 
 .. list-table:: Units
    :header-rows: 1
@@ -356,7 +358,7 @@ The sequencer issues at most one MAC cycle per cycle and never reorders. A MAC
 cycle waits while a register that it reads, or the register that its result
 will write, has a result pending in either lane. A bank read waits while a
 bank write is in flight. A result for the formatter staging waits while the
-formatter is packing. A result for NEWTON waits while that lane has two Newton
+formatter has no room for a pair in the output buffer. A result for NEWTON waits while that lane has two Newton
 operations in flight. These interlocks are in hardware, so the programs need no
 padding, and SYNC is needed only before a program ends with bank writes that a
 later program reads.
