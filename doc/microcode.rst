@@ -52,6 +52,7 @@ then the store programs against the ROM labels.
    python3 ucode/asm.py                                 # build/ucode/ucode.hex
    python3 ucode/asm.py --rom rtl/tnl_sequencer_rom.sv  # also the ROM module
    python3 ucode/asm.py --list --list-rom               # listings
+   python3 ucode/liveness.py                            # live registers
    python3 tests/ucode/run.py                           # all microcode tests
    tests/ucode/pair_rate.sh                             # pair rate on the RTL
    python3 model/schedule.py --table                    # schedule of one pair
@@ -175,12 +176,12 @@ the buffer, without waiting for ``n``.
   clamped into the colour slots.
 
 Each light body leaves its diffuse term pending: the diffuse product of the
-light in r24 to r26 and the factor ``max(0, n.L) k / |n|`` in r27 (front) and
-r28 (back), where ``k`` is 1 for a directional light and the attenuation and
+light in r21 to r23 and the factor ``max(0, n.L) k / |n|`` in r6 (front) and
+r5 (back), where ``k`` is 1 for a directional light and the attenuation and
 spot factor for a positional one. If ENDL finds another light, ``lit_more``
 adds the pending term with ``acc`` before the next body. After the last light,
 the clamp adds it on the way to the staging slots
-(``mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01``). That saves a dependent
+(``mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01``). That saves a dependent
 accumulation at the end of the pair, where nothing else is left to issue.
 
 For a positional light the same forms hold with ``log2 k`` added, where
@@ -253,28 +254,93 @@ Within ``lit`` the routines pass values in these registers.
    * - r4
      - 1/w
      - ``position``, ``lit_first_directional``
+   * - r5, r6
+     - pending diffuse factor, back and front
+     - every body
+   * - r7
+     - ``1/|n|``
+     - ``lit_begin``, ``lit_first_directional``
    * - r8 - r10
      - ``n = N x normal``
      - ``lit_begin``, ``lit_first_directional``
-   * - r11
-     - ``1/|n|``
-     - ``lit_begin``, ``lit_first_directional``
-   * - r13
-     - ``log2(n.n)``, next to r12 (``log2 n.H``), r14 and r15 for the EXP2
+   * - r12
+     - ``log2(n.n)``, next to r11 (``log2 n.H``), r13 and r14 for the EXP2
        terms
      - ``lit_begin``, ``lit_first_directional``
-   * - r17 - r19
+   * - r15 - r17
      - back colour
      - ``lit_begin``, ``directional_back_first``, bodies
-   * - r20 - r22
+   * - r18 - r20
      - front colour
      - ``lit_begin``, ``lit_first_directional``, bodies
-   * - r24 - r26
+   * - r21 - r23
      - pending diffuse product
      - every body
-   * - r27, r28
-     - pending diffuse factor, front and back
-     - every body
+
+The clamp reads the pending product 3 words above the front colour and 6
+above the back colour, in one operand with a term stride. ``positional`` keeps
+its own values in r0 to r6 and r11 to r14 while the values above leave them
+free.
+
+Registers
+=========
+
+Each lane has 24 registers, r0 to r23 (``REGISTERS`` in ``model/isa.py``).
+The assembler stops on a word that reads or writes any other register, and it
+counts every term of a strided operand and of a cross product, so a program
+that a host loads into the store is held to the same limit.
+``python3 ucode/asm.py --registers N`` assembles for N registers instead. The
+register test of the edges run is assembled with ``--registers 32``, because
+it covers every register address.
+
+The count comes from the live registers of the resident programs, taken over
+every path that the light loop can take with up to eight lights, both light
+kinds and one- or two-sided lighting. A value is live from its write to its
+last read, and a value that is never read still takes its register when it is
+written. ``python3 ucode/liveness.py`` prints the largest count of each
+program, and ``--all`` that of each path.
+
+.. list-table:: Most registers live at once
+   :header-rows: 1
+
+   * - Program and lights
+     - Live
+     - Where
+   * - ``unlit``, or ``lit`` with no light
+     - 7
+     - ``position``, clip and window coordinates
+   * - ``lit``, one directional light (the throughput case)
+     - 13
+     - ``lit_first_directional``, diffuse factor
+   * - ``lit``, directional lights only
+     - 14
+     - ``lit_first_directional`` or ``directional_back``
+   * - ``lit``, a positional light, one-sided
+     - 19
+     - ``positional``, ``n.h``
+   * - ``lit``, a positional light, two-sided, with no positional light after it
+     - 22
+     - ``positional``, ``n.h``
+   * - ``lit``, a positional light, two-sided, with another positional light
+       after it
+     - 24
+     - ``positional``, front specular term
+   * - ``derived``, other than below
+     - 16
+     - ``derived_matrices``, P x MV
+   * - ``derived`` with lighting on, and ``prepare``, with two or more
+       directional lights
+     - 18
+     - ``prepare_directional``, before the next directional light
+
+The peak of 24 falls on the last VMAC of the front colour of a positional
+light. Every register then holds a value: ``n`` for the next light, ``1/|n|``,
+``log2(n.n)``, the two log2 terms and ``n.h`` that the back specular term still
+needs, ``n.u``, the light factor ``k`` and the three ambient products that the
+back colour adds, both colours, the front specular power, the pending diffuse
+product and the front diffuse factor. No allocation of the present programs
+fits in 23 registers, so fewer registers would take a different positional
+body.
 
 Words left in the banks
 =======================
@@ -384,37 +450,37 @@ encoding and labels in the text.
     11  190000000000004e  lit_directional        call directional
     12  1500000000000013  lit_next               endl lit_more
     13  1700000000000010                         bntwo lit_front
-    14  09023c9f00418800                         mac 3x2 fmt 12 = r17/1/7 * onereg r28 clamp01
+    14  0901f89940418800                         mac 3x2 fmt 12 = r15/1/6 * onereg r5 clamp01
     15  005f20100041e800                         mac 1x1 fmt 15 = lgt 249 * one clamp01
-    16  0902909ec0410800  lit_front              mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+    16  09024c9980410800  lit_front              mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01
     17  1100000000000000                         emit
     18  1000000000000000                         end
-    19  08030086c0028002  lit_more               mac 3x1 r20 = r24/1 * r27 acc
+    19  0802a08180024002  lit_more               mac 3x1 r18 = r21/1 * r6 acc
     20  1700000000000008                         bntwo lit_light
-    21  0803008700022002                         mac 3x1 r17 = r24/1 * r28 acc
+    21  0802a0814001e002                         mac 3x1 r15 = r21/1 * r5 acc
     22  1300000000000008                         jmp lit_light
-    23  0262440908218200  lit_first_directional  mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+    23  0262440908216200  lit_first_directional  mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1
     24  0a3dccc908010000                         mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
     25  038aa42808208000                         mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
     26  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
-    27  020104020821a200                         mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+    27  0201040208218200                         mac 1x3 log2 r12 = r8/0/1 * r8/0/1
     28  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    29  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
-    30  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+    29  005f60030020e310                         mac 1x1 exp2 r7 = lgt 251 * r12 neg=0
+    30  015e1402c8216320                         mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
     31  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-    32  080000810000a000                         mac 3x1 r5 = r0/1 * r4
-    33  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
-    34  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
-    35  085ec09000028000                         mac 3x1 r20 = lgt 246/1 * one
+    32  080000810001a000                         mac 3x1 r13 = r0/1 * r4
+    33  0862a0900002a000                         mac 3x1 r21 = lgti 21/1 * one
+    34  093f051b41408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r13/1
+    35  085ec09000024000                         mac 3x1 r18 = lgt 246/1 * one
     36  0002001000600000                         mac 1x1 flag0 = r16 * one
-    37  00020002c0036000                         mac 1x1 r27 = r16 * r11
-    38  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+    37  00020001c000c000                         mac 1x1 r6 = r16 * r7
+    38  08630082c0025802                         mac 3x1 r18 = lgti 24/1 * r11 maskf acc
     39  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
     40  170000000000002b                         bntwo lit_next_one_sided
     41  190000000000005d                         call directional_back_first
     42  130000000000000c                         jmp lit_next
     43  1500000000000013  lit_next_one_sided     endl lit_more
-    44  0902909ec0410800                         mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+    44  09024c9980410800                         mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01
     45  1100000000000000                         emit
     46  1000000000000000                         end
     47  1900000000000040  lit_none               call position
@@ -441,64 +507,64 @@ encoding and labels in the text.
     68  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
     69  1a00000000000000                         ret
     70  0a3dccc908010000  lit_begin              mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
-    71  020104020821a200                         mac 1x3 log2 r13 = r8/0/1 * r8/0/1
-    72  085ec09000028000                         mac 3x1 r20 = lgt 246/1 * one
-    73  085ec09000022000                         mac 3x1 r17 = lgt 246/1 * one
+    71  0201040208218200                         mac 1x3 log2 r12 = r8/0/1 * r8/0/1
+    72  085ec09000024000                         mac 3x1 r18 = lgt 246/1 * one
+    73  085ec0900001e000                         mac 3x1 r15 = lgt 246/1 * one
     74  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
     75  1900000000000040                         call position
-    76  005f600340216310                         mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
+    76  005f60030020e310                         mac 1x1 exp2 r7 = lgt 251 * r12 neg=0
     77  1a00000000000000                         ret
-    78  0262440908218200  directional            mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
-    79  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-    80  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
-    81  0002001000600000                         mac 1x1 flag0 = r16 * one
-    82  00020002c0036000                         mac 1x1 r27 = r16 * r11
-    83  015e14030822e320                         mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
-    84  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+    78  0262440908216200  directional            mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1
+    79  0261c40908000400                         mac 1x3 r0 = lgti 14/0/1 * ivb 4/0/1 max0
+    80  0862a0900002a000                         mac 3x1 r21 = lgti 21/1 * one
+    81  0000001000600000                         mac 1x1 flag0 = r0 * one
+    82  00000001c000c000                         mac 1x1 r6 = r0 * r7
+    83  015e1402c8216320                         mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
+    84  08630082c0025802                         mac 3x1 r18 = lgti 24/1 * r11 maskf acc
     85  170000000000005c                         bntwo directional_done
-    86  0262440908218270  directional_back       mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
-    87  0261c40908020470                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
-    88  0002001000600004                         mac 1x1 flag1 = r16 * one
-    89  00020002c0038000                         mac 1x1 r28 = r16 * r11
-    90  015e14030823a320                         mac 1x2 exp2 r29 = lgt 240/0/5 * r12/0/1 neg=1
-    91  0863008740023806                         mac 3x1 r17 = lgti 24/1 * r29 maskf acc f1
+    86  0262440908216270  directional_back       mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
+    87  0261c40908000470                         mac 1x3 r0 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
+    88  0000001000600004                         mac 1x1 flag1 = r0 * one
+    89  00000001c000a000                         mac 1x1 r5 = r0 * r7
+    90  015e1402c8216320                         mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
+    91  08630082c001f806                         mac 3x1 r15 = lgti 24/1 * r11 maskf acc f1
     92  1a00000000000000  directional_done       ret
-    93  085ec09000022000  directional_back_first mac 3x1 r17 = lgt 246/1 * one
+    93  085ec0900001e000  directional_back_first mac 3x1 r15 = lgt 246/1 * one
     94  1300000000000056                         jmp directional_back
-    95  086120900000a000  positional             mac 3x1 r5 = lgti 9/1 * one
-    96  0ba010a80800a0f2                         mac 3x4 r5 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
-    97  0862a09000030000                         mac 3x1 r24 = lgti 21/1 * one
-    98  0200a40148208100                         mac 1x3 rsq r4 = r5/0/1 * r5/0/1
-    99  0800a0810003a000                         mac 3x1 r29 = r5/1 * r4
-   100  0200a40748000000                         mac 1x3 r0 = r5/0/1 * r29/0/1
-   101  0062401000002000                         mac 1x1 r1 = lgti 18 * one
-   102  0162641800004000                         mac 1x2 r2 = lgti 19/0/1 * onereg r0
-   103  010024180021c200                         mac 1x2 log2 r14 = r1/0/1 * onereg r0
-   104  0361a41f486004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r29/0/1 max0 neg=0,1,2,3
-   105  0261c4074821e270                         mac 1x3 log2 r15 = lgti 14/0/1 * r29/0/1 neg=0,1,2
-   106  0201040748006000                         mac 1x3 r3 = r8/0/1 * r29/0/1
-   107  016204038801e011                         mac 1x2 r15 = lgti 16/0/1 * r14/0/1 neg=0 aone
-   108  0001e01000202300                         mac 1x1 exp2 r1 = r15 * one
-   109  0000201000003804                         mac 1x1 r1 = r1 * one maskf f1
-   110  0103c4100003e001                         mac 1x2 r31 = r30/0/1 * one aone
-   111  0203a40208218200                         mac 1x3 log2 r12 = r29/0/1 * r8/0/1
-   112  0203a4074821c200                         mac 1x3 log2 r14 = r29/0/1 * r29/0/1
-   113  0203a40208000000                         mac 1x3 r0 = r29/0/1 * r8/0/1
-   114  035e14030822e360                         mac 1x4 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1,2
-   115  0000600040020400                         mac 1x1 r16 = r3 * r1 max0
-   116  0002001000600000                         mac 1x1 flag0 = r16 * one
-   117  085c80804000a000                         mac 3x1 r5 = lgt 228/1 * r1
-   118  00020002c0036000                         mac 1x1 r27 = r16 * r11
-   119  0860008141028002                         mac 3x1 r20 = lgti 0/1 * r5/1 acc
-   120  08630085c0029802                         mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+    95  0861209000006000  positional             mac 3x1 r3 = lgti 9/1 * one
+    96  0ba010a8080060f2                         mac 3x4 r3 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
+    97  0862a0900002a000                         mac 3x1 r21 = lgti 21/1 * one
+    98  02006400c8204100                         mac 1x3 rsq r2 = r3/0/1 * r3/0/1
+    99  0800608080000000                         mac 3x1 r0 = r3/1 * r2
+   100  020064000800c000                         mac 1x3 r6 = r3/0/1 * r0/0/1
+   101  0062401000006000                         mac 1x1 r3 = lgti 18 * one
+   102  0162641980008000                         mac 1x2 r4 = lgti 19/0/1 * onereg r6
+   103  010064198021a200                         mac 1x2 log2 r13 = r3/0/1 * onereg r6
+   104  0361a418086004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r0/0/1 max0 neg=0,1,2,3
+   105  0261c4000821c270                         mac 1x3 log2 r14 = lgti 14/0/1 * r0/0/1 neg=0,1,2
+   106  0201040008006000                         mac 1x3 r3 = r8/0/1 * r0/0/1
+   107  016204034801c011                         mac 1x2 r14 = lgti 16/0/1 * r13/0/1 neg=0 aone
+   108  0001c01000208300                         mac 1x1 exp2 r4 = r14 * one
+   109  0000801000009804                         mac 1x1 r4 = r4 * one maskf f1
+   110  0100241000004001                         mac 1x2 r2 = r1/0/1 * one aone
+   111  0200040208216200                         mac 1x3 log2 r11 = r0/0/1 * r8/0/1
+   112  020004000821a200                         mac 1x3 log2 r13 = r0/0/1 * r0/0/1
+   113  020004020800a000                         mac 1x3 r5 = r0/0/1 * r8/0/1
+   114  035e1402c8216360                         mac 1x4 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1,2
+   115  000060010000c400                         mac 1x1 r6 = r3 * r4 max0
+   116  0000c01000600000                         mac 1x1 flag0 = r6 * one
+   117  085c808100000000                         mac 3x1 r0 = lgt 228/1 * r4
+   118  0000c001c000c000                         mac 1x1 r6 = r6 * r7
+   119  0860008001024002                         mac 3x1 r18 = lgti 0/1 * r0/1 acc
+   120  08630082c0025802                         mac 3x1 r18 = lgti 24/1 * r11 maskf acc
    121  1700000000000081                         bntwo positional_done
-   122  0000001000218210                         mac 1x1 log2 r12 = r0 * one neg=0
-   123  035e140308204360                         mac 1x4 exp2 r2 = lgt 240/0/5 * r12/0/1 neg=1,2
-   124  0000600040020410                         mac 1x1 r16 = r3 * r1 max0 neg=0
-   125  0002001000600004                         mac 1x1 flag1 = r16 * one
-   126  00020002c0038000                         mac 1x1 r28 = r16 * r11
-   127  0860008141022002                         mac 3x1 r17 = lgti 0/1 * r5/1 acc
-   128  0863008080023806                         mac 3x1 r17 = lgti 24/1 * r2 maskf acc f1
+   122  0000a01000216210                         mac 1x1 log2 r11 = r5 * one neg=0
+   123  035e1402c8216360                         mac 1x4 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1,2
+   124  0000600100006410                         mac 1x1 r3 = r3 * r4 max0 neg=0
+   125  0000601000600004                         mac 1x1 flag1 = r3 * one
+   126  00006001c000a000                         mac 1x1 r5 = r3 * r7
+   127  086000800101e002                         mac 3x1 r15 = lgti 0/1 * r0/1 acc
+   128  08630082c001f806                         mac 3x1 r15 = lgti 24/1 * r11 maskf acc f1
    129  1a00000000000000  positional_done        ret
    130  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
    131  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
@@ -521,17 +587,17 @@ encoding and labels in the text.
    148  0900840208001008                         mac 3x2 none = r4/0/1 * r8/0/1 nscan cross
    149  0901040008001008                         mac 3x2 none = r8/0/1 * r0/0/1 nscan cross
    150  0900040108001008                         mac 3x2 none = r0/0/1 * r4/0/1 nscan cross
-   151  0900840208021408                         mac 3x2 r16 = r4/0/1 * r8/0/1 nwrite cross
-   152  0901040008027408                         mac 3x2 r19 = r8/0/1 * r0/0/1 nwrite cross
-   153  090004010802d408                         mac 3x2 r22 = r0/0/1 * r4/0/1 nwrite cross
-   154  02a0042408232000                         mac 1x3 rcp r25 = curmv 0/0/1^16 * r16/0/1
+   151  0900840208019408                         mac 3x2 r12 = r4/0/1 * r8/0/1 nwrite cross
+   152  090104000801f408                         mac 3x2 r15 = r8/0/1 * r0/0/1 nwrite cross
+   153  0900040108025408                         mac 3x2 r18 = r0/0/1 * r4/0/1 nwrite cross
+   154  02a004230822a000                         mac 1x3 rcp r21 = curmv 0/0/1^16 * r12/0/1
    155  1800000000000000                         clrs
-   156  0103200640001000                         mac 1x2 none = r25 * r25 nscan
-   157  08020086409dd400                         mac 3x1 mtx 238 = r16/1 * r25 nwrite
-   158  08026086409e3400                         mac 3x1 mtx 241 = r19/1 * r25 nwrite
-   159  0802c086409e9400                         mac 3x1 mtx 244 = r22/1 * r25 nwrite
-   160  0000001000234001                         mac 1x1 rcp r26 = one * one
-   161  00034010009efc00                         mac 1x1 mtx 247 = r26 * one expw
+   156  0102a00540001000                         mac 1x2 none = r21 * r21 nscan
+   157  08018085409dd400                         mac 3x1 mtx 238 = r12/1 * r21 nwrite
+   158  0801e085409e3400                         mac 3x1 mtx 241 = r15/1 * r21 nwrite
+   159  08024085409e9400                         mac 3x1 mtx 244 = r18/1 * r21 nwrite
+   160  000000100022c001                         mac 1x1 rcp r22 = one * one
+   161  0002c010009efc00                         mac 1x1 mtx 247 = r22 * one expw
    162  1a00000000000000                         ret
    163  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
    164  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
@@ -557,15 +623,15 @@ encoding and labels in the text.
    184  08020084c0028000                         mac 3x1 r20 = r16/1 * r19
    185  0a3dc5c508c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
    186  0102c4100002c000                         mac 1x2 r22 = r22/0/1 * one
-   187  0202840508230100                         mac 1x3 rsq r24 = r20/0/1 * r20/0/1
-   188  0802808600028000                         mac 3x1 r20 = r20/1 * r24
+   187  0202840508226100                         mac 1x3 rsq r19 = r20/0/1 * r20/0/1
+   188  08028084c0028000                         mac 3x1 r20 = r20/1 * r19
    189  0a3dc5c508c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
    190  15000000000000ab                         endl prepare_light
    191  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
-   192  0102e01000232000                         mac 1x2 rcp r25 = r23 * one
-   193  005e000640bea000                         mac 1x1 lgt 245 = lgt 240 * r25
-   194  005e000640bf4000                         mac 1x1 lgt 250 = lgt 240 * r25
-   195  0003201000bf6000                         mac 1x1 lgt 251 = r25 * one
+   192  0102e01000226000                         mac 1x2 rcp r19 = r23 * one
+   193  005e0004c0bea000                         mac 1x1 lgt 245 = lgt 240 * r19
+   194  005e0004c0bf4000                         mac 1x1 lgt 250 = lgt 240 * r19
+   195  0002601000bf6000                         mac 1x1 lgt 251 = r19 * one
    196  0000001000bfe001                         mac 1x1 lgt 255 = one * one
    197  1a00000000000000                         ret
 
@@ -648,24 +714,24 @@ take no issue cycle.
 
 .. code-block:: text
 
-   0-2       23  mac 1x3 log2 r12 = lgti 18/0/1 * ivb 4/0/1
+   0-2       23  mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1
    3-12      24  mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
    13-17     25  mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
    18        26  mac 1x1 fmt 11 = lgt 249 * one clamp01
-   19-21     27  mac 1x3 log2 r13 = r8/0/1 * r8/0/1
+   19-21     27  mac 1x3 log2 r12 = r8/0/1 * r8/0/1
    22-38     28  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-   39        29  mac 1x1 exp2 r11 = lgt 251 * r13 neg=0
-   40-41     30  mac 1x2 exp2 r23 = lgt 240/0/5 * r12/0/1 neg=1
+   39        29  mac 1x1 exp2 r7 = lgt 251 * r12 neg=0
+   40-41     30  mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
    42-44     31  mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-   45-47     32  mac 3x1 r5 = r0/1 * r4
-   48-50     33  mac 3x1 r24 = lgti 21/1 * one
-   51-56     34  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
-   57-59     35  mac 3x1 r20 = lgt 246/1 * one
+   45-47     32  mac 3x1 r13 = r0/1 * r4
+   48-50     33  mac 3x1 r21 = lgti 21/1 * one
+   51-56     34  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r13/1
+   57-59     35  mac 3x1 r18 = lgt 246/1 * one
    60        36  mac 1x1 flag0 = r16 * one
-   62        37  mac 1x1 r27 = r16 * r11
-   63-65     38  mac 3x1 r20 = lgti 24/1 * r23 maskf acc
+   62        37  mac 1x1 r6 = r16 * r7
+   63-65     38  mac 3x1 r18 = lgti 24/1 * r11 maskf acc
    66-69     39  mac 4x1 fmt 0 = r0/1 * one
-   70-75     44  mac 3x2 fmt 8 = r20/1/4 * onereg r27 clamp01
+   70-75     44  mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01
    76        45  emit
 
 The pair takes 78 cycles (39 per vertex), against the goal of 80. A shininess

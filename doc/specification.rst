@@ -27,7 +27,7 @@ both lanes.
 
 The sequencer runs micro-instructions from the 64-word microcode store and
 drives both lanes in lockstep. Each lane is a pipelined 32 x 32 multiplier, a
-64-bit saturating accumulator, a 32-entry register file and a write-back stage.
+64-bit saturating accumulator, a 24-entry register file and a write-back stage.
 The Newton unit computes reciprocal, inverse square root, log2 and exp2 for both
 lanes. The lanes write each finished output value through the output formatter
 straight into its place in the output buffer, and the formatter writes each
@@ -286,15 +286,17 @@ A operand is read at ``abase + i*a_rstride + t*a_tstride`` and the B operand at
      - the A operand of term 0 is the constant 1.0 (mantissa 65536, exponent
        0); terms 1 and up read A at ``abase + i*a_rstride + t*a_tstride``
 
-Addresses wrap within the source (32 registers, 256 bank words, 16 buffer words
-per pair). A REG operand carries its register exponent. MTX, LGT and SCR are the
-lane's own banks at absolute addresses. LGTI adds ``28 * light`` to the address,
-where ``light`` is the current light of the light loop. CURMV reads the current
-modelview level (matrix bank word ``51 + 17L`` for ``L <= 10``, scratch bank word
-``17(L-11)`` above), and CURP the current projection level (matrix bank word
-``17P``). IVB reads the draining input buffer at word ``16 * pair + offset``
-and takes the lane's half. A destination of NEWTON writes the Newton result to
-register ``dbase + i``. A bank destination LGTI adds ``28 * light``.
+Bank and buffer addresses wrap within the source (256 bank words, 16 buffer
+words per pair). A program may use only the 24 registers r0 to r23, and the
+assembler refuses any other register. A REG operand carries its register
+exponent. MTX, LGT and SCR are the lane's own banks at absolute addresses.
+LGTI adds ``28 * light`` to the address, where ``light`` is the current light of
+the light loop. CURMV reads the current modelview level (matrix bank word
+``51 + 17L`` for ``L <= 10``, scratch bank word ``17(L-11)`` above), and CURP
+the current projection level (matrix bank word ``17P``). IVB reads the
+draining input buffer at word ``16 * pair + offset`` and takes the lane's
+half. A destination of NEWTON writes the Newton result to register
+``dbase + i``. A bank destination LGTI adds ``28 * light``.
 
 With ``cross`` set the instruction has three results of two terms, and element
 ``k`` of a 3-vector operand lies at ``base + k * tstride``. Result ``i`` is

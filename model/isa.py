@@ -56,6 +56,9 @@ ROM_BASE = 64
 PROGRAM_WORDS = 256
 RETURN_DEPTH = 4
 
+# register words that a program may use in each lane, r0 to r(REGISTERS - 1)
+REGISTERS = 24
+
 # entry table fields in word 0, lowest bits first
 PROGRAMS = ("unlit", "lit", "derived", "prepare")
 ENTRY_FIELDS = {name: (8 * k + 7, 8 * k) for k, name in enumerate(PROGRAMS)}

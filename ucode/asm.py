@@ -22,6 +22,7 @@ from model.isa import (  # noqa: E402
     OP_VMAC,
     PROGRAM_WORDS,
     PROGRAMS,
+    REGISTERS,
     ROM_BASE,
     SRC_A,
     SRC_B,
@@ -111,7 +112,33 @@ def _check_range(value, low, high, what):
         raise AsmError("%s %d out of range %d..%d" % (what, value, low, high))
 
 
-def parse_vmac(text, regs, names):
+def _registers_used(f):
+    """Every register that a VMAC reads or writes. Register addresses wrap at
+    32, and with steps of at most 7 an operand that wraps has passed r25 to r31
+    on the way, so checking the wrapped address is enough."""
+    cross = f["cross"]
+    nres, nterm = (3, 2) if cross else (f["nres"] + 1, f["nterm"] + 1)
+    kind_b = SRC_B[f["bsrc"]]
+    used = []
+    for i in range(nres):
+        for t in range(nterm):
+            if SRC_A[f["asrc"]] == "REG" and not (f["aone"] and t == 0):
+                if cross:
+                    used.append(f["abase"] + ((i + 1 + t) % 3) * f["a_tstride"])
+                else:
+                    used.append(f["abase"] + i * f["a_rstride"] + t * f["a_tstride"])
+            if kind_b == "REG" or (kind_b == "ONEREG" and t > 0):
+                if cross:
+                    used.append(f["bbase"] + ((i + 2 - t) % 3) * f["b_tstride"])
+                else:
+                    tb = t - 1 if kind_b == "ONEREG" else t
+                    used.append(f["bbase"] + i * f["b_rstride"] + tb * f["b_tstride"])
+        if DEST[f["dtype"]] in ("REG", "NEWTON") and MODES[f["wbmode"]] != "NSCAN":
+            used.append(f["dbase"] + i)
+    return used
+
+
+def parse_vmac(text, regs, names, registers=REGISTERS):
     """Fields of one 'mac' line, plus the exponent-check description."""
     match = re.fullmatch(r"mac\s+(\d)x(\d)\s+(.+?)=(.+?)\*(.+)", text)
     if not match:
@@ -257,6 +284,9 @@ def parse_vmac(text, regs, names):
         raise AsmError("acc adds into a register in modes SAT, MAX0, CLAMP01 or MASKF only")
     f["wbmode"] = MODES.index(mode)
     f.setdefault("nop", 0)
+    highest = max((number % 32 for number in _registers_used(f)), default=0)
+    if highest >= registers:
+        raise AsmError("r%d is used, and the lanes have r0 to r%d" % (highest, registers - 1))
     return f
 
 
@@ -328,7 +358,7 @@ def check_exponents(sources, entry_points):
                     reg_class[number] = "0"
 
 
-def parse(paths):
+def parse(paths, registers=REGISTERS):
     """Parsed sources in file order, with their section, labels and entries.
     A file that starts with '.rom' goes into the routine ROM."""
     sources = []
@@ -368,7 +398,7 @@ def parse(paths):
                     if len(words) != 3:
                         raise AsmError("expected '.reg name number'")
                     regs[words[1]] = _number(words[2], names, "register")
-                    _check_range(regs[words[1]], 0, 31, "register")
+                    _check_range(regs[words[1]], 0, registers - 1, "register")
                     continue
                 if words[0] == ".set":
                     if len(words) != 3:
@@ -387,7 +417,7 @@ def parse(paths):
                 source = Source(path, number, text, rom)
                 name = words[0].lower()
                 if name == "mac":
-                    source.fields = parse_vmac(text, regs, names)
+                    source.fields = parse_vmac(text, regs, names, registers)
                 elif name.upper() in CTRL_OPS:
                     code = CTRL_OPS.index(name.upper())
                     branch = name.upper() in BRANCHES
@@ -435,13 +465,14 @@ class Assembly:
         return sum(1 for source in self.sources if source.rom)
 
 
-def build(paths=None, rom_paths=None):
+def build(paths=None, rom_paths=None, registers=REGISTERS):
     """Assembles store programs against the routine ROM. The ROM is built from
-    its own files alone, because it is fixed in logic and cannot know the store."""
+    its own files alone, because it is fixed in logic and cannot know the store.
+    A program may use registers r0 to r(registers - 1)."""
     paths = list(STORE_SOURCES if paths is None else paths)
-    sources, labels, entries = parse(paths + ([] if rom_paths is None else list(rom_paths)))
+    sources, labels, entries = parse(paths + ([] if rom_paths is None else list(rom_paths)), registers)
     if not any(source.rom for source in sources) and rom_paths is None:
-        sources, labels, entries = parse(paths + ROM_SOURCES)
+        sources, labels, entries = parse(paths + ROM_SOURCES, registers)
     store = [source for source in sources if not source.rom]
     rom = [source for source in sources if source.rom]
     if len(store) + 1 > STORE_WORDS:
@@ -649,6 +680,8 @@ def main(argv=None):
     parser.add_argument("--list", action="store_true", help="print the store listing")
     parser.add_argument("--list-rom", action="store_true", help="print the ROM listing")
     parser.add_argument("--disassemble", metavar="HEX", help="print the listing of a store hex file")
+    parser.add_argument("--registers", type=int, default=REGISTERS,
+                        help="registers a program may use (default %d)" % REGISTERS)
     args = parser.parse_args(argv)
 
     if args.disassemble:
@@ -660,7 +693,7 @@ def main(argv=None):
         return 0
 
     try:
-        assembly = build(args.sources or None)
+        assembly = build(args.sources or None, registers=args.registers)
     except (AsmError, OSError) as error:
         print("asm: error: %s" % error, file=sys.stderr)
         return 1

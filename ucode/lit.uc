@@ -1,17 +1,18 @@
 # Vertex program, lighting on
 
 .reg rw 4
+.reg ndlbr 5
+.reg ndlr 6
+.reg rsqn 7
 .reg n 8
-.reg rsqn 11
-.reg lgh 12
-.reg lgn 13
+.reg lgh 11
+.reg sp 11
+.reg lgn 12
+.reg window 13
+.reg back 15
 .reg ndl 16
-.reg back 17
-.reg front 20
-.reg sp 23
-.reg dpr 24
-.reg ndlr 27
-.reg ndlbr 28
+.reg front 18
+.reg dpr 21
 
 .entry lit
 lit:
@@ -30,10 +31,10 @@ lit_directional:
 lit_next:
     endl lit_more
     bntwo lit_front
-    mac 3x2 fmt 12 = back/1/7 * onereg ndlbr clamp01
+    mac 3x2 fmt 12 = back/1/6 * onereg ndlbr clamp01
     mac 1x1 fmt 15 = lgt 249 * one clamp01
 lit_front:
-    mac 3x2 fmt 8 = front/1/4 * onereg ndlr clamp01
+    mac 3x2 fmt 8 = front/1/3 * onereg ndlr clamp01
     emit
     end
 
@@ -47,6 +48,8 @@ lit_more:
 # First light directional, the throughput path. The order is a schedule in
 # which the position transform fills the LOG2 and EXP2 waits. It is written out
 # here because a CALL into the ROM and its RET cost each pair two issue cycles.
+# The window coordinates go to r13 - r15, since 1/|n| already holds r7 when
+# they are formed.
 lit_first_directional:
     mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1
     mac 3x3 n = mtx 238/1/3^9 * ivb 4/0/1
@@ -57,9 +60,9 @@ lit_first_directional:
     mac 1x1 exp2 rsqn = lgt 251 * lgn neg=0
     mac 1x2 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1
     mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0
-    mac 3x1 r5 = r0/1 * rw
+    mac 3x1 window = r0/1 * rw
     mac 3x1 dpr = lgti 21/1 * one
-    mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+    mac 3x2 fmt 4 = mtx 248/2/1 * onereg window/1
     mac 3x1 front = lgt 246/1 * one
     mac 1x1 flag0 = ndl * one
     mac 1x1 ndlr = ndl * rsqn
@@ -70,7 +73,7 @@ lit_first_directional:
     jmp lit_next
 lit_next_one_sided:
     endl lit_more
-    mac 3x2 fmt 8 = front/1/4 * onereg ndlr clamp01
+    mac 3x2 fmt 8 = front/1/3 * onereg ndlr clamp01
     emit
     end
 

@@ -897,12 +897,14 @@ REGISTERS_IMAGE = CASES / "registers.hex"
 
 
 def registers_image():
-    """The committed store image of the register test, checked against its source."""
-    fresh = asm.build([str(REGISTERS_SOURCE)])
+    """The committed store image of the register test, checked against its source.
+    The test covers all 32 words that the lane RTL still holds, more than the
+    resident programs may use."""
+    fresh = asm.build([str(REGISTERS_SOURCE)], registers=32)
     lines = REGISTERS_IMAGE.read_text().splitlines()
     words = [int(line, 16) for line in lines if line and not line.startswith("//")]
     if words != fresh.store:
-        raise SystemExit("%s is not the image of %s; run python3 ucode/asm.py %s -o %s" % (
+        raise SystemExit("%s is not the image of %s; run python3 ucode/asm.py --registers 32 %s -o %s" % (
             REGISTERS_IMAGE.relative_to(ROOT), REGISTERS_SOURCE.relative_to(ROOT),
             REGISTERS_SOURCE.relative_to(ROOT), REGISTERS_IMAGE.relative_to(ROOT)))
     if fresh.entries["unlit"] % 2:

@@ -6,7 +6,7 @@ import os
 import tempfile
 
 import scenes
-from model.isa import ROM_BASE, decode, encode
+from model.isa import REGISTERS, ROM_BASE, decode, encode
 from ucode import asm
 from ucode.asm import AsmError, assemble, build, disassemble, listing
 
@@ -41,7 +41,7 @@ def expect_error(text, fragment, rom_text=None):
 
 
 def straight_program(count, rom=False):
-    body = "\n".join("    mac 1x1 r%d = one * one" % (k % 32) for k in range(count - 1))
+    body = "\n".join("    mac 1x1 r%d = one * one" % (k % REGISTERS) for k in range(count - 1))
     if rom:
         return ".rom\nroutine:\n%s\n    ret\n" % body
     return ".entry unlit\nunlit:\n%s\n    end\n" % body
@@ -107,6 +107,32 @@ def test_operand_checks():
     expect_error(head + "    mac 3x3 r0 = r0/0/1 * r4/0/1 cross\n", "written 3x2")
     expect_error(head + "    jmp nowhere\n", "no label 'nowhere'")
     expect_error(head + "    mac 1x1 fmt 16 = one * one\n", "last staging slot")
+
+
+def test_register_limit():
+    """Every register a word reads or writes, strides and cross products
+    included, is below REGISTERS."""
+    head = ".entry unlit\nunlit:\n"
+    last = REGISTERS - 1
+    message = "r%d is used, and the lanes have r0 to r%d" % (REGISTERS, last)
+    path = source_file(head + "    mac 1x1 r%d = one * one\n    mac 1x2 fmt 0 = r%d/0/0 * one\n    end\n"
+                       % (last, last))
+    try:
+        assemble([path], [])
+    finally:
+        os.unlink(path)
+    for line in ("mac 1x1 r%d = one * one" % REGISTERS,
+                 "mac 1x1 rcp r%d = one * one" % REGISTERS,
+                 "mac 2x1 r%d = one * one" % last,
+                 "mac 1x1 fmt 0 = r%d * one" % REGISTERS,
+                 "mac 1x2 fmt 0 = r%d/0/1 * one" % last,
+                 "mac 1x3 fmt 0 = ivb 0/0/1 * onereg r%d/0/1" % last,
+                 "mac 1x1 fmt 0 = one * r%d" % REGISTERS,
+                 "mac 3x2 none = r%d/0/1 * r0/0/1 nscan cross" % (REGISTERS - 2),
+                 "mac 3x2 fmt 0 = ivb 0/0/1 * r%d/0/2 cross" % (REGISTERS - 4)):
+        expect_error(head + "    %s\n    end\n" % line, message)
+    expect_error(head + "    mac 3x1 r%d = one * one\n    end\n" % last, "r%d is used" % (last + 2))
+    expect_error(".reg top %d\n" % REGISTERS + head + "    end\n", "register %d out of range" % REGISTERS)
 
 
 def test_register_exponent_check():

@@ -34,23 +34,23 @@ derived_matrices:
     mac 3x2 none = r4/0/1 * r8/0/1 cross nscan
     mac 3x2 none = r8/0/1 * r0/0/1 cross nscan
     mac 3x2 none = r0/0/1 * r4/0/1 cross nscan
-    mac 3x2 r16 = r4/0/1 * r8/0/1 cross nwrite
-    mac 3x2 r19 = r8/0/1 * r0/0/1 cross nwrite
-    mac 3x2 r22 = r0/0/1 * r4/0/1 cross nwrite
+    mac 3x2 r12 = r4/0/1 * r8/0/1 cross nwrite
+    mac 3x2 r15 = r8/0/1 * r0/0/1 cross nwrite
+    mac 3x2 r18 = r0/0/1 * r4/0/1 cross nwrite
 
 # 1 / det, with the modelview exponent
-    mac 1x3 rcp r25 = curmv 0/0/1^16 * r16/0/1
+    mac 1x3 rcp r21 = curmv 0/0/1^16 * r12/0/1
 
 # Cofactors times 1/det stay below 2^62, and twice the square of a normalized
 # mantissa has 62 or 63 bits, so that scan keeps 28 to 31 bits.
     clrs
-    mac 1x2 none = r25/0/0 * r25/0/0 nscan
-    mac 3x1 mtx 238 = r16/1 * r25 nwrite
-    mac 3x1 mtx 241 = r19/1 * r25 nwrite
-    mac 3x1 mtx 244 = r22/1 * r25 nwrite
+    mac 1x2 none = r21/0/0 * r21/0/0 nscan
+    mac 3x1 mtx 238 = r12/1 * r21 nwrite
+    mac 3x1 mtx 241 = r15/1 * r21 nwrite
+    mac 3x1 mtx 244 = r18/1 * r21 nwrite
 
 # The normal is normalized per vertex, so the exponent word is a constant
 # (-14, from 1/1.0) that keeps N x normal near 1 at any modelview scale.
-    mac 1x1 rcp r26 = one * one
-    mac 1x1 mtx 247 = r26 * one expw
+    mac 1x1 rcp r22 = one * one
+    mac 1x1 mtx 247 = r22 * one expw
     ret

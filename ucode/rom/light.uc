@@ -3,21 +3,22 @@
 # and the factors in ndlr (front) and ndlbr (back), added by the next flush or
 # by the final clamp.
 
-.reg rsqn 11
-.reg lgh 12
-.reg lgn 13
-.reg lghh 14
-.reg lk 15
-.reg ndl 16
-.reg back 17
-.reg front 20
-.reg sp 23
-.reg dpr 24
-.reg ndlr 27
-.reg ndlbr 28
+.reg ndlbr 5
+.reg ndlr 6
+.reg rsqn 7
+# A specular power replaces the log2 n.H that only its own EXP2 reads.
+.reg lgh 11
+.reg sp 11
+.reg lgn 12
+.reg lghh 13
+.reg lk 14
+.reg back 15
+.reg front 18
+.reg dpr 21
 
 # directional light: N^T H at 18-20 and N^T L at 14-16 take the normal as it
 # comes from the buffer
+.reg ndl 0
 directional:
     mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1
     mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0
@@ -33,8 +34,8 @@ directional_back:
     mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
     mac 1x1 flag1 = ndl * one
     mac 1x1 ndlbr = ndl * rsqn
-    mac 1x2 exp2 r29 = lgt 240/0/5 * lgh/0/1 neg=1
-    mac 3x1 back = lgti 24/1 * r29 maskf f1 acc
+    mac 1x2 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1
+    mac 3x1 back = lgti 24/1 * sp maskf f1 acc
 directional_done:
     ret
 
@@ -44,12 +45,17 @@ directional_back_first:
     jmp directional_back
 
 # positional light, P / w with w = 1 from light-prepare
-.reg vp 5
-.reg rsqd 4
-.reg u 29
-.reg d 0
+.reg u 0
+.reg ambient 0
+.reg rsqd 2
+.reg vp 3
 .reg nu 3
-.reg kl 1
+.reg ndlb 3
+.reg kl 4
+.reg hn 5
+.reg d 6
+.reg ndl 6
+.reg n 8
 positional:
     mac 3x1 vp = lgti 9/1 * one
     mac 3x4 vp = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
@@ -59,42 +65,42 @@ positional:
     mac 1x3 d = vp/0/1 * u/0/1
 
 # log2 of k0 + (k1 + k2 d) d
-    mac 1x1 r1 = lgti 18 * one
-    mac 1x2 r2 = lgti 19/0/1 * onereg d
-    mac 1x2 log2 r14 = r1/0/1 * onereg d
+    mac 1x1 r3 = lgti 18 * one
+    mac 1x2 r4 = lgti 19/0/1 * onereg d
+    mac 1x2 log2 r13 = r3/0/1 * onereg d
 
 # spot cone and log2 of the spot cosine
     mac 1x4 flag1 = lgti 13/0/1 * onereg u/0/1 max0 neg=0,1,2,3
     mac 1x3 log2 lk = lgti 14/0/1 * u/0/1 neg=0,1,2
-    mac 1x3 nu = r8/0/1 * u/0/1
+    mac 1x3 nu = n/0/1 * u/0/1
 
 # light factor: a log2 for the specular term, linear inside the cone
-    mac 1x2 lk = lgti 16/0/1 * r14/0/1 aone neg=0
+    mac 1x2 lk = lgti 16/0/1 * r13/0/1 aone neg=0
     mac 1x1 exp2 kl = lk * one
     mac 1x1 kl = kl * one maskf f1
 
 # half vector u + (0, 0, 1), left unnormalized
-    mac 1x2 r31 = r30/0/1 * one aone
-    mac 1x3 log2 lgh = u/0/1 * r8/0/1
+    mac 1x2 r2 = r1/0/1 * one aone
+    mac 1x3 log2 lgh = u/0/1 * n/0/1
     mac 1x3 log2 lghh = u/0/1 * u/0/1
-    mac 1x3 r0 = u/0/1 * r8/0/1
+    mac 1x3 hn = u/0/1 * n/0/1
     mac 1x4 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1,2
 
 # diffuse pending, ambient and specular added
     mac 1x1 ndl = nu * kl max0
     mac 1x1 flag0 = ndl * one
-    mac 3x1 r5 = lgt 228/1 * kl
+    mac 3x1 ambient = lgt 228/1 * kl
     mac 1x1 ndlr = ndl * rsqn
-    mac 3x1 front = lgti 0/1 * r5/1 acc
+    mac 3x1 front = lgti 0/1 * ambient/1 acc
     mac 3x1 front = lgti 24/1 * sp maskf acc
     bntwo positional_done
 
-    mac 1x1 log2 lgh = r0 * one neg=0
-    mac 1x4 exp2 r2 = lgt 240/0/5 * lgh/0/1 neg=1,2
-    mac 1x1 ndl = nu * kl max0 neg=0
-    mac 1x1 flag1 = ndl * one
-    mac 1x1 ndlbr = ndl * rsqn
-    mac 3x1 back = lgti 0/1 * r5/1 acc
-    mac 3x1 back = lgti 24/1 * r2 maskf f1 acc
+    mac 1x1 log2 lgh = hn * one neg=0
+    mac 1x4 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1,2
+    mac 1x1 ndlb = nu * kl max0 neg=0
+    mac 1x1 flag1 = ndlb * one
+    mac 1x1 ndlbr = ndlb * rsqn
+    mac 3x1 back = lgti 0/1 * ambient/1 acc
+    mac 3x1 back = lgti 24/1 * sp maskf f1 acc
 positional_done:
     ret

@@ -40,17 +40,17 @@ prepare_directional:
     mac 3x1 r20 = r16/1 * r19
     mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
     mac 1x2 r22 = r22/0/1 * one
-    mac 1x3 rsq r24 = r20/0/1 * r20/0/1
-    mac 3x1 r20 = r20/1 * r24
+    mac 1x3 rsq r19 = r20/0/1 * r20/0/1
+    mac 3x1 r20 = r20/1 * r19
     mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
     endl prepare_light
 
 # C0 and alpha, and the coefficients of the specular exponent
 prepare_done:
     mac 4x1 lgt 246 = r12/1 * one
-    mac 1x2 rcp r25 = r23/0/0 * one
-    mac 1x1 lgt 245 = lgt 240 * r25
-    mac 1x1 lgt 250 = lgt 240 * r25
-    mac 1x1 lgt 251 = r25 * one
+    mac 1x2 rcp r19 = r23/0/0 * one
+    mac 1x1 lgt 245 = lgt 240 * r19
+    mac 1x1 lgt 250 = lgt 240 * r19
+    mac 1x1 lgt 251 = r19 * one
     mac 1x1 lgt 255 = one * one
     ret

@@ -2,11 +2,11 @@
 # Vertex routines: position and the per-vertex lighting values
 
 .reg rw 4
+.reg rsqn 7
 .reg n 8
-.reg rsqn 11
-.reg lgn 13
-.reg back 17
-.reg front 20
+.reg lgn 12
+.reg back 15
+.reg front 18
 
 # clip coordinates to slots 0-3, window coordinates to slots 4-6
 position:
