@@ -1,8 +1,9 @@
 // Newton unit: reciprocal, inverse square root, log2 and exp2 for both lanes.
-// A request is parked in one of its lane's two slots, together with the
-// magnitude and bit length of its operand. The four slots share one front end
-// and one multiplier. A rotating priority gives each slot a turn at both within
-// four cycles, so an operation answers at most 18 cycles after its request.
+// A request is parked in one of its lane's two slots, together with its
+// operand (inverted if negative) and the bit length of its magnitude. The four
+// slots share one front end and one multiplier. A rotating priority gives each
+// slot a turn at both within four cycles, so an operation answers at most 18
+// cycles after its request.
 module tnl_newton (
   input  logic             clk,
   input  logic             rst_n,
@@ -62,13 +63,12 @@ module tnl_newton (
 
   // front end
   logic [1:0]        request_negative;
-  logic [1:0][63:0]  request_magnitude;
+  logic [1:0][63:0]  request_folded;
   logic [1:0][6:0]   request_length;
   logic [1:0][6:0]   request_fixed_shift;
   logic              front_valid;
   logic [1:0]        front_slot;
   logic [31:0]       front_operand;
-  logic [31:0]       front_term;
   logic [6:0]        front_index;
   logic [9:0]        front_exp;
   logic [1:0]        front_special;
@@ -80,13 +80,13 @@ module tnl_newton (
     .req_x            (req_x),
     .req_q            (req_q),
     .req_negative     (request_negative),
-    .req_magnitude    (request_magnitude),
+    .req_folded       (request_folded),
     .req_length       (request_length),
     .req_fixed_shift  (request_fixed_shift),
     .in_valid         (front_grant_valid),
     .in_slot          (front_grant),
     .in_op            (slot_op[front_grant]),
-    .in_magnitude     ({slot_term[front_grant], slot_operand[front_grant]}),
+    .in_folded        ({slot_term[front_grant], slot_operand[front_grant]}),
     .in_negative      (slot_negative[front_grant]),
     .in_length        (slot_length[front_grant]),
     .in_fixed_shift   (slot_fixed_shift[front_grant]),
@@ -94,7 +94,6 @@ module tnl_newton (
     .out_valid        (front_valid),
     .out_slot         (front_slot),
     .out_operand      (front_operand),
-    .out_term         (front_term),
     .out_index        (front_index),
     .out_exp          (front_exp),
     .out_special      (front_special),
@@ -104,15 +103,15 @@ module tnl_newton (
   // issue
   logic [1:0]         issue_op;
   logic [1:0]         issue_pass;
+  logic [31:0]        issue_word;
   logic signed [27:0] issue_operand;
   logic [31:0]        issue_term;
-  logic               issue_last;
 
   assign issue_op = slot_op[grant];
   assign issue_pass = slot_pass[grant];
-  assign issue_operand = slot_operand[grant][27:0];
+  assign issue_word = slot_operand[grant];
+  assign issue_operand = issue_word[27:0];
   assign issue_term = slot_term[grant];
-  assign issue_last = (issue_op == OP_LOG2) ? issue_pass == 2'd1 : issue_pass == 2'd2;
 
   logic [10:0] rcp_seed;
   logic [9:0]  rsq_seed;
@@ -156,20 +155,21 @@ module tnl_newton (
   assign rsq_factor = 16'd24576 + 16'(rsq_rounded >>> 21);
 
   // multiplier operands
+  // The two factors of a split pass lie between 2^13 and 2^15 for every
+  // 28-bit operand, so both halves of b are taken as unsigned in every pass.
   logic signed [27:0] next_a;
   logic [31:0]        next_b;
-  logic               next_split;
   logic [23:0]        next_addend;
 
   always_comb begin
     next_a = issue_operand;
     next_b = issue_term;
-    next_split = 1'b0;
     next_addend = '0;
     case (issue_op)
       OP_RCP, OP_RSQ: begin
         case (issue_pass)
           2'd0: begin
+            next_b = issue_word;
             if (issue_op == OP_RCP) begin
               next_a = -28'(rcp_seed);
             end else begin
@@ -178,7 +178,6 @@ module tnl_newton (
           end
           2'd1: begin
             next_b = {seed, (issue_op == OP_RCP) ? rcp_factor : rsq_factor};
-            next_split = 1'b1;
           end
           default: begin
             next_addend = {8'd0, seed};
@@ -204,23 +203,14 @@ module tnl_newton (
     endcase
   end
 
-  // The halves of b are unsigned in a full product and signed in a split one.
-  // They are extended here, so the multiplier starts straight from registers.
-  logic signed [16:0] next_b_high;
-  logic signed [16:0] next_b_low;
-
-  assign next_b_high = signed'({next_split & next_b[31], next_b[31:16]});
-  assign next_b_low = signed'({next_split & next_b[15], next_b[15:0]});
-
   // issue registers
   logic               mul_valid;
   logic [1:0]         mul_slot;
   logic [1:0]         mul_op;
   logic [1:0]         mul_pass;
-  logic               mul_last;
   logic signed [27:0] mul_a;
-  logic signed [16:0] mul_b_high;
-  logic signed [16:0] mul_b_low;
+  logic [15:0]        mul_b_high;
+  logic [15:0]        mul_b_low;
   logic [23:0]        mul_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,16 +225,15 @@ module tnl_newton (
     mul_slot   <= grant;
     mul_op     <= issue_op;
     mul_pass   <= issue_pass;
-    mul_last   <= issue_last;
     mul_a      <= next_a;
-    mul_b_high <= next_b_high;
-    mul_b_low  <= next_b_low;
+    mul_b_high <= next_b[31:16];
+    mul_b_low  <= next_b[15:0];
     mul_addend <= next_addend;
   end
 
   // multiplier
-  logic signed [44:0] product_high;
-  logic signed [44:0] product_low;
+  logic signed [43:0] product_high;
+  logic signed [43:0] product_low;
 
   tnl_newton_mul u_mul (
     .clk    (clk),
@@ -274,9 +263,10 @@ module tnl_newton (
     product_slot   <= mul_slot;
     product_op     <= mul_op;
     product_pass   <= mul_pass;
-    product_last   <= mul_last;
     product_addend <= mul_addend;
   end
+
+  assign product_last = (product_op == OP_LOG2) ? product_pass == 2'd1 : product_pass == 2'd2;
 
   // Product sum with the pass constant: 1 for a residual, y0 and rounding for a
   // result. The first passes of LOG2 and EXP2 also add in the constant of the
@@ -391,10 +381,8 @@ module tnl_newton (
   logic [7:0]         final_exponent;
   logic [1:0]         final_over;
   logic [1:0]         final_under;
-  logic [1:0]         final_special;
-  logic               final_negate;
   logic               final_power_of_two;
-  logic [4:0]         final_dest;
+  logic               final_negate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -412,11 +400,16 @@ module tnl_newton (
     final_exponent     <= product_exponent[7:0];
     final_over         <= product_over;
     final_under        <= product_under;
-    final_special      <= slot_special[product_slot];
-    final_negate       <= product_op == OP_RCP && slot_negative[product_slot];
     final_power_of_two <= slot_power_of_two[product_slot];
-    final_dest         <= slot_dest[product_slot];
+    final_negate       <= product_op == OP_RCP && slot_negative[product_slot];
   end
+
+  // The slot holds its request until the response cycle, so these are read here.
+  logic [1:0] final_special;
+  logic [4:0] final_dest;
+
+  assign final_special = slot_special[final_slot];
+  assign final_dest = slot_dest[final_slot];
 
   // next grants, from the raw and ready bits as they will be
   logic [3:0] raw_next;
@@ -505,7 +498,7 @@ module tnl_newton (
     end
   end
 
-  // slot contents: the request with its magnitude, then the front end's operands, then pass results
+  // slot contents: the request, then the front end's operand, then pass results
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (req_valid[lane]) begin
@@ -515,8 +508,8 @@ module tnl_newton (
         slot_negative[alloc_slot[lane]]    <= request_negative[lane];
         slot_length[alloc_slot[lane]]      <= request_length[lane];
         slot_fixed_shift[alloc_slot[lane]] <= request_fixed_shift[lane];
-        slot_operand[alloc_slot[lane]]     <= request_magnitude[lane][31:0];
-        slot_term[alloc_slot[lane]]        <= request_magnitude[lane][63:32];
+        slot_operand[alloc_slot[lane]]     <= request_folded[lane][31:0];
+        slot_term[alloc_slot[lane]]        <= request_folded[lane][63:32];
       end
     end
     if (front_valid) begin
@@ -525,7 +518,6 @@ module tnl_newton (
       slot_power_of_two[front_slot] <= front_power_of_two;
       slot_index[front_slot]        <= front_index;
       slot_operand[front_slot]      <= front_operand;
-      slot_term[front_slot]         <= front_term;
     end
     if (product_valid && !product_last && operand_write) begin
       slot_operand[product_slot] <= next_operand;

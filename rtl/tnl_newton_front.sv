@@ -1,7 +1,8 @@
-// Newton unit front end. In the request cycle it works out the magnitude, bit
-// length and window shift of each lane's operand, which are parked with the
-// slot. When the slot gets its turn, N1 cuts the 32-bit window out of the
-// magnitude, and N2 forms the table index, the EXP2 operand and the edge flags.
+// Newton unit front end. In the request cycle it works out the ones'
+// complement, bit length and window shift of each lane's operand, which are
+// parked with the slot. When the slot gets its turn, N1 cuts the 32-bit window
+// out of the operand, and N2 adds the carry that turns it into the window of
+// the magnitude and forms the table index, the EXP2 operand and the edge flags.
 module tnl_newton_front (
   input  logic              clk,
   input  logic              rst_n,
@@ -9,14 +10,14 @@ module tnl_newton_front (
   input  logic [1:0][63:0]  req_x,
   input  logic [1:0][8:0]   req_q,
   output logic [1:0]        req_negative,
-  output logic [1:0][63:0]  req_magnitude,
+  output logic [1:0][63:0]  req_folded,
   output logic [1:0][6:0]   req_length,
   output logic [1:0][6:0]   req_fixed_shift,
 
   input  logic              in_valid,
   input  logic [1:0]        in_slot,
   input  logic [1:0]        in_op,
-  input  logic [63:0]       in_magnitude,
+  input  logic [63:0]       in_folded,
   input  logic              in_negative,
   input  logic [6:0]        in_length,
   input  logic [6:0]        in_fixed_shift,
@@ -25,7 +26,6 @@ module tnl_newton_front (
   output logic              out_valid,
   output logic [1:0]        out_slot,
   output logic [31:0]       out_operand,
-  output logic [31:0]       out_term,
   output logic [6:0]        out_index,
   output logic [9:0]        out_exp,
   output logic [1:0]        out_special,
@@ -56,14 +56,12 @@ module tnl_newton_front (
     logic [6:0]        length_plus_one;
     logic signed [9:0] fixed_shift;
 
-    // magnitude
-    assign req_negative[lane] = req_x[lane][63];
-    assign req_magnitude[lane] = req_negative[lane] ? 64'(-req_x[lane]) : req_x[lane];
-
-    // The bit length is taken from x itself, so that it does not wait for the
-    // negation. For x < 0 it is the length of ~x = |x| - 1, plus one where x is
+    // The slot keeps ~x = |x| - 1 for a negative x, and the window adds the 1
+    // back. The bit length of |x| is the length of ~x, plus one where x is
     // -2^k, which is the case when no 0 in x has a 1 below it.
+    assign req_negative[lane] = req_x[lane][63];
     assign folded = req_x[lane] ^ {64{req_negative[lane]}};
+    assign req_folded[lane] = folded;
     assign minus_power_of_two = req_negative[lane] && (&(req_x[lane][63:1] | ~req_x[lane][62:0]));
 
     // top nonzero byte and its top bit
@@ -124,12 +122,19 @@ module tnl_newton_front (
   end
 
   // N1: window and exponent
+  // For x < 0 the shifted value is {~x, 32 ones} = |x| * 2^32 - 1. Its window
+  // is one short of the window of |x| exactly when every bit shifted out is a
+  // one, so that carry is added in N2.
   logic [6:0]        shift;
+  logic [95:0]       padded;
   logic [31:0]       window;
+  logic              carry;
   logic signed [9:0] exponent;
 
   assign shift = (in_op == OP_EXP2) ? in_fixed_shift : in_length;
-  assign window = 32'({in_magnitude, 32'd0} >> shift);
+  assign padded = {in_folded, {32{in_negative}}};
+  assign window = 32'(padded >> shift);
+  assign carry = in_negative && (&(padded | (~96'd0 << shift)));
   assign exponent = 10'(signed'({3'd0, in_length})) - 10'sd33 + 10'(signed'(in_q));
 
   // stage registers
@@ -137,6 +142,7 @@ module tnl_newton_front (
   logic [1:0]        stage_slot;
   logic [1:0]        stage_op;
   logic [31:0]       stage_window;
+  logic              stage_carry;
   logic signed [9:0] stage_exponent;
   logic              stage_zero;
   logic              stage_negative;
@@ -153,25 +159,32 @@ module tnl_newton_front (
     stage_slot     <= in_slot;
     stage_op       <= in_op;
     stage_window   <= window;
+    stage_carry    <= carry;
     stage_exponent <= exponent;
     stage_zero     <= in_length == 7'd0;
     stage_negative <= in_negative;
   end
 
-  // N2: v with 23 fraction bits for EXP2
+  // N2: window of |x|, or v with 23 fraction bits for EXP2
+  // One incrementer adds the carry and negates a negative EXP2 operand, since
+  // -(w + c) = ~w + (1 - c). This differs from negating the 32-bit window only
+  // where the window overflows, which is an edge operand with a fixed result.
+  logic        flip;
   logic [32:0] fixed;
+  logic [31:0] window_full;
 
-  assign fixed = stage_negative ? 33'(-{1'b0, stage_window}) : {1'b0, stage_window};
+  assign flip = stage_negative && stage_op == OP_EXP2;
+  assign fixed = (flip ? {1'b1, ~stage_window} : {1'b0, stage_window}) + 33'(stage_carry ^ flip);
+  assign window_full = fixed[31:0];
 
   // slot contents
   assign out_valid = stage_valid;
   assign out_slot = stage_slot;
-  assign out_power_of_two = stage_window == 32'h8000_0000;
-  assign out_term = stage_window;
+  assign out_power_of_two = window_full == 32'h8000_0000;
 
   always_comb begin
-    out_operand = 32'd0;
-    out_index = stage_window[30:24];
+    out_operand = window_full;
+    out_index = window_full[30:24];
     out_exp = stage_exponent;
     out_special = SPECIAL_NONE;
     case (stage_op)
@@ -181,14 +194,14 @@ module tnl_newton_front (
         end
       end
       OP_RSQ: begin
-        out_index = {stage_exponent[0], stage_window[30:25]};
+        out_index = {stage_exponent[0], window_full[30:25]};
         if (stage_zero || stage_negative) begin
           out_special = SPECIAL_MAX;
         end
       end
       OP_LOG2: begin
-        out_operand = {5'd0, stage_window[26:0]};
-        out_index = {3'd0, stage_window[30:27]};
+        out_operand = {5'd0, window_full[26:0]};
+        out_index = {3'd0, window_full[30:27]};
         if (stage_zero || stage_negative) begin
           out_special = SPECIAL_MIN;
         end

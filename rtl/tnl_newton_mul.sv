@@ -2,15 +2,15 @@
 module tnl_newton_mul (
   input  logic               clk,
   input  logic signed [27:0] a,
-  input  logic signed [16:0] b_high,
-  input  logic signed [16:0] b_low,
-  output logic signed [44:0] high,
-  output logic signed [44:0] low
+  input  logic        [15:0] b_high,
+  input  logic        [15:0] b_low,
+  output logic signed [43:0] high,
+  output logic signed [43:0] low
 );
 
   always_ff @(posedge clk) begin
-    high <= a * b_high;
-    low <= a * b_low;
+    high <= a * signed'({1'b0, b_high});
+    low <= a * signed'({1'b0, b_low});
   end
 
 endmodule

@@ -48,6 +48,15 @@ def edge_operands():
                 edges.append((op, wrap64(1 << shift), q))
                 edges.append((op, wrap64((1 << shift) + 1), q))
                 edges.append((op, wrap64(-(1 << shift)), q))
+    # negative operands whose low bits are all zero, so that every bit that
+    # the window drops from ~x is a one, and their neighbours
+    for op in (RCP, RSQ, LOG2, EXP2):
+        for length in (1, 2, 7, 16, 31, 32, 33):
+            for shift in range(0, 64 - length, 5):
+                magnitude = ((1 << length) - 1 - (length > 2)) << shift
+                for delta in (0, 1, -1):
+                    edges.append((op, wrap64(-(magnitude + delta)), 0))
+                    edges.append((op, wrap64(-(magnitude + delta)), 40 - shift))
     # exponent saturation boundaries of RCP and RSQ
     for op in (RCP, RSQ):
         for q in range(100, 160):
