@@ -416,7 +416,7 @@ Unit bench
 ----------
 
 ``tests/lane/run.sh`` builds ``tb_lane`` in Verilator for both lanes with 32
-and with 24 registers and runs each build for three seeds (``LANE`` and
+and with 20 registers and runs each build for three seeds (``LANE`` and
 ``REGISTERS`` pick one build). The 12 runs take about two minutes. The bench
 acts as the sequencer, with a scoreboard that reads a register two cycles after
 its release, or one cycle after its Newton response, and answers Newton
@@ -453,8 +453,8 @@ The bench first loads all registers through KEEP and then runs directed cases:
   the sequencer never allows
 
 After that, 200,000 cycles of random results follow, with gaps, block
-exponents and CLRS between them. With 24 registers, about a quarter of the
-random register numbers fall on the missing words.
+exponents and CLRS between them. With 20 registers, about three eighths of
+the random register numbers fall on the missing words.
 
 .. list-table:: Bench results, both lanes
    :header-rows: 1

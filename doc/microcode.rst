@@ -33,9 +33,9 @@ Newton unit.
      - 64
      - 3
    * - Routine ROM
-     - 134
+     - 140
      - 192
-     - 58
+     - 52
 
 Sources and tools
 =================
@@ -141,7 +141,7 @@ Vertex program, lighting off
 
 ``unlit`` calls ``position`` and clamps the vertex colour into slots 8 to 11.
 ``position`` takes 1/w from the unsaturated accumulator of row 3 of P x MV, puts
-the clip coordinates in r0 to r3 and slots 0 to 3, and writes
+the clip coordinates in r7 to r10 and slots 0 to 3, and writes
 ``ox + sx (x / w)`` and its y and z counterparts to slots 4 to 6. The colour
 comes last so that its staging write does not wait for the previous pair's
 hand-over.
@@ -176,12 +176,12 @@ the buffer, without waiting for ``n``.
   clamped into the colour slots.
 
 Each light body leaves its diffuse term pending: the diffuse product of the
-light in r21 to r23 and the factor ``max(0, n.L) k / |n|`` in r6 (front) and
-r5 (back), where ``k`` is 1 for a directional light and the attenuation and
+light in r7 to r9 and the factor ``max(0, n.L) k / |n|`` in r10 (front) and
+r0 (back), where ``k`` is 1 for a directional light and the attenuation and
 spot factor for a positional one. If ENDL finds another light, ``lit_more``
 adds the pending term with ``acc`` before the next body. After the last light,
 the clamp adds it on the way to the staging slots
-(``mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01``). That saves a dependent
+(``mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01``). That saves a dependent
 accumulation at the end of the pair, where nothing else is left to issue.
 
 For a positional light the same forms hold with ``log2 k`` added, where
@@ -191,6 +191,16 @@ contributes ``-(s/2) log2(h.h)``. The ambient term of a positional light is
 attenuated and spotted, so the body adds it, while the ambient terms of
 directional lights are part of C0. The back colour uses ``-n`` and is skipped
 by BNTWO when two-sided lighting is off.
+
+The positional body is the one that needs the most registers, so it parks
+values in the scratch bank (see Registers below). The back colour is not
+touched while the front colour is formed, so with two-sided lighting it is
+written to SCR 89 to 91 before the light vector is normalized and read back
+after the back EXP2 has issued. ``log2 k`` goes to SCR 92 once it is formed
+and comes back for the back EXP2. The ambient product ``k`` times the material
+ambient is formed twice, once for each colour, instead of being held across
+the front colour. Every spill and reload sits in a Newton wait, so in the
+cycle model they cost no cycles.
 
 Derived matrices
 ----------------
@@ -248,44 +258,49 @@ Within ``lit`` the routines pass values in these registers.
    * - Registers
      - Contents
      - Written by
-   * - r0 - r3
-     - clip coordinates (free after ``position``)
-     - ``position``, ``lit_first_directional``
-   * - r4
-     - 1/w
-     - ``position``, ``lit_first_directional``
-   * - r5, r6
-     - pending diffuse factor, back and front
+   * - r0
+     - pending diffuse factor, back
      - every body
-   * - r7
-     - ``1/|n|``
-     - ``lit_begin``, ``lit_first_directional``
-   * - r8 - r10
-     - ``n = N x normal``
-     - ``lit_begin``, ``lit_first_directional``
-   * - r12
-     - ``log2(n.n)``, next to r11 (``log2 n.H``), r13 and r14 for the EXP2
-       terms
-     - ``lit_begin``, ``lit_first_directional``
-   * - r15 - r17
+   * - r1 - r3
      - back colour
      - ``lit_begin``, ``directional_back_first``, bodies
-   * - r18 - r20
+   * - r4 - r6
      - front colour
      - ``lit_begin``, ``lit_first_directional``, bodies
-   * - r21 - r23
+   * - r7 - r9
      - pending diffuse product
      - every body
+   * - r10
+     - pending diffuse factor, front
+     - every body
+   * - r11
+     - ``1/|n|``
+     - ``lit_begin``, ``lit_first_directional``
+   * - r12 - r14
+     - ``n = N x normal``
+     - ``lit_begin``, ``lit_first_directional``
+   * - r16
+     - ``log2(n.n)``, next to r15 (``log2 n.H``), r17 and r18 for the EXP2
+       terms
+     - ``lit_begin``, ``lit_first_directional``
 
 The clamp reads the pending product 3 words above the front colour and 6
-above the back colour, in one operand with a term stride. ``positional`` keeps
-its own values in r0 to r6 and r11 to r14 while the values above leave them
-free.
+above the back colour, in one operand with a term stride. The bodies keep
+their own values in r15 and r17 to r19. ``positional`` also uses r0 and r10
+until it writes its pending factors, and r1 to r3 while the back colour is in
+the scratch bank (or not in use, with one-sided lighting).
+
+``position`` leaves the clip coordinates in r7 to r10, 1/w in r0 and the
+window coordinates in r17 to r19, all free again when it returns, because
+``lit_begin`` calls it with both colours, ``n`` and the pending ``log2(n.n)``
+in place. ``lit_first_directional`` uses r0 to r3 for the clip coordinates and
+r17 for 1/w, and forms the window coordinates in r4 to r6, which become the
+front colour only after the window slots are formatted.
 
 Registers
 =========
 
-Each lane has 24 registers, r0 to r23 (``REGISTERS`` in ``model/isa.py``).
+Each lane has 20 registers, r0 to r19 (``REGISTERS`` in ``model/isa.py``).
 The assembler stops on a word that reads or writes any other register, and it
 counts every term of a strided operand and of a cross product, so a program
 that a host loads into the store is held to the same limit.
@@ -317,14 +332,14 @@ program, and ``--all`` that of each path.
      - ``lit_first_directional`` or ``directional_back``
    * - ``lit``, a positional light, one-sided
      - 19
-     - ``positional``, ``n.h``
+     - ``positional``, front specular EXP2
    * - ``lit``, a positional light, two-sided, with no positional light after it
-     - 22
+     - 19
      - ``positional``, ``n.h``
    * - ``lit``, a positional light, two-sided, with another positional light
        after it
-     - 24
-     - ``positional``, front specular term
+     - 20
+     - ``positional``, back ambient term
    * - ``derived``, other than below
      - 16
      - ``derived_matrices``, P x MV
@@ -333,14 +348,26 @@ program, and ``--all`` that of each path.
      - 18
      - ``prepare_directional``, before the next directional light
 
-The peak of 24 falls on the last VMAC of the front colour of a positional
-light. Every register then holds a value: ``n`` for the next light, ``1/|n|``,
-``log2(n.n)``, the two log2 terms and ``n.h`` that the back specular term still
-needs, ``n.u``, the light factor ``k`` and the three ambient products that the
-back colour adds, both colours, the front specular power, the pending diffuse
-product and the front diffuse factor. No allocation of the present programs
-fits in 23 registers, so fewer registers would take a different positional
-body.
+The peak of 20 falls on the back ambient term of a positional light that has
+another positional light after it. Every register then holds a value: ``n``
+and ``log2(n.n)`` for the next light, ``1/|n|``, both colours, the pending
+diffuse product and both diffuse factors, the back specular power on its way
+from the Newton unit and the three ambient products.
+
+Held in registers throughout, the positional body would need 24. Three
+changes bring it to 20 without a cycle in the cycle model.
+
+* The ambient product is formed again for the back colour (3 registers).
+* With two-sided lighting the back colour is written to SCR 89 to 91 while
+  the front colour is formed (3 registers).
+* ``log2 k`` is written to SCR 92 after its EXP2 has issued and read again
+  for the back EXP2 (1 register).
+
+Only a value with exponent 0 (a SAT-family or LOG2 result) can be spilled
+this way, because a bank operand carries only the block exponent, and both
+spilled values are SAT results. A bank write holds off every bank read for 8
+cycles, so each spill is placed where only register operands follow. The
+scratch words 93 to 100 and 102 to 159 are still free for spills.
 
 Words left in the banks
 =======================
@@ -450,37 +477,37 @@ encoding and labels in the text.
     11  190000000000004e  lit_directional        call directional
     12  1500000000000013  lit_next               endl lit_more
     13  1700000000000010                         bntwo lit_front
-    14  0901f89940418800                         mac 3x2 fmt 12 = r15/1/6 * onereg r5 clamp01
+    14  0900389800418800                         mac 3x2 fmt 12 = r1/1/6 * onereg r0 clamp01
     15  005f20100041e800                         mac 1x1 fmt 15 = lgt 249 * one clamp01
-    16  09024c9980410800  lit_front              mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01
+    16  09008c9a80410800  lit_front              mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
     17  1100000000000000                         emit
     18  1000000000000000                         end
-    19  0802a08180024002  lit_more               mac 3x1 r18 = r21/1 * r6 acc
+    19  0800e08280008002  lit_more               mac 3x1 r4 = r7/1 * r10 acc
     20  1700000000000008                         bntwo lit_light
-    21  0802a0814001e002                         mac 3x1 r15 = r21/1 * r5 acc
+    21  0800e08000002002                         mac 3x1 r1 = r7/1 * r0 acc
     22  1300000000000008                         jmp lit_light
-    23  0262440908216200  lit_first_directional  mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1
-    24  0a3dccc908010000                         mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
-    25  038aa42808208000                         mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+    23  026244090821e200  lit_first_directional  mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
+    24  0a3dccc908018000                         mac 3x3 r12 = mtx 238/1/3^9 * ivb 4/0/1
+    25  038aa42808222000                         mac 1x4 rcp r17 = scr 85/0/1^16 * ivb 0/0/1
     26  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
-    27  0201040208218200                         mac 1x3 log2 r12 = r8/0/1 * r8/0/1
+    27  0201840308220200                         mac 1x3 log2 r16 = r12/0/1 * r12/0/1
     28  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    29  005f60030020e310                         mac 1x1 exp2 r7 = lgt 251 * r12 neg=0
-    30  015e1402c8216320                         mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
-    31  0261c40908020400                         mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-    32  080000810001a000                         mac 3x1 r13 = r0/1 * r4
-    33  0862a0900002a000                         mac 3x1 r21 = lgti 21/1 * one
-    34  093f051b41408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r13/1
-    35  085ec09000024000                         mac 3x1 r18 = lgt 246/1 * one
-    36  0002001000600000                         mac 1x1 flag0 = r16 * one
-    37  00020001c000c000                         mac 1x1 r6 = r16 * r7
-    38  08630082c0025802                         mac 3x1 r18 = lgti 24/1 * r11 maskf acc
+    29  005f600400216310                         mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
+    30  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+    31  0261c40908024400                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0
+    32  0800008440008000                         mac 3x1 r4 = r0/1 * r17
+    33  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
+    34  093f051901408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r4/1
+    35  085ec09000008000                         mac 3x1 r4 = lgt 246/1 * one
+    36  0002401000600000                         mac 1x1 flag0 = r18 * one
+    37  00024002c0014000                         mac 1x1 r10 = r18 * r11
+    38  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
     39  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
     40  170000000000002b                         bntwo lit_next_one_sided
     41  190000000000005d                         call directional_back_first
     42  130000000000000c                         jmp lit_next
     43  1500000000000013  lit_next_one_sided     endl lit_more
-    44  09024c9980410800                         mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01
+    44  09008c9a80410800                         mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
     45  1100000000000000                         emit
     46  1000000000000000                         end
     47  1900000000000040  lit_none               call position
@@ -489,151 +516,155 @@ encoding and labels in the text.
     50  0c5ec09000410800  lit_none_front         mac 4x1 fmt 8 = lgt 246/1 * one clamp01
     51  1100000000000000                         emit
     52  1000000000000000                         end
-    53  1900000000000082  derived                call derived_matrices
+    53  1900000000000088  derived                call derived_matrices
     54  1b00000000000038                         bnlit derived_done
-    55  19000000000000a3                         call prepare_lights
+    55  19000000000000a9                         call prepare_lights
     56  1200000000000000  derived_done           sync
     57  1000000000000000                         end
-    58  19000000000000a3  prepare                call prepare_lights
+    58  19000000000000a9  prepare                call prepare_lights
     59  1200000000000000                         sync
     60  1000000000000000                         end
-
-.. code-block:: text
-
-    64  038aa42808208000  position               mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
-    65  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    66  080000810000a000                         mac 3x1 r5 = r0/1 * r4
-    67  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
-    68  093f051941408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+    64  038aa42808200000  position               mac 1x4 rcp r0 = scr 85/0/1^16 * ivb 0/0/1
+    65  0f2450a80800e000                         mac 4x4 r7 = mtx 34/1/4^16 * ivb 0/0/1
+    66  0800e08000022000                         mac 3x1 r17 = r7/1 * r0
+    67  0c00e09000400000                         mac 4x1 fmt 0 = r7/1 * one
+    68  093f051c41408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r17/1
     69  1a00000000000000                         ret
-    70  0a3dccc908010000  lit_begin              mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
-    71  0201040208218200                         mac 1x3 log2 r12 = r8/0/1 * r8/0/1
-    72  085ec09000024000                         mac 3x1 r18 = lgt 246/1 * one
-    73  085ec0900001e000                         mac 3x1 r15 = lgt 246/1 * one
+    70  0a3dccc908018000  lit_begin              mac 3x3 r12 = mtx 238/1/3^9 * ivb 4/0/1
+    71  0201840308220200                         mac 1x3 log2 r16 = r12/0/1 * r12/0/1
+    72  085ec09000008000                         mac 3x1 r4 = lgt 246/1 * one
+    73  085ec09000002000                         mac 3x1 r1 = lgt 246/1 * one
     74  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
     75  1900000000000040                         call position
-    76  005f60030020e310                         mac 1x1 exp2 r7 = lgt 251 * r12 neg=0
+    76  005f600400216310                         mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
     77  1a00000000000000                         ret
-    78  0262440908216200  directional            mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1
-    79  0261c40908000400                         mac 1x3 r0 = lgti 14/0/1 * ivb 4/0/1 max0
-    80  0862a0900002a000                         mac 3x1 r21 = lgti 21/1 * one
-    81  0000001000600000                         mac 1x1 flag0 = r0 * one
-    82  00000001c000c000                         mac 1x1 r6 = r0 * r7
-    83  015e1402c8216320                         mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
-    84  08630082c0025802                         mac 3x1 r18 = lgti 24/1 * r11 maskf acc
+    78  026244090821e200  directional            mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
+    79  0261c40908024400                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0
+    80  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
+    81  0002401000600000                         mac 1x1 flag0 = r18 * one
+    82  00024002c0014000                         mac 1x1 r10 = r18 * r11
+    83  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+    84  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
     85  170000000000005c                         bntwo directional_done
-    86  0262440908216270  directional_back       mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
-    87  0261c40908000470                         mac 1x3 r0 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
-    88  0000001000600004                         mac 1x1 flag1 = r0 * one
-    89  00000001c000a000                         mac 1x1 r5 = r0 * r7
-    90  015e1402c8216320                         mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
-    91  08630082c001f806                         mac 3x1 r15 = lgti 24/1 * r11 maskf acc f1
+    86  026244090821e270  directional_back       mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
+    87  0261c40908024470                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
+    88  0002401000600004                         mac 1x1 flag1 = r18 * one
+    89  00024002c0000000                         mac 1x1 r0 = r18 * r11
+    90  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+    91  08630083c0003806                         mac 3x1 r1 = lgti 24/1 * r15 maskf acc f1
     92  1a00000000000000  directional_done       ret
-    93  085ec0900001e000  directional_back_first mac 3x1 r15 = lgt 246/1 * one
+    93  085ec09000002000  directional_back_first mac 3x1 r1 = lgt 246/1 * one
     94  1300000000000056                         jmp directional_back
-    95  0861209000006000  positional             mac 3x1 r3 = lgti 9/1 * one
-    96  0ba010a8080060f2                         mac 3x4 r3 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
-    97  0862a0900002a000                         mac 3x1 r21 = lgti 21/1 * one
-    98  02006400c8204100                         mac 1x3 rsq r2 = r3/0/1 * r3/0/1
-    99  0800608080000000                         mac 3x1 r0 = r3/1 * r2
-   100  020064000800c000                         mac 1x3 r6 = r3/0/1 * r0/0/1
-   101  0062401000006000                         mac 1x1 r3 = lgti 18 * one
-   102  0162641980008000                         mac 1x2 r4 = lgti 19/0/1 * onereg r6
-   103  010064198021a200                         mac 1x2 log2 r13 = r3/0/1 * onereg r6
-   104  0361a418086004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r0/0/1 max0 neg=0,1,2,3
-   105  0261c4000821c270                         mac 1x3 log2 r14 = lgti 14/0/1 * r0/0/1 neg=0,1,2
-   106  0201040008006000                         mac 1x3 r3 = r8/0/1 * r0/0/1
-   107  016204034801c011                         mac 1x2 r14 = lgti 16/0/1 * r13/0/1 neg=0 aone
-   108  0001c01000208300                         mac 1x1 exp2 r4 = r14 * one
-   109  0000801000009804                         mac 1x1 r4 = r4 * one maskf f1
-   110  0100241000004001                         mac 1x2 r2 = r1/0/1 * one aone
-   111  0200040208216200                         mac 1x3 log2 r11 = r0/0/1 * r8/0/1
-   112  020004000821a200                         mac 1x3 log2 r13 = r0/0/1 * r0/0/1
-   113  020004020800a000                         mac 1x3 r5 = r0/0/1 * r8/0/1
-   114  035e1402c8216360                         mac 1x4 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1,2
-   115  000060010000c400                         mac 1x1 r6 = r3 * r4 max0
-   116  0000c01000600000                         mac 1x1 flag0 = r6 * one
-   117  085c808100000000                         mac 3x1 r0 = lgt 228/1 * r4
-   118  0000c001c000c000                         mac 1x1 r6 = r6 * r7
-   119  0860008001024002                         mac 3x1 r18 = lgti 0/1 * r0/1 acc
-   120  08630082c0025802                         mac 3x1 r18 = lgti 24/1 * r11 maskf acc
-   121  1700000000000081                         bntwo positional_done
-   122  0000a01000216210                         mac 1x1 log2 r11 = r5 * one neg=0
-   123  035e1402c8216360                         mac 1x4 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1,2
-   124  0000600100006410                         mac 1x1 r3 = r3 * r4 max0 neg=0
-   125  0000601000600004                         mac 1x1 flag1 = r3 * one
-   126  00006001c000a000                         mac 1x1 r5 = r3 * r7
-   127  086000800101e002                         mac 3x1 r15 = lgti 0/1 * r0/1 acc
-   128  08630082c001f806                         mac 3x1 r15 = lgti 24/1 * r11 maskf acc f1
-   129  1a00000000000000  positional_done        ret
-   130  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
-   131  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
-   132  0ca1009000010000                         mac 4x1 r8 = curmv 8/1 * one
-   133  0ca1809000018000                         mac 4x1 r12 = curmv 12/1 * one
-   134  1800000000000000                         clrs
-   135  0fc010a008001000                         mac 4x4 none = curp 0/1/4^16 * r0/0/1 nscan
-   136  0fc010a108001000                         mac 4x4 none = curp 0/1/4^16 * r4/0/1 nscan
-   137  0fc010a208001000                         mac 4x4 none = curp 0/1/4^16 * r8/0/1 nscan
-   138  0fc010a308001000                         mac 4x4 none = curp 0/1/4^16 * r12/0/1 nscan
-   139  0fc010a008845400                         mac 4x4 mtx 34 = curp 0/1/4^16 * r0/0/1 nwrite
-   140  0fc010a10884d400                         mac 4x4 mtx 38 = curp 0/1/4^16 * r4/0/1 nwrite
-   141  0fc010a208855400                         mac 4x4 mtx 42 = curp 0/1/4^16 * r8/0/1 nwrite
-   142  0fc010a30885d400                         mac 4x4 mtx 46 = curp 0/1/4^16 * r12/0/1 nwrite
-   143  03c010a008021400                         mac 1x4 r16 = curp 0/1/4^16 * r0/0/1 nwrite
-   144  00a0002400865c00                         mac 1x1 mtx 50 = curmv 0^16 * r16 expw
-   145  0c24a21000eaa000                         mac 4x1 scr 85 = mtx 37/4 * one
-   146  00a0002400ecbc00                         mac 1x1 scr 101 = curmv 0^16 * r16 expw
-   147  1800000000000000                         clrs
-   148  0900840208001008                         mac 3x2 none = r4/0/1 * r8/0/1 nscan cross
-   149  0901040008001008                         mac 3x2 none = r8/0/1 * r0/0/1 nscan cross
-   150  0900040108001008                         mac 3x2 none = r0/0/1 * r4/0/1 nscan cross
-   151  0900840208019408                         mac 3x2 r12 = r4/0/1 * r8/0/1 nwrite cross
-   152  090104000801f408                         mac 3x2 r15 = r8/0/1 * r0/0/1 nwrite cross
-   153  0900040108025408                         mac 3x2 r18 = r0/0/1 * r4/0/1 nwrite cross
-   154  02a004230822a000                         mac 1x3 rcp r21 = curmv 0/0/1^16 * r12/0/1
-   155  1800000000000000                         clrs
-   156  0102a00540001000                         mac 1x2 none = r21 * r21 nscan
-   157  08018085409dd400                         mac 3x1 mtx 238 = r12/1 * r21 nwrite
-   158  0801e085409e3400                         mac 3x1 mtx 241 = r15/1 * r21 nwrite
-   159  08024085409e9400                         mac 3x1 mtx 244 = r18/1 * r21 nwrite
-   160  000000100022c001                         mac 1x1 rcp r22 = one * one
-   161  0002c010009efc00                         mac 1x1 mtx 247 = r22 * one expw
-   162  1a00000000000000                         ret
-   163  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
-   164  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
-   165  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
-   166  085c009000018000                         mac 3x1 r12 = lgt 224/1 * one
-   167  085e208001018002                         mac 3x1 r12 = lgt 241/1 * r0/1 acc
-   168  0000e0100001e000                         mac 1x1 r15 = r7 * one
-   169  000000100002e001                         mac 1x1 r23 = one * one
-   170  14000000000000bf                         loop prepare_done
-   171  0860608101c2a000  prepare_light          mac 3x1 lgti 21 = lgti 3/1 * r4/1
-   172  0860c08201c30000                         mac 3x1 lgti 24 = lgti 6/1 * r8/1
-   173  16000000000000b5                         bdir prepare_directional
-   174  0061801000220000                         mac 1x1 rcp r16 = lgti 12 * one
-   175  0861208400c12000                         mac 3x1 lgti 9 = lgti 9/1 * r16
-   176  0000001000c18001                         mac 1x1 lgti 12 = one * one
-   177  0161841000600005                         mac 1x2 flag1 = lgti 12/0/1 * one aone
-   178  0062201000c23804                         mac 1x1 lgti 17 = lgti 17 * one maskf f1
-   179  15000000000000ab                         endl prepare_light
-   180  13000000000000bf                         jmp prepare_done
-   181  0860008001018002  prepare_directional    mac 3x1 r12 = lgti 0/1 * r0/1 acc
-   182  0861209000020000                         mac 3x1 r16 = lgti 9/1 * one
-   183  0202040408226100                         mac 1x3 rsq r19 = r16/0/1 * r16/0/1
-   184  08020084c0028000                         mac 3x1 r20 = r16/1 * r19
-   185  0a3dc5c508c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
-   186  0102c4100002c000                         mac 1x2 r22 = r22/0/1 * one
-   187  0202840508226100                         mac 1x3 rsq r19 = r20/0/1 * r20/0/1
-   188  08028084c0028000                         mac 3x1 r20 = r20/1 * r19
-   189  0a3dc5c508c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
-   190  15000000000000ab                         endl prepare_light
-   191  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
-   192  0102e01000226000                         mac 1x2 rcp r19 = r23 * one
-   193  005e0004c0bea000                         mac 1x1 lgt 245 = lgt 240 * r19
-   194  005e0004c0bf4000                         mac 1x1 lgt 250 = lgt 240 * r19
-   195  0002601000bf6000                         mac 1x1 lgt 251 = r19 * one
-   196  0000001000bfe001                         mac 1x1 lgt 255 = one * one
-   197  1a00000000000000                         ret
+    95  0861209000022000  positional             mac 3x1 r17 = lgti 9/1 * one
+    96  0ba010a8080220f2                         mac 3x4 r17 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
+    97  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
+    98  020224044821e100                         mac 1x3 rsq r15 = r17/0/1 * r17/0/1
+    99  1700000000000065                         bntwo positional_direction
+   100  0800209000eb2000                         mac 3x1 scr 89 = r1/1 * one
+   101  08022083c0002000  positional_direction   mac 3x1 r1 = r17/1 * r15
+   102  0202240048014000                         mac 1x3 r10 = r17/0/1 * r1/0/1
+   103  0062401000024000                         mac 1x1 r18 = lgti 18 * one
+   104  0162641a80026000                         mac 1x2 r19 = lgti 19/0/1 * onereg r10
+   105  0102441a80222200                         mac 1x2 log2 r17 = r18/0/1 * onereg r10
+   106  0361a418486004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r1/0/1 max0 neg=0,1,2,3
+   107  0261c40048224270                         mac 1x3 log2 r18 = lgti 14/0/1 * r1/0/1 neg=0,1,2
+   108  0201840048000000                         mac 1x3 r0 = r12/0/1 * r1/0/1
+   109  0162040448024011                         mac 1x2 r18 = lgti 16/0/1 * r17/0/1 neg=0 aone
+   110  0002401000226300                         mac 1x1 exp2 r19 = r18 * one
+   111  0002401000eb8000                         mac 1x1 scr 92 = r18 * one
+   112  0002601000027804                         mac 1x1 r19 = r19 * one maskf f1
+   113  0100441000006001                         mac 1x2 r3 = r2/0/1 * one aone
+   114  020024030821e200                         mac 1x3 log2 r15 = r1/0/1 * r12/0/1
+   115  0200240048222200                         mac 1x3 log2 r17 = r1/0/1 * r1/0/1
+   116  035e1403c821e360                         mac 1x4 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1,2
+   117  00000004c0014400                         mac 1x1 r10 = r0 * r19 max0
+   118  0200240308024000                         mac 1x3 r18 = r1/0/1 * r12/0/1
+   119  0001401000600000                         mac 1x1 flag0 = r10 * one
+   120  085c8084c0002000                         mac 3x1 r1 = lgt 228/1 * r19
+   121  00014002c0014000                         mac 1x1 r10 = r10 * r11
+   122  0860008041008002                         mac 3x1 r4 = lgti 0/1 * r1/1 acc
+   123  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
+   124  1700000000000087                         bntwo positional_done
+   125  000240100021e210                         mac 1x1 log2 r15 = r18 * one neg=0
+   126  008b801000024000                         mac 1x1 r18 = scr 92 * one
+   127  035e1403c821e360                         mac 1x4 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1,2
+   128  00000004c0000410                         mac 1x1 r0 = r0 * r19 max0 neg=0
+   129  085c8084c0022000                         mac 3x1 r17 = lgt 228/1 * r19
+   130  088b209000002000                         mac 3x1 r1 = scr 89/1 * one
+   131  0000001000600004                         mac 1x1 flag1 = r0 * one
+   132  00000002c0000000                         mac 1x1 r0 = r0 * r11
+   133  0860008441002002                         mac 3x1 r1 = lgti 0/1 * r17/1 acc
+   134  08630083c0003806                         mac 3x1 r1 = lgti 24/1 * r15 maskf acc f1
+   135  1a00000000000000  positional_done        ret
+   136  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
+   137  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
+   138  0ca1009000010000                         mac 4x1 r8 = curmv 8/1 * one
+   139  0ca1809000018000                         mac 4x1 r12 = curmv 12/1 * one
+   140  1800000000000000                         clrs
+   141  0fc010a008001000                         mac 4x4 none = curp 0/1/4^16 * r0/0/1 nscan
+   142  0fc010a108001000                         mac 4x4 none = curp 0/1/4^16 * r4/0/1 nscan
+   143  0fc010a208001000                         mac 4x4 none = curp 0/1/4^16 * r8/0/1 nscan
+   144  0fc010a308001000                         mac 4x4 none = curp 0/1/4^16 * r12/0/1 nscan
+   145  0fc010a008845400                         mac 4x4 mtx 34 = curp 0/1/4^16 * r0/0/1 nwrite
+   146  0fc010a10884d400                         mac 4x4 mtx 38 = curp 0/1/4^16 * r4/0/1 nwrite
+   147  0fc010a208855400                         mac 4x4 mtx 42 = curp 0/1/4^16 * r8/0/1 nwrite
+   148  0fc010a30885d400                         mac 4x4 mtx 46 = curp 0/1/4^16 * r12/0/1 nwrite
+   149  03c010a008021400                         mac 1x4 r16 = curp 0/1/4^16 * r0/0/1 nwrite
+   150  00a0002400865c00                         mac 1x1 mtx 50 = curmv 0^16 * r16 expw
+   151  0c24a21000eaa000                         mac 4x1 scr 85 = mtx 37/4 * one
+   152  00a0002400ecbc00                         mac 1x1 scr 101 = curmv 0^16 * r16 expw
+   153  1800000000000000                         clrs
+   154  0900840208001008                         mac 3x2 none = r4/0/1 * r8/0/1 nscan cross
+   155  0901040008001008                         mac 3x2 none = r8/0/1 * r0/0/1 nscan cross
+   156  0900040108001008                         mac 3x2 none = r0/0/1 * r4/0/1 nscan cross
+   157  0900840208019408                         mac 3x2 r12 = r4/0/1 * r8/0/1 nwrite cross
+   158  090104000801f408                         mac 3x2 r15 = r8/0/1 * r0/0/1 nwrite cross
+   159  0900040108011408                         mac 3x2 r8 = r0/0/1 * r4/0/1 nwrite cross
+   160  02a0042308224000                         mac 1x3 rcp r18 = curmv 0/0/1^16 * r12/0/1
+   161  1800000000000000                         clrs
+   162  0102400480001000                         mac 1x2 none = r18 * r18 nscan
+   163  08018084809dd400                         mac 3x1 mtx 238 = r12/1 * r18 nwrite
+   164  0801e084809e3400                         mac 3x1 mtx 241 = r15/1 * r18 nwrite
+   165  08010084809e9400                         mac 3x1 mtx 244 = r8/1 * r18 nwrite
+   166  0000001000226001                         mac 1x1 rcp r19 = one * one
+   167  00026010009efc00                         mac 1x1 mtx 247 = r19 * one expw
+   168  1a00000000000000                         ret
+   169  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
+   170  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
+   171  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
+   172  085c009000018000                         mac 3x1 r12 = lgt 224/1 * one
+   173  085e208001018002                         mac 3x1 r12 = lgt 241/1 * r0/1 acc
+   174  0000e0100001e000                         mac 1x1 r15 = r7 * one
+   175  0000001000026001                         mac 1x1 r19 = one * one
+   176  14000000000000c5                         loop prepare_done
+   177  0860608101c2a000  prepare_light          mac 3x1 lgti 21 = lgti 3/1 * r4/1
+   178  0860c08201c30000                         mac 3x1 lgti 24 = lgti 6/1 * r8/1
+   179  16000000000000bb                         bdir prepare_directional
+   180  0061801000220000                         mac 1x1 rcp r16 = lgti 12 * one
+   181  0861208400c12000                         mac 3x1 lgti 9 = lgti 9/1 * r16
+   182  0000001000c18001                         mac 1x1 lgti 12 = one * one
+   183  0161841000600005                         mac 1x2 flag1 = lgti 12/0/1 * one aone
+   184  0062201000c23804                         mac 1x1 lgti 17 = lgti 17 * one maskf f1
+   185  15000000000000b1                         endl prepare_light
+   186  13000000000000c5                         jmp prepare_done
+   187  0860008001018002  prepare_directional    mac 3x1 r12 = lgti 0/1 * r0/1 acc
+   188  0861209000020000                         mac 3x1 r16 = lgti 9/1 * one
+   189  0202040408216100                         mac 1x3 rsq r11 = r16/0/1 * r16/0/1
+   190  08020082c0020000                         mac 3x1 r16 = r16/1 * r11
+   191  0a3dc5c408c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r16/0/1
+   192  0102441000024000                         mac 1x2 r18 = r18/0/1 * one
+   193  0202040408216100                         mac 1x3 rsq r11 = r16/0/1 * r16/0/1
+   194  08020082c0020000                         mac 3x1 r16 = r16/1 * r11
+   195  0a3dc5c408c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r16/0/1
+   196  15000000000000b1                         endl prepare_light
+   197  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
+   198  0102601000216000                         mac 1x2 rcp r11 = r19 * one
+   199  005e0002c0bea000                         mac 1x1 lgt 245 = lgt 240 * r11
+   200  005e0002c0bf4000                         mac 1x1 lgt 250 = lgt 240 * r11
+   201  0001601000bf6000                         mac 1x1 lgt 251 = r11 * one
+   202  0000001000bfe001                         mac 1x1 lgt 255 = one * one
+   203  1a00000000000000                         ret
+   store: 61 of 64 words, 3 spare; ROM: 140 of 192 words, 52 spare
 
 Accuracy
 ========
@@ -714,24 +745,24 @@ take no issue cycle.
 
 .. code-block:: text
 
-   0-2       23  mac 1x3 log2 r11 = lgti 18/0/1 * ivb 4/0/1
-   3-12      24  mac 3x3 r8 = mtx 238/1/3^9 * ivb 4/0/1
-   13-17     25  mac 1x4 rcp r4 = scr 85/0/1^16 * ivb 0/0/1
+   0-2       23  mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
+   3-12      24  mac 3x3 r12 = mtx 238/1/3^9 * ivb 4/0/1
+   13-17     25  mac 1x4 rcp r17 = scr 85/0/1^16 * ivb 0/0/1
    18        26  mac 1x1 fmt 11 = lgt 249 * one clamp01
-   19-21     27  mac 1x3 log2 r12 = r8/0/1 * r8/0/1
+   19-21     27  mac 1x3 log2 r16 = r12/0/1 * r12/0/1
    22-38     28  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-   39        29  mac 1x1 exp2 r7 = lgt 251 * r12 neg=0
-   40-41     30  mac 1x2 exp2 r11 = lgt 240/0/5 * r11/0/1 neg=1
-   42-44     31  mac 1x3 r16 = lgti 14/0/1 * ivb 4/0/1 max0
-   45-47     32  mac 3x1 r13 = r0/1 * r4
-   48-50     33  mac 3x1 r21 = lgti 21/1 * one
-   51-56     34  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r13/1
-   57-59     35  mac 3x1 r18 = lgt 246/1 * one
-   60        36  mac 1x1 flag0 = r16 * one
-   62        37  mac 1x1 r6 = r16 * r7
-   63-65     38  mac 3x1 r18 = lgti 24/1 * r11 maskf acc
+   39        29  mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
+   40-41     30  mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+   42-44     31  mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0
+   45-47     32  mac 3x1 r4 = r0/1 * r17
+   48-50     33  mac 3x1 r7 = lgti 21/1 * one
+   51-56     34  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r4/1
+   57-59     35  mac 3x1 r4 = lgt 246/1 * one
+   60        36  mac 1x1 flag0 = r18 * one
+   62        37  mac 1x1 r10 = r18 * r11
+   63-65     38  mac 3x1 r4 = lgti 24/1 * r15 maskf acc
    66-69     39  mac 4x1 fmt 0 = r0/1 * one
-   70-75     44  mac 3x2 fmt 8 = r18/1/3 * onereg r6 clamp01
+   70-75     44  mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
    76        45  emit
 
 The pair takes 78 cycles (39 per vertex), against the goal of 80. A shininess

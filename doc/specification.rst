@@ -27,7 +27,7 @@ both lanes.
 
 The sequencer runs micro-instructions from the 64-word microcode store and
 drives both lanes in lockstep. Each lane is a pipelined 32 x 32 multiplier, a
-64-bit saturating accumulator, a 24-entry register file and a write-back stage.
+64-bit saturating accumulator, a 20-entry register file and a write-back stage.
 The Newton unit computes reciprocal, inverse square root, log2 and exp2 for both
 lanes. The lanes write each finished output value through the output formatter
 straight into its place in the output buffer, and the formatter writes each
@@ -287,7 +287,7 @@ A operand is read at ``abase + i*a_rstride + t*a_tstride`` and the B operand at
        0); terms 1 and up read A at ``abase + i*a_rstride + t*a_tstride``
 
 Bank and buffer addresses wrap within the source (256 bank words, 16 buffer
-words per pair). A program may use only the 24 registers r0 to r23, and the
+words per pair). A program may use only the 20 registers r0 to r19, and the
 assembler refuses any other register. A REG operand carries its register
 exponent. MTX, LGT and SCR are the lane's own banks at absolute addresses.
 LGTI adds ``28 * light`` to the address, where ``light`` is the current light of

@@ -578,33 +578,58 @@ Register test program
 =====================
 
 The host may load any program into the store, and the edges run does so with
-``tests/cases/registers.uc``. Its image, ``tests/cases/registers.hex``, is
-written by ``python3 ucode/asm.py tests/cases/registers.uc -o
-tests/cases/registers.hex`` and committed. The generator stops if the image is
-not that of the source, or if the vertex entry is odd.
+``tests/cases/registers.uc``. The program reads and writes all 32 register
+addresses, more than the resident programs may use, so its image is assembled
+with the bound raised and committed::
+
+   python3 ucode/asm.py --registers 32 tests/cases/registers.uc -o tests/cases/registers.hex
+
+The generator stops if the image is not that of the source, or if the vertex
+entry is odd.
 
 The entry table points the unlit and lit entries at word 2 and the derived and
 prepare entries at an END in word 1. The resident image has its unlit program
 at word 1, so a fault that sets bit 0 of the loaded entry table only shows with
 an even entry like this one. The program does the following for each vertex:
 
-#. It writes all 32 registers with distinct positive values formed from the
-   normal and the colour (the values, their squares, sums, differences and
-   products).
-#. It sends two RCP results to r30 and r31 while r0 to r25 hold live values,
-   copies them to exponent 0, and then sends LOG2, RSQ, EXP2 and RCP results
-   to r26 to r29 while r30 and r31 hold theirs.
-#. It passes every register through the multiplier once more, where a wrong
+#. It writes r0 to r13 with the seven values of the normal and colour and
+   their squares, and r20 to r31 with products, sums and differences of them.
+#. It sends two RCP results to r18 and r19 while the words below and above
+   hold values, and reads them back at once. Then it sends LOG2, RSQ, EXP2
+   and RCP results to r14 to r17 while r18 and r19 hold theirs, and a last
+   RCP result to r31.
+#. It passes every address through the multiplier once more, where a wrong
    exponent changes the value.
-#. It writes one group of registers to the staging slots, picked by a 1.0 in
+#. It adds r30 to r23 through port A and r22 times r29 to r22 through port B.
+   The last term sets the exponent of a result, so a word beyond the file that
+   reads with an exponent other than 0 scales r22 or r23.
+#. It writes one group of addresses to the staging slots, picked by a 1.0 in
    one of x, y, z and w (four terms, three of them multiplied by zero).
 
-With lighting off a vertex shows seven registers, so four vertices per lane
-cover r0 to r19 and r24 to r31. The same eight vertices with two-sided
-lighting add the back colour, which carries r20 to r23. The generator checks
-that the model's registers are all different after each batch. The store is
-then loaded with the resident image again and three lit vertices follow, which
-also run the derived-matrix and light-prepare programs from the reloaded store.
+With 20 words, r20 to r31 lie beyond the file. They drop the products, sums,
+differences and the last RCP result, and must read as zero, mantissa and
+exponent. The two added results of the fourth step then land beyond the file
+too, so at 20 words they no longer show a stray exponent on a missing word. With lighting off a vertex shows seven addresses, so four vertices
+per lane cover r0 to r27. The same eight vertices with two-sided lighting add
+the back colour, which carries r28 to r31 for the first group. Every address
+thus appears in the beats, a word of the file with its value and a word
+beyond it as zero.
+
+The generator checks this before it writes the run. It runs the program once
+per group on a model lane of all 32 words, in which every word ends with a
+value of its own, and so traces each staging slot to the address it reports.
+It stops unless every address is reported, with its nonzero value in a lane of
+``REGISTERS`` words, or as zero beyond it. After each batch it also checks
+that the model's registers are all different. The store is then loaded with
+the resident image again and three lit vertices follow, which also run the
+derived-matrix and light-prepare programs from the reloaded store.
+
+No word below r20 depends on a word above r13, so the program serves a file
+of 20 to 32 words as it stands. Another count in that range needs only
+``REGISTERS`` in ``model/isa.py`` and ``LANE_REGISTERS`` in
+``rtl/moraine_tnl.sv``, after which the cases are written again (the image
+stays). Below 20 words the Newton results would partly fall beyond the file,
+so the six Newton destinations (r14 to r19) must move down with it.
 
 Random start state
 ==================
@@ -697,6 +722,10 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - generator stops because the image is not that of its source
    * - the register test with its vertex entry on word 3
      - generator stops because the entry must be even
+   * - the back colour of the register test taken from r20 instead of r28
+     - generator stops because r31 is never reported
+   * - a model lane of 32 register words
+     - generator stops because r28 is reported as 000047f0, not zero
    * - one word of the image changed in a STORE line of ``test=reset_core``
      - store word 5 holds another word than the image
    * - the ENABLE left out of the first recovery in ``test=reset_fabric``
@@ -750,8 +779,13 @@ planted in a copy of the RTL:
      - ``test=reset_both``: 12 cycles after a core reset, 8 to 11 expected
    * - bit 0 of the loaded entry table stuck at 1
      - ``test=edges``: beat 74 mismatch
-   * - exponent of r30 in lane 0 written by every Newton response
-     - ``test=edges``: beat 75 mismatch
+   * - exponent of r19 written by every Newton response
+     - ``test=edges``: beat 83 mismatch
+   * - lanes of 32 register words, as before ``LANE_REGISTERS`` was passed
+     - ``test=edges``: beat 86 mismatch, r22 takes the product with r29
+   * - a word beyond the register file read with exponent -1
+     - ``test=edges``: beat 75 mismatch, r3 to r6 halved by the last term,
+       which reads r24 to r27
    * - matrix bank enabled with a copy read from the scratch banks
      - ``test=stack``: 17 enables of ``u_mtx_bank0``
    * - decoder without the microcode flag

@@ -57,7 +57,7 @@ PROGRAM_WORDS = 256
 RETURN_DEPTH = 4
 
 # register words that a program may use in each lane, r0 to r(REGISTERS - 1)
-REGISTERS = 24
+REGISTERS = 20
 
 # entry table fields in word 0, lowest bits first
 PROGRAMS = ("unlit", "lit", "derived", "prepare")
@@ -192,13 +192,15 @@ class Context:
 
 
 class Lane:
-    """One lane: registers, flags, scan register, current light and banks.
-    Bank words are unsigned 32-bit values, and None marks a word that nothing
-    wrote. Reading such a word or an unwritten register raises ProgramError."""
+    """One lane: a register file of `registers` words, flags, scan register,
+    current light and banks. Bank words are unsigned 32-bit values, and None
+    marks a word that nothing wrote. Reading such a word or an unwritten
+    register raises ProgramError."""
 
     MAX_STEPS = 4096
 
-    def __init__(self, mtx=None, lgt=None, scr=None):
+    def __init__(self, mtx=None, lgt=None, scr=None, registers=REGISTERS):
+        self.registers = registers
         self.mtx = list(mtx) if mtx is not None else [0] * 256
         self.lgt = list(lgt) if lgt is not None else [0] * 256
         self.scr = list(scr) if scr is not None else [0] * 256
@@ -207,8 +209,8 @@ class Lane:
     def reset(self):
         """Control state after a core reset. The banks keep their contents;
         the register file is undefined."""
-        self.mant = [None] * 32
-        self.exp = [None] * 32
+        self.mant = [None] * self.registers
+        self.exp = [None] * self.registers
         self.flags = [False, False]
         self.scan = 0
         self.light = 0
@@ -248,14 +250,21 @@ class Lane:
         bank[address] = value & MASK32
 
     # registers
+    # Addresses are 5 bits wide as in the RTL. A word at or above
+    # self.registers reads as zero, mantissa and exponent, and drops every
+    # write, Newton results included.
     def _reg(self, number):
         number %= 32
+        if number >= self.registers:
+            return 0, 0
         if self.mant[number] is None:
             raise ProgramError("read of undefined register r%d" % number)
         return self.mant[number], self.exp[number]
 
     def _set_reg(self, number, mant, exp):
         number %= 32
+        if number >= self.registers:
+            return
         self.mant[number] = sat(mant, 32)
         self.exp[number] = exp
 

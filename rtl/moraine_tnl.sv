@@ -414,9 +414,14 @@ module moraine_tnl #(
     .busy      (newton_busy)
   );
 
+  // The lanes keep 24 register words. The assembler and the lane model hold
+  // the same count, so all three change together.
+  localparam int LANE_REGISTERS = 20;
+
   // lane 0 and its banks
   tnl_lane #(
-    .LANE (0)
+    .LANE      (0),
+    .REGISTERS (LANE_REGISTERS)
   ) u_lane0 (
     .clk            (clk_lane0),
     .rst_n          (core_rst_sync_n),
@@ -569,7 +574,8 @@ module moraine_tnl #(
     );
 
     tnl_lane #(
-      .LANE (1)
+      .LANE      (1),
+      .REGISTERS (LANE_REGISTERS)
     ) u_lane1 (
       .clk            (clk_lane1),
       .rst_n          (core_rst_sync_n),

@@ -1,18 +1,18 @@
 # Vertex program, lighting on
 
-.reg rw 4
-.reg ndlbr 5
-.reg ndlr 6
-.reg rsqn 7
-.reg n 8
-.reg lgh 11
-.reg sp 11
-.reg lgn 12
-.reg window 13
-.reg back 15
-.reg ndl 16
-.reg front 18
-.reg dpr 21
+.reg ndlbr 0
+.reg back 1
+.reg front 4
+.reg window 4
+.reg dpr 7
+.reg ndlr 10
+.reg rsqn 11
+.reg n 12
+.reg lgh 15
+.reg sp 15
+.reg lgn 16
+.reg rw 17
+.reg ndl 18
 
 .entry lit
 lit:
@@ -48,8 +48,8 @@ lit_more:
 # First light directional, the throughput path. The order is a schedule in
 # which the position transform fills the LOG2 and EXP2 waits. It is written out
 # here because a CALL into the ROM and its RET cost each pair two issue cycles.
-# The window coordinates go to r13 - r15, since 1/|n| already holds r7 when
-# they are formed.
+# The window coordinates borrow the front colour registers, which are written
+# only after the window slots are formatted.
 lit_first_directional:
     mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1
     mac 3x3 n = mtx 238/1/3^9 * ivb 4/0/1

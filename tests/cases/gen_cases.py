@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import engine as eng  # noqa: E402
 from model import gl_reference  # noqa: E402
 from model import schedule  # noqa: E402
-from model.isa import entry_address  # noqa: E402
+from model.isa import REGISTERS, Context, Lane, entry_address  # noqa: E402
 from ucode import asm  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -898,8 +898,8 @@ REGISTERS_IMAGE = CASES / "registers.hex"
 
 def registers_image():
     """The committed store image of the register test, checked against its source.
-    The test covers all 32 words that the lane RTL still holds, more than the
-    resident programs may use."""
+    The test reads all 32 register addresses, so it is assembled with that
+    bound rather than the lanes' REGISTERS."""
     fresh = asm.build([str(REGISTERS_SOURCE)], registers=32)
     lines = REGISTERS_IMAGE.read_text().splitlines()
     words = [int(line, 16) for line in lines if line and not line.startswith("//")]
@@ -912,6 +912,45 @@ def registers_image():
     return words
 
 
+REPORT_SLOTS = (4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
+
+
+def registers_coverage(image):
+    """Runs the test once per group on a lane with all 32 words, where every
+    word ends with a value of its own, so that each staging slot can be traced
+    to the address it reports. Stops unless every address is reported, a word
+    of the REGISTERS-word lane by its nonzero value and a word beyond it by
+    zero."""
+    values = [fixed(value) for value in (1.873, 1.711, 1.592, 1.457, 1.326, 1.209, 1.104)]
+    entry = entry_address(image, "unlit")
+    full = Lane(registers=32)
+    lane = Lane()
+    reported = set()
+    for group in range(4):
+        words = [0] * 16
+        words[group] = fixed(1.0)
+        words[4:7] = values[0:3]
+        words[8:12] = values[3:7]
+        context = Context(ivb=words)
+        staged_full = full.run(image, entry, context)
+        staged = lane.run(image, entry, context)
+        if len(set(full.mant)) != 32 or any(full.exp):
+            raise SystemExit("the register test leaves equal registers or an exponent in a 32-word lane")
+        patterns = [value & MASK32 for value in full.mant]
+        for slot in REPORT_SLOTS:
+            if staged_full[slot] not in patterns:
+                raise SystemExit("the register test reports no register in slot %d of group %d" % (slot, group))
+            address = patterns.index(staged_full[slot])
+            want = lane.mant[address] & MASK32 if address < REGISTERS else 0
+            if staged[slot] != want or (address < REGISTERS and want == 0):
+                raise SystemExit("the register test reports r%d in slot %d of group %d as %08x, not %08x" % (
+                    address, slot, group, staged[slot], want))
+            reported.add(address)
+    missing = sorted(set(range(32)) - reported)
+    if missing:
+        raise SystemExit("the register test never reports %s" % ", ".join("r%d" % k for k in missing))
+
+
 def registers_test(run):
     """Loads the register test over the resident store and runs it with
     lighting off (seven values per vertex) and with two-sided lighting (eleven).
@@ -919,6 +958,7 @@ def registers_test(run):
     in component g. The seven values fall from 1.9 to 1.1, so that every
     register is positive and no colour beat has bit 127 set."""
     image = registers_image()
+    registers_coverage(image)
     run.load_microcode(image)
     rng = run.random
     for lighting in (False, True):
@@ -931,7 +971,7 @@ def registers_test(run):
         run.flush()
         for lane in run.engine.lanes:
             values = list(zip(lane.mant, lane.exp))
-            if len(set(values)) != 32:
+            if len(values) != REGISTERS or len(set(values)) != REGISTERS:
                 raise SystemExit("run %s: the register test leaves equal registers" % run.name)
 
 

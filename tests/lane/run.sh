@@ -1,12 +1,12 @@
 #!/bin/sh
 # Builds the lane bench in Verilator and runs it for three seeds, for both
-# lanes with 32 and 24 registers. LANE and REGISTERS pick one of them, BUILD
+# lanes with 32 and 20 registers. LANE and REGISTERS pick one of them, BUILD
 # the output folder.
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 lanes=${LANE:-0 1}
-counts=${REGISTERS:-32 24}
+counts=${REGISTERS:-32 20}
 
 for lane in $lanes; do
   for registers in $counts; do

@@ -15,7 +15,7 @@ ROM_FILE = os.path.join(scenes.ROOT, "rtl", "tnl_sequencer_rom.sv")
 
 # resident set, as listed in doc/microcode.rst
 STORE_USED = 61
-ROM_USED = 134
+ROM_USED = 140
 
 
 def source_file(text):

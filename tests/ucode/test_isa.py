@@ -1,15 +1,17 @@
-"""Lane model: program space, CALL, RET, BNLIT and the stack-level exponent rule."""
+"""Lane model: program space, CALL, RET, BNLIT, the stack-level exponent rule
+and the register file size."""
 
 import os
+import re
 
 import scenes
-from model.isa import Context, Lane, ProgramError, RETURN_DEPTH, entry_address
+from model.isa import REGISTERS, Context, Lane, ProgramError, RETURN_DEPTH, entry_address
 from ucode.asm import build
 
 BUILD = os.path.join(scenes.ROOT, "build", "ucode")
 
 
-def space_of(store, rom=""):
+def space_of(store, rom="", registers=REGISTERS):
     os.makedirs(BUILD, exist_ok=True)
     paths = []
     for name, text in (("isa_store.uc", store), ("isa_rom.uc", rom)):
@@ -18,7 +20,7 @@ def space_of(store, rom=""):
             with open(path, "w") as handle:
                 handle.write(text)
             paths.append(path)
-    return build(paths[:1], paths[1:]).space
+    return build(paths[:1], paths[1:], registers).space
 
 
 def run(space, ctx=None, lane=None):
@@ -110,3 +112,42 @@ def test_entry_table_is_not_run():
         assert "reached word 0" in str(error)
     else:
         raise AssertionError("word 0 ran")
+
+
+def test_registers_beyond_the_file():
+    """A word at or above REGISTERS reads as zero, exponent too, and drops
+    plain, accumulated and Newton writes. A 32-word lane keeps them all."""
+    assert len(Lane().mant) == len(Lane().exp) == REGISTERS
+    if REGISTERS > 30:
+        return
+    high = REGISTERS
+    top = REGISTERS - 1
+    space = space_of(".entry unlit\nunlit:\n"
+                     "    mac 1x1 r%d = one * one\n"
+                     "    mac 1x1 r%d = one * one\n"
+                     "    mac 1x1 rcp r31 = r%d * one\n"
+                     "    mac 1x1 r%d = r%d * one acc\n"
+                     "    mac 1x1 fmt 0 = r%d * one\n"
+                     "    mac 1x1 fmt 1 = one * r%d\n"
+                     "    mac 1x1 fmt 2 = r31 * one\n"
+                     "    mac 1x1 fmt 3 = r%d * one\n"
+                     "    mac 1x1 r%d = r31 * r%d keep\n"
+                     "    mac 1x1 fmt 4 = r%d * one\n"
+                     "    end\n" % (top, high, top, high, top, high, high, top, top, top, top),
+                     registers=32)
+    one = 1 << 16
+    staging, _, lane = run(space)
+    assert staging == {0: 0, 1: 0, 2: 0, 3: one, 4: 0}
+    assert lane.exp[top] == 0
+    staging, _, lane = run(space, lane=Lane(registers=32))
+    assert staging[0] == staging[1] == 2 * one
+    assert staging[2] == one and staging[4] == one
+    assert lane.exp[top] != 0
+
+
+def test_register_count_matches_the_rtl():
+    """The block top hands the lanes as many words as the model holds."""
+    with open(os.path.join(scenes.ROOT, "rtl", "moraine_tnl.sv")) as handle:
+        text = handle.read()
+    assert re.findall(r"localparam int LANE_REGISTERS = (\d+);", text) == [str(REGISTERS)]
+    assert len(re.findall(r"\.REGISTERS\s*\(LANE_REGISTERS\)", text)) == 2

@@ -29,28 +29,29 @@ derived_matrices:
     mac 4x1 scr 85 = mtx 37/4 * one
     mac 1x1 scr 101 = curmv 0^16 * r16 expw
 
-# cofactors, the columns a x b cyclic
+# Cofactors, the columns a x b cyclic. The last goes to r8 - r10, which only
+# the second one reads.
     clrs
     mac 3x2 none = r4/0/1 * r8/0/1 cross nscan
     mac 3x2 none = r8/0/1 * r0/0/1 cross nscan
     mac 3x2 none = r0/0/1 * r4/0/1 cross nscan
     mac 3x2 r12 = r4/0/1 * r8/0/1 cross nwrite
     mac 3x2 r15 = r8/0/1 * r0/0/1 cross nwrite
-    mac 3x2 r18 = r0/0/1 * r4/0/1 cross nwrite
+    mac 3x2 r8 = r0/0/1 * r4/0/1 cross nwrite
 
 # 1 / det, with the modelview exponent
-    mac 1x3 rcp r21 = curmv 0/0/1^16 * r12/0/1
+    mac 1x3 rcp r18 = curmv 0/0/1^16 * r12/0/1
 
 # Cofactors times 1/det stay below 2^62, and twice the square of a normalized
 # mantissa has 62 or 63 bits, so that scan keeps 28 to 31 bits.
     clrs
-    mac 1x2 none = r21/0/0 * r21/0/0 nscan
-    mac 3x1 mtx 238 = r12/1 * r21 nwrite
-    mac 3x1 mtx 241 = r15/1 * r21 nwrite
-    mac 3x1 mtx 244 = r18/1 * r21 nwrite
+    mac 1x2 none = r18/0/0 * r18/0/0 nscan
+    mac 3x1 mtx 238 = r12/1 * r18 nwrite
+    mac 3x1 mtx 241 = r15/1 * r18 nwrite
+    mac 3x1 mtx 244 = r8/1 * r18 nwrite
 
 # The normal is normalized per vertex, so the exponent word is a constant
 # (-14, from 1/1.0) that keeps N x normal near 1 at any modelview scale.
-    mac 1x1 rcp r22 = one * one
-    mac 1x1 mtx 247 = r22 * one expw
+    mac 1x1 rcp r19 = one * one
+    mac 1x1 mtx 247 = r19 * one expw
     ret

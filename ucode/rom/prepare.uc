@@ -13,7 +13,7 @@ prepare_lights:
     mac 3x1 r12 = lgt 224/1 * one
     mac 3x1 r12 = lgt 241/1 * r0/1 acc
     mac 1x1 r15 = r7 * one
-    mac 1x1 r23 = one * one
+    mac 1x1 r19 = one * one
     loop prepare_done
 
 prepare_light:
@@ -36,21 +36,21 @@ prepare_light:
 prepare_directional:
     mac 3x1 r12 = lgti 0/1 * r0/1 acc
     mac 3x1 r16 = lgti 9/1 * one
-    mac 1x3 rsq r19 = r16/0/1 * r16/0/1
-    mac 3x1 r20 = r16/1 * r19
-    mac 3x3 lgti 14 = mtx 238/3/1^9 * r20/0/1
-    mac 1x2 r22 = r22/0/1 * one
-    mac 1x3 rsq r19 = r20/0/1 * r20/0/1
-    mac 3x1 r20 = r20/1 * r19
-    mac 3x3 lgti 18 = mtx 238/3/1^9 * r20/0/1
+    mac 1x3 rsq r11 = r16/0/1 * r16/0/1
+    mac 3x1 r16 = r16/1 * r11
+    mac 3x3 lgti 14 = mtx 238/3/1^9 * r16/0/1
+    mac 1x2 r18 = r18/0/1 * one
+    mac 1x3 rsq r11 = r16/0/1 * r16/0/1
+    mac 3x1 r16 = r16/1 * r11
+    mac 3x3 lgti 18 = mtx 238/3/1^9 * r16/0/1
     endl prepare_light
 
 # C0 and alpha, and the coefficients of the specular exponent
 prepare_done:
     mac 4x1 lgt 246 = r12/1 * one
-    mac 1x2 rcp r19 = r23/0/0 * one
-    mac 1x1 lgt 245 = lgt 240 * r19
-    mac 1x1 lgt 250 = lgt 240 * r19
-    mac 1x1 lgt 251 = r19 * one
+    mac 1x2 rcp r11 = r19/0/0 * one
+    mac 1x1 lgt 245 = lgt 240 * r11
+    mac 1x1 lgt 250 = lgt 240 * r11
+    mac 1x1 lgt 251 = r11 * one
     mac 1x1 lgt 255 = one * one
     ret

@@ -1,20 +1,22 @@
 .rom
 # Vertex routines: position and the per-vertex lighting values
 
-.reg rw 4
-.reg rsqn 7
-.reg n 8
-.reg lgn 12
-.reg back 15
-.reg front 18
+.reg back 1
+.reg front 4
+.reg rsqn 11
+.reg n 12
+.reg lgn 16
 
 # clip coordinates to slots 0-3, window coordinates to slots 4-6
+.reg rw 0
+.reg clip 7
+.reg window 17
 position:
     mac 1x4 rcp rw = scr 85/0/1^16 * ivb 0/0/1
-    mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    mac 3x1 r5 = r0/1 * rw
-    mac 4x1 fmt 0 = r0/1 * one
-    mac 3x2 fmt 4 = mtx 248/2/1 * onereg r5/1
+    mac 4x4 clip = mtx 34/1/4^16 * ivb 0/0/1
+    mac 3x1 window = clip/1 * rw
+    mac 4x1 fmt 0 = clip/1 * one
+    mac 3x2 fmt 4 = mtx 248/2/1 * onereg window/1
     ret
 
 # N x normal, C0 into both colours, front alpha, log2 n.n and 1/|n|, with the
