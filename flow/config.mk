@@ -33,8 +33,8 @@ export NUM_CORES = 8
 
 # floorplan
 # The outline comes from the measured area at 53% utilization (3:2).
-export OUTLINE_WIDTH = 2382
-export OUTLINE_HEIGHT = 1588
+export OUTLINE_WIDTH = 2229
+export OUTLINE_HEIGHT = 1486
 export CORE_MARGIN = 17.5
 export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(OUTLINE_WIDTH) $(CORE_MARGIN) | awk '{print $$1 - $$2}') $(shell echo $(OUTLINE_HEIGHT) $(CORE_MARGIN) | awk '{print $$1 - $$2}')
