@@ -6,7 +6,9 @@ The plan was reviewed before design work by reading concrete cases through it.
 Each row gives the failing case, its severity, the change that answers it and
 the test or run that covers it. Rows R1 to R11 come from the first review of
 the plan and rows P1 to P6 from a second reading of it. Rows D1 and up are
-faults that we found while writing the specification. Bench runs are named by
+faults that we found while writing the specification. Rows A1 to A8 come from
+the review of the area recovery plan for release 1.1 (Specification, Area
+recovery), read against the requirements alone. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -201,3 +203,85 @@ verification plan.
        gate enable.
      - ``test=idle`` followed by traffic, and every run that starts from
        idle.
+   * - A1
+     - serious
+     - A Newton result is parked while W2 writes. Its register is no longer
+       pending, so a later MAC can write the same register, and the older
+       parked value then lands on top of it. An accumulate into a parked
+       register reads the value from before the Newton result.
+     - A W2 write or a newer result for the same word cancels the parked
+       entry, and reads A, B and C all take parked values first.
+     - The lane bench checks every read A, B and C against a model of the
+       1.0 register file and the park against its rules. Planted faults
+       without the read C bypass or without the cancel fail.
+   * - A2
+     - serious
+     - Both lanes write staged words in the same cycles, and the two buffer
+       macros share one address, so half of the words of a vector MAC to the
+       formatter have nowhere to go.
+     - Each macro has its own address and write mask, and lane 1 stores its
+       beats with the halves swapped, so equal slots of the two lanes land in
+       different macros. The read side swaps lane 1's beats back.
+     - Formatter bench (random staging writes from both lanes, one- and
+       two-sided, one lane and two) and every top-level bench run.
+   * - A3
+     - serious
+     - With an emit count of 1, lane 1 still writes its stale half's words,
+       which can land on unread beats when the buffer is nearly full, and the
+       port could read beats of a pair that is still being written.
+     - A pair's first staged word waits until the buffer has room for two
+       whole vertices. The write pointer moves only at the hand-over and only
+       by the beats of the vertices handed over, so lane 1's words of a
+       single vertex fall in free entries, and the port reads only up to the
+       write pointer.
+     - Formatter bench: one-vertex emits, a full buffer with mixed pair
+       sizes repeated 16 times, and a planted reservation one entry short,
+       which fails.
+   * - A4
+     - moderate
+     - The plan cut the register file without showing an allocation, and
+       left undefined what a register above the count does and what happens
+       to a host's own microcode.
+     - A liveness pass over every path of the programs found at most 24
+       values live, at one point of the two-sided positional light body. That
+       body now forms the back ambient product again, and spills the back
+       colour and one log2 term to scratch words, so every program fits r0 to
+       r19 with the same issue cycles. A read above the count gives zero and a write is
+       dropped, in the RTL and in the model. The assembler refuses a higher
+       register, and the Interface document states the count.
+     - ``tests/ucode`` (the assembler's limit test, the cycle model),
+       ``test=edges`` (the register test, including a read above the count),
+       and the lane bench at 20 words.
+   * - A5
+     - moderate
+     - The cell margin is thinner than the items that the plan leaves out:
+       the clip coordinates must stay in flops, the two lanes' same-cycle
+       writes need room, and the copies save 231 flops a lane, not 290.
+     - The estimates were corrected, and the synthesis effort was raised.
+       The figures are those of the synthesized netlist.
+     - Synthesis of the final RTL (``synth/unit_area.rst``), recorded in the
+       run record on the area of release 1.1.
+   * - A6
+     - moderate
+     - One register of each operand brings back fan-outs that failed placed
+       timing on the 1.0 die, and the new outline moves the chip's supply
+       taps.
+     - A trial placement without the copies on a smaller outline met the
+       placement bar. The outline change is stated in the integration notes.
+     - The placement bar of the final layout (flow records) and the
+       integration notes' outline and taps.
+   * - A7
+     - moderate
+     - A drive-1 clock gate with 40 flops behind it needs buffers after the
+       gate and adds skew.
+     - At most 8 flops behind an inferred gate.
+     - The clock-pin slew check of the final layout.
+   * - A8
+     - minor
+     - The cell target reads 47,180 for a 20% cut of 58,974 (47,179.2), the
+       park depth was argued by reference only, and the parked entries need a
+       reset and must keep the lane's clock running.
+     - The target is 47,179 cells. The MAC lane document gives the park
+       argument. The park's valid bits are reset, and ``active`` covers them.
+     - The lane bench's overflow check and a planted fault that leaves the
+       park out of ``active``.
