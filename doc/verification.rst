@@ -600,36 +600,41 @@ an even entry like this one. The program does the following for each vertex:
    RCP result to r31.
 #. It passes every address through the multiplier once more, where a wrong
    exponent changes the value.
-#. It adds r30 to r23 through port A and r22 times r29 to r22 through port B.
+#. It adds r26 to r19 through port A and r18 times r31 to r18 through port B.
    The last term sets the exponent of a result, so a word beyond the file that
-   reads with an exponent other than 0 scales r22 or r23.
+   reads with an exponent other than 0 scales r18 or r19.
 #. It writes one group of addresses to the staging slots, picked by a 1.0 in
    one of x, y, z and w (four terms, three of them multiplied by zero).
 
 With 20 words, r20 to r31 lie beyond the file. They drop the products, sums,
 differences and the last RCP result, and must read as zero, mantissa and
-exponent. The two added results of the fourth step then land beyond the file
-too, so at 20 words they no longer show a stray exponent on a missing word. With lighting off a vertex shows seven addresses, so four vertices
-per lane cover r0 to r27. The same eight vertices with two-sided lighting add
-the back colour, which carries r28 to r31 for the first group. Every address
-thus appears in the beats, a word of the file with its value and a word
-beyond it as zero.
+exponent. At this size r26 and r31 add nothing to r18 and r19, which keep
+their values unless the exponent is wrong. With lighting off a vertex shows
+seven addresses, so four vertices per lane cover r0 to r27. The same eight
+vertices with two-sided lighting add the back colour, which carries r28 to
+r31 for the first group. Every address thus appears in the beats, a word of
+the file with its value and a word beyond it as zero.
 
 The generator checks this before it writes the run. It runs the program once
 per group on a model lane of all 32 words, in which every word ends with a
 value of its own, and so traces each staging slot to the address it reports.
 It stops unless every address is reported, with its nonzero value in a lane of
-``REGISTERS`` words, or as zero beyond it. After each batch it also checks
-that the model's registers are all different. The store is then loaded with
-the resident image again and three lit vertices follow, which also run the
-derived-matrix and light-prepare programs from the reloaded store.
+``REGISTERS`` words, or as zero beyond it. It then runs the program on a
+model lane whose missing words read with exponent -1 through port A only, and
+again through port B only, and stops unless each run changes a word inside
+the file. After each batch it also checks that the model's registers are all
+different. The store is then loaded with the resident image again and three
+lit vertices follow, which also run the derived-matrix and light-prepare
+programs from the reloaded store.
 
-No word below r20 depends on a word above r13, so the program serves a file
-of 20 to 32 words as it stands. Another count in that range needs only
-``REGISTERS`` in ``model/isa.py`` and ``LANE_REGISTERS`` in
-``rtl/moraine_tnl.sv``, after which the cases are written again (the image
-stays). Below 20 words the Newton results would partly fall beyond the file,
-so the six Newton destinations (r14 to r19) must move down with it.
+The program serves a file of 20 to 26 words as it stands. Another count in
+that range needs only ``REGISTERS`` in ``model/isa.py`` and
+``LANE_REGISTERS`` in ``rtl/moraine_tnl.sv``, after which the cases are
+written again (the image stays). From 27 words on, r26 lies inside the file
+and the generator stops, because a stray exponent through port A no longer
+changes a word of the file. The port A check must then read a higher word.
+Below 20 words the Newton results would partly fall beyond the file, so the
+six Newton destinations (r14 to r19) must move down with it.
 
 Random start state
 ==================
@@ -726,6 +731,11 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - generator stops because r31 is never reported
    * - a model lane of 32 register words
      - generator stops because r28 is reported as 000047f0, not zero
+   * - the register test as it was written for 24 words, with its exponent
+       checks in r22 and r23
+     - generator stops because no stray exponent through port A shows
+   * - the port B check reading r19 instead of r31
+     - generator stops because no stray exponent through port B shows
    * - one word of the image changed in a STORE line of ``test=reset_core``
      - store word 5 holds another word than the image
    * - the ENABLE left out of the first recovery in ``test=reset_fabric``
@@ -782,10 +792,14 @@ planted in a copy of the RTL:
    * - exponent of r19 written by every Newton response
      - ``test=edges``: beat 83 mismatch
    * - lanes of 32 register words, as before ``LANE_REGISTERS`` was passed
-     - ``test=edges``: beat 86 mismatch, r22 takes the product with r29
+     - ``test=edges``: beat 83 mismatch, r18 and r19 take the terms read from
+       r31 and r26, and r20 holds a value
    * - a word beyond the register file read with exponent -1
-     - ``test=edges``: beat 75 mismatch, r3 to r6 halved by the last term,
-       which reads r24 to r27
+     - ``test=edges``: beat 74 mismatch, r0 to r2 halved by the last term,
+       which reads r21 to r23
+   * - a word beyond the register file read with exponent -1 through port B
+       only
+     - ``test=edges``: beat 83 mismatch, r18 halved
    * - matrix bank enabled with a copy read from the scratch banks
      - ``test=stack``: 17 enables of ``u_mtx_bank0``
    * - decoder without the microcode flag
@@ -861,7 +875,7 @@ simulator.
      - 64
      -
    * - ``test=edges``
-     - 9,556
+     - 9,738
      - 56
      - 16 of them from the register test
    * - ``test=backpressure``

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import engine as eng  # noqa: E402
 from model import gl_reference  # noqa: E402
 from model import schedule  # noqa: E402
-from model.isa import REGISTERS, Context, Lane, entry_address  # noqa: E402
+from model.isa import REGISTERS, SRC_A, SRC_B, Context, Lane, entry_address  # noqa: E402
 from ucode import asm  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -951,6 +951,49 @@ def registers_coverage(image):
         raise SystemExit("the register test never reports %s" % ", ".join("r%d" % k for k in missing))
 
 
+class StrayExponentLane(Lane):
+    """A lane whose words beyond the file read with exponent -1 through one
+    port, "A" or "B"."""
+
+    def __init__(self, port):
+        super().__init__()
+        self.port = port
+
+    def _stray(self, address, value):
+        return (value[0], -1) if address % 32 >= self.registers else value
+
+    def _operand_a(self, f, address, block_exp, ctx):
+        value = super()._operand_a(f, address, block_exp, ctx)
+        if self.port == "A" and SRC_A[f["asrc"]] == "REG":
+            value = self._stray(address, value)
+        return value
+
+    def _operand_b(self, f, address, ctx):
+        value = super()._operand_b(f, address, ctx)
+        if self.port == "B" and SRC_B[f["bsrc"]] in ("REG", "ONEREG"):
+            value = self._stray(address, value)
+        return value
+
+
+def registers_exponent_checks(image):
+    """Stops unless a stray exponent on the words beyond the file, read
+    through port A or through port B, changes a word inside the file. Every
+    such word is reported by its value, as registers_coverage makes sure."""
+    words = [0] * 16
+    words[0] = fixed(1.0)
+    words[4:12] = [fixed(value) for value in (1.873, 1.711, 1.592, 0, 1.457, 1.326, 1.209, 1.104)]
+    context = Context(ivb=words)
+    entry = entry_address(image, "unlit")
+    lane = Lane()
+    lane.run(image, entry, context)
+    for port in ("A", "B"):
+        stray = StrayExponentLane(port)
+        stray.run(image, entry, context)
+        if stray.mant == lane.mant:
+            raise SystemExit("the register test shows no stray exponent on a word beyond the file "
+                             "through port %s" % port)
+
+
 def registers_test(run):
     """Loads the register test over the resident store and runs it with
     lighting off (seven values per vertex) and with two-sided lighting (eleven).
@@ -959,6 +1002,7 @@ def registers_test(run):
     register is positive and no colour beat has bit 127 set."""
     image = registers_image()
     registers_coverage(image)
+    registers_exponent_checks(image)
     run.load_microcode(image)
     rng = run.random
     for lighting in (False, True):

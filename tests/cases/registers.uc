@@ -9,9 +9,8 @@ none:
 
 # The vertex entry sits on an even word. The normal and colour give seven
 # values, and x, y, z and w select which group of registers a vertex reports.
-# The program writes and reports all 32 addresses. No word below r20 depends
-# on a word above r13, so it serves a register file of 20 to 32 words
-# unchanged, and a word beyond the file shows as zero.
+# The program writes and reports all 32 addresses, and a word beyond the file
+# shows as zero.
 .entry unlit
 .entry lit
 registers:
@@ -55,10 +54,11 @@ registers:
     mac 4x1 r28 = r28/1 * one
 
     # A word beyond the file reads with exponent 0 as well. The last term
-    # sets the exponent of a result, so a stray one read through port A or B
-    # scales r23 or r22.
-    mac 1x2 r23 = r23/0/7 * one
-    mac 1x2 r22 = r22/0/0 * onereg r29
+    # sets the exponent of a result, so a stray one in r26 through port A or
+    # in r31 through port B scales r19 or r18. Both checks act for files of
+    # up to 26 words.
+    mac 1x2 r19 = r19/0/7 * one
+    mac 1x2 r18 = r18/0/0 * onereg r31
 
     # Group g goes to the staging slots: r(7g) to r(7g+6) to the seven slots
     # of a one-sided vertex, and r(28+7g) to r(31+7g), modulo 32, to the back
