@@ -2,18 +2,20 @@
 Moraine-TnL integration notes
 ===============================
 
-``moraine_tnl`` is one flat hard block in IHP SG13G2, 2382 x 1588 um, with
+``moraine_tnl`` is one flat hard block in IHP SG13G2, 2229 x 1486 um, with
 eleven kit SRAMs inside, routed on Metal1 to TopMetal1 and fed from ten
 TopMetal1 supply pins where the chip's TopMetal2 straps drop in. It runs
 ``core_clk`` at 140 MHz (7.142 ns) and ``fabric_clk`` at 100 MHz (10 ns) and
 is signed off at the slow corner (1.08 V, 125 C), with hold at the fast
 corner (1.32 V, -40 C). The ports and packets are in the interface document.
 
-Unless a table says otherwise, the figures here come from ``make signoff`` on
-a clean checkout of 755e1c3, which built the final layout from the sources,
-passed the whole sign-off and ran every own check, the hand-off views and
-the known-risk figures. We call it the final run below, and the Runs
-document records it (Closure).
+The outline, blockages, pins and supply taps below are those of release 1.1,
+from ``make signoff`` on a clean checkout of 2d67f2d, which built the final
+layout from the sources and passed the whole sign-off. The power, IR drop,
+clock, slack and check tables further down still give the figures of release
+1.0's final run (``make signoff`` on a clean checkout of 755e1c3, Runs
+document, Closure), which we call the final run below. They have not yet been
+renewed from the 1.1 run. The README gives the 1.1 sign-off figures.
 
 Outline and blockages
 =====================
@@ -24,11 +26,11 @@ Outline and blockages
    * - Item
      - Value
    * - Die
-     - 0, 0 to 2382, 1588 um
+     - 0, 0 to 2229, 1486 um
    * - Core
      - 17.5 um inside the die on every side
    * - Keep-out
-     - 2132, 1338 to 2382, 1588 um (250 um square at the northeast corner)
+     - 1979, 1236 to 2229, 1486 um (250 um square at the northeast corner)
    * - Routing layers
      - Metal1 to TopMetal1
    * - TopMetal2
@@ -45,9 +47,9 @@ chip can place and route there:
    * - Blockage
      - Area (um)
    * - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-     - 2132, 1338 to 2382, 1588
+     - 1979, 1236 to 2229, 1486
    * - placement
-     - 2132, 1338 to 2382, 1588
+     - 1979, 1236 to 2229, 1486
 
 Outside the keep-out every layer up to TopMetal1 is used by the block's own
 wiring and grid, so the abstract obstructs Metal1 to TopMetal1 over the die
@@ -77,11 +79,11 @@ sources), and the chip's TopMetal2 straps must drop onto them with TopVia2:
    :header-rows: 1
 
    * - Rail
-     - Tap centres x (um), all at y = 794.0
+     - Tap centres x (um), all at y = 743.0
    * - ``VDD``
-     - 233.2, 709.6, 1186.0, 1662.4, 2138.8
+     - 217.9, 663.7, 1109.5, 1555.3, 2001.1
    * - ``VSS``
-     - 243.2, 719.6, 1196.0, 1672.4, 2148.8
+     - 227.9, 673.7, 1119.5, 1565.3, 2011.1
 
 The VDD and VSS pin of each pair are 10 um apart centre to centre. The kit's
 rule TM2.bR asks for 5.0 um between TopMetal2 lines where at least one line

@@ -626,19 +626,19 @@ Sizes and margins
      - Figure
      - Source
    * - Standard cells after synthesis
-     - 58,974 (ceiling 62,000 at the top level)
-     - synthesis of the final RTL, sign-off count (final run of 755e1c3)
+     - 46,985 and 722,374 um2 (release 1.0: 58,974 and 929,667 um2)
+     - synthesis of the release 1.1 RTL, sign-off count (run of 2d67f2d)
    * - Lane
-     - about 18,000 cells each, 8,300 of them the register file
+     - about 13,200 cells each, 2,400 of them the register file
      - synthesis
    * - Newton unit
-     - about 11,000 cells
+     - about 10,400 cells
      - synthesis
    * - Macros
      - 720,142 um2
      - kit LEF sizes
    * - Outline at 53%, routed
-     - 2382 x 1588 um
+     - 2229 x 1486 um (release 1.0: 2382 x 1588 um)
      - the Physical design document
    * - SRAM read path
      - 5.13 to 5.29 ns clock to output plus 5% derate, which leaves about
@@ -659,82 +659,92 @@ Sizes and margins
 Planned size by unit
 --------------------
 
-The block was planned at about 31,000 cells and synthesizes to about 59,000
-with two lanes, under the ceiling of 62,000. The table gives the plan's
-estimate for each unit beside its synthesized count, and what makes the unit
-larger where it is. Cells are counted by ``tools/unit_cells.py`` on the
-synthesized netlist of the final RTL (``build/flow/synth/unit_cells.rst``),
-which counts a few cells more than the sign-off's size check. The two lanes
-alone account for 23,300 of the 28,000 cells over the plan.
+The block was planned at about 31,000 cells. Release 1.0 synthesized to
+58,974 and release 1.1, after the area recovery below, to 46,985, under the
+ceiling of 62,000. The table gives the plan's estimate for each unit beside
+its synthesized count in both releases, and what makes the unit larger where
+it is. Cells are counted by ``tools/unit_cells.py`` on the synthesized
+netlist (``build/flow/synth/unit_cells.rst``), which counts a few cells more
+than the sign-off's size check.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
+     - Cells, 1.1
+     - Cells, 1.0
      - Estimate
      - Why it is larger
    * - ``u_fifo``
+     - 931
      - 938
      - 2,000
      - It is smaller. The eight 64-bit entries are registers (512 flops)
        behind their own clock gates, with a 64-bit input register.
    * - ``u_decoder``
+     - 1,930
      - 2,035
      - 1,500
      - A 64-bit data register, the entry table, one address register per
        bank, and the copy engine for stack pushes and staged light records,
        which the plan did not count.
    * - ``u_sequencer``
+     - 3,643
      - 3,837
      - 2,500
      - The routine ROM (words 64 to 255) is logic, not a macro. The fetch
        queue holds three 64-bit words, and the scoreboard keeps 96 pending
        bits (32 for registers, 64 for Newton results).
    * - ``u_lane0``
+     - 13,166
      - 18,102
      - 6,500
-     - The 32-word register file is flops (1,024 mantissa and 256 exponent
-       bits) with two read ports and the accumulate port. Operand A and the
-       write-back register select are held in four copies each (128 flops
-       apiece), because one flop driving 32 loads cost 2.3 ns of buffers. The
-       32 x 32 multiplier keeps 160 bits of partial products. The plan's
-       figure allowed for neither the register file in flops nor the copies.
+     - The register file is flops, 20 words of mantissa and exponent in 1.1
+       (32 in 1.0) with two read ports and the accumulate port. The 32 x 32
+       multiplier keeps 160 bits of partial products. The plan's figure did
+       not allow for the register file in flops.
    * - ``u_lane1``
+     - 13,294
      - 18,206
      - 6,500
      - As lane 0.
    * - ``u_newton``
+     - 10,448
      - 11,026
      - 7,000
      - Four request slots, so that four operations stay in flight, each with
        its own operand, term, exponent and shift registers, the seed tables
        as logic, and the 28 x 32 multiplier with registered half products.
    * - ``u_formatter``
+     - 1,600
      - 3,046
      - 3,500
-     - It is smaller. Staging registers for 15 words per lane (960 flops), a
-       two-entry skid buffer of 128-bit beats and the 128-bit port register.
+     - It is smaller. In 1.1 only the clip coordinates are registers, beside
+       a two-entry skid buffer of 128-bit beats and the 128-bit port
+       register.
    * - top level
+     - 1,985
      - 1,796
      - 1,500
      - The read-capture registers at the eleven SRAMs (512 flops and their
-       read flags), which stand beside the macros rather than in a unit. The
+       read flags), which stand beside the macros rather than in a unit, and
+       in 1.1 the output buffer's address, data and mask selection. The
        plan's line also held the clock gates, which synthesis puts in the
        units instead.
    * - total
+     - 46,997
      - 58,986
      - 31,000
      -
 
 Every unit also carries the clock gates that synthesis infers for its
-register groups, 1,508 of the netlist's 1,522 gates (the other 14 are the
-root and FIFO entry gates of the RTL). The scan flops are not in these counts, since
+register groups (683 of the 697 gates in 1.1; the other 14 are the root and
+FIFO entry gates of the RTL). The scan flops are not in these counts, since
 the flops are swapped for their scan twins during layout, one for one.
-Synthesized with ``LANES = 1`` the block has 38,092 cells (RTL of fd63299),
-nearer the estimate, but the requirements name two lanes and a throughput of
-one vertex every 40 cycles, which one lane cannot reach (about 65 cycles), so
-the block is built with two.
+Synthesized with ``LANES = 1`` the 1.0 block had 38,092 cells (RTL of
+fd63299), but the requirements name two lanes and a throughput of one vertex
+every 40 cycles, which one lane cannot reach (about 65 cycles), so the block
+is built with two.
 
 Area recovery
 -------------

@@ -251,6 +251,38 @@ its bar in every run (WNS 0.000 ns).
      - 28
      - 0 (main deck)
      - `release.rst <release.rst>`_
+   * - trial-1.1a
+     - one register-file write bus (its Newton writes simplified), no operand
+       copies, 8 flops a gate; 2326 x 1551 um
+     - placement, 4 threads
+     - 51,539
+     - -
+     - -0.250 / -
+     - -
+     - -
+     - -
+     - `area_release_1_0.rst <area_release_1_0.rst>`_
+   * - trial-1.1b
+     - 1.1 netlist of 20 register words before the Newton change; first
+       1.1 outline of 2229 x 1486 um
+     - global route
+     - 47,079
+     - 53.0% (flow's figure after global routing)
+     - 0.000 after repair
+     - -
+     - 4
+     - -
+     - Physical design document, Outline
+   * - release-1.1
+     - 2d67f2d, from a clean checkout by ``make signoff`` with ``--record``
+     - GDS, sign-off (PASS), own checks, views
+     - 46,985
+     - 53.3%
+     - -0.238 / -1.1 placed; +0.315 (sign-off)
+     - 0.082
+     - 8
+     - 0 (main deck)
+     - `release_1_1.rst <release_1_1.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

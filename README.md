@@ -11,62 +11,95 @@ SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 
 ![Routed moraine_tnl](doc/layout.png)
 
-Final layout, 2382 x 1588 um, written by `make picture` from `make signoff` on
-a clean checkout of 755e1c3: the lane 0 macro row along the south edge, lane
-1 along the north edge, the input vertex buffers back to back at the west,
-the microcode store and a scratch bank at the centre, `u_obuf_hi` below the
-keep-out at the northeast corner.
+Final layout of release 1.1, 2229 x 1486 um, written by `make picture` from
+`make signoff` on a clean checkout of 2d67f2d: the lane 0 macro row along the
+south edge, lane 1 along the north edge, the input vertex buffers back to back
+at the west, the microcode store and a scratch bank at the centre, `u_obuf_hi`
+below the keep-out at the northeast corner.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout
-of 755e1c3 (empty build folder, 35.5 minutes), which built the final layout
-from the sources and ran the whole sign-off, every own check, the hand-off
-views and the known-risk figures (record in `runs/closure.rst`), and from CI
-on a fresh clone of the same commit (`bash .ci/run`, 15 of 15 steps), unless
-the row says otherwise. Later commits change only documents and records.
+Release 1.1 is the current design. Its figures come from
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of 2d67f2d (empty
+build folder, 34 minutes), which built the final layout from the
+sources and ran the whole sign-off, every own check, the hand-off views and
+the known-risk figures (record in `runs/release_1_1.rst`), and from CI on a
+fresh clone of 5bda69b (`bash .ci/run`, 15 of 15 steps), unless the row says
+otherwise. Commits after 2d67f2d change tests of the edges run, documents
+and records only; the RTL, scripts and constraints are those of the run.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
 | Bench, 12 runs against the bit-exact model, review cases 5 and 6 in the reset runs | all pass | 12 of 12 pass (16 of 16 items) | CI, sign-off `bench` |
 | Throughput, one directional light | at most 40 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 (one equivalent survivor) | CI, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.4% branches | CI, sign-off `coverage` |
-| Cells after synthesis | about 31,000 planned, 62,000 ceiling | 58,974 (by unit in the specification) | sign-off `size` |
-| Placed core_clk WNS, slow corner and its wire capacitance, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.354 ns (TNS -1.9 ns) | CI `make ci-flow` |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 (one survivor, killed by the lane bench) | CI, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | CI, sign-off `coverage` |
+| Cells after synthesis, release 1.1 | at least 20% below 1.0: at most 47,179 | 46,985 (20.3% below 58,974) | sign-off `size`, `runs/area_release_1_1.rst` |
+| Standard-cell area after synthesis, release 1.1 | at least 20% below 1.0: at most 743,700 um2 | 722,374 um2 (22.3% below 929,667) | `synth/unit_area.rst` |
+| Placed core_clk WNS, slow corner and its wire capacitance, scan, gates, 5% OCV, 3% uncertainty | no worse than -0.357 ns | -0.238 ns (TNS -1.1 ns) | CI `make ci-flow` |
 | Placed fabric_clk WNS | no worse than -0.5 ns | 0.000 ns | CI `make ci-flow` |
-| Die area, fixed at RTL freeze | at most 3,782,616 um2 (2382 x 1588 um, 3:2) | 3,782,616 um2 | sign-off `goals` |
-| Utilization, cells and macros over the core less the keep-out, routed | 53% (52 to 54) | 53.8% | `make check-floorplan-final` |
+| Die area | locked: at most 3,782,616 um2; release 1.1: at most 3,312,294 um2 (2229 x 1486 um, 3:2) | 3,312,294 um2 | sign-off `goals` |
+| Utilization, cells and macros over the core less the keep-out, routed | 53% (52 to 54) | 53.3% | `make check-floorplan-final` |
 | Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check, `make check-gds` |
-| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 1,160 to 1,161 (0.1% spread), shifted through on the routed netlist | `make check-scan` |
-| No unknown control output after reset, from unknown flops | none | none in three release orders | `make check-reset` |
-| Flops behind clock gates, with a root gate per unit | at least 92% | 98.3% (8,586 of 8,736) | `make check-gating` |
+| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 866 to 867 (0.1% spread), shifted through on the routed netlist | `make check-scan` |
+| No unknown control output after reset, from unknown flops | none | none | `make check-reset` |
+| Flops behind clock gates, with a root gate per unit | at least 92% | 97.8% (6,531 of 6,681) | `make check-gating` |
 | Equivalence, placed netlist against the RTL | proved | proved | CI `make ci-equiv` |
-| Final netlist against the RTL | proved | passes; 511 of 28,668 points by 20,000 random cycles | sign-off `rtl` |
-| Routed setup and hold, func and shift, slow, typical and fast corners, extracted, 5% OCV | not negative | setup +0.455 ns, hold +0.022 ns (ports +0.219 ns) | sign-off `slack` |
-| Port hold margin for the chip, fast corner | 0.12 ns (physical design document) | repaired by the ECO stage (16 cells) | `make eco` |
-| Power, workload, typical corner | recorded | 47.7 mW | sign-off `power` |
-| Idle standard-cell power and transform-only total power against full load | 15%, 55% | 10.0%, 27.3% (24.5% on cells) | `make check-power` |
+| Final netlist against the RTL | proved | passes; 501 of 22,503 points by 20,000 random cycles | sign-off `rtl` |
+| Routed setup and hold, func and shift, slow, typical and fast corners, extracted, 5% OCV | not negative | setup +0.315 ns, hold +0.082 ns | sign-off `slack` |
+| Port hold margin for the chip, fast corner | 0.12 ns (physical design document) | repaired by the ECO stage (1 cell added, 3 resized) | `make eco` |
+| Power, workload, typical corner | recorded | 41.9 mW | sign-off `power` |
+| Idle standard-cell power and transform-only total power against full load | 15%, 55% | 13.9%, 31.2% (27.8% on cells) | `make check-power` |
 | SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
-| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.40%; 0.537% VDD, 0.436% VSS | sign-off `ir`, `make check-ir` |
-| Clock-tree slew | within the constraints' limit | 187.1 ps worst against 1.0 ns | `make check-clock-slew` |
+| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.31% VDD, 0.30% VSS; 0.408% VDD, 0.413% VSS | sign-off `ir`, `make check-ir` |
+| Clock-tree slew | within the constraints' limit | 183.2 ps worst against 1.0 ns | `make check-clock-slew` |
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
-| DRC, the kit's extra decks | no marker | no marker in any deck (862 rules, 2 hours 43 minutes; latch-up deck 2 hours 35 minutes) on the final layout | `make drc-extra`, `runs/closure.rst` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable), own checks, views and risk figures all pass | `make signoff` on a clean checkout of 755e1c3 |
-| Release | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, record 20 of 20), and the same from `make signoff` | clean checkout of 62a6cc0, `runs/release.rst` |
+| DRC, the kit's extra decks | no marker | not run on the 1.1 layout (about three hours); clean on the 1.0 layout | `make drc-extra` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | `make signoff` on a clean checkout of 2d67f2d |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 Density is left to the chip's fill run, since the block carries no fill.
+
+## Release 1.1
+
+Release 1.1 recovers area without giving up any function. The lanes' register
+files have one write port, with Newton results parked until a cycle without a
+W2 write, and 20 words in place of 32, since the microcode was reallocated into
+r0 to r19 with the same cycle for every micro-operation. The operand copies of
+the lanes are gone, the formatter writes staged words straight into the output
+buffer, the Newton unit lost some registers and logic, and synthesis runs at
+its highest effort with up to 8 flops behind a clock gate. The plan, its
+review (rows A1 to A8 of the design review record) and the steps are in the
+specification (Area recovery) and `runs/area_release_1_0.rst`,
+`runs/area_release_1_1.rst`.
+
+| Figure | Release 1.0 (62a6cc0) | Release 1.1 (2d67f2d) |
+| --- | --- | --- |
+| Cells after synthesis | 58,974 | 46,985 |
+| Standard-cell area after synthesis | 929,667 um2 | 722,374 um2 |
+| Flops, clock gates | 8,736, 1,522 | 6,681, 697 |
+| Die | 2382 x 1588 um, 3,782,616 um2 | 2229 x 1486 um, 3,312,294 um2 |
+| Utilization, routed | 53.8% | 53.3% |
+| Setup, hold (routed, every mode and corner) | +0.455 ns, +0.022 ns | +0.315 ns, +0.082 ns |
+| Power, idle / transform-only / workload (own runs, typical corner) | 5.17 / 13.90 / 50.88 mW | 6.16 / 13.95 / 44.70 mW |
+| Static IR drop at 1.25 times full load, VDD and VSS | 0.537%, 0.436% | 0.408%, 0.413% |
+| Cycles per vertex, one directional light | 39.00 | 39.00 |
+
+What is closed: both area targets, every 1.0 target above, the new outline
+at 53% with the same pin sides and keep-out, and SIGNOFF PASS from a clean
+checkout (SIGNOFF PASS (29 passed, 5 not applicable)). What is open: the kit's extra DRC decks have not run on
+the 1.1 layout, and the items listed under Status. Release 1.0 stays
+buildable: `git checkout 62a6cc0` and `make signoff` rebuild it from its own
+files, with its own outline and configuration.
 
 ## Release 1.0
 
 Release 1.0 is commit 62a6cc0. On a clean checkout of it with an empty build
 folder, `make signoff` gave SIGNOFF PASS (30 passed, record 20 of 20 against
-the committed `runs/signoff.csv`) with every own check, the views and the
-risk figures passing, in 34 minutes, and `signoff run
-signoff/moraine_tnl.toml --release` on the same build passed in 21 minutes
-(`runs/release.rst`). Its final database and DEF equal those of the run of
-755e1c3 byte for byte. Later commits change only documents and records.
+its `runs/signoff.csv`) with every own check, the views and the risk figures
+passing, in 34 minutes, and `signoff run signoff/moraine_tnl.toml --release`
+on the same build passed in 21 minutes (`runs/release.rst`). The kit's extra
+DRC decks were clean on its final layout (`runs/closure.rst`).
 
 `make signoff` builds the final layout and everything below from the
 committed files; none of it is committed except the picture and the report
@@ -94,43 +127,43 @@ test pins and the checks run on the final layout.
 Closed:
 
 - Specification with every unit, the microcode listing, the vertex-pair
-  schedule and the planned size by unit; the interface with every packet,
-  output beat, the microcode load and the host's recovery from a fabric
-  reset; the design review record (R1 to R11, P1 to P6 and our own D1, D2).
+  schedule, the planned size by unit and the area recovery plan; the
+  interface with every packet, output beat, the microcode load, the register
+  count and the host's recovery from a fabric reset; the design review record
+  (R1 to R11, P1 to P6, our own D1, D2, and A1 to A8 from the review of the
+  area plan).
 - Bit-exact model, RTL of every unit at full size with `LANES = 2`, eleven
   SRAMs behind wrappers, root clock gates and synchronizers.
 - The twelve-run bench written from the specification, passing, with review
   cases 5 and 6 in the reset runs, mutants and coverage above their bars.
-- Constraints for `func` and `shift`, the flow to GDS with a timing ECO stage
-  after routing, the placement bar, and CI.
-- The final layout with a whole sign-off run in both modes and every corner
-  (SIGNOFF PASS), recorded in `runs/signoff.csv`; every own check, the
-  hand-off views and the known-risk figures from `make signoff`; the kit's
-  extra DRC decks clean on it in a run of their own.
-- Integration notes for the chip team (`doc/integration.rst`).
+- Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
+  on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
+  checkout, every own check, the views and the known-risk figures.
 
 Open and known weak:
 
-- The placement bar is met by 3 ps (-0.354 ns against -0.357 ns). The worst
-  placed path moves from one placement to the next, and the Newton unit's
-  multiply and the microcode fetch reached -0.42 to -0.87 ns in trial
-  placements (`runs/placement_bar.rst`).
-- The cell count, 58,974, is nearly twice the planned 31,000 (under the
-  62,000 ceiling). The lanes' register files in flops and their register
-  copies make up most of it (specification, planned size by unit). `LANES =
-  3` is not built, and `LANES = 1` cannot reach 40 cycles per vertex.
-- Hold slack is 22 ps at the fast corner, from a formatter staging register
-  into a data pin of `u_obuf_hi`. The ECO stage repairs only paths that
-  miss, and its margin covers the port paths alone.
-- The hold margin on the port paths assumes a chip clock tree within 150 ps
-  of skew and a chip trunk no longer than ours; our own `core_clk` port
-  registers spread over 190 ps at the slow corner.
+- The cell target is met by 194 cells (0.4%). Synthesis at another effort or
+  a small RTL change can undo it.
+- The kit's extra DRC decks have not run on the 1.1 layout; they take about
+  three hours (`make drc-extra`). They were clean on the 1.0 layout.
+- The edges run's expected beats changed for release 1.1, since its register
+  test reads words that the 20-word register file no longer has
+  (`runs/register_test.rst`). Every other expected file is that of 1.0.
+- A host program must now write every output word of the beats that it emits
+  and keep to registers r0 to r19 (interface document). The stock programs
+  do; a 1.0 store image that uses a higher register must be assembled again.
+- The sign-off's mutant run leaves one survivor in the register file's park
+  (bit 1 of a parked address as seen by word 10 of lane 1), which the locked
+  top-level bench does not catch with the stock programs. The lane bench
+  kills that mutant (read B of r10 wrong from cycle 2,467).
+- The Newton unit's new carry logic for negative operands is covered by the
+  unit bench's edge operands; a planted carry fault fails 20 requests.
+- The ECO stage repairs only paths that miss, and its margin covers the port
+  paths alone. The hold margin on the port paths assumes a chip clock tree
+  within 150 ps of skew and a chip trunk no longer than ours.
 - The ECO stage's slow-corner setup reads about 90 ps worse than the
-  sign-off's on the same path; the cause is not confirmed.
-- The mutant `product_exponent[3]` stuck at 1 in the Newton unit survives. It
-  is equivalent, argued in the verification plan, but the check's prover does
-  not settle it.
-- The final netlist's comparison with the RTL rests on random cycles for 511
+  sign-off's on the same path in 1.0; the cause is not confirmed.
+- The final netlist's comparison with the RTL rests on random cycles for 501
   compare points in lane 1's multiplier.
 - The bench's fabric-reset run checks the host's recovery, but nothing in it
   fails if a later RTL change stops the ENABLE behind a held MATRIX from
