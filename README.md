@@ -85,6 +85,9 @@ specification (Area recovery) and `runs/area_release_1_0.rst`,
 | Static IR drop at 1.25 times full load, VDD and VSS | 0.537%, 0.436% | 0.408%, 0.413% |
 | Cycles per vertex, one directional light | 39.00 | 39.00 |
 
+The RTL of release 1.1 is frozen at adef323 (no file in `rtl/` has changed
+since), and its outline at 2229 x 1486 um with it (de7c218).
+
 What is closed: both area targets, every 1.0 target above, the new outline
 at 53% with the same pin sides and keep-out, and SIGNOFF PASS from a clean
 checkout (SIGNOFF PASS (29 passed, 5 not applicable)). What is open: the kit's extra DRC decks have not run on
