@@ -273,9 +273,20 @@ its bar in every run (WNS 0.000 ns).
      - 4
      - -
      - Physical design document, Outline
-   * - release-1.1
+   * - final-1.1
      - 2d67f2d, from a clean checkout by ``make signoff`` with ``--record``
      - GDS, sign-off (PASS), own checks, views
+     - 46,985
+     - 53.3%
+     - -0.238 / -1.1 placed; +0.315 (sign-off)
+     - 0.082
+     - 8
+     - 0 (main deck)
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - release-1.1
+     - 15565cc, from a clean checkout by ``make signoff`` and
+       ``signoff --release``
+     - GDS, sign-off (PASS twice), own checks, views
      - 46,985
      - 53.3%
      - -0.238 / -1.1 placed; +0.315 (sign-off)

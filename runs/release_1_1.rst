@@ -76,3 +76,33 @@ port registers spread 0.100 ns at the slow corner (0.317 ns over all sinks).
 The mutant survivor sits in word 10's write enable from the park of lane 1.
 The lane bench kills that exact mutant (read B of r10 wrong from cycle 2,467
 of seed 1, 50 errors), planted in a copy of the RTL.
+
+Release runs
+============
+
+Release 1.1 is commit 15565cc, which adds this record's first part, the
+README and the renewed ``runs/signoff.csv`` to the design of 2d67f2d. Two runs
+on one clean checkout of 15565cc, with an empty build folder, declare the
+release. ``make signoff`` (without ``--record``, so the record check compared
+the run with the committed ``runs/signoff.csv``) built the layout, ran the
+whole sign-off, every own check, the views and the risk figures, and exited 0
+after 32 minutes 29 seconds::
+
+  PASS  slack        36 of 36 items passed, 210 s
+  PASS  rtl          7 of 7 items passed, 844 s
+  PASS  lvs          12 of 12 items passed, 1152 s
+  PASS  drc          3 of 3 items passed, 1208 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS moraine_tnl: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its final DEF and database equal those of the run of 2d67f2d byte for byte,
+and the known-risk figures are the same to the last digit.
+``signoff run signoff/moraine_tnl.toml --release`` on the same build followed
+and passed in 19 minutes. As a release of over 10,000 cells it leaves out the
+kit's extra DRC decks, which run apart (below)::
+
+  PASS  drc          3 of 3 items passed, 1127 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS moraine_tnl: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -56,6 +56,7 @@ and records only; the RTL, scripts and constraints are those of the run.
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
 | DRC, the kit's extra decks | no marker | not run on the 1.1 layout (about three hours); clean on the 1.0 layout | `make drc-extra` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | `make signoff` on a clean checkout of 2d67f2d |
+| Release 1.1 | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, record 20 of 20), and the same from `make signoff` | clean checkout of 15565cc, `runs/release_1_1.rst` |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 Density is left to the chip's fill run, since the block carries no fill.
@@ -84,6 +85,13 @@ specification (Area recovery) and `runs/area_release_1_0.rst`,
 | Power, idle / transform-only / workload (own runs, typical corner) | 5.17 / 13.90 / 50.88 mW | 6.16 / 13.95 / 44.70 mW |
 | Static IR drop at 1.25 times full load, VDD and VSS | 0.537%, 0.436% | 0.408%, 0.413% |
 | Cycles per vertex, one directional light | 39.00 | 39.00 |
+
+Release 1.1 is commit 15565cc. On a clean checkout of it with an empty build
+folder, `make signoff` gave SIGNOFF PASS (30 passed, record 20 of 20 against
+the committed `runs/signoff.csv`) with every own check, the views and the risk
+figures passing, in 32 minutes, and `signoff run signoff/moraine_tnl.toml
+--release` on the same build passed in 19 minutes (`runs/release_1_1.rst`).
+Its final database and DEF equal those of the run of 2d67f2d byte for byte.
 
 The RTL of release 1.1 is frozen at adef323 (no file in `rtl/` has changed
 since), and its outline at 2229 x 1486 um with it (de7c218).
