@@ -66,8 +66,16 @@ The own checks passed:
      - 16 cells added, 3 resized
 
 Idle power went up by about 1 mW while the workload's went down by 6 mW, so
-the idle share rose from 10.0% to 13.9% of full load, within 15%. We have not
-traced the idle increase to a unit. The known-risk figures (``make
+the idle share rose from 10.0% to 13.9% of full load, within 15%. The rise is
+in the clock tree above the root gates, which is all that toggles in idle. A
+probe with sta on the idle activity of both release runs (power of every
+``clkbuf`` instance, outside the flow) gave 4.76 mW for the clock buffers of
+1.1 against 3.68 mW for 1.0, from fewer toggling buffers (391 against 641)
+but larger ones: 46 ``buf_16`` and 200 ``buf_8`` toggle in 1.1, against 14
+and 75 in 1.0. The clock gates (0.16 mW against 0.26 mW) and the flops (0.74
+mW in both) moved little. The tree builder made the trunk of the 1.1 tree
+deeper and stronger on the smaller die; we have not tuned it, so the margin
+to the idle limit is 1.1 points where 1.0 had 5. The known-risk figures (``make
 risk-figures``): the accumulate loop has +1.183 ns at the slow corner, the
 root-gate enables +3.340 ns, the Newton latency is 13 to 17 cycles, the lane
 bank channels use 67% to 72% of Metal2 with no gcell over, and the core_clk

@@ -155,6 +155,10 @@ Open and known weak:
 
 - The cell target is met by 194 cells (0.4%). Synthesis at another effort or
   a small RTL change can undo it.
+- Idle standard-cell power is 13.9% of full load against the limit of 15%
+  (10.0% in 1.0). The clock tree above the root gates, which the tree
+  builder made stronger on the 1.1 layout, draws about 1.1 mW more in idle
+  (`runs/release_1_1.rst`); the tree has not been tuned.
 - The kit's extra DRC decks have not run on the 1.1 layout; they take about
   three hours (`make drc-extra`). They were clean on the 1.0 layout.
 - The edges run's expected beats changed for release 1.1, since its register
