@@ -9,13 +9,11 @@ TopMetal1 supply pins where the chip's TopMetal2 straps drop in. It runs
 is signed off at the slow corner (1.08 V, 125 C), with hold at the fast
 corner (1.32 V, -40 C). The ports and packets are in the interface document.
 
-The outline, blockages, pins and supply taps below are those of release 1.1,
-from ``make signoff`` on a clean checkout of 2d67f2d, which built the final
-layout from the sources and passed the whole sign-off. The power, IR drop,
-clock, slack and check tables further down still give the figures of release
-1.0's final run (``make signoff`` on a clean checkout of 755e1c3, Runs
-document, Closure), which we call the final run below. They have not yet been
-renewed from the 1.1 run. The README gives the 1.1 sign-off figures.
+The figures here are those of release 1.1, from ``make signoff`` on a clean
+checkout of 2d67f2d, which built the final layout from the sources, passed
+the whole sign-off and ran every own check, the hand-off views and the
+known-risk figures. We call it the 1.1 run below, and the Runs document
+records it (Release 1.1).
 
 Outline and blockages
 =====================
@@ -107,16 +105,16 @@ the pins comes on top.
      - VDD
      - VSS
      - Run
-   * - workload power, 47.7 mW
+   * - workload power, 41.9 mW
      - 1.6%
-     - 0.40%
-     - 0.32%
-     - final run, sign-off ``ir``
-   * - 1.25 times the workload's simulated power, 63.6 mW
+     - 0.31%
+     - 0.30%
+     - 1.1 run, sign-off ``ir``
+   * - 1.25 times the workload's simulated power, 55.9 mW
      - 2%
-     - 0.537%
-     - 0.436%
-     - final run, ``make check-ir``
+     - 0.408%
+     - 0.413%
+     - 1.1 run, ``make check-ir``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
 extraction and activity from netlist simulation without cell delays, so
@@ -131,25 +129,25 @@ glitch power is left out. Shift mode was not measured.
      - SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 47.7
-     - 44.1
-     - 3.6
-     - final run, sign-off ``power``
+     - 41.9
+     - 38.3
+     - 3.7
+     - 1.1 run, sign-off ``power``
    * - workload, lit vertices
-     - 50.9
-     - 47.3
-     - 3.6
-     - final run, ``make check-power``
+     - 44.7
+     - 41.0
+     - 3.7
+     - 1.1 run, ``make check-power``
    * - transform only, lighting off
-     - 13.9
-     - 11.6
-     - 2.3
-     - final run, ``make check-power``
+     - 14.0
+     - 11.4
+     - 2.6
+     - 1.1 run, ``make check-power``
    * - idle, clocks running, no packets
-     - 5.2
-     - 4.7
+     - 6.2
+     - 5.7
      - 0.5
-     - final run, ``make check-power``
+     - 1.1 run, ``make check-power``
 
 Idle power is mostly the clock tree up to the root gates and the SRAM clock
 pins, which have no gate in front of them.
@@ -160,7 +158,7 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the final run's sign-off extraction of each corner
+variation derates, on the 1.1 run's sign-off extraction of each corner
 (``make risk-figures``). Port registers are the first and last registers on
 the paths of ports with a budget (packet, vertex and scan ports). Skew is
 the spread of the arrivals over the set.
@@ -178,36 +176,36 @@ the spread of the arrivals over the set.
    * - ``core_clk``
      - 7.142
      - slow
-     - 3.70 to 3.89 (mean 3.74)
-     - 0.190
-     - 3.53 to 3.89 (mean 3.77)
-     - 0.361
+     - 3.14 to 3.24 (mean 3.20)
+     - 0.100
+     - 3.09 to 3.41 (mean 3.21)
+     - 0.317
    * - ``core_clk``
      - 7.142
      - fast
-     - 1.50 to 1.58 (mean 1.57)
-     - 0.082
-     - 1.43 to 1.59 (mean 1.55)
-     - 0.160
+     - 1.32 to 1.40 (mean 1.37)
+     - 0.085
+     - 1.30 to 1.41 (mean 1.36)
+     - 0.111
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 1.19 to 1.21 (mean 1.20)
-     - 0.015
-     - 1.19 to 1.22 (mean 1.21)
-     - 0.025
+     - 1.05 to 1.07 (mean 1.06)
+     - 0.016
+     - 1.05 to 1.08 (mean 1.07)
+     - 0.034
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.50 to 0.52 (mean 0.51)
-     - 0.018
-     - 0.50 to 0.52 (mean 0.51)
+     - 0.47 to 0.49 (mean 0.47)
      - 0.022
+     - 0.47 to 0.49 (mean 0.48)
+     - 0.027
 
-There are 142 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
-8,134 and 613 sinks in all. The sign-off's port-skew check, which counts from
+There are 143 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
+6,079 and 613 sinks in all. The sign-off's port-skew check, which counts from
 the mean over all sinks, finds every port register on ``core_clk`` within
-0.119 ns of 3.767 ns at the slow corner and within 0.043 ns of 1.545 ns at
+0.067 ns of 3.208 ns at the slow corner and within 0.043 ns of 1.360 ns at
 the fast one (limit 0.5 ns).
 
 Port budgets
@@ -318,7 +316,7 @@ functional operation ``test_mode`` and ``scan_en`` must be held low.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 7
      - ``core_clk``
-     - 1,160 to 1,161 each
+     - 866 to 867 each
      - ``scan_in[7:1]``, ``scan_out[7:1]``
 
 No chain crosses clocks, so the block has no lockup latch. The chain lengths
@@ -357,45 +355,45 @@ Checks on the layout
    * - DRC, the kit's main KLayout deck (590 rules: front end, back end,
        wells)
      - no marker
-     - every whole sign-off run, here the final run
+     - every whole sign-off run, here the 1.1 run
    * - DRC, the kit's extra decks
      - no marker (862 rules with the main deck; the latch-up deck alone took
-       2 hours 35 minutes)
-     - ``make drc-extra`` on the final layout, a run of its own (Runs,
-       Closure)
+       2 hours 30 minutes)
+     - ``make drc-extra`` on the 1.1 layout, a run of its own
    * - LVS
-     - clean, 523,732 instances, 77,353 nets and 220 ports compared
-     - final run
+     - clean, 450,000 instances, 60,424 nets and 220 ports compared
+     - 1.1 run
    * - Antenna
      - no net breaks a rule
-     - final run
+     - 1.1 run
    * - Setup, func, slow corner, extracted
-     - +0.455 ns
-     - final run
+     - +0.315 ns
+     - 1.1 run
    * - Hold, fast corner, extracted
-     - +0.022 ns inside the block (formatter staging to an output buffer
-       SRAM's data pin); +0.219 ns on the output ports
-     - final run
+     - +0.082 ns inside the block (lane 1's W2 result register to a light
+       bank SRAM's address pin); +0.228 ns on the output ports
+     - 1.1 run
 
 The SRAMs are black boxes to these decks, and density was not checked.
 
 Known limits
 ============
 
-* Hold slack is 22 ps at the fast corner, from a formatter staging register
-  into a data pin of the output buffer SRAM ``u_obuf_hi``. The port paths
+* Hold slack is 82 ps at the fast corner inside the block. The port paths
   carry the 0.12 ns margin of the physical design document.
-* The placement bar is met by 3 ps (placed ``core_clk`` WNS -0.354 ns
-  against -0.357 ns). The Newton unit's multiply and the microcode fetch
-  reached -0.42 to -0.87 ns in trial placements.
+* The outline moved from 2382 x 1588 um in release 1.0 to 2229 x 1486 um in
+  release 1.1, and the supply taps and pins moved with it, so a chip
+  floorplan made for 1.0 must be redone.
+* A host program must write every output word of the beats that it emits
+  and keep to registers r0 to r19 (interface specification). A store image
+  made for release 1.0 that uses a higher register must be assembled again.
 * The final netlist's comparison with the RTL rests on 20,000 random cycles
-  for 511 compare points in lane 1's multiplier.
-* The kit's extra DRC decks take 2 hours 43 minutes on this die, so they run
-  apart from the sign-off run. The density rules are not checked, since the
-  block carries no fill.
+  for 501 compare points in lane 1's multiplier.
+* The kit's extra DRC decks take hours, so they run apart from the sign-off
+  run. The density rules are not checked, since the block carries no fill.
 * Power is at the typical corner from activity without cell delays, so
   glitch power is left out. The scan and reset simulations run without
   timing, and the reset run covers power-up only.
 * The crossings check does not search the shift mode.
-* One mutant in the Newton unit survives. It is argued equivalent in the
-  verification plan, but the prover does not settle it.
+* One mutant in the lanes' register-file park survives the block's bench.
+  The lane bench kills it.

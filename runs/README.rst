@@ -292,7 +292,7 @@ its bar in every run (WNS 0.000 ns).
      - -0.238 / -1.1 placed; +0.315 (sign-off)
      - 0.082
      - 8
-     - 0 (main deck)
+     - 0 (all decks; extra decks in a run of their own)
      - `release_1_1.rst <release_1_1.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for

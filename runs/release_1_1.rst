@@ -114,3 +114,20 @@ kit's extra DRC decks, which run apart (below)::
           note: the kit's extra rules were not run: this is a release of over 10,000 cells
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS moraine_tnl: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Extra DRC decks
+===============
+
+``make drc-extra`` on the build of the recording run (the layout of both
+release runs, whose DEF is the same byte for byte) ran the kit's extra decks
+in a sign-off run of their own. Every deck ended without a marker, 862 rules
+with the main deck, in 2 hours 36 minutes. The latch-up deck (LU.c, LU.c1)
+took 2 hours 30 minutes on one core::
+
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 8974.2 seconds
+  PASS  drc          3 of 3 items passed, 9341 s
+          note: density was not checked
+
+Density is left to the chip's fill run, as in release 1.0.

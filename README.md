@@ -24,8 +24,8 @@ Release 1.1 is the current design. Its figures come from
 build folder, 34 minutes), which built the final layout from the
 sources and ran the whole sign-off, every own check, the hand-off views and
 the known-risk figures (record in `runs/release_1_1.rst`), and from CI on a
-fresh clone of 5bda69b (`bash .ci/run`, 15 of 15 steps), unless the row says
-otherwise. Commits after 2d67f2d change tests of the edges run, documents
+fresh clone of 08fc410 (`bash .ci/run`, 15 of 15 steps, 9 minutes), unless
+the row says otherwise. Commits after 2d67f2d change tests of the edges run, documents
 and records only; the RTL, scripts and constraints are those of the run.
 
 | Target | Bar | Measured | Run |
@@ -54,7 +54,7 @@ and records only; the RTL, scripts and constraints are those of the run.
 | Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.31% VDD, 0.30% VSS; 0.408% VDD, 0.413% VSS | sign-off `ir`, `make check-ir` |
 | Clock-tree slew | within the constraints' limit | 183.2 ps worst against 1.0 ns | `make check-clock-slew` |
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
-| DRC, the kit's extra decks | no marker | not run on the 1.1 layout (about three hours); clean on the 1.0 layout | `make drc-extra` |
+| DRC, the kit's extra decks | no marker | no marker in any deck (862 rules, 2 hours 36 minutes; latch-up deck 2 hours 30 minutes) on the 1.1 layout | `make drc-extra`, `runs/release_1_1.rst` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | `make signoff` on a clean checkout of 2d67f2d |
 | Release 1.1 | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, record 20 of 20), and the same from `make signoff` | clean checkout of 15565cc, `runs/release_1_1.rst` |
 
@@ -97,9 +97,9 @@ The RTL of release 1.1 is frozen at adef323 (no file in `rtl/` has changed
 since), and its outline at 2229 x 1486 um with it (de7c218).
 
 What is closed: both area targets, every 1.0 target above, the new outline
-at 53% with the same pin sides and keep-out, and SIGNOFF PASS from a clean
-checkout (SIGNOFF PASS (29 passed, 5 not applicable)). What is open: the kit's extra DRC decks have not run on
-the 1.1 layout, and the items listed under Status. Release 1.0 stays
+at 53% with the same pin sides and keep-out, SIGNOFF PASS from clean
+checkouts with the release bars, and the kit's extra DRC decks without a
+marker on the 1.1 layout. What is open is listed under Status. Release 1.0 stays
 buildable: `git checkout 62a6cc0` and `make signoff` rebuild it from its own
 files, with its own outline and configuration.
 
@@ -149,7 +149,9 @@ Closed:
   cases 5 and 6 in the reset runs, mutants and coverage above their bars.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
   on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
-  checkout, every own check, the views and the known-risk figures.
+  checkout, every own check, the views and the known-risk figures, the
+  release runs at 15565cc, and the kit's extra DRC decks clean on its
+  layout.
 
 Open and known weak:
 
@@ -159,8 +161,6 @@ Open and known weak:
   (10.0% in 1.0). The clock tree above the root gates, which the tree
   builder made stronger on the 1.1 layout, draws about 1.1 mW more in idle
   (`runs/release_1_1.rst`); the tree has not been tuned.
-- The kit's extra DRC decks have not run on the 1.1 layout; they take about
-  three hours (`make drc-extra`). They were clean on the 1.0 layout.
 - The edges run's expected beats changed for release 1.1, since its register
   test reads words that the 20-word register file no longer has
   (`runs/register_test.rst`). Every other expected file is that of 1.0.
