@@ -10,3 +10,6 @@ NETSIM_CELLS = $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v
 
 # every flop starts at a random value: seed
 NETSIM_RANDOM_START = -initreg random:$(1)
+
+# four-state run of the RTL with a probe module as a second top: file list, probe module
+NETSIM_PROBE_RUN = $(NETSIM_TOOL) sim --seed 1 --top tb --top $(2) -f $(1)

@@ -61,6 +61,9 @@ EQUIV_LIBS = $(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS),'$(li
 RUN_EQUIV = sed "s|@LIBS@|$(EQUIV_LIBS)|" tools/equiv.yaml > $(1)/job.yaml && \
   cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml
 
+# the verdict line of a finished job: folder
+EQUIV_VERDICT = grep -m1 'Verdict:' $(1)/equiv.log
+
 # known-risk slacks and clock figures at one corner: database, SPEF, corner, threads, report
 RISK_FIGURES = RISK_ODB=$(1) RISK_SPEF=$(2) RISK_CORNER=$(3) RISK_THREADS=$(4) RISK_SDC=constraints/func.sdc \
   $(LAYOUT_TOOL) -exit flow/risk_figures.tcl > $(5) 2>&1
