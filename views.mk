@@ -82,3 +82,24 @@ views-power: check-power check-ir
 	for file in $(foreach run,$(POWER_RUNS),$(run).power.txt) power_ratios.txt ir_VDD.txt ir_VSS.txt ir_drop.png; do \
 	  test -s $(VIEWS_DIR)/power/$$file || { echo "$(VIEWS_DIR)/power/$$file is empty"; exit 1; }; \
 	done
+
+# Proof of the hand-off netlist against the RTL, after the clock tree, repair,
+# routing, fill and the ECO stage. The scan outputs are taken off both sides
+# and scan_en is held low, as in the placed netlist's proof. prove-final has
+# no prerequisites, so it proves the netlist as it stands.
+FINAL_EQUIV_DIR := $(FLOW_DIR)/equiv_final
+
+.PHONY: final-equiv prove-final
+
+final-equiv: $(VIEWS_DIR)/moraine_tnl.v $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory prove-final
+
+prove-final:
+	rm -rf $(FINAL_EQUIV_DIR)
+	mkdir -p $(FINAL_EQUIV_DIR)/inputs
+	python3 scripts/drop_ports.py $(VIEWS_DIR)/moraine_tnl.v $(FINAL_EQUIV_DIR)/inputs/moraine_tnl.v scan_out
+	$(call WRITE_REFERENCE,$(FINAL_EQUIV_DIR)/inputs/reference.v,$(RTL_FILES))
+	cp -r $(SYNTH_DIR)/hints $(FINAL_EQUIV_DIR)/inputs/hints
+	$(call RUN_EQUIV,$(FINAL_EQUIV_DIR)) > /dev/null 2>&1 || \
+	  { $(call EQUIV_VERDICT,$(CURDIR)/$(FINAL_EQUIV_DIR)); echo "prove-final: the hand-off netlist is not proved equal to the RTL"; exit 1; }
+	$(call EQUIV_VERDICT,$(FINAL_EQUIV_DIR))

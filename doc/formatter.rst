@@ -43,6 +43,21 @@ beats 0 to 2 for each vertex it emits, because the buffer keeps nothing from
 the last vertex. The clip coordinates are registers and keep their values from
 one vertex to the next.
 
+The clip registers have no reset. Until a lane has staged its clip
+coordinates, the clip code in its header (bits 29:24) is unknown, and so are
+data pins 24 to 29 and 56 to 61 of each buffer macro, which carry the headers
+whenever no slot is written. A header is written only at a hand-over, and a
+program writes the clip coordinates of each vertex before its EMIT (Interface,
+Microcode load), so an unknown clip code never reaches the buffer. In the
+sign-off's comparison of the final netlist with the RTL, random input never
+makes a lane stage a vertex, so those 24 pins stay unknown in the RTL and are
+compared only by proof. ``make check-reset`` runs the transform case on the
+routed netlist from unknown flops, latches and macro contents and fails on any
+unknown ``vtx_data`` bit while ``vtx_valid`` is high. A four-state run of the
+RTL through the same case, with a probe on both macros, saw these 12 pins of
+each macro unknown until the first staging write and never an unknown bit
+written under an open mask (Runs, final netlist proof).
+
 The vertex pair is placed at the write pointer (``base``), lane 0 first:
 
 .. list-table:: Pair layout, ``n`` = 3 when two-sided, else 2

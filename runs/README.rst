@@ -253,7 +253,10 @@ its bar in every run (WNS 0.000 ns).
      - `release.rst <release.rst>`_
    * - trial-1.1a
      - one register-file write bus (its Newton writes simplified), no operand
-       copies, 8 flops a gate; 2326 x 1551 um
+       copies, 8 flops a gate; 2326 x 1551 um. The lane's single write port
+       and the formatter's direct buffer writes were committed in 9658022,
+       whose title names only the synthesis effort; fe07a30 and b5c2670,
+       titled after them, hold only their documents
      - placement, 4 threads
      - 51,539
      - -
@@ -303,4 +306,5 @@ utilization at 55.8%, in `freeze.rst <freeze.rst>`_. The checks
 of ``make ci-flow`` and ``make ci-equiv`` are seen failing on their own bad
 inputs in `ci_flow.rst <ci_flow.rst>`_, the netlist simulations in
 `netlist_checks.rst <netlist_checks.rst>`_ and the power, IR, TopMetal2 and
-clock-slew checks in `power_checks.rst <power_checks.rst>`_.
+clock-slew checks in `power_checks.rst <power_checks.rst>`_, and the proof of
+the hand-off netlist in `final_netlist_proof.rst <final_netlist_proof.rst>`_.

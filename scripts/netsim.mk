@@ -14,7 +14,7 @@ CELL_VERILOG ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 NETSIM_MODELS := tb/tnl_tb_pkg.sv tb/tnl_tb_sram.sv tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
   tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/sg13g2_slgcp_1.sv
 
-.PHONY: check-scan check-reset
+.PHONY: check-scan check-reset probe-buffer-x
 
 check-scan:
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --cell-models $(CELL_VERILOG)/sg13g2_stdcell.v \
@@ -29,3 +29,14 @@ check-reset:
 	  --models $(NETSIM_MODELS) --bench tests/netlist/reset_tb.sv \
 	  --stimulus $(RESET_TRAFFIC).stim --expected $(RESET_TRAFFIC).exp \
 	  --out $(NETSIM_DIR)/reset
+
+# Unknown data pins of the output buffer macros in a four-state run of the RTL
+# through the transform case, from unknown flops and macro contents. It
+# measures and judges nothing.
+probe-buffer-x:
+	mkdir -p $(NETSIM_DIR)/buffer_x
+	{ for file in $(NETSIM_MODELS) $(RTL_FILES) tests/netlist/reset_tb.sv tests/netlist/buffer_x_probe.sv; do \
+	    realpath $$file; done; } > $(NETSIM_DIR)/buffer_x/files.f
+	$(call NETSIM_PROBE_RUN,$(NETSIM_DIR)/buffer_x/files.f,buffer_x_probe) \
+	  +log=$(NETSIM_DIR)/buffer_x/run.log +core_release_ps=100000 +fabric_release_ps=120000 +settle_cycles=200 \
+	  +stim=tests/cases/transform.stim | grep '^buffer_x_probe'

@@ -16,3 +16,15 @@ sources.VSS = [["TopMetal1", 227.9, 743.0], ["TopMetal1", 673.7, 743.0], ["TopMe
 [[goal]]
 figure = "die_area_um2"
 max = 3312294
+
+# faults of the project's own checks
+[[fault]]
+name = "final_netlist_gate"
+build = "python3 tests/faults/final_netlist_gate.py build/views/moraine_tnl.v"
+command = "make prove-final"
+says = "not proved equal to the RTL"
+needs = ["build/views/moraine_tnl.v", "build/flow/synth/hints/adders.v", "build/flow/synth/hints/cells.v",
+         "build/flow/synth/hints/clean.v", "build/flow/synth/hints/filled.v", "build/flow/synth/hints/gathered.v",
+         "build/flow/synth/hints/mapped.v", "build/flow/synth/hints/merged.v", "build/flow/synth/hints/picked.v",
+         "build/flow/synth/hints/sized.v", "build/flow/synth/hints/sums.v", "build/flow/synth/hints/swept.v",
+         "build/flow/synth/hints/tidied.v"]
