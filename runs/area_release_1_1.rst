@@ -70,6 +70,10 @@ area of release 1.0.
 
 The changes came in this order, each synthesized on the whole block. The
 first two lines were measured apart on the 1.0 RTL, the others cumulatively.
+In the history, the RTL, documents and unit benches of the first two steps
+are in commit 9658022, which is titled as the synthesis effort change of the
+fourth step. Commits fe07a30 and b5c2670, titled after the first two steps,
+change only their documents.
 
 .. list-table:: Steps of the recovery
    :header-rows: 1

@@ -14,7 +14,7 @@ Each word is now a register of its own inside the entry's generate block
 crossing entry and the FIFO's ``set_max_delay`` name the new registers;
 synthesis stopped on the old name (``SDC-002`` in the log) until they did.
 
-Run ``lead_rtl``: the flow to GDS on the new RTL (``build/lead_fifo``, two
+Run ``fifo-words``: the flow to GDS on the new RTL (``build/fifo_words``, two
 and a half minutes), then ``signoff --only rtl,crossings`` on it.
 
 .. list-table::
