@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases test-model test-units bench bench-seeds check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -38,6 +38,12 @@ test-units:
 # the top-level bench through the sign-off command
 bench:
 	signoff run signoff/moraine_tnl.toml --only lock,design,bench --out build/signoff/bench
+
+# the bench runs from random initial values, at each seed
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+
+bench-seeds:
+	bash tests/seeds/run.sh $(BENCH_SEEDS)
 
 check: test-model test-units bench
 

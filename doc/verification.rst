@@ -27,8 +27,9 @@ Clocks and resets
 
 ``core_clk`` runs at the period given by ``+period_ns`` (7.142 ns when the
 plusarg is missing) and ``fabric_clk`` at 10 ns. Each clock starts at a random
-phase. Both reset pins are low at time zero, as at power-up, and the bench
-releases them after eight cycles of each clock, in a random order and at random
+phase. Both reset pins start high and fall together after the second rising
+edge of each clock (see Random start state for the reason). The bench releases
+them after eight more cycles of each clock, in a random order and at random
 phases. Every reset edge that the bench makes is moved at least 30 ps away from
 the edges of both clocks, so no outcome depends on the simulator's event order.
 
@@ -109,18 +110,17 @@ requires it to stay below a limit.
 
 The bench also fails a run in these cases:
 
-* ``vtx_valid`` is high at a core edge during a core reset.
-* ``pkt_ready`` is high at a fabric edge during a fabric reset, or after the
-  fourth fabric edge of a core reset.
+* ``vtx_valid`` is high 10 ps after ``core_rst_n`` falls, or at a core edge
+  during a core reset.
+* ``pkt_ready`` is high 10 ps after ``fabric_rst_n`` falls, at a fabric edge
+  during a fabric reset, or after the fourth fabric edge of a core reset.
 * ``pkt_ready`` is still low 16 fabric cycles after the later pin was released.
 * ``pkt_ready`` comes back outside the recovery window of a reset of one pin
   (see Recovery windows).
 * A gated clock rises away from a rising edge of its root clock.
 
-During the power-up reset the first edge of each clock is not judged. A flop
-whose reset input starts at 0 sees no falling edge and resets only at its first
-clock edge, and the bench must not blame the design for the value it held
-before that.
+These checks apply to the power-up reset as to any other, from the fall of
+the pins on. Nothing is judged before that fall.
 
 SRAM enable and clock-gate counting
 -----------------------------------
@@ -639,14 +639,56 @@ six Newton destinations (r14 to r19) must move down with it.
 Random start state
 ==================
 
-The sign-off runs the bench in Verilator from the initial values that Verilator
-gives, and gate-level simulation repeats every run from random and all-ones
-starts. The reset pins are low from time zero, so the first reset acts on
-whatever state the flops and memories start in, and nothing is judged before
-it acts. Every bench variable has an initializer. Our own runs add
-``+verilator+rand+reset+2`` and ``+verilator+seed+N`` to a build with
-``--x-initial unique``, which randomizes every flop and memory word of the
-design. The seed also moves the clock phases.
+In silicon both reset pins are low from power-up, and every flop with an
+asynchronous clear is held at its reset value by the level. The reset
+synchronizers clear their own flops from the pin, and their outputs clear the
+rest of the engine. No clock edge is needed.
+
+A simulator only acts on an ``always_ff @(posedge clk or negedge rst_n)`` flop
+at an event. A reset net that is low from time zero has no falling edge, so
+its flops keep their start values until their next clock edge. This matters
+most for the synchronizer outputs, which are flops themselves. When one starts
+at 0, no falling edge reaches the units at all, and a unit behind a root clock
+gate that starts closed gets its first edge only one cycle later, when the
+clock control's enables (reset to open at the first free-running edge) have
+passed the gate's latch.
+
+The bench therefore starts both pins high. Each clock rises twice, which
+releases both synchronizers whatever they started at, and the pins then fall
+together away from the clock edges. The outputs of both synchronizers fall
+with them, so every flop of the engine is cleared by an event at that moment,
+as the level clears it in silicon, and the bench judges ``vtx_valid`` and
+``pkt_ready`` from 10 ps after the fall on. The engine runs from its start
+state for those two edges, so the memories may take a few writes of random
+data before the reset. In these runs they start from random words anyway,
+and every run passes from them.
+
+The sign-off runs the bench from the initial values that Verilator gives, and
+gate-level simulation repeats every run from random and all-ones starts. Every
+bench variable has an initializer. ``tests/seeds/run.sh`` (or ``make
+bench-seeds``) builds the bench as the sign-off does, with ``--x-initial
+unique``, and runs all twelve runs with ``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` for each seed given (1 to 16 if none is given). This
+randomizes every flop and memory word of the design, and the seed also moves
+the clock phases. A run passes only when it exits normally within two minutes
+and its last line before the simulator's closing notes is ``BENCH PASS``. CI
+runs seeds 14 and 16, at which every run failed before the pins started high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power-up sequence
+     - Seeds 1 to 16, twelve runs each
+   * - pins low from time zero, first edge of each clock not judged
+     - seeds 14 and 16 fail every run at core cycle 1 (``vtx_valid`` high
+       during a core reset)
+   * - pins high, falling before the first clock edge
+     - seeds 7, 14 and 16 fail every run (``vtx_valid`` high 10 ps after
+       ``core_rst_n`` fell)
+   * - pins high for two edges of each clock, then falling together
+     - all 192 runs pass
+
+Every row was run with the checks as they are now.
 
 Precision cases
 ===============
@@ -712,6 +754,10 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - 23 enables of ``u_mtx_bank0``
    * - a stimulus that never drains
      - watchdog
+   * - the reset pins low from time zero, with the first edge of each clock
+       not judged, at random-start seed 14
+     - every run fails at core cycle 1, ``vtx_valid`` high during a core
+       reset
    * - the reference shifted by 0.05 pixel
      - generator stops at 0.0503 for ``test=config``
    * - a program that no run uses added to the required list
@@ -763,8 +809,8 @@ that work when lighting is on. A clock-gate hold-off of 0 and a formatter
 wake-up without the pending emit only change when the clocks run, and fewer
 gate pulses are allowed.
 
-The gate, recovery, register and copy checks were each seen to catch faults
-planted in a copy of the RTL:
+The gate, recovery, reset, register and copy checks were each seen to catch
+faults planted in a copy of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -787,6 +833,12 @@ planted in a copy of the RTL:
      - ``test=reset_both``: 10 cycles after a fabric reset, 8 or 9 expected
    * - core reset synchronizer not bypassed in test mode
      - ``test=reset_both``: 12 cycles after a core reset, 8 to 11 expected
+   * - ``vtx_valid`` cleared only at a clock edge
+     - ``test=reset_core``: ``vtx_valid`` high 10 ps after ``core_rst_n``
+       fell
+   * - ``pkt_ready`` cleared only at a clock edge
+     - ``test=reset_core``, ``test=reset_fabric`` and ``test=reset_both``:
+       ``pkt_ready`` high 10 ps after ``fabric_rst_n`` fell
    * - bit 0 of the loaded entry table stuck at 1
      - ``test=edges``: beat 74 mismatch
    * - exponent of r19 written by every Newton response
@@ -905,7 +957,7 @@ cycles for core resets, 10 or 11 for fabric resets, and 8 to 10 and 8 or 9 in
 capture mode. The extremes of 9 cycles (11 in capture mode) need a release
 within 1.4 ns of a fabric edge and a core edge at a matching distance from it,
 which the releases of these runs did not hit. Every run also passes over 30
-phase seeds, and over random initial values with seeds 1 to 10. With the
+phase seeds, and over random initial values with seeds 1 to 16. With the
 microcode load and the lost packets added, ``test=reset_core`` and
 ``test=reset_fabric`` pass over 40 phase seeds and 10 random starts.
 

@@ -71,12 +71,12 @@ module tnl_tb;
 
   // dut ports
   logic         fabric_clk;
-  logic         fabric_rst_n;
+  logic         fabric_rst_n = 1'b1;
   logic [63:0]  pkt_data;
   logic         pkt_valid;
   logic         pkt_ready;
   logic         core_clk;
-  logic         core_rst_n;
+  logic         core_rst_n = 1'b1;
   logic [127:0] vtx_data;
   logic         vtx_valid;
   logic         vtx_ready;
@@ -183,12 +183,8 @@ module tnl_tb;
     end
   end
 
-  // core edges since the core reset pin fell
-  int core_reset_edges_core = 0;
-
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
-    core_reset_edges_core <= core_rst_n ? 0 : core_reset_edges_core + 1;
   end
 
   // Reset edges are moved a few tens of ps off the edges of both clocks, so
@@ -340,7 +336,6 @@ module tnl_tb;
   bit     fabric_reset_event = 0;
   int     core_reset_edges = 0;
   int     fabric_reset_edges = 0;
-  bit     power_up = 1;
   int     fabric_recovery = 0;
   int     recovery_worst = 0;
   bit     recovery_pending = 0;
@@ -489,6 +484,21 @@ module tnl_tb;
     end
   endtask
 
+  // each pin clears its valid output at once, with no clock edge
+  always @(negedge core_rst_n) begin
+    #0.01;
+    if (checking && vtx_valid) begin
+      fail("vtx_valid high 10 ps after core_rst_n fell");
+    end
+  end
+
+  always @(negedge fabric_rst_n) begin
+    #0.01;
+    if (checking && pkt_ready) begin
+      fail("pkt_ready high 10 ps after fabric_rst_n fell");
+    end
+  end
+
   // no word may be taken while a reset is active
   always @(posedge fabric_clk) begin
     if (!core_rst_n) begin
@@ -502,9 +512,7 @@ module tnl_tb;
       fabric_reset_edges <= 0;
     end
 
-    // A flop whose reset input starts at 0 at power-up sees no falling edge
-    // and only resets at its first clock edge, so that edge is not judged.
-    if (checking && !fabric_rst_n && pkt_ready && (!power_up || fabric_reset_edges > 0)) begin
+    if (checking && !fabric_rst_n && pkt_ready) begin
       fail("pkt_ready high during a fabric reset");
     end
     if (checking && !core_rst_n && core_reset_edges >= CORE_RESET_SEEN_EDGES && pkt_ready) begin
@@ -1029,7 +1037,7 @@ module tnl_tb;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (checking && vtx_valid && (!power_up || core_reset_edges_core > 0)) begin
+      if (checking && vtx_valid) begin
         fail("vtx_valid high during a core reset");
       end
     end else if (checking && vtx_valid && vtx_ready) begin
@@ -1092,13 +1100,24 @@ module tnl_tb;
     pkt_valid = 1'b0;
     pkt_data = '0;
     vtx_ready = 1'b0;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
     ready_mode = READY_HIGH;
-    checking = 1'b1;
     #1;
     check_models_bound();
     check_gates_bound();
+
+    // In simulation a reset that is low from time zero reaches a flop only at
+    // its next clock edge, and a unit behind a closed gate may miss that edge.
+    // The pins therefore start high until both synchronizers are released, and
+    // their fall then clears every flop at once, as the level does in silicon.
+    // Nothing is judged before the fall.
+    fork
+      repeat (2) @(posedge core_clk);
+      repeat (2) @(posedge fabric_clk);
+    join
+    step_off_edges();
+    checking = 1'b1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
     repeat (8) @(posedge core_clk);
     repeat (8) @(posedge fabric_clk);
     #(real'($urandom_range(0, 9000)) / 1000.0);
@@ -1114,7 +1133,6 @@ module tnl_tb;
       step_off_edges();
       core_rst_n = 1'b1;
     end
-    power_up = 1'b0;
     run_start_cycle = core_cycle;
     last_progress = core_cycle;
     recovery_pending = 1'b1;

@@ -182,10 +182,11 @@ Open and known weak:
   compare points in lane 1's multiplier.
 - The bench's fabric-reset run checks the host's recovery, but nothing in it
   fails if a later RTL change stops the ENABLE behind a held MATRIX from
-  being lost; that loss was shown only by a probe outside the bench. Under
-  Verilator's random initial values with seeds 14 and 16, every bench run
-  stops at the first core cycle on `vtx_valid` high during reset, since the
-  reset pin is low from time zero without a falling edge.
+  being lost; that loss was shown only by a probe outside the bench.
+- The bench asserts the power-up reset after two edges of each clock with
+  the pins high, since a simulator clears nothing on a pin that is low from
+  time zero until a clock edge (`runs/random_start.rst`). A power-up with
+  both pins low from the start, as in silicon, is not simulated as such.
 - The three SPEF views come from one extraction (the platform has one rule
   file), and the mode constraints count port budgets from internal clock
   pins, which suits flat timing with the netlist better than the Liberty
@@ -227,8 +228,9 @@ simulation and equivalence tools, whose versions and command lines are in
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the flow to placement with its checks, equivalence and the early sign-off run |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the bench from random starts at seeds 14 and 16, the flow to placement with its checks, equivalence and the early sign-off run |
 | `make bench` | the twelve bench runs through sign-off |
+| `make bench-seeds` | the twelve bench runs from Verilator's random initial values, seeds 1 to 16 (`BENCH_SEEDS=...` for others) |
 | `make ucode` | assembles the microcode image and regenerates the routine ROM |
 | `make cases` | regenerates the stimulus and expected beats from the model |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
