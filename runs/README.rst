@@ -308,3 +308,5 @@ inputs in `ci_flow.rst <ci_flow.rst>`_, the netlist simulations in
 `netlist_checks.rst <netlist_checks.rst>`_ and the power, IR, TopMetal2 and
 clock-slew checks in `power_checks.rst <power_checks.rst>`_, and the proof of
 the hand-off netlist in `final_netlist_proof.rst <final_netlist_proof.rst>`_.
+The ECO stage's timing is compared with the sign-off's in
+`eco_timing.rst <eco_timing.rst>`_.

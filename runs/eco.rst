@@ -136,7 +136,9 @@ after the ECO, 0.047 against 0.043 ns before). Setup at the slow corner reads
 the same end, the sequencer's ROM read (``u_sequencer.rom_address[1]`` to
 ``rom_rdata[15]``, 0.119 against 0.210 ns). Each cell on that path is a few percent slower in the ECO's
 timing, which points at the extraction. The error lies on the safe side for
-repair, and setup had nothing to repair here.
+repair, and setup had nothing to repair here. The cause was traced later on
+the release 1.1 layout to the via resistances in the database and the
+extractor's capacitance (ECO timing against the sign-off timing).
 
 Not checked
 ===========
