@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench bench-seeds check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases test-model test-units bench bench-seeds probe-reset-fabric check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -45,7 +45,12 @@ BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 bench-seeds:
 	bash tests/seeds/run.sh $(BENCH_SEEDS)
 
-check: test-model test-units bench
+# test=reset_fabric again, with a probe in the decoder and the FIFO that the
+# sign-off's bench may not have
+probe-reset-fabric:
+	bash tests/probes/run.sh
+
+check: test-model test-units bench probe-reset-fabric
 
 # share of flops behind clock gates and the unit root gates
 check-gating: $(SYNTH_NETLIST)

@@ -185,7 +185,10 @@ verification plan.
      - ``test=reset_fabric`` drops a held MATRIX with the ENABLE behind it,
        and a held VIEWPORT with an ENABLE and part of a MATERIAL, follows the
        recovery and checks every beat against the stream the host meant. It
-       also measures the longest gap.
+       also measures the longest gap. At each reset the bench checks at the
+       ports that the packets were taken and the lanes still busy, and a
+       probe run (``make probe-reset-fabric``) checks that the decoder still
+       held the packet and had not read the ENABLE.
    * - D1
      - serious
      - With per-light products of light and material colours, 8 lights of

@@ -386,7 +386,9 @@ Runs
        with traffic running, and one reset of 25 fabric cycles. Then seven
        fabric resets released 0.4 to 6.4 ns after a ``core_clk`` edge, in
        steps of 1 ns. Last come two resets that lose complete packets (see
-       below), each followed by the host's recovery.
+       below), each followed by the host's recovery. At each of these two
+       resets the bench checks at the ports that the packets were taken and
+       still held, and a separate probe run checks the decoder.
      - R10, P6
    * - ``test=reset_both``
      - Both resets at the minimum length, together, the core first or the
@@ -489,6 +491,63 @@ lit as the lost ENABLE asked. The generator replays the recovery with each
 combination of lost packets taken or not and stops if any of them gives other
 beats. It also stops if the recovery without its ENABLE would give the same
 beats, since the check could not fail then.
+
+Checks that the packets were held
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The beats cannot show whether a reset fell in the case it was written for,
+because the recovery gives the same beats whether the packets were lost or
+taken. A change of the RTL or of the stimulus timing could move the reset out
+of that case, and every beat would still match. The stimulus therefore marks
+each held packet (op ``0x0F``, just before its header), and at the fall of the
+next fabric reset the bench checks what the ports can show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at the fall
+     - Held MATRIX
+     - Held VIEWPORT
+   * - words taken from the held header on, each a ``pkt_valid`` and
+       ``pkt_ready`` at a fabric edge
+     - at least 10: the MATRIX and the ENABLE
+     - at least 9: the VIEWPORT, the ENABLE, and the MATERIAL header with 3
+       payload words
+   * - vertex ahead of the held packet that must not have left (output
+       number)
+     - 413, the last of the 50 unlit vertices
+     - 435, the last of the 12 lit vertices
+   * - a word offered at the closed port (``pkt_valid`` high and
+       ``pkt_ready`` low)
+     - the MATERIAL header
+     - not checked
+
+With seed 1, 10 and 9 words were taken, and 372 and 424 vertices had left
+when the resets fell. The vertex check shows that the lanes still had work
+from before the held packet. It cannot show that the decoder still held the
+packet, nor that the ENABLE was not yet read, since no port carries either.
+
+The probe run does that. ``make probe-reset-fabric`` builds the bench with
+``tests/probes/reset_fabric_probe.sv``, which binds one probe into
+``tnl_decoder`` and one into ``tnl_fifo``. The file is not in the bench's file
+list, so the sign-off never sees it. The run plays ``test=reset_fabric`` with
+phase seeds 1 to 4 and requires the following at the fall of each marked
+reset:
+
+#. The last header that the decoder popped is the held packet's header, and
+   no word was popped after it.
+#. The decoder is in ``S_JOB`` or ``S_WAIT_IDLE`` with ``cfg_own`` low, and
+   ``words_left`` is the packet's whole payload.
+#. Among the unread words, taken in order from the FIFO entries and then the
+   input register, the word after the held payload is an ENABLE header.
+
+It prints ``PROBE FAIL`` with the reason and fails on the first check that
+does not hold. It also fails when it probed no reset, fewer resets than the
+stimulus marks, or other than two, and when the bench itself fails. With every
+seed, the MATRIX was held in ``S_JOB`` (the partly filled buffer still waiting
+to be handed over) with the ENABLE in the input register, and the VIEWPORT in
+``S_WAIT_IDLE`` with the ENABLE in FIFO entry 1. The run takes about 18 s,
+most of it the build.
 
 After the second recovery the bench measures the longest time between two
 vertex starts over 37 vertices lit by eight spot lights with attenuation and
@@ -798,6 +857,34 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - generator stops because the beats depend on which packets were lost
    * - a lost ENABLE that repeats the enables in force
      - generator stops because the lost ENABLE does not change the vertices
+   * - the first lost-packet reset moved after the ninth MATERIAL word
+     - vertex 413, the last ahead of the held MATRIX, left before the fabric
+       reset. The probe finds the MATERIAL's header popped last.
+   * - no vertices ahead of the first held MATRIX
+     - vertex 363 left before the fabric reset. The probe finds the decoder
+       in ``S_PAYLOAD``, reading the MATRIX.
+   * - the second lost-packet reset moved after the whole MATERIAL
+     - vertex 435 left before the fabric reset. The probe finds the
+       MATERIAL's header popped last.
+   * - no vertices ahead of the held VIEWPORT
+     - vertex 423 left before the fabric reset. The probe finds the decoder
+       in ``S_POST`` with ``cfg_own`` high.
+   * - the first lost-packet reset 0.3 ns after the ENABLE is offered
+     - 9 words taken before the fabric reset, 10 required. The probe finds 8
+       unread words and no ENABLE header.
+   * - a closed port required at the second lost-packet reset
+     - port open at the fabric reset
+   * - the lost ENABLE header given type 0x0B
+     - the probe finds no ENABLE header after the held payload
+   * - a second held-packet marker just before the held MATRIX's header
+     - no packet after the first marker
+   * - a second marker before the MATRIX's second payload word
+     - no fabric reset before the next marker
+   * - a marker before the last FLUSH of the run
+     - no fabric reset before the end
+   * - both held-packet markers removed, or the first one
+     - the bench passes, and the probe reports 0 (or 1) events probed where 2
+       are expected
 
 We also ran the bench on eight faults planted in a copy of the RTL. Five made
 runs fail: light ``w`` tested the wrong way, the two-sided flag taken from

@@ -309,4 +309,6 @@ inputs in `ci_flow.rst <ci_flow.rst>`_, the netlist simulations in
 clock-slew checks in `power_checks.rst <power_checks.rst>`_, and the proof of
 the hand-off netlist in `final_netlist_proof.rst <final_netlist_proof.rst>`_.
 The ECO stage's timing is compared with the sign-off's in
-`eco_timing.rst <eco_timing.rst>`_.
+`eco_timing.rst <eco_timing.rst>`_. The checks that
+the lost-packet resets of ``test=reset_fabric`` fall with the packets held are
+in `reset_fabric_case.rst <reset_fabric_case.rst>`_.

@@ -28,3 +28,32 @@ needs = ["build/views/moraine_tnl.v", "build/flow/synth/hints/adders.v", "build/
          "build/flow/synth/hints/mapped.v", "build/flow/synth/hints/merged.v", "build/flow/synth/hints/picked.v",
          "build/flow/synth/hints/sized.v", "build/flow/synth/hints/sums.v", "build/flow/synth/hints/swept.v",
          "build/flow/synth/hints/tidied.v"]
+
+# The lost-packet events of test=reset_fabric: a fabric reset that falls
+# after the decoder has read the ENABLE, and a MATRIX that the decoder takes
+# at once. The bench sees both at its ports, the probe inside the decoder.
+[[fault]]
+name = "reset_fabric_late_bench"
+patch = "tests/faults/reset_fabric_late.patch"
+build = "python3 tests/cases/gen_cases.py reset_fabric"
+fails = "bench:run/test=reset_fabric"
+
+[[fault]]
+name = "reset_fabric_late_probe"
+patch = "tests/faults/reset_fabric_late.patch"
+build = "python3 tests/cases/gen_cases.py reset_fabric"
+command = "make probe-reset-fabric"
+says = "PROBE FAIL reset_fabric event 1: last header popped"
+
+[[fault]]
+name = "reset_fabric_not_held_bench"
+patch = "tests/faults/reset_fabric_not_held.patch"
+build = "python3 tests/cases/gen_cases.py reset_fabric"
+fails = "bench:run/test=reset_fabric"
+
+[[fault]]
+name = "reset_fabric_not_held_probe"
+patch = "tests/faults/reset_fabric_not_held.patch"
+build = "python3 tests/cases/gen_cases.py reset_fabric"
+command = "make probe-reset-fabric"
+says = "PROBE FAIL reset_fabric event 1: decoder in S_PAYLOAD"

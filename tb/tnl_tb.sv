@@ -779,6 +779,81 @@ module tnl_tb;
     end
   endtask
 
+  // Packets lost behind a held configuration packet. A marker before the
+  // held packet's header says what the ports must show when the next fabric
+  // reset falls: the words taken from that header on, the last vertex ahead
+  // of the packet still due, and for a full FIFO a word waiting at the closed
+  // port. The decoder's own state at that moment is left to a probe outside
+  // the bench.
+  localparam logic [7:0] OP_HELD = 8'h0F;
+
+  bit          held_open = 0;
+  int          held_number = 0;
+  logic [63:0] held_header = 0;
+  int          held_words = 0;
+  int          held_taken = 0;
+  longint      held_last = 0;
+  bit          held_full = 0;
+
+  task automatic open_held(logic [7:0] argument, logic [63:0] data);
+    if (held_open) begin
+      fail($sformatf("held packet %0d: no fabric reset before the next one", held_number));
+    end
+    if (!stim_header(ip + 1)) begin
+      fail($sformatf("stimulus entry %0d: no packet after a held-packet marker", ip));
+    end
+    held_open = 1'b1;
+    held_number++;
+    held_header = stim[ip + 1][63:0];
+    held_words = int'(data[15:0]);
+    held_last = longint'(data[47:16]);
+    held_full = argument[0];
+    held_taken = 0;
+  endtask
+
+  always @(posedge fabric_clk) begin
+    if (held_open && pkt_valid && pkt_ready && fabric_rst_n) begin
+      held_taken <= held_taken + 1;
+    end
+  end
+
+  task automatic check_held();
+    longint out;
+    out = vertex_count + lossy_skipped;
+    $display("tnl_tb: held packet %0d (type %0d) at core cycle %0d: %0d words taken from its header on, %0d required; vertices out %0d, the last ahead of it is %0d; pkt_valid %0d and pkt_ready %0d",
+             held_number, held_header[59:56], core_cycle, held_taken, held_words, out, held_last, recover_valid,
+             recover_ready);
+    if (held_taken < held_words) begin
+      fail($sformatf("held packet %0d: %0d words taken before the fabric reset, %0d required",
+                     held_number, held_taken, held_words));
+    end
+    if (out > held_last) begin
+      fail($sformatf("held packet %0d: vertex %0d, the last ahead of it, left before the fabric reset",
+                     held_number, held_last));
+    end
+    if (held_full && !(recover_valid && !recover_ready)) begin
+      fail($sformatf("held packet %0d: port open at the fabric reset (pkt_valid %0d, pkt_ready %0d)",
+                     held_number, recover_valid, recover_ready));
+    end
+  endtask
+
+  // the flag stays up until the release, so that a probe can read it at the fall
+  always @(negedge fabric_rst_n) begin
+    if (held_open) begin
+      check_held();
+    end
+  end
+
+  always @(posedge fabric_rst_n) begin
+    held_open <= 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (held_open && stim_op(ip) == OP_END) begin
+      fail($sformatf("held packet %0d: no fabric reset before the end", held_number));
+    end
+  end
+
   task automatic check_store(int address, logic [63:0] word);
     if (store_words[address] !== word) begin
       fail($sformatf("microcode store word %0d holds %016x, the image has %016x",
@@ -850,6 +925,10 @@ module tnl_tb;
         end
         OP_RESEND: begin
           resend(int'(data[31:0]), int'(data[47:32]));
+        end
+        OP_HELD: begin
+          open_held(argument, data);
+          ip++;
         end
         OP_READY: begin
           ready_mode = int'(argument);

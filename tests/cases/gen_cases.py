@@ -40,6 +40,7 @@ OP_SILENT = 0x0B
 OP_QUIET = 0x0C
 OP_RECOVER = 0x0D
 OP_RESEND = 0x0E
+OP_HELD = 0x0F
 OP_END = 0xFF
 
 TAG_BEAT = 0x00
@@ -376,6 +377,13 @@ class Run:
 
     def resend(self, first, count):
         self.commands.append((OP_RESEND, 0, first | (count << 32)))
+
+    def held(self, words, last, full=False):
+        """The next packet is held at the decoder until the next fabric
+        reset. By then the port must have taken `words` words from its header
+        on, and the vertex with output number `last` must not have left. With
+        `full` a word must also wait at the closed port."""
+        self.commands.append((OP_HELD, int(full), words | (last << 16)))
 
     def segment(self):
         """Starts over after a core reset: the host reloads everything."""
@@ -1386,12 +1394,13 @@ def check_lost_packets(run, snapshot, lost, recovery):
         raise SystemExit("run %s: the lost ENABLE does not change the vertices" % run.name)
 
 
-def lost_packets_event(run, host, rng, settings, busy_count, held, behind, trigger, after):
+def lost_packets_event(run, host, rng, settings, busy_count, held, behind, trigger, after, taken, full=False):
     """Vertices keep the lanes busy while `held` waits at the decoder with
     the packets of `behind` after it. The fabric reset fires at `trigger`
     (packet of behind, word position, delay in ps), the vertices in `after`
     are never sent before it, and the host recovers as the Resets document
-    says."""
+    says. The bench checks that the port took the first `taken` words of
+    `behind` before the reset, and with `full` that the port was closed."""
     if run.engine.count:
         raise SystemExit("run %s: vertices are still buffered before a lost-packet event" % run.name)
     first = run.vertex_total
@@ -1400,6 +1409,7 @@ def lost_packets_event(run, host, rng, settings, busy_count, held, behind, trigg
     for packet in busy:
         run.send(packet)
     snapshot_held = copy.deepcopy(run.engine)
+    run.held(len(held) + taken, first + busy_count - 1, full)
     run.send(held)
     target, position, offset = trigger
     for index, packet in enumerate(behind):
@@ -1448,7 +1458,7 @@ def lost_packets(run, image, settings):
     held = host.matrix(object_matrix(0.9))
     behind = [host.set_enable(True, 0x05, False), host.set_material(make_material(shininess=24.0))]
     lost_packets_event(run, host, rng, settings, settings["lost_unlit_vertices"], held, behind, (0, 0, 40000),
-                       screen_vertices(rng, 6))
+                       screen_vertices(rng, 6), 1, full=True)
 
     # A VIEWPORT held with the ENABLE and the start of a MATERIAL in the
     # FIFO. The lit vertices ahead of it are slow, so a host that did not
@@ -1461,7 +1471,7 @@ def lost_packets(run, image, settings):
     resumed = run.vertex_total + busy
     after = screen_vertices(rng, 8)
     run.mark(resumed, MARK_GAP_START)
-    lost_packets_event(run, host, rng, settings, busy, held, behind, (1, 4, 300), after)
+    lost_packets_event(run, host, rng, settings, busy, held, behind, (1, 4, 300), after, 5)
 
     # The longest output gap of the stock programs must stay below the
     # host's quiet time. Between batches come a matrix, a light, the whole
