@@ -101,5 +101,5 @@ prove-final:
 	$(call WRITE_REFERENCE,$(FINAL_EQUIV_DIR)/inputs/reference.v,$(RTL_FILES))
 	cp -r $(SYNTH_DIR)/hints $(FINAL_EQUIV_DIR)/inputs/hints
 	$(call RUN_EQUIV,$(FINAL_EQUIV_DIR)) > /dev/null 2>&1 || \
-	  { $(call EQUIV_VERDICT,$(CURDIR)/$(FINAL_EQUIV_DIR)); echo "prove-final: the hand-off netlist is not proved equal to the RTL"; exit 1; }
+	  { $(call EQUIV_VERDICT,$(CURDIR)/$(FINAL_EQUIV_DIR)); result=proved; echo "prove-final: the hand-off netlist is not $$result equal to the RTL"; exit 1; }
 	$(call EQUIV_VERDICT,$(FINAL_EQUIV_DIR))
