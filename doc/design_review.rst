@@ -8,7 +8,9 @@ the test or run that covers it. Rows R1 to R11 come from the first review of
 the plan and rows P1 to P6 from a second reading of it. Rows D1 and up are
 faults that we found while writing the specification. Rows A1 to A8 come from
 the review of the area recovery plan for release 1.1 (Specification, Area
-recovery), read against the requirements alone. Bench runs are named by
+recovery), read against the requirements alone. Rows V1 to V5 are faults of
+the bench and of the checks behind the sign-off that release 1.1.1 found on
+the design of release 1.1. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -288,3 +290,61 @@ verification plan.
        argument. The park's valid bits are reset, and ``active`` covers them.
      - The lane bench's overflow check and a planted fault that leaves the
        park out of ``active``.
+   * - V1
+     - serious
+     - From Verilator's random initial values (seeds 14 and 16) every bench
+       run failed at the first core cycle on ``vtx_valid`` high in reset.
+       The reset pins were low from time zero, so no flop saw a reset edge
+       until its clock, and the formatter waited behind its closed gate. The
+       RTL clears both valid outputs at the reset level, so the fault was
+       the bench's model of power-up.
+     - The pins start high until both synchronizers are released and then
+       fall, and the bench requires ``vtx_valid`` and ``pkt_ready`` low
+       10 ps after each reset pin falls. The first-edge exemptions are gone.
+     - ``make bench-seeds`` (seeds 1 to 16, every run), seeds 14 and 16 in
+       CI, the sign-off's gate-level runs.
+   * - V2
+     - moderate
+     - ``test=reset_fabric`` passed with its fabric reset moved after the
+       decoder had read the ENABLE, or with the MATRIX not held, so nothing
+       showed that the reset still fell in the case of row P6.
+     - Markers in the stimulus before each held packet. The bench checks the
+       handshakes and the vertices still due at the reset, and a probe run
+       checks the decoder and the FIFO.
+     - ``test=reset_fabric``, ``make probe-reset-fabric`` (CI), four
+       ``[[fault]]`` entries of the sign-off.
+   * - V3
+     - moderate
+     - The sign-off's mutant run left an address bit of a parked Newton
+       result (``park[0]`` bit 41, word 10 of lane 1) stuck at zero
+       uncaught, because no stock program parks a result into such a word.
+     - A program in ``test=edges`` parks Newton results while W2 writes into
+       every word r0 to r19 of both lanes, reads each through A, B and C
+       from the park, cancels parked results by W2 writes and by a newer
+       result. The generator steps it through the cycle model and stops
+       unless the park is exercised so.
+     - ``test=edges`` and ten park faults of the sign-off configuration
+       (address bits of both slots and lanes, both cancels, reads A, B and C
+       from the park).
+   * - V4
+     - moderate
+     - The final netlist was compared with the RTL partly over random
+       cycles (501 points in lane 1's multiplier), and 24 data pins of the
+       output buffer were never compared there, since the clip registers
+       behind them have no reset.
+     - ``make final-equiv`` proves the hand-off netlist equal to the RTL
+       within ``make signoff``. The formatter document states why the
+       unknown clip code is never written into the buffer.
+     - ``make final-equiv`` with a planted netlist change as a
+       ``[[fault]]``, ``make check-reset``, ``make probe-buffer-x``.
+   * - V5
+     - minor
+     - The ECO stage read slow-corner setup up to 90 ps below the sign-off:
+       the database carries the platform's via resistances, a tenth of the
+       kit's, and the router's extractor reads 3 to 6% more capacitance.
+       Fast hold differed by -18 to +16 ps at nine ends in ten.
+     - None in release 1.1.1, whose layout must not change. Restoring the
+       kit's vias and reading the parasitics before the constraints brings
+       hold within -4 to +10 ps, and waits for the next layout change. The
+       port margin of 0.12 ns covers the spread.
+     - The run record on the ECO timing against the sign-off timing.

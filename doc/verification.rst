@@ -363,8 +363,8 @@ Runs
        w of 0, negative, one LSB and 32767, x = 900 with w = 1000, colours
        outside 0 to 1, a modelview that saturates the eye coordinates, zero,
        tiny and huge normals, and a positional light 300 units away. Then the
-       register test below, the resident store loaded again and three lit
-       vertices.
+       register test and the park test below, the resident store loaded again
+       and three lit vertices.
      - P1
    * - ``test=backpressure``
      - Random ``vtx_ready``, one-cycle toggling, long low bursts, and
@@ -682,9 +682,9 @@ It stops unless every address is reported, with its nonzero value in a lane of
 model lane whose missing words read with exponent -1 through port A only, and
 again through port B only, and stops unless each run changes a word inside
 the file. After each batch it also checks that the model's registers are all
-different. The store is then loaded with the resident image again and three
-lit vertices follow, which also run the derived-matrix and light-prepare
-programs from the reloaded store.
+different. The park test below follows. The store is then loaded with the
+resident image again and three lit vertices follow, which also run the
+derived-matrix and light-prepare programs from the reloaded store.
 
 The program serves a file of 20 to 26 words as it stands. Another count in
 that range needs only ``REGISTERS`` in ``model/isa.py`` and
@@ -694,6 +694,136 @@ and the generator stops, because a stray exponent through port A no longer
 changes a word of the file. The port A check must then read a higher word.
 Below 20 words the Newton results would partly fall beyond the file, so the
 six Newton destinations (r14 to r19) must move down with it.
+
+Park test program
+=================
+
+A Newton result that arrives while W2 writes a register waits in the park of
+the register file, and reads A, B and C take it from there (MAC lane, Register
+file). The resident programs send Newton results only to r0, r11 and r15 to
+r19, and the register test only to r14 to r19, so most words and address bits
+of the park were never used at the top level. After the register test the
+edges run therefore loads ``tests/cases/park.uc``, assembled into
+``tests/cases/park.hex`` in the same way, and sends three pairs of unlit
+vertices. Each lane reports groups 0, 1 and 2 once, as in the register test.
+
+The program does the following for each vertex:
+
+#. It sends RCP and RSQ results of the normal and colour values and of their
+   sums to r0 to r19. No register write follows them, so each result is
+   written from slot 0 of the park in the cycle after it arrives.
+#. It sends LOG2 results of r0 and r1 to r0 and r1, and in the same way to
+   the other nine pairs up to r18 and r19. Each pair then calls a routine
+   that keeps the write port busy until the results have arrived, and
+   ``mac 2x1 rN = rN/1 * rN/1 acc`` reads the pair through A and B from slots
+   0 and 1 and through read C from slot 0. Its own W2 writes cancel both
+   parked results.
+#. It parks r9 and r10 again. ``mac 1x1 r10 = r10 * r9 acc`` reads r10
+   through A and read C from slot 1 and r9 through B from slot 0, and r9 is
+   then written from the park while the next pair's writes go on.
+#. It parks r5 and r6, reads both through A and B, and requests a newer
+   LOG2 result for r6. The free W2 slot of that request writes r5, the older
+   r6 moves to slot 0, and the newer result replaces it there. The newer r6
+   is then read from the park through A, B and C.
+#. It writes one group of words to the staging slots as the register test
+   does.
+
+The buffer values lie from 0.05 to 0.12, so the RCP and RSQ results lie above
+2 and the LOG2 results of the ten pairs above 1. All 20 words end positive,
+with exponent 0 and different values, which the generator checks for every
+vertex.
+
+The routine first runs an NSCAN of six terms, which writes no register, and
+then twelve single-term results that copy eight words of the other half of
+the file onto themselves. A pair of LOG2 results whose first term issues in
+cycle ``c`` answers from ``c+17`` to ``c+20``, and which lane answers first
+depends on the Newton unit's priority. The table follows r0 and r1 through the
+first pair in the edges run, as the lanes saw it. The write port is busy from
+two cycles before the first response until the accumulate's own writes, so
+the pair could answer up to three cycles earlier or one cycle later without
+changing a read.
+
+.. list-table:: The pair r0 and r1, from the issue of its first term
+   :header-rows: 1
+
+   * - Cycle
+     - Lanes
+   * - ``c``, ``c+1``
+     - LOG2 results for r0 and r1 issue, and read r0 and r1 from the file in
+       R2 at ``c+2`` and ``c+3``
+   * - ``c+2`` to ``c+7``
+     - the NSCAN issues
+   * - ``c+8`` to ``c+19``
+     - the copies issue, and write r12 to r19 and r12 to r15 in W2 from
+       ``c+15`` to ``c+26``
+   * - ``c+17``, ``c+18``
+     - lane 1 receives r0 and r1 and parks them in slots 0 and 1
+   * - ``c+19``, ``c+20``
+     - lane 0 does the same
+   * - ``c+20``, ``c+21``
+     - the accumulate issues, and reads r0 from slot 0 and r1 from slot 1
+       through A and B in R2 at ``c+22`` and ``c+23``
+   * - ``c+22``, ``c+23``
+     - the next pair's LOG2 results issue, and their free W2 slots at ``c+29``
+       and ``c+30`` find the park empty
+   * - ``c+27``
+     - W2 adds into r0 with read C from slot 0 and cancels it, and r1 moves
+       to slot 0
+   * - ``c+28``
+     - W2 adds into r1 with read C from slot 0 and cancels it
+
+The generator checks the schedule before it writes the run. It steps three
+runs of the program in a row through the cycle model (``model/schedule.py``)
+at each of the four phases of the Newton unit's priority, notes every read A
+and B in R2, every W2 write and every Newton response, and runs the park of
+each lane by the rules of the MAC lane document. It stops unless, in every
+run and both lanes, each of r0 to r19 is parked, read from the park through
+A, B and C and written from the park, a W2 write cancels a parked result, a
+newer result replaces a parked one and is read from the park, and each slot
+is read for a word with each address bit at 0 and at 1. A result dropped in
+the W2 cycle of its own word, or a third parked result, stops it too.
+
+We compared the cycle model with the RTL through a probe bound into both
+lanes in a Verilator build of the bench, which the committed bench does not
+contain. It printed the park, the register reads A and B, the W2 writes and
+the Newton responses in every cycle. For each of the three pairs of the edges
+run, the 515 events from 12 cycles before the first response to 12 cycles
+after the last fell in the same cycles as in the cycle model at one of its
+phases, so the park held and lost the same results.
+
+The faults below were planted as patches in ``tests/faults/`` and are
+``[[fault]]`` entries of the sign-off configuration. The survivor of the
+mutant check is the first of them. Each fails ``test=edges`` at one of the
+beats of the park test (114 to 117), except two that the other runs caught
+before. The other eight passed all twelve runs with the cases as they were
+before the park test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failing beat of ``test=edges``
+   * - bit 1 of the parked address taken as 0 where word 10 of lane 1 loads
+       from the park
+     - 117, r10 of lane 1
+   * - address bit 3 of slot 0 stuck at 0 in lane 0
+     - 61, and every run but ``test=idle``
+   * - address bit 0 of slot 1 stuck at 1 in lane 1
+     - 116
+   * - address bit 4 of slot 1 stuck at 0 in lane 0
+     - 115
+   * - a W2 write does not cancel a parked result
+     - 114
+   * - a newer result does not cancel the parked one
+     - 115
+   * - read C without the park
+     - 114
+   * - read C from slot 0 only
+     - 117
+   * - read A without the park in lane 1
+     - 116
+   * - read B without the park in lane 0
+     - 71, and every run but ``test=idle`` and ``test=transform``
 
 Random start state
 ==================
@@ -885,6 +1015,24 @@ Each check of the bench and of the generator was seen to fail on a bad input.
    * - both held-packet markers removed, or the first one
      - the bench passes, and the probe reports 0 (or 1) events probed where 2
        are expected
+   * - one word added to ``tests/cases/park.hex``
+     - generator stops because the image is not that of its source
+   * - the last copy of the park test's routine removed
+     - generator stops because r0 is not read through C from the park
+   * - the accumulate of the park test's first pair written without ``acc``
+     - generator stops because r0 is not read through C from the park
+   * - the r9 and r10 step of the park test left out, and its newer result
+       sent to r5 with r4 and r5 parked
+     - generator stops because slot 1 never holds a word with bit 0 at 0
+   * - the routine call after the newer result's request left out
+     - generator stops because the newer result is not read from the park
+   * - park test buffer values from 0.3 to 0.9
+     - generator stops because the words end equal, negative or scaled
+   * - a response of the park test moved into the W2 cycle of its own word,
+       in the generator's park stepping
+     - generator stops because a result is dropped
+   * - three responses behind a run of W2 writes, given to the same stepping
+     - it reports a result parked third
 
 We also ran the bench on eight faults planted in a copy of the RTL. Five made
 runs fail: light ``w`` tested the wrong way, the two-sided flag taken from
@@ -969,7 +1117,13 @@ value never moves it across 127, since values from 0 to 127 stay below 128,
 negative values stay negative and larger ones only grow. An exhaustive loop
 over the 4,096 values and a SAT proof of ``(a > 127) == ((a | 8) > 127)``
 agree, but the check's prover does not settle it, so it stays listed as a
-survivor. The bench now catches 29 of 30 and 20 of 20.
+survivor. The bench then caught 29 of 30 and 20 of 20.
+
+On the RTL of release 1.1 the draw caught 29 of 30 and 20 of 20. Its one
+survivor was bit 1 of the address in park slot 0 stuck at 0 where word 10 of
+lane 1 loads from the park, which no stock program reaches because none sends
+a Newton result to r10. The park test catches it, and the bench now catches 30
+of 30 and 20 of 20.
 
 Results
 =======
@@ -1014,9 +1168,9 @@ simulator.
      - 64
      -
    * - ``test=edges``
-     - 9,738
-     - 56
-     - 16 of them from the register test
+     - 11,569
+     - 62
+     - 16 of them from the register test and 6 from the park test
    * - ``test=backpressure``
      - 21,586
      - 204

@@ -57,3 +57,44 @@ patch = "tests/faults/reset_fabric_not_held.patch"
 build = "python3 tests/cases/gen_cases.py reset_fabric"
 command = "make probe-reset-fabric"
 says = "PROBE FAIL reset_fabric event 1: decoder in S_PAYLOAD"
+
+# Faults of the park in the lanes' register files, each caught by test=edges
+[[fault]]
+patch = "tests/faults/park_load_word10_lane1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_slot0_addr3_lane0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_slot1_addr0_lane1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_slot1_addr4_lane0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_no_w2_cancel.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_no_newer_cancel.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_no_read_c.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_read_c_slot0_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_no_read_a_lane1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/park_no_read_b_lane0.patch"
+fails = "bench"

@@ -16,6 +16,7 @@ from model import engine as eng  # noqa: E402
 from model import gl_reference  # noqa: E402
 from model import schedule  # noqa: E402
 from model.isa import REGISTERS, SRC_A, SRC_B, Context, Lane, entry_address  # noqa: E402
+from model.isa import decode as instruction_fields  # noqa: E402
 from ucode import asm  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -892,6 +893,7 @@ def run_edges(image, settings):
 
     # a host program in the store, then the resident image again
     registers_test(run)
+    park_test(run)
     run.load_microcode(image)
     run.set_enable(True, 0x06, False)
     send_vertices(run, screen_vertices(run.random, 3))
@@ -904,20 +906,25 @@ REGISTERS_SOURCE = CASES / "registers.uc"
 REGISTERS_IMAGE = CASES / "registers.hex"
 
 
-def registers_image():
-    """The committed store image of the register test, checked against its source.
-    The test reads all 32 register addresses, so it is assembled with that
-    bound rather than the lanes' REGISTERS."""
-    fresh = asm.build([str(REGISTERS_SOURCE)], registers=32)
-    lines = REGISTERS_IMAGE.read_text().splitlines()
+def host_image(source, image):
+    """The committed store image of a host program, checked against its
+    source. Host programs read register addresses beyond the file, so they
+    are assembled for all 32 rather than the lanes' REGISTERS."""
+    fresh = asm.build([str(source)], registers=32)
+    lines = image.read_text().splitlines()
     words = [int(line, 16) for line in lines if line and not line.startswith("//")]
     if words != fresh.store:
         raise SystemExit("%s is not the image of %s; run python3 ucode/asm.py --registers 32 %s -o %s" % (
-            REGISTERS_IMAGE.relative_to(ROOT), REGISTERS_SOURCE.relative_to(ROOT),
-            REGISTERS_SOURCE.relative_to(ROOT), REGISTERS_IMAGE.relative_to(ROOT)))
+            image.relative_to(ROOT), source.relative_to(ROOT), source.relative_to(ROOT), image.relative_to(ROOT)))
+    return fresh
+
+
+def registers_image():
+    """The committed store image of the register test, checked against its source."""
+    fresh = host_image(REGISTERS_SOURCE, REGISTERS_IMAGE)
     if fresh.entries["unlit"] % 2:
         raise SystemExit("the register test must start on an even word")
-    return words
+    return fresh.store
 
 
 REPORT_SLOTS = (4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
@@ -1025,6 +1032,188 @@ def registers_test(run):
             values = list(zip(lane.mant, lane.exp))
             if len(values) != REGISTERS or len(set(values)) != REGISTERS:
                 raise SystemExit("run %s: the register test leaves equal registers" % run.name)
+
+
+PARK_SOURCE = CASES / "park.uc"
+PARK_IMAGE = CASES / "park.hex"
+
+# cycles from issue to R2, where reads A and B act, and to W2, where read C acts
+READ_STAGE = 2
+WRITE_STAGE = schedule.W1 + 1
+
+
+class AnsweringSequencer(schedule.Sequencer):
+    """The cycle model, noting the Newton responses of each cycle."""
+
+    def __init__(self, stream, params=None):
+        super().__init__(stream, params)
+        self.answers = {}
+
+    def step(self):
+        answers = self.newton.responses()
+        if answers:
+            self.answers[self.cycle] = answers
+        super().step()
+
+
+def park_schedule(image, context, runs, phase):
+    """Register traffic of consecutive runs in the cycle model: reads A and B
+    by cycle, W2 register writes by cycle, and Newton requests and responses
+    by cycle, each tagged with its run."""
+    lane = Lane()
+    traces = []
+    for _ in range(runs):
+        trace = []
+        lane.run(image, entry_address(image, "unlit"), context, trace)
+        traces.append(trace)
+    stream = schedule.stream_of(traces)
+    sequencer = AnsweringSequencer(stream, {"phase": phase})
+    reads, writes, requests = {}, {}, []
+    terms = {}
+    for cycle, op in sequencer.run():
+        if op.kind != "mac":
+            continue
+        word = stream[op.word_index]
+        fields = instruction_fields(word["word"])
+        term = terms.get(op.word_index, 0)
+        terms[op.word_index] = term + 1
+        term %= 2 if fields["cross"] else fields["nterm"] + 1
+        ports = []
+        if SRC_A[fields["asrc"]] == "REG" and not (fields["aone"] and term == 0):
+            ports.append("A")
+        if SRC_B[fields["bsrc"]] == "REG" or (SRC_B[fields["bsrc"]] == "ONEREG" and term > 0):
+            ports.append("B")
+        for port, register in zip(ports, op.reads):
+            reads.setdefault(cycle + READ_STAGE, []).append((port, register, word["run"]))
+        if op.last and op.dest == "REG":
+            writes[cycle + WRITE_STAGE] = (op.dest_reg, bool(fields["acc"]), word["run"])
+        if op.last and op.dest == "NEWTON":
+            requests.append((op.dest_reg, word["run"]))
+    return reads, writes, requests, sequencer.answers
+
+
+def park_events(traffic, lane):
+    """Steps the park of one lane by the rules of the MAC lane document.
+    Returns (result, event) for every read of a parked result and every
+    result written from the park, cancelled, replaced or replacing, where a
+    result is (run, register, cycle of its response). A dropped result or a
+    third parked one gives a result of run None."""
+    reads, writes, requests, answers = traffic
+    outstanding = list(requests)
+    park = []
+    events = []
+    last = max(list(reads) + list(writes) + list(answers)) + 1
+    for cycle in range(last + 1):
+        write = writes.get(cycle)
+        ports = [(port, register) for port, register, _ in reads.get(cycle, [])]
+        if write is not None and write[1]:
+            ports.append(("C", write[0]))
+        for port, register in ports:
+            for slot, result in enumerate(park):
+                if result[1] == register:
+                    events.append((result, "read %s from slot %d" % (port, slot)))
+                    break
+        kept = list(park)
+        if write is None and kept:
+            events.append((kept[0], "written from the park"))
+            kept = kept[1:]
+        if write is not None:
+            for slot, result in enumerate(park):
+                if result[1] == write[0] and result in kept:
+                    events.append((result, "cancelled by W2 in slot %d" % slot))
+            kept = [result for result in kept if result[1] != write[0]]
+        for answer_lane, register in answers.get(cycle, []):
+            if answer_lane != lane:
+                continue
+            run = next(run for number, run in outstanding if number == register)
+            outstanding.remove((register, run))
+            if register >= REGISTERS:
+                continue
+            newer = (run, register, cycle)
+            if write is not None and write[0] == register:
+                events.append(((None, register, cycle), "dropped"))
+                continue
+            for slot, result in enumerate(park):
+                if result[1] == register and result in kept:
+                    events.append((result, "replaced in slot %d" % slot))
+                    events.append((newer, "replacing"))
+            kept = [result for result in kept if result[1] != register] + [newer]
+        if len(kept) > 2 >= len(park):
+            events.append(((None, kept[-1][1], cycle), "parked third"))
+        park = kept
+    return events
+
+
+def park_coverage(image, context):
+    """Stops unless, at every phase of the Newton unit's priority and in both
+    lanes, each run of the park test parks a result in every word and reads
+    it through ports A, B and C from the park, writes every word from the
+    park, cancels a parked result by a W2 write, replaces a parked result by
+    a newer one that is then read from the park, and reads from each slot a
+    word with each address bit at 0 and at 1. A dropped result or a third
+    parked one stops it too. Three runs in a row are modelled, so the second
+    starts behind the tail of the first."""
+    runs = 3
+    wanted = ["read %s from slot" % port for port in "ABC"] + ["written from the park"]
+    for phase in range(2 * schedule.DEFAULTS["newton_slots"]):
+        traffic = park_schedule(image, context, runs, phase)
+        for lane in range(2):
+            events = park_events(traffic, lane)
+            where = "in lane %d at phase %d" % (lane, phase)
+            for (run, _, _), event in events:
+                if run is None:
+                    raise SystemExit("the park test has a result %s %s" % (event, where))
+            for run in range(runs):
+                done = [(result, event) for result, event in events if result[0] == run]
+                for register in range(REGISTERS):
+                    for want in wanted:
+                        if not any(result[1] == register and event.startswith(want) for result, event in done):
+                            raise SystemExit("the park test misses '%s' for r%d %s, run %d" % (
+                                want, register, where, run))
+                if not any(event.startswith("cancelled by W2") for _, event in done):
+                    raise SystemExit("the park test cancels no result by a W2 write %s, run %d" % (where, run))
+                replacing = {result for result, event in done if event == "replacing"}
+                if not any(result in replacing and event.startswith("read") for result, event in done):
+                    raise SystemExit("the park test reads no replacing result from the park %s, run %d" % (
+                        where, run))
+                for slot in range(2):
+                    numbers = {result[1] for result, event in done
+                               if event.startswith("read") and event.endswith("slot %d" % slot)}
+                    for bit in range(5):
+                        if len({number >> bit & 1 for number in numbers}) < 2:
+                            raise SystemExit("the park test reads no word with bit %d at 0 and at 1 from "
+                                             "slot %d %s, run %d" % (bit, slot, where, run))
+
+
+def park_test(run):
+    """Loads the park test over the resident store and runs it with lighting
+    off on three pairs, so that each lane reports every group of words once.
+    The buffer values lie from 0.05 to 0.12, which gives RCP and RSQ results
+    above 2, LOG2 results of the pairs above 1 and positive words at the end."""
+    image = host_image(PARK_SOURCE, PARK_IMAGE).store
+    rng = random.Random(17)
+    vertices = []
+    contexts = []
+    for groups in ((0, 1), (2, 0), (1, 2)):
+        for group in groups:
+            position = tuple(1.0 if k == group else 0.0 for k in range(4))
+            values = [rng.uniform(0.05, 0.12) for _ in range(7)]
+            vertices.append((position, values[0:3], values[3:7]))
+            words = [fixed(value) for value in position + tuple(values[0:3])] + [None]
+            words += [fixed(value) for value in values[3:7]] + [None] * 4
+            contexts.append(Context(ivb=words))
+    for context in contexts:
+        lane = Lane()
+        lane.run(image, entry_address(image, "unlit"), context)
+        patterns = [mant & MASK32 for mant in lane.mant]
+        if len(set(patterns)) != REGISTERS or any(lane.exp) or min(lane.mant) <= 0:
+            raise SystemExit("run %s: the park test leaves equal, negative or scaled words" % run.name)
+    park_coverage(image, contexts[0])
+    run.load_microcode(image)
+    run.set_enable(False)
+    for vertex in vertices:
+        run.vertex(*vertex)
+    run.flush()
 
 
 def run_backpressure(image, settings):
@@ -1582,7 +1771,7 @@ SETTINGS = {
     "config_budget": 40000,
     "stack_budget": 65000,
     "exponents_budget": 20000,
-    "edges_budget": 15000,
+    "edges_budget": 17500,
     "backpressure_fill": 100,
     "backpressure_hold": 6000,
     "backpressure_budget": 35000,
