@@ -351,7 +351,10 @@ Runs
        levels), a push at the top, pops back to level 0 with vertices at each
        level, a pop at level 0, and the projection stack with a push at the top
        and a pop at the bottom. The push from level 11 to 12, with the engine
-       otherwise idle, may enable the scratch banks only.
+       otherwise idle, may enable the scratch banks only. Last, with the
+       projection at level 1, LIGHT packets for lights 3 and 7, whose header
+       bits 0 and 1 are set as in a projection pop, each followed by a
+       modelview and vertices that show the projection level.
      - R2
    * - ``test=exponents``
      - Shininess 0, 0.5, 10.3 and 128 with n.h of exactly 1 and of 0, and spot
@@ -363,8 +366,9 @@ Runs
        w of 0, negative, one LSB and 32767, x = 900 with w = 1000, colours
        outside 0 to 1, a modelview that saturates the eye coordinates, zero,
        tiny and huge normals, and a positional light 300 units away. Then the
-       register test and the park test below, the resident store loaded again
-       and three lit vertices.
+       register test, the park test and the late-write test below, the
+       resident store loaded again and three lit vertices. Last comes the
+       operand test below.
      - P1
    * - ``test=backpressure``
      - Random ``vtx_ready``, one-cycle toggling, long low bursts, and
@@ -825,6 +829,78 @@ before the park test.
    * - read B without the park in lane 0
      - 71, and every run but ``test=idle`` and ``test=transform``
 
+Late-write test program
+=======================
+
+A job that ends on bank writes leaves them in the lanes' pipeline for up to
+seven cycles after its last term issues. ``seq_idle`` stays low until they
+have landed (Sequencer, Jobs), because a configuration packet takes
+the bank ports with ``cfg_own`` as soon as it sees ``seq_idle`` high, and a
+lane write that reaches W2 while ``cfg_own`` is high is dropped by the bank
+multiplexer. The resident programs end their configuration work with SYNC,
+which already waits for the pipeline, so no stock program ever left a write
+in flight at its END.
+
+After the park test the edges run loads ``tests/cases/late.uc``, assembled
+into ``tests/cases/late.hex`` as the register test is. Its derived-matrix
+entry copies the top three words of the modelview's first column (``mtx 51``
+to ``53``) to the free scratch words 120 to 122 and ends with no SYNC. Its
+vertex program reports those three words as the window coordinates of every
+vertex. The host then sends, twice, a modelview, a FLUSH that runs the
+derived-matrix program, a MATERIAL right behind it and two vertices. The
+MATERIAL's seventeen writes keep ``cfg_own`` high over the last W2 cycles of
+the program, and the two modelviews differ in each of the three words, which
+the generator checks, so a lost write shows in the beats of either round. The material and the final modelview are the ones in use before, so
+the rest of the run keeps its beats.
+
+With ``in_flight`` left out of ``seq_idle`` in a copy of the RTL,
+``test=edges`` fails at beat 126, where scratch word 122 still holds its
+power-up value (``ffffffff`` instead of ``ffff6666``).
+
+Operand test program
+====================
+
+The resident programs never form some operands that the lanes and the Newton
+unit treat as cases of their own. No Newton operand has a bit length of 8, no
+NWRITE value is shifted left, no MAX0 flag is set by a value of exactly 0,
+and no CLAMP01 result is accumulated into a register. The edges run ends with
+``tests/cases/operands.uc``, assembled into ``tests/cases/operands.hex`` like
+the other host programs, and sends three pairs of unlit vertices through it.
+The normal and colour carry the operands, given in LSB where it matters:
+
+.. list-table:: Operand test, per vertex
+   :header-rows: 1
+
+   * - Input
+     - Value
+     - Work
+     - Slot
+   * - ``nx``, ``ny``
+     - 8 to 15 LSB, and 16 LSB
+     - RCP, LOG2 and RSQ of ``nx * ny`` (128 to 240, 8 bits), RCP and RSQ
+       results staged as KEEP mantissas, the RCP exponent by EXPW
+     - 4, 5, 10, 11
+   * - ``nz``
+     - -64 to -8192 LSB
+     - NSCAN and NWRITE of ``nz``, which scans to 23 to 30 bits, so NWRITE
+       shifts it left by 1 to 8
+     - 6
+   * - red, alpha
+     - red 0, 0, 0.3, -0.3, -0.6, 0.6
+     - ``flag0`` from MAX0 of red, then MASKF of alpha
+     - 8
+   * - green, blue
+     - 0.1 to 0.5, and -0.5 to 1.5
+     - green into a register, then CLAMP01 of blue added to it with ``acc``
+     - 9
+
+Both lanes thus see a red of 0, above 0 and below 0. The position goes out as
+it came. The generator runs the program on a model lane for each vertex and
+stops unless both lanes show Newton results of the 8-bit operand other than
+those of a zero operand, a negative NWRITE result shifted left that is not
+-2^31, a flag set by a red of 0, and a CLAMP01 accumulate onto a register that
+is not 0.
+
 Random start state
 ==================
 
@@ -1033,6 +1109,19 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - generator stops because a result is dropped
    * - three responses behind a run of W2 writes, given to the same stepping
      - it reports a result parked third
+   * - the two modelviews of the late-write test with the same top word in
+       their first column
+     - generator stops because a scratch word keeps its value
+   * - the projection at level 1 in the last part of ``test=stack`` set to
+       the camera of level 0
+     - generator stops because the projection level does not show after
+       light 3
+   * - the operand test with ``ny`` of 32 LSB, so ``nx * ny`` has 9 bits
+     - generator stops because the 8-bit operand is missing in lane 0
+   * - the operand test with a red of 0.1 in place of the second 0
+     - generator stops because lane 1 never sets the MAX0 flag by 0
+   * - the operand test with ``nz`` from -16384 to -30000 LSB
+     - generator stops because lane 0 never shifts left
 
 We also ran the bench on eight faults planted in a copy of the RTL. Five made
 runs fail: light ``w`` tested the wrong way, the two-sided flag taken from
@@ -1125,6 +1214,36 @@ lane 1 loads from the park, which no stock program reaches because none sends
 a Newton result to r10. The park test catches it, and the bench now catches 30
 of 30 and 20 of 20.
 
+Draws with other seeds reach mutants that the default draw does not. In the
+draw with ``--seed 2``, ``p_level`` took the STACK step of ``S_POST`` for
+every packet type, so a LIGHT packet for light 3 or 7, whose header has bits
+0 and 1 set, dropped the projection to level 0. In the draw with
+``--seed 4``, ``seq_idle`` left out the operations still in the pipeline, so
+a configuration packet could take the bank ports over a program's last
+writes. The last part of ``test=stack`` and the late-write test of
+``test=edges`` catch them. Five more survivors of these draws, in the FIFO
+handshake, the decoder's guard cycle, the formatter port and the decoder's
+qualified ``job_valid``, change nothing that the ports can show within the
+reset rules of the specification. The record of these draws under ``runs/``
+gives the reasons.
+
+Draws with other seeds left survivors in the lanes and the Newton unit that
+no stock program reaches. The operand test catches four of them:
+
+* bit 3 of the Newton operand's length taken as 0 in its zero test (seed 2),
+* bit 57 of lane 0's left shift stuck at 0 (seed 3),
+* mode bit 2 inverted in lane 1's MAX0 flag test (seed 3),
+* lane 1's CLAMP01 accumulate lost (seed 4).
+
+The fifth, a constant bit of the Newton unit's slot write (seed 2) that lets a
+lane 0 request also write bit 4 of slot 3's EXP2 shift, changes no output.
+Slot 3 is lane 1's second slot, and the front end reads its shift at most four
+cycles after the request. Both lanes request in the same cycles, and lane 1's
+own write wins in a cycle in which it takes slot 3. The next request comes at
+least seven cycles after slot 3 was taken, because the scoreboard holds the
+next Newton result's first term until lane 1's older operation has answered.
+The run record Mutant draws: survivors in the lane datapath gives the details.
+
 Results
 =======
 
@@ -1160,17 +1279,18 @@ simulator.
      - 91
      -
    * - ``test=stack``
-     - 42,803
-     - 75
+     - 46,806
+     - 81
      - scratch banks alone for the push to level 12
    * - ``test=exponents``
      - 11,977
      - 64
      -
    * - ``test=edges``
-     - 11,569
-     - 62
-     - 16 of them from the register test and 6 from the park test
+     - 12,321
+     - 72
+     - 16 of them from the register test, 6 from the park test, 4 from the
+       late-write test and 6 from the operand test
    * - ``test=backpressure``
      - 21,586
      - 204

@@ -797,8 +797,41 @@ def run_stack(image, settings):
     run.send(stack_packet(projection=True, pop=True))
     send_vertices(run, screen_vertices(rng, 1))
     run.flush()
+    projection_fields_test(run)
     run.drain()
     return run
+
+
+def projection_fields_test(run):
+    """LIGHT packets for lights 3 and 7 carry 1 in header bits 0 and 1, where a
+    STACK packet has its projection and pop flags. Sent with the projection
+    at level 1, they must leave the level alone, which the next modelview
+    shows through the derived matrices."""
+    rng = random.Random(31)
+    run.send(stack_packet(projection=True))
+    run.set_matrix(frustum(-0.9, 0.9, -0.5, 0.5, 1.5, 60.0), projection=True)
+    send_vertices(run, screen_vertices(rng, 2))
+    for index, angle in ((3, 0.4), (7, -0.3)):
+        run.set_light(index, make_light((1.0, 2.0, -4.0, 1.0), attenuation=(1.0, 0.05, 0.0)))
+        modelview = multiply(translate(0.2, -0.1, -6.5), rotate(angle, "y"))
+        vertices = screen_vertices(rng, 2)
+
+        # the same packets at level 0 must give other beats
+        lowered = copy.deepcopy(run.engine)
+        lowered.p_level = 0
+        beats = []
+        for engine in (run.engine, lowered):
+            trial = copy.deepcopy(engine)
+            packets = [matrix_packet(modelview)] + [vertex_packet(*vertex) for vertex in vertices]
+            packets.append(flush_packet())
+            beats.append([beat for packet in packets for _, vertex in trial.packet(packet) for beat in vertex])
+        if beats[0] == beats[1]:
+            raise SystemExit("run %s: the projection level does not show after light %d" % (run.name, index))
+
+        run.set_matrix(modelview)
+        send_vertices(run, vertices)
+    run.send(stack_packet(projection=True, pop=True))
+    run.flush()
 
 
 def run_exponents(image, settings):
@@ -894,10 +927,12 @@ def run_edges(image, settings):
     # a host program in the store, then the resident image again
     registers_test(run)
     park_test(run)
+    late_write_test(run)
     run.load_microcode(image)
     run.set_enable(True, 0x06, False)
     send_vertices(run, screen_vertices(run.random, 3))
     run.flush()
+    operands_test(run)
     run.drain()
     return run
 
@@ -1214,6 +1249,107 @@ def park_test(run):
     for vertex in vertices:
         run.vertex(*vertex)
     run.flush()
+
+
+OPERANDS_SOURCE = CASES / "operands.uc"
+OPERANDS_IMAGE = CASES / "operands.hex"
+
+MIN32 = 0x80000000
+MAX32 = 0x7FFFFFFF
+
+
+def operands_vertices():
+    """Three pairs for the operand test, from a generator of their own. The
+    normal is given in LSB: nx from 8 to 15 times ny = 16 has a bit length of
+    8, and nz is negative with at most 13 bits. Red is 0 for the first vertex
+    of each lane and then above and below 0, so the MAX0 flag takes every
+    case in both lanes."""
+    rng = random.Random(29)
+    vertices = []
+    for red in (0.0, 0.0, 0.3, -0.3, -0.6, 0.6):
+        position = tuple(rng.uniform(-1.0, 1.0) for _ in range(3)) + (1.0,)
+        normal = (rng.randint(8, 15), 16, -rng.randint(64, 8192))
+        colour = (red, rng.uniform(0.1, 0.5), rng.uniform(-0.5, 1.5), rng.uniform(0.1, 0.9))
+        vertices.append((position, tuple(value / 65536.0 for value in normal), colour))
+    return vertices
+
+
+def operands_cases(image, vertices):
+    """Runs the program on a model lane for each vertex and stops unless each
+    case shows in both lanes: Newton results of an 8-bit operand that are not
+    the zero operand's, a negative NWRITE value shifted left that is not the
+    saturated one, a MAX0 flag set by 0 and a CLAMP01 accumulate onto a
+    register that is not 0. Vertex n goes to lane n mod 2."""
+    entry = entry_address(image, "unlit")
+    seen = set()
+    for number, (position, normal, colour) in enumerate(vertices):
+        lane = number % 2
+        words = [fixed(value) for value in position + normal] + [None]
+        words += [fixed(value) for value in colour] + [None] * 4
+        staged = Lane().run(image, entry, Context(ivb=words))
+        operand = signed(words[4]) * signed(words[5])
+        if operand.bit_length() == 8 and staged[4] != MAX32 and staged[5] != MIN32 and staged[10] != MAX32:
+            seen.add(("length 8", lane))
+        scan = (-signed(words[6]) * 65536 - 1).bit_length()
+        if signed(staged[6]) < 0 and staged[6] != MIN32 and scan < 31:
+            seen.add(("left shift", lane))
+        if words[8] == 0 and staged[8] == words[11] != 0:
+            seen.add(("MAX0 of 0", lane))
+        clamped = min(max(signed(words[10]), 0), 0x10000)
+        if words[9] != 0 and signed(staged[9]) == signed(words[9]) + clamped != clamped:
+            seen.add(("CLAMP01 accumulate", lane))
+    for case in ("length 8", "left shift", "MAX0 of 0", "CLAMP01 accumulate"):
+        for lane in (0, 1):
+            if (case, lane) not in seen:
+                raise SystemExit("the operand test misses the case '%s' in lane %d" % (case, lane))
+
+
+def operands_test(run):
+    """Loads the operand test over the resident store and runs it with
+    lighting off on three pairs."""
+    image = host_image(OPERANDS_SOURCE, OPERANDS_IMAGE).store
+    vertices = operands_vertices()
+    operands_cases(image, vertices)
+    run.load_microcode(image)
+    run.set_enable(False)
+    for vertex in vertices:
+        run.vertex(*vertex)
+    run.flush()
+
+
+LATE_SOURCE = CASES / "late.uc"
+LATE_IMAGE = CASES / "late.hex"
+
+# modelviews whose first columns differ in every row, so that each scratch
+# word of the late-write test changes from one round to the next
+LATE_MODELVIEWS = (
+    [[0.8, -0.3, 0.2, 0.5], [0.45, 0.9, -0.1, -0.25], [-0.6, 0.2, 1.1, -3.0], [0.0, 0.0, 0.0, 1.0]],
+    [[-0.55, 0.1, 0.3, 0.0], [0.35, -0.7, 0.2, 0.4], [0.95, 0.15, -0.8, -2.5], [0.0, 0.0, 0.0, 1.0]],
+)
+
+
+def late_write_test(run):
+    """Loads the late-write test over the resident store. Each round sends a
+    modelview, a FLUSH that runs the derived-matrix program and a MATERIAL
+    right behind it, whose writes must wait until the program's scratch
+    writes have landed. The vertices then report those words. The material
+    and the modelview are the ones in use before, so the run goes on as it
+    would without the test."""
+    image = host_image(LATE_SOURCE, LATE_IMAGE).store
+    rng = random.Random(29)
+    run.load_microcode(image)
+    before = [None] * 3
+    for modelview in LATE_MODELVIEWS:
+        run.set_matrix(modelview)
+        run.flush()
+        words = [run.engine.read_bank("scr", 120 + k) for k in range(3)]
+        if any(word == old for word, old in zip(words, before)):
+            raise SystemExit("run %s: a scratch word of the late-write test keeps its value" % run.name)
+        before = words
+        run.set_material(make_material(shininess=5.0))
+        send_vertices(run, screen_vertices(rng, 2))
+        run.flush()
+    run.set_matrix(translate(0.0, 0.0, -2.0))
 
 
 def run_backpressure(image, settings):
