@@ -1220,6 +1220,16 @@ def park_coverage(image, context):
                                              "slot %d %s, run %d" % (bit, slot, where, run))
 
 
+def unlit_pairs(run, image, vertices):
+    """Loads a host program over the resident store and sends the vertices
+    through it with lighting off."""
+    run.load_microcode(image)
+    run.set_enable(False)
+    for vertex in vertices:
+        run.vertex(*vertex)
+    run.flush()
+
+
 def park_test(run):
     """Loads the park test over the resident store and runs it with lighting
     off on three pairs, so that each lane reports every group of words once.
@@ -1244,11 +1254,7 @@ def park_test(run):
         if len(set(patterns)) != REGISTERS or any(lane.exp) or min(lane.mant) <= 0:
             raise SystemExit("run %s: the park test leaves equal, negative or scaled words" % run.name)
     park_coverage(image, contexts[0])
-    run.load_microcode(image)
-    run.set_enable(False)
-    for vertex in vertices:
-        run.vertex(*vertex)
-    run.flush()
+    unlit_pairs(run, image, vertices)
 
 
 OPERANDS_SOURCE = CASES / "operands.uc"
@@ -1310,11 +1316,7 @@ def operands_test(run):
     image = host_image(OPERANDS_SOURCE, OPERANDS_IMAGE).store
     vertices = operands_vertices()
     operands_cases(image, vertices)
-    run.load_microcode(image)
-    run.set_enable(False)
-    for vertex in vertices:
-        run.vertex(*vertex)
-    run.flush()
+    unlit_pairs(run, image, vertices)
 
 
 LATE_SOURCE = CASES / "late.uc"
