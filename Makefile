@@ -64,19 +64,20 @@ OWN_CHECKS := check-gating check-floorplan-final check-scan check-reset check-po
 
 own-checks: $(OWN_CHECKS)
 
-# The whole sign-off of the final layout, built first from the sources, then
-# the hand-off views, the proof of the hand-off netlist against the RTL and
-# the known-risk figures from the sign-off's extraction. Every step runs even when an earlier one fails, and any failing
-# fails.
+# The whole sign-off of the final layout, built first from the sources. The
+# hand-off views and the proof of their netlist come before the sign-off
+# command, whose planted faults include one in that netlist. The own checks
+# and the known-risk figures from the sign-off's extraction follow. Every step
+# runs even when an earlier one fails, and any failing fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DEF)
 	status=0; \
-	signoff run signoff/moraine_tnl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
+	signoff run signoff/moraine_tnl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \
 	exit $$status
 
