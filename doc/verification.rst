@@ -335,7 +335,9 @@ Runs
        turned on for two vertices, which checks the staged copies. Last come
        160 unlit vertices back to back, whose middle 96 must take the cycle
        model's 43 cycles a pair (``model/schedule.py``), within 4 cycles, so
-       a Newton slot that issues late shows.
+       a Newton slot that issues late shows. After that the store holds the
+       FMT alias program (see Hand-over and interlock programs), and 160
+       more unlit vertices are held to its own cycle model in the same way.
      - R8
    * - ``test=config``
      - Back-to-back matrix, microcode, stack, enable, light, viewport and
@@ -373,7 +375,9 @@ Runs
    * - ``test=backpressure``
      - Random ``vtx_ready``, one-cycle toggling, long low bursts, and
        ``vtx_ready`` held low until the 256-beat output buffer is full and the
-       lanes stall, with two-sided lighting (three beats per vertex).
+       lanes stall, with two-sided lighting (three beats per vertex). Last
+       come twelve unlit vertices from the colour-first program (see
+       Hand-over and interlock programs).
      -
    * - ``test=reset_core``
      - Starts with the microcode load below, from random store words. Then
@@ -856,6 +860,86 @@ the rest of the run keeps its beats.
 With ``in_flight`` left out of ``seq_idle`` in a copy of the RTL,
 ``test=edges`` fails at beat 126, where scratch word 122 still holds its
 power-up value (``ffffffff`` instead of ``ffff6666``).
+
+Hand-over and interlock programs
+================================
+
+Two more host programs check sequencer rules that the resident programs
+never lean on. Both are assembled like the register test and committed with
+their images, and in both the derived-matrix and light-prepare entries point
+at an END. Each run turns lighting off and flushes before it loads the store,
+so no configuration program runs from the host image.
+
+The resident unlit program writes the colour last, after the position, so its
+staging writes never meet the previous pair's hand-over. The colour-first
+program in ``tests/cases/colour_first.uc`` swaps the two::
+
+   mac 4x1 fmt 8 = ivb 8/1 * one clamp01
+   call position
+   emit
+   end
+
+Each pair's first FMT write now reaches the issue stage a few cycles after the
+previous pair's EMIT, while that hand-over is still armed behind the last
+position writes. The write must wait for the hand-over, because the staging
+slots of a pair lie in the output buffer at the write pointer, which moves
+only at the hand-over. If it does not wait, the colour of the new pair lands
+in the slots of the pair before, and the backpressure run fails at beat 613,
+the first colour beat of these twelve vertices.
+
+The FMT alias program in ``tests/cases/fmt_alias.uc`` runs the position
+routine, sends an RCP result to r11 and writes the colour to slots 8 to 11 at
+once. After the EMIT it sends an RCP result to r19 and reads it at once, reads
+r11, and ends the pair with a SYNC::
+
+   call position
+   mac 1x1 rcp r11 = one * one
+   mac 4x1 fmt 8 = ivb 8/1 * one clamp01
+   emit
+   mac 1x1 rcp r19 = one * one
+   mac 1x1 r12 = r19 * one
+   mac 1x1 r12 = r11 * one
+   sync
+   end
+
+Only a register destination waits while its register has a result pending.
+Slot 11 shares its number with r11, so a colour write that took the register
+check would wait for the Newton result. The two lanes answer the same Newton
+request up to two cycles apart in the bench's runs, depending on the phase of
+the unit's priority, and the read of r19 must wait for the later answer. The
+SYNC waits about eight cycles for the reads to leave the pipeline. The
+transform run holds 96 of these vertices to the cycle model of this program,
+79 cycles a pair or 3,792 cycles, with 4 cycles of slack, placed as for the
+resident program. The pair period is odd, so the requests meet all four
+phases of the Newton unit. The reads stand between the Newton results and the
+SYNC on purpose. The cycle model lets a SYNC issue in the cycle of the last
+Newton response, while the sequencer waits one cycle more for its registered
+Newton count, so a SYNC that waits on the Newton unit itself would differ
+from the model by a cycle a pair.
+
+.. list-table:: Faults planted in a copy of the RTL
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault (``tests/faults/``)
+     - Result
+   * - ``emit_wait_ignored.patch``: the issue stage never waits for an armed
+       or held hand-over
+     - ``test=backpressure``: beat 613 mismatch
+   * - ``dest_check_any_result.patch``: the register check is applied to the
+       first term of every result, not only to register and Newton
+       destinations
+     - ``test=transform``: 96 vertices in 4,512 core cycles, 3,788 to 3,796
+       allowed
+   * - ``sync_no_wait.patch``: SYNC is loaded as a control slot that waits
+       for nothing
+     - ``test=transform``: 96 vertices in 3,504 core cycles
+   * - ``newton_r19_lane0_dropped.patch``: lane 0 forgets a pending Newton
+       result to r19 in the cycle after its request
+     - ``test=transform``: 96 vertices in 3,776 core cycles
+
+Each is a ``[[fault]]`` of ``signoff/moraine_tnl.toml``, which the named run
+must fail.
 
 Operand test program
 ====================

@@ -98,3 +98,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/park_no_read_b_lane0.patch"
 fails = "bench"
+
+# Faults of the sequencer's hand-over and interlocks, each caught by the host programs of one run
+[[fault]]
+patch = "tests/faults/emit_wait_ignored.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dest_check_any_result.patch"
+fails = "bench:run/test=transform"
+
+[[fault]]
+patch = "tests/faults/sync_no_wait.patch"
+fails = "bench:run/test=transform"
+
+[[fault]]
+patch = "tests/faults/newton_r19_lane0_dropped.patch"
+fails = "bench:run/test=transform"

@@ -562,7 +562,48 @@ def run_transform(image, settings):
     send_vertices(run, sphere_vertices(run.random, 2))
     run.flush()
     run.drain()
+    fmt_alias_stream(run, settings)
     return run
+
+
+FMT_ALIAS_SOURCE = CASES / "fmt_alias.uc"
+FMT_ALIAS_IMAGE = CASES / "fmt_alias.hex"
+
+
+def fmt_alias_stream(run, settings):
+    """Unlit pairs from a host program whose colour slots alias a register
+    with a Newton result pending, which reads a Newton result in r19 at once
+    and ends each pair with a SYNC. The window is placed as in unlit_stream
+    and held to the cycle model of the host program."""
+    store = host_image(FMT_ALIAS_SOURCE, FMT_ALIAS_IMAGE).store
+    rng = random.Random(29)
+    run.set_enable(False)
+    run.flush()
+    run.load_microcode(store)
+
+    machine, ivb = schedule.throughput_machine()
+    machine.scene.lighting = False
+    space = list(store) + list(Run.rom)
+    entry = entry_address(space, "unlit")
+    periods = [schedule.estimate(space, entry, lambda _: machine.context(ivb), machine.lane,
+                                 params={"phase": phase})[0] for phase in range(4)]
+    rate_window(run, settings, periods, rng)
+    run.drain()
+
+
+def rate_window(run, settings, periods, rng):
+    """Sends the unlit vertices of a rate window, which must last as long as
+    the cycle model's periods a pair say, to within the slack."""
+    count = settings["rate_vertices"]
+    skip = settings["rate_skip"]
+    pairs = (count - 2 * skip) // 2
+    least = int(min(periods) * pairs) - settings["rate_slack"]
+    most = int(math.ceil(max(periods) * pairs)) + settings["rate_slack"]
+    start = run.vertex_total
+    run.mark(start + skip, MARK_RATE_START)
+    run.mark(start + count - skip, MARK_RATE_END, 2 * pairs, least, most)
+    send_vertices(run, screen_vertices(rng, count))
+    run.flush()
 
 
 def unlit_periods():
@@ -586,15 +627,7 @@ def unlit_stream(run, settings):
     skip = settings["rate_skip"]
     if run.engine.count or run.engine.lighting or count % eng.BUFFER_VERTICES or skip % eng.BUFFER_VERTICES:
         raise SystemExit("run %s: the unlit window must cover whole jobs with lighting off" % run.name)
-    periods = unlit_periods()
-    pairs = (count - 2 * skip) // 2
-    least = int(min(periods) * pairs) - settings["rate_slack"]
-    most = int(math.ceil(max(periods) * pairs)) + settings["rate_slack"]
-    start = run.vertex_total
-    run.mark(start + skip, MARK_RATE_START)
-    run.mark(start + count - skip, MARK_RATE_END, 2 * pairs, least, most)
-    send_vertices(run, screen_vertices(run.random, count))
-    run.flush()
+    rate_window(run, settings, unlit_periods(), run.random)
 
 
 def run_throughput(image, settings):
@@ -1386,7 +1419,26 @@ def run_backpressure(image, settings):
     send_vertices(run, screen_vertices(rng, 4))
     run.flush()
     run.drain()
+    colour_first(run)
     return run
+
+
+COLOUR_FIRST_SOURCE = CASES / "colour_first.uc"
+COLOUR_FIRST_IMAGE = CASES / "colour_first.hex"
+
+
+def colour_first(run):
+    """Unlit pairs from a host program that writes the colour before the
+    position. The staging writes of each pair wait for the previous pair's
+    hand-over, which is still armed behind its position writes."""
+    image = host_image(COLOUR_FIRST_SOURCE, COLOUR_FIRST_IMAGE).store
+    rng = random.Random(23)
+    run.set_enable(False)
+    run.flush()
+    run.load_microcode(image)
+    send_vertices(run, screen_vertices(rng, 12))
+    run.flush()
+    run.drain()
 
 
 # resets
