@@ -483,23 +483,23 @@ the random register numbers fall on the missing words.
      - 43,733
      - 2,014,259
      - 0
-   * - 24
+   * - 20
      - 1
-     - 200,006
-     - 44,338
-     - 2,014,482
+     - 200,018
+     - 44,353
+     - 2,014,608
      - 0
-   * - 24
+   * - 20
      - 2
-     - 200,016
-     - 43,795
-     - 2,014,514
+     - 200,014
+     - 43,823
+     - 2,014,502
      - 0
-   * - 24
+   * - 20
      - 3
      - 200,009
-     - 43,733
-     - 2,014,289
+     - 43,739
+     - 2,014,311
      - 0
 
 Lane 0 and lane 1 give the same counts, because the stimulus does not depend on
