@@ -1328,10 +1328,41 @@ least seven cycles after slot 3 was taken, because the scoreboard holds the
 next Newton result's first term until lane 1's older operation has answered.
 The run record Mutant draws: survivors in the lane datapath gives the details.
 
+In the sequencer the hand-over and interlock programs catch four more: a
+SYNC that waits for nothing (seed 3), the register check applied to every
+result and lane 0's pending Newton result to r19 forgotten (seed 4), and
+the EMIT wait ignored (seed 5). Eight others change nothing at the ports or
+only move outputs by a cycle after a short core reset, which the bench does
+not check; the run record Mutant draws: survivors in the sequencer gives the
+reasons. The draws give the following, counting a mutant that the
+sign-off's prover settles as equivalent as replaced:
+
+.. list-table:: Mutant draws on the RTL of release 1.1
+   :header-rows: 1
+
+   * - Draw
+     - Bench of release 1.1, all / control
+     - Bench of release 1.1.1, all / control
+   * - default
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - ``--seed 2``
+     - 26 of 30, 13 of 20 (below the bar)
+     - 27 of 30, 15 of 20
+   * - ``--seed 3``
+     - 28 of 30, 17 of 20
+     - 30 of 30, 18 of 20
+   * - ``--seed 4``
+     - 25 of 30 (below the bar), 19 of 20
+     - 28 of 30, 20 of 20
+   * - ``--seed 5``
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+
 Results
 =======
 
-All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in 3.5 s
+All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in about 3 s
 together after a build of about 13 s on four threads. They also pass in the
 simulator.
 
@@ -1343,23 +1374,24 @@ simulator.
      - Vertices checked
      - Notes
    * - ``test=workload``
-     - 47,031
+     - 47,027
      - 56
      - window 197,097 to 331,738 ns, every gate pulsed
    * - ``test=throughput``
-     - 34,920
+     - 34,917
      - 820
      - 39.00 cycles per vertex, 39.00 at shininess 128
    * - ``test=idle``
-     - 5,633
+     - 5,627
      - 7
      - no SRAM enable and no gate pulse in either window
    * - ``test=transform``
-     - 49,991
-     - 218
-     - no light-bank enable with lighting off, 96 vertices in 2,064 cycles
+     - 57,196
+     - 378
+     - no light-bank enable with lighting off, 96 vertices in 2,064 cycles,
+       96 vertices of the FMT alias program in 3,792 cycles
    * - ``test=config``
-     - 25,799
+     - 25,798
      - 91
      -
    * - ``test=stack``
@@ -1367,7 +1399,7 @@ simulator.
      - 81
      - scratch banks alone for the push to level 12
    * - ``test=exponents``
-     - 11,977
+     - 11,974
      - 64
      -
    * - ``test=edges``
@@ -1376,21 +1408,21 @@ simulator.
      - 16 of them from the register test, 6 from the park test, 4 from the
        late-write test and 6 from the operand test
    * - ``test=backpressure``
-     - 21,586
-     - 204
+     - 22,674
+     - 216
      - output buffer reached 256 beats
    * - ``test=reset_core``
-     - 56,506
-     - 71
+     - 56,468
+     - 72
      - 23 resets, 2 between beats, recovery 10 to 12 fabric cycles, the store
        image checked twice
    * - ``test=reset_fabric``
-     - 129,195
-     - 395
+     - 129,010
+     - 396
      - 52 resets, 79 lossy vertices lost, recovery 10 or 11 fabric cycles,
        longest gap 4,871 cycles
    * - ``test=reset_both``
-     - 47,863
+     - 47,814
      - 65
      - 26 resets; core resets 10 or 11, in test mode 8 to 10 (core) and 8
        or 9 (fabric) fabric cycles
