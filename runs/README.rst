@@ -297,6 +297,31 @@ its bar in every run (WNS 0.000 ns).
      - 8
      - 0 (all decks; extra decks in a run of their own)
      - `release_1_1.rst <release_1_1.rst>`_
+   * - trial-1.1.1
+     - 70b71e5, from a clean checkout by ``make signoff``; the 1.1 layout
+       with the bench and checks of 1.1.1
+     - GDS, sign-off (FAIL on the faults check only: the hand-off netlist was
+       written after the sign-off), own checks, views, proof of the hand-off
+       netlist
+     - 46,985
+     - 53.3%
+     - -0.238 / -1.1 placed; +0.315 (sign-off)
+     - 0.082
+     - 8
+     - 0 (main deck)
+     - `release_1_1_1.rst <release_1_1_1.rst>`_
+   * - release-1.1.1
+     - dda6059, from a clean checkout by ``make signoff`` and
+       ``signoff --release``
+     - GDS, proof of the hand-off netlist, sign-off (PASS twice), own checks,
+       views
+     - 46,985
+     - 53.3%
+     - -0.238 / -1.1 placed; +0.315 (sign-off)
+     - 0.082
+     - 8
+     - 0 (main deck)
+     - `release_1_1_1.rst <release_1_1_1.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the
