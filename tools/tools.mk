@@ -42,6 +42,9 @@ WRITE_NETLIST = NETLIST_ODB=$(1) NETLIST_FILE=$(2) NETLIST_DROP_PORTS="$(3)" $(L
 # slow-corner timing of a database: database, constraints, report
 REPORT_TIMING = TIMING_ODB=$(1) TIMING_SDC=$(2) $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(3) 2>&1
 
+# core clock tree by part, slow corner: database, report
+REPORT_CLOCK_TREE = CLOCK_ODB=$(1) CLOCK_OUT=$(2) $(LAYOUT_TOOL) -exit scripts/clock_tree_report.tcl > $(2).log 2>&1
+
 # own checks of a database: database, constraints
 CHECK_SDC = CHECK_ODB=$(1) CHECK_SDC=$(2) $(LAYOUT_TOOL) -exit scripts/check_sdc.tcl
 CHECK_LAYOUT = CHECK_ODB=$(1) $(LAYOUT_TOOL) -exit scripts/check_layout.tcl
