@@ -97,3 +97,9 @@ check-gds:
 check-clock-slew:
 	python3 scripts/clock_slew.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --out $(POWER_DIR)/slew \
 	  --corner slow "$(POWER_SLOW_LIBS)" --corner typ "$(POWER_TYP_LIBS)" --corner fast "$(POWER_FAST_LIBS)"
+
+# power by kind and unit of each run, from the instance figures of the power runs
+.PHONY: power-breakdown
+power-breakdown: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --folder $(POWER_DIR) \
+	  --cycles $(POWER_DIR) --json $(POWER_DIR)/breakdown.json --table $(POWER_DIR)/breakdown.rst

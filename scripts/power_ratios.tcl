@@ -18,3 +18,6 @@ report_activity_annotation -report_unannotated > $::env(POWER_OUT).unannotated
 report_power -format json -digits 6 > $::env(POWER_OUT).json
 report_power -digits 4 > $::env(POWER_OUT).txt
 report_power -instances [get_cells -filter "is_memory"] -digits 6 >> $::env(POWER_OUT).txt
+
+# every instance, for the breakdown by kind and unit
+report_power -instances [get_cells *] -format json -digits 9 > $::env(POWER_OUT).instances.json
