@@ -10,7 +10,10 @@ faults that we found while writing the specification. Rows A1 to A8 come from
 the review of the area recovery plan for release 1.1 (Specification, Area
 recovery), read against the requirements alone. Rows V1 to V5 are faults of
 the bench and of the checks behind the sign-off that release 1.1.1 found on
-the design of release 1.1. Bench runs are named by
+the design of release 1.1. Rows G1 to G7 come from the review of the power
+plan for release 1.2 (Specification, Power recovery), and rows Q1 and Q2
+from a second reading of that plan once its SRAM part had changed, each read
+against the specification alone. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -348,3 +351,79 @@ verification plan.
        hold within -4 to +10 ps, and waits for the next layout change. The
        port margin of 0.12 ns covers the spread.
      - The run record on the ECO timing against the sign-off timing.
+   * - G1
+     - serious
+     - The plan put a new clock gate in front of each SRAM on the trunk,
+       with its enable from the unit logic. A lane enable launched at the
+       leaf latency must then reach a gate clocked 1 to 2.5 ns earlier; a
+       miss closes the gate and the lane reads stale data with no error.
+     - No SRAM gate was built. The locked testbench accepts only the six
+       root gates and the eight FIFO entry gates as gate cells, so the SRAM
+       clock pins stay on the balanced tree, where the enables meet the
+       macro at the register latency as before.
+     - ``test=idle`` and every bench run (the bench counts gate cells by
+       instance), the sign-off's setup at the SRAM pins.
+   * - G2
+     - moderate
+     - Paths between unit registers and the free flops on the trunk (FIFO
+       read pointer, clock control, reset synchronizer) and hold on scan
+       hops between them carry the latency difference if the free flops are
+       left unbalanced.
+     - The tree stays balanced over every register and macro clock pin, the
+       time behind every gate included, within 150 ps of skew. Only the
+       buffer spacing and the layers of the upper nets change.
+     - The sign-off's setup, hold, recovery and removal in ``func`` and
+       ``shift`` at both corners; ``make clock-tree-report``.
+   * - G3
+     - moderate
+     - A lower clock latency moves the ``vtx_*`` port windows in time.
+     - The port budgets count from the mean clock arrival of the built tree,
+       and the hand-off views carry the new latency. The Integration
+       document gives it.
+     - The sign-off's port budgets; ``make views``.
+   * - G4
+     - minor
+     - "The front end's input valid" could be read as a lane request, which
+       would leave stale operands in the front end's stage registers when a
+       parked slot takes the front end alone.
+     - The stage registers load on the front end's registered grant
+       (``front_grant_valid``), the signal that qualifies their readers.
+     - ``tests/newton/run.sh`` and the twelve bench runs.
+   * - G5
+     - minor
+     - A load enable stuck at one passes every bench run and the
+       equivalence checks, because the function does not change.
+     - The power records give each run's figures by kind and unit, which
+       show such a fault as Newton logic power near release 1.1's.
+     - ``make power-breakdown``; the power record for release 1.2.
+   * - G6
+     - minor
+     - The Clock gating section still named the SRAM read flags among the
+       free-running flops and gave the old gate counts.
+     - The section gives the new load enables and the gate count of 1.2.
+     - This specification.
+   * - G7
+     - minor
+     - Holding the SRAM read and write enables low outside an access saves
+       the 0.31 pJ that the kit prices for each idle clock edge with the read
+       enable high. The timer evaluates the access condition of the macro's
+       clock power from independent pin probabilities, and with both
+       enables derived from the memory enable it dropped about 3 mW of real
+       access power from the workload figure.
+     - Not adopted: the macros keep ``A_REN`` as the inverted write enable,
+       which the timer prices correctly, and their idle clock power stays.
+     - The power record for release 1.2 (first layout, 0.60 mW of macro
+       power under full load against 3.69 mW).
+   * - Q1
+     - moderate
+     - The clock latency drops by about 1 ns, so every ``core_clk`` port
+       window moves about 1 ns earlier at the block's pins.
+     - As G3: the integrator times the block from its views, which carry
+       the latency, and the Integration document gives the change.
+     - ``make views``; the sign-off's port budgets.
+   * - Q2
+     - minor
+     - The skew limit of 150 ps does not say at which corner it holds.
+     - It is the tree step's aim at the slow corner. Hold at the fast corner
+       between free flops and unit registers is the sign-off's.
+     - The sign-off's hold at both corners.

@@ -591,7 +591,10 @@ asserted. A unit's handshake outputs are qualified with its own enable, so a
 unit never pops a FIFO word or takes a job in a cycle where its clock is
 stopped. Inside the units, synthesis infers a gate for every register group
 with a common load enable (register-file words, pipeline stages, staging and
-buffer registers). The FIFO entries have explicit gates on ``fabric_clk``.
+buffer registers). In the Newton unit the multiplier's operand, product and
+result registers load only with their stage's valid (the grant, ``mul_valid``
+and the last pass), so the multiplier stays still between operations. The
+FIFO entries have explicit gates on ``fabric_clk``.
 Every gate, root, explicit or inferred, is ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``. Free-running flops are the synchronizers, the clock
 control, the FIFO pointers and handshake, and the SRAM read-capture flags.
@@ -738,8 +741,8 @@ than the sign-off's size check.
      -
 
 Every unit also carries the clock gates that synthesis infers for its
-register groups (683 of the 697 gates in 1.1; the other 14 are the root and
-FIFO entry gates of the RTL). The scan flops are not in these counts, since
+register groups (725 of the 739 gates in 1.2, 683 of 697 in 1.1; the other
+14 are the root and FIFO entry gates of the RTL). The scan flops are not in these counts, since
 the flops are swapped for their scan twins during layout, one for one.
 Synthesized with ``LANES = 1`` the 1.0 block had 38,092 cells (RTL of
 fd63299), but the requirements name two lanes and a throughput of one vertex
@@ -821,3 +824,41 @@ The smaller outline is a change at chip level, since the outline and the
 supply taps move. Scan keeps eight chains, and the seven core chains get
 shorter. Throughput, the per-vertex cycle counts and every output beat stay
 those of release 1.0.
+
+Power recovery
+--------------
+
+Release 1.2 keeps the function, the ports, the outline and every cycle of
+release 1.1 and takes power where no work is done. On the layout of 1.1 the
+core clock's tree had 359 buffers above the root gates, 303 of them on
+branches to the free sinks (the SRAM clock pins, the read flags and the
+read-capture gates, the clock control, the FIFO's core-side handshake and the
+reset synchronizer), and they toggle in every cycle. They were 4.32 mW of the
+6.16 mW of idle power. Under full load the Newton unit took 12.8 mW, 7.1 mW
+of it logic, while its multiplier had an operation in only 20% of the cycles.
+The run record on the power breakdown gives the figures by kind and unit.
+
+.. list-table:: Power recovery plan
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - Tree buffers up to 600 um apart in place of 151 um, and the clock
+       nets above the register clusters on Metal4 and Metal5
+     - Fewer levels and less wire capacitance in every part of the tree.
+       The tree stays balanced over every register and macro clock pin, so
+       no timing path changes its skew budget. The clock latency falls by
+       about 1 ns, which the hand-off views carry.
+   * - Load enables on the Newton unit's operand, product, result and
+       front-end stage registers
+     - Synthesis gates them, and the multiplier's inputs hold between
+       operations. No register is read in a cycle when its valid is low, so
+       results and their cycles are unchanged. About 40 more inferred gates.
+
+Two other changes were weighed. A clock gate in front of each SRAM would stop
+the macro clocks and take the free sinks off the trunk, but the testbench
+accepts only the root and FIFO entry gates as gate cells. Holding the SRAM
+read and write enables low outside an access saves the idle clock energy that
+the kit prices with the read enable high, but the timer then loses most of
+the access energy from its figure (Design review, G7), so the macro enables
+stay as they are.

@@ -221,14 +221,18 @@ module tnl_newton (
     end
   end
 
+  // Operands load only with a grant, so the multiplier stays still between
+  // operations. No reader looks at them while mul_valid is low.
   always_ff @(posedge clk) begin
-    mul_slot   <= grant;
-    mul_op     <= issue_op;
-    mul_pass   <= issue_pass;
-    mul_a      <= next_a;
-    mul_b_high <= next_b[31:16];
-    mul_b_low  <= next_b[15:0];
-    mul_addend <= next_addend;
+    if (grant_valid) begin
+      mul_slot   <= grant;
+      mul_op     <= issue_op;
+      mul_pass   <= issue_pass;
+      mul_a      <= next_a;
+      mul_b_high <= next_b[31:16];
+      mul_b_low  <= next_b[15:0];
+      mul_addend <= next_addend;
+    end
   end
 
   // multiplier
@@ -237,6 +241,7 @@ module tnl_newton (
 
   tnl_newton_mul u_mul (
     .clk    (clk),
+    .load   (mul_valid),
     .a      (mul_a),
     .b_high (mul_b_high),
     .b_low  (mul_b_low),
@@ -260,10 +265,12 @@ module tnl_newton (
   end
 
   always_ff @(posedge clk) begin
-    product_slot   <= mul_slot;
-    product_op     <= mul_op;
-    product_pass   <= mul_pass;
-    product_addend <= mul_addend;
+    if (mul_valid) begin
+      product_slot   <= mul_slot;
+      product_op     <= mul_op;
+      product_pass   <= mul_pass;
+      product_addend <= mul_addend;
+    end
   end
 
   assign product_last = (product_op == OP_LOG2) ? product_pass == 2'd1 : product_pass == 2'd2;
@@ -393,15 +400,17 @@ module tnl_newton (
   end
 
   always_ff @(posedge clk) begin
-    final_slot         <= product_slot;
-    final_value        <= result;
-    final_op           <= product_op;
-    final_exp          <= product_exp;
-    final_exponent     <= product_exponent[7:0];
-    final_over         <= product_over;
-    final_under        <= product_under;
-    final_power_of_two <= slot_power_of_two[product_slot];
-    final_negate       <= product_op == OP_RCP && slot_negative[product_slot];
+    if (product_valid && product_last) begin
+      final_slot         <= product_slot;
+      final_value        <= result;
+      final_op           <= product_op;
+      final_exp          <= product_exp;
+      final_exponent     <= product_exponent[7:0];
+      final_over         <= product_over;
+      final_under        <= product_under;
+      final_power_of_two <= slot_power_of_two[product_slot];
+      final_negate       <= product_op == OP_RCP && slot_negative[product_slot];
+    end
   end
 
   // The slot holds its request until the response cycle, so these are read here.

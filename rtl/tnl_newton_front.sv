@@ -156,13 +156,15 @@ module tnl_newton_front (
   end
 
   always_ff @(posedge clk) begin
-    stage_slot     <= in_slot;
-    stage_op       <= in_op;
-    stage_window   <= window;
-    stage_carry    <= carry;
-    stage_exponent <= exponent;
-    stage_zero     <= in_length == 7'd0;
-    stage_negative <= in_negative;
+    if (in_valid) begin
+      stage_slot     <= in_slot;
+      stage_op       <= in_op;
+      stage_window   <= window;
+      stage_carry    <= carry;
+      stage_exponent <= exponent;
+      stage_zero     <= in_length == 7'd0;
+      stage_negative <= in_negative;
+    end
   end
 
   // N2: window of |x|, or v with 23 fraction bits for EXP2

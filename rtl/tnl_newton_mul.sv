@@ -1,6 +1,7 @@
 // Newton unit multiplier, first stage: the two registered half products of a 28 x 32 multiply
 module tnl_newton_mul (
   input  logic               clk,
+  input  logic               load,
   input  logic signed [27:0] a,
   input  logic        [15:0] b_high,
   input  logic        [15:0] b_low,
@@ -9,8 +10,10 @@ module tnl_newton_mul (
 );
 
   always_ff @(posedge clk) begin
-    high <= a * signed'({1'b0, b_high});
-    low <= a * signed'({1'b0, b_low});
+    if (load) begin
+      high <= a * signed'({1'b0, b_high});
+      low <= a * signed'({1'b0, b_low});
+    end
   end
 
 endmodule
