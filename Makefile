@@ -67,7 +67,8 @@ own-checks: $(OWN_CHECKS)
 # The whole sign-off of the final layout, built first from the sources. The
 # hand-off views and the proof of their netlist come before the sign-off
 # command, whose planted faults include one in that netlist. The own checks
-# and the known-risk figures from the sign-off's extraction follow. Every step
+# and the known-risk figures from the sign-off's extraction follow, then the
+# power by kind and unit and the clock tree by part. Every step
 # runs even when an earlier one fails, and any failing fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -79,6 +80,7 @@ signoff: $(FINAL_DEF)
 	signoff run signoff/moraine_tnl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \
+	$(MAKE) --no-print-directory power-breakdown clock-tree-report || status=1; \
 	exit $$status
 
 # The kit's extra DRC decks on the final layout, in a run of their own since

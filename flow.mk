@@ -24,7 +24,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMP = python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
+.PHONY: clock-tree-report synth floorplan place cts grt route eco final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
 
 # Every stage depends on a stamp of its inputs instead of the inputs
 # themselves. The stamp is rewritten only when the content of an input
@@ -67,7 +67,7 @@ floorplan: $(FLOORPLAN_ODB)
 # placement
 $(STAMPS)/place: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ --config flow/config.mk placement $(FLOORPLAN_ODB) $(FLOW_RESULTS)/2_floorplan.sdc \
-	  flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl
+	  flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/kit_vias.tcl
 
 $(PLACE_ODB): $(STAMPS)/place
 	rm -f $(FLOW_RESULTS)/3_*
@@ -146,6 +146,11 @@ $(STAMPS)/final: $(ECO_ODB) FORCE
 $(FINAL_ODB): $(STAMPS)/final
 	rm -f $(FLOW_RESULTS)/6_final.* $(FLOW_RESULTS)/6_1_merged.gds
 	$(RUN_LAYOUT) do-6_final.sdc do-6_report do-gds > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; false)
+
+# trunk, root gates and subtrees of the core clock on the final layout
+clock-tree-report: $(FINAL_ODB)
+	$(call REPORT_CLOCK_TREE,$<,$(FLOW_DIR)/clock_tree.txt) || (tail -20 $(FLOW_DIR)/clock_tree.txt.log; false)
+	cat $(FLOW_DIR)/clock_tree.txt
 
 # The sign-off reads a DEF, so the final one is written from the database
 # with its keep-out obstructions, which the flow's own DEF leaves out.

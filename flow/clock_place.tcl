@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# The trunk and branches above the register clusters toggle in every cycle,
+# idle included, so the tree is priced on the layers of least capacitance,
+# where global routing then puts them (route_layers.tcl).
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+
 # core clock root
 # The port sits on the east edge. A strong buffer at the centre takes the
 # whole tree, so the wire from the port becomes one trunk, which the tree

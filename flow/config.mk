@@ -59,6 +59,10 @@ export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
+# The flow's detailed placement writes the platform's via resistances, a
+# tenth of the kit's, into the database. The kit's come back right after it,
+# so that the tree, repairs, routing and the ECO all time with them.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/kit_vias.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.1
 # A net from a weak gate went over the slew limit once extracted, so repairs
@@ -68,11 +72,13 @@ export SLEW_MARGIN = 20
 # clock tree
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8
 # sinks at most. Unbounded, the tree builder spent 600 ps of skew on timing
-# and 4,600 buffers, so skew is held to 150 ps. The arguments replace the
-# cluster and distance settings, which are repeated in them.
+# and 4,600 buffers, so skew is held to 150 ps. Buffers stand up to 600 um
+# apart: at 151 um the tree took 28 to 35 levels, 3.2 ns of latency and 359
+# buffers above the root gates, which toggle in idle. The arguments replace
+# the cluster and distance settings, which are repeated in them.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_place.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 600
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
 # Timing is repaired in the hook, after the constraints are read again

@@ -12,11 +12,6 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $results/5_route.odb
-
-# The port budgets count from the mean clock arrival of the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC_FILE)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -90,7 +85,14 @@ proc timing_violations {} {
 }
 
 # timing as routed
+# The port budgets count from the register nearest the mean clock arrival of
+# the built tree, so the constraints come after the parasitics, as in the
+# sign-off. Read before them, the reference was picked on arrivals without
+# wires and input hold moved by 47 ps.
 extract_corners
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_slack before
 report_checks -path_delay min -from [all_inputs] -corner fast -format full_clock_expanded -digits 3
 report_checks -path_delay min -to [all_outputs] -corner fast -format full_clock_expanded -digits 3

@@ -14,6 +14,9 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 } else {
   set scales {"" 1.12}
 }
+# Vias take the kit's resistance from the database (kilohm here), where the
+# platform's figures are a tenth of it.
+set tech [[ord::get_db] getTech]
 foreach {corner scale} $scales {
   foreach line $platform_rc {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
@@ -24,8 +27,13 @@ foreach {corner scale} $scales {
       if {$word in {-layer -via -resistance -capacitance}} {
         incr index
         set value [lindex $arguments $index]
+        if {$word eq "-via"} {
+          set via [$tech findLayer $value]
+        }
         if {$word eq "-capacitance"} {
           set value [expr {$value * $scale}]
+        } elseif {$word eq "-resistance" && [lindex $words 0] eq "-via"} {
+          set value [expr {[$via getResistance] * 1e-3}]
         }
         lappend words $value
       }
