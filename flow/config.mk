@@ -79,8 +79,12 @@ export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
+# The tree aims at 200 ps of slew at the registers instead of the library's
+# default near 85 ps, which took half of the tree's buffers away; the
+# clock-pin limit is 476 ps at the SRAMs and 1 ns elsewhere.
+export CTS_MAX_SLEW = 0.2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -max_slew $(CTS_MAX_SLEW)
 # Timing is repaired in the hook, after the constraints are read again
 # against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
