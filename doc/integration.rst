@@ -9,11 +9,12 @@ TopMetal1 supply pins where the chip's TopMetal2 straps drop in. It runs
 is signed off at the slow corner (1.08 V, 125 C), with hold at the fast
 corner (1.32 V, -40 C). The ports and packets are in the interface document.
 
-The figures here are those of release 1.1, from ``make signoff`` on a clean
-checkout of 2d67f2d, which built the final layout from the sources, passed
+The figures here are those of release 1.2, from ``make signoff`` on a clean
+checkout of 7031e2b, which built the final layout from the sources, passed
 the whole sign-off and ran every own check, the hand-off views and the
-known-risk figures. We call it the 1.1 run below, and the Runs document
-records it (Release 1.1).
+known-risk figures. We call it the 1.2 run below, and the Runs document
+records it (Release 1.2). The outline, pins, blockages and supply taps are
+those of release 1.1; the clock latency and the power changed.
 
 Outline and blockages
 =====================
@@ -105,16 +106,16 @@ the pins comes on top.
      - VDD
      - VSS
      - Run
-   * - workload power, 41.9 mW
+   * - workload power, 30.5 mW
      - 1.6%
-     - 0.31%
-     - 0.30%
-     - 1.1 run, sign-off ``ir``
-   * - 1.25 times the workload's simulated power, 55.9 mW
+     - 0.26%
+     - 0.21%
+     - 1.2 run, sign-off ``ir``
+   * - 1.25 times the workload's simulated power, 40.8 mW
      - 2%
-     - 0.408%
-     - 0.413%
-     - 1.1 run, ``make check-ir``
+     - 0.340%
+     - 0.276%
+     - 1.2 run, ``make check-ir``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
 extraction and activity from netlist simulation without cell delays, so
@@ -129,28 +130,30 @@ glitch power is left out. Shift mode was not measured.
      - SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 41.9
-     - 38.3
+     - 30.5
+     - 26.8
      - 3.7
-     - 1.1 run, sign-off ``power``
+     - 1.2 run, sign-off ``power``
    * - workload, lit vertices
-     - 44.7
-     - 41.0
+     - 32.7
+     - 29.0
      - 3.7
-     - 1.1 run, ``make check-power``
+     - 1.2 run, ``make check-power``
    * - transform only, lighting off
-     - 14.0
-     - 11.4
+     - 9.7
+     - 7.2
      - 2.6
-     - 1.1 run, ``make check-power``
+     - 1.2 run, ``make check-power``
    * - idle, clocks running, no packets
-     - 6.2
-     - 5.7
+     - 3.1
+     - 2.6
      - 0.5
-     - 1.1 run, ``make check-power``
+     - 1.2 run, ``make check-power``
 
-Idle power is mostly the clock tree up to the root gates and the SRAM clock
-pins, which have no gate in front of them.
+Idle power is mostly the clock tree up to the root gates and to the free
+flops and SRAM pins, the fabric tree, the free flops and the SRAM clock
+pins, which have no gate in front of them (release 1.1: 44.7, 14.0 and 6.2
+mW in the own runs).
 
 Clocks
 ======
@@ -158,7 +161,7 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the 1.1 run's sign-off extraction of each corner
+variation derates, on the 1.2 run's sign-off extraction of each corner
 (``make risk-figures``). Port registers are the first and last registers on
 the paths of ports with a budget (packet, vertex and scan ports). Skew is
 the spread of the arrivals over the set.
@@ -176,37 +179,40 @@ the spread of the arrivals over the set.
    * - ``core_clk``
      - 7.142
      - slow
-     - 3.14 to 3.24 (mean 3.20)
+     - 2.08 to 2.18 (mean 2.13)
      - 0.100
-     - 3.09 to 3.41 (mean 3.21)
-     - 0.317
+     - 1.96 to 2.31 (mean 2.15)
+     - 0.350
    * - ``core_clk``
      - 7.142
      - fast
-     - 1.32 to 1.40 (mean 1.37)
-     - 0.085
-     - 1.30 to 1.41 (mean 1.36)
-     - 0.111
+     - 0.83 to 0.91 (mean 0.89)
+     - 0.082
+     - 0.79 to 0.96 (mean 0.90)
+     - 0.178
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 1.05 to 1.07 (mean 1.06)
-     - 0.016
-     - 1.05 to 1.08 (mean 1.07)
-     - 0.034
+     - 1.04 to 1.09 (mean 1.08)
+     - 0.045
+     - 1.04 to 1.09 (mean 1.07)
+     - 0.051
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.47 to 0.49 (mean 0.47)
-     - 0.022
-     - 0.47 to 0.49 (mean 0.48)
-     - 0.027
+     - 0.43 to 0.45 (mean 0.44)
+     - 0.023
+     - 0.43 to 0.46 (mean 0.45)
+     - 0.032
 
-There are 143 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
+There are 144 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
 6,079 and 613 sinks in all. The sign-off's port-skew check, which counts from
 the mean over all sinks, finds every port register on ``core_clk`` within
-0.067 ns of 3.208 ns at the slow corner and within 0.043 ns of 1.360 ns at
-the fast one (limit 0.5 ns).
+0.074 ns of 2.152 ns at the slow corner and within 0.066 ns of 0.895 ns at
+the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 1.1 ns
+shorter at the slow corner than in release 1.1 (3.21 ns), because its tree
+was rebuilt for power; the views carry the new figures, and the budgets,
+which count from the mean arrival, did not change.
 
 Port budgets
 ============
@@ -355,31 +361,32 @@ Checks on the layout
    * - DRC, the kit's main KLayout deck (590 rules: front end, back end,
        wells)
      - no marker
-     - every whole sign-off run, here the 1.1 run
+     - every whole sign-off run, here the 1.2 run
    * - DRC, the kit's extra decks
-     - no marker (862 rules with the main deck; the latch-up deck alone took
-       2 hours 30 minutes)
-     - ``make drc-extra`` on the 1.1 layout, a run of its own
+     - no marker on the 1.1 layout (862 rules with the main deck; the
+       latch-up deck alone took 2 hours 30 minutes); the 1.2 layout in the
+       Runs document (Release 1.2)
+     - ``make drc-extra``, a run of its own
    * - LVS
-     - clean, 450,000 instances, 60,424 nets and 220 ports compared
-     - 1.1 run
+     - clean, 455,930 instances, 58,111 nets and 220 ports compared
+     - 1.2 run
    * - Antenna
      - no net breaks a rule
-     - 1.1 run
+     - 1.2 run
    * - Setup, func, slow corner, extracted
-     - +0.315 ns
-     - 1.1 run
+     - +0.397 ns
+     - 1.2 run
    * - Hold, fast corner, extracted
-     - +0.082 ns inside the block (lane 1's W2 result register to a light
-       bank SRAM's address pin); +0.228 ns on the output ports
-     - 1.1 run
+     - +0.040 ns inside the block (a formatter clip register to a data pin
+       of ``u_obuf_hi``); +0.161 ns on the output ports
+     - 1.2 run
 
 The SRAMs are black boxes to these decks, and density was not checked.
 
 Known limits
 ============
 
-* Hold slack is 82 ps at the fast corner inside the block. The port paths
+* Hold slack is 40 ps at the fast corner inside the block. The port paths
   carry the 0.12 ns margin of the physical design document.
 * The outline moved from 2382 x 1588 um in release 1.0 to 2229 x 1486 um in
   release 1.1, and the supply taps and pins moved with it, so a chip

@@ -629,13 +629,14 @@ Sizes and margins
      - Figure
      - Source
    * - Standard cells after synthesis
-     - 46,985 and 722,374 um2 (release 1.0: 58,974 and 929,667 um2)
-     - synthesis of the release 1.1 RTL, sign-off count (run of 2d67f2d)
+     - 47,318 and 726,589 um2 (release 1.1: 46,985 and 722,374 um2;
+       release 1.0: 58,974 and 929,667 um2)
+     - synthesis of the release 1.2 RTL, sign-off count (run of 7031e2b)
    * - Lane
      - about 13,200 cells each, 2,400 of them the register file
      - synthesis
    * - Newton unit
-     - about 10,400 cells
+     - about 10,600 cells
      - synthesis
    * - Macros
      - 720,142 um2

@@ -322,6 +322,40 @@ its bar in every run (WNS 0.000 ns).
      - 8
      - 0 (main deck)
      - `release_1_1_1.rst <release_1_1_1.rst>`_
+   * - power-1.2a
+     - Newton load enables and SRAM read and write enables held low, buffers
+       600 um apart (first layout of release 1.2)
+     - GDS, own power checks
+     - 47,250 (synthesis)
+     - not measured
+     - +0.487 (the ECO stage's own report)
+     - +0.002 (ECO stage, fast)
+     - 14
+     - not run
+     - `clock_tree.rst <clock_tree.rst>`_
+   * - trial-1.2
+     - ee015de, from a clean checkout by ``make signoff``: the Newton enables
+       without the SRAM enable change, clock nets on Metal4 and Metal5
+     - GDS, sign-off (PASS), own checks, views, proof of the hand-off netlist
+     - 47,318
+     - 53.0%
+     - +0.429 (sign-off)
+     - 0.032
+     - 45
+     - 0 (main deck)
+     - `clock_tree.rst <clock_tree.rst>`_
+   * - release-1.2
+     - 7031e2b (RTL freeze 9b6c525), from a clean checkout by ``make
+       signoff`` and ``signoff --release``; slew aim of 200 ps
+     - GDS, proof of the hand-off netlist, sign-off (PASS), own checks,
+       views, the kit's extra decks
+     - 47,318
+     - 52.3%
+     - -0.473 / -7.0 placed; +0.397 (sign-off)
+     - 0.040
+     - 26
+     - 0 (main deck)
+     - `release_1_2.rst <release_1_2.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the
@@ -334,6 +368,9 @@ inputs in `ci_flow.rst <ci_flow.rst>`_, the netlist simulations in
 clock-slew checks in `power_checks.rst <power_checks.rst>`_, and the proof of
 the hand-off netlist in `final_netlist_proof.rst <final_netlist_proof.rst>`_.
 The ECO stage's timing is compared with the sign-off's in
-`eco_timing.rst <eco_timing.rst>`_. The checks that
+`eco_timing.rst <eco_timing.rst>`_, for release 1.2 too. Release 1.2's power
+by kind and unit is in `power_breakdown.rst <power_breakdown.rst>`_ and its
+clock tree, with every experiment and the attempts on idle power, in
+`clock_tree.rst <clock_tree.rst>`_. The checks that
 the lost-packet resets of ``test=reset_fabric`` fall with the packets held are
 in `reset_fabric_case.rst <reset_fabric_case.rst>`_.

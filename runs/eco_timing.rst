@@ -361,3 +361,61 @@ and not through ``make eco`` from a clean build. The difference in output
 budgets was seen on the ports of ``core_clk`` and was not traced inside the
 router's timer. Which of the two extractors is nearer the silicon was not
 judged.
+
+Release 1.2
+===========
+
+The layout changes in release 1.2, so the change went in with it (ee015de).
+``flow/kit_vias.tcl`` puts the technology LEF's cut resistances back into the
+database right after the flow's detailed placement (Cont 22, Via1 to Via4 20,
+TopVia1 4 and TopVia2 2.2 ohm), and ``flow/layer_rc.tcl`` takes each via's
+resistance from the database instead of the platform's figure whenever it
+replays the layer values. The tree step, the repairs after it, global and
+detailed routing and the ECO stage all time with the kit's vias. The ECO
+stage extracts and reads its parasitics before its constraints, so its port
+reference is picked on extracted arrivals as in the sign-off.
+
+Worst ends in ns, the ECO stage's own report against the sign-off of the
+same layout (1.1: ``make signoff`` on dda6059; 1.2: the ECO log and
+``signoff run --only slack`` of the trial build of 7031e2b, whose DEF the
+clean-checkout build repeats):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.1 ECO stage
+     - 1.1 sign-off
+     - 1.2 ECO stage
+     - 1.2 sign-off
+   * - setup, slow
+     - +0.255, ``u_lane0.accumulator[27]`` to ``u_lane0.w2_value[0]``
+     - +0.315, the same path
+     - +0.345, ``u_newton.product_pass[0]`` to ``u_newton.slot_term[90]``
+     - +0.397, the same path
+   * - hold, slow
+     - +0.158, ``u_newton.slot_length[3]`` to ``u_lane0.accumulator[35]`` (scan data)
+     - +0.224, the same path
+     - +0.087, ``u_formatter.clip[0][2][31]`` to ``A_DIN[28]`` of ``u_obuf_hi``
+     - +0.061, the same path
+   * - hold, fast, before the repair
+     - -0.009, input ``vtx_data[83]``
+     - 
+     - -0.008, ``u_lane0.operand_a[28]`` (scan data)
+     - 
+   * - hold, fast, after the repair
+     - +0.002 (one buffer resized, one slew repair)
+     - +0.082, ``w2_result[11]`` to ``A_ADDR[7]`` of the lane 1 light bank
+     - +0.002 (one buffer added, one resized), at ``u_formatter.u_port.ready_seen``
+     - +0.040, ``u_formatter.clip[0][2][31]`` to ``A_DIN[28]`` of ``u_obuf_hi``
+
+Setup now differs by 52 ps where it differed by 60 ps, on the same path
+each time, and the layouts differ, so the two parts of the change were not
+told apart here. The known cause of what is left is the router's extractor,
+which reads 3 to 6% more capacitance per net than the sign-off's, so the
+stage stays on the safe side for setup. At the SRAM hold end of 1.2 the stage
+reads 26 ps more slack than the sign-off at the slow corner, so there it is
+on the unsafe side; the sign-off's own margin at that end is +0.061 ns, and
+only these few ends were compared, not all. The stage still reads output budgets against the
+late clock arrival (Cause), so its fast-corner hold at the ports stays about
+0.1 ns below the sign-off's.

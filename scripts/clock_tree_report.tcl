@@ -45,8 +45,9 @@ while {[llength $pending]} {
         lappend pending [list $output $name [expr {$depth + 1}]]
       } else {
         dict lappend parts $part.leaf_gates $pin
+        set below [expr {$part eq "trunk" ? "behind leaf gates on the trunk" : $part}]
         if {$output ne "NULL"} {
-          lappend pending [list $output $part [expr {$depth + 1}]]
+          lappend pending [list $output $below [expr {$depth + 1}]]
         }
       }
     } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && [[$iterm getMTerm] getName] eq "A"} {
@@ -105,18 +106,18 @@ foreach key [dict keys $parts *.sinks] {
 }
 set names [lsort -unique $names]
 
+# latency and skew over the register and macro clock pins of each part
 puts $out [format "%-44s %7s %7s %7s %8s %8s %7s %8s  %s" part buffers gates sinks lat_min lat_max skew slew_max cells]
 foreach part $names {
   set buffers [expr {[dict exists $parts $part.buffers] ? [dict get $parts $part.buffers] : {}}]
   set sinks [expr {[dict exists $parts $part.sinks] ? [dict get $parts $part.sinks] : {}}]
   set gates [expr {[dict exists $parts $part.leaf_gates] ? [dict get $parts $part.leaf_gates] : {}}]
   if {$part eq "trunk"} {
-    set gates [dict get $parts trunk.gates]
+    set gates [concat [dict get $parts trunk.gates] $gates]
   }
-  set ends [concat $sinks $gates]
-  lassign [arrival_range $ends] low high
+  lassign [arrival_range $sinks] low high
   puts $out [format "%-44s %7d %7d %7d %8.3f %8.3f %7.3f %8.3f  %s" $part [llength $buffers] [llength $gates] \
-    [llength $sinks] $low $high [expr {$high - $low}] [worst_slew $ends] [count_masters $buffers]]
+    [llength $sinks] $low $high [expr {$high - $low}] [worst_slew [concat $sinks $gates]] [count_masters $buffers]]
 }
 
 # root and SRAM gates' own arrival
