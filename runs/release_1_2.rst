@@ -33,6 +33,14 @@ applicable in the run that writes the record. The final DEF (MD5
 1d1b7df2685682064c7b30e49ece8b82) equals the trial build's of the same
 commit, on which the kit's extra DRC decks ran.
 
+``signoff run signoff/moraine_tnl.toml --release`` on the same build then
+gave SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, levels) and
+exited 0 after 18 minutes 57 seconds, with the record check comparing the
+run with the renewed ``runs/signoff.csv`` and the faults check again 19 of
+19. CI on a fresh clone of e7fd85a, the first commit with this record
+(``bash .ci/run`` with an empty home), passed 17 of 17 steps in 9 minutes 12
+seconds.
+
 Targets of the release
 ======================
 

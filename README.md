@@ -26,9 +26,9 @@ checkout of 7031e2b (empty build folder, 31 minutes), which built the final
 layout from the sources, proved the hand-off netlist against the RTL and ran
 the whole sign-off, every own check, the hand-off views, the known-risk
 figures, the power breakdown and the clock-tree report, followed by
-`signoff run --release` on the same build (record in `runs/release_1_2.rst`),
-unless the row says otherwise. CI ran on a fresh clone of the release
-documents (see the release record).
+`signoff run --release` on the same build (SIGNOFF PASS, 31 passed, record
+in `runs/release_1_2.rst`), unless the row says otherwise. CI passed 17 of
+17 steps on a fresh clone of e7fd85a (`bash .ci/run`, 9 minutes).
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
@@ -46,7 +46,7 @@ documents (see the release record).
 | Idle standard-cell power against full load | at most 8% (and the limit of 15%) | **8.9%: missed**, pending after three attempts (`runs/clock_tree.rst`) | `make check-power`, `signoff/pending` |
 | Transform-only total power | at most 13.95 mW and 55% of full load | 9.72 mW, 29.7% | `make check-power` |
 | SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
-| Flops behind clock gates, with a root gate per unit near the root | at least 92% | 97.8% (6,531 of 6,681), six root gates 0.91 to 1.38 ns from the port | `make check-gating`, `make clock-tree-report` |
+| Flops behind clock gates, with a root gate per unit near the root | at least 92% | 97.8% (6,531 of 6,681); the six root gates 0.28 to 0.58 mm from the root, clocked 0.91 to 1.38 ns after the port | `make check-gating`, `make clock-tree-report` |
 | Placed core_clk WNS, slow corner, ideal clocks | no worse than -0.357 ns (the placement bar of 1.0) | **-0.473 ns (TNS -7.0 ns): missed**, on the Newton multiplier (`mul_b_high` to `u_mul.high`); the repair after the tree closes it (0.000 ns at global routing, +0.397 ns routed) | `flow/report_timing.tcl` on the clean run's placed database |
 | Die area and outline | 2229 x 1486 um (3,312,294 um2) | 3,312,294 um2 | sign-off `goals` |
 | Utilization, cells and macros over the core less the keep-out, routed | 52% to 54% | 52.3% | `make check-floorplan-final` |
@@ -62,6 +62,7 @@ documents (see the release record).
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
 | DRC, the kit's extra decks, on the 1.2 layout | no marker | see the release record | `signoff/moraine_tnl_extra.toml` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable, faults 19 of 19) with every own check, view, proof and figure passing | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 7031e2b |
+| Release 1.2 | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 passed, record 20 of 20 against the renewed `runs/signoff.csv`), 19 minutes | the same build, `runs/release_1_2.rst` |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 Density is left to the chip's fill run, since the block carries no fill.
