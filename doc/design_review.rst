@@ -357,7 +357,7 @@ verification plan.
        with its enable from the unit logic. A lane enable launched at the
        leaf latency must then reach a gate clocked 1 to 2.5 ns earlier; a
        miss closes the gate and the lane reads stale data with no error.
-     - No SRAM gate was built. The locked testbench accepts only the six
+     - No SRAM gate was built. The testbench accepts only the six
        root gates and the eight FIFO entry gates as gate cells, so the SRAM
        clock pins stay on the balanced tree, where the enables meet the
        macro at the register latency as before.

@@ -370,7 +370,9 @@ The layout changes in release 1.2, so the change went in with it (ee015de).
 database right after the flow's detailed placement (Cont 22, Via1 to Via4 20,
 TopVia1 4 and TopVia2 2.2 ohm), and ``flow/layer_rc.tcl`` takes each via's
 resistance from the database instead of the platform's figure whenever it
-replays the layer values. The tree step, the repairs after it, global and
+replays the layer values. Given a LEF without cut layers (the cell LEF) the
+script stops with FLW-0960 and the stage fails. The tree step, the repairs
+after it, global and
 detailed routing and the ECO stage all time with the kit's vias. The ECO
 stage extracts and reads its parasitics before its constraints, so its port
 reference is picked on extracted arrivals as in the sign-off.

@@ -37,9 +37,12 @@ commit, on which the kit's extra DRC decks ran.
 gave SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, levels) and
 exited 0 after 18 minutes 57 seconds, with the record check comparing the
 run with the renewed ``runs/signoff.csv`` and the faults check again 19 of
-19. CI on a fresh clone of e7fd85a, the first commit with this record
-(``bash .ci/run`` with an empty home), passed 17 of 17 steps in 9 minutes 12
-seconds.
+19. The same command on a checkout of e7fd85a, which adds this record, the
+renewed ``runs/signoff.csv`` and the pending row for the idle share, gave
+SIGNOFF PASS (31 passed) on the same build in 20 minutes 17 seconds; the
+pending row names an own target, which the sign-off does not judge. CI on a
+fresh clone of e7fd85a (``bash .ci/run`` with an empty home) passed 17 of 17
+steps in 9 minutes 12 seconds.
 
 Targets of the release
 ======================

@@ -92,7 +92,7 @@ cycles without an operation.
   ECO stage now reads slow setup 52 ps below the sign-off on the same path
   (60 ps in 1.1); the rest is the router's extractor (`runs/eco_timing.rst`).
 - A clock gate in front of each SRAM would have taken the macro branches off
-  the trunk, but the locked testbench accepts only the root and FIFO entry
+  the trunk, but the testbench accepts only the root and FIFO entry
   gates as gate cells; read and write enables held low outside an access
   were dropped because the timer then loses the access power.
 
@@ -311,7 +311,7 @@ Open and known weak:
   target of 8% (pending, `signoff/pending`), after three attempts on the
   clock tree (`runs/clock_tree.rst`). What is left toggles while the clocks
   run: the trunk's branches to the SRAM pins, read flags and read-capture
-  gates and to the free flops (0.99 mW), which the locked testbench keeps
+  gates and to the free flops (0.99 mW), which the testbench keeps
   from a gate of their own, the fabric tree (0.39 mW) and 150 free flops
   (0.73 mW, 64 of them the FIFO's input register).
 - Placed setup reads -0.473 ns on the Newton multiplier, over the placement
