@@ -363,9 +363,8 @@ Checks on the layout
      - no marker
      - every whole sign-off run, here the 1.2 run
    * - DRC, the kit's extra decks
-     - no marker on the 1.1 layout (862 rules with the main deck; the
-       latch-up deck alone took 2 hours 30 minutes); the 1.2 layout in the
-       Runs document (Release 1.2)
+     - no marker (862 rules with the main deck), on the layouts of 1.1 and
+       1.2; the run took 2 hours 55 minutes on 1.2
      - ``make drc-extra``, a run of its own
    * - LVS
      - clean, 455,930 instances, 58,111 nets and 220 ports compared

@@ -118,6 +118,14 @@ bank channels use 63% to 65% of Metal2 with no gcell over, and the
 ``core_clk`` port registers spread 0.100 ns at the slow corner (0.350 ns
 over all sinks, mean insertion 2.152 ns).
 
+The kit's extra DRC decks ran on the trial build of 7031e2b, whose final
+DEF is the one above, with ``signoff run signoff/moraine_tnl_extra.toml
+--only drc``: PASS, 862 KLayout rules with no marker, in 2 hours 55 minutes
+(10,495 s)::
+
+  PASS  drc          3 of 3 items passed, 10495 s
+        note: density was not checked
+
 Checks outside the sign-off
 ===========================
 

@@ -60,7 +60,7 @@ in `runs/release_1_2.rst`), unless the row says otherwise. CI passed 17 of
 | Clock-tree slew | within the constraints' limit | 262.8 ps worst at the slow corner against 1.0 ns (every corner in `runs/clock_tree.rst`) | `make check-clock-slew` |
 | Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.26% VDD, 0.21% VSS; 0.340% VDD, 0.276% VSS | sign-off `ir`, `make check-ir` |
 | DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
-| DRC, the kit's extra decks, on the 1.2 layout | no marker | see the release record | `signoff/moraine_tnl_extra.toml` |
+| DRC, the kit's extra decks, on the 1.2 layout | no marker | no marker in any deck (862 rules, 2 hours 55 minutes) | `signoff run signoff/moraine_tnl_extra.toml --only drc` on the trial build of 7031e2b (the same DEF), `runs/release_1_2.rst` |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable, faults 19 of 19) with every own check, view, proof and figure passing | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 7031e2b |
 | Release 1.2 | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 passed, record 20 of 20 against the renewed `runs/signoff.csv`), 19 minutes | the same build, `runs/release_1_2.rst` |
 
