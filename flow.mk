@@ -13,6 +13,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/moraine_tnl/base
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACE_ODB := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_DIR)/moraine_tnl.place.def
+SPARES_PLAN := $(FLOW_DIR)/moraine_tnl.spares.csv
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
@@ -24,7 +25,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMP = python3 scripts/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: clock-tree-report synth floorplan place cts grt route eco final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
+.PHONY: check-spares decap-report clock-tree-report synth floorplan place cts grt route eco final early check-floorplan check-floorplan-final check-sdc check-layout check-supplies ci-flow ci-equiv risk-figures pin-table FORCE
 
 # Every stage depends on a stamp of its inputs instead of the inputs
 # themselves. The stamp is rewritten only when the content of an input
@@ -67,7 +68,7 @@ floorplan: $(FLOORPLAN_ODB)
 # placement
 $(STAMPS)/place: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ --config flow/config.mk placement $(FLOORPLAN_ODB) $(FLOW_RESULTS)/2_floorplan.sdc \
-	  flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/kit_vias.tcl
+	  flow/spares.tcl flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/kit_vias.tcl
 
 $(PLACE_ODB): $(STAMPS)/place
 	rm -f $(FLOW_RESULTS)/3_*
@@ -79,7 +80,11 @@ $(PLACED_DEF): $(PLACE_ODB)
 	grep -E 'wns|period_min' $(FLOW_DIR)/place_timing.txt
 	$(call DRAW,$@,$(FLOW_DIR)/place.png)
 
-place: $(PLACED_DEF)
+# plan of the spare cells and their tie cells, as the placement put them
+$(SPARES_PLAN): $(PLACE_ODB)
+	cp $(FLOW_RESULTS)/3_spares.csv $@
+
+place: $(PLACED_DEF) $(SPARES_PLAN)
 
 # clock tree
 $(STAMPS)/cts: $(PLACE_ODB) FORCE
@@ -112,7 +117,7 @@ grt: $(GRT_ODB)
 # Detailed routing takes most of the run, so it starts only from a global
 # route with next to no overflow and timing nearly met.
 $(STAMPS)/route: $(GRT_ODB) FORCE
-	@$(STAMP) $@ --config flow/config.mk "detailed routing" $(GRT_ODB) $(FLOW_RESULTS)/5_1_grt.sdc
+	@$(STAMP) $@ --config flow/config.mk "detailed routing" $(GRT_ODB) $(FLOW_RESULTS)/5_1_grt.sdc flow/decap.tcl
 
 $(ROUTE_ODB): $(STAMPS)/route
 	python3 scripts/route_ready.py $(FLOW_DIR)/grt_timing.txt $(FLOW_REPORTS)/congestion_post_recover_power.rpt
@@ -156,7 +161,7 @@ clock-tree-report: $(FINAL_ODB)
 # with its keep-out obstructions, which the flow's own DEF leaves out.
 $(FINAL_DEF): $(FINAL_ODB)
 	$(call WRITE_DEF,$<,$@)
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	python3 scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 	$(call REPORT_TIMING,$<,constraints/func.sdc,$(FLOW_DIR)/final_timing.txt)
 	$(call DRAW,$@,$(FLOW_DIR)/final.png)
 
@@ -178,11 +183,19 @@ check-supplies: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/moraine_tnl.toml -j 8 --early $(PLACED_DEF) --out build/signoff/early
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF) $(SPARES_PLAN)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-check-floorplan-final: $(FINAL_DEF)
+check-floorplan-final: $(FINAL_DEF) $(SPARES_PLAN)
 	python3 scripts/check_floorplan.py --routed $(FINAL_DEF)
+
+# spare cells as the plan left them, on the final layout
+check-spares: $(FINAL_DEF) $(SPARES_PLAN)
+	python3 scripts/check_spares.py $(FINAL_DEF) --plan $(SPARES_PLAN)
+
+# decap and fill of the final layout, and the decap beside the clock trunk
+decap-report: $(FINAL_DEF)
+	set -o pipefail; python3 scripts/decap_report.py $(FINAL_DEF) | tee $(FLOW_DIR)/decap_report.txt
 
 ci-flow: check-sdc check-layout check-supplies early check-floorplan
 

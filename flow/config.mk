@@ -56,6 +56,21 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/grid_vias.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 
 # placement
+# Spare-cell islands stand on the rows before the first global placement:
+# a staggered grid of 170 um, every register within 200 um of an island.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_GRID = 170
+export SPARE_REACH = 200
+export SPARE_SAMPLE = 10
+export SPARE_ROW_WIDTH = 36
+export SPARE_CAPTURE_BAND = 20
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_MIX = sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1 \
+  sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+  sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_nand4_1 1 sg13g2_a21oi_1 1 \
+  sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 \
+  sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1 sg13g2_antennanp 2
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
@@ -94,7 +109,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 
 # detailed routing
-# Decap cells break the kit's Metal1 rule M1.b, so only fill cells go in.
+# Decap fills the free rows before the router starts, and fill cells the
+# gaps of one to three sites after it.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # eco

@@ -105,8 +105,17 @@ if {$limits_missed + [timing_violations] == 0} {
 }
 
 # cells and connections before the repair
-remove_fillers
+# Decap and fill come out, so that the repair finds sites. Each decap
+# whose sites stay free goes back to its place before the reroute, since
+# the router already kept clear of it there.
 set block [ord::get_db_block]
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+    lappend decaps [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -198,6 +207,37 @@ puts "ECO: $added cells added, $resized resized, $removed removed, $moved moved,
 dict for {master count} $added_masters {
   puts "ECO: added $count $master"
 }
+
+# decap back where no new or changed cell stands
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set restored 0
+foreach decap $decaps {
+  lassign $decap name master x y orient
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set free 1
+  foreach box $changed_boxes {
+    lassign $box left bottom right top
+    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "ECO: [llength $decaps] decap cells lifted, $restored put back"
 
 # local reroute
 dict for {name net} $touched {

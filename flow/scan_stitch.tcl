@@ -41,6 +41,8 @@ proc output_net {inst} {
 # stages need not share, so stages are matched without it.
 set flops {}
 foreach inst [$block getInsts] {
+  # spare flops stay off the chains
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     regexp {^[^$]*} [$inst getName] register
     dict set flops $register $inst
