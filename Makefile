@@ -60,7 +60,7 @@ ci:
 	bash .ci/run
 
 # the project's own checks of the final layout
-OWN_CHECKS := check-gating check-floorplan-final check-scan check-reset check-power check-ir check-gds check-clock-slew
+OWN_CHECKS := check-gating check-floorplan-final check-spares check-scan check-reset check-power check-ir check-gds check-clock-slew
 
 own-checks: $(OWN_CHECKS)
 
@@ -68,7 +68,7 @@ own-checks: $(OWN_CHECKS)
 # hand-off views and the proof of their netlist come before the sign-off
 # command, whose planted faults include one in that netlist. The own checks
 # and the known-risk figures from the sign-off's extraction follow, then the
-# power by kind and unit and the clock tree by part. Every step
+# power by kind and unit, the clock tree by part and the decap. Every step
 # runs even when an earlier one fails, and any failing fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -80,7 +80,7 @@ signoff: $(FINAL_DEF)
 	signoff run signoff/moraine_tnl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \
-	$(MAKE) --no-print-directory power-breakdown clock-tree-report || status=1; \
+	$(MAKE) --no-print-directory power-breakdown clock-tree-report decap-report || status=1; \
 	exit $$status
 
 # The kit's extra DRC decks on the final layout, in a run of their own since

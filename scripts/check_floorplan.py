@@ -2,6 +2,7 @@
 """Checks a placed or routed moraine_tnl DEF against the floorplan and the scan plan."""
 import argparse
 import collections
+import csv
 import os
 import re
 import sys
@@ -17,6 +18,7 @@ ASPECT_TOLERANCE = 0.005
 CAPTURE_DISTANCE = 100.0
 CHAIN_BALANCE = 0.10
 CORE_CHAINS = 7
+SPARE_SHARE = (1.0, 3.0)
 # macros snap to the rows, 3.78 um apart
 ROW_SNAP = 3.8
 
@@ -24,6 +26,8 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap|antennanp)")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 FLOP = re.compile(r"sg13g2_s?df")
+SPARE_NAME = re.compile(r"spare_(\d+)_(tie)?\d+")
+PLAN_HEADER = ["instance", "cell", "island", "role", "x_um", "y_um", "orient", "island_x_um", "island_y_um"]
 
 PORT_EDGES = [
     (r"fabric_clk|fabric_rst_n|pkt_.*", "west"),
@@ -49,11 +53,57 @@ MACRO_PLAN = {
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    for line in open(path).read().replace("\\\n", " ").splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def read_plan(path):
+    with open(path, newline="") as source:
+        rows = list(csv.reader(source))
+    if not rows or rows[0] != PLAN_HEADER:
+        raise ValueError(f"{path} does not start with the plan header")
+    plan = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(PLAN_HEADER) or row[3] not in ("spare", "tie") or row[0] in plan:
+            raise ValueError(f"{path} line {number} cannot be read: {','.join(row)}")
+        entry = dict(zip(PLAN_HEADER, row))
+        entry["island"] = int(entry["island"])
+        for key in ("x_um", "y_um", "island_x_um", "island_y_um"):
+            entry[key] = float(entry[key])
+        plan[entry["instance"]] = entry
+    return plan
+
+
+def read_mix(settings):
+    words = settings["SPARE_MIX"].split()
+    if not words or len(words) % 2:
+        raise ValueError(f"SPARE_MIX is not a list of cells and counts: {settings['SPARE_MIX']}")
+    return {cell: int(count) for cell, count in zip(words[::2], words[1::2])}
+
+
+def mix_difference(cells, mix):
+    """What an island holds beyond its mix and lacks of it, empty if it holds the mix."""
+    if not cells:
+        return "no spares"
+    over = cells - collections.Counter(mix)
+    short = collections.Counter(mix) - cells
+    return ", ".join([f"{count} {cell} over" for cell, count in sorted(over.items())]
+                     + [f"{count} {cell} short" for cell, count in sorted(short.items())])
+
+
+def read_cells(path):
+    """Cell count of each type in a flat gate-level netlist."""
+    text = open(path).read()
+    if not re.search(r"^\s*endmodule\b", text, re.M):
+        raise ValueError(f"{path} has no endmodule")
+    found = re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", text, re.M)
+    cells = collections.Counter(cell for cell in found if cell != "module")
+    if not cells:
+        raise ValueError(f"{path} holds no cells")
+    return cells
 
 
 def read_lef(path, macros):
@@ -73,6 +123,8 @@ def read_lef(path, macros):
             pin = words[1]
         elif words[0] == "OBS":
             pin = None
+        elif words[0] in ("DIRECTION", "USE") and pin:
+            macros[name].setdefault(words[0].lower(), {})[pin] = words[1]
         elif words[0] == "RECT" and pin:
             macros[name]["pins"].setdefault(pin, []).append(tuple(map(float, words[1:5])))
         elif words[0] == "END" and len(words) > 1 and words[1] in (pin, name):
@@ -94,7 +146,9 @@ def read_points(text, scale):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "wires": []}
+    design = {"components": {}, "status": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "wires": []}
+    declared = {}
+    statements = collections.Counter()
     text = open(path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     design["die"] = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -102,16 +156,20 @@ def read_def(path):
     for statement in re.split(r";\s*\n", text):
         lines = statement.strip().split("\n")
         while lines and not lines[0].lstrip().startswith("-"):
-            keyword = lines.pop(0).split()[:1]
+            keyword = lines.pop(0).split()[:2]
             section = keyword[0] if keyword and keyword[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") else None
+            if section:
+                declared[section] = int(keyword[1])
         statement = "\n".join(lines).strip()
         if section is None or not statement.startswith("-"):
             continue
+        statements[section] += 1
         words = statement.split()
         if section == "COMPONENTS":
             match = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", statement)
             location = (float(match.group(2)) / scale, float(match.group(3)) / scale, match.group(4)) if match else None
             design["components"][unescape(words[1])] = (words[2], location)
+            design["status"][unescape(words[1])] = match.group(1) if match else "UNPLACED"
         elif section == "PINS":
             shapes = []
             for port in re.finditer(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)\s+\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \)", statement):
@@ -134,6 +192,14 @@ def read_def(path):
             design["nets"][name] = [(unescape(c), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", head)]
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
                 design["wires"].append((layer, name))
+
+    # every section read whole
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        if section not in declared:
+            raise ValueError(f"{path} has no {section} section")
+    for section, count in declared.items():
+        if statements[section] != count:
+            raise ValueError(f"{section} of {path}: {statements[section]} of {count} statements read")
     return design
 
 
@@ -161,8 +227,12 @@ def such_as(items):
 
 
 class Check:
-    def __init__(self, def_file, settings, routed):
+    def __init__(self, def_file, settings, routed, plan_file, synth_file):
         self.routed = routed
+        self.plan = read_plan(plan_file)
+        self.mix = read_mix(settings)
+        self.reach = float(settings["SPARE_REACH"])
+        self.synth_file = synth_file
         self.failures = 0
         self.macros = {}
         read_lef(os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"), self.macros)
@@ -199,6 +269,10 @@ class Check:
         if not ok:
             self.failures += 1
 
+    def area(self, master):
+        width, height = self.macros[master]["size"]
+        return width * height
+
     def box(self, master, location):
         width, height = self.macros[master]["size"]
         x, y, orient = location
@@ -233,11 +307,13 @@ class Check:
                   f"width over height {aspect:.4f}, planned {ASPECT} +- {100 * ASPECT_TOLERANCE:.1f}%")
 
     def utilization(self):
-        cells = macros = 0.0
+        cells = macros = spares = 0.0
         unplaced = []
         for name, (master, location) in self.components.items():
             if location is None:
                 unplaced.append(name)
+            elif name in self.plan:
+                spares += self.area(master)
             elif not NOT_COUNTED.match(master):
                 width, height = self.macros[master]["size"]
                 if master in SRAMS:
@@ -248,15 +324,63 @@ class Check:
         core, keepout = self.core, self.keepout
         corner = (max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3]))
         free = (core[2] - core[0]) * (core[3] - core[1]) - max(0, corner[2] - corner[0]) * max(0, corner[3] - corner[1])
-        used = 100 * (cells + macros) / free
-        detail = f"{used:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core less keep-out {free:.0f} um2)"
+        used = 100 * (cells + spares + macros) / free
+        detail = (f"{used:.1f}% (cells {cells:.0f} um2, spares and ties {spares:.0f} um2, macros {macros:.0f} um2, "
+                  f"core less keep-out {free:.0f} um2)")
         # A placed design still lacks the tree and repair buffers, so its
         # cells are scaled by the growth that the last routed layout measured.
+        # The spares are fixed and do not grow.
         if not self.routed:
-            used = 100 * (cells * self.growth + macros) / free
-            detail += f", {used:.1f}% once routed at {self.growth:.3f} times the cell area"
+            used = 100 * (cells * self.growth + spares + macros) / free
+            detail += f", {used:.1f}% once routed at {self.growth:.3f} times the cell area, spares unscaled"
         self.item("utilization", abs(used - self.planned) <= UTILIZATION_TOLERANCE,
                   f"{detail}, planned {self.planned:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+
+    def islands(self):
+        planned = {entry["island"] for entry in self.plan.values()}
+        mixes = collections.defaultdict(collections.Counter)
+        for name, (master, location) in self.components.items():
+            match = SPARE_NAME.fullmatch(name)
+            if match and not match.group(2):
+                mixes[int(match.group(1))][master] += 1
+        differences = {island: mix_difference(mixes.get(island), self.mix) for island in sorted(planned | set(mixes))}
+        wrong = [f"island {island:02d} ({difference})" for island, difference in differences.items() if difference]
+        self.item("spare islands", planned and set(mixes) == planned and not wrong,
+                  f"{len(mixes)} islands, {len(planned)} planned, {len(wrong)} off the mix of "
+                  f"{sum(self.mix.values())} spares" + such_as(wrong))
+        loose = [f"{name} {self.design['status'].get(name, 'missing')}" for name in sorted(self.plan)
+                 if self.design["status"].get(name) != "FIXED"]
+        self.item("spares fixed", not loose, f"{len(self.plan) - len(loose)} of {len(self.plan)} spares and ties FIXED"
+                  + such_as(loose))
+
+    def spare_reach(self):
+        centres = {(entry["island_x_um"], entry["island_y_um"]) for entry in self.plan.values()}
+        if not centres:
+            self.item("spare reach", False, "no island in the plan")
+            return
+        worst, register = -1.0, None
+        beyond = 0
+        for name, (master, location) in self.components.items():
+            if not master.startswith("sg13g2_sdf") or name in self.plan or location is None:
+                continue
+            distance = min(abs(location[0] - x) + abs(location[1] - y) for x, y in centres)
+            beyond += distance > self.reach
+            if distance > worst:
+                worst, register = distance, name
+        self.item("spare reach", register is not None and worst <= self.reach,
+                  f"{beyond} registers beyond {self.reach:.0f} um of an island centre, "
+                  f"worst {worst:.1f} um at {register}")
+
+    def spare_area(self):
+        cells = read_cells(self.synth_file)
+        synthesized = sum(count * self.area(cell) for cell, count in cells.items() if cell not in SRAMS)
+        spares = sum(self.area(entry["cell"]) for entry in self.plan.values() if entry["role"] == "spare")
+        ties = sum(self.area(entry["cell"]) for entry in self.plan.values() if entry["role"] == "tie")
+        shares = [100 * spares / synthesized, 100 * (spares + ties) / synthesized]
+        low, high = SPARE_SHARE
+        self.item("spare area", all(low <= share <= high for share in shares),
+                  f"spares {spares:.0f} um2 ({shares[0]:.2f}%), with ties {spares + ties:.0f} um2 ({shares[1]:.2f}%) "
+                  f"of {synthesized:.0f} um2 of cells after synthesis, planned {low:.0f}% to {high:.0f}%")
 
     def keepout_empty(self):
         inside = [name for name, (master, location) in self.components.items()
@@ -423,11 +547,13 @@ class Check:
                 net = self.pin_net.get((following, "Q"))
             chains.append(flops)
         counts = [len(chain) for chain in chains]
-        flops = [name for name, (master, location) in self.components.items() if FLOP.match(master)]
+        flops = [name for name, (master, location) in self.components.items() if FLOP.match(master) and name not in self.plan]
         plain = [name for name in flops if not self.components[name][0].startswith("sg13g2_sdf")]
+        spares = [name for name, (master, location) in self.components.items() if FLOP.match(master) and name in self.plan]
+        problems += [f"{name} stitched into chain {index}" for index, chain in enumerate(chains) for name in chain if name in self.plan]
         self.item("scan chains", not problems and not plain and sum(counts) == len(flops),
-                  f"chains of {counts}, {sum(counts)} of {len(flops)} flops stitched, {len(plain)} without scan"
-                  + (f", {problems[0]}" if problems else ""))
+                  f"chains of {counts}, {sum(counts)} of {len(flops)} flops stitched, {len(plain)} without scan, "
+                  f"{len(spares)} spare flops not counted" + (f", {problems[0]}" if problems else ""))
         core_counts = counts[1:]
         if min(core_counts):
             spread = (max(core_counts) - min(core_counts)) / (sum(core_counts) / len(core_counts))
@@ -475,10 +601,15 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--routed", action="store_true", help="the DEF is the final, routed layout")
+    parser.add_argument("--plan", default="build/flow/moraine_tnl.spares.csv", help="spare-cell plan of the placement")
+    parser.add_argument("--synth", default="build/flow/synth/moraine_tnl.v", help="netlist after synthesis")
     args = parser.parse_args()
-    check = Check(args.def_file, read_settings(args.config), args.routed)
+    check = Check(args.def_file, read_settings(args.config), args.routed, args.plan, args.synth)
     check.outline()
     check.utilization()
+    check.islands()
+    check.spare_reach()
+    check.spare_area()
     check.keepout_empty()
     check.pin_sides()
     check.macro_places()
@@ -495,5 +626,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
-        print(f"FAIL  the check could not run: {error!r}")
+        print(f"FAIL  the check could not run: {type(error).__name__}: {error}")
         sys.exit(2)

@@ -36,6 +36,26 @@ foreach {check option} {
   check_setup -verbose $option
   set report [string trim [sta::redirect_string_end]]
   set lines [split $report "\n"]
+
+  # The spare flops have their clock pin tied off, so they are listed apart.
+  if {$option eq "-no_clock" && $report ne ""} {
+    set others {}
+    set spares 0
+    foreach line [lrange $lines 1 end] {
+      if {[regexp {^\s*spare_\d+_\d+/CLK$} $line]} {
+        incr spares
+      } else {
+        lappend others [string trim $line]
+      }
+    }
+    if {![regexp {There are (\d+) unclocked} [lindex $lines 0] -> listed] || $listed != $spares + [llength $others]} {
+      item "$sdc $check" 0 "report not understood, first: [lindex $lines 0]"
+      continue
+    }
+    item "$sdc $check" [expr {![llength $others]}] \
+      "[llength $others] besides the $spares spare flops[expr {[llength $others] ? ", first: [lindex $others 0]" : ""}]"
+    continue
+  }
   item "$sdc $check" [expr {$report eq ""}] \
     "[expr {$report eq "" ? "none" : "[llength $lines] lines, first: [lindex $lines 0]"}]"
 }

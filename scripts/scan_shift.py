@@ -113,7 +113,8 @@ def trace_chains(instances, outputs, sequential, chain_count):
             if pin in outputs.get(cell, ()):
                 for net in nets:
                     drivers[net] = (cell, name, pin, pins)
-    flops = {name: pins for cell, name, pins in instances if cell in sequential}
+    # Spare flops sit in reset with every input tied and belong to no chain.
+    flops = {name: pins for cell, name, pins in instances if cell in sequential and not name.startswith("spare_")}
 
     # back from a net through buffers and inverters
     def source(net):
@@ -121,7 +122,7 @@ def trace_chains(instances, outputs, sequential, chain_count):
         for _ in range(64):
             if net in drivers:
                 cell, name, pin, pins = drivers[net]
-                if cell in sequential:
+                if name in flops:
                     return ("flop", name), inversions + (pin == "Q_N")
                 if SINGLE_INPUT.match(cell):
                     inversions += cell.startswith("sg13g2_inv")

@@ -33,6 +33,13 @@ needs = ["build/views/moraine_tnl.v", "build/flow/synth/hints/adders.v", "build/
 # after the decoder has read the ENABLE, and a MATRIX that the decoder takes
 # at once. The bench sees both at its ports, the probe inside the decoder.
 [[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/spare_output_used.py build/flow/moraine_tnl.final.def"
+command = "python3 scripts/check_spares.py"
+says = "FAIL  spare outputs: 1 of"
+needs = ["build/flow/moraine_tnl.final.def", "build/flow/moraine_tnl.spares.csv"]
+
+[[fault]]
 name = "reset_fabric_late_bench"
 patch = "tests/faults/reset_fabric_late.patch"
 build = "python3 tests/cases/gen_cases.py reset_fabric"
