@@ -14,7 +14,8 @@ views_libs_fast = $(POWER_FAST_LIBS)
 VIEWS := $(VIEWS_DIR)/moraine_tnl.gds $(VIEWS_DIR)/moraine_tnl.lef \
   $(VIEWS_DIR)/moraine_tnl.v $(VIEWS_DIR)/moraine_tnl.pg.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/moraine_tnl_$(corner).lib $(VIEWS_DIR)/moraine_tnl_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/moraine_tnl_$(mode).sdc)
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/moraine_tnl_$(mode).sdc) \
+  $(VIEWS_DIR)/moraine_tnl_spares.csv $(VIEWS_DIR)/moraine_tnl_spare_islands.csv
 
 .PHONY: views views-power
 
@@ -66,6 +67,13 @@ $(VIEWS_DIR)/moraine_tnl_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/moraine_tnl_typ.spef c
 	VIEWS_ODB=$(FINAL_ODB) VIEWS_LIBS="$(views_libs_typ)" VIEWS_SPEF=$(VIEWS_DIR)/moraine_tnl_typ.spef \
 	  VIEWS_MODE_SDC=constraints/$*.sdc VIEWS_OUT_SDC=$@ $(call RUN_VIEWS,flow/views/constraints.tcl,$(VIEWS_LOGS)/sdc_$*.log)
 	python3 scripts/check_views.py sdc $@
+
+# spare-cell inventory, and each island's nearest clock leaves with room
+$(VIEWS_DIR)/moraine_tnl_spares.csv $(VIEWS_DIR)/moraine_tnl_spare_islands.csv &: $(FINAL_DEF) $(SPARES_PLAN) \
+  scripts/spare_inventory.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/spare_inventory.py $(FINAL_DEF) $(SPARES_PLAN) --out $(VIEWS_DIR)/moraine_tnl_spares.csv \
+	  --islands $(VIEWS_DIR)/moraine_tnl_spare_islands.csv
 
 # power of the three runs, IR drop per rail and its picture
 views-power: check-power check-ir

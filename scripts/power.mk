@@ -5,6 +5,7 @@ include tools/power.mk
 FLOW_DIR ?= build/flow
 POWER_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/moraine_tnl/base
 POWER_NETLIST = $(POWER_RESULTS)/6_final.v
+POWER_ODB = $(POWER_RESULTS)/6_final.odb
 POWER_SPEF = $(POWER_RESULTS)/6_final.spef
 POWER_DEF = $(POWER_RESULTS)/6_final.def
 POWER_GDS = $(FLOW_DIR)/moraine_tnl.gds
@@ -64,8 +65,15 @@ $(POWER_DIR)/%.activity.json: $(POWER_SIM_DIR)/built tests/cases/%.stim tests/ca
 	rm $(POWER_DIR)/$*.raw.saif
 
 # power of each run
-$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.activity.json $(POWER_SPEF) scripts/power_ratios.tcl constraints/func.sdc constraints/common.sdc
-	POWER_LIBS="$(POWER_TYP_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc \
+# The flow's netlist leaves out the decap cells, whose leakage counts, so the
+# timer reads a netlist written from the database with every cell.
+$(POWER_DIR)/power.v: $(POWER_ODB)
+	mkdir -p $(@D)
+	$(call WRITE_NETLIST,$<,$@,)
+	grep -q sg13g2_decap_ $@
+
+$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.activity.json $(POWER_DIR)/power.v $(POWER_SPEF) scripts/power_ratios.tcl constraints/func.sdc constraints/common.sdc
+	POWER_LIBS="$(POWER_TYP_LIBS)" POWER_NETLIST=$(POWER_DIR)/power.v POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc \
 	  POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$(POWER_DIR)/$*.saif POWER_OUT=$(POWER_DIR)/$*.power \
 	  sta -no_init -exit scripts/power_ratios.tcl > $(POWER_DIR)/$*.sta.log 2>&1 || (tail -20 $(POWER_DIR)/$*.sta.log; false)
 	test -s $@
