@@ -13,7 +13,10 @@ the bench and of the checks behind the sign-off that release 1.1.1 found on
 the design of release 1.1. Rows G1 to G7 come from the review of the power
 plan for release 1.2 (Specification, Power recovery), and rows Q1 and Q2
 from a second reading of that plan once its SRAM part had changed, each read
-against the specification alone. Bench runs are named by
+against the specification alone. Rows S1 to S21 come from the review of the
+spare-cell and decap plan for release 1.3 (Physical design, Spare cells and
+decap), read against the specification and that plan, with concrete cases
+worked through it. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -427,3 +430,171 @@ verification plan.
      - It is the tree step's aim at the slow corner. Hold at the fast corner
        between free flops and unit registers is the sign-off's.
      - The sign-off's hold at both corners.
+   * - S1
+     - serious
+     - The plan gave no way to make a fix in the metal layers and did not
+       name the layers that stay. The ECO stage adds and resizes cells,
+       lifts decap and fills again, which changes the base layers.
+     - The base layers are named (every layer below Metal1). The ECO stage
+       of this release is the timing repair of every build, not a metal
+       fix. A later metal-only fix is a script on the 1.3 database with a
+       sign-off configuration of its own that freezes those layers, as the
+       requirements ask for any ECO; it does not exist yet.
+     - Open: no rehearsal fix was made on the 1.3 database.
+   * - S2
+     - serious
+     - The grid had no origin and the plan no island count, and by its own
+       rules 56 to 71 islands of 373.7 um2 came to 2.9 to 3.7% of the area,
+       against a ceiling of 3%.
+     - One grid row on the centre line, its points from the west core
+       edge. The count (71), the areas with and without the tie cells and
+       the rule that the ceiling sets the mix (one flop an island) are
+       stated.
+     - ``make check-floorplan`` in CI: island count against the plan, mix,
+       spare area 2.52% and 2.94% with ties; planted bad plans fail it.
+   * - S3
+     - serious
+     - Routed utilization could pass 54%, the placed check would scale the
+       spares by the repair growth, and the routed check would count the
+       decap.
+     - Spares count at their own area and decap and fill not at all. The
+       outline stays.
+     - ``make check-floorplan`` (53.8% estimated once routed) and
+       ``make check-floorplan-final`` (53.4% routed).
+   * - S4
+     - serious
+     - Grid points on an SRAM moved to the halo edge in front of its pins,
+       where the read-data registers must stand within 100 um of their
+       pin.
+     - On the pin side of each SRAM the halo and a 20 um band beyond it
+       take an island only where no other room lies within reach, and a
+       grid point moves at most half a pitch.
+     - ``make check-floorplan`` (read-data registers within 100 um) and the
+       sign-off's setup on the SRAM read paths.
+   * - S5
+     - serious
+     - The spare flops have their clock tied off, so the constraint check
+       fails on unclocked registers, and the equivalence proofs and the
+       sign-off's checks meet cells that are not in the RTL.
+     - The constraint check lists the spare flops apart and fails on any
+       other unclocked register. The proofs and the sign-off pass with the
+       spares in the netlist (Runs, Release 1.3).
+     - ``make check-sdc``, seen failing with a core clock left out;
+       ``make ci-equiv``, ``make final-equiv``, the whole sign-off.
+   * - S6
+     - serious
+     - The plan did not say how LVS and the netlists treat 10^5 decap cells
+       and about 1,500 open spare outputs.
+     - The hand-off netlists carry every decap with its supply pins, and an
+       open output is a net of one pin on both sides. The plan's wording is
+       corrected.
+     - The sign-off's LVS.
+   * - S7
+     - serious
+     - The ECO stage did not state whether decap goes back before or after
+       the reroute, and decap put back over new wires breaks M1.b.
+     - The decap goes back before the changed nets are routed, at the
+       places that no new or changed cell took.
+     - The ECO of the 1.3 build (7 buffers added, 108,447 decap cells
+       lifted, 108,438 put back, no router violation) and the sign-off's
+       DRC.
+   * - S8
+     - moderate
+     - Decap placed after global routing is not seen by the route-ready
+       check and fills the rows in front of the SRAM pins.
+     - Not adopted: signal routing starts at Metal2 and the decap draws
+       Metal1 only, so it takes no routing capacity.
+     - The router's violations after detailed routing (none) and the
+       sign-off's DRC.
+   * - S9
+     - moderate
+     - The plan left open where a spare flop's clock, reset and test pins
+       go, and a leaf may already hold 8 clock pins.
+     - The inventory's island table names the nearest leaves with room,
+       and the plan and the integration notes give the hook-up. Only 59
+       leaves outside the inferred gates have room, so a spare flop often
+       needs more than 200 um of clock wire.
+     - ``make views`` (``moraine_tnl_spare_islands.csv``). Open: no
+       rehearsal of a register fix.
+   * - S10
+     - moderate
+     - The reach figures were optimistic, covered only register inputs and
+       were checked on the placed design alone.
+     - The table takes 0.30 ns for gate and edges, and the plan states
+       which paths cannot take a one-gate fix. The reach is checked on the
+       final layout too.
+     - ``make check-floorplan-final`` (worst register 194.2 um from an
+       island).
+   * - S11
+     - moderate
+     - A gate added inside the lanes' accumulate loop breaks its 5.5 ns
+       bound, whatever the period slack.
+     - The plan says that a fix there goes before or after the loop.
+     - This document and the physical design document.
+   * - S12
+     - moderate
+     - The spare flops are off the chains, so the statement that every flop
+       is scanned no longer holds, and the shift check would count them as
+       missing.
+     - Specification and integration notes say every functional flop. The
+       shift check and the floorplan check leave the spares out and fail on
+       a spare found on a chain. A spare flop used by a fix is not scanned.
+     - ``make check-scan``, ``make check-floorplan``; each seen failing on a
+       spare stitched into chain 0.
+   * - S13
+     - moderate
+     - The state check compared against the placed design and ran only in
+       the sign-off.
+     - ``spares.tcl`` writes the plan of every spare and tie cell, which
+       both checks read. CI holds count, mix, reach and ``FIXED`` on the
+       placed design, and ``make signoff`` the wiring on the final one.
+     - ``make check-floorplan`` in CI, ``make check-spares`` in
+       ``make signoff`` with the planted fault ``spare_output_used``.
+   * - S14
+     - moderate
+     - The plan gave no decap figures, and the power runs read the flow's
+       netlist, which leaves the decap out.
+     - The power runs read a netlist with every cell. Count, area,
+       capacitance and leakage are stated.
+     - ``make check-power``, ``make decap-report``.
+   * - S15
+     - moderate
+     - A metal fix that breaks an antenna rule needs a diode, a base-layer
+       cell.
+     - Two ``sg13g2_antennanp`` in every island.
+     - ``make check-floorplan`` (mix).
+   * - S16
+     - moderate
+     - ``decap.tcl`` was an input of no stage.
+     - It is an input of detailed routing, with the lines of ``config.mk``
+       under that heading.
+     - The stage stamps (physical design document, Reruns).
+   * - S17
+     - minor
+     - The lanes run in lockstep and the grid was not mirrored; the widest
+       fix was not stated.
+     - The grid rows are mirrored about the centre line. The plan states
+       that a word-wide change needs the base layers.
+     - This document.
+   * - S18
+     - minor
+     - Manhattan distance does not go round the macros.
+     - Not adopted; the plan says so.
+     - None.
+   * - S19
+     - minor
+     - No tie-high cell is kept for a constant one.
+     - Not adopted: the design's own ``sg13g2_tiehi`` cells or a spare
+       inverter give it, and the area ceiling binds.
+     - None.
+   * - S20
+     - minor
+     - The Routing section still said decap breaks M1.b, and the Macros
+       section gave the 1.0 outline's figures.
+     - Both sections are corrected.
+     - This document.
+   * - S21
+     - minor
+     - The decap's n-well beside an SRAM was not stated against NW.b1.
+     - Rows end 2 um beside an SRAM as before.
+     - The sign-off's DRC and the kit's extra decks on the 1.3 layout.

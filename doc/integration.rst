@@ -304,7 +304,8 @@ the tester controls both resets directly.
 Scan
 ====
 
-Every flop is on one of eight mux-scan chains. The chains shift at 25 MHz
+Every functional flop is on one of eight mux-scan chains. The 71 spare flops
+are not (Spare cells). The chains shift at 25 MHz
 (40 ns) on both clock ports with ``scan_en``, ``test_mode`` and both reset
 pins high, and capture runs in functional mode at the functional clocks. In
 functional operation ``test_mode`` and ``scan_en`` must be held low.
@@ -342,12 +343,81 @@ The memory enable is forced low while ``scan_en`` is high, so the macros
 hold their contents during shift. The memories themselves can be tested
 only through the functional ports.
 
-Metal fill and density
-======================
+Spare cells
+===========
 
-The block carries no metal fill, only filler cells in its rows. The chip's
-fill and density run covers it, and no density result is claimed for the
-block.
+The block carries 71 islands of spare cells, so that a functional fix can be
+made in the metal layers alone (Metal1 to TopMetal2 and their vias). Every
+register lies within 200 um of an island. Each island holds the same 21
+cells: ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``,
+``sg13g2_buf_4``, two ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``,
+``sg13g2_nand4_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
+``sg13g2_mux2_1``, one scan flop with reset (``sg13g2_sdfrbpq_1``) and two
+antenna diodes (``sg13g2_antennanp``). Every input is tied low through a
+``sg13g2_tielo`` of its own island, every output is left open, and the flop
+sits in reset off the clock tree and off the scan chains. The spares are
+1,491 cells of 18,293 um2 with 426 tie cells of 3,092 um2. The physical
+design document gives the rule that places them.
+
+The hand-off views include the spare-cell inventory
+(``moraine_tnl_spares.csv``), one line per spare with its cell, island,
+place, unit region and the tie cell of each input, for example::
+
+    spare_21_17,sg13g2_mux2_1,21,1707.36,400.68,u_sequencer,A0=spare_21_tie4 A1=spare_21_tie4 S=spare_21_tie5
+
+The unit region is the unit with the most cells within 100 um of the
+island's centre, or ``none`` where only decap and fill are near. A fix takes
+a spare of the needed cell from the island nearest to the path, cuts each
+input it uses away from its tie net, connects it to the fix's signals and
+wires the output into the path. The tie cell keeps driving the inputs that
+are not used. A spare flop needs more: its ``CLK`` goes to a leaf of the
+clock tree with fewer than 8 clock pins and its ``RESET_B`` to the unit's
+reset net. The island table beside the inventory
+(``moraine_tnl_spare_islands.csv``) gives, for each island, the nearest
+such leaves with their drivers, load counts and distances. Only 59 leaves of
+``core_clk`` outside the inferred gates have room, so a spare flop often
+needs a clock wire of more than 200 um.
+
+Decap and fill
+==============
+
+The free row space carries decap (``sg13g2_decap_8`` and
+``sg13g2_decap_4``), with fill cells only in the gaps of one to three sites.
+The block carries no metal fill. The chip's fill and density run covers it,
+and no density result is claimed for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area
+     - VDD/VSS capacitance, typical
+     - Leakage, typical
+   * - ``sg13g2_decap_8``
+     - 99,271
+     - 1.261 mm2
+     - 3.521 nF
+     - 78.5 uW
+   * - ``sg13g2_decap_4``
+     - 9,167
+     - 0.067 mm2
+     - 0.164 nF
+     - 3.6 uW
+   * - fill
+     - 22,798
+     - 0.061 mm2
+     - none
+     - none
+
+The capacitance is that of the cells' two transistors in the kit's models
+(3.51 nF at the slow corner and 3.83 nF at the fast one). The kit gives no
+figure of its own, and the n-well junction and the rails are not counted.
+Within 10 um of the 81 trunk buffers of ``core_clk`` stand 1,212 decap
+cells (40.1 pF), and within 10 um of the six unit root gates 76 (2.4 pF).
+The power figures include the decap's leakage.
 
 Checks on the layout
 ====================

@@ -572,8 +572,9 @@ microcode and the configuration again. The fabric side then drops the rest of
 the interrupted packet before the next header enters the FIFO.
 
 There are two modes. In ``func`` both test pins are low. In ``shift`` both
-clock ports run at 25 MHz, ``scan_en`` and ``test_mode`` are high and every flop
-is on one of eight scan chains. Chain 0 holds the fabric domain and chains 1 to
+clock ports run at 25 MHz, ``scan_en`` and ``test_mode`` are high and every
+functional flop is on one of eight scan chains (the spare flops of the layout
+are not). Chain 0 holds the fabric domain and chains 1 to
 7 the core domain, balanced within 10%, so no chain crosses clocks and no
 lockup latch is needed. Synchronizer stages are stitched first stage then
 second, and no chain ends on a first stage. Capture runs in functional mode at
