@@ -109,5 +109,5 @@ check-clock-slew:
 # power by kind and unit of each run, from the instance figures of the power runs
 .PHONY: power-breakdown
 power-breakdown: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json) scripts/power_breakdown.py
-	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --folder $(POWER_DIR) \
+	python3 scripts/power_breakdown.py --netlist $(POWER_DIR)/power.v --def $(POWER_DEF) --folder $(POWER_DIR) \
 	  --cycles $(POWER_DIR) --json $(POWER_DIR)/breakdown.json --table $(POWER_DIR)/breakdown.rst

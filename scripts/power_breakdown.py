@@ -17,10 +17,13 @@ KINDS = (
     "trees below leaf gates",
     "flops",
     "other logic",
+    "spare cells",
+    "decap",
     "SRAM clock pins",
     "SRAM access",
 )
-UNITS = ("clock root", "decoder", "fifo", "sequencer", "lane0", "lane1", "newton", "formatter", "memories", "resets")
+UNITS = ("clock root", "decoder", "fifo", "sequencer", "lane0", "lane1", "newton", "formatter", "memories", "resets",
+         "spares and decap")
 # instance name prefixes of each unit, SRAM wrappers apart
 UNIT_PREFIXES = (
     ("u_decoder.", "decoder"),
@@ -270,6 +273,10 @@ def main():
     for name, (master, _pins) in instances.items():
         if master.startswith(SRAM_PREFIX):
             kind[name] = "SRAM"
+        elif master.startswith("sg13g2_decap_") or master.startswith("sg13g2_fill_"):
+            kind[name] = "decap"
+        elif name.startswith("spare_"):
+            kind[name] = "spare cells"
         elif master.startswith("sg13g2_sdf") or master.startswith("sg13g2_dfr") or master.startswith("sg13g2_dll"):
             kind[name] = "flops"
         else:
@@ -326,9 +333,10 @@ def main():
                 by_both[unit[name]]["SRAM clock pins"] += clock_mw
                 figure -= clock_mw
                 this_kind = "SRAM access"
+            owner_unit = "spares and decap" if this_kind in ("spare cells", "decap") else unit[name]
             by_kind[this_kind] += figure
-            by_unit[unit[name]] += figure
-            by_both[unit[name]][this_kind] += figure
+            by_unit[owner_unit] += figure
+            by_both[owner_unit][this_kind] += figure
         result["runs"][run] = {
             "cycles": cycles,
             "by_kind": dict(by_kind),
