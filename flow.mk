@@ -68,7 +68,7 @@ floorplan: $(FLOORPLAN_ODB)
 # placement
 $(STAMPS)/place: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ --config flow/config.mk placement $(FLOORPLAN_ODB) $(FLOW_RESULTS)/2_floorplan.sdc \
-	  flow/spares.tcl flow/pins.tcl flow/pins.csv flow/scan_stitch.tcl flow/capture_place.tcl flow/kit_vias.tcl
+	  flow/spares.tcl flow/pins.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/kit_vias.tcl
 
 $(PLACE_ODB): $(STAMPS)/place
 	rm -f $(FLOW_RESULTS)/3_*

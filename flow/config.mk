@@ -72,7 +72,6 @@ export SPARE_MIX = sg13g2_inv_1 1 sg13g2_inv_4 1 sg13g2_buf_1 1 sg13g2_buf_4 1 \
   sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 \
   sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1 sg13g2_antennanp 2
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export PIN_POSITIONS = $(PROJECT_DIR)/flow/pins.csv
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
 # The flow's detailed placement writes the platform's via resistances, a

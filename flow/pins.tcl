@@ -45,19 +45,3 @@ foreach left [lrange $row_edges 0 end-1] right [lrange $row_edges 1 end] {
 lassign $best distance gap_begin gap_end
 set_io_pin_constraint -region "bottom:[expr {$gap_begin + 10}]-[expr {$gap_end - 10}]" \
   -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
-
-# Pins stay where release 1.2 put them, so that the chip's floorplan holds
-# from one release to the next. The edges above are the rule they followed.
-set stream [open $::env(PIN_POSITIONS)]
-set placed 0
-foreach line [split [read $stream] "\n"] {
-  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
-  lassign [split $line ,] name layer x y width height
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-  incr placed
-}
-close $stream
-if {$placed != [llength [get_ports *]] - 2} {
-  utl::error FLW 980 "$placed pins in $::env(PIN_POSITIONS), [llength [get_ports *]] ports less the two supplies"
-}
-utl::info FLW 981 "$placed pins placed as in $::env(PIN_POSITIONS)"
