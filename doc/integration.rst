@@ -9,12 +9,16 @@ TopMetal1 supply pins where the chip's TopMetal2 straps drop in. It runs
 is signed off at the slow corner (1.08 V, 125 C), with hold at the fast
 corner (1.32 V, -40 C). The ports and packets are in the interface document.
 
-The figures here are those of release 1.2, from ``make signoff`` on a clean
-checkout of 7031e2b, which built the final layout from the sources, passed
+The figures here are those of release 1.3, from ``make signoff`` on a clean
+checkout of f5e6630, which built the final layout from the sources, passed
 the whole sign-off and ran every own check, the hand-off views and the
-known-risk figures. We call it the 1.2 run below, and the Runs document
-records it (Release 1.2). The outline, pins, blockages and supply taps are
-those of release 1.1; the clock latency and the power changed.
+known-risk figures. We call it the 1.3 run below, and the Runs document
+records it (Release 1.3). The outline, blockages and supply taps are those
+of release 1.1, and release 1.3 adds spare cells and decap to the rows. The
+signal pins keep their edges and regions, but the order along each edge
+follows the placement: 129 of the 218 moved against release 1.2, as 130 had
+moved from 1.1 to 1.2, which the notes of 1.2 did not say. The chip takes
+the positions of each release from its DEF or abstract.
 
 Outline and blockages
 =====================
@@ -106,16 +110,16 @@ the pins comes on top.
      - VDD
      - VSS
      - Run
-   * - workload power, 30.5 mW
+   * - workload power, 30.1 mW
      - 1.6%
-     - 0.26%
-     - 0.21%
-     - 1.2 run, sign-off ``ir``
-   * - 1.25 times the workload's simulated power, 40.8 mW
+     - 0.32%
+     - 0.22%
+     - 1.3 run, sign-off ``ir``
+   * - 1.25 times the workload's simulated power, 40.4 mW
      - 2%
-     - 0.340%
-     - 0.276%
-     - 1.2 run, ``make check-ir``
+     - 0.433%
+     - 0.290%
+     - 1.3 run, ``make check-ir``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
 extraction and activity from netlist simulation without cell delays, so
@@ -130,30 +134,30 @@ glitch power is left out. Shift mode was not measured.
      - SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 30.5
-     - 26.8
+     - 30.1
+     - 26.4
      - 3.7
-     - 1.2 run, sign-off ``power``
+     - 1.3 run, sign-off ``power``
    * - workload, lit vertices
-     - 32.7
-     - 29.0
+     - 32.3
+     - 28.6
      - 3.7
-     - 1.2 run, ``make check-power``
+     - 1.3 run, ``make check-power``
    * - transform only, lighting off
-     - 9.7
-     - 7.2
+     - 9.6
+     - 7.1
      - 2.6
-     - 1.2 run, ``make check-power``
+     - 1.3 run, ``make check-power``
    * - idle, clocks running, no packets
-     - 3.1
-     - 2.6
+     - 2.9
+     - 2.5
      - 0.5
-     - 1.2 run, ``make check-power``
+     - 1.3 run, ``make check-power``
 
 Idle power is mostly the clock tree up to the root gates and to the free
 flops and SRAM pins, the fabric tree, the free flops and the SRAM clock
-pins, which have no gate in front of them (release 1.1: 44.7, 14.0 and 6.2
-mW in the own runs).
+pins, which have no gate in front of them, and the decap's leakage of
+0.08 mW (release 1.2: 32.7, 9.7 and 3.1 mW in the own runs).
 
 Clocks
 ======
@@ -161,7 +165,7 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the 1.2 run's sign-off extraction of each corner
+variation derates, on the 1.3 run's sign-off extraction of each corner
 (``make risk-figures``). Port registers are the first and last registers on
 the paths of ports with a budget (packet, vertex and scan ports). Skew is
 the spread of the arrivals over the set.
@@ -179,40 +183,41 @@ the spread of the arrivals over the set.
    * - ``core_clk``
      - 7.142
      - slow
-     - 2.08 to 2.18 (mean 2.13)
-     - 0.100
-     - 1.96 to 2.31 (mean 2.15)
-     - 0.350
+     - 2.24 to 2.38 (mean 2.33)
+     - 0.148
+     - 2.07 to 2.47 (mean 2.31)
+     - 0.401
    * - ``core_clk``
      - 7.142
      - fast
-     - 0.83 to 0.91 (mean 0.89)
-     - 0.082
-     - 0.79 to 0.96 (mean 0.90)
-     - 0.178
+     - 0.86 to 0.97 (mean 0.93)
+     - 0.106
+     - 0.78 to 0.97 (mean 0.93)
+     - 0.190
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 1.04 to 1.09 (mean 1.08)
-     - 0.045
-     - 1.04 to 1.09 (mean 1.07)
-     - 0.051
+     - 0.89 to 0.96 (mean 0.91)
+     - 0.073
+     - 0.89 to 0.98 (mean 0.95)
+     - 0.091
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.43 to 0.45 (mean 0.44)
-     - 0.023
-     - 0.43 to 0.46 (mean 0.45)
-     - 0.032
+     - 0.34 to 0.40 (mean 0.35)
+     - 0.063
+     - 0.34 to 0.42 (mean 0.40)
+     - 0.078
 
 There are 144 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
 6,079 and 613 sinks in all. The sign-off's port-skew check, which counts from
 the mean over all sinks, finds every port register on ``core_clk`` within
-0.074 ns of 2.152 ns at the slow corner and within 0.066 ns of 0.895 ns at
-the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 1.1 ns
-shorter at the slow corner than in release 1.1 (3.21 ns), because its tree
-was rebuilt for power; the views carry the new figures, and the budgets,
-which count from the mean arrival, did not change.
+0.079 ns of 2.314 ns at the slow corner and within 0.071 ns of 0.934 ns at
+the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 0.16 ns
+longer at the slow corner than in release 1.2 (2.15 ns) and that of
+``fabric_clk`` 0.12 ns shorter (1.07 ns), because the trees were built
+again around the spare islands; the views carry the new figures, and the
+budgets, which count from the mean arrival, did not change.
 
 Port budgets
 ============
@@ -431,45 +436,55 @@ Checks on the layout
    * - DRC, the kit's main KLayout deck (590 rules: front end, back end,
        wells)
      - no marker
-     - every whole sign-off run, here the 1.2 run
+     - every whole sign-off run, here the 1.3 run
    * - DRC, the kit's extra decks
-     - no marker (862 rules with the main deck), on the layouts of 1.1 and
-       1.2; the run took 2 hours 55 minutes on 1.2
+     - no marker (862 rules with the main deck), on the layouts of 1.1, 1.2
+       and 1.3; the run took 40 minutes on 1.3 (2 hours 55 minutes on 1.2,
+       whose rows held 398,398 fill cells)
      - ``make drc-extra``, a run of its own
    * - LVS
-     - clean, 455,930 instances, 58,111 nets and 220 ports compared
-     - 1.2 run
+     - clean, 191,883 instances (the decap among them), 61,084 nets and 220
+       ports compared
+     - 1.3 run
    * - Antenna
      - no net breaks a rule
-     - 1.2 run
+     - 1.3 run
    * - Setup, func, slow corner, extracted
-     - +0.397 ns
-     - 1.2 run
+     - +0.482 ns
+     - 1.3 run
    * - Hold, fast corner, extracted
-     - +0.040 ns inside the block (a formatter clip register to a data pin
-       of ``u_obuf_hi``); +0.161 ns on the output ports
-     - 1.2 run
+     - +0.086 ns inside the block (a sequencer register to the scan input of
+       a decoder register); +0.188 ns on the output ports
+     - 1.3 run
 
 The SRAMs are black boxes to these decks, and density was not checked.
 
 Known limits
 ============
 
-* Hold slack is 40 ps at the fast corner inside the block. The port paths
+* Hold slack is 86 ps at the fast corner inside the block. The port paths
   carry the 0.12 ns margin of the physical design document.
+* The signal pins move along their edges from release to release with the
+  placement (129 of 218 from 1.2 to 1.3), within the same regions.
 * The outline moved from 2382 x 1588 um in release 1.0 to 2229 x 1486 um in
   release 1.1, and the supply taps and pins moved with it, so a chip
   floorplan made for 1.0 must be redone.
 * A host program must write every output word of the beats that it emits
   and keep to registers r0 to r19 (interface specification). A store image
   made for release 1.0 that uses a higher register must be assembled again.
-* The final netlist's comparison with the RTL rests on 20,000 random cycles
-  for 501 compare points in lane 1's multiplier.
-* The kit's extra DRC decks take hours, so they run apart from the sign-off
-  run. The density rules are not checked, since the block carries no fill.
+* The sign-off's comparison of the final netlist with the RTL rests on
+  20,000 random cycles for 490 compare points in lane 1's multiplier, and
+  ``make final-equiv`` proves the whole netlist.
+* The kit's extra DRC decks take from 40 minutes to hours, so they run apart
+  from the sign-off run. The density rules are not checked, since the block carries no fill.
 * Power is at the typical corner from activity without cell delays, so
   glitch power is left out. The scan and reset simulations run without
   timing, and the reset run covers power-up only.
 * The crossings check does not search the shift mode.
+* A spare flop needs a clock leaf with room for one more pin, and the
+  nearest such leaf outside the inferred gates is 198.5 um from an island at
+  the median and 877 um at worst. A spare flop used by a fix is not scanned.
+* The decap's benefit is not measured, since only static IR drop is
+  analysed.
 * One mutant in the lanes' register-file park survives the block's bench.
   The lane bench kills it.

@@ -1446,7 +1446,8 @@ three checks of the routed netlist with the kit's cell models and no timing.
 The scan shift check traces the eight chains in the netlist, starts every flop
 at a random value, runs 64 functional fabric cycles and then shifts a random
 pattern through all chains, which must come out after exactly each chain's
-length with every flop known. The reset check starts from unknown flops and
+length with every flop known. The spare flops of the layout are on no chain
+and are left out, and a spare found on a chain fails the check. The reset check starts from unknown flops and
 memories, holds both resets for three cycles of the slower clock, releases
 them together or in either order, and requires ``pkt_ready`` and
 ``vtx_valid`` to be known and low until the FIFO recovers, and every beat of
@@ -1455,5 +1456,7 @@ them together or in either order, and requires ``pkt_ready`` and
 each window under 50,000 cycles, and count SRAM enables at the macro pins
 from the same activity. Idle standard-cell power must stay within 15% of the
 workload's, and transform-only total power, cells and macros together, within
-55% of the workload's total. The scripts and their results are described in the
-records of the netlist checks and the power checks under ``runs/``.
+55% of the workload's total. The power runs read a netlist with every cell
+of the layout, so the decap's leakage counts. The scripts and their results
+are described in the records of the netlist checks and the power checks under
+``runs/``.

@@ -356,6 +356,40 @@ its bar in every run (WNS 0.000 ns).
      - 26
      - 0 (main deck)
      - `release_1_2.rst <release_1_2.rst>`_
+   * - trial-1.3
+     - 25a3d94, the first layout with spare islands and decap, in the
+       working build
+     - GDS, views, proof of the hand-off netlist, sign-off (PASS but the
+       record, before it was renewed)
+     - 47,318
+     - 53.4%
+     - -0.471 / -22.4 placed; +0.482 (sign-off)
+     - 0.086
+     - 11
+     - 0 (main deck)
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - pins-1.3
+     - 3387934: every pin held where release 1.2 put it (not kept)
+     - GDS, own power checks
+     - 47,318
+     - not measured
+     - -0.325 / -7.0 placed; +0.275 (the ECO stage's own report)
+     - +0.001 (ECO stage, fast)
+     - not recorded
+     - not run
+     - `release_1_3.rst <release_1_3.rst>`_
+   * - release-1.3
+     - f5e6630 (RTL freeze 9b6c525), from a clean checkout by ``make
+       signoff``; the same layout as trial-1.3
+     - GDS, proof of the hand-off netlist, sign-off (PASS), own checks,
+       views, the kit's extra decks
+     - 47,318
+     - 53.4%
+     - -0.471 / -22.4 placed; +0.482 (sign-off)
+     - 0.086
+     - 11
+     - 0 (main deck and extra decks)
+     - `release_1_3.rst <release_1_3.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

@@ -4,16 +4,16 @@ moraine_tnl,bench_cycles_per_vertex,39
 moraine_tnl,bench_cycles_per_vertex_shininess128,39
 moraine_tnl,bench_window_end_ns,331743
 moraine_tnl,bench_window_start_ns,197102
-moraine_tnl,cell_area_um2,917887
+moraine_tnl,cell_area_um2,951538
 moraine_tnl,core_area_um2,3.17576e+06
 moraine_tnl,die_area_um2,3.31229e+06
 moraine_tnl,excepted_endpoints,612
 moraine_tnl,exceptions,21
-moraine_tnl,hold_slack_ns,0.039983
+moraine_tnl,hold_slack_ns,0.085807
 moraine_tnl,max_delays_ns,47.142
 moraine_tnl,period_ns,7.142
-moraine_tnl,power_mw,30.505
-moraine_tnl,setup_slack_ns,0.396639
+moraine_tnl,power_mw,30.0983
+moraine_tnl,setup_slack_ns,0.4816
 moraine_tnl,synth_cells,47318
 moraine_tnl,timed_endpoints,30575
-moraine_tnl,wire_length_um,4.01229e+06
+moraine_tnl,wire_length_um,3.98008e+06
