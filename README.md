@@ -11,61 +11,157 @@ SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 
 ![Routed moraine_tnl](doc/layout.png)
 
-Final layout of release 1.2, 2229 x 1486 um, written by `make picture` from
-`make signoff` on a clean checkout of 7031e2b: the lane 0 macro row along the
+Final layout of release 1.3, 2229 x 1486 um, written by `make picture` from
+`make signoff` on a clean checkout of f5e6630: the lane 0 macro row along the
 south edge, lane 1 along the north edge, the input vertex buffers back to back
 at the west, the microcode store and a scratch bank at the centre, `u_obuf_hi`
-below the keep-out at the northeast corner.
+below the keep-out at the northeast corner. The spare islands and the decap
+stand in the rows and are too small to see at this scale.
 
 ## Targets and results
 
-Release 1.2 is the current design: the function, bench and outline of
-release 1.1 at 27% less power under full load and 55% less idle
-standard-cell power. Its figures come from `make signoff` on a clean
-checkout of 7031e2b (empty build folder, 31 minutes), which built the final
-layout from the sources, proved the hand-off netlist against the RTL and ran
-the whole sign-off, every own check, the hand-off views, the known-risk
-figures, the power breakdown and the clock-tree report, followed by
-`signoff run --release` on the same build (SIGNOFF PASS, 31 passed, record
-in `runs/release_1_2.rst`), unless the row says otherwise. CI passed 17 of
-17 steps on a fresh clone of e7fd85a (`bash .ci/run`, 9 minutes).
+Release 1.3 is the current design: the function, RTL, bench, outline and
+targets of release 1.2, with 71 islands of spare cells and 108,438 decap
+cells in the base layers, ready for a change in the metal layers alone. Its
+figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of f5e6630 (empty build folder, 52 minutes), which built the
+final layout from the sources, proved the hand-off netlist against the RTL
+and ran the whole sign-off with its 20 planted faults, every own check, the
+hand-off views, the known-risk figures, the power breakdown, the clock-tree
+report and the decap report, followed by `make signoff
+SIGNOFF_ARGS=--release` on the same build, which runs the whole target again
+with `signoff run --release` (SIGNOFF PASS, 31 passed, make exit 0, 32
+minutes), unless the row says otherwise (record in
+`runs/release_1_3.rst`). CI passed 17 of 17 steps on a fresh clone of
+2cbc0d8, whose scripts are those of f5e6630 (`bash .ci/run` with an empty
+home folder, 12 minutes).
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Bench, 12 runs against the bit-exact model, review cases 5 and 6 in the reset runs | all pass | 12 of 12 pass (16 of 16 items); 12 of 12 also in the four-state simulator | sign-off `bench`, `runs/release_1_2.rst` |
-| Bench from Verilator's random initial values | every run passes | seeds 1 to 16: 192 of 192 runs | `make bench-seeds` (seeds 14 and 16 in CI) |
-| Faults planted in copies of the project (park, hand-over and interlocks, fabric-reset case, hand-off netlist) | each fails its check | 19 of 19 | sign-off `faults` |
-| Throughput, one directional light | at most 39.0 cycles per vertex, no wake-up cost | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
+| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass (16 of 16 items) | sign-off `bench` |
+| Bench from Verilator's random initial values | every run passes | seeds 1 to 16: 192 of 192 runs (RTL unchanged since 9b6c525) | `make bench-seeds` on 80ccfae (seeds 14 and 16 in CI) |
+| Faults planted in copies of the project, the spare check's among them | each fails its check | 20 of 20 | sign-off `faults` |
+| Throughput, one directional light | at most 39.0 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
 | Mutants caught | 85% of all, 70% of control, no survivor | 30 of 30, 20 of 20, no survivor | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.6% lines, 98.6% branches | sign-off `coverage` |
-| Cells after synthesis | at most 2% above 1.1: 47,925 | 47,318 (+0.7%) | sign-off `size` |
-| Standard-cell area after synthesis | at most 2% above 1.1: 736,821 um2 | 726,589 um2 (+0.6%) | `synth/unit_area.rst` |
-| Full-load power, own run (eight lights with spot and attenuation) | at most 40.2 mW (1.1: 44.70) | 32.67 mW (-26.9%) | `make check-power` |
-| Full-load power, sign-off figure | at most 37.7 mW (1.1: 41.94) | 30.51 mW (-27.3%) | sign-off `power` |
-| Idle standard-cell power | at most half of 1.1 (5.693 mW): 2.85 mW | 2.589 mW (45.5% of 1.1) | `make check-power` |
-| Idle standard-cell power against full load | at most 8% (and the limit of 15%) | **8.9%: missed**, pending after three attempts (`runs/clock_tree.rst`) | `make check-power`, `signoff/pending` |
-| Transform-only total power | at most 13.95 mW and 55% of full load | 9.72 mW, 29.7% | `make check-power` |
+| Cells after synthesis | equal to 1.2's (47,318), spares apart | 47,318 | sign-off `size` |
+| Spare islands, every register within reach | a grid over every row, 200 um | 71 islands (58 on the grid, 13 added); worst register 194.2 um, placed and final | `make check-floorplan` (CI), `make check-floorplan-final` |
+| Spare area | 1% to 3% of the area after synthesis | 2.52% (1,491 cells, 18,293 um2); 2.94% with the 426 tie cells | `make check-floorplan` |
+| Spares on the final layout | inputs tied, outputs open, off the chains, as placed | pass; planted fault caught | `make check-spares`, sign-off `faults` |
+| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make decap-report` |
+| Full-load power, own run (eight lights with spot and attenuation) | at most 33.3 mW (1.2: 32.671) | 32.311 mW | `make check-power` |
+| Full-load power, sign-off figure | at most 31.1 mW (1.2: 30.505) | 30.098 mW | sign-off `power` |
+| Idle standard-cell power | at most 2.72 mW (1.2: 2.589) | 2.485 mW, decap leakage included | `make check-power` |
+| Idle standard-cell power against full load | the pending row renewed (1.2's target: 8%) | **8.7%: 1.2's target still missed**, pending row renewed | `make check-power`, `signoff/pending` |
+| Transform-only total power | at most 55% of full load | 9.607 mW, 29.7% | `make check-power` |
 | SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
-| Flops behind clock gates, with a root gate per unit near the root | at least 92% | 97.8% (6,531 of 6,681); the six root gates 0.28 to 0.58 mm from the root, clocked 0.91 to 1.38 ns after the port | `make check-gating`, `make clock-tree-report` |
-| Placed core_clk WNS, slow corner, ideal clocks | no worse than -0.357 ns (the placement bar of 1.0) | **-0.473 ns (TNS -7.0 ns): missed**, on the Newton multiplier (`mul_b_high` to `u_mul.high`); the repair after the tree closes it (0.000 ns at global routing, +0.397 ns routed) | `flow/report_timing.tcl` on the clean run's placed database |
+| Flops behind clock gates, spares apart | at least 92% | 97.8% (6,531 of 6,681); the 71 spare flops are on no gate and no tree | `make check-gating` |
+| Placed core_clk WNS, slow corner, ideal clocks | no worse than -0.357 ns (the placement bar of 1.0) | **-0.471 ns (TNS -22.4 ns): missed**, as in 1.2; the repair after the tree closes it (+0.482 ns routed) | `flow/report_timing.tcl` on the placed database |
 | Die area and outline | 2229 x 1486 um (3,312,294 um2) | 3,312,294 um2 | sign-off `goals` |
-| Utilization, cells and macros over the core less the keep-out, routed | 52% to 54% | 52.3% | `make check-floorplan-final` |
+| Utilization routed, spares counted, decap and fill not | 52% to 54% | 53.4% | `make check-floorplan-final` |
 | Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check, `make check-gds` |
-| Scan chains | 8, chain 0 fabric, 1 to 7 within 10% | 613 and 866 to 867 (0.1% spread), shifted through on the routed netlist | `make check-scan` |
+| Scan chains | 8, chain 0 fabric, 1 to 7 within 10%, spares off | 613 and 866 to 867, shifted through on the routed netlist; no spare on a chain | `make check-scan`, `make check-floorplan-final` |
 | No unknown control output after reset, from unknown flops | none | none | `make check-reset` |
-| Final netlist against the RTL | proved | proved (exit 0); the sign-off's `rtl` passes with 496 of 22,503 points by 20,000 random cycles | `make final-equiv`, sign-off `rtl` |
-| Routed setup, func and shift, slow corner with OCV and uncertainty | at least +0.1 ns | +0.397 ns | sign-off `slack` |
-| Routed hold, every corner and mode | not negative | +0.040 ns | sign-off `slack` |
+| Final netlist against the RTL, spares in it | proved | proved (exit 0); the sign-off's `rtl` passes, 490 of 22,503 points by 20,000 random cycles | `make final-equiv`, sign-off `rtl` |
+| Routed setup, func and shift, slow corner with OCV and uncertainty | at least +0.1 ns | +0.482 ns | sign-off `slack` |
+| Routed hold, every corner and mode | not negative | +0.086 ns | sign-off `slack` |
 | Port budgets, port skew, slew, capacitance, fanout | the sign-off's limits | all pass | sign-off `slack`, `clocks`, `electrical` |
-| Clock-tree slew | within the constraints' limit | 262.8 ps worst at the slow corner against 1.0 ns (every corner in `runs/clock_tree.rst`) | `make check-clock-slew` |
-| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.26% VDD, 0.21% VSS; 0.340% VDD, 0.276% VSS | sign-off `ir`, `make check-ir` |
-| DRC (kit main deck) and LVS | no marker | clean | sign-off `drc`, `lvs` |
-| DRC, the kit's extra decks, on the 1.2 layout | no marker | no marker in any deck (862 rules, 2 hours 55 minutes) | `signoff run signoff/moraine_tnl_extra.toml --only drc` on the trial build of 7031e2b (the same DEF), `runs/release_1_2.rst` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable, faults 19 of 19) with every own check, view, proof and figure passing | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 7031e2b |
-| Release 1.2 | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 passed, record 20 of 20 against the renewed `runs/signoff.csv`), 19 minutes | the same build, `runs/release_1_2.rst` |
+| Clock-tree slew | within the constraints' limit | 374.8 ps worst at the slow corner against 1.0 ns; 127 ps at the registers at the typical corner against 150 ps | `make check-clock-slew`, sign-off `clocks` |
+| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.32% VDD, 0.22% VSS; 0.433% VDD, 0.290% VSS | sign-off `ir`, `make check-ir` |
+| DRC (kit main deck) and LVS | no marker | clean (LVS: 191,883 instances, decap included) | sign-off `drc`, `lvs` |
+| DRC, the kit's extra decks, on the 1.3 layout | no marker | no marker (862 rules), twice, 40 and 38 minutes | `make drc-extra` on the working build with the same DEF and GDS |
+| The final layout rebuilt byte for byte | the same DEF and GDS | DEF `7b6c9fdd…`, GDS `43845bc6…` in three clean builds and the working build | `md5sum`, `runs/release_1_3.rst` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable, faults 20 of 20) with every own check, view, proof and figure passing | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of f5e6630 |
+| Release 1.3 | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 passed, record 20 of 20 against the renewed `runs/signoff.csv`, faults 20 of 20), with every own check again; make exit 0 | `make signoff SIGNOFF_ARGS=--release` on the same build |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
-Density is left to the chip's fill run, since the block carries no fill.
+Density is left to the chip's fill run, since the block carries no metal
+fill.
+
+## Release 1.3
+
+Release 1.3 keeps the RTL of 1.2 (frozen at 9b6c525), its bench and
+expected beats, its constraints and its outline, and adds spare cells and
+decap to the base layers, so that the next functional change can be made in
+the metal layers alone (Metal1 to TopMetal2 and their vias) on the 1.3
+database. The plan is in the physical design document (Spare cells and
+decap) and was read by a reviewer through eight concrete cases (design
+review rows S1 to S21).
+
+- 71 spare islands stand on a staggered 170 um grid over every row, one grid
+  row on the centre line, and 13 of them were added where row space was
+  still out of reach. Every register is within 200 um of an island centre
+  (194.2 um at worst), the reach that a one-gate fix on a path at the
+  design's tenth-percentile slack (0.84 ns) can afford while keeping
+  +0.1 ns.
+- Each island holds 21 cells in the netlist's own proportions: inverters
+  and buffers of drive 1 and 4, NAND2 (two), NOR2, AND2, OR2, NAND3, NOR3,
+  NAND4, AOI21, AOI22, OAI21, XOR2, XNOR2, a mux, one scan flop with reset and
+  two antenna diodes. No clock gate, since a metal fix could not balance a
+  new gated branch. 1,491 spares take 2.52% of the area after synthesis, and
+  with their 426 tie cells 2.94%.
+- Every spare input is tied low through a tie cell of its island (at most 8
+  loads each), every output is open, and the flops sit in reset off the
+  tree and off the scan chains. The islands are placed `FIXED` and
+  `dont_touch` before the first global placement, so no repair, the tree
+  builder or the ECO stage touches them. `make check-spares` holds all this
+  on the final layout against the plan that the placement wrote, with a
+  planted fault, and the CI floorplan check holds count, mix, reach and
+  area on the placed design.
+- `make views` writes the spare-cell inventory (`moraine_tnl_spares.csv`,
+  every spare with its island, place, unit region and tied pins) and an
+  island table with the nearest clock leaves that can take one more flop.
+- 108,438 decap cells (1.327 mm2, 3.69 nF between VDD and VSS at the
+  typical corner by the kit's transistor models, 82 uW of leakage) fill the
+  free rows before detailed routing, and 22,798 fill cells only the gaps of
+  one to three sites. Within 10 um of the clock trunk's 81 buffers stand
+  1,212 of them (40 pF), and of the six root gates 76 (2.4 pF). The ECO
+  stage lifts decap and fill for its repair and puts back every decap whose
+  sites stayed free before it reroutes.
+- The final GDS has its dates cleared, and three clean checkouts (80ccfae
+  twice and f5e6630) built the same DEF (MD5
+  `7b6c9fdd76328fdf84ca6ce5d3d64865`) and GDS
+  (`43845bc6f509bbccaa65f2d675bec53a`).
+- The signal pins keep their edges and regions, but 129 of 218 moved along
+  their edges with the placement, as 130 had from 1.1 to 1.2. Holding them
+  at 1.2's places was tried and dropped: the tree then came out larger and
+  idle standard-cell power missed its target (2.754 mW against 2.72).
+- The proofs treat the spares as logic without a load: `make final-equiv`
+  drops the decap and fill and lets off the 142 diodes, and the sign-off's
+  `rtl` proves the RTL's 6,681 registers and leaves the 71 spare flops out.
+
+Release 1.2 against 1.3, each from its own clean-checkout `make signoff`:
+
+| Figure | 1.2 | 1.3 |
+| --- | --- | --- |
+| setup, slow corner, sign-off | +0.397 ns | +0.482 ns |
+| hold, worst corner, sign-off | +0.040 ns | +0.086 ns |
+| placed `core_clk` WNS / TNS, ideal clocks | -0.473 / -7.0 ns | -0.471 / -22.4 ns |
+| power, own runs: idle / transform only / workload | 3.053 / 9.716 / 32.671 mW | 2.949 / 9.607 / 32.311 mW |
+| standard cells, idle / workload | 2.589 / 28.981 mW (8.9%) | 2.485 / 28.622 mW (8.7%) |
+| power, sign-off figure (of it leakage) | 30.505 mW (0.013 mW) | 30.098 mW (0.096 mW) |
+| static IR drop VDD / VSS, sign-off / own at 1.25 times | 0.26% / 0.21%; 0.340% / 0.276% | 0.32% / 0.22%; 0.433% / 0.290% |
+| utilization routed, spares counted, decap and fill not | 52.3% | 53.4% |
+| clock latency, slow corner; worst clock-tree slew | 1.97 to 2.32 ns; 262.8 ps | 2.07 to 2.50 ns; 374.8 ps |
+| wire length, vias | 4.012 m, 472,705 | 3.980 m, 482,003 |
+
+Setup and hold moved with the placement around the islands; the netlist
+after synthesis is the same. The decap adds 0.08 mW of leakage to every run,
+and a smaller fabric tree (0.20 mW against 0.39 mW) took more than that off
+the idle figure. The worst IR node and the worst clock-tree slew (at the
+input of one leaf buffer) rose and stay far inside their limits.
+
+Cells in the final layout by kind (`scripts/layout_cells.py`):
+
+| Cells in the final layout | 1.2 | 1.3 |
+| --- | --- | --- |
+| logic, flops, clock gates, tie cells of the logic | 36,831, 6,681, 739, 2,247 | 36,906, 6,681, 739, 2,260 |
+| clock tree buffers, repair and port buffers | 1,157, 9,862 | 1,236, 10,893 |
+| antenna diodes of the router | 4 | 4 |
+| spare cells, spare tie cells | none | 1,491, 426 |
+| decap, fill | none, 398,398 | 108,438, 22,798 |
+| SRAMs | 11 | 11 |
+| all | 455,930 | 191,883 |
 
 ## Release 1.2
 
@@ -299,6 +395,13 @@ Closed:
   held, a designed clock tree, the Newton unit's load enables, the ECO stage
   timed with the kit's vias, and a whole sign-off run (SIGNOFF PASS) from a
   clean checkout of 7031e2b with every own check.
+- Release 1.3: 71 spare islands with every register within 200 um, their
+  inventory as a hand-off view and their state held by an own check with a
+  planted fault, 108,438 decap cells in the free rows, the ECO stage putting
+  the decap back, and the final layout rebuilt byte for byte, with every
+  target of 1.2 held but the idle share, and a whole sign-off run (SIGNOFF
+  PASS) from a clean checkout of f5e6630 with every own check; the kit's
+  extra DRC decks clean on its layout.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
   on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
   checkout, every own check, the views and the known-risk figures, the
@@ -307,23 +410,51 @@ Closed:
 
 Open and known weak:
 
-- Idle standard-cell power is 8.9% of full load against release 1.2's
-  target of 8% (pending, `signoff/pending`), after three attempts on the
-  clock tree (`runs/clock_tree.rst`). What is left toggles while the clocks
-  run: the trunk's branches to the SRAM pins, read flags and read-capture
-  gates and to the free flops (0.99 mW), which the testbench keeps
-  from a gate of their own, the fabric tree (0.39 mW) and 150 free flops
-  (0.73 mW, 64 of them the FIFO's input register).
-- Placed setup reads -0.473 ns on the Newton multiplier, over the placement
+- Idle standard-cell power is 8.7% of full load in release 1.3 (8.9% in 1.2)
+  against release 1.2's target of 8% (pending, `signoff/pending`), after
+  three attempts on the clock tree (`runs/clock_tree.rst`). What is left
+  toggles while the clocks run: the trunk's branches to the SRAM pins, read
+  flags and read-capture gates and to the free flops (0.95 mW), which the
+  testbench keeps from a gate of their own, the fabric tree (0.20 mW), the
+  free flops (0.73 mW), and now the decap's leakage (0.08 mW).
+- No fix was rehearsed on the 1.3 database. The metal-only change that the
+  spares are for needs its own script on the database and a sign-off
+  configuration that freezes the base layers; neither exists yet, and
+  `make check-spares` fails on any spare that such a change uses, since it
+  has no list of used spares.
+- A spare flop needs a clock leaf with room for one more pin: only 59 leaves
+  of `core_clk` outside the inferred gates have room, the nearest is 198.5 um
+  from an island at the median and 877 um at worst, so a register fix often
+  needs a long clock wire. A spare flop used by a fix is not scanned, and the
+  spares' faults are untestable; the project has no stuck-at coverage figure
+  to price either.
+- The reach is a Manhattan distance to the island's centre and does not go
+  round the macros. A one-gate fix fits a path at the tenth-percentile slack,
+  not the worst paths, and not inside the lanes' accumulate loop (5.5 ns
+  bound). The spare area is 2.94% with the tie cells, near the 3% ceiling,
+  which holds the mix to one flop an island; a word-wide change needs the
+  base layers.
+- 129 of the 218 signal pins moved along their edges against release 1.2,
+  within their regions, so the chip must take the 1.3 positions from the
+  DEF or abstract. Holding the pins cost the idle target.
+- Seven islands have no unit within 100 um of them (unit region `none` in
+  the inventory).
+- The decap's capacitance counts its two transistors only, and its benefit is
+  not measured, since only static IR drop is analysed.
+- Placed setup reads -0.471 ns on the Newton multiplier, over the placement
   bar of -0.357 ns; the repair after the tree closes it and the routed
-  layout has +0.397 ns.
-- The clock tree's skew within a unit subtree is now 179 to 254 ps (73 to
-  285 ps in 1.1) and its slews up to 263 ps at the slow corner (183 ps), the
-  price of fewer and smaller buffers; routed hold is +0.040 ns at its worst.
+  layout has +0.482 ns.
+- The clock tree's worst slew at the slow corner is 374.8 ps at the input of
+  one leaf buffer (262.8 ps in 1.2), against a limit of 1 ns, and the own IR
+  drop at 1.25 times the workload rose from 0.340% to 0.433% on VDD, at the
+  west end of `u_obuf_hi`.
+- The release 1.3 layout is 53.4% utilized, 0.6 points below the upper end
+  of its band.
+- The clock tree's skew within a unit subtree is 159 to 283 ps at the slow
+  corner (`make clock-tree-report`), the price of the small tree of 1.2;
+  routed hold is +0.086 ns at its worst.
 - Unit figures of the power breakdown follow the nearest named load for
   unnamed cells, so they are not exact at unit borders.
-- The release 1.2 layout is 52.3% utilized, 0.3 points above the lower end
-  of its band, because the smaller tree left less cell area.
 - The edges run's expected beats changed for release 1.1, since its register
   test reads words that the 20-word register file no longer has
   (`runs/register_test.rst`). Release 1.1.1 appends beats to the edges,
@@ -387,8 +518,8 @@ Open and known weak:
 | `tests/` | stimulus, expected beats and host programs of the bench runs (`tests/cases/`), unit benches, model tests, netlist benches, the random-start runs (`tests/seeds/`), the fabric-reset probe (`tests/probes/`) and the faults that the sign-off plants (`tests/faults/`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
 | `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks, the ECO stage, view and risk-figure scripts; the physical design document |
-| `scripts/` | the project's own checks: floorplan, gating, scan shift, reset, power, IR drop, GDS and clock slew |
-| `signoff/` | sign-off configuration (the whole run, and the extra DRC decks in a run of their own), the locked limits and the pending list (one row: the idle share of release 1.2) |
+| `scripts/` | the project's own checks: floorplan, spare cells, gating, scan shift, reset, power, IR drop, GDS and clock slew; the spare inventory and the decap and power reports |
+| `signoff/` | sign-off configuration (the whole run, and the extra DRC decks in a run of their own), the locked limits and the pending list (one row: the idle share) |
 | `doc/` | specification, interface, resets, integration notes, unit documents, verification plan, design review record |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
@@ -400,7 +531,7 @@ The sign-off is the machine's `signoff` command (version 1.6d), configured in
 kit's extra DRC decks); only its SIGNOFF PASS counts as signed off. The
 block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys, KLayout, ImageMagick for the picture, the
-IHP SG13G2 kit under `$PDK_ROOT`, Python 3, and the team's synthesis, layout,
+IHP SG13G2 kit under `$PDK_ROOT`, ngspice for the decap's capacitance, Python 3, and the team's synthesis, layout,
 simulation and equivalence tools, whose versions and command lines are in
 `tools/`.
 
@@ -417,14 +548,17 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
 | `make final` | the flow to the GDS into `build/flow/`, with the ECO stage after routing (`make eco`) |
-| `make signoff` | the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`), the known-risk figures, the power breakdown and the clock-tree report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-equiv` | proves the hand-off netlist equal to the RTL |
 | `make probe-buffer-x` | a four-state run of the RTL that shows which data pins of the output buffer are ever unknown |
 | `make drc-extra` | the kit's extra DRC decks on the final layout, in a sign-off run of their own (hours) |
 | `make risk-figures`, `make pin-table` | the known-risk figures from the sign-off run's extraction; the integration notes' pin table from the final DEF |
-| `make views` | the block's views for chip integration into `build/views/` (GDS, LEF, netlists, timing models and SPEF at three corners, mode constraints, power and IR reports) |
+| `make views` | the block's views for chip integration into `build/views/` (GDS, LEF, netlists, timing models and SPEF at three corners, mode constraints, the spare-cell inventory, power and IR reports) |
 | `make power-breakdown` | the power of the three own runs by kind and unit, with the free sinks of the clock tree |
 | `make clock-tree-report` | buffers, latency and skew of the core clock's trunk and of each root gate's subtree |
+| `make check-spares` | the spare cells of the final layout against the plan that the placement wrote |
+| `make decap-report` | the decap's count, area, capacitance and leakage, and the decap beside the clock trunk and root gates |
+| `python3 scripts/layout_cells.py DEF...` | the cells of final DEFs by kind, as in the release tables |
 | `make picture` | the README's picture of the final layout |
 
 `build/` is where every result goes; it can be a link to a cache folder.
