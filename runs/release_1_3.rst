@@ -55,9 +55,12 @@ minutes::
   ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
 
 The 1.2 layout took 2 hours 55 minutes in the same decks, with 398,398 fill
-cells in its rows against 22,798 fill and 108,438 decap cells now. CI on a fresh clone of 2cbc0d8, whose
-scripts are those of f5e6630, passed 17 of 17 steps in 11 minutes 47
-seconds (``bash .ci/run`` with an empty home folder).
+cells in its rows against 22,798 fill and 108,438 decap cells now.
+
+CI (``bash .ci/run`` with an empty home folder) passed 17 of 17 steps on a
+fresh clone of 2cbc0d8, whose scripts are those of f5e6630, in 11 minutes 47
+seconds, and again on a fresh clone of 49503df, which adds only documents
+and records, in 11 minutes 8 seconds.
 
 Spare cells
 ===========

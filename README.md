@@ -32,9 +32,9 @@ report and the decap report, followed by `make signoff
 SIGNOFF_ARGS=--release` on the same build, which runs the whole target again
 with `signoff run --release` (SIGNOFF PASS, 31 passed, make exit 0, 32
 minutes), unless the row says otherwise (record in
-`runs/release_1_3.rst`). CI passed 17 of 17 steps on a fresh clone of
-2cbc0d8, whose scripts are those of f5e6630 (`bash .ci/run` with an empty
-home folder, 12 minutes).
+`runs/release_1_3.rst`). CI passed 17 of 17 steps on fresh clones of
+2cbc0d8, whose scripts are those of f5e6630, and of 49503df (`bash .ci/run`
+with an empty home folder, 11 minutes each).
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
