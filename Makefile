@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench bench-seeds probe-reset-fabric check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases test-model test-units bench bench-seeds probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -11,6 +11,7 @@ include flow.mk
 include scripts/netsim.mk
 include scripts/power.mk
 include views.mk
+include tools/probe.mk
 
 # microcode image for the host and the routine ROM in the RTL
 ucode:
@@ -58,6 +59,21 @@ check-gating: $(SYNTH_NETLIST)
 
 ci:
 	bash .ci/run
+
+# A change in the metal layers alone on the final database, as a probe of the
+# spare cells: two inverters of the island nearest to a lane 0 saturate
+# register go into its data input, which keeps the function. The cells must
+# stay as they were and the changed netlist must prove equal to the RTL.
+PROBE_FIX_DIR := build/probe/metal_fix
+
+probe-metal-fix: $(FINAL_DEF)
+	rm -rf $(PROBE_FIX_DIR)
+	mkdir -p $(PROBE_FIX_DIR)/views
+	$(call METAL_FIX,$(FINAL_ODB),u_lane0.w2_value*,$(PROBE_FIX_DIR)) || (tail -20 $(PROBE_FIX_DIR)/fix.log; false)
+	grep '^PROBE' $(PROBE_FIX_DIR)/fix.log
+	python3 tests/probes/same_cells.py $(FINAL_DEF) $(PROBE_FIX_DIR)/fixed.def
+	cp $(PROBE_FIX_DIR)/fixed.v $(PROBE_FIX_DIR)/views/moraine_tnl.v
+	$(MAKE) --no-print-directory prove-final VIEWS_DIR=$(PROBE_FIX_DIR)/views FINAL_EQUIV_DIR=$(PROBE_FIX_DIR)/equiv
 
 # the project's own checks of the final layout
 OWN_CHECKS := check-gating check-floorplan-final check-spares check-scan check-reset check-power check-ir check-gds check-clock-slew
