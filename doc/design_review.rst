@@ -440,7 +440,9 @@ verification plan.
        fix. A later metal-only fix is a script on the 1.3 database with a
        sign-off configuration of its own that freezes those layers, as the
        requirements ask for any ECO; it does not exist yet.
-     - Open: no rehearsal fix was made on the 1.3 database.
+     - ``make probe-metal-fix``: two spare inverters wired into a lane 0
+       register in the metal layers alone, no cell changed, proved equal to
+       the RTL. Open: no spare flop used, no sign-off of the changed layout.
    * - S2
      - serious
      - The grid had no origin and the plan no island count, and by its own

@@ -335,10 +335,37 @@ clock-tree slew at the slow corner rose to 374.8 ps at the input of one leaf
 buffer of ``core_clk``, against a limit of 1 ns; the sign-off's clock slew
 at the registers is 127 ps at the typical corner (limit 150 ps).
 
+A change in the metal layers alone
+==================================
+
+``make probe-metal-fix`` makes one change on the final database of the
+release build, as a probe of the spares: the two inverters of the island
+nearest to a lane 0 saturate register (``u_lane0.w2_value[4]``) go in series
+into its data input, which keeps the function. It lifts their inputs off the
+tie net, wires them with incremental global and detailed routing, and
+extracts::
+
+  PROBE register u_lane0.w2_value\[4\]$_DFFE_PP_, 100.26 um from spare_39_0, data net _024872_
+  PROBE spares spare_39_0 (sg13g2_inv_1) and spare_39_1 (sg13g2_inv_4)
+  PROBE before: slack at u_lane0.w2_value\[4\]$_DFFE_PP_/D 2.189373 ns
+  PROBE router violations: 0
+  PROBE after: slack at u_lane0.w2_value\[4\]$_DFFE_PP_/D 2.058396 ns
+  PASS  same cells: 191883 cells before, 191883 after, 0 added, removed, moved or swapped
+
+The changed netlist proved equal to the RTL (EQUIVALENT, exit 0), and the
+whole probe took 81 seconds. Two gates and 100 um of wire cost 0.131 ns at
+the slow corner, inside the plan's figure. ``tests/probes/same_cells.py``
+failed on a copy with one decap moved by a site. ``make check-spares`` fails
+on the changed layout, as it should while it has no list of used spares::
+
+  FAIL  spare inputs: ... 2 wrong, such as spare_39_0/A on _024872_ driven by _064762_/Y
+  FAIL  spare outputs: 2 of 1349 connected, such as spare_39_0/Y drives probe_fix_middle
+
 Not done
 ========
 
-No fix was rehearsed on the 1.3 database, so the hook-up of a spare flop,
-the antenna diodes and the sign-off configuration of a metal-only change are
-described but not exercised. The decap's benefit is not measured, since only
-static IR drop is analysed.
+The probe did not use a spare flop or an antenna diode, and did not run the
+sign-off, DRC or LVS on the changed layout, so the hook-up of a spare flop
+and the sign-off configuration of a metal-only change (one that freezes the
+base layers) are described but not exercised. The decap's benefit is not
+measured, since only static IR drop is analysed.

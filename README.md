@@ -32,7 +32,9 @@ report and the decap report, followed by `make signoff
 SIGNOFF_ARGS=--release` on the same build, which runs the whole target again
 with `signoff run --release` (SIGNOFF PASS, 31 passed, make exit 0, 32
 minutes), unless the row says otherwise (record in
-`runs/release_1_3.rst`). CI passed 17 of 17 steps on fresh clones of
+`runs/release_1_3.rst`). Later commits add documents, records and the
+metal-only probe; the flow and sign-off scripts are those of f5e6630. CI
+passed 17 of 17 steps on fresh clones of
 2cbc0d8, whose scripts are those of f5e6630, and of 49503df (`bash .ci/run`
 with an empty home folder, 11 minutes each).
 
@@ -48,7 +50,8 @@ with an empty home folder, 11 minutes each).
 | Spare islands, every register within reach | a grid over every row, 200 um | 71 islands (58 on the grid, 13 added); worst register 194.2 um, placed and final | `make check-floorplan` (CI), `make check-floorplan-final` |
 | Spare area | 1% to 3% of the area after synthesis | 2.52% (1,491 cells, 18,293 um2); 2.94% with the 426 tie cells | `make check-floorplan` |
 | Spares on the final layout | inputs tied, outputs open, off the chains, as placed | pass; planted fault caught | `make check-spares`, sign-off `faults` |
-| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make decap-report` |
+| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
+| `make decap-report` |
 | Full-load power, own run (eight lights with spot and attenuation) | at most 33.3 mW (1.2: 32.671) | 32.311 mW | `make check-power` |
 | Full-load power, sign-off figure | at most 31.1 mW (1.2: 30.505) | 30.098 mW | sign-off `power` |
 | Idle standard-cell power | at most 2.72 mW (1.2: 2.589) | 2.485 mW, decap leakage included | `make check-power` |
@@ -126,6 +129,11 @@ review rows S1 to S21).
   their edges with the placement, as 130 had from 1.1 to 1.2. Holding them
   at 1.2's places was tried and dropped: the tree then came out larger and
   idle standard-cell power missed its target (2.754 mW against 2.72).
+- A probe made one change in the metal layers alone on the 1.3 database
+  (`make probe-metal-fix`): two spare inverters of the nearest island into
+  the data input of `u_lane0.w2_value[4]`, routed with no violation, every
+  cell in place, the changed netlist proved equal to the RTL, and 0.131 ns of
+  the register's 2.189 ns of setup slack spent.
 - The proofs treat the spares as logic without a load: `make final-equiv`
   drops the decap and fill and lets off the 142 diodes, and the sign-off's
   `rtl` proves the RTL's 6,681 registers and leaves the 71 spare flops out.
@@ -417,11 +425,14 @@ Open and known weak:
   flags and read-capture gates and to the free flops (0.95 mW), which the
   testbench keeps from a gate of their own, the fabric tree (0.20 mW), the
   free flops (0.73 mW), and now the decap's leakage (0.08 mW).
-- No fix was rehearsed on the 1.3 database. The metal-only change that the
-  spares are for needs its own script on the database and a sign-off
-  configuration that freezes the base layers; neither exists yet, and
-  `make check-spares` fails on any spare that such a change uses, since it
-  has no list of used spares.
+- One change in the metal layers alone was made as a probe
+  (`make probe-metal-fix`: two spare inverters into a lane 0 saturate
+  register's data input, no router violation, every cell unchanged, proved
+  equal to the RTL, 0.131 ns of setup at 100 um). No spare flop or diode was
+  used, and the changed layout went through no sign-off, DRC or LVS. A real
+  metal-only change needs its own script on the database and a sign-off
+  configuration that freezes the base layers, and `make check-spares` fails
+  on any spare that it uses, since it has no list of used spares.
 - A spare flop needs a clock leaf with room for one more pin: only 59 leaves
   of `core_clk` outside the inferred gates have room, the nearest is 198.5 um
   from an island at the median and 877 um at worst, so a register fix often
@@ -557,6 +568,7 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make power-breakdown` | the power of the three own runs by kind and unit, with the free sinks of the clock tree |
 | `make clock-tree-report` | buffers, latency and skew of the core clock's trunk and of each root gate's subtree |
 | `make check-spares` | the spare cells of the final layout against the plan that the placement wrote |
+| `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
 | `make decap-report` | the decap's count, area, capacitance and leakage, and the decap beside the clock trunk and root gates |
 | `python3 scripts/layout_cells.py DEF...` | the cells of final DEFs by kind, as in the release tables |
 | `make picture` | the README's picture of the final layout |
