@@ -59,8 +59,9 @@ cells in its rows against 22,798 fill and 108,438 decap cells now.
 
 CI (``bash .ci/run`` with an empty home folder) passed 17 of 17 steps on a
 fresh clone of 2cbc0d8, whose scripts are those of f5e6630, in 11 minutes 47
-seconds, and again on a fresh clone of 49503df, which adds only documents
-and records, in 11 minutes 8 seconds.
+seconds, again on a fresh clone of 49503df, which adds only documents and
+records, in 11 minutes 8 seconds, and on a fresh clone of 2688a12, which
+adds the metal-only probe, in 11 minutes 6 seconds.
 
 Spare cells
 ===========

@@ -35,8 +35,9 @@ minutes), unless the row says otherwise (record in
 `runs/release_1_3.rst`). Later commits add documents, records and the
 metal-only probe; the flow and sign-off scripts are those of f5e6630. CI
 passed 17 of 17 steps on fresh clones of
-2cbc0d8, whose scripts are those of f5e6630, and of 49503df (`bash .ci/run`
-with an empty home folder, 11 minutes each).
+2cbc0d8, whose scripts are those of f5e6630, of 49503df and of 2688a12,
+which adds the probe (`bash .ci/run` with an empty home folder, 11 minutes
+each).
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
