@@ -12,6 +12,7 @@ include scripts/netsim.mk
 include scripts/power.mk
 include views.mk
 include tools/probe.mk
+include eco.mk
 
 # microcode image for the host and the routine ROM in the RTL
 ucode:
@@ -80,7 +81,8 @@ OWN_CHECKS := check-gating check-floorplan-final check-spares check-scan check-r
 
 own-checks: $(OWN_CHECKS)
 
-# The whole sign-off of the final layout, built first from the sources. The
+# The whole sign-off of the release 1.3 layout, built first from the
+# sources, then that of the metal change of release 1.3.1 (eco.mk). The
 # hand-off views and the proof of their netlist come before the sign-off
 # command, whose planted faults include one in that netlist. The own checks
 # and the known-risk figures from the sign-off's extraction follow, then the
@@ -97,6 +99,7 @@ signoff: $(FINAL_DEF)
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \
 	$(MAKE) --no-print-directory power-breakdown clock-tree-report decap-report || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The kit's extra DRC decks on the final layout, in a run of their own since

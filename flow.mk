@@ -189,9 +189,10 @@ check-floorplan: $(PLACED_DEF) $(SPARES_PLAN)
 check-floorplan-final: $(FINAL_DEF) $(SPARES_PLAN)
 	python3 scripts/check_floorplan.py --routed $(FINAL_DEF)
 
-# spare cells as the plan left them, on the final layout
+# spare cells as the plan left them, on the final layout, and the used ones
+# as a metal change's list gives them (SPARES_USED)
 check-spares: $(FINAL_DEF) $(SPARES_PLAN)
-	python3 scripts/check_spares.py $(FINAL_DEF) --plan $(SPARES_PLAN)
+	python3 scripts/check_spares.py $(FINAL_DEF) --plan $(SPARES_PLAN) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # decap and fill of the final layout, and the decap beside the clock trunk
 decap-report: $(FINAL_DEF)

@@ -73,7 +73,7 @@ $(VIEWS_DIR)/moraine_tnl_spares.csv $(VIEWS_DIR)/moraine_tnl_spare_islands.csv &
   scripts/spare_inventory.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/spare_inventory.py $(FINAL_DEF) $(SPARES_PLAN) --out $(VIEWS_DIR)/moraine_tnl_spares.csv \
-	  --islands $(VIEWS_DIR)/moraine_tnl_spare_islands.csv
+	  --islands $(VIEWS_DIR)/moraine_tnl_spare_islands.csv $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # power of the three runs, IR drop per rail and its picture
 views-power: check-power check-ir

@@ -16,7 +16,12 @@ from a second reading of that plan once its SRAM part had changed, each read
 against the specification alone. Rows S1 to S21 come from the review of the
 spare-cell and decap plan for release 1.3 (Physical design, Spare cells and
 decap), read against the specification and that plan, with concrete cases
-worked through it. Bench runs are named by
+worked through it. Rows W1 to W6 come from the review of the plan of
+release 1.3.1, the w flag made in the metal layers (Physical design,
+Release 1.3.1: the w flag in metal), read against the specification and
+that plan alone, with the flag's values, both lanes, pairs, two-sided
+vertices, resets, the header write beside a staging write, the path's wire
+and scan shift worked through it. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -600,3 +605,49 @@ verification plan.
      - The decap's n-well beside an SRAM was not stated against NW.b1.
      - Rows end 2 um beside an SRAM as before.
      - The sign-off's DRC and the kit's extra decks on the 1.3 layout.
+   * - W1
+     - medium
+     - The routing count named 62 tap nets, leaving out the two w[31] taps
+       into the combine islands' inverters, so a reroute list built from it
+       would leave them open.
+     - 64 tap nets (13 + 13 + 6 a lane). The change's script lists every
+       touched net from its own edits, not from a count.
+     - ``make eco`` (146 nets rerouted, no router violation); the sign-off's
+       ``routing`` on the 1.3.1 layout.
+   * - W2
+     - minor
+     - The leaves' o21ai had A1 and A2 on the same tap, two loads on one
+       net, which the fanout claim did not allow for.
+     - A2 stays tied low, so the o21ai is a NAND2 of A1 and B1 with one load
+       a tap, and four tied inputs fewer move (115).
+     - The change's script stops on a tap with 8 loads; the sign-off's
+       ``electrical`` (fanout) on the 1.3.1 layout.
+   * - W3
+     - minor
+     - Lane 1's wire figures (C to pin 930 um, leaves 385 um from C) and
+       lane 0's gate count (ten stages) were misstated.
+     - The timing paragraph is corrected; the slack still holds.
+     - The sign-off's ``slack`` on the 1.3.1 layout, and the new paths'
+       slack in the release record.
+   * - W4
+     - minor
+     - The budget took the required time of the better pin (8.87 ns) and
+       gave the data path's slack at ``u_obuf_hi`` only.
+     - The budget takes the worse pin (7.14 ns) and both data paths.
+     - As W3.
+   * - W5
+     - minor
+     - Nothing held Via3 to Metal5 and TopMetal2 unchanged, though the plan
+       claimed it.
+     - The GDS comparison takes the list of layers that may change. The
+       trial routes showed that a net that gains a pin is routed whole, so
+       Metal4 and Metal5 lose old pieces; the list is Metal1 to Metal5 and
+       Via1 to Via4, and the record gives each layer's counts.
+     - ``make eco-masks`` (the layer comparison) in the change's sign-off.
+   * - W6
+     - minor
+     - The plan said a staged word meeting a header would lose it in 1.3
+       (it is the header that is lost), and listed an island's cells
+       without the inverter and buffer that C and the repeater use.
+     - Both statements are corrected.
+     - This document.

@@ -60,13 +60,18 @@ def read_settings(path):
     return settings
 
 
-def read_plan(path):
+def read_rows(path, header):
+    """Numbered rows of a CSV file that must start with the given header."""
     with open(path, newline="") as source:
         rows = list(csv.reader(source))
-    if not rows or rows[0] != PLAN_HEADER:
-        raise ValueError(f"{path} does not start with the plan header")
+    if not rows or rows[0] != header:
+        raise ValueError(f"{path} does not start with {','.join(header)}")
+    return enumerate(rows[1:], start=2)
+
+
+def read_plan(path):
     plan = {}
-    for number, row in enumerate(rows[1:], start=2):
+    for number, row in read_rows(path, PLAN_HEADER):
         if len(row) != len(PLAN_HEADER) or row[3] not in ("spare", "tie") or row[0] in plan:
             raise ValueError(f"{path} line {number} cannot be read: {','.join(row)}")
         entry = dict(zip(PLAN_HEADER, row))

@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from check_floorplan import read_lef
+from check_spares import read_used
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 SRAM_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
@@ -251,9 +252,17 @@ def main():
     parser.add_argument("plan", help="island plan written by flow/spares.tcl")
     parser.add_argument("--out", required=True, help="inventory CSV, one line per spare")
     parser.add_argument("--islands", help="CSV, one line per island")
+    parser.add_argument("--used", help="used spares of a metal change (instance,cell,island,pins)")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
+    used = {}
+    if args.used:
+        need_file(args.used)
+        try:
+            used = read_used(args.used)
+        except ValueError as error:
+            fail(str(error))
     design = Design(args.def_file)
     macros = read_macros({master for master, *_ in design.components.values()})
 
@@ -280,11 +289,23 @@ def main():
     if unplanned:
         fail(f"{len(unplanned)} spare and tie cells of {args.def_file} are not in {args.plan}, such as {unplanned[0]}")
     ties = {entry["instance"] for entry in plan if entry["role"] == "tie"}
+    spares = {entry["instance"]: entry for entry in plan if entry["role"] == "spare"}
+    for name, entry in sorted(used.items()):
+        if name not in spares or (entry["cell"], entry["island"]) != (spares[name]["cell"], spares[name]["island"]):
+            fail(f"{args.used}: {name} is no {entry['cell']} spare of island {entry['island']:02d} in {args.plan}")
+
+    # signal pins of the used spares with their nets in the layout
+    connected = {}
+    for name in used:
+        cell = spares[name]["cell"]
+        pins = [pin for pin in macros[cell]["direction"] if macros[cell].get("use", {}).get(pin) not in
+                ("POWER", "GROUND") and (name, pin) in design.pin_net]
+        connected[name] = [f"{pin}={design.pin_net[(name, pin)]}" for pin in sorted(pins)]
 
     # tied pins: inputs on a net that a tie cell of the plan drives
     tied = {}
     for entry in plan:
-        if entry["role"] != "spare":
+        if entry["role"] != "spare" or entry["instance"] in used:
             continue
         name = entry["instance"]
         pins = []
@@ -336,6 +357,7 @@ def main():
     rows = []
     for number in sorted(islands):
         island = islands[number]
+        free = [entry for entry in island["spares"] if entry["instance"] not in used]
         centre = island["centre"]
         votes = Counter()
         nearest = {}
@@ -350,7 +372,7 @@ def main():
         nearby = Counter(port for port, box in flops if distance(box, centre) <= UNIT_RADIUS)
         port = nearby.most_common(1)[0][0] if nearby else "core_clk"
         row = {"island": number, "centre": centre, "unit": unit, "unit_cells": votes[unit] if votes else 0,
-               "spares": len(island["spares"]), "ties": len(island["ties"]), "clock": port}
+               "spares": len(free), "ties": len(island["ties"]), "clock": port}
         for gated in (False, True):
             reaches = [(min(distance(shape, centre) for shape in leaf["shapes"]), leaf["net"], index)
                        for index, leaf in enumerate(leaves) if leaf["clock"] == port and leaf["gated"] == gated]
@@ -363,14 +385,17 @@ def main():
 
     with open(args.out, "w", newline="") as target:
         writer = csv.writer(target)
-        writer.writerow(["instance", "cell", "island", "x_um", "y_um", "unit_region", "tied_pins"])
+        writer.writerow(["instance", "cell", "island", "x_um", "y_um", "unit_region"]
+                        + (["use", "pins"] if args.used else ["tied_pins"]))
         for entry in plan:
             if entry["role"] != "spare":
                 continue
             name = entry["instance"]
             _, x, y, _ = design.components[name]
-            writer.writerow([name, entry["cell"], f"{entry['island']:02d}", f"{x:.2f}", f"{y:.2f}",
-                             units[entry["island"]], " ".join(tied[name])])
+            cells = [name, entry["cell"], f"{entry['island']:02d}", f"{x:.2f}", f"{y:.2f}", units[entry["island"]]]
+            if args.used:
+                cells.append("used" if name in used else "free")
+            writer.writerow(cells + [" ".join(connected[name] if name in used else tied[name])])
     if args.islands:
         with open(args.islands, "w", newline="") as target:
             writer = csv.writer(target)
@@ -389,8 +414,9 @@ def main():
                 writer.writerow(cells)
 
     # summary
-    print(f"{len(rows)} islands, {sum(row['spares'] for row in rows)} spares with "
-          f"{sum(len(pins) for pins in tied.values())} tied pins, {len(ties)} tie cells")
+    print(f"{len(rows)} islands, {sum(row['spares'] for row in rows)} {'free ' if args.used else ''}spares with "
+          f"{sum(len(pins) for pins in tied.values())} tied pins, {len(ties)} tie cells"
+          + (f", {len(used)} spares used" if args.used else ""))
     print("unit regions: " + ", ".join(f"{unit} {count}" for unit, count in
                                        sorted(Counter(units.values()).items(), key=lambda item: (-item[1], item[0]))))
     for port in CLOCKS:

@@ -1,13 +1,4 @@
-# Settings that the whole sign-off run and the run of the extra DRC decks share
-
-# the flow's build folder; a trial layout beside it is judged with -D flow=FOLDER
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/synth/moraine_tnl.v"
-def = "$flow/moraine_tnl.final.def"
-gds = "$flow/moraine_tnl.gds"
+# Settings that the sign-off runs of release 1.3, of the metal change and of the extra DRC decks share
 
 [[mode]]
 name = "func"
@@ -111,3 +102,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# supply sources at the centres of the supply pins, written by scripts/supply_sources.py from the placed DEF
+[power]
+sources.VDD = [["TopMetal1", 217.9, 743.0], ["TopMetal1", 663.7, 743.0], ["TopMetal1", 1109.5, 743.0], ["TopMetal1", 1555.3, 743.0], ["TopMetal1", 2001.1, 743.0]]
+sources.VSS = [["TopMetal1", 227.9, 743.0], ["TopMetal1", 673.7, 743.0], ["TopMetal1", 1119.5, 743.0], ["TopMetal1", 1565.3, 743.0], ["TopMetal1", 2011.1, 743.0]]
+
+# The release 1.1 outline, 2229 x 1486 um (3:2, sized for 53% utilization of
+# the smaller netlist). The locked goal above keeps the 1.0 outline's area.
+[[goal]]
+figure = "die_area_um2"
+max = 3312294

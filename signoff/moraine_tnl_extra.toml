@@ -5,3 +5,12 @@
 include = ["signoff/moraine_tnl.limits.toml", "signoff/moraine_tnl.common.toml"]
 name = "moraine_tnl"
 patience = 8
+
+# the flow's build folder; a trial layout beside it is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/moraine_tnl.v"
+def = "$flow/moraine_tnl.final.def"
+gds = "$flow/moraine_tnl.gds"

@@ -3,16 +3,18 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/seeds}
+design=${DESIGN:-design.json}
 limit=${LIMIT:-120}
 seeds=${*:-1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
 mkdir -p "$build"
 cd "$root"
 
-# files, timescale, runs and the first clock's period from design.json
+# files, timescale, runs and the first clock's period from design.json, or
+# from DESIGN (relative to the project's root) for another copy of the sources
 read_design() {
   python3 -c '
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 key = sys.argv[1]
 if key == "files":
@@ -23,7 +25,7 @@ elif key == "period":
     print(design["clocks"][0]["period_ns"])
 else:
     print("\n".join(bench["plusargs"]))
-' "$1"
+' "$1" "$design"
 }
 
 files=$(read_design files) || exit 1
