@@ -112,9 +112,14 @@ eco-equiv: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) $(ECO_VIEWS_DIR)/moraine_tnl.v
 	$(MAKE) --no-print-directory $(ECO_PROOF_SETTINGS) prove-final
 
-# the own checks of release 1.3 on the change, the gating on its synthesis
+# The own checks of release 1.3 on the change, the gating on its synthesis.
+# The power runs and the reset check drive the committed bench with the
+# committed cases, so these must equal the patched copy's.
+ECO_SAME_CASES := $(foreach run,$(POWER_RUNS) $(notdir $(RESET_TRAFFIC)),$(run).stim $(run).exp)
+
 eco-own-checks: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST)
 	status=0; \
+	for file in $(sort $(ECO_SAME_CASES)); do cmp tests/cases/$$file $(ECO_SRC)/tests/cases/$$file || status=1; done; \
 	python3 scripts/check_gating.py $(ECO_SYNTH_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -k -j3 $(ECO_SETTINGS) $(filter-out check-gating,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \

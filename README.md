@@ -51,8 +51,8 @@ each).
 | Spare islands, every register within reach | a grid over every row, 200 um | 71 islands (58 on the grid, 13 added); worst register 194.2 um, placed and final | `make check-floorplan` (CI), `make check-floorplan-final` |
 | Spare area | 1% to 3% of the area after synthesis | 2.52% (1,491 cells, 18,293 um2); 2.94% with the 426 tie cells | `make check-floorplan` |
 | Spares on the final layout | inputs tied, outputs open, off the chains, as placed | pass; planted fault caught | `make check-spares`, sign-off `faults` |
-| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
-| `make decap-report` |
+| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make decap-report` |
+| A change in the metal layers alone, as a probe | routed without a violation, every cell as placed, proved | two spare inverters into a lane 0 saturate register's data input: no router violation, every cell unchanged, proved equal to the RTL, 0.131 ns of setup at 100 um | `make probe-metal-fix` on 2688a12 |
 | Full-load power, own run (eight lights with spot and attenuation) | at most 33.3 mW (1.2: 32.671) | 32.311 mW | `make check-power` |
 | Full-load power, sign-off figure | at most 31.1 mW (1.2: 30.505) | 30.098 mW | sign-off `power` |
 | Idle standard-cell power | at most 2.72 mW (1.2: 2.589) | 2.485 mW, decap leakage included | `make check-power` |
@@ -87,7 +87,8 @@ fill.
 Release 1.3 keeps the RTL of 1.2 (frozen at 9b6c525), its bench and
 expected beats, its constraints and its outline, and adds spare cells and
 decap to the base layers, so that the next functional change can be made in
-the metal layers alone (Metal1 to TopMetal2 and their vias) on the 1.3
+the metal layers alone (Metal1 to TopMetal1 and their vias; the block draws
+nothing on TopMetal2) on the 1.3
 database. The plan is in the physical design document (Spare cells and
 decap) and was read by a reviewer through eight concrete cases (design
 review rows S1 to S21).
