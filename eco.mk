@@ -31,7 +31,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # layers that may differ from the release 1.3 GDS
 ECO_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
-.PHONY: eco-source eco-synth eco eco-final eco-signoff eco-own-checks eco-views eco-equiv eco-masks eco-prove-final
+.PHONY: eco-source eco-synth eco eco-final eco-signoff eco-own-checks eco-views eco-equiv eco-masks eco-prove-final eco-drc-extra
 
 # patched copy of the sources
 $(ECO_STAMPS)/source: FORCE
@@ -141,3 +141,9 @@ eco-signoff: $(ECO_FINAL_DEF) $(ECO_SYNTH_NETLIST)
 # the proof of the change's hand-off netlist as it stands, for the planted fault
 eco-prove-final:
 	$(MAKE) --no-print-directory $(ECO_PROOF_SETTINGS) prove-final
+
+# the kit's extra DRC decks on the change's layout
+eco-drc-extra: $(ECO_FINAL_DEF)
+	signoff run signoff/moraine_tnl_extra.toml --only drc -D flow=$(ECO_FLOW_DIR) --out build/signoff/drc_extra_eco \
+	  | tee build/signoff/drc_extra_eco.log
+	grep -q '^PASS  drc' build/signoff/drc_extra_eco.log

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_def  # noqa: E402
 
-CONFIG = "signoff/moraine_tnl.toml"
+CONFIG = "signoff/moraine_tnl.common.toml"
 HEADER = "# supply sources at the centres of the supply pins, written by scripts/supply_sources.py from the placed DEF"
 
 
