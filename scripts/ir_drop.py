@@ -122,7 +122,7 @@ def main():
     parser.add_argument("action", choices=("scale", "judge"))
     parser.add_argument("--saif", help="workload SAIF to scale")
     parser.add_argument("--scaled", help="scaled SAIF to write")
-    parser.add_argument("--config", default="signoff/moraine_tnl.toml")
+    parser.add_argument("--config", default="signoff/moraine_tnl.common.toml")
     parser.add_argument("--folder")
     parser.add_argument("--supply", type=float)
     parser.add_argument("--library", help="standard-cell Liberty of the corner")
