@@ -25,7 +25,7 @@ ECO_FINAL_GDS := $(ECO_FLOW_DIR)/moraine_tnl.gds
 ECO_USED := $(ECO_FLOW_DIR)/moraine_tnl.used_spares.csv
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_LAYERS := Metal2-Metal3
-ECO_SOURCES := $(sort $(shell find rtl tb model ucode tests/cases -type f ! -path '*/__pycache__/*' ! -name '*.pyc')) design.json
+ECO_SOURCES := $(sort $(shell find rtl tb model ucode tests/cases tests/formatter -type f ! -path '*/__pycache__/*' ! -name '*.pyc')) design.json
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 # layers that may differ from the release 1.3 GDS

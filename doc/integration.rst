@@ -352,7 +352,7 @@ Spare cells
 ===========
 
 The block carries 71 islands of spare cells, so that a functional fix can be
-made in the metal layers alone (Metal1 to TopMetal2 and their vias). Every
+made in the metal layers alone (Metal1 to TopMetal1 and their vias). Every
 register lies within 200 um of an island. Each island holds the same 21
 cells: ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``,
 ``sg13g2_buf_4``, two ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,

@@ -1460,3 +1460,63 @@ workload's, and transform-only total power, cells and macros together, within
 of the layout, so the decap's leakage counts. The scripts and their results
 are described in the records of the netlist checks and the power checks under
 ``runs/``.
+
+Release 1.3.1: the w flag
+=========================
+
+Release 1.3.1 adds bit 118 of beat 0, set when the vertex's clip-space w is
+zero or negative (Interface, Output beats). The release 1.3 sources stay as
+they are, and the changes to the RTL, the model, the case generator and the
+bench are patches in ``eco/`` that ``make eco-source`` applies to a copy in
+``build/eco/src``, where the copy's generator writes the expected beats from
+the copy's model. The change's sign-off configuration points the design and
+the bench at that copy. Only ``test=edges`` changes: the other eleven runs'
+stimulus and expected beats equal those of 1.3, which the change's own checks
+compare, since its power runs and reset check drive the committed bench.
+
+The model sets bit 118 from the signed w that the program writes to staging
+slot 3, the same word that the clip code uses. ``test=edges`` gets a last
+phase with identity matrices, so that the clip w is the vertex's own w, which
+a trial run of the model confirms for every case. It sends each of these
+values of w on both lanes, at the origin and off it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - Flag
+   * - 0 (at the point (0, 0, 0, 0) and with x, y or z nonzero)
+     - 1
+   * - 0xFFFFFFFF (-1 LSB), 0x80000000, -1.0, -0.25
+     - 1
+   * - 1 LSB, 0x7FFFFFFF, 1.0, 0.5, and 1 << k for k from 0 to 30
+     - 0
+
+The walking one catches a zero detect that misses any single bit. Each
+flagged value is then paired with each clear one in both orders, so each
+lane takes both the first and the second vertex of a pair. Back-to-back runs
+change the flag from vertex to vertex (0 1 0 1, then 1 1 0 0 1 0 0 1, then
+1 1 0) while ``vtx_ready`` stalls at random, a two-sided section gives three
+beats a vertex, and two core resets fall in a vertex packet with flagged
+vertices inside the block and between the beats of a flagged vertex, each
+followed by a reload and a mix of flags. The generator stops if a case misses
+a lane, if the model's bits 119:96 disagree with the w that was sent, or if a
+vertex has the wrong number of beats. The run grows from 12,321 to 23,112
+core cycles, and its watchdog budget from 17,500 to 34,000.
+
+The bench compares all 128 bits of every beat, so bits 118 and 117:96 were
+compared already. It also fails any header with bit 119 or bits 117:96 set,
+whatever the expected file says, names a mismatch in bit 118 as such, and
+counts the flagged vertices (106 of 358 in ``test=edges``).
+
+Forced by hand into the patched RTL, a flag held at 0, a flag without w[31],
+a zero detect without bit 0, 17 or 30, lane 1's flag held at 0, the lanes'
+flags swapped and the flag written to bit 117 each failed ``test=edges``
+alone. The one without w[31] is a planted fault of the change's sign-off
+(``wflag_no_sign``), since the sign-off's mutant draw put no mutant in the
+new logic. On the patched copy the mutant check caught 30 of 30 and 20 of 20
+with no survivor, coverage reached 98.6% of lines and branches, and seeds 1
+to 16 from random initial values passed 192 of 192 runs
+(``DESIGN=build/eco/src/design.json bash tests/seeds/run.sh``). The
+formatter's unit bench failed on the patched RTL until its own model of the
+header took bit 118 (``eco/unit.patch``); it passes on the copy, in CI.
