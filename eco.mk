@@ -23,6 +23,7 @@ ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/moraine_tnl.final.def
 ECO_FINAL_GDS := $(ECO_FLOW_DIR)/moraine_tnl.gds
 ECO_USED := $(ECO_FLOW_DIR)/moraine_tnl.used_spares.csv
+ECO_NETS := $(ECO_FLOW_DIR)/moraine_tnl.touched_nets.txt
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_LAYERS := Metal2-Metal3
 ECO_SOURCES := $(sort $(shell find rtl tb model ucode tests/cases tests/formatter -type f ! -path '*/__pycache__/*' ! -name '*.pyc')) design.json
@@ -31,7 +32,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # layers that may differ from the release 1.3 GDS
 ECO_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
-.PHONY: eco-source eco-synth eco eco-final eco-signoff eco-own-checks eco-views eco-equiv eco-masks eco-prove-final eco-drc-extra
+.PHONY: eco-source eco-synth eco eco-final eco-signoff eco-own-checks eco-views eco-equiv eco-masks eco-prove-final eco-drc-extra eco-picture
 
 # patched copy of the sources
 $(ECO_STAMPS)/source: FORCE
@@ -69,6 +70,7 @@ $(ECO_FILL_ODB): $(ECO_STAMPS)/layout
 	mv $(ECO_LOGS)/6_1_fill.odb $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	cp $(ECO_LOGS)/used_spares.csv $(ECO_USED)
+	cp $(ECO_LOGS)/touched_nets.txt $(ECO_NETS)
 
 eco: $(ECO_FILL_ODB)
 
@@ -84,6 +86,12 @@ $(ECO_FINAL_DEF): $(ECO_FINAL_ODB)
 	$(call DRAW,$@,$(ECO_FLOW_DIR)/final.png)
 
 eco-final: $(ECO_FINAL_DEF)
+
+# the README's picture: the change's nets and spares over the faded layout
+eco-picture: $(ECO_FINAL_DEF)
+	python3 scripts/eco_picture.py $(ECO_FINAL_DEF) $(ECO_FLOW_DIR)/final.png --nets $(ECO_NETS) --used $(ECO_USED) \
+	  --out $(ECO_FLOW_DIR)/change.png
+	convert $(ECO_FLOW_DIR)/change.png -resize 900x -background white -flatten -colors 128 PNG8:doc/layout.png
 
 # Layers of the change's GDS against release 1.3: only the listed metal and
 # via layers may differ.
