@@ -65,7 +65,7 @@ $(ECO_STAMPS)/layout: $(BASE_DEF) FORCE
 $(ECO_FILL_ODB): $(ECO_STAMPS)/layout
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(call ECO_LAYOUT,$(ECO_LOGS),$(ECO_LOGS)/eco.log) || (grep -v 'DRT-019[59]' $(ECO_LOGS)/eco.log | tail -20; false)
+	$(call ECO_LAYOUT,$(ECO_LOGS),$(ECO_LOGS)/eco.log) || (tail -20 $(ECO_LOGS)/eco.log; false)
 	grep '^ECO' $(ECO_LOGS)/eco.log
 	mv $(ECO_LOGS)/6_1_fill.odb $@
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
