@@ -612,7 +612,7 @@ verification plan.
        would leave them open.
      - 64 tap nets (13 + 13 + 6 a lane). The change's script lists every
        touched net from its own edits, not from a count.
-     - ``make eco`` (146 nets rerouted, no router violation); the sign-off's
+     - ``make eco`` (150 nets rerouted, no router violation); the sign-off's
        ``routing`` on the 1.3.1 layout.
    * - W2
      - minor

@@ -390,6 +390,32 @@ its bar in every run (WNS 0.000 ns).
      - 11
      - 0 (main deck and extra decks)
      - `release_1_3.rst <release_1_3.rst>`_
+   * - trial-1.3.1
+     - the metal change of release 1.3.1 on the release 1.3 database in the
+       working build (cab3b23 to b9aa78f), patched RTL
+     - GDS, views, proof of the netlist, sign-off in two parts (every check
+       passed; the first run was killed for lack of memory after ``power``),
+       own checks, the kit's extra decks
+     - 47,318 and 49 spares used
+     - 53.4%
+     - sign-off ``slack`` passed, its figure not printed (run killed);
+       new paths +3.970 and +4.134
+     - passed, not printed
+     - 0 (router)
+     - 0 (main deck and extra decks)
+     - `release_1_3_1.rst <release_1_3_1.rst>`_
+   * - release-1.3.1
+     - 3523075, from a clean checkout by ``make signoff``; the same DEF and
+       GDS as trial-1.3.1
+     - release 1.3 and the change: GDS, proofs, both sign-offs (PASS), own
+       checks, views
+     - 47,318 and 49 spares used
+     - 53.4%
+     - +0.483 (sign-off)
+     - 0.086
+     - 0 (router)
+     - 0 (main deck)
+     - `release_1_3_1.rst <release_1_3_1.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

@@ -17,3 +17,21 @@ moraine_tnl,setup_slack_ns,0.4816
 moraine_tnl,synth_cells,47318
 moraine_tnl,timed_endpoints,30575
 moraine_tnl,wire_length_um,3.98008e+06
+moraine_tnl-eco,bench_cycles,47027
+moraine_tnl-eco,bench_cycles_per_vertex,39
+moraine_tnl-eco,bench_cycles_per_vertex_shininess128,39
+moraine_tnl-eco,bench_window_end_ns,331743
+moraine_tnl-eco,bench_window_start_ns,197102
+moraine_tnl-eco,cell_area_um2,951538
+moraine_tnl-eco,core_area_um2,3.17576e+06
+moraine_tnl-eco,die_area_um2,3.31229e+06
+moraine_tnl-eco,excepted_endpoints,612
+moraine_tnl-eco,exceptions,21
+moraine_tnl-eco,hold_slack_ns,0.085818
+moraine_tnl-eco,max_delays_ns,47.142
+moraine_tnl-eco,period_ns,7.142
+moraine_tnl-eco,power_mw,30.1042
+moraine_tnl-eco,setup_slack_ns,0.482955
+moraine_tnl-eco,synth_cells,47280
+moraine_tnl-eco,timed_endpoints,30575
+moraine_tnl-eco,wire_length_um,3.9941e+06

@@ -9,78 +9,159 @@ log2 and exp2 unit), and sends transformed, lit and clipped vertices to the
 rasterizer as 128-bit beats. It is one flat block, `moraine_tnl`, in IHP
 SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 
-![Routed moraine_tnl](doc/layout.png)
+![Routed moraine_tnl with the change of release 1.3.1](doc/layout.png)
 
-Final layout of release 1.3, 2229 x 1486 um, written by `make picture` from
-`make signoff` on a clean checkout of f5e6630: the lane 0 macro row along the
-south edge, lane 1 along the north edge, the input vertex buffers back to back
-at the west, the microcode store and a scratch bank at the centre, `u_obuf_hi`
-below the keep-out at the northeast corner. The spare islands and the decap
-stand in the rows and are too small to see at this scale.
+Final layout of release 1.3.1, 2229 x 1486 um, written by `make eco-picture`
+from the change's DEF: the 150 nets that the metal change routed (Metal2
+blue, Metal3 red) and its 49 spare cells (yellow) over the faded layout of
+release 1.3. Lane 0's cone stands below the centre, beside its w register,
+and its wire runs east and north to `u_obuf_hi` under the keep-out; lane
+1's stands above the centre and its wire runs south to `u_obuf_lo`.
 
 ## Targets and results
 
-Release 1.3 is the current design: the function, RTL, bench, outline and
-targets of release 1.2, with 71 islands of spare cells and 108,438 decap
-cells in the base layers, ready for a change in the metal layers alone. Its
-figures come from `make signoff SIGNOFF_ARGS=--record` on a clean checkout
-of f5e6630 (empty build folder, 52 minutes), which built the
-final layout from the sources, proved the hand-off netlist against the RTL
-and ran the whole sign-off with its 20 planted faults, every own check, the
-hand-off views, the known-risk figures, the power breakdown, the clock-tree
-report and the decap report, followed by `make signoff
-SIGNOFF_ARGS=--release` on the same build, which runs the whole target again
-with `signoff run --release` (SIGNOFF PASS, 31 passed, make exit 0, 32
-minutes), unless the row says otherwise (record in
-`runs/release_1_3.rst`). Later commits add documents, records and the
-metal-only probe; the flow and sign-off scripts are those of f5e6630. CI
-passed 17 of 17 steps on fresh clones of
-2cbc0d8, whose scripts are those of f5e6630, of 49503df and of 2688a12,
-which adds the probe (`bash .ci/run` with an empty home folder, 11 minutes
-each).
+Release 1.3.1 is the current design: release 1.3 with one new header bit,
+bit 118 of beat 0, set when the vertex's clip-space w is zero or negative,
+made in the metal layers alone on the release 1.3 database with 49 of its
+spare cells. Its figures come from `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of 3523075 (empty build folder, 89 minutes), which built release
+1.3 from the sources and ran its whole sign-off and own checks, then built
+the change (the patched copy of the sources, its synthesis, the metal change
+on the 1.3 database and the flow's finishing steps) and ran the change's own
+sign-off configuration (`signoff/moraine_tnl_eco.toml`), its views, proof
+and own checks, followed by `signoff run signoff/moraine_tnl_eco.toml
+--release` on the same build, unless the row says otherwise (record in
+`runs/release_1_3_1.rst`).
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass (16 of 16 items) | sign-off `bench` |
-| Bench from Verilator's random initial values | every run passes | seeds 1 to 16: 192 of 192 runs (RTL unchanged since 9b6c525) | `make bench-seeds` on 80ccfae (seeds 14 and 16 in CI) |
-| Faults planted in copies of the project, the spare check's among them | each fails its check | 20 of 20 | sign-off `faults` |
-| Throughput, one directional light | at most 39.0 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
-| Mutants caught | 85% of all, 70% of control, no survivor | 30 of 30, 20 of 20, no survivor | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 98.6% lines, 98.6% branches | sign-off `coverage` |
-| Cells after synthesis | equal to 1.2's (47,318), spares apart | 47,318 | sign-off `size` |
-| Spare islands, every register within reach | a grid over every row, 200 um | 71 islands (58 on the grid, 13 added); worst register 194.2 um, placed and final | `make check-floorplan` (CI), `make check-floorplan-final` |
-| Spare area | 1% to 3% of the area after synthesis | 2.52% (1,491 cells, 18,293 um2); 2.94% with the 426 tie cells | `make check-floorplan` |
-| Spares on the final layout | inputs tied, outputs open, off the chains, as placed | pass; planted fault caught | `make check-spares`, sign-off `faults` |
-| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make decap-report` |
-| A change in the metal layers alone, as a probe | routed without a violation, every cell as placed, proved | two spare inverters into a lane 0 saturate register's data input: no router violation, every cell unchanged, proved equal to the RTL, 0.131 ns of setup at 100 um | `make probe-metal-fix` on 2688a12 |
-| Full-load power, own run (eight lights with spot and attenuation) | at most 33.3 mW (1.2: 32.671) | 32.311 mW | `make check-power` |
-| Full-load power, sign-off figure | at most 31.1 mW (1.2: 30.505) | 30.098 mW | sign-off `power` |
-| Idle standard-cell power | at most 2.72 mW (1.2: 2.589) | 2.485 mW, decap leakage included | `make check-power` |
-| Idle standard-cell power against full load | the pending row renewed (1.2's target: 8%) | **8.7%: 1.2's target still missed**, pending row renewed | `make check-power`, `signoff/pending` |
-| Transform-only total power | at most 55% of full load | 9.607 mW, 29.7% | `make check-power` |
-| SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
-| Flops behind clock gates, spares apart | at least 92% | 97.8% (6,531 of 6,681); the 71 spare flops are on no gate and no tree | `make check-gating` |
-| Placed core_clk WNS, slow corner, ideal clocks | no worse than -0.357 ns (the placement bar of 1.0) | **-0.471 ns (TNS -22.4 ns): missed**, as in 1.2; the repair after the tree closes it (+0.482 ns routed) | `flow/report_timing.tcl` on the placed database |
-| Die area and outline | 2229 x 1486 um (3,312,294 um2) | 3,312,294 um2 | sign-off `goals` |
-| Utilization routed, spares counted, decap and fill not | 52% to 54% | 53.4% | `make check-floorplan-final` |
-| Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check, `make check-gds` |
-| Scan chains | 8, chain 0 fabric, 1 to 7 within 10%, spares off | 613 and 866 to 867, shifted through on the routed netlist; no spare on a chain | `make check-scan`, `make check-floorplan-final` |
-| No unknown control output after reset, from unknown flops | none | none | `make check-reset` |
-| Final netlist against the RTL, spares in it | proved | proved (exit 0); the sign-off's `rtl` passes, 490 of 22,503 points by 20,000 random cycles | `make final-equiv`, sign-off `rtl` |
-| Routed setup, func and shift, slow corner with OCV and uncertainty | at least +0.1 ns | +0.482 ns | sign-off `slack` |
+| Bench, 12 runs on the patched RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench` of the change |
+| The w flag on both lanes: 0 at the origin and off it, -1 LSB, 0x80000000, +1 LSB, the second vertex of a pair, two-sided, back to back, around core resets | bit 118 and bits 117:96 of every beat 0 against the model | 358 vertices in the new phase of `test=edges`, 106 with the flag, every case on both lanes | bench `+test=edges` |
+| Bench on the patched synthesis and the change's netlist | every run from three random starts and all ones | 24 of 24 | sign-off `gatesim` of the change |
+| Bench from random initial values | every run | seeds 1 to 16: 192 of 192 runs | `DESIGN=build/eco/src/design.json bash tests/seeds/run.sh` on the working build |
+| Mutants caught | 85% and 70%, no survivor, one in the new logic drawn or planted | 30 of 30 and 20 of 20, no survivor; none drawn in the new logic, so a flag without w[31] is planted (`wflag_no_sign`) and caught by `test=edges` | sign-off `mutants`, `faults` |
+| Coverage | 90% of lines and branches | 98.6% and 98.6% | sign-off `coverage` |
+| Throughput, one directional light | at most 39.0 cycles per vertex | 39.00 | bench `+test=throughput` |
+| Change's netlist against the patched RTL's synthesis | proved | pass | sign-off `equiv` |
+| Change's netlist against the patched RTL | proved | pass; 494 of 22,503 points rest on 20,000 random cycles, as the sign-off notes | sign-off `rtl`, `make eco-equiv` (EQUIVALENT) |
+| Frozen against release 1.3 | base layers, clock tree, pins, pin order, outline and ports as in 1.3; no cell added, removed, moved or resized | all six pass; 0 added, 0 removed, 0 moved, 0 resized; 150 nets rerouted | sign-off `frozen` |
+| Layers against the 1.3 GDS | no base layer, TopMetal1, TopVia1 or TopMetal2 changed | Metal1 to Metal5 and Via1 to Via4 changed, nothing else (table below) | `make eco-masks` |
+| Spares on the final layout | used spares on exactly their listed nets, the rest tied and open as placed | 49 held to the list, 1,442 unused as placed; a used spare left off the list fails (planted) | `make check-spares` on the change, sign-off `faults` |
+| Routed setup, func and shift, slow corner with OCV and uncertainty | at least +0.1 ns | +0.483 ns | sign-off `slack` |
 | Routed hold, every corner and mode | not negative | +0.086 ns | sign-off `slack` |
-| Port budgets, port skew, slew, capacitance, fanout | the sign-off's limits | all pass | sign-off `slack`, `clocks`, `electrical` |
-| Clock-tree slew | within the constraints' limit | 374.8 ps worst at the slow corner against 1.0 ns; 127 ps at the registers at the typical corner against 150 ps | `make check-clock-slew`, sign-off `clocks` |
-| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.32% VDD, 0.22% VSS; 0.433% VDD, 0.290% VSS | sign-off `ir`, `make check-ir` |
-| DRC (kit main deck) and LVS | no marker | clean (LVS: 191,883 instances, decap included) | sign-off `drc`, `lvs` |
-| DRC, the kit's extra decks, on the 1.3 layout | no marker | no marker (862 rules), twice, 40 and 38 minutes | `make drc-extra` on the working build with the same DEF and GDS |
-| The final layout rebuilt byte for byte | the same DEF and GDS | DEF `7b6c9fdd…`, GDS `43845bc6…` in three clean builds and the working build | `md5sum`, `runs/release_1_3.rst` |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable, faults 20 of 20) with every own check, view, proof and figure passing | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of f5e6630 |
-| Release 1.3 | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 passed, record 20 of 20 against the renewed `runs/signoff.csv`, faults 20 of 20), with every own check again; make exit 0 | `make signoff SIGNOFF_ARGS=--release` on the same build |
+| The new paths | reported | setup at the slow corner +3.970 ns (lane 0) and +4.134 ns (lane 1); hold at the fast corner +0.169 ns and +0.141 ns, on the sign-off's extraction | `make risk-figures` on the change |
+| Port budgets, port skew, slew, capacitance, fanout, clock-tree slew | the sign-off's limits | all pass; worst clock-tree slew 374.9 ps at the slow corner (1.3: 374.8 ps) against 1 ns, 127.4 ps at the registers at the typical corner against 150 ps | sign-off `slack`, `clocks`, `electrical`, `make check-clock-slew` |
+| Full-load power, own run | at most 32.64 mW (1.3: 32.311) | 32.317 mW | `make check-power` on the change |
+| Full-load power, sign-off figure | at most 30.40 mW (1.3: 30.098) | 30.104 mW | sign-off `power` |
+| Idle standard-cell power | at most 2.51 mW (1.3: 2.485) | 2.485 mW | `make check-power` |
+| Idle standard-cell power against full load | the pending row renewed | 8.7%, pending row renewed | `make check-power`, `signoff/pending` |
+| Transform-only total power | at most 55% of full load | 9.609 mW, 29.7% | `make check-power` |
+| SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
+| Flops behind clock gates, spares apart | at least 92% | 97.8% (6,531 of 6,681) | `python3 scripts/check_gating.py` on the patched synthesis |
+| Static IR drop | 1.6% at the workload's power; 2% at 1.25 times | 0.324% VDD, 0.216% VSS; 0.433% VDD, 0.290% VSS | sign-off `ir`, `make check-ir` |
+| DRC (kit main deck), LVS and antennas | no marker | clean (LVS: 191,883 instances, 61,084 nets, 220 ports); no antenna violation | sign-off `drc`, `lvs`, `antenna` |
+| DRC, the kit's extra decks, on the change's GDS | no marker | no marker (862 rules), 42 minutes, on the working build's GDS, whose MD5 equals the clean build's | `make eco-drc-extra` |
+| Scan shift through every chain of the change's netlist | each chain's length, every flop known | 8 chains (613 and 866 to 867), pass | `make check-scan` on the change |
+| No unknown control output after reset | none | none | `make check-reset` on the change |
+| The change's database rebuilt byte for byte | the same DEF and GDS | DEF `f68a1672…`, GDS `9f4827b3…` in the working build and the clean build; release 1.3 rebuilt as before (DEF `7b6c9fdd…`, GDS `43845bc6…`) | `md5sum` |
+| Full sign-off of both configurations | SIGNOFF PASS on release 1.3 and on the change | SIGNOFF PASS for release 1.3 (30 passed, faults 20 of 20) and for the change (31 passed, `frozen` among them, faults 3 of 3), every own check on both; make exit 0 in 89 minutes | `make signoff SIGNOFF_ARGS=--record` on a clean checkout |
+| Release 1.3.1 | SIGNOFF PASS with `--release` on the change's configuration | SIGNOFF PASS (32 passed, record 20 of 20 against the renewed `runs/signoff.csv`, faults 3 of 3), 26 minutes | `signoff run signoff/moraine_tnl_eco.toml --release` on the same build |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 Density is left to the chip's fill run, since the block carries no metal
 fill.
+
+## Release 1.3.1
+
+The rasterizer's integration found a gap in the vertex interface. A vertex
+with clip-space w of zero or less has window coordinates that mean nothing,
+and the only sign of it was the clip code, which is 0 for the point
+(0, 0, 0, 0), so a receiver that draws every vertex with clip code 0 drew a
+meaningless point. Release 1.3.1 sets bit 118 of beat 0 exactly when w, the
+S15.16 word that the program writes to the clip coordinates, is zero or
+negative, on both lanes and for one-sided and two-sided vertices; bits 119
+and 117:96 stay zero and nothing else changes (Interface, Output beats).
+
+The change is made the way a released block is changed: on the signed-off
+1.3 database, in the metal layers alone, with the spare cells that 1.3
+placed for it. Release 1.3's RTL, bench, constraints and flow scripts stay
+as they are, so `make` still rebuilds its database byte for byte. The RTL,
+model, case generator and bench changes are patches in `eco/` that `make`
+applies to a copy of the sources (`build/eco/src`); `eco/wflag.tcl` makes
+the change on the 1.3 final database; `signoff/moraine_tnl_eco.toml` signs
+it off with the same locked limits, the patched copy as design and bench,
+the patched RTL's synthesis for `equiv`, and a `[frozen]` table against
+release 1.3. The plan is in the physical design document (Release 1.3.1: the
+w flag in metal), written before the scripts and read by a reviewer who had
+the specification and the plan only (design review rows W1 to W6).
+
+- Each lane's flag is `w[31] | (w[30:0] == 0)` of its w register, ANDed
+  with the header write of its macro and ORed into bit 54 of that macro's
+  write data, the header's bit 22, which was a constant 0. The patched RTL
+  describes exactly these gates, so the proofs compare like with like.
+- The zero detect taps each w bit at the output of the inverter that the
+  adders already have on it, or at the flop where only that has room below
+  the fanout limit of 8. Two islands a lane reduce 13 taps each (NAND4,
+  NAND3, two NAND2, O21AI, NOR3, NOR2, AND2), a third takes the other six
+  bits and the header write and drives a `sg13g2_buf_4` towards the pin, and
+  a `sg13g2_nand2_1` at the pin replaces the last inverter of the data bit,
+  which keeps its input with an open output.
+- The script finds every spare, tap and net by query, frees each used input
+  from its tie net, and routes only the 150 touched nets on Metal2 and
+  Metal3 while every other net is held as special wiring of its own shapes,
+  so that the router moves no neighbour; the sign-off's `frozen` counts the
+  same 150 nets rerouted and no cell added, removed, moved or resized.
+
+| Island (centre, um) | Role | Spares used | Tied inputs moved |
+| --- | --- | --- | --- |
+| 12 (1207, 232) | lane 0, complements of w[16:4] | 8 | 20 |
+| 19 (1038, 403) | lane 0, complements of w[3:2], w[0], w[17], w[19], w[28:21] | 8 | 20 |
+| 29 (1207, 573) | lane 0, w[1], w[18], w[20], w[31], complements of w[30:29], flag and header write (`first`) | 7 | 15 |
+| 34 (1715, 697) | lane 0, repeater | 1 | 1 |
+| 48 (2058, 1011) | lane 0, nand2 at `u_obuf_hi` A_DIN[54] | 1 | 2 |
+| 36 (1035, 743) | lane 1, complements of w[11:10], w[24:14] | 8 | 20 |
+| 38 (1207, 913) | lane 1, complements of w[8:0], w[13], w[27:25] | 8 | 20 |
+| 33 (1375, 697) | lane 1, w[9], w[12], w[28], w[31], complements of w[30:29], flag and header write (`second`) | 7 | 15 |
+| 7 (1718, 149) | lane 1, nand2 at `u_obuf_lo` A_DIN[54] | 1 | 2 |
+
+The 1.3.1 GDS against 1.3's, layer by layer (`make eco-masks`):
+
+| Layer | Shapes in 1.3 | Added | Removed |
+| --- | --- | --- | --- |
+| Metal1 | 10,651,160 | 100 | 57 |
+| Via1 | 4,243,519 | 100 | 57 |
+| Metal2 | 5,137,423 | 2,073 | 942 |
+| Via2 | 2,135,199 | 736 | 294 |
+| Metal3 | 2,191,911 | 1,500 | 649 |
+| Via3 | 1,216,421 | 0 | 47 |
+| Metal4 | 325,021 | 0 | 78 |
+| Via4 | 320,810 | 0 | 2 |
+| Metal5 | 87,293 | 0 | 3 |
+| every base layer, TopVia1, TopMetal1, TopMetal2 | | 0 | 0 |
+
+Metal1 and Via1 change where new vias land on cell pins and where freed
+tie wiring goes. Via3 to Metal5 only lose shapes: the router routes a net
+whole, so the 68 existing nets that gain a load lost their old wires, some
+of which ran on Metal4 and Metal5, and were routed anew on Metal2 and
+Metal3. Keeping those wires needs a route of the new branch alone, which
+the router refuses (a net whose own wire is held has its pins shut in), and
+no choice of taps avoids it (physical design document, Routing). So nine
+masks are remade: Metal1 to Metal5 and Via1 to Via4.
+
+| Figure | Release 1.3 | Release 1.3.1 |
+| --- | --- | --- |
+| Setup, slow corner with OCV and uncertainty (sign-off) | +0.482 ns | +0.483 ns |
+| Hold, every corner (sign-off) | +0.086 ns | +0.086 ns |
+| The new paths (sign-off extraction) | | setup +3.970 and +4.134 ns (slow), hold +0.169 and +0.141 ns (fast) |
+| Power, idle / transform-only / full load (own runs, typical) | 2.949 / 9.607 / 32.311 mW | 2.949 / 9.609 / 32.317 mW |
+| Idle standard-cell power | 2.485 mW | 2.485 mW |
+| Full-load power (sign-off) | 30.098 mW | 30.104 mW |
+| IR drop at the workload's power, VDD / VSS (sign-off) | 0.32% / 0.22% | 0.324% / 0.216% |
+| IR drop at 1.25 times full load, VDD / VSS | 0.433% / 0.290% | 0.433% / 0.290% |
+| Spare cells used | 0 of 1,491 | 49 of 1,491 |
+| Tied spare inputs moved to signals | | 115, from 33 tie nets |
+| Nets rerouted | | 150 |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 |
 
 ## Release 1.3
 
@@ -172,6 +253,54 @@ Cells in the final layout by kind (`scripts/layout_cells.py`):
 | decap, fill | none, 398,398 | 108,438, 22,798 |
 | SRAMs | 11 | 11 |
 | all | 455,930 | 191,883 |
+
+### Targets of release 1.3
+
+Release 1.3's figures come from `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of f5e6630 (empty build folder, 52 minutes), followed by
+`make signoff SIGNOFF_ARGS=--release` on the same build (SIGNOFF PASS, 31
+passed, make exit 0, 32 minutes), unless the row says otherwise (record in
+`runs/release_1_3.rst`). CI passed 17 of 17 steps on fresh clones of
+2cbc0d8, 49503df and 2688a12.
+
+| Target | Bar | Measured | Run |
+| --- | --- | --- | --- |
+| Bench, 12 runs against the bit-exact model | all pass | 12 of 12 pass (16 of 16 items) | sign-off `bench` |
+| Bench from Verilator's random initial values | every run passes | seeds 1 to 16: 192 of 192 runs (RTL unchanged since 9b6c525) | `make bench-seeds` on 80ccfae (seeds 14 and 16 in CI) |
+| Faults planted in copies of the project, the spare check's among them | each fails its check | 20 of 20 | sign-off `faults` |
+| Throughput, one directional light | at most 39.0 cycles per vertex | 39.00 (39.00 at shininess 128) | bench `+test=throughput` |
+| Mutants caught | 85% of all, 70% of control, no survivor | 30 of 30, 20 of 20, no survivor | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 98.6% lines, 98.6% branches | sign-off `coverage` |
+| Cells after synthesis | equal to 1.2's (47,318), spares apart | 47,318 | sign-off `size` |
+| Spare islands, every register within reach | a grid over every row, 200 um | 71 islands (58 on the grid, 13 added); worst register 194.2 um, placed and final | `make check-floorplan` (CI), `make check-floorplan-final` |
+| Spare area | 1% to 3% of the area after synthesis | 2.52% (1,491 cells, 18,293 um2); 2.94% with the 426 tie cells | `make check-floorplan` |
+| Spares on the final layout | inputs tied, outputs open, off the chains, as placed | pass; planted fault caught | `make check-spares`, sign-off `faults` |
+| Decap | free rows before detailed routing, fill only where no decap fits | 108,438 decap cells (1.327 mm2, 3.69 nF typical); 22,798 fill cells in gaps of 1 to 3 sites | `make decap-report` |
+| A change in the metal layers alone, as a probe | routed without a violation, every cell as placed, proved | two spare inverters into a lane 0 saturate register's data input: no router violation, every cell unchanged, proved equal to the RTL, 0.131 ns of setup at 100 um | `make probe-metal-fix` on 2688a12 |
+| Full-load power, own run (eight lights with spot and attenuation) | at most 33.3 mW (1.2: 32.671) | 32.311 mW | `make check-power` |
+| Full-load power, sign-off figure | at most 31.1 mW (1.2: 30.505) | 30.098 mW | sign-off `power` |
+| Idle standard-cell power | at most 2.72 mW (1.2: 2.589) | 2.485 mW, decap leakage included | `make check-power` |
+| Idle standard-cell power against full load | the pending row renewed (1.2's target: 8%) | **8.7%: 1.2's target still missed**, pending row renewed | `make check-power`, `signoff/pending` |
+| Transform-only total power | at most 55% of full load | 9.607 mW, 29.7% | `make check-power` |
+| SRAM enables, idle and transform-only | none; no light bank | none; none | `make check-power` |
+| Flops behind clock gates, spares apart | at least 92% | 97.8% (6,531 of 6,681); the 71 spare flops are on no gate and no tree | `make check-gating` |
+| Placed core_clk WNS, slow corner, ideal clocks | no worse than -0.357 ns (the placement bar of 1.0) | **-0.471 ns (TNS -22.4 ns): missed**, as in 1.2; the repair after the tree closes it (+0.482 ns routed) | `flow/report_timing.tcl` on the placed database |
+| Die area and outline | 2229 x 1486 um (3,312,294 um2) | 3,312,294 um2 | sign-off `goals` |
+| Utilization routed, spares counted, decap and fill not | 52% to 54% | 53.4% | `make check-floorplan-final` |
+| Keep-out, pin sides, macro rows and orientation, no TopMetal2 | the floorplan | all pass | CI floorplan check, `make check-gds` |
+| Scan chains | 8, chain 0 fabric, 1 to 7 within 10%, spares off | 613 and 866 to 867, shifted through on the routed netlist; no spare on a chain | `make check-scan`, `make check-floorplan-final` |
+| No unknown control output after reset, from unknown flops | none | none | `make check-reset` |
+| Final netlist against the RTL, spares in it | proved | proved (exit 0); the sign-off's `rtl` passes, 490 of 22,503 points by 20,000 random cycles | `make final-equiv`, sign-off `rtl` |
+| Routed setup, func and shift, slow corner with OCV and uncertainty | at least +0.1 ns | +0.482 ns | sign-off `slack` |
+| Routed hold, every corner and mode | not negative | +0.086 ns | sign-off `slack` |
+| Port budgets, port skew, slew, capacitance, fanout | the sign-off's limits | all pass | sign-off `slack`, `clocks`, `electrical` |
+| Clock-tree slew | within the constraints' limit | 374.8 ps worst at the slow corner against 1.0 ns; 127 ps at the registers at the typical corner against 150 ps | `make check-clock-slew`, sign-off `clocks` |
+| Static IR drop, ten supply pins as sources | 1.6% at the workload's power; 2% at 1.25 times | 0.32% VDD, 0.22% VSS; 0.433% VDD, 0.290% VSS | sign-off `ir`, `make check-ir` |
+| DRC (kit main deck) and LVS | no marker | clean (LVS: 191,883 instances, decap included) | sign-off `drc`, `lvs` |
+| DRC, the kit's extra decks, on the 1.3 layout | no marker | no marker (862 rules), twice, 40 and 38 minutes | `make drc-extra` on the working build with the same DEF and GDS |
+| The final layout rebuilt byte for byte | the same DEF and GDS | DEF `7b6c9fdd…`, GDS `43845bc6…` in three clean builds and the working build | `md5sum`, `runs/release_1_3.rst` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, 4 not applicable, faults 20 of 20) with every own check, view, proof and figure passing | `make signoff SIGNOFF_ARGS=--record` on a clean checkout of f5e6630 |
+| Release 1.3 | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 passed, record 20 of 20 against the renewed `runs/signoff.csv`, faults 20 of 20), with every own check again; make exit 0 | `make signoff SIGNOFF_ARGS=--release` on the same build |
 
 ## Release 1.2
 
@@ -412,6 +541,12 @@ Closed:
   target of 1.2 held but the idle share, and a whole sign-off run (SIGNOFF
   PASS) from a clean checkout of f5e6630 with every own check; the kit's
   extra DRC decks clean on its layout.
+- Release 1.3.1: the w flag in header bit 118, made in the metal layers
+  alone on the 1.3 database with 49 spares of 9 islands, proved equal to the
+  patched RTL, frozen against 1.3 (no cell added, removed, moved or
+  resized; only Metal1 to Metal5 and Via1 to Via4 changed), and signed off
+  on its own configuration (SIGNOFF PASS, also with `--release`) from a
+  clean checkout of 3523075 with every own check on both releases.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
   on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
   checkout, every own check, the views and the known-risk figures, the
@@ -420,21 +555,28 @@ Closed:
 
 Open and known weak:
 
-- Idle standard-cell power is 8.7% of full load in release 1.3 (8.9% in 1.2)
+- Idle standard-cell power is 8.7% of full load in releases 1.3 and 1.3.1 (8.9% in 1.2)
   against release 1.2's target of 8% (pending, `signoff/pending`), after
   three attempts on the clock tree (`runs/clock_tree.rst`). What is left
   toggles while the clocks run: the trunk's branches to the SRAM pins, read
   flags and read-capture gates and to the free flops (0.95 mW), which the
   testbench keeps from a gate of their own, the fabric tree (0.20 mW), the
   free flops (0.73 mW), and now the decap's leakage (0.08 mW).
-- One change in the metal layers alone was made as a probe
-  (`make probe-metal-fix`: two spare inverters into a lane 0 saturate
-  register's data input, no router violation, every cell unchanged, proved
-  equal to the RTL, 0.131 ns of setup at 100 um). No spare flop or diode was
-  used, and the changed layout went through no sign-off, DRC or LVS. A real
-  metal-only change needs its own script on the database and a sign-off
-  configuration that freezes the base layers, and `make check-spares` fails
-  on any spare that it uses, since it has no list of used spares.
+- Release 1.3.1's change remade nine masks, Metal1 to Metal5 and Via1 to
+  Via4: the router routes a net whole, so the 68 nets that gained a load
+  lost their old Metal4 and Metal5 pieces. A change that kept Metal4 and up
+  would need a route of new branches alone, which the router cannot do.
+- The change left two inverters (`rebuffer20365`, `rebuffer20367`) with
+  their input on the data net and an open output, and four tie cells whose
+  every load it freed with a net of no load; both stay in the netlist and
+  in LVS as they are.
+- The change's power runs and reset check drive the committed bench with the
+  committed cases, which the change's own checks hold equal to the patched
+  copy's (only `test=edges` differs). The sign-off's mutant draw put no
+  mutant in the new logic; a planted fault stands in. No spare flop or diode
+  has been used yet, and the spare flops' clock hook-up is untried.
+- The change's `[frozen]` start is the release 1.3 DEF, since the sign-off
+  cannot read the layout tool's database (`tools/README.rst`).
 - A spare flop needs a clock leaf with room for one more pin: only 59 leaves
   of `core_clk` outside the inferred gates have room, the nearest is 198.5 um
   from an island at the median and 877 um at worst, so a register fix often
@@ -530,9 +672,10 @@ Open and known weak:
 | `tb/` | top-level testbench and its macro and cell models |
 | `tests/` | stimulus, expected beats and host programs of the bench runs (`tests/cases/`), unit benches, model tests, netlist benches, the random-start runs (`tests/seeds/`), the fabric-reset probe (`tests/probes/`) and the faults that the sign-off plants (`tests/faults/`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
+| `eco/` | release 1.3.1: the patches of the RTL, model, cases and benches that `make` applies to a copy of the sources, and the metal change's script on the 1.3 database |
 | `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks, the ECO stage, view and risk-figure scripts; the physical design document |
 | `scripts/` | the project's own checks: floorplan, spare cells, gating, scan shift, reset, power, IR drop, GDS and clock slew; the spare inventory and the decap and power reports |
-| `signoff/` | sign-off configuration (the whole run, and the extra DRC decks in a run of their own), the locked limits and the pending list (one row: the idle share) |
+| `signoff/` | sign-off configurations (release 1.3, the change of release 1.3.1, and the extra DRC decks in a run of their own) with their shared settings, the locked limits and the pending list (one row: the idle share) |
 | `doc/` | specification, interface, resets, integration notes, unit documents, verification plan, design review record |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
@@ -540,8 +683,9 @@ Open and known weak:
 ## Tools
 
 The sign-off is the machine's `signoff` command (version 1.6d), configured in
-`signoff/moraine_tnl.toml` (and `signoff/moraine_tnl_extra.toml` for the
-kit's extra DRC decks); only its SIGNOFF PASS counts as signed off. The
+`signoff/moraine_tnl.toml` for release 1.3, `signoff/moraine_tnl_eco.toml`
+for the change of release 1.3.1 and `signoff/moraine_tnl_extra.toml` for
+the kit's extra DRC decks; only its SIGNOFF PASS counts as signed off. The
 block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys, KLayout, ImageMagick for the picture, the
 IHP SG13G2 kit under `$PDK_ROOT`, ngspice for the decap's capacitance, Python 3, and the team's synthesis, layout,
@@ -552,7 +696,7 @@ simulation and equivalence tools, whose versions and command lines are in
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the flow to placement with its checks, equivalence and the early sign-off run |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the patched copy of release 1.3.1 with its bench through sign-off and its formatter unit bench, the flow to placement with its checks, equivalence and the early sign-off run |
 | `make bench` | the twelve bench runs through sign-off |
 | `make bench-seeds` | the twelve bench runs from Verilator's random initial values, seeds 1 to 16 (`BENCH_SEEDS=...` for others) |
 | `make probe-reset-fabric` | `test=reset_fabric` with a probe in the decoder and the FIFO that checks the two lost-packet events |
@@ -561,8 +705,11 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
 | `make final` | the flow to the GDS into `build/flow/`, with the ECO stage after routing (`make eco`) |
-| `make signoff` | the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | release 1.3's and then release 1.3.1's sign-off (`make eco-signoff`): the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-equiv` | proves the hand-off netlist equal to the RTL |
+| `make eco-final` | release 1.3.1: the patched copy of the sources (`make eco-source`), its synthesis, the metal change on the 1.3 database and the flow's finishing steps into `build/eco/` |
+| `make eco-signoff` | the change's views (`build/eco/views`, the hand-off of 1.3.1), the proof of its netlist against the patched RTL (`make eco-equiv`), its sign-off run, the own checks on it with the used spares (`make eco-own-checks`), the layer comparison with 1.3 (`make eco-masks`), the known-risk figures and the power breakdown |
+| `make eco-drc-extra`, `make eco-picture` | the kit's extra DRC decks on the change's GDS; the README's picture of the change |
 | `make probe-buffer-x` | a four-state run of the RTL that shows which data pins of the output buffer are ever unknown |
 | `make drc-extra` | the kit's extra DRC decks on the final layout, in a sign-off run of their own (hours) |
 | `make risk-figures`, `make pin-table` | the known-risk figures from the sign-off run's extraction; the integration notes' pin table from the final DEF |
@@ -573,6 +720,6 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
 | `make decap-report` | the decap's count, area, capacitance and leakage, and the decap beside the clock trunk and root gates |
 | `python3 scripts/layout_cells.py DEF...` | the cells of final DEFs by kind, as in the release tables |
-| `make picture` | the README's picture of the final layout |
+| `make picture` | a picture of release 1.3's final layout (`doc/layout.png`, which the README now takes from `make eco-picture`) |
 
 `build/` is where every result goes; it can be a link to a cache folder.
