@@ -408,13 +408,13 @@ its bar in every run (WNS 0.000 ns).
      - 3523075, from a clean checkout by ``make signoff``; the same DEF and
        GDS as trial-1.3.1
      - release 1.3 and the change: GDS, proofs, both sign-offs (PASS), own
-       checks, views
+       checks, views, the kit's extra decks on the change
      - 47,318 and 49 spares used
      - 53.4%
      - +0.483 (sign-off)
      - 0.086
      - 0 (router)
-     - 0 (main deck)
+     - 0 (main deck and extra decks)
      - `release_1_3_1.rst <release_1_3_1.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for

@@ -127,13 +127,16 @@ against the renewed ``runs/signoff.csv`` among them::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS moraine_tnl-eco: 32 passed; not applicable: rebuilt, levels
 
+``make eco-drc-extra`` on the same build ran the kit's extra decks on the
+change's GDS and found no marker in 862 rules, in 36 minutes.
+
 The faults check planted the three faults of the change: the flag without
 w[31] failed ``test=edges`` (beat 40, "w flag 0 where 1 is expected"), a
 gate of the change's netlist failed its proof, and a used spare left off
 the list failed ``check_spares.py``. CI (``bash .ci/run`` with an empty home
-folder) passed 20 of 20 steps on a fresh clone of 3523075, the new steps
-among them: the patched copy, its bench through sign-off and its formatter
-unit bench.
+folder) passed 20 of 20 steps on fresh clones of 3523075 and eb9ffb6, the
+new steps among them: the patched copy, its bench through sign-off and its
+formatter unit bench.
 
 Figures
 =======

@@ -30,8 +30,11 @@ the change (the patched copy of the sources, its synthesis, the metal change
 on the 1.3 database and the flow's finishing steps) and ran the change's own
 sign-off configuration (`signoff/moraine_tnl_eco.toml`), its views, proof
 and own checks, followed by `signoff run signoff/moraine_tnl_eco.toml
---release` on the same build, unless the row says otherwise (record in
-`runs/release_1_3_1.rst`).
+--release` on the same build (SIGNOFF PASS, 32 passed, 26 minutes), unless
+the row says otherwise (record in `runs/release_1_3_1.rst`). Later commits
+hold documents and records. CI passed 20 of 20 steps on fresh clones of
+3523075 and eb9ffb6 (`bash .ci/run` with an empty home folder, 11 minutes
+each).
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
@@ -60,7 +63,7 @@ and own checks, followed by `signoff run signoff/moraine_tnl_eco.toml
 | Flops behind clock gates, spares apart | at least 92% | 97.8% (6,531 of 6,681) | `python3 scripts/check_gating.py` on the patched synthesis |
 | Static IR drop | 1.6% at the workload's power; 2% at 1.25 times | 0.324% VDD, 0.216% VSS; 0.433% VDD, 0.290% VSS | sign-off `ir`, `make check-ir` |
 | DRC (kit main deck), LVS and antennas | no marker | clean (LVS: 191,883 instances, 61,084 nets, 220 ports); no antenna violation | sign-off `drc`, `lvs`, `antenna` |
-| DRC, the kit's extra decks, on the change's GDS | no marker | no marker (862 rules), 42 minutes, on the working build's GDS, whose MD5 equals the clean build's | `make eco-drc-extra` |
+| DRC, the kit's extra decks, on the change's GDS | no marker | no marker (862 rules) on the clean build's GDS, 36 minutes, and on the working build's, the same file, 42 minutes | `make eco-drc-extra` on the clean build |
 | Scan shift through every chain of the change's netlist | each chain's length, every flop known | 8 chains (613 and 866 to 867), pass | `make check-scan` on the change |
 | No unknown control output after reset | none | none | `make check-reset` on the change |
 | The change's database rebuilt byte for byte | the same DEF and GDS | DEF `f68a1672…`, GDS `9f4827b3…` in the working build and the clean build; release 1.3 rebuilt as before (DEF `7b6c9fdd…`, GDS `43845bc6…`) | `md5sum` |
