@@ -32,7 +32,8 @@ sign-off configuration (`signoff/moraine_tnl_eco.toml`), its views, proof
 and own checks, followed by `signoff run signoff/moraine_tnl_eco.toml
 --release` on the same build (SIGNOFF PASS, 32 passed, 26 minutes), unless
 the row says otherwise (record in `runs/release_1_3_1.rst`). Later commits
-hold documents and records. CI passed 20 of 20 steps on fresh clones of
+hold documents and records, and drop a log filter from the error path of
+the change's layout step in `eco.mk`. CI passed 20 of 20 steps on fresh clones of
 3523075 and eb9ffb6 (`bash .ci/run` with an empty home folder, 11 minutes
 each).
 
