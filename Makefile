@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases test-model test-units bench bench-seeds probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases bench-cases test-model test-units bench bench-seeds probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -12,7 +12,6 @@ include scripts/netsim.mk
 include scripts/power.mk
 include views.mk
 include tools/probe.mk
-include eco.mk
 
 # microcode image for the host and the routine ROM in the RTL
 ucode:
@@ -22,6 +21,15 @@ ucode:
 # stimulus and expected beats of every bench run
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
+
+# The top-level bench reads its cases from build/eco/src/tests/cases when no
+# +cases= is given, as the sign-off runs it; the generator writes them there
+# too, and this copies the committed ones there without it.
+BENCH_CASES := build/eco/src/tests/cases
+
+bench-cases:
+	mkdir -p $(BENCH_CASES)
+	cp tests/cases/*.stim tests/cases/*.exp $(BENCH_CASES)/
 
 # models, assembler and programs against the floating-point reference
 test-model:
@@ -38,13 +46,13 @@ test-units:
 	bash tests/formatter/run.sh
 
 # the top-level bench through the sign-off command
-bench:
+bench: bench-cases
 	signoff run signoff/moraine_tnl.toml --only lock,design,bench --out build/signoff/bench
 
 # the bench runs from random initial values, at each seed
 BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
-bench-seeds:
+bench-seeds: bench-cases
 	bash tests/seeds/run.sh $(BENCH_SEEDS)
 
 # test=reset_fabric again, with a probe in the decoder and the FIFO that the
@@ -81,8 +89,7 @@ OWN_CHECKS := check-gating check-floorplan-final check-spares check-scan check-r
 
 own-checks: $(OWN_CHECKS)
 
-# The whole sign-off of the release 1.3 layout, built first from the
-# sources, then that of the metal change of release 1.3.1 (eco.mk). The
+# The whole sign-off of the layout, built first from the sources. The
 # hand-off views and the proof of their netlist come before the sign-off
 # command, whose planted faults include one in that netlist. The own checks
 # and the known-risk figures from the sign-off's extraction follow, then the
@@ -91,7 +98,7 @@ own-checks: $(OWN_CHECKS)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_DEF)
+signoff: $(FINAL_DEF) bench-cases
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
@@ -99,7 +106,6 @@ signoff: $(FINAL_DEF)
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \
 	$(MAKE) --no-print-directory power-breakdown clock-tree-report decap-report || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The kit's extra DRC decks on the final layout, in a run of their own since

@@ -76,10 +76,15 @@ def clip_code(xc, yc, zc, wc):
     return code
 
 
+def w_flag(wc):
+    """Header bit 118: the clip-space w is zero or negative."""
+    return int(signed32(wc) <= 0)
+
+
 def pack_vertex(staging, two_sided):
     """Beats of one vertex from a lane's 16 staging slots."""
     code = clip_code(*staging[0:4])
-    first = (1 << 127) | (int(two_sided) << 126) | (code << 120)
+    first = (1 << 127) | (int(two_sided) << 126) | (code << 120) | (w_flag(staging[3]) << 118)
     first |= (staging[4] & MASK32) << 64
     first |= (staging[5] & MASK32) << 32
     first |= staging[6] & MASK32

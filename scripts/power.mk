@@ -58,7 +58,7 @@ $(POWER_SIM_DIR)/built: $(POWER_SIM_DIR)/files.f scripts/power_slgcp.v scripts/p
 
 # activity of each run over its window
 $(POWER_DIR)/%.activity.json: $(POWER_SIM_DIR)/built tests/cases/%.stim tests/cases/%.exp scripts/power_activity.py
-	$(call POWER_SIM_BENCH,$(POWER_SIM_DIR)/obj) +test=$* +saif=$(POWER_DIR)/$*.raw.saif > $(POWER_DIR)/$*.sim.log 2>&1 \
+	$(call POWER_SIM_BENCH,$(POWER_SIM_DIR)/obj) +test=$* +cases=tests/cases +saif=$(POWER_DIR)/$*.raw.saif > $(POWER_DIR)/$*.sim.log 2>&1 \
 	  || (tail -20 $(POWER_DIR)/$*.sim.log; false)
 	python3 scripts/power_activity.py --log $(POWER_DIR)/$*.sim.log --raw $(POWER_DIR)/$*.raw.saif \
 	  --saif $(POWER_DIR)/$*.saif --netlist $(POWER_NETLIST) --period-ns $(POWER_PERIOD_NS) --summary $@

@@ -120,3 +120,9 @@ fails = "bench:run/test=transform"
 [[fault]]
 patch = "tests/faults/newton_r19_lane0_dropped.patch"
 fails = "bench:run/test=transform"
+
+# The w flag of header bit 118 without the sign of w, caught by test=edges
+[[fault]]
+name = "wflag_no_sign"
+patch = "tests/faults/wflag_no_sign.patch"
+fails = "bench:run/test=edges"

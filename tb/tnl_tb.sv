@@ -130,6 +130,7 @@ module tnl_tb;
   int     beat_count = 0;
   int     vertex_count = 0;
   int     lossy_skipped = 0;
+  int     flagged_count = 0;
   bit     after_core_reset = 0;
   longint measure_start = 0;
 
@@ -1085,6 +1086,9 @@ module tnl_tb;
     if (silent) begin
       fail($sformatf("beat %0d left in a silent window: %032x", beat_count, beat));
     end
+    if (beat[127] && (beat[119] || beat[117:96] != 0)) begin
+      fail($sformatf("beat %0d has header bits 119 or 117:96 set: %032x", beat_count, beat));
+    end
     apply_marks();
     if (beat[127]) begin
       skip_lost_vertices(beat);
@@ -1104,10 +1108,15 @@ module tnl_tb;
                beat_count, vertex_count, exp_index, core_cycle);
       $display("tnl_tb:   expected %032x", expected[exp_index][127:0]);
       $display("tnl_tb:   got      %032x", beat);
+      if (beat[127] && expected[exp_index][118] != beat[118]) begin
+        fail($sformatf("beat %0d mismatch, w flag %0d where %0d is expected", beat_count, beat[118],
+                       expected[exp_index][118]));
+      end
       fail($sformatf("beat %0d mismatch", beat_count));
     end
     if (beat[127]) begin
       vertex_count++;
+      flagged_count += int'(beat[118]);
     end
     beat_count++;
     exp_index++;
@@ -1154,8 +1163,10 @@ module tnl_tb;
     fabric_phase = real'($urandom_range(0, 999)) / 1000.0 * fabric_period;
     clocks_set = 1'b1;
 
+    // The release 1.3.1 copy runs from the project's root with the cases
+    // that its own model wrote.
     if (!$value$plusargs("cases=%s", case_folder)) begin
-      case_folder = "tests/cases";
+      case_folder = "build/eco/src/tests/cases";
     end
     stim_file = $sformatf("%s/%s.stim", case_folder, test_name);
     expect_file = $sformatf("%s/%s.exp", case_folder, test_name);
@@ -1239,6 +1250,7 @@ module tnl_tb;
     end
     $display("tnl_tb: %0d words sent, %0d beats and %0d vertices checked, %0d resets, worst recovery %0d fabric cycles",
              words_taken, beat_count, vertex_count, resets_applied, recovery_worst);
+    $display("tnl_tb: %0d vertices with the w flag", flagged_count);
     if (split_beats > 0) begin
       $display("tnl_tb: %0d core resets between the beats of a vertex", split_beats);
     end

@@ -23,7 +23,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
 failed=0
 for seed in $seeds; do
   log="$build/seed$seed.log"
-  "$build/obj/tnl_tb" +verilator+seed+$seed +test=reset_fabric +period_ns=7.142 +probe_events=$events > "$log" 2>&1
+  "$build/obj/tnl_tb" +verilator+seed+$seed +test=reset_fabric +cases=tests/cases +period_ns=7.142 +probe_events=$events > "$log" 2>&1
   status=$?
   grep -h "^reset_fabric probe:\|^PROBE FAIL\|^BENCH FAIL" "$log"
   bench=$(grep "^BENCH" "$log" | tail -n 1)
