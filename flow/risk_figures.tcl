@@ -45,18 +45,6 @@ print_worst accumulate [get_pins {u_lane*.accumulator*/D}]
 # root clock-gate enables from the sequencer's clock control
 print_worst root_gate_enable [get_pins {u_cg_*.u_cell/GATE}]
 
-# release 1.3.1's w flag, from the w registers through each lane's spare cone
-foreach lane {0 1} {
-  set cone [get_nets -quiet eco_wflag${lane}_out0]
-  if {[llength $cone]} {
-    foreach delay {max min} check {setup hold} {
-      set path [lindex [find_timing_paths -through $cone -path_delay $delay -sort_by_slack -group_path_count 1] 0]
-      puts [format "RISK w_flag_lane%d %s_slack_ns %.3f %s %s" $lane $check [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    }
-  }
-}
-
 # Insertion delays are given without the on-chip variation derates, so that
 # the chip can apply its own.
 unset_timing_derate

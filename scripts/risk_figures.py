@@ -35,10 +35,6 @@ def main():
                 missing.append(f"{corner} {name} {check}")
                 continue
             lines.append(f"{corner:5} {name} {check} slack {match.group(1)} ns, {match.group(2)} to {match.group(3)}")
-        # release 1.3.1's w-flag paths, where the layout has them
-        for lane, check, slack, start, end in re.findall(
-                r"^RISK w_flag_lane(\d) (setup|hold)_slack_ns (-?[\d.]+) (\S+) (\S+)$", text, re.M):
-            lines.append(f"{corner:5} w_flag_lane{lane} {check} slack {slack} ns, {start} to {end}")
         for clock, group in CLOCKS:
             match = re.search(rf"^RISK {clock} {group} latency_ns (\S+) (\S+) (\S+) skew_ns (\S+) "
                               rf"from_mean_ns (\S+) sinks (\d+)$", text, re.M)
