@@ -20,27 +20,27 @@ follows the placement: 129 of the 218 moved against release 1.2, as 130 had
 moved from 1.1 to 1.2, which the notes of 1.2 did not say. The chip takes
 the positions of each release from its DEF or abstract.
 
-Release 1.3.1
-=============
+The w flag
+==========
 
-Release 1.3.1 sets bit 118 of the first beat of a vertex when its clip-space
-w is zero or negative (Interface, Output beats), and a receiver should drop
-such a vertex as it drops one with a nonzero clip code. The change is in the
-metal layers alone, on the 1.3 database, so the outline, blockages, pins,
-supply pins, clock tree and every cell are those of release 1.3, and the
-chip's floorplan needs no change. Only Metal1 to Metal5 and Via1 to Via4
-differ in the GDS. The hand-off views of 1.3.1 come from ``make
-eco-signoff`` into ``build/eco/views``, with the same names as before. The
-spare-cell inventory there has a ``use`` column, and each used spare lists
-its new nets, for example::
+Bit 118 of the first beat of a vertex is set when its clip-space w is zero
+or negative (Interface, Output beats), and a receiver should drop such a
+vertex as it drops one with a nonzero clip code. Release 1.3.1 added the flag
+as a change in the metal layers alone on the 1.3 database, so its outline,
+blockages, pins, supply pins, clock tree and every cell are those of release
+1.3, and only Metal1 to Metal5 and Via1 to Via4 differ in its GDS. Its new
+paths run from each lane's w register to bit 54 of its output buffer macro,
+inside the block, and no port path changed. Its hand-off views come from
+``make signoff`` on its own commit (3523075) into ``build/eco/views``, with
+the same names as before, and its spare-cell inventory has a ``use`` column
+in which each used spare lists its new nets, for example::
 
     spare_12_4,sg13g2_nand2_1,12,1199.52,226.80,u_lane0,used,A=_004335_ B=_004334_ Y=eco_wflag0_leaf0_p3
 
-The new paths run from each lane's w register to bit 54 of its output
-buffer macro, inside the block, and no port path changed. The figures of
-1.3.1 are in the README (Release 1.3.1) and the Runs document (Release
-1.3.1); the rest of these notes give those of 1.3, which 1.3.1 repeats
-within the figures there.
+The figures of 1.3.1 are in the README (Release 1.3.1) and the Runs
+document (Release 1.3.1). From then on the RTL carries the flag, and the
+rest of these notes give the figures of 1.3, which 1.3.1 repeats within the
+figures there.
 
 Outline and blockages
 =====================

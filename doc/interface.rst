@@ -301,7 +301,7 @@ Each vertex leaves as two beats, or three with two-sided lighting.
    * -
      - 118
      - w flag: 1 when the vertex's clip-space w is zero or negative, else 0
-       (release 1.3.1; zero in release 1.3 and earlier)
+       (zero in release 1.3 and earlier)
    * -
      - 117:96
      - zero
@@ -341,15 +341,15 @@ vertex with ``w <= 0`` they are computed the same way and mean nothing, and
 such a vertex has a nonzero clip code unless x, y and z are zero too (the
 point (0, 0, 0, 0) gets code 0).
 
-From release 1.3.1, bit 118 of beat 0 marks such a vertex: it is 1 exactly
-when w, the S15.16 word that the program writes to the clip coordinates'
-w slot, is zero or negative as a signed 32-bit number (0x00000000 and
-0x80000000 to 0xFFFFFFFF), and 0 for every positive w. A receiver that
-draws only vertices with clip code 0 should also drop those with bit 118
-set. The flag is the same for one-sided and two-sided vertices and for both
-lanes; bits 119 and 117:96 stay zero, and every other bit, beat and
-handshake is as in release 1.3. Releases 1.3 and earlier give 0 in bit 118
-for every vertex.
+Bit 118 of beat 0 marks such a vertex. It is 1 exactly when w, the S15.16
+word that the program writes to the clip coordinates' w slot, is zero or
+negative as a signed 32-bit number (0x00000000 and 0x80000000 to
+0xFFFFFFFF), and 0 for every positive w. A receiver that draws only vertices
+with clip code 0 should also drop those with bit 118 set. The flag is the
+same for one-sided and two-sided vertices and for both lanes, and bits 119
+and 117:96 stay zero. Releases 1.3 and earlier give 0 in bit 118 for every
+vertex, and release 1.3.1 added the flag with no other change to a bit, beat
+or handshake.
 
 Resets
 ======

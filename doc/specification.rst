@@ -31,8 +31,8 @@ drives both lanes in lockstep. Each lane is a pipelined 32 x 32 multiplier, a
 The Newton unit computes reciprocal, inverse square root, log2 and exp2 for both
 lanes. The lanes write each finished output value through the output formatter
 straight into its place in the output buffer, and the formatter writes each
-vertex's header (marker, two-sided flag, clip code and, from release 1.3.1, the
-flag of a zero or negative w) when the sequencer hands the pair over. The east port
+vertex's header (marker, two-sided flag, clip code and the flag of a zero or
+negative w) when the sequencer hands the pair over. The east port
 drains the buffer in 128-bit beats.
 
 .. list-table:: Units

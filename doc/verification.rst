@@ -1465,11 +1465,18 @@ Release 1.3.1: the w flag
 =========================
 
 Release 1.3.1 adds bit 118 of beat 0, set when the vertex's clip-space w is
-zero or negative (Interface, Output beats). The release 1.3 sources stay as
-they are, and the changes to the RTL, the model, the case generator and the
-bench are patches in ``eco/`` that ``make eco-source`` applies to a copy in
-``build/eco/src``, where the copy's generator writes the expected beats from
-the copy's model. The change's sign-off configuration points the design and
+zero or negative (Interface, Output beats). In that release the release 1.3
+sources stayed as they were, and the changes to the RTL, the model, the case
+generator and the bench were patches in ``eco/`` that ``make eco-source``
+applied to a copy in ``build/eco/src``, where the copy's generator wrote the
+expected beats from the copy's model. Those files are in its commit
+(3523075). From then on the sources themselves carry the flag, the expected
+beats are those that the patches made, and the bench still reads its cases
+from ``build/eco/src/tests/cases`` unless ``+cases=`` is given, so the case
+generator writes every run there as well as to ``tests/cases``, and ``make
+bench-cases`` copies the committed ones there before the bench and the
+sign-off run. The rest of this section describes the release as it was
+built. The change's sign-off configuration points the design and
 the bench at that copy. Only ``test=edges`` changes: the other eleven runs'
 stimulus and expected beats equal those of 1.3, which the change's own checks
 compare, since its power runs and reset check drive the committed bench.

@@ -12,11 +12,34 @@ SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
 ![Routed moraine_tnl with the change of release 1.3.1](doc/layout.png)
 
 Final layout of release 1.3.1, 2229 x 1486 um, written by `make eco-picture`
-from the change's DEF: the 150 nets that the metal change routed (Metal2
+of commit 3523075 from the change's DEF: the 150 nets that the metal change routed (Metal2
 blue, Metal3 red) and its 49 spare cells (yellow) over the faded layout of
 release 1.3. Lane 0's cone stands below the centre, beside its w register,
 and its wire runs east and north to `u_obuf_hi` under the keep-out; lane
 1's stands above the centre and its wire runs south to `u_obuf_lo`.
+
+## Releases
+
+Release 1.3.1 is the signed-off release. HEAD is work towards release 2.0, a
+160 MHz grade of the block on a new layout, and is not signed off: it holds
+the w flag of 1.3.1 in the RTL, model, bench and expected beats, and the
+rest of the design of 1.3. The figures below are those of 1.3.1, from the
+commit named in the table, until a 2.0 run replaces them.
+
+| Release | Commit | Content | Rebuild |
+| --- | --- | --- | --- |
+| 1.3.1 (signed off) | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views` |
+| 1.3 | f5e6630 | spare cells and decap on the 1.2 RTL | `git checkout f5e6630 && make signoff` |
+| 1.2 | 7031e2b | power recovery (RTL 9b6c525) | `git checkout 7031e2b && make signoff` |
+| 1.1.1 | dda6059 | park and reset checks | `git checkout dda6059 && make signoff` |
+| 1.1 | 15565cc | area recovery | `git checkout 15565cc && make signoff` |
+| 1.0 | 62a6cc0 | first release | `git checkout 62a6cc0 && make signoff` |
+
+Each commit rebuilds its layout from its own files. Note that the sign-off's
+lock now holds the bench and expected beats of 1.3.1 as HEAD has them, so a
+sign-off run of 1.3 or 1.3.1 from its own commit fails the lock on
+`tb/tnl_tb.sv` and `tests/cases/edges.exp`, while its layout is built as
+before.
 
 ## Targets and results
 
@@ -35,7 +58,9 @@ the row says otherwise (record in `runs/release_1_3_1.rst`). Later commits
 hold documents and records, and drop a log filter from the error path of
 the change's layout step in `eco.mk`. CI passed 20 of 20 steps on fresh clones of
 3523075 and eb9ffb6 (`bash .ci/run` with an empty home folder, 11 minutes
-each).
+each). The `make eco-*` targets and `eco/` files that the
+rows and the section below name are those of commit 3523075; HEAD no longer
+has them.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
@@ -676,10 +701,9 @@ Open and known weak:
 | `tb/` | top-level testbench and its macro and cell models |
 | `tests/` | stimulus, expected beats and host programs of the bench runs (`tests/cases/`), unit benches, model tests, netlist benches, the random-start runs (`tests/seeds/`), the fabric-reset probe (`tests/probes/`) and the faults that the sign-off plants (`tests/faults/`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
-| `eco/` | release 1.3.1: the patches of the RTL, model, cases and benches that `make` applies to a copy of the sources, and the metal change's script on the 1.3 database |
 | `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks, the ECO stage, view and risk-figure scripts; the physical design document |
 | `scripts/` | the project's own checks: floorplan, spare cells, gating, scan shift, reset, power, IR drop, GDS and clock slew; the spare inventory and the decap and power reports |
-| `signoff/` | sign-off configurations (release 1.3, the change of release 1.3.1, and the extra DRC decks in a run of their own) with their shared settings, the locked limits and the pending list (one row: the idle share) |
+| `signoff/` | sign-off configurations (the block, and the extra DRC decks in a run of their own) with their shared settings, the locked limits and the pending list (one row: the idle share) |
 | `doc/` | specification, interface, resets, integration notes, unit documents, verification plan, design review record |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
@@ -687,9 +711,9 @@ Open and known weak:
 ## Tools
 
 The sign-off is the machine's `signoff` command (version 1.6d), configured in
-`signoff/moraine_tnl.toml` for release 1.3, `signoff/moraine_tnl_eco.toml`
-for the change of release 1.3.1 and `signoff/moraine_tnl_extra.toml` for
-the kit's extra DRC decks; only its SIGNOFF PASS counts as signed off. The
+`signoff/moraine_tnl.toml` for the block and `signoff/moraine_tnl_extra.toml`
+for the kit's extra DRC decks (release 1.3.1's commit also has
+`signoff/moraine_tnl_eco.toml` for its change); only its SIGNOFF PASS counts as signed off. The
 block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys, KLayout, ImageMagick for the picture, the
 IHP SG13G2 kit under `$PDK_ROOT`, ngspice for the decap's capacitance, Python 3, and the team's synthesis, layout,
@@ -700,8 +724,8 @@ simulation and equivalence tools, whose versions and command lines are in
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the patched copy of release 1.3.1 with its bench through sign-off and its formatter unit bench, the flow to placement with its checks, equivalence and the early sign-off run |
-| `make bench` | the twelve bench runs through sign-off |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the flow to placement with its checks, equivalence and the early sign-off run |
+| `make bench` | the twelve bench runs through sign-off, after `make bench-cases` copies the committed cases to `build/eco/src/tests/cases`, where the bench reads them by default |
 | `make bench-seeds` | the twelve bench runs from Verilator's random initial values, seeds 1 to 16 (`BENCH_SEEDS=...` for others) |
 | `make probe-reset-fabric` | `test=reset_fabric` with a probe in the decoder and the FIFO that checks the two lost-packet events |
 | `make ucode` | assembles the microcode image and regenerates the routine ROM |
@@ -709,11 +733,8 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
 | `make final` | the flow to the GDS into `build/flow/`, with the ECO stage after routing (`make eco`) |
-| `make signoff` | release 1.3's and then release 1.3.1's sign-off (`make eco-signoff`): the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off: the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-equiv` | proves the hand-off netlist equal to the RTL |
-| `make eco-final` | release 1.3.1: the patched copy of the sources (`make eco-source`), its synthesis, the metal change on the 1.3 database and the flow's finishing steps into `build/eco/` |
-| `make eco-signoff` | the change's views (`build/eco/views`, the hand-off of 1.3.1), the proof of its netlist against the patched RTL (`make eco-equiv`), its sign-off run, the own checks on it with the used spares (`make eco-own-checks`), the layer comparison with 1.3 (`make eco-masks`), the known-risk figures and the power breakdown |
-| `make eco-drc-extra`, `make eco-picture` | the kit's extra DRC decks on the change's GDS; the README's picture of the change |
 | `make probe-buffer-x` | a four-state run of the RTL that shows which data pins of the output buffer are ever unknown |
 | `make drc-extra` | the kit's extra DRC decks on the final layout, in a sign-off run of their own (hours) |
 | `make risk-figures`, `make pin-table` | the known-risk figures from the sign-off run's extraction; the integration notes' pin table from the final DEF |
@@ -724,6 +745,6 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
 | `make decap-report` | the decap's count, area, capacitance and leakage, and the decap beside the clock trunk and root gates |
 | `python3 scripts/layout_cells.py DEF...` | the cells of final DEFs by kind, as in the release tables |
-| `make picture` | a picture of release 1.3's final layout (`doc/layout.png`, which the README now takes from `make eco-picture`) |
+| `make picture` | a picture of the final layout (`doc/layout.png` holds release 1.3.1's, from `make eco-picture` of its commit) |
 
 `build/` is where every result goes; it can be a link to a cache folder.
