@@ -15,7 +15,7 @@ SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPS
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 
 # synthesis: out folder, then the RTL files
-RUN_SYNTHESIS = $(SYNTH_TOOL) tools/synth.tcl
+RUN_SYNTHESIS = CORE_PERIOD=$(CORE_PERIOD) $(SYNTH_TOOL) tools/synth.tcl
 # A name in the constraints that matches nothing is only a warning to
 # synthesis, which then drops the command, so the log is searched for it.
 CHECK_SYNTH_LOG = ! grep -m5 'Warning: \[SDC-' $(1)
@@ -27,6 +27,7 @@ FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # Stages run through the flow's do- targets, which check no dependencies.
 # flow.mk decides what is out of date.
 RUN_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  CORE_PERIOD=$(CORE_PERIOD) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) \
@@ -39,14 +40,15 @@ WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit $(FLOW_HOME)/script
 # database, output, ports to leave out
 WRITE_NETLIST = NETLIST_ODB=$(1) NETLIST_FILE=$(2) NETLIST_DROP_PORTS="$(3)" $(LAYOUT_TOOL) -exit scripts/write_netlist.tcl
 
-# slow-corner timing of a database: database, constraints, report
-REPORT_TIMING = TIMING_ODB=$(1) TIMING_SDC=$(2) $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(3) 2>&1
+# slow-corner timing of a database, and every core clock endpoint beside the
+# report: database, constraints, report
+REPORT_TIMING = CORE_PERIOD=$(CORE_PERIOD) TIMING_ODB=$(1) TIMING_SDC=$(2) TIMING_ENDPOINTS=$(3:.txt=_endpoints.csv) $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $(3) 2>&1
 
 # core clock tree by part, slow corner: database, report
 REPORT_CLOCK_TREE = CLOCK_ODB=$(1) CLOCK_OUT=$(2) $(LAYOUT_TOOL) -exit scripts/clock_tree_report.tcl > $(2).log 2>&1
 
 # own checks of a database: database, constraints
-CHECK_SDC = CHECK_ODB=$(1) CHECK_SDC=$(2) $(LAYOUT_TOOL) -exit scripts/check_sdc.tcl
+CHECK_SDC = CORE_PERIOD=$(CORE_PERIOD) CHECK_ODB=$(1) CHECK_SDC=$(2) $(LAYOUT_TOOL) -exit scripts/check_sdc.tcl
 CHECK_LAYOUT = CHECK_ODB=$(1) $(LAYOUT_TOOL) -exit scripts/check_layout.tcl
 
 # picture of a DEF
@@ -68,7 +70,7 @@ RUN_EQUIV = sed "s|@LIBS@|$(EQUIV_LIBS)|" tools/equiv.yaml > $(1)/job.yaml && \
 EQUIV_VERDICT = grep -m1 'Verdict:' $(1)/equiv.log
 
 # known-risk slacks and clock figures at one corner: database, SPEF, corner, threads, report
-RISK_FIGURES = RISK_ODB=$(1) RISK_SPEF=$(2) RISK_CORNER=$(3) RISK_THREADS=$(4) RISK_SDC=constraints/func.sdc \
+RISK_FIGURES = CORE_PERIOD=$(CORE_PERIOD) RISK_ODB=$(1) RISK_SPEF=$(2) RISK_CORNER=$(3) RISK_THREADS=$(4) RISK_SDC=constraints/func.sdc \
   $(LAYOUT_TOOL) -exit flow/risk_figures.tcl > $(5) 2>&1
 # global-route usage in the lanes' bank channels: database, halo, report
 CHANNEL_USAGE = CHANNEL_ODB=$(1) MACRO_HALO=$(2) $(LAYOUT_TOOL) -exit flow/channel_usage.tcl > $(3) 2>&1
