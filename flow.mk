@@ -3,6 +3,11 @@
 include tools/tools.mk
 
 FLOW_DIR ?= build/flow
+
+# The layout is built for the fast grade's core period; the flow's
+# constraints, synthesis and timing reports take it from CORE_PERIOD, and the
+# sign-off of each grade sets its own.
+CORE_PERIOD ?= 6.25
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 SYNTH_DIR := $(FLOW_DIR)/synth
@@ -33,7 +38,7 @@ STAMP = python3 scripts/stamp.py
 
 # synthesis
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ --text "$(SYNTH_VERSION)" $(RTL_FILES) tools/synth.tcl constraints/common.sdc constraints/func.sdc
+	@$(STAMP) $@ --text "$(SYNTH_VERSION) $(CORE_PERIOD)" $(RTL_FILES) tools/synth.tcl constraints/common.sdc constraints/func.sdc
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
@@ -54,7 +59,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/common.sdc constraints/flow.sdc
   flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/cut_rows.tcl flow/pdn.tcl flow/grid_vias.tcl flow/supply_pins.tcl flow/make_tracks.tcl flow/layer_rc.tcl
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ --text "$(LAYOUT_VERSION)" --config flow/config.mk floorplan $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ --text "$(LAYOUT_VERSION) $(CORE_PERIOD)" --config flow/config.mk floorplan $(FLOORPLAN_INPUTS)
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan
 	rm -f $(FLOW_RESULTS)/[12]_*
@@ -78,6 +83,8 @@ $(PLACED_DEF): $(PLACE_ODB)
 	$(call WRITE_DEF,$<,$@)
 	$(call REPORT_TIMING,$<,constraints/func.sdc,$(FLOW_DIR)/place_timing.txt)
 	grep -E 'wns|period_min' $(FLOW_DIR)/place_timing.txt
+	python3 scripts/path_groups.py $(FLOW_DIR)/place_timing_endpoints.csv --title "Placement at $(CORE_PERIOD) ns" \
+	  > $(FLOW_DIR)/place_groups.rst
 	$(call DRAW,$@,$(FLOW_DIR)/place.png)
 
 # plan of the spare cells and their tie cells, as the placement put them
@@ -184,10 +191,10 @@ early: $(PLACED_DEF)
 	signoff run signoff/moraine_tnl.toml -j 8 --early $(PLACED_DEF) --out build/signoff/early
 
 check-floorplan: $(PLACED_DEF) $(SPARES_PLAN)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --plan $(SPARES_PLAN)
 
 check-floorplan-final: $(FINAL_DEF) $(SPARES_PLAN)
-	python3 scripts/check_floorplan.py --routed $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --routed $(FINAL_DEF) --plan $(SPARES_PLAN)
 
 # spare cells as the plan left them, on the final layout, and the used ones
 # as a metal change's list gives them (SPARES_USED)

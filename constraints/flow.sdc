@@ -1,8 +1,16 @@
 # Functional timing for the layout flow. The test pins stay free, so that
 # the shift paths get hold repair.
 
-set core_period 7.142
-set core_setup_uncertainty 0.215
+# The layout is built for the fast grade's core period, unless the flow
+# sets another.
+if {![info exists core_period]} {
+  if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+  } else {
+    set core_period 6.25
+  }
+}
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
 set fabric_period 10.0
 set fabric_setup_uncertainty 0.30
 set test_pins free

@@ -36,6 +36,17 @@ foreach clock {core_clk fabric_clk} {
   }
   puts [format "%s wns %.3f tns %.1f endpoints %d" $clock $worst $total [llength $paths]]
 }
+# every core_clk endpoint with its worst startpoint, for the tables by unit
+if {[info exists ::env(TIMING_ENDPOINTS)]} {
+  set out [open $::env(TIMING_ENDPOINTS) w]
+  puts $out "slack,startpoint,endpoint"
+  foreach path [find_timing_paths -path_group core_clk -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+    puts $out [format "%.3f,%s,%s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
+
 foreach clock {core_clk fabric_clk} {
   report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {fanout cap slew} -digits 3
 }

@@ -49,3 +49,251 @@ the sign-off.
 The last row shows that the folded RTL is the function of the signed-off
 1.3.1 layout. A layout of the folded RTL at 140 MHz was not built, since
 release 2.0 builds its own.
+
+Trial placement at 6.25 ns
+==========================
+
+The core period became a variable of the constraints. ``constraints/func.sdc``
+keeps 7.142 ns unless the mode or the flow sets another, and takes 3% of it,
+rounded up to the picosecond, as setup uncertainty (0.215 ns at 7.142 ns,
+0.188 ns at 6.25 ns). The flow's constraints, synthesis and timing reports
+take the period from ``CORE_PERIOD``, 6.25 ns by default. The trial ran the
+folded RTL through the layout scripts of 1.3 unchanged (``make place
+FLOW_DIR=build/t1/flow``, 2 minutes 20 seconds from synthesis to placement).
+Placed ``core_clk`` WNS is -1.275 ns and TNS -29.1 ns over 134 of 13,873
+endpoints, against the bar of -0.31 ns. ``fabric_clk`` meets (0.000 ns).
+Synthesis at 6.25 ns gives 47,491 cells and 728,609 um2 against 47,280 cells
+and 726,573 um2 at 7.142 ns. The floorplan check passes all but
+utilization: 52.6% placed and 54.1% once routed at the growth of 1.3,
+against 53% +- 1.
+
+The same RTL at 7.142 ns placed at -0.471 ns in release 1.3, so the shorter
+period costs about what it takes away (0.892 ns less 0.027 ns of
+uncertainty), and the paths that fail are those that were nearest the bar
+before. ``scripts/path_groups.py`` sorts every endpoint of ``core_clk``
+into groups by its start and end registers (``place_groups.rst`` beside the
+placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Failing
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path
+   * - clock-gate enables
+     - 731
+     - 0
+     - 0.424
+     - 0.00
+     - ``u_ucode.rdata[]`` to ``clockgate``
+   * - macro pins
+     - 1399
+     - 1
+     - -0.271
+     - -0.27
+     - ``u_ucode.rdata[]`` to ``u_ucode.g_64x64.u_sram/A_MEN``
+   * - sequencer issue to the lanes and Newton
+     - 221
+     - 4
+     - -0.337
+     - -0.71
+     - ``u_sequencer.u_issue.op_b_reg[]`` to ``u_lane0.m1_term[]``
+   * - lane multiply
+     - 1088
+     - 15
+     - -0.203
+     - -1.46
+     - ``u_lane0.operand_b[]`` to ``u_lane0.u_multiplier.partial[][]``
+   * - lane register file
+     - 3568
+     - 0
+     - 0.019
+     - 0.00
+     - ``g_lane1.u_lane1.w2_register[]`` to ``g_lane1.u_lane1.u_regfile.mantissa[][]``
+   * - lane accumulate and write-back
+     - 1141
+     - 57
+     - -0.466
+     - -7.87
+     - ``u_lane0.scan_length[]`` to ``u_lane0.w2_value[]``
+   * - Newton multiplies
+     - 634
+     - 42
+     - -0.424
+     - -7.85
+     - ``u_newton.mul_b_high[]`` to ``u_newton.u_mul.high[]``
+   * - Newton table and front end
+     - 100
+     - 1
+     - -0.109
+     - -0.11
+     - ``u_newton.front_grant[]`` to ``u_newton.u_front.stage_carry``
+   * - Newton slots and grants
+     - 908
+     - 0
+     - 0.049
+     - 0.00
+     - ``u_newton.product_pass[]`` to ``u_newton.slot_operand[]``
+   * - sequencer fetch
+     - 791
+     - 0
+     - 0.028
+     - 0.00
+     - ``u_sequencer.u_fetch.rom_d2`` to ``u_ucode.read_pending``
+   * - sequencer issue and scoreboard
+     - 404
+     - 0
+     - 0.539
+     - 0.00
+     - ``u_lane0.w1_result[]`` to ``u_sequencer.u_issue.u_scoreboard.newton_pending[]``
+   * - sequencer control
+     - 360
+     - 0
+     - 0.328
+     - 0.00
+     - ``u_lane0.w1_result[]`` to ``u_sequencer.u_control.job_active``
+   * - FIFO read and decoder
+     - 575
+     - 14
+     - -1.275
+     - -10.82
+     - ``u_fifo.rd_bin[]`` to ``u_decoder.state[]``
+   * - formatter and output buffers
+     - 1607
+     - 0
+     - 0.637
+     - 0.00
+     - ``g_lane1.u_lane1.w2_result[]`` to ``u_formatter.read_pointer[]``
+   * - input vertex buffers and banks
+     - 132
+     - 0
+     - 0.480
+     - 0.00
+     - ``u_lane0.w1_result[]`` to ``u_ivb0.read_pending``
+   * - other
+     - 214
+     - 0
+     - 0.182
+     - 0.00
+     - ``u_lane0.w1_result[]`` to ``g_lane1.u_mtx_bank1.read_pending``
+
+Register pairs of the failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - From
+     - To
+     - Worst slack (ns)
+   * - FIFO read and decoder
+     - ``u_fifo.rd_bin[]``
+     - ``u_decoder.state[]``
+     - -1.275
+   * - FIFO read and decoder
+     - ``u_fifo.rd_bin[]``
+     - ``u_decoder.job_valid_q``
+     - -1.173
+   * - FIFO read and decoder
+     - ``u_fifo.rd_bin[]``
+     - ``u_decoder.job_kind_q[]``
+     - -0.904
+   * - FIFO read and decoder
+     - ``u_fifo.rd_bin[]``
+     - ``u_decoder.light_dir[]``
+     - -0.653
+   * - lane accumulate and write-back
+     - ``u_lane0.scan_length[]``
+     - ``u_lane0.w2_value[]``
+     - -0.466
+   * - Newton multiplies
+     - ``u_newton.mul_b_high[]``
+     - ``u_newton.u_mul.high[]``
+     - -0.424
+   * - Newton multiplies
+     - ``u_newton.mul_a[]``
+     - ``u_newton.u_mul.high[]``
+     - -0.385
+   * - Newton multiplies
+     - ``u_newton.mul_b_low[]``
+     - ``u_newton.u_mul.low[]``
+     - -0.360
+   * - sequencer issue to the lanes and Newton
+     - ``u_sequencer.u_issue.op_b_reg[]``
+     - ``u_lane0.m1_term[]``
+     - -0.337
+   * - macro pins
+     - ``u_ucode.rdata[]``
+     - ``u_ucode.g_64x64.u_sram/A_MEN``
+     - -0.271
+   * - lane multiply
+     - ``u_lane0.operand_b[]``
+     - ``u_lane0.u_multiplier.partial[][]``
+     - -0.203
+   * - lane multiply
+     - ``g_lane1.u_lane1.operand_a[]``
+     - ``g_lane1.u_lane1.u_multiplier.partial[][]``
+     - -0.182
+   * - lane accumulate and write-back
+     - ``u_lane0.accumulator[]``
+     - ``u_lane0.w2_value[]``
+     - -0.154
+   * - lane multiply
+     - ``g_lane1.u_lane1.operand_b[]``
+     - ``g_lane1.u_lane1.u_multiplier.partial[][]``
+     - -0.147
+   * - lane accumulate and write-back
+     - ``g_lane1.u_lane1.accumulator[]``
+     - ``g_lane1.u_lane1.w2_value[]``
+     - -0.121
+   * - Newton multiplies
+     - ``u_newton.grant[]``
+     - ``u_newton.mul_b_low[]``
+     - -0.112
+   * - Newton table and front end
+     - ``u_newton.front_grant[]``
+     - ``u_newton.u_front.stage_carry``
+     - -0.109
+   * - Newton multiplies
+     - ``u_newton.grant[]``
+     - ``u_newton.mul_a[]``
+     - -0.101
+   * - Newton multiplies
+     - ``u_newton.grant[]``
+     - ``u_newton.mul_b_high[]``
+     - -0.092
+   * - lane accumulate and write-back
+     - ``g_lane1.u_lane1.w1_result[]``
+     - ``g_lane1.u_lane1.w2_value[]``
+     - -0.074
+   * - sequencer issue to the lanes and Newton
+     - ``u_sequencer.u_issue.op_a_reg[]``
+     - ``u_lane0.m1_term[]``
+     - -0.046
+   * - sequencer issue to the lanes and Newton
+     - ``u_sequencer.u_issue.op_a_reg[]``
+     - ``u_lane0.operand_a[]``
+     - -0.030
+
+The four worst groups hold 110 of the 134 failing endpoints.
+
+- ``u_fifo.rd_bin`` selects the FIFO's head word among eight entries of 64
+  bits, and the decoder decodes that word in the same cycle. The select
+  reaches its 512 mux inputs through seven ``rebuffer`` buffers in series
+  (2.7 ns), ahead of 2.9 ns of decode logic.
+- Lane 0's ``scan_length`` gives the W1 shift of an NWRITE through a
+  subtract of 31, then through the shifter's amount tree of 64 bits; its
+  flop drives 89 fF, and lane 1's path meets by 0.07 ns.
+- The Newton unit's 28 x 16 half products (``u_mul.high``, ``u_mul.low``)
+  take 5.6 ns in one cycle, as at 7.142 ns where they met.
+- The sequencer's ``op_b_reg`` reaches lane 0's ``m1_term`` across the die.
+
+The 1.0 placement record tried a split Newton multiply with copied operands
+(its worst path then moved between -0.26 and -0.87 ns from one placement to
+the next) and a registered microcode store address (it broke the
+sequencer's routine-fetch case), and dropped both. The read-select copies,
+the one-hot destination and the operand copies of that record stand in the
+RTL already.
