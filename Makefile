@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases bench-cases test-model test-units bench bench-seeds probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases bench-cases bench-fast check-recovery-fast fault-recovery-fast test-model test-units bench bench-seeds probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -54,6 +54,25 @@ BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 bench-seeds: bench-cases
 	bash tests/seeds/run.sh $(BENCH_SEEDS)
+
+# every bench run at the fast grade's core period, and the recovery windows
+# of pkt_ready at that clock, which the bench checks only against its
+# general limit there
+bench-fast: bench-cases
+	PERIOD=6.25 BUILD=build/fast bash tests/seeds/run.sh 1
+
+check-recovery-fast: bench-fast
+	python3 scripts/recovery_check.py build/fast --prefix seed1.
+
+# the same check on a copy of the logs with a core reset back too early,
+# which it must reject
+fault-recovery-fast: bench-fast
+	rm -rf build/fast_fault
+	mkdir -p build/fast_fault
+	cp build/fast/seed1.test=*.log build/fast_fault/
+	python3 tests/faults/recovery_core_early.py build/fast_fault/seed1.test=reset_core.log
+	! python3 scripts/recovery_check.py build/fast_fault --prefix seed1. > build/fast_fault/check.log
+	grep '^FAIL test=reset_core: core resets: 7 to' build/fast_fault/check.log
 
 # test=reset_fabric again, with a probe in the decoder and the FIFO that the
 # sign-off's bench may not have
@@ -118,3 +137,9 @@ drc-extra: $(FINAL_DEF)
 # the README's picture of the final layout
 picture: $(FINAL_DEF)
 	convert $(FLOW_DIR)/final.png -resize 900x -background white -flatten -colors 128 PNG8:doc/layout.png
+
+# design file of the fast grade, for its sign-off configuration
+GRADE_DESIGN := build/grade_160mhz/design.json
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	python3 scripts/grade_design.py 6.25 --out $@

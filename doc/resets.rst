@@ -101,3 +101,42 @@ takes up to three edges of the receiving clock, plus one for the state register.
 For a core reset at the nominal clocks this adds up to about 144 ns, or 15
 ``fabric_clk`` cycles. The FIFO bench, with the clocks up to 3% off nominal,
 measured at most 13 cycles.
+
+Recovery at 160 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The 160 MHz grade runs ``core_clk`` at 6.25 ns and keeps ``fabric_clk`` at
+10 ns. After a reset of one pin ``pkt_ready`` then comes back within the
+windows below, counted as the ``fabric_clk`` edges after the release at which
+``pkt_ready`` is still low. A reset of both pins is held to the limit of 16
+cycles alone, as at the nominal clocks.
+
+.. list-table:: Recovery windows with ``core_clk`` at 6.25 ns, ``fabric_clk`` cycles
+   :header-rows: 1
+
+   * - Reset
+     - Functional
+     - ``test_mode`` high
+   * - ``core_rst_n`` alone
+     - 9 to 11
+     - 8 or 9
+   * - ``fabric_rst_n`` alone
+     - 10
+     - 8
+   * - both pins
+     - at most 16
+     - at most 16
+
+We derived the windows with the edge-level model of the reset synchronizers
+and both sides of the handshake that gives the windows at the nominal clocks
+(Verification, Recovery windows), with the core period set to 6,250 ps::
+
+   python3 tests/cases/recovery_windows.py --core-ps 6250
+
+For each reset and mode the model releases the pin at 5,000 random times, with
+both clocks at random phases and every reset edge at least 30 ps away from a
+clock edge, and takes the fewest and the most cycles. The same run at 7,142 ps
+gives the nominal windows. The faster core side takes one cycle off the upper
+end of each window, and two off that of a core reset in test mode. The lower
+ends stay where they are at the nominal clocks, so a handshake that lets
+``pkt_ready`` back early shows at both periods.

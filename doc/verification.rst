@@ -641,6 +641,22 @@ bypassed in test mode adds two edges, which only the capture-mode windows can
 see. The windows are checked only at the nominal periods, and the bench says
 so when it runs at another one.
 
+The 160 MHz grade is checked outside the sign-off too. ``make bench-fast``
+runs all twelve runs with ``+period_ns=6.25`` from random initial values
+(``tests/seeds/run.sh`` at seed 1 with ``PERIOD=6.25``), one log per run in
+``build/fast``, and ``make check-recovery-fast`` checks their logs. At that period the
+bench holds each recovery to the limit of 16 cycles alone and prints, for each
+kind of reset, the fewest and most cycles it saw. ``scripts/recovery_check.py``
+then compares every printed range with the windows that the model gives at
+6,250 ps (Resets, Recovery at 160 MHz). It fails on a range outside its window,
+a missing log, a log without ``BENCH PASS`` or without a recovery line, a
+recovery line that it cannot read, and recovery counts that do not add up to
+the run's resets plus the power-up release. The bench's own releases need not
+reach the ends of a window (a core reset takes 11 cycles for about one release
+in 80), so the check bounds the ranges and does not ask for the extremes.
+``tests/faults/recovery_core_early.py`` moves the first range of core resets in
+a log down to 7 cycles, which the check must reject.
+
 Register test program
 =====================
 

@@ -1,12 +1,4 @@
-# Settings that the sign-off runs of release 1.3, of the metal change and of the extra DRC decks share
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Settings that the sign-off runs of both grades and of the extra DRC decks share; each names its own modes
 
 # clock, reset and test pins
 [[timing.port]]

@@ -9,6 +9,15 @@ synth = "$flow/synth/moraine_tnl.v"
 def = "$flow/moraine_tnl.final.def"
 gds = "$flow/moraine_tnl.gds"
 
+# modes at the standard grade's core clock, 140 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The kit's extra DRC decks take over three hours on this die, and a release
 # over 10,000 cells leaves them out. They run on the same layout from
 # signoff/moraine_tnl_extra.toml.

@@ -14,3 +14,12 @@ flow = "build/flow"
 synth = "$flow/synth/moraine_tnl.v"
 def = "$flow/moraine_tnl.final.def"
 gds = "$flow/moraine_tnl.gds"
+
+# modes at the standard grade's core clock, 140 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

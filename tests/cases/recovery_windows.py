@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Recovery windows of pkt_ready after a reset, from an edge-level model of the
-reset synchronizers and the FIFO handshake at the nominal clocks."""
+reset synchronizers and the FIFO handshake, at a given core clock period."""
 
 import argparse
 import random
@@ -9,6 +9,7 @@ RUN, STOP, CLEAR, WAIT = 0, 1, 3, 2
 CORE_PS = 7142
 FABRIC_PS = 10000
 MARGIN_PS = 30
+LIMIT_CYCLES = 16
 
 
 def next_state(state, request, view):
@@ -36,13 +37,13 @@ class Side:
         return pin if bypass or not pin else self.reset[1]
 
 
-def recovery(kind, core_phase, fabric_phase, assert_ps, release_ps, bypass):
+def recovery(kind, core_ps, core_phase, fabric_phase, assert_ps, release_ps, bypass):
     """Fabric edges after the release at which pkt_ready is still low, as the
     bench counts them. kind is 'core' or 'fabric'."""
     def pin(side, time):
         return 0 if side == kind and assert_ps <= time < release_ps else 1
 
-    edges = [(core_phase + n * CORE_PS, "core") for n in range((release_ps + 300000) // CORE_PS)]
+    edges = [(core_phase + n * core_ps, "core") for n in range((release_ps + 300000) // core_ps)]
     edges += [(fabric_phase + n * FABRIC_PS, "fabric") for n in range((release_ps + 300000) // FABRIC_PS)]
     edges.sort()
     sides = {"core": Side(), "fabric": Side()}
@@ -82,7 +83,7 @@ def off_edges(time, phase, period):
     return MARGIN_PS <= offset <= period // 2 - MARGIN_PS
 
 
-def windows(trials, seed):
+def windows(trials, seed, core_ps=CORE_PS):
     rng = random.Random(seed)
     found = {}
     for kind in ("core", "fabric"):
@@ -90,15 +91,18 @@ def windows(trials, seed):
             counts = set()
             done = 0
             while done < trials:
-                core_phase = rng.randrange(CORE_PS)
+                core_phase = rng.randrange(core_ps)
                 fabric_phase = rng.randrange(FABRIC_PS)
                 assert_ps = 300000 + rng.randrange(FABRIC_PS)
                 release_ps = assert_ps + 40000 + rng.randrange(30000)
-                if not all(off_edges(time, core_phase, CORE_PS) and off_edges(time, fabric_phase, FABRIC_PS)
+                if not all(off_edges(time, core_phase, core_ps) and off_edges(time, fabric_phase, FABRIC_PS)
                            for time in (assert_ps, release_ps)):
                     continue
-                counts.add(recovery(kind, core_phase, fabric_phase, assert_ps, release_ps, bypass))
+                counts.add(recovery(kind, core_ps, core_phase, fabric_phase, assert_ps, release_ps, bypass))
                 done += 1
+            if max(counts) > LIMIT_CYCLES:
+                raise RuntimeError("%s reset recovers after %d fabric cycles, over the limit of %d"
+                                   % (kind, max(counts), LIMIT_CYCLES))
             found[kind, bypass] = (min(counts), max(counts))
     return found
 
@@ -107,8 +111,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trials", type=int, default=5000, help="random releases per case")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--core-ps", type=int, default=CORE_PS,
+                        help="core_clk period in ps (7142 nominal, 6250 for the 160 MHz grade)")
     arguments = parser.parse_args()
-    for (kind, bypass), (low, high) in windows(arguments.trials, arguments.seed).items():
+    print("core_clk %d ps, fabric_clk %d ps, %d releases per case"
+          % (arguments.core_ps, FABRIC_PS, arguments.trials))
+    for (kind, bypass), (low, high) in windows(arguments.trials, arguments.seed, arguments.core_ps).items():
         mode = "test mode" if bypass else "functional"
         print("%-7s reset, %-10s %2d to %2d fabric cycles" % (kind, mode, low, high))
 

@@ -9,7 +9,8 @@ seeds=${*:-1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
 mkdir -p "$build"
 cd "$root"
 
-# files, timescale, runs and the first clock's period from design.json, or
+# files, timescale, runs and the first clock's period (PERIOD overrides it)
+# from design.json, or
 # from DESIGN (relative to the project's root) for another copy of the sources
 read_design() {
   python3 -c '
@@ -30,7 +31,7 @@ else:
 
 files=$(read_design files) || exit 1
 timescale=$(read_design timescale) || exit 1
-period=$(read_design period) || exit 1
+period=${PERIOD:-$(read_design period)} || exit 1
 mapfile -t runs < <(read_design runs)
 [ "${#runs[@]}" -gt 0 ] || { echo "no runs in design.json"; exit 1; }
 
