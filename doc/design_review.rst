@@ -21,7 +21,10 @@ release 1.3.1, the w flag made in the metal layers (Physical design,
 Release 1.3.1: the w flag in metal), read against the specification and
 that plan alone, with the flag's values, both lanes, pairs, two-sided
 vertices, resets, the header write beside a staging write, the path's wire
-and scan shift worked through it. Bench runs are named by
+and scan shift worked through it. Rows X1 to X9 come from the review of the
+plan of release 2.0, the 160 MHz grade (Physical design, Release 2.0: the
+160 MHz grade), read against the specification and that plan alone, with
+twelve cases and more worked through it. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -651,3 +654,89 @@ verification plan.
        without the inverter and buffer that C and the repeater use.
      - Both statements are corrected.
      - This document.
+   * - X1
+     - serious
+     - C2's shift register, if loaded from ``scan_length``'s output, takes
+       the maximum before the last NSCAN. An NWRITE right after it (ROM
+       words 161 to 163, the normal matrix) then writes with a shift of -31
+       or as empty, and every lit vertex is wrong.
+     - The register loads ``length - 31`` in the cycle in which
+       ``scan_length`` loads ``length``, so both hold the new maximum for
+       the next NWRITE. The plan words it so.
+     - The bench (every lit vertex, 12 of 12); the planted fault
+       ``scan_shift_stale``, which loads it from ``scan_length`` and fails
+       ``test=transform``.
+   * - X2
+     - serious
+     - C4's decodes, if formed at issue, are one pass early in M2: the next
+       issue reloads the issue registers before M2 reads them, and a last
+       pass that reads another slot's flag never answers, so the sequencer
+       waits for ever.
+     - The last-pass flag is decoded in M1 from ``mul_op`` and
+       ``mul_pass`` and loads with ``product_op`` and ``product_pass``
+       under ``mul_valid``, where M2 reads it.
+     - The Newton unit bench (22,535 results within 20 cycles); the
+       bench; the planted fault ``newton_last_at_issue``, which takes the
+       flag from the issue stage's op and pass.
+   * - X3
+     - moderate
+     - By the plan's own figures the first round passes 54% routed
+       utilization (53.9% + 0.25 points), so the larger outline is the
+       expected case, not a fallback.
+     - The plan says so, and the first round's routed utilization decides
+       the outline before the whole flow is run at it.
+     - Round 1 to the GDS and its floorplan check (Runs, Release 2.0).
+   * - X4
+     - moderate
+     - The macro-read floor did not follow from the plan's budget table,
+       which gives -0.003 to -0.355 ns, mixed the flow's uncertainty with
+       the sign-off's, and took its access range from the tables' span.
+     - The plan takes each item from the trial's routed path (clock
+       arrivals, 5.457 ns of access at the pin's load, 0.312 ns of setup)
+       and gives +0.208 ns at the sign-off's uncertainty, with the lever
+       (a later capture clock).
+     - The sign-off's ``slack`` at both grades.
+   * - X5
+     - moderate
+     - The flow repaired to 0.188 ns of uncertainty while the fast grade
+       is signed off at 0.215 ns, so repair could stop 0.027 ns short.
+     - ``constraints/flow.sdc`` takes 0.215 ns at 6.25 ns.
+     - The sign-off's ``slack`` of the fast grade.
+   * - X6
+     - moderate
+     - The plan said the changes add no clock-gate enable, but C1's copies
+       load on a pop, C2's seven bits overfill their group of six, and
+       C4's copies change groups, so synthesis may give them gates with
+       new enables.
+     - The plan names the new groups and their enables, and each round
+       reports the gates and the worst enable slack.
+     - ``scripts/check_gating.py`` and the clock-gate group of each
+       round's placement table.
+   * - X7
+     - minor
+     - C5, a copy of the store's read data, would have loaded the macro's
+       data pins twice, on the grade's floor path.
+     - C5 is dropped, and the store path is left to sizing in the flow.
+     - The sign-off's ``slack``.
+   * - X8
+     - minor
+     - C2's reset value of -31 needs bits that reset to 1, and C1's clear
+       value must be one-hot 1, not zero; the new FIFO flops sit among
+       fabric-domain flops, so chains must be stitched by clock first.
+     - Synthesis keeps the set bits inverted in reset flops; C1's copies
+       are set to 00000001 in CLEAR; the stitch already takes the clock
+       domain first.
+     - The bench from random initial values (seeds 1 to 16), the scan
+       shift through every chain (``make check-scan``) and the floorplan
+       check's chain domains.
+   * - X9
+     - minor
+     - The plan gave no figure for the macros' pulse width and period, no
+       power at 140 MHz on the new layout, no failing case for the
+       recovery check, and did not say whether the accumulate loop's bound
+       of 5.5 ns is a sign-off exception.
+     - The plan gives them: 0.4 ns pulse width and no minimum period, about
+       32.8 and 30.5 mW at 140 MHz, the planted bad log, and the bound as a
+       constraint of synthesis alone.
+     - The sign-off's ``slack`` (pulse width), ``make check-power`` at
+       both grades, ``make fault-recovery-fast``.
