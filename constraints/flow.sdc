@@ -10,7 +10,9 @@ if {![info exists core_period]} {
     set core_period 6.25
   }
 }
-set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+# Repair works to the sign-off's uncertainty, which the limits hold at
+# 0.215 ns for both grades.
+set core_setup_uncertainty [expr {max(0.215, ceil(30.0 * $core_period) / 1000.0)}]
 set fabric_period 10.0
 set fabric_setup_uncertainty 0.30
 set test_pins free

@@ -55,7 +55,9 @@ Read side
        write pointer
    * - ``rd_data``
      - out
-     - ``entry[rd_bin[2:0]]``, through an 8:1 mux
+     - ``entry[rd_bin[2:0]]``, as an AND-OR of the entries with ``rd_select``,
+       a one-hot copy of ``rd_bin[2:0]`` in four copies, one for each 16
+       bits, set to entry 0 in CLEAR and rotated on each pop
    * - ``rd_take``
      - in
      - pops the word at the edge where ``rd_valid`` is high. The decoder
@@ -213,7 +215,7 @@ Clock crossings
    * - ``g_entry[*]`` (FIFO words)
      - core
      - qualified by ``u_wr_ptr_sync`` through ``rd_valid``. The mux select
-       ``rd_bin`` is a core register.
+       ``rd_select`` is a core register.
 
 Verification
 ------------

@@ -110,8 +110,10 @@ AC adds the product to the accumulator, or to zero for ``op_first``, in 65 bits
 and saturates the sum to the 64-bit range. The loop is a single adder and a
 saturation multiplexer.
 
-W1 scales the accumulator by ``2^-s``. For NWRITE ``s = scan - 31`` is formed
-in W1 from the scan register. For KEEP ``s = 16``, and for every other mode
+W1 scales the accumulator by ``2^-s``. For NWRITE ``s = scan - 31`` is kept
+in a register of its own (``scan_shift``), which loads ``nbits - 31`` in the
+cycle in which the scan register loads ``nbits`` and is -31 when that is 0,
+so the shifter's amount starts at a flop. For KEEP ``s = 16``, and for every other mode
 ``s = 16 - q``, both prepared in AC. The shifter covers three ranges:
 
 * ``s >= 63`` gives 0.

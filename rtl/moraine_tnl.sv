@@ -226,6 +226,8 @@ module moraine_tnl #(
   logic        op_exp_load;
   logic [1:0]  op_b_kind;
   logic [4:0]  op_b_reg;
+  logic [4:0]  op_a_reg_copy;
+  logic [4:0]  op_b_reg_copy;
   logic        op_ivb_buf;
   logic        op_ivb_half;
   logic        op_negate;
@@ -306,6 +308,8 @@ module moraine_tnl #(
     .op_exp_load      (op_exp_load),
     .op_b_kind        (op_b_kind),
     .op_b_reg         (op_b_reg),
+    .op_a_reg_copy    (op_a_reg_copy),
+    .op_b_reg_copy    (op_b_reg_copy),
     .op_ivb_buf       (op_ivb_buf),
     .op_ivb_half      (op_ivb_half),
     .op_negate        (op_negate),
@@ -581,11 +585,11 @@ module moraine_tnl #(
       .rst_n          (core_rst_sync_n),
       .op_valid       (op_valid),
       .op_a_kind      (op_a_kind),
-      .op_a_reg       (op_a_reg),
+      .op_a_reg       (op_a_reg_copy),
       .op_a_block_exp (op_a_block_exp),
       .op_exp_load    (op_exp_load),
       .op_b_kind      (op_b_kind),
-      .op_b_reg       (op_b_reg),
+      .op_b_reg       (op_b_reg_copy),
       .op_ivb_half    (op_ivb_half),
       .op_negate      (op_negate),
       .op_first       (op_first),

@@ -56,6 +56,7 @@ module tnl_fifo (
   logic [3:0]  rd_bin_next;
   logic [3:0]  rd_gray;
   logic [3:0]  wr_gray_seen;
+  logic [7:0]  rd_select [4];
 
   // reset handshake
   tnl_fifo_handshake u_fabric_handshake (
@@ -207,18 +208,33 @@ module tnl_fifo (
   // core read
   assign core_running = core_state == RUN;
   assign rd_valid     = core_running & (rd_gray != wr_gray_seen);
-  assign rd_data      = entry[rd_bin[2:0]];
+
+  // The head word is selected by a one-hot copy of the read pointer, one copy
+  // for each 16 bits, so that the select reaches its mux in one gate.
+  always_comb begin
+    rd_data = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 8; index++) begin
+        rd_data[16 * slice +: 16] |= entry[index][16 * slice +: 16] & {16{rd_select[slice][index]}};
+      end
+    end
+  end
+
   assign rd_flush     = ~core_running;
   assign pop          = rd_take & rd_valid;
   assign rd_bin_next  = rd_bin + 4'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
-      rd_bin  <= 4'd0;
-      rd_gray <= 4'd0;
+      rd_bin    <= 4'd0;
+      rd_gray   <= 4'd0;
+      rd_select <= '{default: 8'd1};
     end else if (pop) begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[3:1]};
+      for (int slice = 0; slice < 4; slice++) begin
+        rd_select[slice] <= {rd_select[slice][6:0], rd_select[slice][7]};
+      end
     end
   end
 

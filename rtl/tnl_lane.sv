@@ -395,9 +395,12 @@ module tnl_lane #(
 
   // W1 shift amount
   logic [5:0]        scan_length;
+  logic signed [6:0] scan_shift;
   logic signed [9:0] shift;
 
-  assign shift = (w1_result.mode == MODE_NWRITE) ? $signed({4'd0, scan_length}) - 10'sd31 : w1_shift;
+  // The NWRITE shift, scan_length - 31, is kept in a register of its own, so
+  // that the shifter's amount starts at a flop.
+  assign shift = (w1_result.mode == MODE_NWRITE) ? 10'(scan_shift) : w1_shift;
 
   // W1 scale and round
   logic [63:0] scaled;
@@ -447,10 +450,13 @@ module tnl_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_length <= 6'd0;
+      scan_shift  <= -7'sd31;
     end else if (w1_clear) begin
       scan_length <= 6'd0;
+      scan_shift  <= -7'sd31;
     end else if (w1_valid & (w1_result.mode == MODE_NSCAN) & (length > scan_length)) begin
       scan_length <= length;
+      scan_shift  <= $signed({1'b0, length}) - 7'sd31;
     end
   end
 

@@ -55,9 +55,12 @@ module tnl_newton (
   // Rotating priority: slot k is first at the multiplier when the phase is k,
   // and at the front end two cycles earlier. Both grants are registers, worked
   // out a cycle ahead (see next grants), so the operand selects start at a flop.
+  // The operand and term selects each take a copy of the grant of their own.
   logic [1:0] phase;
   logic       grant_valid;
   logic [1:0] grant;
+  logic [1:0] grant_operand;
+  logic [1:0] grant_term;
   logic       front_grant_valid;
   logic [1:0] front_grant;
 
@@ -109,9 +112,9 @@ module tnl_newton (
 
   assign issue_op = slot_op[grant];
   assign issue_pass = slot_pass[grant];
-  assign issue_word = slot_operand[grant];
+  assign issue_word = slot_operand[grant_operand];
   assign issue_operand = issue_word[27:0];
-  assign issue_term = slot_term[grant];
+  assign issue_term = slot_term[grant_term];
 
   logic [10:0] rcp_seed;
   logic [9:0]  rsq_seed;
@@ -208,7 +211,8 @@ module tnl_newton (
   logic [1:0]         mul_slot;
   logic [1:0]         mul_op;
   logic [1:0]         mul_pass;
-  logic signed [27:0] mul_a;
+  logic signed [27:0] mul_a_high;
+  logic signed [27:0] mul_a_low;
   logic [15:0]        mul_b_high;
   logic [15:0]        mul_b_low;
   logic [23:0]        mul_addend;
@@ -228,7 +232,8 @@ module tnl_newton (
       mul_slot   <= grant;
       mul_op     <= issue_op;
       mul_pass   <= issue_pass;
-      mul_a      <= next_a;
+      mul_a_high <= next_a;
+      mul_a_low  <= next_a;
       mul_b_high <= next_b[31:16];
       mul_b_low  <= next_b[15:0];
       mul_addend <= next_addend;
@@ -242,7 +247,8 @@ module tnl_newton (
   tnl_newton_mul u_mul (
     .clk    (clk),
     .load   (mul_valid),
-    .a      (mul_a),
+    .a_high (mul_a_high),
+    .a_low  (mul_a_low),
     .b_high (mul_b_high),
     .b_low  (mul_b_low),
     .high   (product_high),
@@ -254,6 +260,7 @@ module tnl_newton (
   logic [1:0]  product_op;
   logic [1:0]  product_pass;
   logic        product_last;
+  logic        mul_last;
   logic [23:0] product_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -270,10 +277,13 @@ module tnl_newton (
       product_op     <= mul_op;
       product_pass   <= mul_pass;
       product_addend <= mul_addend;
+      product_last   <= mul_last;
     end
   end
 
-  assign product_last = (product_op == OP_LOG2) ? product_pass == 2'd1 : product_pass == 2'd2;
+  // The last-pass flag is decoded a stage early, so the grants and the result
+  // stage take it from a flop.
+  assign mul_last = (mul_op == OP_LOG2) ? mul_pass == 2'd1 : mul_pass == 2'd2;
 
   // Product sum with the pass constant: 1 for a residual, y0 and rounding for a
   // result. The first passes of LOG2 and EXP2 also add in the constant of the
@@ -478,6 +488,8 @@ module tnl_newton (
       front_grant <= 2'd0;
       grant_valid <= 1'b0;
       grant <= 2'd0;
+      grant_operand <= 2'd0;
+      grant_term <= 2'd0;
       slot_busy <= '0;
       slot_raw <= '0;
       slot_ready <= '0;
@@ -488,6 +500,8 @@ module tnl_newton (
       front_grant <= front_grant_next;
       grant_valid <= grant_next_valid;
       grant <= grant_next;
+      grant_operand <= grant_next;
+      grant_term <= grant_next;
       slot_raw <= raw_next;
       slot_ready <= ready_next;
       if (front_valid) begin

@@ -2,7 +2,8 @@
 module tnl_newton_mul (
   input  logic               clk,
   input  logic               load,
-  input  logic signed [27:0] a,
+  input  logic signed [27:0] a_high,
+  input  logic signed [27:0] a_low,
   input  logic        [15:0] b_high,
   input  logic        [15:0] b_low,
   output logic signed [43:0] high,
@@ -11,8 +12,8 @@ module tnl_newton_mul (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      high <= a * signed'({1'b0, b_high});
-      low <= a * signed'({1'b0, b_low});
+      high <= a_high * signed'({1'b0, b_high});
+      low <= a_low * signed'({1'b0, b_low});
     end
   end
 

@@ -67,6 +67,9 @@ module tnl_sequencer_issue #(
   output logic            op_exp_load,
   output logic [1:0]      op_b_kind,
   output logic [4:0]      op_b_reg,
+  // lane 1 reads through copies of the register addresses
+  output logic [4:0]      op_a_reg_copy,
+  output logic [4:0]      op_b_reg_copy,
   output logic            op_ivb_buf,
   output logic            op_ivb_half,
   output logic            op_negate,
@@ -270,9 +273,11 @@ module tnl_sequencer_issue #(
     if (!rst_n) begin
       op_a_kind      <= '0;
       op_a_reg       <= '0;
+      op_a_reg_copy  <= '0;
       op_a_block_exp <= 1'b0;
       op_b_kind      <= '0;
       op_b_reg       <= '0;
+      op_b_reg_copy  <= '0;
       op_ivb_buf     <= 1'b0;
       op_ivb_half    <= 1'b0;
       op_negate      <= 1'b0;
@@ -287,9 +292,11 @@ module tnl_sequencer_issue #(
     end else if (r1_mac | r1_exp | r1_clr_scan) begin
       op_a_kind      <= r1_a_kind;
       op_a_reg       <= r1_a_reg;
+      op_a_reg_copy  <= r1_a_reg;
       op_a_block_exp <= r1_a_block_exp;
       op_b_kind      <= r1_b_kind;
       op_b_reg       <= r1_b_reg;
+      op_b_reg_copy  <= r1_b_reg;
       op_ivb_buf     <= r1_ivb_buf;
       op_ivb_half    <= r1_ivb_half;
       op_negate      <= r1_negate;

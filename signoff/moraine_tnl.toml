@@ -135,3 +135,21 @@ fails = "bench:run/test=transform"
 name = "wflag_no_sign"
 patch = "tests/faults/wflag_no_sign.patch"
 fails = "bench:run/test=edges"
+
+# Faults of the registers that release 2.0 added for the 160 MHz grade, one
+# in each unit that it changed
+[[fault]]
+patch = "tests/faults/fifo_select_clear.patch"
+fails = "bench:run/test=transform"
+
+[[fault]]
+patch = "tests/faults/scan_shift_stale.patch"
+fails = "bench:run/test=transform"
+
+[[fault]]
+patch = "tests/faults/issue_copy_swapped.patch"
+fails = "bench:run/test=transform"
+
+[[fault]]
+patch = "tests/faults/newton_last_at_issue.patch"
+fails = "bench:run/test=transform"
