@@ -206,6 +206,22 @@ module tnl_newton (
     endcase
   end
 
+  // Radix-4 Booth digits of a 16-bit unsigned half of B, each as negative,
+  // two and one, from bit 1 up. They are recoded here, where the operand's
+  // data has time to spare, and not in M1.
+  function automatic logic [26:0] booth_digits(logic [15:0] value);
+    logic [18:0] bits;
+    logic [26:0] digits;
+    bits = {2'b00, value, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      digits[3 * digit + 2] = bits[2 * digit + 2] & ~(bits[2 * digit + 1] & bits[2 * digit]);
+      digits[3 * digit + 1] = (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit]) |
+                              (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
+      digits[3 * digit]     = bits[2 * digit + 1] ^ bits[2 * digit];
+    end
+    return digits;
+  endfunction
+
   // issue registers
   logic               mul_valid;
   logic [1:0]         mul_slot;
@@ -213,8 +229,8 @@ module tnl_newton (
   logic [1:0]         mul_pass;
   logic signed [27:0] mul_a_high;
   logic signed [27:0] mul_a_low;
-  logic [15:0]        mul_b_high;
-  logic [15:0]        mul_b_low;
+  logic [26:0]        mul_b_high;
+  logic [26:0]        mul_b_low;
   logic [23:0]        mul_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,8 +250,8 @@ module tnl_newton (
       mul_pass   <= issue_pass;
       mul_a_high <= next_a;
       mul_a_low  <= next_a;
-      mul_b_high <= next_b[31:16];
-      mul_b_low  <= next_b[15:0];
+      mul_b_high <= booth_digits(next_b[31:16]);
+      mul_b_low  <= booth_digits(next_b[15:0]);
       mul_addend <= next_addend;
     end
   end

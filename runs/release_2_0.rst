@@ -297,3 +297,81 @@ the next) and a registered microcode store address (it broke the
 sequencer's routine-fetch case), and dropped both. The read-select copies,
 the one-hot destination and the operand copies of that record stand in the
 RTL already.
+RTL rounds
+==========
+
+Each round was placed with ``make place`` in a folder of its own. Placement
+is deterministic, so the same RTL, constraints and settings give the same
+slack, and a change to the flow's constraints moves every path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - RTL and constraints
+     - Placed WNS / TNS (ns)
+     - Worst groups (ns)
+   * - trial
+     - the folded RTL, flow at 0.188 ns of uncertainty
+     - -1.275 / -29.1
+     - FIFO read to the decoder -1.275, lane 0 NWRITE shift -0.466, Newton
+       M1 -0.424, issue to lane 0 -0.337
+   * - r1
+     - C1 to C4 (0c9859d), flow at 0.188 ns
+     - -0.258 / -3.5
+     - Newton ``mul_b_high`` to ``u_mul.high`` -0.258, ``A_MEN`` of
+       ``u_mtx_bank1`` -0.215; FIFO and decoder +0.784, issue +0.231
+   * - r1 again
+     - the same RTL, flow at 0.215 ns (design review X5)
+     - -0.523 / -3.8
+     - Newton ``mul_b_high`` to ``u_mul.high`` -0.523, every other group
+       above -0.16
+   * - r2
+     - r1 with B recoded to Booth digits in the Newton issue stage
+     - -0.297 / -2.8
+     - lane 1 ``operand_b`` to ``partial`` -0.297, Newton ``mul_a_high``
+       to ``u_mul.high`` -0.222, ``u_formatter.clip`` to ``u_obuf_hi``
+       ``A_DIN`` -0.158
+
+Round 1 took the FIFO and decoder from the worst group to one of the best
+(+0.784 ns) and the issue paths to +0.231 ns, as the plan expected. The
+Newton multiply moved between -0.258 and -0.523 ns when only the flow's
+uncertainty changed, as in the placement record of release 1.0, so round 2
+took the plan's second attempt: each half of B is recoded into nine radix-4
+Booth digits in the issue stage, whose operand data had time to spare, and
+M1 only selects and adds the partial products. The Newton unit bench
+(22,535 results), the other unit benches, the bench (12 of 12 at both
+periods) and the equivalence of the placed netlist pass on it. The worst
+group is now the lanes' byte products, which no round changed and which
+moved between -0.04 and -0.30 ns from one placement to the next.
+
+Both rounds went on to the GDS with the flow's own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Routed utilization
+     - Flops, gated share
+   * - trial
+     - +0.216 (flow at 0.188 ns)
+     - +0.007
+     - 53.9%
+     - 6,681, 97.8%
+   * - r1 (flow at 0.215 ns)
+     - +0.082, Newton M2 into ``slot_term``
+     - +0.001 with the ECO's port margin
+     - 53.8%
+     - 6,770
+   * - r2
+     - +0.131, the macro read into ``u_scr_bank1.rdata``
+     - +0.001 with the ECO's port margin
+     - 53.96%
+     - 6,792, 97.8% (751 gates)
+
+Round 2 keeps the outline of release 1.3: its routed utilization of 53.96%
+is within 54%, by 0.04 points. The floorplan check's growth from placed to
+routed cell area becomes r2's 1.038 (1.052 at 140 MHz), so that the check
+of a placement in CI judges it as routed.
