@@ -18,6 +18,12 @@ ucode:
 	mkdir -p build/ucode
 	$(PYTHON) ucode/asm.py --rom rtl/tnl_sequencer_rom.sv
 
+# design file of the fast grade, for its sign-off configuration
+GRADE_DESIGN := build/grade_160mhz/design.json
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	python3 scripts/grade_design.py 6.25 --out $@
+
 # stimulus and expected beats of every bench run
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
@@ -103,26 +109,39 @@ probe-metal-fix: $(FINAL_DEF)
 	cp $(PROBE_FIX_DIR)/fixed.v $(PROBE_FIX_DIR)/views/moraine_tnl.v
 	$(MAKE) --no-print-directory prove-final VIEWS_DIR=$(PROBE_FIX_DIR)/views FINAL_EQUIV_DIR=$(PROBE_FIX_DIR)/equiv
 
-# the project's own checks of the final layout
+# the project's own checks of the final layout, and those of the fast grade:
+# power, enables and IR drop from bench runs with the core clock at 6.25 ns,
+# and the recovery windows at that clock
 OWN_CHECKS := check-gating check-floorplan-final check-spares check-scan check-reset check-power check-ir check-gds check-clock-slew
 
 own-checks: $(OWN_CHECKS)
 
-# The whole sign-off of the layout, built first from the sources. The
-# hand-off views and the proof of their netlist come before the sign-off
-# command, whose planted faults include one in that netlist. The own checks
-# and the known-risk figures from the sign-off's extraction follow, then the
-# power by kind and unit, the clock tree by part and the decap. Every step
-# runs even when an earlier one fails, and any failing fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+own-checks-fast:
+	status=0; \
+	$(MAKE) --no-print-directory check-power check-ir POWER_PERIOD_NS=6.25 POWER_DIR=build/power/flow_160mhz \
+	  POWER_FULL_MAX_MW=39.89 || status=1; \
+	$(MAKE) --no-print-directory check-recovery-fast || status=1; \
+	$(MAKE) --no-print-directory fault-recovery-fast || status=1; \
+	exit $$status
+
+# The whole sign-off of the layout, built once from the sources and signed
+# off at both grades. The hand-off views and the proof of their netlist come
+# before the sign-off runs, whose planted faults include one in that
+# netlist. The own checks of both grades and the known-risk figures from the
+# sign-off's extraction follow, then the power by kind and unit, the clock
+# tree by part and the decap. Every step runs even when an earlier one
+# fails, and any failing fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from both runs.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_DEF) bench-cases
+signoff: $(FINAL_DEF) bench-cases $(GRADE_DESIGN)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
 	signoff run signoff/moraine_tnl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	signoff run signoff/moraine_tnl_160mhz.toml $(SIGNOFF_ARGS) --out build/signoff/fast || status=1; \
 	$(MAKE) --no-print-directory -k -j3 own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-fast || status=1; \
 	$(MAKE) --no-print-directory risk-figures || status=1; \
 	$(MAKE) --no-print-directory power-breakdown clock-tree-report decap-report || status=1; \
 	exit $$status
@@ -137,9 +156,3 @@ drc-extra: $(FINAL_DEF)
 # the README's picture of the final layout
 picture: $(FINAL_DEF)
 	convert $(FLOW_DIR)/final.png -resize 900x -background white -flatten -colors 128 PNG8:doc/layout.png
-
-# design file of the fast grade, for its sign-off configuration
-GRADE_DESIGN := build/grade_160mhz/design.json
-
-$(GRADE_DESIGN): design.json scripts/grade_design.py
-	python3 scripts/grade_design.py 6.25 --out $@

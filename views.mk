@@ -14,13 +14,13 @@ views_libs_fast = $(POWER_FAST_LIBS)
 VIEWS := $(VIEWS_DIR)/moraine_tnl.gds $(VIEWS_DIR)/moraine_tnl.lef \
   $(VIEWS_DIR)/moraine_tnl.v $(VIEWS_DIR)/moraine_tnl.pg.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/moraine_tnl_$(corner).lib $(VIEWS_DIR)/moraine_tnl_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/moraine_tnl_$(mode).sdc) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/moraine_tnl_$(mode).sdc) $(VIEWS_DIR)/moraine_tnl_func_160mhz.sdc \
   $(VIEWS_DIR)/moraine_tnl_spares.csv $(VIEWS_DIR)/moraine_tnl_spare_islands.csv
 
 .PHONY: views views-power
 
-views: $(VIEWS) views-power
-	@ls -l $(VIEWS) $(VIEWS_DIR)/power/*
+views: $(VIEWS) views-power views-power-fast
+	@ls -l $(VIEWS) $(VIEWS_DIR)/power/* $(VIEWS_DIR)/power_160mhz/*
 
 # GDS, already merged with the kit's cells and the SRAMs
 $(VIEWS_DIR)/moraine_tnl.gds: $(FINAL_DEF) scripts/check_views.py
@@ -68,6 +68,17 @@ $(VIEWS_DIR)/moraine_tnl_%.sdc: $(FINAL_DEF) $(VIEWS_DIR)/moraine_tnl_typ.spef c
 	  VIEWS_MODE_SDC=constraints/$*.sdc VIEWS_OUT_SDC=$@ $(call RUN_VIEWS,flow/views/constraints.tcl,$(VIEWS_LOGS)/sdc_$*.log)
 	python3 scripts/check_views.py sdc $@
 
+# the fast grade's functional constraints: the core clock at 6.25 ns with
+# the uncertainty that its sign-off takes
+$(VIEWS_DIR)/moraine_tnl_func_160mhz.sdc: $(FINAL_DEF) $(VIEWS_DIR)/moraine_tnl_typ.spef constraints/func.sdc \
+  constraints/common.sdc flow/views/constraints.tcl scripts/check_views.py
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_ODB=$(FINAL_ODB) VIEWS_LIBS="$(views_libs_typ)" VIEWS_SPEF=$(VIEWS_DIR)/moraine_tnl_typ.spef \
+	  VIEWS_CORE_PERIOD=6.25 VIEWS_CORE_UNCERTAINTY=0.215 VIEWS_MODE_SDC=constraints/func.sdc VIEWS_OUT_SDC=$@ \
+	  $(call RUN_VIEWS,flow/views/constraints.tcl,$(VIEWS_LOGS)/sdc_func_160mhz.log)
+	python3 scripts/check_views.py sdc $@
+	grep -q 'create_clock -name core_clk -period 6.2500' $@
+
 # spare-cell inventory, and each island's nearest clock leaves with room
 $(VIEWS_DIR)/moraine_tnl_spares.csv $(VIEWS_DIR)/moraine_tnl_spare_islands.csv &: $(FINAL_DEF) $(SPARES_PLAN) \
   scripts/spare_inventory.py
@@ -75,20 +86,29 @@ $(VIEWS_DIR)/moraine_tnl_spares.csv $(VIEWS_DIR)/moraine_tnl_spare_islands.csv &
 	python3 scripts/spare_inventory.py $(FINAL_DEF) $(SPARES_PLAN) --out $(VIEWS_DIR)/moraine_tnl_spares.csv \
 	  --islands $(VIEWS_DIR)/moraine_tnl_spare_islands.csv $(if $(SPARES_USED),--used $(SPARES_USED))
 
-# power of the three runs, IR drop per rail and its picture
+# power of the three runs, IR drop per rail and its picture, at each grade's
+# core clock: the standard grade's into power/, the fast grade's into
+# power_160mhz/ (make views-power-fast)
+VIEWS_POWER_DIR ?= $(VIEWS_DIR)/power
+
+.PHONY: views-power-fast
+views-power-fast:
+	$(MAKE) --no-print-directory views-power POWER_PERIOD_NS=6.25 POWER_DIR=build/power/flow_160mhz \
+	  POWER_FULL_MAX_MW=39.89 VIEWS_POWER_DIR=$(VIEWS_DIR)/power_160mhz
+
 views-power: check-power check-ir
-	mkdir -p $(VIEWS_DIR)/power
-	cp $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.txt) $(POWER_DIR)/power_ratios.txt $(VIEWS_DIR)/power/
+	mkdir -p $(VIEWS_POWER_DIR)
+	cp $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.txt) $(POWER_DIR)/power_ratios.txt $(VIEWS_POWER_DIR)/
 	for rail in VDD VSS; do \
 	  { sed -n "/^Net *: $$rail\$$/,/^Percentage drop/p" $(POWER_DIR)/ir/ir.log; \
 	    echo "Sources (x, y, size in um, volts):"; cat $(POWER_DIR)/ir/$$rail.vsrc; \
-	    grep -E "^($$rail|power|limit)" $(POWER_DIR)/ir/ir_drop.txt; } > $(VIEWS_DIR)/power/ir_$$rail.txt || exit 1; \
-	  grep -q 'Worstcase IR drop' $(VIEWS_DIR)/power/ir_$$rail.txt || exit 1; \
+	    grep -E "^($$rail|power|limit)" $(POWER_DIR)/ir/ir_drop.txt; } > $(VIEWS_POWER_DIR)/ir_$$rail.txt || exit 1; \
+	  grep -q 'Worstcase IR drop' $(VIEWS_POWER_DIR)/ir_$$rail.txt || exit 1; \
 	  test $$(grep -c ',' $(POWER_DIR)/ir/$$rail.vsrc) -eq 5 || exit 1; \
 	done
-	python3 scripts/ir_picture.py --folder $(POWER_DIR)/ir --supply $(POWER_SUPPLY) --out $(VIEWS_DIR)/power/ir_drop.png
+	python3 scripts/ir_picture.py --folder $(POWER_DIR)/ir --supply $(POWER_SUPPLY) --out $(VIEWS_POWER_DIR)/ir_drop.png
 	for file in $(foreach run,$(POWER_RUNS),$(run).power.txt) power_ratios.txt ir_VDD.txt ir_VSS.txt ir_drop.png; do \
-	  test -s $(VIEWS_DIR)/power/$$file || { echo "$(VIEWS_DIR)/power/$$file is empty"; exit 1; }; \
+	  test -s $(VIEWS_POWER_DIR)/$$file || { echo "$(VIEWS_POWER_DIR)/$$file is empty"; exit 1; }; \
 	done
 
 # Proof of the hand-off netlist against the RTL, after the clock tree, repair,

@@ -9,7 +9,7 @@ POWER_ODB = $(POWER_RESULTS)/6_final.odb
 POWER_SPEF = $(POWER_RESULTS)/6_final.spef
 POWER_DEF = $(POWER_RESULTS)/6_final.def
 POWER_GDS = $(FLOW_DIR)/moraine_tnl.gds
-POWER_DIR = build/power/$(notdir $(FLOW_DIR))
+POWER_DIR ?= build/power/$(notdir $(FLOW_DIR))
 POWER_SIM_DIR = $(POWER_DIR)/sim
 
 .PHONY: check-power check-ir check-gds check-clock-slew
@@ -32,7 +32,10 @@ POWER_FAST_LIBS = $(call power_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 POWER_SUPPLY = 1.2
 POWER_SCALE = 1.25
 IR_LIMIT_PCT = 2.0
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# The standard grade's runs take the core period of design.json; a grade
+# gives its own period, its own folder and its own bar on full-load power.
+POWER_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_FULL_MAX_MW ?= 34.90
 POWER_SCOPE = power_bench/bench/dut
 POWER_RUNS = idle transform workload
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).activity.json $(POWER_DIR)/$(run).power.json)
@@ -58,7 +61,7 @@ $(POWER_SIM_DIR)/built: $(POWER_SIM_DIR)/files.f scripts/power_slgcp.v scripts/p
 
 # activity of each run over its window
 $(POWER_DIR)/%.activity.json: $(POWER_SIM_DIR)/built tests/cases/%.stim tests/cases/%.exp scripts/power_activity.py
-	$(call POWER_SIM_BENCH,$(POWER_SIM_DIR)/obj) +test=$* +cases=tests/cases +saif=$(POWER_DIR)/$*.raw.saif > $(POWER_DIR)/$*.sim.log 2>&1 \
+	$(call POWER_SIM_BENCH,$(POWER_SIM_DIR)/obj) +test=$* +cases=tests/cases +period_ns=$(POWER_PERIOD_NS) +saif=$(POWER_DIR)/$*.raw.saif > $(POWER_DIR)/$*.sim.log 2>&1 \
 	  || (tail -20 $(POWER_DIR)/$*.sim.log; false)
 	python3 scripts/power_activity.py --log $(POWER_DIR)/$*.sim.log --raw $(POWER_DIR)/$*.raw.saif \
 	  --saif $(POWER_DIR)/$*.saif --netlist $(POWER_NETLIST) --period-ns $(POWER_PERIOD_NS) --summary $@
@@ -73,13 +76,13 @@ $(POWER_DIR)/power.v: $(POWER_ODB)
 	grep -q sg13g2_decap_ $@
 
 $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.activity.json $(POWER_DIR)/power.v $(POWER_SPEF) scripts/power_ratios.tcl constraints/func.sdc constraints/common.sdc
-	POWER_LIBS="$(POWER_TYP_LIBS)" POWER_NETLIST=$(POWER_DIR)/power.v POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc \
+	CORE_PERIOD=$(POWER_PERIOD_NS) POWER_LIBS="$(POWER_TYP_LIBS)" POWER_NETLIST=$(POWER_DIR)/power.v POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc \
 	  POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$(POWER_DIR)/$*.saif POWER_OUT=$(POWER_DIR)/$*.power \
 	  sta -no_init -exit scripts/power_ratios.tcl > $(POWER_DIR)/$*.sta.log 2>&1 || (tail -20 $(POWER_DIR)/$*.sta.log; false)
 	test -s $@
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
-	set -o pipefail; python3 scripts/power_ratios.py $(POWER_DIR) | tee $(POWER_DIR)/power_ratios.txt
+	set -o pipefail; python3 scripts/power_ratios.py $(POWER_DIR) --full-max-mw $(POWER_FULL_MAX_MW) | tee $(POWER_DIR)/power_ratios.txt
 
 # IR drop at the workload power with every toggle count scaled, sources at the
 # layout's TopMetal1 supply pins

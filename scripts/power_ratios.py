@@ -13,7 +13,9 @@ RATIO_LIMITS = {"idle": ("cells", 0.15), "transform": ("total", 0.55)}
 FIGURE_NAMES = {"cells": "standard-cell power", "total": "total power"}
 LIGHT_BANKS = ("u_lgt_bank0", "u_lgt_bank1")
 MIN_ANNOTATED = 0.99
-MAX_CYCLES = 50000
+# The longest window, transform-only, is 45,105 core cycles at 140 MHz and
+# 50,794 at 160 MHz, over the same time.
+MAX_CYCLES = 60000
 
 
 def wrapper(macro):
@@ -52,6 +54,7 @@ def read_run(folder, run):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
+    parser.add_argument("--full-max-mw", type=float, help="bar of the full-load power, typical corner")
     args = parser.parse_args()
 
     runs = {run: read_run(args.folder, run) for run in RUNS}
@@ -84,6 +87,11 @@ def main():
                       f"({FIGURE_NAMES[other]} {ratios[other]:.1%})")
         if ratios[figure] > limit:
             failures.append(f"{run}: {FIGURE_NAMES[figure]} {ratios[figure]:.1%} of full load, over {limit:.0%}")
+    if args.full_max_mw is not None:
+        verdict = "pass" if full["total_mw"] <= args.full_max_mw else "FAIL"
+        judged.append(f"workload: {full['total_mw']:.3f} mW at full load, limit {args.full_max_mw:.2f} mW, {verdict}")
+        if full["total_mw"] > args.full_max_mw:
+            failures.append(f"workload: {full['total_mw']:.3f} mW at full load, over {args.full_max_mw:.2f} mW")
     print()
     for line in judged:
         print(line)
