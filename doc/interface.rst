@@ -46,7 +46,7 @@ Ports
      - in
      - 1
      -
-     - engine clock, 140 MHz
+     - engine clock, 140 MHz (160 MHz in the fast grade)
    * - ``core_rst_n``
      - in
      - 1

@@ -6,8 +6,9 @@ Moraine-TnL is the vertex engine of an instrument-cluster display controller. It
 takes 64-bit packets from the command processor on ``fabric_clk``, runs the
 OpenGL ES 1.0 Common-Lite vertex pipeline in S15.16 fixed point on ``core_clk``,
 and sends transformed, lit and clipped vertices to the rasterizer as 128-bit
-beats. The block is ``moraine_tnl`` in IHP SG13G2, signed off flat at 140 MHz in
-the slow corner (1.08 V, 125 C). The ports and packets are specified in the
+beats. The block is ``moraine_tnl`` in IHP SG13G2, signed off flat in the slow
+corner (1.08 V, 125 C) at two speed grades on one layout: ``core_clk`` at
+140 MHz (the standard grade) and at 160 MHz (the fast grade). The ports and packets are specified in the
 interface document; this document describes how the engine is built.
 
 .. contents::
@@ -534,6 +535,11 @@ Clocks, resets and modes
      - 7.142 ns
      - 0.215 ns
      - 0.05 ns
+   * - ``core_clk`` (func, fast grade)
+     - ``core_clk``
+     - 6.25 ns
+     - 0.215 ns
+     - 0.05 ns
    * - ``fabric_clk`` (func)
      - ``fabric_clk``
      - 10.0 ns
@@ -544,6 +550,11 @@ Clocks, resets and modes
      - 40.0 ns
      - 1.2 ns
      - 0.05 ns
+
+The fast grade takes the standard grade's setup uncertainty, which is more
+than 3% of its period (0.1875 ns). Every other limit, port budget and mode is
+the same at both grades, and the fast grade gives 160 MHz / 39 = 4.10 M
+vertices/s with one directional light against 3.59 M at 140 MHz.
 
 The functional clocks are asynchronous. The only paths between them are the
 FIFO's gray pointers and reset handshake states through two-flop
