@@ -97,8 +97,30 @@ report_slack before
 report_checks -path_delay min -from [all_inputs] -corner fast -format full_clock_expanded -digits 3
 report_checks -path_delay min -to [all_outputs] -corner fast -format full_clock_expanded -digits 3
 
+# Timing repair after global routing can move a port's loads off its input
+# buffer, which leaves logic on the port. Each such port gets a buffer again.
+proc unbuffered_inputs {} {
+  set ports {}
+  set block [ord::get_db_block]
+  foreach port [all_inputs -no_clocks] {
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_antennanp"} {
+        lappend ports [$net getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+set unbuffered [unbuffered_inputs]
+puts "ECO: [llength $unbuffered] input ports with logic on them: $unbuffered"
+
 set limits_missed [limit_violations]
-if {$limits_missed + [timing_violations] == 0} {
+if {$limits_missed + [timing_violations] + [llength $unbuffered] == 0} {
   puts "ECO: no setup, hold, slew, capacitance or fanout violation, database written unchanged"
   write_db $results/6_1_fill.odb
   exit
@@ -145,6 +167,9 @@ foreach net [$block getNets] {
 # that miss. Otherwise it keeps slack in hand at every end that meets hold
 # narrowly, 240 buffers where five ends missed.
 global_route -start_incremental
+foreach port $unbuffered {
+  insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name port_buffer
+}
 if {$limits_missed > 0} {
   repair_design
 }
