@@ -5,9 +5,46 @@ Moraine-TnL integration notes
 ``moraine_tnl`` is one flat hard block in IHP SG13G2, 2229 x 1486 um, with
 eleven kit SRAMs inside, routed on Metal1 to TopMetal1 and fed from ten
 TopMetal1 supply pins where the chip's TopMetal2 straps drop in. It runs
-``core_clk`` at 140 MHz (7.142 ns) and ``fabric_clk`` at 100 MHz (10 ns) and
-is signed off at the slow corner (1.08 V, 125 C), with hold at the fast
-corner (1.32 V, -40 C). The ports and packets are in the interface document.
+``core_clk`` at 140 MHz (7.142 ns, the standard grade) or at 160 MHz
+(6.25 ns, the fast grade) and ``fabric_clk`` at 100 MHz (10 ns), and is
+signed off at both grades at the slow corner (1.08 V, 125 C), with hold at
+the fast corner (1.32 V, -40 C). The ports and packets are in the interface
+document.
+
+Speed grades
+============
+
+Release 2.0 is one layout, built for 6.25 ns and signed off twice: at
+140 MHz with ``signoff/moraine_tnl.toml`` and at 160 MHz with
+``signoff/moraine_tnl_160mhz.toml``. The outline, blockages, supply pins,
+pin edges and pin regions are those of release 1.3, so the footprint is
+unchanged, but the order along each edge follows the new placement: 146 of
+the 218 signal pins moved against releases 1.3 and 1.3.1. The chip takes the
+positions from the 2.0 DEF or abstract. Both grades use the same netlist,
+GDS, LEF, SPEF and timing models. The grade shows in the constraints and in
+the power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Standard grade, 140 MHz
+     - Fast grade, 160 MHz
+   * - functional constraints
+     - ``moraine_tnl_func.sdc`` (7.142 ns, 0.215 ns setup uncertainty)
+     - ``moraine_tnl_func_160mhz.sdc`` (6.25 ns, 0.215 ns)
+   * - shift constraints
+     - ``moraine_tnl_shift.sdc`` (40 ns)
+     - the same
+   * - power and IR drop of the three runs
+     - ``power/``
+     - ``power_160mhz/``
+
+Every port budget, load, drive and hold figure is the same at both grades,
+and the recovery of ``pkt_ready`` after a reset is given at both clocks in
+the resets document. The figures of release 2.0 at each grade are in the
+README (Release 2.0) and the Runs document (Release 2.0). The sections
+below keep the figures of release 1.3 where the text says so.
 
 The figures here are those of release 1.3, from ``make signoff`` on a clean
 checkout of f5e6630, which built the final layout from the sources, passed
