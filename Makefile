@@ -111,7 +111,8 @@ probe-metal-fix: $(FINAL_DEF)
 
 # the project's own checks of the final layout, and those of the fast grade:
 # power, enables and IR drop from bench runs with the core clock at 6.25 ns,
-# and the recovery windows at that clock
+# the recovery windows at that clock, and the survivors of the fast grade's
+# mutant draw, which the bench at 6.25 ns cannot catch and that check must
 OWN_CHECKS := check-gating check-floorplan-final check-spares check-scan check-reset check-power check-ir check-gds check-clock-slew
 
 own-checks: $(OWN_CHECKS)
@@ -122,6 +123,7 @@ own-checks-fast:
 	  POWER_FULL_MAX_MW=39.89 || status=1; \
 	$(MAKE) --no-print-directory check-recovery-fast || status=1; \
 	$(MAKE) --no-print-directory fault-recovery-fast || status=1; \
+	bash tests/faults/fast_survivors.sh || status=1; \
 	exit $$status
 
 # The whole sign-off of the layout, built once from the sources and signed
