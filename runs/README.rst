@@ -416,6 +416,47 @@ its bar in every run (WNS 0.000 ns).
      - 0 (router)
      - 0 (main deck and extra decks)
      - `release_1_3_1.rst <release_1_3_1.rst>`_
+   * - trial-2.0
+     - the RTL with the w flag, layout scripts of 1.3, at 6.25 ns
+     - GDS
+     - 47,491 after synthesis
+     - 53.9%
+     - -1.275 / -29.1 placed at 6.25 ns; +0.235 routed (flow)
+     - 0.007 (flow)
+     - 15
+     - not run
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - r1-2.0
+     - round 1 (0c9859d)
+     - GDS
+     - not recorded
+     - 53.8%
+     - -0.258 (flow at 0.188 ns), -0.523 (flow at 0.215 ns) placed; +0.082 routed (flow)
+     - 0.001 (flow, port margin)
+     - 1
+     - not run
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - r2-2.0
+     - round 2 (3dac8a5)
+     - GDS, the kit's extra decks
+     - 48,047 after synthesis
+     - 53.96%
+     - -0.297 / -2.8 placed; +0.131 routed (flow)
+     - 0.001 (flow, port margin)
+     - 2
+     - 0 (extra decks)
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - release-2.0
+     - 8808b73, from a clean checkout by ``make signoff``
+     - GDS, views, both sign-offs, own checks of both grades, the kit's
+       extra decks
+     - 46,650 (sign-off)
+     - 53.96%
+     - +0.124 at 160 MHz, +1.016 at 140 MHz (sign-off)
+     - 0.057
+     - 2
+     - 0 (main deck and extra decks)
+     - `release_2_0.rst <release_2_0.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

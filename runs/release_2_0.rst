@@ -375,3 +375,94 @@ Round 2 keeps the outline of release 1.3: its routed utilization of 53.96%
 is within 54%, by 0.04 points. The floorplan check's growth from placed to
 routed cell area becomes r2's 1.038 (1.052 at 140 MHz), so that the check
 of a placement in CI judges it as routed.
+
+Release runs
+============
+
+The first ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+5165dbc built round 2 to the GDS byte for byte as the working tree had
+(DEF ``c7c0b025...``, GDS ``906f67d6...``), but the standard grade's
+sign-off failed one item::
+
+    FAIL  electrical   18 of 19 items passed, 149 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+The port's net had one buffer after placement (``load_slew21348``) and after
+the tree (``rebuffer9208``), but after global routing it drove
+``rebuffer9209`` and the reset synchronizer's ``stage2`` directly: the
+repair after global routing had moved the flop off the buffer. The run was
+stopped, and the ECO stage now inserts a buffer after every input port that
+has logic on it before its own repair (8808b73). On round 2 it found
+``core_rst_n`` and ``scan_in[5]``, and setup (+0.131 ns) and hold stayed as
+they were. The kit's extra DRC decks ran clean on that first GDS
+(2,184 s).
+
+A rehearsal of the fast grade's sign-off on the working build of 8808b73
+passed every check but two that a rehearsal cannot: ``faults``, since the
+hand-off views of the working build were those of round 1, and
+``record``, since no row of the grade had been recorded yet. Its mutant
+draw left three survivors (27 of 30, over the bar of 85%):
+
+- ``rtl/tnl_reset_sync.sv:23``, the core reset synchronizer's
+  ``test_mode`` stuck at 0;
+- ``rtl/tnl_fifo_handshake.sv:63``, ``other_view == WAIT`` stuck at 1 in
+  the core handshake;
+- ``rtl/tnl_sync.sv:14``, bit 0 of the core handshake's view of the
+  fabric state stuck at 0.
+
+At the nominal period the bench's recovery windows catch them, but at
+6.25 ns it checks only the limit of 16 cycles. ``tests/faults/fast_survivors.sh``
+builds each one in a copy of the sources, runs the bench at 6.25 ns and the
+recovery check, which rejects all three::
+
+    test_mode_low: caught, FAIL test=reset_both: core resets in test mode: 9 to 10 fabric cycles, outside 8 to 9
+    wait_any: caught, FAIL test=edges: core resets: 7 to 7 fabric cycles, outside 9 to 11
+    state_bit0: caught, FAIL test=edges: core resets: 7 to 7 fabric cycles, outside 9 to 11
+
+The second run, from a clean checkout of 8808b73 with an empty build folder,
+built the same DEF and GDS as the working build (DEF
+``89aaeecc37e6b71b2784b8150fea3047``, GDS ``6020ad011414393f2b64daa77fd1c389``).
+
+Both sign-offs passed, and every own check of both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz (``moraine_tnl``)
+     - 160 MHz (``moraine_tnl-160mhz``)
+   * - verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - setup, slow corner, 0.215 ns uncertainty
+     - +1.016 ns
+     - +0.124 ns
+   * - worst setup path
+     - ``g_lane1.u_scr_bank1`` ``A_DOUT[31]`` to ``rdata[31]``
+     - the same
+   * - hold, func / shift, fast corner
+     - +0.057 / +0.091 ns
+     - +0.057 / +0.091 ns
+   * - power, sign-off (typical, workload)
+     - 30.695 mW
+     - 34.949 mW
+   * - IR drop, worse rail
+     - 0.321%
+     - 0.367%
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 27 of 30 / 20 of 20
+   * - faults
+     - 25 of 25
+     - 2 of 2
+   * - own power, idle / transform / full load
+     - 3.083 / 9.807 / 32.963 mW
+     - 3.402 / 10.229 / 37.546 mW
+   * - own IR drop at 1.25 times, VDD / VSS
+     - 0.361% / 0.427%
+     - 0.412% / 0.488%
+
+The whole ``make signoff`` took 106 minutes and exited 0. The kit's extra
+DRC decks ran clean on the final GDS in 2,729 seconds, beside the sign-off.
+Seeds 1 to 16 from random initial values passed 192 of 192 runs on the same
+RTL, and the bench at 6.25 ns 12 of 12.

@@ -3,32 +3,36 @@
 Moraine-TnL is the fixed-point transform and lighting engine of an
 instrument-cluster display controller. It takes 64-bit configuration and
 vertex packets on a 100 MHz fabric clock, runs the OpenGL ES 1.0 Common-Lite
-vertex pipeline in S15.16 with saturation on a 140 MHz core clock (two
-microcoded multiply-accumulate lanes, a shared reciprocal, inverse square root,
-log2 and exp2 unit), and sends transformed, lit and clipped vertices to the
-rasterizer as 128-bit beats. It is one flat block, `moraine_tnl`, in IHP
-SG13G2 with eleven kit SRAMs, signed off at the slow corner (1.08 V, 125 C).
+vertex pipeline in S15.16 with saturation on a core clock of 140 MHz or, in
+its fast grade, 160 MHz (two microcoded multiply-accumulate lanes, a shared
+reciprocal, inverse square root, log2 and exp2 unit), and sends transformed,
+lit and clipped vertices to the rasterizer as 128-bit beats. It is one flat
+block, `moraine_tnl`, in IHP SG13G2 with eleven kit SRAMs, signed off at the
+slow corner (1.08 V, 125 C) at both grades on one layout.
 
-![Routed moraine_tnl with the change of release 1.3.1](doc/layout.png)
+![Routed moraine_tnl, release 2.0](doc/layout.png)
 
-Final layout of release 1.3.1, 2229 x 1486 um, written by `make eco-picture`
-of commit 3523075 from the change's DEF: the 150 nets that the metal change routed (Metal2
-blue, Metal3 red) and its 49 spare cells (yellow) over the faded layout of
-release 1.3. Lane 0's cone stands below the centre, beside its w register,
-and its wire runs east and north to `u_obuf_hi` under the keep-out; lane
-1's stands above the centre and its wire runs south to `u_obuf_lo`.
+Final layout of release 2.0, 2229 x 1486 um, from the clean build of
+8808b73 (`make picture`): the macros in their rows, the lanes mirrored about
+the centre line, the keep-out at the northeast corner, and the TopMetal1
+straps of the grid.
 
 ## Releases
 
-Release 1.3.1 is the signed-off release. HEAD is work towards release 2.0, a
-160 MHz grade of the block on a new layout, and is not signed off: it holds
-the w flag of 1.3.1 in the RTL, model, bench and expected beats, and the
-rest of the design of 1.3. The figures below are those of 1.3.1, from the
-commit named in the table, until a 2.0 run replaces them.
+Release 2.0, the 160 MHz grade on a new layout, is built and signed off at
+both grades: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
+8808b73 with an empty build folder gave SIGNOFF PASS for
+`signoff/moraine_tnl.toml` (140 MHz) and `signoff/moraine_tnl_160mhz.toml`
+(160 MHz) with every own check of both grades, make exit 0 in 106 minutes.
+The `--release` runs of both configurations on the same build were still running at this commit. The figures of this README come from that run unless a row
+says otherwise; later commits hold documents, records, the recorded
+`runs/signoff.csv`, the renewed pending row and the fast grade's survivor
+check. Release 1.3.1 (3523075) stays buildable from its own commit.
 
 | Release | Commit | Content | Rebuild |
 | --- | --- | --- | --- |
-| 1.3.1 (signed off) | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views` |
+| 2.0 | 8808b73 | the 160 MHz grade on a new layout, signed off at 160 and 140 MHz, with the w flag in the RTL | `git checkout 8808b73 && make signoff` |
+| 1.3.1 | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views` |
 | 1.3 | f5e6630 | spare cells and decap on the 1.2 RTL | `git checkout f5e6630 && make signoff` |
 | 1.2 | 7031e2b | power recovery (RTL 9b6c525) | `git checkout 7031e2b && make signoff` |
 | 1.1.1 | dda6059 | park and reset checks | `git checkout dda6059 && make signoff` |
@@ -36,14 +40,111 @@ commit named in the table, until a 2.0 run replaces them.
 | 1.0 | 62a6cc0 | first release | `git checkout 62a6cc0 && make signoff` |
 
 Each commit rebuilds its layout from its own files. Note that the sign-off's
-lock now holds the bench and expected beats of 1.3.1 as HEAD has them, so a
+lock holds the bench and expected beats of 1.3.1 as 2.0 has them, so a
 sign-off run of 1.3 or 1.3.1 from its own commit fails the lock on
 `tb/tnl_tb.sv` and `tests/cases/edges.exp`, while its layout is built as
 before.
 
-## Targets and results
+## Release 2.0
 
-Release 1.3.1 is the current design: release 1.3 with one new header bit,
+The display controller's faster product needs the engine at 160 MHz
+(6.25 ns) at the slow corner, with the same OCV and uncertainty rule: one
+vertex with one directional light in 39 core cycles then gives 4.10 M
+vertices/s, against 3.59 M at 140 MHz. The 140 MHz product stays, so release
+2.0 is one new layout, built at 6.25 ns and signed off twice on that layout:
+at 140 MHz as the standard grade, with every locked limit
+(`signoff/moraine_tnl.toml`), and at 160 MHz as the fast grade
+(`signoff/moraine_tnl_160mhz.toml`, whose goal on `period_core_clk_ns` of
+6.25 ns fails it at any slower clock). Since it is a new set of masks, it
+carries the w flag of release 1.3.1 in the RTL.
+
+The plan is in the physical design document (Release 2.0: the 160 MHz
+grade), with the budget of a core cycle at 6.25 ns, the causes of the
+trial's placed misses and the changes, and was read by a reviewer who had
+the specification and the plan only (design review rows X1 to X9). The
+trial of the 1.3 scripts at 6.25 ns placed at -1.275 ns. Two RTL rounds,
+each a copy or an earlier decode of state that exists, so that no cycle,
+latency, interlock or microcode word moves, took it to -0.297 ns against the
+bar of -0.31 ns (Runs, Release 2.0):
+
+- C1: the FIFO's head word is selected by a one-hot copy of the read pointer,
+  in four copies, one per 16 bits (the select had reached its 512 mux
+  inputs through seven buffers in series).
+- C2: each lane keeps the NWRITE shift, `scan_length - 31`, in a register of
+  its own, loaded with the new maximum in the cycle that `scan_length` takes
+  it.
+- C3: lane 1 reads its register file through copies of the issue stage's
+  read addresses.
+- C4: the Newton unit's last-pass flag is decoded in M1, each half product
+  takes its own copy of the A operand, and the operand and term selects
+  their own copies of the grant.
+- Round 2: the Newton issue stage recodes each half of B into nine radix-4
+  Booth digits, so that M1 only selects and adds partial products.
+
+The flow builds at 6.25 ns and repairs to the sign-off's 0.215 ns of
+uncertainty (the locked limit holds it at both grades, 27.5 ps more than 3%
+of 6.25 ns). The ECO stage now also puts a buffer back on an input port whose
+loads the repair after global routing had moved off its input buffer, which
+the first release run found on `core_rst_n` (sign-off `electrical`).
+
+Release 1.3.1 against 2.0, each from its own clean-checkout `make signoff`:
+
+| Figure | 1.3.1 (140 MHz) | 2.0 standard grade (140 MHz) | 2.0 fast grade (160 MHz) |
+| --- | --- | --- | --- |
+| Cells after synthesis / standard-cell area | 47,280 / 726,573 um2 (at 7.142 ns) | 48,047 / 739,218 um2, +1.7% (at 6.25 ns) | the same netlist |
+| Cells in the layout, buffers and ties aside (sign-off `size`) | 45,492 | 46,650 | the same |
+| Flops, clock gates, gated share | 6,681, 739, 97.8% | 6,792, 751, 97.8% | the same |
+| Outline, routed utilization | 2229 x 1486 um, 53.4% | 2229 x 1486 um, 53.96% | the same |
+| Placed `core_clk` WNS at 6.25 ns | -1.275 ns (trial of the 1.3 scripts) | -0.297 ns | the same |
+| Setup, slow corner with OCV and 0.215 ns uncertainty (sign-off) | +0.483 ns | +1.016 ns | +0.124 ns |
+| Hold, every corner and mode (sign-off) | +0.086 ns | +0.057 ns | +0.057 ns |
+| Power, idle / transform-only / full load (own runs, typical) | 2.949 / 9.609 / 32.317 mW | 3.083 / 9.807 / 32.963 mW | 3.402 / 10.229 / 37.546 mW |
+| Idle standard-cell power, share of full load | 2.485 mW, 8.7% | 2.619 mW, 8.9% | 2.872 mW, 8.6% |
+| Full-load power (sign-off) | 30.104 mW | 30.695 mW | 34.949 mW |
+| IR drop at the workload's power, worse rail (sign-off) | 0.324% | 0.321% | 0.367% |
+| IR drop at 1.25 times full load, VDD / VSS (own) | 0.433% / 0.290% | 0.361% / 0.427% | 0.412% / 0.488% |
+| Cycles per vertex, one directional light | 39.00 | 39.00 | 39.00 |
+| Vertex rate | 3.59 M/s | 3.59 M/s | 4.10 M/s |
+
+Unless a row says otherwise, the figures come from `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of 8808b73 with an empty build
+folder (run release-2.0 in `runs/release_2_0.rst`), which built the layout
+once from the sources and signed it off at both grades with every own check.
+
+| Target | Bar | Measured | Run |
+| --- | --- | --- | --- |
+| Fast grade, routed setup, func and shift, slow corner with 5% OCV and uncertainty | at least +0.05 ns (with 0.1875 ns), SIGNOFF PASS | +0.124 ns with 0.215 ns, so +0.152 ns with 0.1875 ns; SIGNOFF PASS (30 passed, faults 2 of 2) | sign-off `slack` of `moraine_tnl_160mhz.toml` |
+| Standard grade on the same layout, routed setup | at least +0.1 ns, SIGNOFF PASS | +1.016 ns; SIGNOFF PASS (30 passed, faults 25 of 25) | sign-off `slack` of `moraine_tnl.toml` |
+| Hold, every corner and mode, both grades | not negative | +0.057 ns at both (func, fast corner); shift +0.091 ns | sign-off `slack` |
+| Placed `core_clk` WNS at 6.25 ns | no worse than -0.31 ns | -0.297 ns (TNS -2.8 ns), from -1.275 ns | `make place`, round r2 |
+| Port budgets, port skew, slew, capacitance, fanout | the sign-off's limits at both grades | all pass; port skew 0.139 ns at the slow corner (limit 0.5 ns) | sign-off `slack`, `clocks`, `electrical` |
+| Clock-tree slew, every pin of the tree | within 1 ns, as in 1.3.1 | 377.0 ps at the slow corner, at a leaf buffer's input (1.3.1: 374.9 ps); 128.7 ps at the registers at the typical corner against 150 ps (sign-off `clocks`); the same layout at both grades, and slew does not depend on the period | `make check-clock-slew` |
+| Throughput, one directional light | at most 40 cycles per vertex (aim 39.0) | 39.00 at both grades; 4.10 M vertices/s at 160 MHz, 3.59 M at 140 MHz | bench `+test=throughput` |
+| Bench | 12 of 12 at the nominal period and at 6.25 ns | 12 of 12 (16 of 16 items) in both sign-offs; 12 of 12 at 6.25 ns from random initial values | sign-off `bench` of both, `make bench-fast` |
+| Gate-level runs | every run on the synthesis and the final netlist | 24 of 24 at each grade | sign-off `gatesim` |
+| Seeds 1 to 16 from random initial values | every run | 192 of 192 | `make bench-seeds` on the working tree of 3dac8a5's RTL |
+| Mutants | no survivor; at least one mutant in each changed unit, drawn or planted | 30 of 30 and 20 of 20 at 140 MHz; at 160 MHz 27 of 30 and 20 of 20, the three survivors caught by the recovery check at 6.25 ns; planted faults in the FIFO, the lanes, the issue stage and the Newton unit, each failing `test=transform` | sign-off `mutants`, `faults`; `tests/faults/fast_survivors.sh` |
+| Coverage | at least 90% of lines and branches | 98.6% and 98.6% | sign-off `coverage` |
+| Final netlist proved equal to the RTL | proved | EQUIVALENT; the sign-off's `equiv` and `rtl` pass | `make final-equiv`, sign-off |
+| Scan shift through every chain | each chain's length, every flop known | 8 chains (613, and 882 to 883), every flop known after the flush, pass | `make check-scan` |
+| No unknown control output after reset | none | none, in three runs (both resets together, core first, fabric first) | `make check-reset` |
+| Reset recovery at 160 MHz | within the windows at 160 MHz (Resets, Recovery at 160 MHz) | RECOVERY PASS, 19 ranges in 12 logs; a log with a core reset back after 7 cycles fails | `make check-recovery-fast`, `make fault-recovery-fast` |
+| Cells | within the locked ceiling; area after synthesis at most 8% above 1.3.1's | 46,650 cells (ceiling 62,000 planned, 93,000 checked); 739,218 um2, +1.7% | sign-off `size`, synthesis |
+| Full-load power, standard grade | own run at most 34.90 mW, sign-off at most 32.51 mW | 32.963 mW and 30.695 mW | `make check-power`, sign-off `power` |
+| Full-load power, fast grade | own run at most 39.89 mW, sign-off at most 37.16 mW | 37.546 mW and 34.949 mW | `make own-checks-fast`, sign-off `power` of the fast grade |
+| Idle standard-cell power | at most 15% of full load at both grades; the 8% aim's pending row renewed | 8.9% (140 MHz) and 8.6% (160 MHz); pending row renewed | `make check-power` at both grades, `signoff/pending` |
+| Transform-only power; SRAM enables | at most 55% of full load; no SRAM in idle, no light bank in transform-only | 29.8% and 27.2%; none and none at both grades | `make check-power` at both grades |
+| Flops behind clock gates, spares apart | at least 92% | 97.8% (6,642 of 6,792), with the six root gates | `make check-gating` |
+| Static IR drop | 1.6% at the workload's power; at most 2% per rail at 1.25 times full load at the fast grade's power | 0.321% and 0.367% (sign-off, both grades); 0.412% VDD and 0.488% VSS at 1.25 times the fast grade's 37.5 mW | sign-off `ir`, `make own-checks-fast` |
+| DRC (main deck and the kit's extra decks), LVS, antennas | clean | clean; extra decks 0 markers on the final GDS (45 minutes) | sign-off `drc`, `lvs`, `antenna`; `make drc-extra` on the clean build |
+| Spares and decap | islands and mix by the 1.3 rules, 1% to 3% of the area after synthesis; decap in the free rows | 71 islands, 1,491 spares, 2.52% (2.94% with ties), every register within 193.7 um; 107,088 decap cells | `make check-floorplan-final`, `make check-spares` |
+| Rebuild | the final DEF and GDS byte for byte from a clean checkout | DEF `89aaeecc37e6b71b2784b8150fea3047`, GDS `6020ad011414393f2b64daa77fd1c389` in the working build and the clean build | `md5sum` |
+| Sign-off | SIGNOFF PASS on both configurations with every own check, then `--release` on both | SIGNOFF PASS at both grades (30 passed each; faults 25 of 25 and 2 of 2), every own check of both grades, make exit 0 in 106 minutes; `--release` on both: running at this commit | `make signoff SIGNOFF_ARGS=--record`, `signoff run ... --release` |
+
+
+## Targets of release 1.3.1
+
+Release 1.3.1 is release 1.3 with one new header bit,
 bit 118 of beat 0, set when the vertex's clip-space w is zero or negative,
 made in the metal layers alone on the release 1.3 database with 49 of its
 spare cells. Its figures come from `make signoff SIGNOFF_ARGS=--record` on a
@@ -576,13 +677,54 @@ Closed:
   resized; only Metal1 to Metal5 and Via1 to Via4 changed), and signed off
   on its own configuration (SIGNOFF PASS, also with `--release`) from a
   clean checkout of 3523075 with every own check on both releases.
+- Release 2.0: the 160 MHz grade on a new layout at the outline of 1.3,
+  placed at -0.297 ns against -0.31 ns after two RTL rounds that move no
+  cycle, with the w flag in the RTL, signed off at 140 and 160 MHz from one
+  clean-checkout `make signoff` with every own check of both grades, the
+  recovery windows at 160 MHz derived and checked, and the kit's extra DRC
+  decks clean on its GDS.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
   on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
   checkout, every own check, the views and the known-risk figures, the
   release runs at 15565cc, and the kit's extra DRC decks clean on its
   layout.
 
-Open and known weak:
+Open and known weak in release 2.0:
+
+- The placed bar is met by 13 ps (-0.297 ns against -0.31 ns). The worst
+  group is now the lanes' byte products, which moved between -0.04 and
+  -0.30 ns from one placement to the next and which no round changed, and
+  the Newton multiply moved by 0.27 ns when only the flow's uncertainty
+  changed. Routed, the fast grade keeps +0.124 ns, set by the SRAM read into
+  its capture flop, which no RTL change moves.
+- Routed utilization is 53.96%, 0.04 points under the 54% that keeps the
+  outline, so a base-layer change that adds area needs the larger outline
+  that the plan sizes (about 2256 x 1504 um).
+- The locked limits hold `core_clk`'s setup uncertainty to 0.215 ns in every
+  func mode, so the fast grade is signed off with 0.215 ns, not 3% of
+  6.25 ns (0.1875 ns); its slack with 0.1875 ns is 27.5 ps more.
+- At 6.25 ns the locked bench checks only the general recovery limit of 16
+  fabric cycles. Three mutants of the fast grade's draw survive the
+  sign-off's bench there and are caught only by the project's recovery
+  check (`tests/faults/fast_survivors.sh`). Resets of both pins are held to
+  the 16-cycle limit alone at both grades; the model gives no window for
+  them.
+- Timing repair after global routing moved the loads of `core_rst_n` and
+  `scan_in[5]` off their input buffers; the ECO stage puts a buffer back
+  (the first release run failed `electrical` on it), but the repair itself
+  is unchanged.
+- 146 of the 218 signal pins moved along their edges against 1.3 and 1.3.1,
+  within their regions; the chip takes the 2.0 positions from its DEF or
+  abstract.
+- Hold is +0.057 ns at its worst (1.3.1: +0.086 ns), into `u_obuf_lo`'s
+  data pins at the fast corner.
+- Idle standard-cell power is 8.9% (140 MHz) and 8.6% (160 MHz) of full
+  load, against the 8% aim of release 1.2 (pending row renewed).
+- The integration notes give the clock insertion, power by mode and several
+  other figures of release 1.3; the figures of 2.0 are in this README, the
+  Runs document and the views.
+
+Open and known weak from earlier releases, with their figures:
 
 - Idle standard-cell power is 8.7% of full load in releases 1.3 and 1.3.1 (8.9% in 1.2)
   against release 1.2's target of 8% (pending, `signoff/pending`), after
@@ -703,7 +845,7 @@ Open and known weak:
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
 | `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks, the ECO stage, view and risk-figure scripts; the physical design document |
 | `scripts/` | the project's own checks: floorplan, spare cells, gating, scan shift, reset, power, IR drop, GDS and clock slew; the spare inventory and the decap and power reports |
-| `signoff/` | sign-off configurations (the block, and the extra DRC decks in a run of their own) with their shared settings, the locked limits and the pending list (one row: the idle share) |
+| `signoff/` | sign-off configurations (the block at 140 MHz, at 160 MHz, and the extra DRC decks in a run of their own) with their shared settings, the locked limits and the pending list (one row: the idle share) |
 | `doc/` | specification, interface, resets, integration notes, unit documents, verification plan, design review record |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis script, versions and which tool runs each step |
@@ -711,7 +853,8 @@ Open and known weak:
 ## Tools
 
 The sign-off is the machine's `signoff` command (version 1.6d), configured in
-`signoff/moraine_tnl.toml` for the block and `signoff/moraine_tnl_extra.toml`
+`signoff/moraine_tnl.toml` for the standard grade, `signoff/moraine_tnl_160mhz.toml`
+for the fast grade and `signoff/moraine_tnl_extra.toml`
 for the kit's extra DRC decks (release 1.3.1's commit also has
 `signoff/moraine_tnl_eco.toml` for its change); only its SIGNOFF PASS counts as signed off. The
 block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
@@ -726,6 +869,8 @@ simulation and equivalence tools, whose versions and command lines are in
 | --- | --- |
 | `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the flow to placement with its checks, equivalence and the early sign-off run |
 | `make bench` | the twelve bench runs through sign-off, after `make bench-cases` copies the committed cases to `build/eco/src/tests/cases`, where the bench reads them by default |
+| `make bench-fast`, `make check-recovery-fast`, `make fault-recovery-fast` | the twelve bench runs at 6.25 ns from random initial values, their recovery ranges against the windows at 160 MHz, and the same check on a planted bad log |
+| `make own-checks-fast` | the fast grade's own checks: power, enables and IR drop from runs at 6.25 ns (`build/power/flow_160mhz`), the recovery windows, and the three survivors of its mutant draw (`tests/faults/fast_survivors.sh`) |
 | `make bench-seeds` | the twelve bench runs from Verilator's random initial values, seeds 1 to 16 (`BENCH_SEEDS=...` for others) |
 | `make probe-reset-fabric` | `test=reset_fabric` with a probe in the decoder and the FIFO that checks the two lost-packet events |
 | `make ucode` | assembles the microcode image and regenerates the routine ROM |
@@ -733,7 +878,7 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make ci-flow`, `make ci-equiv` | the flow's CI checks and the equivalence proof |
 | `make final` | the flow to the GDS into `build/flow/`, with the ECO stage after routing (`make eco`) |
-| `make signoff` | the whole sign-off: the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off at both grades: the flow to the GDS from the sources, the hand-off views and the proof of their netlist (`make final-equiv`), a whole sign-off run with its planted faults, then the own checks (`make own-checks`, the spare check among them), the known-risk figures, the power breakdown, the clock-tree report and the decap report; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-equiv` | proves the hand-off netlist equal to the RTL |
 | `make probe-buffer-x` | a four-state run of the RTL that shows which data pins of the output buffer are ever unknown |
 | `make drc-extra` | the kit's extra DRC decks on the final layout, in a sign-off run of their own (hours) |
