@@ -890,6 +890,6 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
 | `make decap-report` | the decap's count, area, capacitance and leakage, and the decap beside the clock trunk and root gates |
 | `python3 scripts/layout_cells.py DEF...` | the cells of final DEFs by kind, as in the release tables |
-| `make picture` | a picture of the final layout (`doc/layout.png` holds release 1.3.1's, from `make eco-picture` of its commit) |
+| `make picture` | a picture of the final layout (`doc/layout.png`, release 2.0's) |
 
 `build/` is where every result goes; it can be a link to a cache folder.
