@@ -466,3 +466,9 @@ The whole ``make signoff`` took 106 minutes and exited 0. The kit's extra
 DRC decks ran clean on the final GDS in 2,729 seconds, beside the sign-off.
 Seeds 1 to 16 from random initial values passed 192 of 192 runs on the same
 RTL, and the bench at 6.25 ns 12 of 12.
+
+``signoff run signoff/moraine_tnl.toml --release`` and ``signoff run
+signoff/moraine_tnl_160mhz.toml --release`` on the same build, side by side,
+then gave SIGNOFF PASS for both (31 passed each, record 20 of 20 against
+the rows that the first run wrote, 36 and 35 minutes). CI passed 19 of 19
+steps on fresh clones of 5165dbc and d4a4615 (11 and 13 minutes).

@@ -24,14 +24,19 @@ both grades: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
 8808b73 with an empty build folder gave SIGNOFF PASS for
 `signoff/moraine_tnl.toml` (140 MHz) and `signoff/moraine_tnl_160mhz.toml`
 (160 MHz) with every own check of both grades, make exit 0 in 106 minutes.
-The `--release` runs of both configurations on the same build were still running at this commit. The figures of this README come from that run unless a row
-says otherwise; later commits hold documents, records, the recorded
+`signoff run ... --release` on the same build then gave SIGNOFF PASS for
+both (31 passed each, record 20 of 20 against the recorded
+`runs/signoff.csv`, 36 and 35 minutes), so release 2.0 is the signed-off
+release. The figures of this README come from that run unless a row says
+otherwise; later commits hold documents, records, the recorded
 `runs/signoff.csv`, the renewed pending row and the fast grade's survivor
-check. Release 1.3.1 (3523075) stays buildable from its own commit.
+check. CI passed 19 of 19 steps on a fresh clone of d4a4615 with an empty
+home folder (13 minutes). Release 1.3.1 (3523075) stays buildable from its
+own commit.
 
 | Release | Commit | Content | Rebuild |
 | --- | --- | --- | --- |
-| 2.0 | 8808b73 | the 160 MHz grade on a new layout, signed off at 160 and 140 MHz, with the w flag in the RTL | `git checkout 8808b73 && make signoff` |
+| 2.0 (signed off) | 8808b73 | the 160 MHz grade on a new layout, signed off at 160 and 140 MHz, with the w flag in the RTL | `git checkout 8808b73 && make signoff` |
 | 1.3.1 | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views` |
 | 1.3 | f5e6630 | spare cells and decap on the 1.2 RTL | `git checkout f5e6630 && make signoff` |
 | 1.2 | 7031e2b | power recovery (RTL 9b6c525) | `git checkout 7031e2b && make signoff` |
@@ -139,7 +144,7 @@ once from the sources and signed it off at both grades with every own check.
 | DRC (main deck and the kit's extra decks), LVS, antennas | clean | clean; extra decks 0 markers on the final GDS (45 minutes) | sign-off `drc`, `lvs`, `antenna`; `make drc-extra` on the clean build |
 | Spares and decap | islands and mix by the 1.3 rules, 1% to 3% of the area after synthesis; decap in the free rows | 71 islands, 1,491 spares, 2.52% (2.94% with ties), every register within 193.7 um; 107,088 decap cells | `make check-floorplan-final`, `make check-spares` |
 | Rebuild | the final DEF and GDS byte for byte from a clean checkout | DEF `89aaeecc37e6b71b2784b8150fea3047`, GDS `6020ad011414393f2b64daa77fd1c389` in the working build and the clean build | `md5sum` |
-| Sign-off | SIGNOFF PASS on both configurations with every own check, then `--release` on both | SIGNOFF PASS at both grades (30 passed each; faults 25 of 25 and 2 of 2), every own check of both grades, make exit 0 in 106 minutes; `--release` on both: running at this commit | `make signoff SIGNOFF_ARGS=--record`, `signoff run ... --release` |
+| Sign-off | SIGNOFF PASS on both configurations with every own check, then `--release` on both | SIGNOFF PASS at both grades (30 passed each; faults 25 of 25 and 2 of 2), every own check of both grades, make exit 0 in 106 minutes; `--release` on both: SIGNOFF PASS, 31 passed each, record 20 of 20 | `make signoff SIGNOFF_ARGS=--record`, `signoff run ... --release` |
 
 
 ## Targets of release 1.3.1
@@ -680,7 +685,8 @@ Closed:
 - Release 2.0: the 160 MHz grade on a new layout at the outline of 1.3,
   placed at -0.297 ns against -0.31 ns after two RTL rounds that move no
   cycle, with the w flag in the RTL, signed off at 140 and 160 MHz from one
-  clean-checkout `make signoff` with every own check of both grades, the
+  clean-checkout `make signoff` with every own check of both grades and then
+  with `--release` on both, the
   recovery windows at 160 MHz derived and checked, and the kit's extra DRC
   decks clean on its GDS.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
