@@ -164,21 +164,31 @@ the pins comes on top.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop
+   * - Static IR drop, release 2.0
      - Limit
      - VDD
      - VSS
      - Run
-   * - workload power, 30.1 mW
+   * - workload power, 140 MHz, 30.7 mW
      - 1.6%
-     - 0.32%
-     - 0.22%
-     - 1.3 run, sign-off ``ir``
-   * - 1.25 times the workload's simulated power, 40.4 mW
+     - 0.271%
+     - 0.321%
+     - sign-off ``ir``, standard grade
+   * - workload power, 160 MHz, 34.9 mW
+     - 1.6%
+     - 0.310%
+     - 0.367%
+     - sign-off ``ir``, fast grade
+   * - 1.25 times the workload's simulated power at 140 MHz, 41.2 mW
      - 2%
-     - 0.433%
-     - 0.290%
-     - 1.3 run, ``make check-ir``
+     - 0.361%
+     - 0.427%
+     - ``make check-ir``
+   * - 1.25 times the workload's simulated power at 160 MHz, 46.9 mW
+     - 2%
+     - 0.412%
+     - 0.488%
+     - ``make own-checks-fast``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
 extraction and activity from netlist simulation without cell delays, so
@@ -187,31 +197,36 @@ glitch power is left out. Shift mode was not measured.
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Total (mW)
-     - Standard cells (mW)
-     - SRAMs (mW)
+   * - Mode, release 2.0
+     - 140 MHz total (mW)
+     - 140 MHz standard cells / SRAMs (mW)
+     - 160 MHz total (mW)
+     - 160 MHz standard cells / SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 30.1
-     - 26.4
-     - 3.7
-     - 1.3 run, sign-off ``power``
+     - 30.7
+     - 27.0 / 3.7
+     - 34.9
+     - 30.8 / 4.2
+     - sign-off ``power``
    * - workload, lit vertices
-     - 32.3
-     - 28.6
-     - 3.7
-     - 1.3 run, ``make check-power``
+     - 33.0
+     - 29.3 / 3.7
+     - 37.5
+     - 33.3 / 4.2
+     - ``make check-power``
    * - transform only, lighting off
-     - 9.6
-     - 7.1
-     - 2.6
-     - 1.3 run, ``make check-power``
+     - 9.8
+     - 7.3 / 2.6
+     - 10.2
+     - 7.6 / 2.7
+     - ``make check-power``
    * - idle, clocks running, no packets
-     - 2.9
-     - 2.5
-     - 0.5
-     - 1.3 run, ``make check-power``
+     - 3.1
+     - 2.6 / 0.5
+     - 3.4
+     - 2.9 / 0.5
+     - ``make check-power``
 
 Idle power is mostly the clock tree up to the root gates and to the free
 flops and SRAM pins, the fabric tree, the free flops and the SRAM clock
@@ -224,10 +239,11 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the 1.3 run's sign-off extraction of each corner
-(``make risk-figures``). Port registers are the first and last registers on
-the paths of ports with a budget (packet, vertex and scan ports). Skew is
-the spread of the arrivals over the set.
+variation derates, on the 2.0 release run's sign-off extraction of each
+corner (``make risk-figures``). It does not depend on the grade. Port
+registers are the first and last registers on the paths of ports with a
+budget (packet, vertex and scan ports). Skew is the spread of the arrivals
+over the set.
 
 .. list-table::
    :header-rows: 1
@@ -240,43 +256,41 @@ the spread of the arrivals over the set.
      - Insertion, all sinks (ns)
      - Skew, all sinks (ns)
    * - ``core_clk``
-     - 7.142
+     - 7.142 or 6.25
      - slow
-     - 2.24 to 2.38 (mean 2.33)
-     - 0.148
-     - 2.07 to 2.47 (mean 2.31)
-     - 0.401
+     - 2.67 to 2.87 (mean 2.77)
+     - 0.200
+     - 2.55 to 3.01 (mean 2.81)
+     - 0.460
    * - ``core_clk``
-     - 7.142
+     - 7.142 or 6.25
      - fast
-     - 0.86 to 0.97 (mean 0.93)
-     - 0.106
-     - 0.78 to 0.97 (mean 0.93)
-     - 0.190
+     - 1.05 to 1.14 (mean 1.11)
+     - 0.095
+     - 1.00 to 1.17 (mean 1.12)
+     - 0.177
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 0.89 to 0.96 (mean 0.91)
-     - 0.073
-     - 0.89 to 0.98 (mean 0.95)
-     - 0.091
+     - 1.00 to 1.03 (mean 1.01)
+     - 0.033
+     - 1.00 to 1.06 (mean 1.03)
+     - 0.061
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.34 to 0.40 (mean 0.35)
-     - 0.063
-     - 0.34 to 0.42 (mean 0.40)
-     - 0.078
+     - 0.41 to 0.44 (mean 0.41)
+     - 0.031
+     - 0.41 to 0.45 (mean 0.43)
+     - 0.040
 
-There are 144 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
-6,079 and 613 sinks in all. The sign-off's port-skew check, which counts from
+There are 143 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
+6,190 and 613 sinks in all. The sign-off's port-skew check, which counts from
 the mean over all sinks, finds every port register on ``core_clk`` within
-0.079 ns of 2.314 ns at the slow corner and within 0.071 ns of 0.934 ns at
-the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 0.16 ns
-longer at the slow corner than in release 1.2 (2.15 ns) and that of
-``fabric_clk`` 0.12 ns shorter (1.07 ns), because the trees were built
-again around the spare islands; the views carry the new figures, and the
-budgets, which count from the mean arrival, did not change.
+0.139 ns of 2.808 ns at the slow corner and within 0.071 ns of 1.120 ns at
+the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 0.5 ns
+longer at the slow corner than in release 1.3 (2.31 ns); the views carry
+the new figures, and the budgets count from the mean arrival.
 
 Port budgets
 ============

@@ -726,9 +726,10 @@ Open and known weak in release 2.0:
   data pins at the fast corner.
 - Idle standard-cell power is 8.9% (140 MHz) and 8.6% (160 MHz) of full
   load, against the 8% aim of release 1.2 (pending row renewed).
-- The integration notes give the clock insertion, power by mode and several
-  other figures of release 1.3; the figures of 2.0 are in this README, the
-  Runs document and the views.
+- The integration notes give the power, IR drop and clock insertion of 2.0
+  at both grades, but their checks table and the spare-cell and decap
+  sections keep the figures of the 1.3 run; those of 2.0 are in this README,
+  the Runs document and the views.
 
 Open and known weak from earlier releases, with their figures:
 
