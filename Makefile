@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases bench-cases bench-fast check-recovery-fast fault-recovery-fast test-model test-units bench bench-seeds probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases bench-cases bench-fast check-recovery-fast fault-recovery-fast test-model test-units bench bench-seeds bench-lanes1 probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -60,6 +60,10 @@ BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 bench-seeds: bench-cases
 	bash tests/seeds/run.sh $(BENCH_SEEDS)
+
+# test=lanes1_staging on the RTL built with one lane
+bench-lanes1:
+	bash tests/lanes1/run.sh
 
 # every bench run at the fast grade's core period, and the recovery windows
 # of pkt_ready at that clock, which the bench checks only against its

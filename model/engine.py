@@ -115,6 +115,11 @@ class Engine:
         # every bank word is undefined (None) until the host writes it, so a
         # program that reads a word the host never sent stops the model
         self.lanes = [Lane([None] * 256, [None] * 256, [None] * 256) for _ in range(lanes)]
+        # Staged words live in the scratch banks of lanes 0 and 1. A one-lane
+        # engine keeps both banks as well, so its second is a list of its own.
+        self.stage_banks = [lane.scr for lane in self.lanes[:2]]
+        while len(self.stage_banks) < 2:
+            self.stage_banks.append([None] * 256)
         self.ucode = [0] * STORE_WORDS
         self.ivb = [[0] * 256 for _ in range(2)]
         self.staging = [[0] * 16 for _ in range(2)]
@@ -154,10 +159,12 @@ class Engine:
         return getattr(self.lanes[lane], bank)[address & 0xFF]
 
     def stage(self, number, value):
-        self.write_bank("scr", STAGE_BASE + number // 2, value, lanes=[number % 2])
+        if value is not None:
+            value &= MASK32
+        self.stage_banks[number % 2][STAGE_BASE + number // 2] = value
 
     def staged(self, number):
-        return self.read_bank("scr", STAGE_BASE + number // 2, lane=number % 2)
+        return self.stage_banks[number % 2][STAGE_BASE + number // 2]
 
     # programs
     def context(self, pair_words=None, half=0):
@@ -197,13 +204,17 @@ class Engine:
         program = self.entry("lit" if self.lighting else "unlit")
         space = self.program_space()
         two_sided = self.lighting and self.two_sided
+        # one lane runs the program for each half in turn
         for pair in range((self.count + 1) // 2):
             words = buffer[16 * pair:16 * pair + 16]
-            for half, lane in enumerate(self.lanes):
+            for half in range(2):
+                if len(self.lanes) == 1 and 2 * pair + half >= self.count:
+                    break
+                lane = self.lanes[half % len(self.lanes)]
                 writes = lane.run(space, program, self.context(words, half))
                 for slot, value in writes.items():
                     self.staging[half][slot] = value & MASK32
-            for half in range(len(self.lanes)):
+            for half in range(2):
                 index = 2 * pair + half
                 if index < self.count:
                     serial = self.buffer_serials[index]

@@ -722,10 +722,36 @@ module moraine_tnl #(
       .rdata   (scr_rdata[1])
     );
   end else begin : g_one_lane
+    // The decoder stages light records across both scratch banks whatever
+    // the lane count, so bank 1 stays, with the decoder as its only user.
+    logic        scr1_en;
+    logic        scr1_we;
+    logic [7:0]  scr1_addr;
+    logic [31:0] scr1_wdata;
+
+    assign scr1_en    = cfg_own & dec_scr_en[1];
+    assign scr1_we    = dec_scr_we;
+    assign scr1_addr  = dec_scr_addr;
+    assign scr1_wdata = dec_scr_wdata;
+
+    tnl_sram #(
+      .ADDR_WIDTH (8),
+      .DATA_WIDTH (32)
+    ) u_scr_bank1 (
+      .clk     (core_clk),
+      .rst_n   (core_rst_sync_n),
+      .scan_en (scan_en),
+      .en      (scr1_en),
+      .we      (scr1_we),
+      .addr    (scr1_addr),
+      .wdata   (scr1_wdata),
+      .wmask   ({32{1'b1}}),
+      .rdata   (scr_rdata[1])
+    );
+
     assign clk_lane1          = 1'b0;
     assign mtx_rdata[1]       = '0;
     assign lgt_rdata[1]       = '0;
-    assign scr_rdata[1]       = '0;
     assign lane_bank_we[1]    = 1'b0;
     assign lane_bank_sel[1]   = '0;
     assign lane_bank_addr[1]  = '0;

@@ -38,7 +38,7 @@ ROM_WORDS = PROGRAM_WORDS - ROM_BASE
 UCODE = os.path.join(ROOT, "ucode")
 STORE_SOURCES = [os.path.join(UCODE, name + ".uc") for name in PROGRAMS]
 ROM_SOURCES = [os.path.join(UCODE, "rom", name + ".uc")
-               for name in ("vertex", "light", "derived", "prepare")]
+               for name in ("vertex", "light", "derived", "prepare", "tail")]
 
 
 class AsmError(Exception):

@@ -298,13 +298,14 @@ class Run:
     # program words above the store, fixed in the logic
     rom = []
 
-    def __init__(self, name, budget, seed, store_seed=0):
+    def __init__(self, name, budget, seed, store_seed=0, lanes=2):
         self.name = name
         self.budget = budget
         self.random = random.Random(seed)
         self.commands = [(OP_SETUP, 0, budget | (store_seed << 32))]
         self.expected = []
-        self.engine = eng.Engine(self.rom)
+        self.lanes = lanes
+        self.engine = eng.Engine(self.rom, lanes)
         self.scene = Scene()
         self.lossy = set()
         self.vertex_total = 0
@@ -393,7 +394,7 @@ class Run:
         """Starts over after a core reset: the host reloads everything."""
         self.commands.append((OP_SEGMENT, 0, 0))
         self.expected.append((TAG_SEGMENT, 0))
-        self.engine = eng.Engine(self.rom)
+        self.engine = eng.Engine(self.rom, self.lanes)
         self.lossy = set()
 
     def write(self):
@@ -903,6 +904,8 @@ def run_exponents(image, settings):
             for offset in directions:
                 run.vertex((offset[0], 0.0, 0.0, 1.0), (0.0, 0.0, 1.0))
     run.flush()
+
+    short_normal_highlights(run, settings)
     run.drain()
     return run
 
@@ -2095,6 +2098,253 @@ def precision_scale(run, rng):
     require(run, "colour under a modelview scale of 0.01", worst, 1.0 / 256.0)
 
 
+# short normals at shininess 128
+SHORT_NORMAL_POSITION = (0x4C6B / 65536.0, 0x47FD / 65536.0, 0.0, 1.0)
+SHORT_NORMAL_NORMAL = (0x165 / 65536.0, 0x30A / 65536.0, 0xC5B / 65536.0)
+SHORT_NORMAL_ANGLES = (0.0, 1.0, 3.0)
+SHORT_NORMAL_SCALES = (0.001, 0.01, 1.0, 100.0)
+
+
+def cross(u, v):
+    return (u[1] * v[2] - u[2] * v[1], u[2] * v[0] - u[0] * v[2], u[0] * v[1] - u[1] * v[0])
+
+
+def half_vector(run, light, position):
+    """Half vector of a light at a vertex, in double from the packet values."""
+    eye = gl_reference.mat_vec(run.scene.modelview, quantized(position))
+    eye = [v / eye[3] for v in eye[:3]]
+    px, py, pz, pw = quantized(light["position"])
+    towards = unit((px, py, pz)) if pw == 0 else unit((px / pw - eye[0], py / pw - eye[1], pz / pw - eye[2]))
+    return unit((towards[0], towards[1], towards[2] + 1.0))
+
+
+def normal_along(run, direction, length):
+    """The normal to send for an eye normal along `direction`, which is M^T
+    times it, since the eye normal is M^-T n."""
+    modelview = run.scene.modelview
+    normal = [sum(modelview[4 * c + r] * direction[r] for r in range(3)) for c in range(3)]
+    return tuple(length * v for v in unit(normal))
+
+
+def tilted(rng, vector, degrees):
+    axis = unit(cross(vector, unit((rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(-1, 1)))))
+    side = cross(axis, vector)
+    angle = math.radians(degrees)
+    return tuple(v * math.cos(angle) + s * math.sin(angle) for v, s in zip(vector, side))
+
+
+def highlight_batch(run, lights, scale_factor, length, backs=False, angles=SHORT_NORMAL_ANGLES):
+    """A vertex for each angle and light, its eye normal that far from the
+    half vector (from its opposite with `backs`), then a FLUSH."""
+    vertices = []
+    for degrees in angles:
+        for light in lights:
+            position = tuple(run.random.uniform(-0.8, 0.8) / scale_factor for _ in range(3)) + (1.0,)
+            direction = tilted(run.random, half_vector(run, light, position), degrees)
+            if backs:
+                direction = tuple(-v for v in direction)
+            colour = (run.random.uniform(0, 1), run.random.uniform(0, 1), run.random.uniform(0, 1), 1.0)
+            vertices.append((position, normal_along(run, direction, length), colour))
+    send_vertices(run, vertices)
+    run.flush()
+    return vertices
+
+
+def accuracy_errors(run, vertices):
+    """Errors of the model's last vertices against the reference, by quantity."""
+    found = []
+    for got, (position, normal, colour) in zip(last_vertices(run, len(vertices)), vertices):
+        want = reference(run, position, normal, colour)
+        errors = {"front colour": max(abs(g - w) for g, w in zip(got["front"], want["front"]))}
+        if want["back"] is not None:
+            errors["back colour"] = max(abs(g - w) for g, w in zip(got["back"], want["back"]))
+        if want["clip"][3] > 1e-3:
+            errors["window coordinates"] = max(abs(g - w) for g, w in zip(got["window"], want["window"]))
+        found.append((errors, got, want))
+    return found
+
+
+ACCURACY_LIMITS = {"window coordinates": 1.0 / 64.0, "front colour": 2.0 ** -9, "back colour": 2.0 ** -9}
+
+
+def short_normal_highlights(run, settings):
+    """Specular highlights of short normals at shininess 128 under rotated and
+    scaled modelviews. The model's beats must lie within the limits of the
+    Microcode document's Accuracy section, or no case is written."""
+    length = settings["short_normal_length"]
+    shininess = settings["short_normal_shininess"]
+    results = []
+
+    # one directional light at identity matrices
+    run.set_matrix(IDENTITY, projection=True)
+    run.set_matrix(IDENTITY)
+    run.set_viewport(100.0, 100.0, 100.0, 100.0, 0.5, 0.5)
+    run.set_enable(True, 0x01, False)
+    run.set_light(0, make_light((0.3, 0.4, 0.866, 0.0), diffuse=(0.0, 0.0, 0.0), specular=(1.0, 1.0, 1.0),
+                                ambient=(0.0, 0.0, 0.0), spot_direction=(0.0, 0.0, 0.0)))
+    run.set_material(make_material(emission=(0.0, 0.0, 0.0, 0.0), ambient=(0.0, 0.0, 0.0, 0.0),
+                                   diffuse=(0.0, 0.0, 0.0, 1.0), specular=(1.0, 1.0, 1.0, 1.0), shininess=shininess))
+    run.set_scene_ambient((0.0, 0.0, 0.0, 0.0))
+    example = [(SHORT_NORMAL_POSITION, tuple(length * v for v in unit(SHORT_NORMAL_NORMAL)), (0.0, 0.0, 0.0, 0.0))]
+    send_vertices(run, example)
+    run.flush()
+    results += accuracy_errors(run, example)
+
+    # a directional and a positional light, dim diffuse so that no colour clamps
+    run.set_viewport(*SCREEN)
+    run.set_matrix(CAMERA, projection=True)
+    lights = [make_light(unit((0.2, -0.3, 1.0)) + (0.0,), diffuse=(0.05, 0.05, 0.05), specular=(0.45, 0.4, 0.35),
+                         ambient=(0.0, 0.0, 0.0), spot_direction=(0.0, 0.0, 0.0)),
+              make_light((1.0, 2.0, -1.0, 1.0), diffuse=(0.05, 0.05, 0.05), specular=(0.4, 0.45, 0.5),
+                         ambient=(0.0, 0.0, 0.0), attenuation=(1.0, 0.0, 0.0))]
+    for index, light in enumerate(lights):
+        run.set_light(index, light)
+    run.set_material(make_material(emission=(0.0, 0.0, 0.0, 1.0), ambient=(0.0, 0.0, 0.0, 1.0),
+                                   diffuse=(1.0, 1.0, 1.0, 0.8), specular=(1.0, 1.0, 1.0, 1.0), shininess=shininess))
+    run.set_enable(True, 0x03, False)
+    for number, factor in enumerate(SHORT_NORMAL_SCALES):
+        rows = multiply(translate(0.0, 0.0, -5.0), multiply(rotate(0.4 + 0.7 * number, "y"), rotate(0.9, "x")))
+        run.set_matrix(multiply(rows, scale(factor, factor, factor)), normalize=factor < 1.0)
+        results += accuracy_errors(run, highlight_batch(run, lights, factor, length))
+
+    # the back colour, then long normals
+    run.set_enable(True, 0x03, True)
+    results += accuracy_errors(run, highlight_batch(run, lights, SHORT_NORMAL_SCALES[-1], length, backs=True))
+    results += accuracy_errors(run, highlight_batch(run, lights, SHORT_NORMAL_SCALES[-1], 3.0, angles=(0.0,)))
+
+    misses = [(number, errors) for number, (errors, got, want) in enumerate(results)
+              if any(error > ACCURACY_LIMITS[what] for what, error in errors.items())]
+    for what, limit in ACCURACY_LIMITS.items():
+        errors = [errors[what] for errors, got, want in results if what in errors]
+        print("%-12s %-40s error %.3g (limit %.3g)" % (run.name, what, max(errors), limit))
+    if misses:
+        number = max(misses, key=lambda miss: max(e / ACCURACY_LIMITS[w] for w, e in miss[1].items()))[0]
+        errors, got, want = results[number]
+        raise SystemExit("run %s: %d of %d vertices outside the Accuracy limits, so no case is written. "
+                         "Vertex %d: front %s, reference %s%s" % (
+                             run.name, len(misses), len(results), number,
+                             fmt_colour(got["front"]), fmt_colour(want["front"]),
+                             ", back %s, reference %s" % (fmt_colour(got["back"]), fmt_colour(want["back"]))
+                             if want["back"] is not None else ""))
+
+
+def fmt_colour(colour):
+    return "(%s)" % ", ".join("%.4f" % v for v in colour)
+
+
+# one lane: the staging store
+class LostStaging(eng.Engine):
+    """The engine with the given staged words read back as 0."""
+
+    def __init__(self, rom, lanes, lost):
+        super().__init__(rom, lanes)
+        self.lost = set(lost)
+
+    def staged(self, number):
+        return 0 if number in self.lost else super().staged(number)
+
+
+STAGED_WORDS = 21 * 8 + 17 + 4
+
+
+def staged_lights():
+    """Eight lights with a value in every word of each record, save the w of
+    the three directional ones. Each spot takes in part of the sphere only."""
+    lights = []
+    for index in range(8):
+        tint = (0.12 + 0.02 * index, 0.2 - 0.01 * index, 0.1 + 0.015 * index)
+        shine = (0.15 + 0.01 * index, 0.1 + 0.02 * index, 0.2 - 0.01 * index)
+        glow = (0.02 + 0.002 * index, 0.03, 0.04 - 0.003 * index)
+        theta = 2.0 * math.pi * (index + 0.3) / 8.0
+        if index % 3 == 1:
+            direction = unit((math.cos(theta), 0.4 + 0.05 * index, 0.8))
+            lights.append(make_light(direction + (0.0,), diffuse=tint, specular=shine, ambient=glow,
+                                     spot_direction=(0.3, -0.2, -0.93), spot_exponent=3.5,
+                                     spot_cutoff_cos=0.6, attenuation=(0.9, 0.2, 0.05)))
+            continue
+        w = 2.0 if index % 2 else 1.0
+        place = (4.5 * math.cos(theta), 1.2 + 0.35 * index, -7.0 + 4.5 * math.sin(theta))
+        aim = unit((0.3 - place[0], -0.2 - place[1], -7.1 - place[2]))
+        lights.append(make_light(tuple(w * p for p in place) + (w,), diffuse=tint, specular=shine,
+                                 ambient=glow, spot_direction=aim, spot_exponent=1.5 + 0.5 * index,
+                                 spot_cutoff_cos=0.94 + 0.003 * index,
+                                 attenuation=(0.8 + 0.05 * index, 0.03 + 0.01 * index, 0.004 + 0.001 * index)))
+    return lights
+
+
+def staging_stream(run, image, settings):
+    # emission and diffuse alpha staged, then enabled
+    run.load_microcode(image)
+    run.set_matrix(IDENTITY, projection=True)
+    run.set_matrix(IDENTITY)
+    run.set_viewport(100.0, 100.0, 100.0, 100.0, 0.5, 0.5)
+    run.set_light(0, make_light((0.0, 0.0, 1.0, 0.0), diffuse=(0.0, 0.0, 0.0), specular=(0.0, 0.0, 0.0),
+                                ambient=(0.0, 0.0, 0.0), spot_direction=(0.0, 0.0, 0.0)))
+    run.set_material(make_material(emission=(0.1, 0.2, 0.3, 0.4), ambient=(0.0, 0.0, 0.0, 0.0),
+                                   diffuse=(0.0, 0.0, 0.0, 1.0), specular=(0.0, 0.0, 0.0, 0.0), shininess=0.0))
+    run.set_scene_ambient((0.0, 0.0, 0.0, 0.0))
+    run.set_enable(True, 0x01, False)
+    run.vertex((0.0, 0.0, 0.0, 1.0), (0.0, 0.0, 1.0), (0.0, 0.0, 0.0, 0.0))
+    run.flush()
+
+    # every record staged with lighting off, then enabled
+    run.set_enable(False)
+    run.set_viewport(*SCREEN)
+    run.set_matrix(CAMERA, projection=True)
+    run.set_matrix(object_matrix(0.5))
+    for index, light in enumerate(staged_lights()):
+        run.set_light(index, light)
+    run.set_material(make_material(emission=(0.03, 0.02, 0.04, 0.5), ambient=(0.2, 0.25, 0.3, 0.7),
+                                   diffuse=(0.6, 0.5, 0.4, 0.8), specular=(0.5, 0.6, 0.7, 0.9), shininess=12.5))
+    run.set_scene_ambient((0.1, 0.12, 0.14, 0.6))
+    send_vertices(run, screen_vertices(run.random, 3))
+    run.set_enable(True, 0xFF, False)
+    send_vertices(run, sphere_vertices(run.random, settings["lanes1_vertices"]))
+    run.flush()
+    run.drain()
+
+
+def unused_staged_words():
+    """Staged words that no output depends on: the w of the directional
+    lights, which is 0, with their spot and attenuation words, and the alpha
+    of the emission, ambient and specular colours and of the scene ambient."""
+    words = set()
+    for index in range(1, 8, 3):
+        words |= {21 * index + offset for offset in range(12, 21)}
+    words |= {eng.STAGE_MATERIAL + j for j in (3, 7, 15)}
+    words.add(eng.STAGE_AMBIENT + 3)
+    return words
+
+
+def run_lanes1_staging(image, settings):
+    """For a one-lane build. The beats must not depend on the lane count, and
+    every odd staged word that an output depends on must show when it reads
+    as 0."""
+    runs = {}
+    for lanes in (1, 2):
+        runs[lanes] = Run("lanes1_staging", settings["lanes1_budget"], 21, lanes=lanes)
+        staging_stream(runs[lanes], image, settings)
+    run = runs[1]
+    if run.expected != runs[2].expected:
+        raise SystemExit("run lanes1_staging: the one-lane model gives other beats than the two-lane one")
+
+    odd = set(range(1, STAGED_WORDS, 2))
+    unused = set()
+    for number in sorted(odd):
+        lost = Run("lanes1_staging", settings["lanes1_budget"], 21, lanes=1)
+        lost.engine = LostStaging(lost.rom, 1, (number,))
+        staging_stream(lost, image, settings)
+        if lost.expected == run.expected:
+            unused.add(number)
+    expected = unused_staged_words() & odd
+    if unused != expected:
+        raise SystemExit("run lanes1_staging: odd staged words %s change no beat, and %s do" % (
+            sorted(unused - expected), sorted(expected - unused)))
+    print("%-12s %d odd staged words, each changes a beat when it reads as 0" % (
+        run.name, len(odd - unused)))
+    return run
+
+
 SETTINGS = {
     "workload_vertices": 28,
     "workload_frames": 2,
@@ -2113,7 +2363,7 @@ SETTINGS = {
     "idle_budget": 10000,
     "config_budget": 40000,
     "stack_budget": 65000,
-    "exponents_budget": 20000,
+    "exponents_budget": 37000,
     "edges_budget": 34000,
     "backpressure_fill": 100,
     "backpressure_hold": 6000,
@@ -2129,10 +2379,15 @@ SETTINGS = {
     "lost_lit_vertices": 12,
     "quiet_cycles": 8192,
     "gap_batch": 6,
+    "lanes1_vertices": 25,
+    "lanes1_budget": 49000,
+    "short_normal_length": 0.05,
+    "short_normal_shininess": 128.0,
 }
 
 RUNS = (run_workload, run_throughput, run_idle, run_transform, run_config, run_stack,
-        run_exponents, run_edges, run_backpressure, run_reset_core, run_reset_fabric, run_reset_both)
+        run_exponents, run_edges, run_backpressure, run_reset_core, run_reset_fabric, run_reset_both,
+        run_lanes1_staging)
 
 
 def main():

@@ -11,7 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 
-MODULES = ("test_asm", "test_isa", "test_programs", "test_schedule")
+MODULES = ("test_asm", "test_isa", "test_programs", "test_schedule", "test_short_normals")
 
 
 def main(argv):

@@ -15,7 +15,7 @@ ROM_FILE = os.path.join(scenes.ROOT, "rtl", "tnl_sequencer_rom.sv")
 
 # resident set, as listed in doc/microcode.rst
 STORE_USED = 61
-ROM_USED = 140
+ROM_USED = 143
 
 
 def source_file(text):
@@ -81,6 +81,19 @@ def test_program_sizes():
     assert (assembly.store_used, assembly.rom_used) == (STORE_USED, ROM_USED), (
         assembly.store_used, assembly.rom_used)
     assert asm.rom_image() == assembly.rom
+
+
+# ROM routines that store programs call, at the words of the published
+# listing, so that a host's own programs keep working
+ROUTINE_WORDS = {"position": 64, "lit_begin": 70, "directional": 78, "directional_back": 86,
+                 "directional_back_first": 93, "positional": 95, "derived_matrices": 136,
+                 "prepare_lights": 169}
+
+
+def test_routine_words():
+    labels = build().labels
+    moved = {name: labels.get(name) for name, word in ROUTINE_WORDS.items() if labels.get(name) != word}
+    assert not moved, moved
 
 
 def test_sections():
