@@ -160,3 +160,48 @@ def test_long_normals():
 
 def test_unit_normals_shininess10():
     hold(200, ["directional", "positional"], lengths=(1.0,), backs=True, two_sided=True, shininess=10.0)
+
+
+def directed_scene(rows):
+    """A normalized modelview of the given rows, 5 units in front of the camera."""
+    scene = scenes.Scene()
+    scene.modelview = scenes.block(scenes.affine(rows, (0, 0, -5)), True)
+    scene.projection = scenes.block(scenes.frustum(-0.5, 0.5, -0.4, 0.4, 1, 50), True)
+    scene.viewport = [scenes.s1516(v) for v in (320, 320, 240, 240, 0.5, 0.5)]
+    scene.lighting = True
+    return scene
+
+
+def held_vertex(scene, position, normal):
+    machine = scenes.Machine(scene, SPACE)
+    machine.configure()
+    errors, got, ref = scenes.compare(machine, scene, position, normal, [0, 0, 0, 0])
+    assert errors["front"] <= COLOUR_TOL, "front colour %s, reference %s" % (fmt(got["front"]), fmt(ref["front"]))
+
+
+ROTATION = [[2 / 3, -1 / 3, 2 / 3], [2 / 3, 2 / 3, -1 / 3], [-1 / 3, 2 / 3, 2 / 3]]
+
+
+def test_strong_attenuation():
+    """A positional light with a constant attenuation of 0.01 gives a light
+    factor of 100, whose product with the eye normal's n.L must not saturate."""
+    for length, k0, diffuse, position, normal in (
+            (1, 0.01, 0.005, [0.2173, -0.2455, 0.1919, 1], [-0.3722, 0.6951, 0.6151]),
+            (3, 0.04, 0.02, [0.133, 0.0884, 0.1589, 1], [-1.1373, 2.0661, 1.8541])):
+        scene = directed_scene([[x * 1.1231105951023923 for x in row] for row in ROTATION])
+        scene.set_light(0, (0, 0, 0), (diffuse,) * 3, (0, 0, 0), [0, 0, 0, 1], attenuation=(k0, 0, 0))
+        scene.set_material((0, 0, 0, 1), (0, 0, 0, 1), (1, 1, 1, 1), (1, 1, 1, 1), 0.0)
+        held_vertex(scene, position, normal)
+
+
+def test_white_highlight():
+    """Light and material specular of 1 at shininess 128, where the half
+    vector's own rounding shows."""
+    rows = [[0.6501140527284951, 0.33668888062123914, 0.681169814444936],
+            [-0.5320469055781895, 0.84173037614987, 0.09173910906081245],
+            [-0.5424737861957983, -0.4220551759339239, 0.7263550232205873]]
+    scene = directed_scene([[x * 1.241858 for x in row] for row in rows])
+    scene.set_light(0, (0, 0, 0), (0, 0, 0), (1, 1, 1), [0.48886224601498923, 0.4656288057259564, 0.7377015112492314, 0])
+    scene.set_material((0, 0, 0, 1), (0, 0, 0, 1), (0, 0, 0, 1), (1, 1, 1, 1), 128.0)
+    held_vertex(scene, [-0.09623537606534623, 0.3655395694510044, 0.7486884549912746, 1.0],
+                [-0.02634257704761765, -0.004999272857368355, 0.04858845862192633])

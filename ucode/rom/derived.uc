@@ -51,10 +51,11 @@ derived_matrices:
     mac 3x1 mtx 244 = r8/1 * r18 nwrite
 
 # The normal is normalized per vertex, so the exponent word is a constant.
-# We take -6, that of exp2(8), which makes N x normal 110 to 360 times the
-# normal at any modelview scale: a normal of length 0.05 then keeps about 18
-# bits in S15.16, and normals up to 18 long stay clear of saturation. The
-# routine ends in the tail after light-prepare, so that no routine moves.
+# We take -6, that of exp2(8), which makes N x normal 114 to 456 times the
+# normal for a rotation at any uniform scale: a normal of length 0.05 then
+# keeps about 18 bits in S15.16, and normals up to about 36 long stay clear
+# of saturation. The routine ends in the tail after light-prepare, so that
+# no routine moves.
     mac 1x1 r19 = one * one
     mac 1x2 r19 = r19/0/0 * one
     jmp normal_exponent

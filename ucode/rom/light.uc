@@ -95,11 +95,13 @@ positional_direction:
     mac 1x4 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1,2
 
 # diffuse pending, ambient and specular added
-    mac 1x1 ndl = nu * kl max0
+# n.u is scaled by 1/|n| before the light factor, which reaches 1/k0, so
+# that the product stays clear of saturation whatever the normal's length.
+    mac 1x1 ndl = nu * rsqn max0
     mac 1x3 hn = u/0/1 * n/0/1
-    mac 1x1 flag0 = ndl * one
+    mac 1x1 ndlr = ndl * kl
     mac 3x1 ambient = lgt 228/1 * kl
-    mac 1x1 ndlr = ndl * rsqn
+    mac 1x1 flag0 = ndlr * one
     mac 3x1 front = lgti 0/1 * ambient/1 acc
     mac 3x1 front = lgti 24/1 * sp maskf acc
     bntwo positional_done
@@ -108,15 +110,15 @@ positional_direction:
     mac 1x1 log2 lgh = hn * one neg=0
     mac 1x1 lk = scr 92 * one
     mac 1x4 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1,2
-    mac 1x1 ndlb = nu * kl max0 neg=0
+    mac 1x1 ndlb = nu * rsqn max0 neg=0
+    mac 3x1 back = scr 89/1 * one
+    mac 1x1 ndlbr = ndlb * kl
 
 # The ambient product is formed again rather than held through the front
 # colour, which saves three registers. Its last element overwrites k, which
 # nothing reads after it.
     mac 3x1 r17 = lgt 228/1 * kl
-    mac 3x1 back = scr 89/1 * one
-    mac 1x1 flag1 = ndlb * one
-    mac 1x1 ndlbr = ndlb * rsqn
+    mac 1x1 flag1 = ndlbr * one
     mac 3x1 back = lgti 0/1 * r17/1 acc
     mac 3x1 back = lgti 24/1 * sp maskf f1 acc
 positional_done:
