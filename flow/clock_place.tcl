@@ -49,26 +49,3 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 952 "$moved unit root gates beside the sequencer at ([ord::dbu_to_microns $sequencer_x], [ord::dbu_to_microns $sequencer_y])"
-
-# FIFO entry gates
-# The eight entry gates hang on the fabric clock port itself, so with the
-# first buffers of the tree the port drove eleven pins, over the kit's
-# fanout limit of 8. One buffer at their centre takes all eight.
-set entry_pins [get_pins {u_fifo.g_entry*.u_entry_gate.u_cell/CLK}]
-if {[llength $entry_pins] != 8} {
-  utl::error FLW 953 "[llength $entry_pins] FIFO entry gates found, 8 expected"
-}
-set sum_x 0
-set sum_y 0
-foreach pin $entry_pins {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  lassign [$inst getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set entry_x [ord::dbu_to_microns [expr {$sum_x / 8}]]
-set entry_y [ord::dbu_to_microns [expr {$sum_y / 8}]]
-set entry_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $entry_pins \
-  -location [list $entry_x $entry_y] -buffer_name fabric_clk_entry -net_name fabric_clk_entry]
-set_dont_touch $entry_buffer
-utl::info FLW 954 "FIFO entry gates behind [get_full_name $entry_buffer] at ($entry_x, $entry_y)"

@@ -119,8 +119,40 @@ proc unbuffered_inputs {} {
 set unbuffered [unbuffered_inputs]
 puts "ECO: [llength $unbuffered] input ports with logic on them: $unbuffered"
 
+# The tree builder hangs clock gates on a clock port beside the tree's first
+# buffers, which can take the port over the kit's fanout limit of 8 (the
+# fabric clock drove the FIFO's eight entry gates and three buffers). The
+# gates of such a port go behind a buffer of their own, at their centre.
+proc crowded_clock_ports {} {
+  set ports {}
+  set block [ord::get_db_block]
+  set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $data_inputs} continue
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set gates {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} continue
+      incr loads
+      if {[string match sg13g2_slgcp_* $master]} {
+        lappend gates $iterm
+      }
+    }
+    if {$loads > 8 && [llength $gates] > 1} {
+      lappend ports [list [$net getName] $gates]
+    }
+  }
+  return $ports
+}
+
+set crowded [crowded_clock_ports]
+puts "ECO: [llength $crowded] clock ports over the fanout limit: [lmap entry $crowded {lindex $entry 0}]"
+
 set limits_missed [limit_violations]
-if {$limits_missed + [timing_violations] + [llength $unbuffered] == 0} {
+if {$limits_missed + [timing_violations] + [llength $unbuffered] + [llength $crowded] == 0} {
   puts "ECO: no setup, hold, slew, capacitance or fanout violation, database written unchanged"
   write_db $results/6_1_fill.odb
   exit
@@ -169,6 +201,23 @@ foreach net [$block getNets] {
 global_route -start_incremental
 foreach port $unbuffered {
   insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name port_buffer
+}
+foreach entry $crowded {
+  lassign $entry port gates
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $gates {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set count [llength $gates]
+  set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name ${port}_gates -net_name ${port}_gates]
+  puts "ECO: $count clock gates of $port behind [get_full_name $buffer] at $location"
 }
 if {$limits_missed > 0} {
   repair_design
