@@ -39,10 +39,6 @@ export CORE_MARGIN = 17.5
 export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(OUTLINE_WIDTH) $(CORE_MARGIN) | awk '{print $$1 - $$2}') $(shell echo $(OUTLINE_HEIGHT) $(CORE_MARGIN) | awk '{print $$1 - $$2}')
 export PLANNED_UTILIZATION = 53
-# cell area of the 160 MHz layout after routing over its placed area, which
-# the floorplan check uses to judge a placement (release 1.3 at 140 MHz:
-# 1.052)
-export ROUTED_CELL_GROWTH = 1.038
 export KEEPOUT_SIZE = 250
 export FIFO_STRIP_WIDTH = 120
 export PORT_STRIP_WIDTH = 100
@@ -121,3 +117,9 @@ export ECO_SDC_FILE = $(PROJECT_DIR)/constraints/eco.sdc
 
 # finishing
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# Cell area of the last layout after routing over its placed area, which the
+# floorplan check uses to judge a placement: release 2.1, 943,778 over
+# 914,207 um2 (2.0: 1.038, 1.3 at 140 MHz: 1.052). It sits in the last
+# section, since the flow itself does not read it.
+export ROUTED_CELL_GROWTH = 1.032
