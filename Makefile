@@ -156,6 +156,7 @@ signoff: $(FINAL_DEF) bench-cases $(GRADE_DESIGN)
 # the latch-up deck alone takes hours. The run prints PASS for drc only when
 # every deck ended without a marker.
 drc-extra: $(FINAL_DEF)
+	mkdir -p build/signoff
 	signoff run signoff/moraine_tnl_extra.toml --only drc --out build/signoff/drc_extra | tee build/signoff/drc_extra.log
 	grep -q '^PASS  drc' build/signoff/drc_extra.log
 
