@@ -24,7 +24,10 @@ vertices, resets, the header write beside a staging write, the path's wire
 and scan shift worked through it. Rows X1 to X9 come from the review of the
 plan of release 2.0, the 160 MHz grade (Physical design, Release 2.0: the
 160 MHz grade), read against the specification and that plan alone, with
-twelve cases and more worked through it. Bench runs are named by
+twelve cases and more worked through it. Rows Y1 to Y4 come from the review
+of the two mends of release 2.1 (the one-lane staging store and the eye
+normal's exponent word), read against the requirements and the plan of the
+mends alone, with the bit-exact model. Bench runs are named by
 their plusargs (``test=throughput`` and so on); the runs are described in the
 verification plan.
 
@@ -197,7 +200,7 @@ verification plan.
      - The Resets document gives the host's recovery: a FLUSH, a quiet
        output for 8,192 core cycles, the whole configuration with ENABLE
        last, and the vertices after the last one out. The longest gap
-       between output vertices of the stock programs is 4,871 cycles.
+       between output vertices of the stock programs is 4,887 cycles.
      - ``test=reset_fabric`` drops a held MATRIX with the ENABLE behind it,
        and a held VIEWPORT with an ENABLE and part of a MATERIAL, follows the
        recovery and checks every beat against the stream the host meant. It
@@ -740,3 +743,40 @@ verification plan.
        constraint of synthesis alone.
      - The sign-off's ``slack`` (pulse width), ``make check-power`` at
        both grades, ``make fault-recovery-fast``.
+   * - Y1
+     - serious
+     - A positional light with a constant attenuation of 0.01 (light factor
+       100) and a unit normal under a rotation at scale 1.12: with the eye
+       normal 256 times larger, ``n.L k`` saturates in S15.16 and red comes
+       out 0.3597 against 0.5007 (0.5007 with the exponent of release 2.0).
+     - The positional body multiplies ``n.L`` by ``1/|n|`` first and by the
+       light factor after, front and back, and takes the flags from that
+       product; the same words, reordered, and the same cycles.
+     - ``test_strong_attenuation``, the positional, spot and eight-light
+       microcode tests.
+   * - Y2
+     - serious
+     - A modelview of diag(1, 100, 100), a normal 0.05 long along z and
+       shininess 128: the eye normal is 0.066 long, keeps about 12 bits, and
+       the colour is off by 9.9e-3.
+     - None in the programs: the Accuracy section's modelview scales are
+       uniform scales, and the Known limits give the error of unequal axis
+       scales (1.4e-3 at a ratio of 10, up to 1e-2 at 100).
+     - The Microcode document, Accuracy and Known limits.
+   * - Y3
+     - serious
+     - A white highlight (light and material specular 1) at shininess 128
+       under a rotation at scale 1.24: light-prepare rounds the unit H to
+       S15.16 before it forms ``N^T H``, and the colour is off by 2.04e-3.
+     - Light-prepare forms ``N^T h`` from ``h = L + (0, 0, 1)`` and scales
+       the bank words by ``1/|h|``; 6.8e-4 after.
+     - ``test_white_highlight``.
+   * - Y4
+     - minor
+     - The plan's figures: the eye normal is 114 to 456 times the normal
+       (not 110 to 360), and values formed from it saturate beyond about 36
+       for a rotation with a uniform scale and 15 for any modelview (not 18
+       and 10).
+     - The Microcode document and the routine's comment give the measured
+       figures.
+     - The Microcode document, Derived matrices and Known limits.

@@ -206,7 +206,9 @@ or reserved:
 At full rate the port register, the held beat and one read in flight give three
 credits, so a read issues every cycle. When ``vtx_ready`` falls, the held beat
 and the reads still in flight fill the two skid entries and the read register,
-and nothing is lost or read twice.
+and nothing is lost or read twice. While the buffer holds beats and nothing
+is written, ``vtx_valid`` is high at every edge, whatever the pattern of
+``vtx_ready``, so a beat moves at every edge at which ``vtx_ready`` is high.
 
 ``vtx_data`` and ``vtx_valid`` are registers next to the pins. They load the
 next beat at every edge where the port register is empty or its beat moves

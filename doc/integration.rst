@@ -14,13 +14,17 @@ document.
 Speed grades
 ============
 
-Release 2.0 is one layout, built for 6.25 ns and signed off twice: at
+Release 2.1 is one layout, built for 6.25 ns and signed off twice: at
 140 MHz with ``signoff/moraine_tnl.toml`` and at 160 MHz with
 ``signoff/moraine_tnl_160mhz.toml``. The outline, blockages, supply pins,
 pin edges and pin regions are those of release 1.3, so the footprint is
-unchanged, but the order along each edge follows the new placement: 146 of
-the 218 signal pins moved against releases 1.3 and 1.3.1. The chip takes the
-positions from the 2.0 DEF or abstract. Both grades use the same netlist,
+unchanged, but the order along each edge follows the new placement: 145 of
+the 218 signal pins moved against release 2.0 (146 had moved from 1.3 to
+2.0). The chip takes the positions from the 2.1 DEF or abstract. The stock
+microcode image is that of release 2.0, and every ROM routine keeps its
+word, so a host's own store programs run unchanged. The normal matrix's
+exponent word (MTX 247) is -6 from release 2.1 on (Microcode, Derived
+matrices), which matters only to a program that reads that word itself. Both grades use the same netlist,
 GDS, LEF, SPEF and timing models. The grade shows in the constraints and in
 the power:
 
@@ -42,8 +46,8 @@ the power:
 
 Every port budget, load, drive and hold figure is the same at both grades,
 and the recovery of ``pkt_ready`` after a reset is given at both clocks in
-the resets document. The figures of release 2.0 at each grade are in the
-README (Release 2.0) and the Runs document (Release 2.0). The sections
+the resets document. The figures of release 2.1 at each grade are in the
+README (Release 2.1) and the Runs document (Release 2.1). The sections
 below keep the figures of release 1.3 where the text says so.
 
 The figures here are those of release 1.3, from ``make signoff`` on a clean
@@ -164,30 +168,30 @@ the pins comes on top.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop, release 2.0
+   * - Static IR drop, release 2.1
      - Limit
      - VDD
      - VSS
      - Run
-   * - workload power, 140 MHz, 30.7 mW
+   * - workload power, 140 MHz, 30.9 mW
      - 1.6%
-     - 0.271%
-     - 0.321%
+     - 0.231%
+     - 0.157%
      - sign-off ``ir``, standard grade
-   * - workload power, 160 MHz, 34.9 mW
+   * - workload power, 160 MHz, 35.2 mW
      - 1.6%
-     - 0.310%
-     - 0.367%
+     - 0.263%
+     - 0.180%
      - sign-off ``ir``, fast grade
-   * - 1.25 times the workload's simulated power at 140 MHz, 41.2 mW
+   * - 1.25 times the workload's simulated power at 140 MHz, 41.4 mW
      - 2%
-     - 0.361%
-     - 0.427%
+     - 0.332%
+     - 0.212%
      - ``make check-ir``
-   * - 1.25 times the workload's simulated power at 160 MHz, 46.9 mW
+   * - 1.25 times the workload's simulated power at 160 MHz, 47.2 mW
      - 2%
-     - 0.412%
-     - 0.488%
+     - 0.379%
+     - 0.242%
      - ``make own-checks-fast``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
@@ -197,35 +201,35 @@ glitch power is left out. Shift mode was not measured.
 .. list-table::
    :header-rows: 1
 
-   * - Mode, release 2.0
+   * - Mode, release 2.1
      - 140 MHz total (mW)
      - 140 MHz standard cells / SRAMs (mW)
      - 160 MHz total (mW)
      - 160 MHz standard cells / SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 30.7
-     - 27.0 / 3.7
-     - 34.9
-     - 30.8 / 4.2
+     - 30.9
+     - 27.2 / 3.7
+     - 35.2
+     - 31.0 / 4.2
      - sign-off ``power``
    * - workload, lit vertices
-     - 33.0
-     - 29.3 / 3.7
-     - 37.5
-     - 33.3 / 4.2
+     - 33.1
+     - 29.5 / 3.7
+     - 37.7
+     - 33.5 / 4.2
      - ``make check-power``
    * - transform only, lighting off
-     - 9.8
-     - 7.3 / 2.6
-     - 10.2
-     - 7.6 / 2.7
+     - 9.9
+     - 7.4 / 2.6
+     - 10.4
+     - 7.7 / 2.7
      - ``make check-power``
    * - idle, clocks running, no packets
-     - 3.1
-     - 2.6 / 0.5
-     - 3.4
-     - 2.9 / 0.5
+     - 3.2
+     - 2.7 / 0.5
+     - 3.5
+     - 3.0 / 0.5
      - ``make check-power``
 
 Idle power is mostly the clock tree up to the root gates and to the free
@@ -239,7 +243,7 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the 2.0 release run's sign-off extraction of each
+variation derates, on the 2.1 release run's sign-off extraction of each
 corner (``make risk-figures``). It does not depend on the grade. Port
 registers are the first and last registers on the paths of ports with a
 budget (packet, vertex and scan ports). Skew is the spread of the arrivals
@@ -258,38 +262,38 @@ over the set.
    * - ``core_clk``
      - 7.142 or 6.25
      - slow
-     - 2.67 to 2.87 (mean 2.77)
-     - 0.200
-     - 2.55 to 3.01 (mean 2.81)
-     - 0.460
+     - 2.25 to 2.49 (mean 2.34)
+     - 0.242
+     - 2.17 to 2.53 (mean 2.34)
+     - 0.363
    * - ``core_clk``
      - 7.142 or 6.25
      - fast
-     - 1.05 to 1.14 (mean 1.11)
-     - 0.095
-     - 1.00 to 1.17 (mean 1.12)
-     - 0.177
+     - 0.94 to 1.01 (mean 0.98)
+     - 0.072
+     - 0.86 to 1.01 (mean 0.97)
+     - 0.154
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 1.00 to 1.03 (mean 1.01)
-     - 0.033
-     - 1.00 to 1.06 (mean 1.03)
-     - 0.061
+     - 0.91 to 0.99 (mean 0.97)
+     - 0.077
+     - 0.91 to 1.00 (mean 0.98)
+     - 0.088
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.41 to 0.44 (mean 0.41)
-     - 0.031
-     - 0.41 to 0.45 (mean 0.43)
-     - 0.040
+     - 0.38 to 0.42 (mean 0.40)
+     - 0.039
+     - 0.38 to 0.42 (mean 0.41)
+     - 0.044
 
 There are 143 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
 6,190 and 613 sinks in all. The sign-off's port-skew check, which counts from
 the mean over all sinks, finds every port register on ``core_clk`` within
-0.139 ns of 2.808 ns at the slow corner and within 0.071 ns of 1.120 ns at
-the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 0.5 ns
-longer at the slow corner than in release 1.3 (2.31 ns); the views carry
+0.151 ns of 2.342 ns at the slow corner and within 0.036 ns of 0.972 ns at
+the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 0.4 ns
+shorter at the slow corner than in release 2.0 (2.81 ns); the views carry
 the new figures, and the budgets count from the mean arrival.
 
 Port budgets
@@ -401,7 +405,7 @@ functional operation ``test_mode`` and ``scan_en`` must be held low.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 7
      - ``core_clk``
-     - 866 to 867 each
+     - 882 to 883 each
      - ``scan_in[7:1]``, ``scan_out[7:1]``
 
 No chain crosses clocks, so the block has no lockup latch. The chain lengths
@@ -535,7 +539,7 @@ The SRAMs are black boxes to these decks, and density was not checked.
 Known limits
 ============
 
-* Hold slack is 86 ps at the fast corner inside the block. The port paths
+* Hold slack is 54 ps at the fast corner inside the block. The port paths
   carry the 0.12 ns margin of the physical design document.
 * The signal pins move along their edges from release to release with the
   placement (129 of 218 from 1.2 to 1.3), within the same regions.

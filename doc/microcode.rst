@@ -33,17 +33,19 @@ Newton unit.
      - 64
      - 3
    * - Routine ROM
-     - 140
+     - 143
      - 192
-     - 52
+     - 49
 
 Sources and tools
 =================
 
 The store programs are ``ucode/unlit.uc``, ``ucode/lit.uc``, ``ucode/derived.uc``
 and ``ucode/prepare.uc``. The routines are ``ucode/rom/vertex.uc``,
-``ucode/rom/light.uc``, ``ucode/rom/derived.uc`` and ``ucode/rom/prepare.uc``,
-placed from word 64 in that order. ``ucode/asm.py`` assembles the ROM from its
+``ucode/rom/light.uc``, ``ucode/rom/derived.uc``, ``ucode/rom/prepare.uc`` and
+``ucode/rom/tail.uc``, placed from word 64 in that order. The last holds the
+tails of routines that grew, so that every routine that a store program can
+call keeps the word of the listing below. ``ucode/asm.py`` assembles the ROM from its
 own files, since the ROM is fixed in logic and cannot depend on the store, and
 then the store programs against the ROM labels.
 
@@ -176,7 +178,7 @@ the buffer, without waiting for ``n``.
   clamped into the colour slots.
 
 Each light body leaves its diffuse term pending: the diffuse product of the
-light in r7 to r9 and the factor ``max(0, n.L) k / |n|`` in r10 (front) and
+light in r7 to r9 and the factor ``max(0, n.L / |n|) k`` in r10 (front) and
 r0 (back), where ``k`` is 1 for a directional light and the attenuation and
 spot factor for a positional one. If ENDL finds another light, ``lit_more``
 adds the pending term with ``acc`` before the next body. After the last light,
@@ -219,9 +221,12 @@ and write them normalized into registers, and take the reciprocal of the
 determinant from the unsaturated accumulator of ``a . (b x c)``. The products
 of the cofactors and 1/det stay below 2^62, and a scan of twice the square of
 the normalized 1/det gives 62 or 63 bits, so NWRITE keeps 28 to 31 bits. The
-eye normal is normalized per vertex, so the stored exponent word is the
-constant -14 (from RCP of 1.0) instead of the true exponent. ``N x normal``
-then stays near 1 for any modelview scale.
+eye normal is normalized per vertex, so the stored exponent word is a
+constant instead of the true exponent. It is -6, the exponent of
+``exp2(8)``, so ``N x normal`` is 114 to 456 times the length of the normal
+for a rotation at any uniform scale. At that scale the S15.16 eye
+normal of a normal of length 0.05 still has about 18 significant bits, which ``log2(n.n)``,
+``1/|n|``, ``n.L`` and ``n.H`` need at a shininess of 128.
 
 With lighting on, the ``derived`` program also calls ``prepare_lights``,
 because the folded light vectors depend on the normal matrix and a new
@@ -233,12 +238,14 @@ Light prepare
 ``prepare_lights`` loads the material colours once. For each enabled light it
 forms the diffuse and specular products, then either divides a positional light
 by w and clears the spot exponent of a spot that is off, or normalizes a
-directional light's direction into L and ``L + (0, 0, 1)`` into H and stores
-``N^T L`` and ``N^T H``. After the loop it writes C0, the alpha and the
-constants of the specular exponent.
+directional light's direction into L and stores ``N^T L``. For H it stores
+``N^T h`` with ``h = L + (0, 0, 1)`` and then scales the three bank words by
+``1/|h|``, so that H is never rounded to S15.16 as a unit vector. After the
+loop it writes C0, the alpha and the constants of the specular exponent.
 
-Light-prepare never overwrites a value that it reads, and dividing by w = 1.0
-is exact, so a second run leaves every bank word as it was. This matters
+Light-prepare reads no word that it overwrites, apart from the ``N^T h``
+words that it has just written, and dividing by w = 1.0 is exact, so a second
+run leaves every bank word as it was. This matters
 because the program runs again whenever the material, a light or the light
 model changes, and with every derived-matrix run while lighting is on.
 
@@ -301,6 +308,8 @@ Registers
 =========
 
 Each lane has 20 registers, r0 to r19 (``REGISTERS`` in ``model/isa.py``).
+Registers are never cleared, so each keeps its value from one program run to
+the next and is unknown after power-up.
 The assembler stops on a word that reads or writes any other register, and it
 counts every term of a strided operand and of a cross product, so a program
 that a host loads into the store is held to the same limit.
@@ -388,7 +397,7 @@ vertex programs read nothing else that the host did not load.
        bits, column-major (element at row ``r``, column ``c`` is word
        ``238 + 3c + r``)
    * - MTX 247
-     - -14, the exponent word of the normal matrix
+     - -6, the exponent word of the normal matrix
    * - SCR 85 - 88, 101
      - row 3 of P x MV and its exponent word
 
@@ -431,7 +440,7 @@ vertex programs read nothing else that the host did not load.
 
 ``N^T L`` is ``L`` through the transposed normal matrix, so that
 ``(N^T L) . normal = (N x normal) . L``. It carries the normal matrix's
-exponent of -14 and is stored in S15.16.
+exponent of -6 and is stored in S15.16.
 
 .. list-table:: Light bank words after light-prepare, common part
    :header-rows: 1
@@ -577,22 +586,22 @@ encoding and labels in the text.
    114  020024030821e200                         mac 1x3 log2 r15 = r1/0/1 * r12/0/1
    115  0200240048222200                         mac 1x3 log2 r17 = r1/0/1 * r1/0/1
    116  035e1403c821e360                         mac 1x4 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1,2
-   117  00000004c0014400                         mac 1x1 r10 = r0 * r19 max0
+   117  00000002c0014400                         mac 1x1 r10 = r0 * r11 max0
    118  0200240308024000                         mac 1x3 r18 = r1/0/1 * r12/0/1
-   119  0001401000600000                         mac 1x1 flag0 = r10 * one
+   119  00014004c0014000                         mac 1x1 r10 = r10 * r19
    120  085c8084c0002000                         mac 3x1 r1 = lgt 228/1 * r19
-   121  00014002c0014000                         mac 1x1 r10 = r10 * r11
+   121  0001401000600000                         mac 1x1 flag0 = r10 * one
    122  0860008041008002                         mac 3x1 r4 = lgti 0/1 * r1/1 acc
    123  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
    124  1700000000000087                         bntwo positional_done
    125  000240100021e210                         mac 1x1 log2 r15 = r18 * one neg=0
    126  008b801000024000                         mac 1x1 r18 = scr 92 * one
    127  035e1403c821e360                         mac 1x4 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1,2
-   128  00000004c0000410                         mac 1x1 r0 = r0 * r19 max0 neg=0
-   129  085c8084c0022000                         mac 3x1 r17 = lgt 228/1 * r19
-   130  088b209000002000                         mac 3x1 r1 = scr 89/1 * one
-   131  0000001000600004                         mac 1x1 flag1 = r0 * one
-   132  00000002c0000000                         mac 1x1 r0 = r0 * r11
+   128  00000002c0000410                         mac 1x1 r0 = r0 * r11 max0 neg=0
+   129  088b209000002000                         mac 3x1 r1 = scr 89/1 * one
+   130  00000004c0000000                         mac 1x1 r0 = r0 * r19
+   131  085c8084c0022000                         mac 3x1 r17 = lgt 228/1 * r19
+   132  0000001000600004                         mac 1x1 flag1 = r0 * one
    133  0860008441002002                         mac 3x1 r1 = lgti 0/1 * r17/1 acc
    134  08630083c0003806                         mac 3x1 r1 = lgti 24/1 * r15 maskf acc f1
    135  1a00000000000000  positional_done        ret
@@ -626,9 +635,9 @@ encoding and labels in the text.
    163  08018084809dd400                         mac 3x1 mtx 238 = r12/1 * r18 nwrite
    164  0801e084809e3400                         mac 3x1 mtx 241 = r15/1 * r18 nwrite
    165  08010084809e9400                         mac 3x1 mtx 244 = r8/1 * r18 nwrite
-   166  0000001000226001                         mac 1x1 rcp r19 = one * one
-   167  00026010009efc00                         mac 1x1 mtx 247 = r19 * one expw
-   168  1a00000000000000                         ret
+   166  0000001000026001                         mac 1x1 r19 = one * one
+   167  0102601000026000                         mac 1x2 r19 = r19 * one
+   168  13000000000000cc                         jmp normal_exponent
    169  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
    170  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
    171  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
@@ -654,8 +663,8 @@ encoding and labels in the text.
    191  0a3dc5c408c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r16/0/1
    192  0102441000024000                         mac 1x2 r18 = r18/0/1 * one
    193  0202040408216100                         mac 1x3 rsq r11 = r16/0/1 * r16/0/1
-   194  08020082c0020000                         mac 3x1 r16 = r16/1 * r11
-   195  0a3dc5c408c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r16/0/1
+   194  0a3dc5c408c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r16/0/1
+   195  08624082c0c24000                         mac 3x1 lgti 18 = lgti 18/1 * r11
    196  15000000000000b1                         endl prepare_light
    197  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
    198  0102601000216000                         mac 1x2 rcp r11 = r19 * one
@@ -664,7 +673,10 @@ encoding and labels in the text.
    201  0001601000bf6000                         mac 1x1 lgt 251 = r11 * one
    202  0000001000bfe001                         mac 1x1 lgt 255 = one * one
    203  1a00000000000000                         ret
-   store: 61 of 64 words, 3 spare; ROM: 140 of 192 words, 52 spare
+   204  0302601000226300  normal_exponent        mac 1x4 exp2 r19 = r19 * one
+   205  00026010009efc00                         mac 1x1 mtx 247 = r19 * one expw
+   206  1a00000000000000                         ret
+   store: 61 of 64 words, 3 spare; ROM: 143 of 192 words, 49 spare
 
 Accuracy
 ========
@@ -675,10 +687,13 @@ the bit-exact ``model/newton.py`` and compares each vertex with
 2^-16 of ``max(|w|, 1)`` for clip coordinates, 1/64 pixel for window
 coordinates and 2^-9 for colours. The scenes cover directional, positional and
 spot lights with attenuation, up to eight lights, two-sided lighting, no light,
-modelview levels 5, 10, 11 and 15 and projection level 1, modelview scales from
+modelview levels 5, 10, 11 and 15 and projection level 1, uniform modelview scales from
 0.001 to 100 with S15.16 and normalized matrices, normals of length 0.05 and
 3, shininess and spot exponents of 0, 2.5, 10.3 and 128, and a new modelview
-with lighting on followed by the derived program alone.
+with lighting on followed by the derived program alone. These limits hold for
+every input in the ranges above, apart from the Known limits below, and the
+window limit holds where the clip w is at least 1. Below that, the S15.16
+clip coordinates alone can move ``x/w`` by more than 1/64 pixel.
 
 .. list-table:: Largest error over the random scenes
    :header-rows: 1
@@ -690,7 +705,7 @@ with lighting on followed by the derived program alone.
    * - Window coordinates
      - 0.0053 pixel
    * - Front colour
-     - 3.5e-4
+     - 1.4e-4
    * - Back colour
      - 6.9e-5
 
@@ -819,6 +834,8 @@ coordinates and the colour set-up fill the EXP2 wait.
      - 45
      - 43
 
+The RTL takes exactly the cycles of the last column in steady state.
+
 The earlier programs were the 159-word set before the split into store and
 ROM, placed in the ROM for this comparison. The estimator of that time gave
 97 cycles for them, because it charged every CTRL word an issue cycle and used
@@ -837,6 +854,16 @@ cycles and by the chain through two dependent Newton operations.
 Known limits
 ============
 
+* The eye normal is held in S15.16 at 256 times the scale of the normalized
+  normal matrix, so values formed from it can saturate for normals longer
+  than about 36 where the modelview is a rotation with a uniform scale, or
+  about 15 for any modelview, and the colours of such a vertex are wrong.
+  The first to saturate is ``h.n`` of a positional light's back colour.
+* A modelview that scales its axes unequally shortens the eye normal along
+  the compressed axes by the same ratio, so a short normal there keeps fewer
+  bits. At an axis ratio of 10 a normal 0.05 long at shininess 128 stays
+  within 1.4e-3 of the reference, but at a ratio of 100 it is off by up to
+  1e-2.
 * The eye position of a positional light is ``MV x position`` without a
   division by its w, which is right for the usual affine modelview.
 * The cone test of a spot is ``s.d - cos >= 0`` in S15.16. With the spot off

@@ -75,7 +75,7 @@ After a fabric reset the command processor recovers in four steps.
 3. It sends its whole configuration again: the microcode image in one
    MICROCODE packet, 15 modelview pops and one projection pop (a pop at level
    0 is ignored), the MATRIX of each stack level with a push between levels up
-   to the current ones, VIEWPORT, a LIGHT packet for every light it uses,
+   to the current ones, VIEWPORT, a LIGHT packet for every light it has loaded,
    MATERIAL, LIGHTMODEL, and ENABLE last.
 4. It sends again, in order, every vertex after the last one that left.
 
@@ -84,7 +84,7 @@ before, so the result is the same whether a lost packet had taken effect or
 not. The 8,192 cycles are more than the longest time between two output
 vertices of the stock programs with packets sent back to back. With eight
 spot lights, attenuation and two-sided lighting a pair takes 1,800 cycles,
-and the longest gap, 4,871 cycles, falls across an ENABLE that turns
+and the longest gap, 4,887 cycles, falls across an ENABLE that turns
 lighting off, eight LIGHT packets, a MATERIAL and an ENABLE that turns it
 on again, since the derived-matrix and light-prepare programs and the copy
 of the staged lights run in it (bench run ``test=reset_fabric``). A host

@@ -477,7 +477,9 @@ Staged words are numbered ``21i + j`` for light bank word ``28i + j`` of light
 ``i``, ``168 + j`` for material word ``224 + j`` and ``185 + j`` for scene
 ambient word ``241 + j``. Staged word ``n`` is kept in scratch bank ``n mod 2``
 at word ``160 + n / 2``, so each bank holds half of them (95 words) and 75
-words are left for spills.
+words are left for spills. A one-lane build keeps ``u_scr_bank1`` for the
+staged words alone, with the decoder as its only user, and builds no other
+memory of lane 1.
 
 .. list-table:: Input vertex buffers (``u_ivb0``, ``u_ivb1``), word ``16p + c``
    :header-rows: 1
@@ -512,7 +514,7 @@ cycle model. The bench's throughput run measures 39.00 cycles per vertex over
 500 vertices in steady state, against the goal of 40, and the same at
 shininess 128. The first directional light's sequence lies in the store
 rather than the ROM, because a routine call and return cost two fetch
-bubbles per pair.
+bubbles per pair. With ``LANES = 1`` each vertex takes the pair's 78 cycles.
 
 The decoder takes 12 core cycles to write a vertex into the input buffer and
 the west port 7 fabric cycles (about 10 core cycles) to take its packet, so
@@ -759,8 +761,7 @@ register groups (725 of the 739 gates in 1.2, 683 of 697 in 1.1; the other
 the flops are swapped for their scan twins during layout, one for one.
 Synthesized with ``LANES = 1`` the 1.0 block had 38,092 cells (RTL of
 fd63299), but the requirements name two lanes and a throughput of one vertex
-every 40 cycles, which one lane cannot reach (about 65 cycles), so the block
-is built with two.
+every 40 cycles, which one lane cannot reach, so the block is built with two.
 
 Area recovery
 -------------

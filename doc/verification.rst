@@ -576,7 +576,10 @@ stay below the host's quiet time of 8,192 core cycles.
    * - the whole configuration of the recovery
      - 4,597
    * - ENABLE off, eight LIGHT packets, MATERIAL and ENABLE on
-     - 4,871
+     - 4,887
+
+The last row is from release 2.1's bench run, the others from release 2.0's
+programs, whose derived-matrix routine took fewer cycles.
 
 The longest gap is thus not one pair but a pair after the derived-matrix and
 light-prepare programs and the copy of the staged lights, and the quiet time
@@ -1158,7 +1161,7 @@ Each check of the bench and of the generator was seen to fail on a bad input.
      - the host counts 0 of 20 vertices out, sends all 20 again and the run
        fails at beat 712
    * - the gap limit at 3,000 core cycles
-     - 4,871 core cycles between two vertices
+     - 4,887 core cycles between two vertices
    * - the ENABLE left out of the recovery, in the generator
      - generator stops because the beats depend on which packets were lost
    * - a lost ENABLE that repeats the enables in force
@@ -1380,7 +1383,7 @@ Results
 
 All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in about 3 s
 together after a build of about 13 s on four threads. They also pass in the
-simulator.
+simulator. The table comes from the sign-off's bench run of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -1390,58 +1393,57 @@ simulator.
      - Vertices checked
      - Notes
    * - ``test=workload``
-     - 47,027
+     - 47,059
      - 56
-     - window 197,097 to 331,738 ns, every gate pulsed
+     - window 197,330 to 331,970 ns, every gate pulsed
    * - ``test=throughput``
-     - 34,917
+     - 34,934
      - 820
      - 39.00 cycles per vertex, 39.00 at shininess 128
    * - ``test=idle``
-     - 5,627
+     - 5,642
      - 7
      - no SRAM enable and no gate pulse in either window
    * - ``test=transform``
-     - 57,196
+     - 57,229
      - 378
      - no light-bank enable with lighting off, 96 vertices in 2,064 cycles,
        96 vertices of the FMT alias program in 3,792 cycles
    * - ``test=config``
-     - 25,798
+     - 25,910
      - 91
      -
    * - ``test=stack``
-     - 46,806
+     - 47,460
      - 81
      - scratch banks alone for the push to level 12
    * - ``test=exponents``
-     - 11,974
-     - 64
-     -
+     - 22,740
+     - 97
+     - 33 of them short normals near a half vector (Short normals)
    * - ``test=edges``
-     - 12,321
-     - 72
-     - 16 of them from the register test, 6 from the park test, 4 from the
-       late-write test and 6 from the operand test
+     - 23,262
+     - 358
+     - among them the register, park, late-write and operand tests
    * - ``test=backpressure``
-     - 22,674
+     - 22,990
      - 216
      - output buffer reached 256 beats
    * - ``test=reset_core``
-     - 56,468
+     - 56,806
      - 72
-     - 23 resets, 2 between beats, recovery 10 to 12 fabric cycles, the store
+     - 23 resets, 2 between beats, recovery 10 or 11 fabric cycles, the store
        image checked twice
    * - ``test=reset_fabric``
-     - 129,010
+     - 129,145
      - 396
-     - 52 resets, 79 lossy vertices lost, recovery 10 or 11 fabric cycles,
-       longest gap 4,871 cycles
+     - 52 resets, 78 lossy vertices lost, recovery 10 or 11 fabric cycles,
+       longest gap 4,887 cycles
    * - ``test=reset_both``
-     - 47,814
+     - 48,186
      - 65
-     - 26 resets; core resets 10 or 11, in test mode 8 to 10 (core) and 8
-       or 9 (fabric) fabric cycles
+     - 26 resets; core resets 10 to 12, both pins 10 or 11, in test mode 9
+       (core) and 8 or 9 (fabric) fabric cycles
 
 The throughput is within the goal of 40 cycles per vertex.
 
@@ -1453,6 +1455,94 @@ which the releases of these runs did not hit. Every run also passes over 30
 phase seeds, and over random initial values with seeds 1 to 16. With the
 microcode load and the lost packets added, ``test=reset_core`` and
 ``test=reset_fabric`` pass over 40 phase seeds and 10 random starts.
+
+One-lane build
+==============
+
+``tests/lanes1/run.sh`` (or ``make bench-lanes1``) runs ``test=lanes1_staging``
+on the RTL built with ``LANES = 1``. The bench has no such parameter, so the
+script copies ``rtl/moraine_tnl.sv`` into its build folder with the default
+changed, and stops if the parameter line is not found exactly once. A one-lane
+build has no lane 1 banks or lane 1 gate, while the bench wants one model for
+each instance name, so ``tests/lanes1/lane1_standins.sv`` counts each lane 1
+instance that no model took and prints its name. The case first stages a
+material whose emission is the only colour, then stages all eight lights
+(three directional, five positional spots with attenuation), the material and
+the light model with lighting off, turns lighting on and lights 25 vertices.
+Every word of each record holds a value other than 0, except the w of the
+directional lights. With one lane the model runs the vertex program once for
+each vertex and keeps both scratch banks for the staged words. The generator
+stops if the one-lane model gives other beats than the two-lane one, or if
+any of the 77 odd staged words that an output depends on could read as 0
+without a change in the beats. A one-lane build without scratch bank 1 fails
+at beat 1, whose green and alpha come out as 0. The one-lane build passes in
+32,553 core cycles, and with ``LANES=2`` the script runs the same case on the
+two-lane build, where it passes in 20,365.
+
+Short normals
+=============
+
+The Accuracy limits of the Microcode document apply to normals of length 0.05
+to 3 at any shininess up to 128, but the random scenes there seldom put a
+normal close to a half vector, where ``(n.H)^128`` multiplies the relative
+error of ``n.H`` by 128. ``tests/ucode/test_short_normals.py``, which
+``tests/ucode/run.py`` runs, aims every normal 0 to 8 degrees from the half
+vector of a light, or from its opposite for the back colour, and holds both
+colours to 2^-9. We send the normal along M^T times the wanted eye
+direction, at the given length. The scenes have a directional light, a
+positional light or one of each, one- and two-sided, under rotated modelviews
+at uniform scales of 0.001 to 100, each sent as S15.16 and normalized.
+
+The last part of ``test=exponents`` sends 33 such vertices through the bench
+(0.05 long, and 3 long at the end), and the generator compares the model's
+beats with the reference at the Accuracy limits (1/64 pixel for window
+coordinates, 2^-9 for colours) before it writes the case. If a vertex is
+outside them it writes no case, names the worst vertex and exits with an
+error, so the bench run then fails for want of a stimulus. The part is in
+``test=exponents`` because the sign-off takes at most twelve bench runs.
+
+.. list-table:: Largest colour error, front and back
+   :header-rows: 1
+
+   * - Test
+     - Normals
+     - Largest error
+   * - ``test_short_normal_near_the_half_vector``
+     - (0x165, 0x30A, 0xC5B), identity matrices
+     - 2.3e-4 (r 0.8212, reference 0.8214)
+   * - ``test_short_directional``
+     - 0.05, directional light
+     - 1.0e-3
+   * - ``test_short_positional``
+     - 0.05, positional light
+     - 1.0e-3
+   * - ``test_short_mixed``
+     - 0.05, both lights
+     - 5.6e-4
+   * - ``test_short_two_sided``
+     - 0.05, both lights, both colours
+     - 4.6e-4 and 5.0e-4
+   * - ``test_long_normals``
+     - 3, both lights, both colours
+     - 4.1e-4 and 6.9e-4
+   * - ``test_unit_normals_shininess10``
+     - 1, shininess 10
+     - 4.0e-5 and 4.8e-5
+   * - ``test_white_highlight``
+     - 0.056, light and material specular 1, a rotation at scale 1.24
+     - 6.8e-4
+   * - ``test_strong_attenuation``
+     - 1 and 3, a positional light with a light factor of 100 and 25
+     - 9.3e-6
+   * - ``test=exponents``, last part, in the generator
+     - 0.05 and 3, both lights
+     - 4.5e-4 and 6.7e-4
+
+The last two directed tests hold the two places where a value other than
+the eye normal's precision showed at shininess 128: the half vector rounded
+to a unit vector in S15.16 before ``N^T H`` was formed, and the product of
+``n.L`` with a light factor above 2, which saturated before the division by
+``|n|``.
 
 Netlist checks
 ==============
