@@ -30,11 +30,7 @@ name = "final_netlist_gate"
 build = "python3 tests/faults/final_netlist_gate.py build/views/moraine_tnl.v"
 command = "make prove-final"
 says = "not proved equal to the RTL"
-needs = ["build/views/moraine_tnl.v", "build/flow/synth/hints/adders.v", "build/flow/synth/hints/cells.v",
-         "build/flow/synth/hints/clean.v", "build/flow/synth/hints/filled.v", "build/flow/synth/hints/gathered.v",
-         "build/flow/synth/hints/mapped.v", "build/flow/synth/hints/merged.v", "build/flow/synth/hints/picked.v",
-         "build/flow/synth/hints/sized.v", "build/flow/synth/hints/sums.v", "build/flow/synth/hints/swept.v",
-         "build/flow/synth/hints/tidied.v"]
+needs = ["build/views/moraine_tnl.v", "build/flow/synth/hints/*.v"]
 
 # The lost-packet events of test=reset_fabric: a fabric reset that falls
 # after the decoder has read the ENABLE, and a MATRIX that the decoder takes
