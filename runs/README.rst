@@ -457,6 +457,57 @@ its bar in every run (WNS 0.000 ns).
      - 2
      - 0 (main deck and extra decks)
      - `release_2_0.rst <release_2_0.rst>`_
+   * - mend-a
+     - the mends of 2.1 with the exponent word -8 (7b9da26's RTL at -8)
+     - GDS, sign-off slack, electrical and clocks
+     - not recorded
+     - 53.8%
+     - -0.485 / -63.1 placed; +0.254 at 160 MHz, +1.146 at 140 MHz (sign-off)
+     - 0.092
+     - 29
+     - not run
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - mend-b
+     - exponent -6, the entry gates' buffer before the tree (5d02547)
+     - GDS, sign-off slack, electrical and clocks
+     - 48,445 after synthesis
+     - 54.3%
+     - -0.299 / -5.4 placed; +0.172 at 160 MHz, +1.064 at 140 MHz (sign-off)
+     - 0.077
+     - 3
+     - not run
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - mend-c
+     - as mend-b with the review's two program fixes (33168e1)
+     - GDS
+     - 48,114 after synthesis
+     - 54.4%
+     - -0.338 / -4.6 placed; +0.006 routed (flow)
+     - 0.000 (flow)
+     - 3
+     - not run
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - mend-d
+     - as mend-c, the buffer moved to the ECO stage's rule (07cc403)
+     - GDS, sign-off slack, electrical and clocks
+     - 48,114 after synthesis
+     - 53.9%
+     - -0.338 / -4.6 placed; +0.035 at 160 MHz, +0.927 at 140 MHz (sign-off)
+     - 0.054
+     - 20
+     - not run
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - release-2.1
+     - 07cc403, from a clean checkout by ``make signoff``
+     - GDS, views, both sign-offs, own checks of both grades, the kit's
+       extra decks
+     - 46,545 (sign-off)
+     - 53.9%
+     - +0.035 at 160 MHz, +0.927 at 140 MHz (sign-off)
+     - 0.054
+     - 20
+     - 0 (main deck and extra decks)
+     - `release_2_1.rst <release_2_1.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

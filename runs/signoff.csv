@@ -1,40 +1,40 @@
 name,figure,value
-moraine_tnl,bench_cycles,47027
+moraine_tnl,bench_cycles,47059
 moraine_tnl,bench_cycles_per_vertex,39
 moraine_tnl,bench_cycles_per_vertex_shininess128,39
-moraine_tnl,bench_window_end_ns,331743
-moraine_tnl,bench_window_start_ns,197102
-moraine_tnl,cell_area_um2,968685
+moraine_tnl,bench_window_end_ns,331971
+moraine_tnl,bench_window_start_ns,197330
+moraine_tnl,cell_area_um2,965163
 moraine_tnl,core_area_um2,3.17576e+06
 moraine_tnl,die_area_um2,3.31229e+06
 moraine_tnl,excepted_endpoints,612
 moraine_tnl,exceptions,21
-moraine_tnl,hold_slack_ns,0.057087
+moraine_tnl,hold_slack_ns,0.054499
 moraine_tnl,max_delays_ns,47.142
 moraine_tnl,period_ns,7.142
-moraine_tnl,power_mw,30.6954
-moraine_tnl,setup_slack_ns,1.0158
-moraine_tnl,synth_cells,48047
+moraine_tnl,power_mw,30.9217
+moraine_tnl,setup_slack_ns,0.927121
+moraine_tnl,synth_cells,48103
 moraine_tnl,timed_endpoints,31063
-moraine_tnl,wire_length_um,4.07254e+06
-moraine_tnl-160mhz,bench_cycles,47041
+moraine_tnl,wire_length_um,4.01362e+06
+moraine_tnl-160mhz,bench_cycles,47073
 moraine_tnl-160mhz,bench_cycles_per_vertex,39
 moraine_tnl-160mhz,bench_cycles_per_vertex_shininess128,39
-moraine_tnl-160mhz,bench_window_end_ns,290403
-moraine_tnl-160mhz,bench_window_start_ns,172578
-moraine_tnl-160mhz,cell_area_um2,968685
+moraine_tnl-160mhz,bench_window_end_ns,290603
+moraine_tnl-160mhz,bench_window_start_ns,172778
+moraine_tnl-160mhz,cell_area_um2,965163
 moraine_tnl-160mhz,core_area_um2,3.17576e+06
 moraine_tnl-160mhz,die_area_um2,3.31229e+06
 moraine_tnl-160mhz,excepted_endpoints,612
 moraine_tnl-160mhz,exceptions,21
-moraine_tnl-160mhz,hold_slack_ns,0.057087
+moraine_tnl-160mhz,hold_slack_ns,0.054499
 moraine_tnl-160mhz,max_delays_ns,46.25
 moraine_tnl-160mhz,period_ns,6.25
-moraine_tnl-160mhz,power_mw,34.9492
-moraine_tnl-160mhz,setup_slack_ns,0.123795
-moraine_tnl-160mhz,synth_cells,48047
+moraine_tnl-160mhz,power_mw,35.1981
+moraine_tnl-160mhz,setup_slack_ns,0.03512
+moraine_tnl-160mhz,synth_cells,48103
 moraine_tnl-160mhz,timed_endpoints,31063
-moraine_tnl-160mhz,wire_length_um,4.07254e+06
+moraine_tnl-160mhz,wire_length_um,4.01362e+06
 moraine_tnl-eco,bench_cycles,47027
 moraine_tnl-eco,bench_cycles_per_vertex,39
 moraine_tnl-eco,bench_cycles_per_vertex_shininess128,39

@@ -10,45 +10,155 @@ lit and clipped vertices to the rasterizer as 128-bit beats. It is one flat
 block, `moraine_tnl`, in IHP SG13G2 with eleven kit SRAMs, signed off at the
 slow corner (1.08 V, 125 C) at both grades on one layout.
 
-![Routed moraine_tnl, release 2.0](doc/layout.png)
+![Routed moraine_tnl, release 2.1](doc/layout.png)
 
-Final layout of release 2.0, 2229 x 1486 um, from the clean build of
-8808b73 (`make picture`): the macros in their rows, the lanes mirrored about
+Final layout of release 2.1, 2229 x 1486 um, from the working build of
+07cc403, byte for byte the clean build's (`make picture`): the macros in their rows, the lanes mirrored about
 the centre line, the keep-out at the northeast corner, and the TopMetal1
 straps of the grid.
 
 ## Releases
 
-Release 2.0, the 160 MHz grade on a new layout, is built and signed off at
-both grades: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
-8808b73 with an empty build folder gave SIGNOFF PASS for
+Release 2.1 mends two defects of release 2.0 on a new layout and is built
+and signed off at both grades. `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of 07cc403 with an empty build folder gave SIGNOFF PASS for
 `signoff/moraine_tnl.toml` (140 MHz) and `signoff/moraine_tnl_160mhz.toml`
-(160 MHz) with every own check of both grades, make exit 0 in 106 minutes.
+(160 MHz) with every own check of both grades, make exit 0 in 82 minutes.
 `signoff run ... --release` on the same build then gave SIGNOFF PASS for
-both (31 passed each, record 20 of 20 against the recorded
-`runs/signoff.csv`, 36 and 35 minutes), so release 2.0 is the signed-off
-release. The figures of this README come from that run unless a row says
-otherwise; later commits hold documents, records, the recorded
-`runs/signoff.csv`, the renewed pending row and the fast grade's survivor
-check. CI passed 19 of 19 steps on a fresh clone of d4a4615 with an empty
-home folder (13 minutes). Release 1.3.1 (3523075) stays buildable from its
-own commit.
+both (31 passed each, record 20 of 20 against the rows that the first run
+wrote, about 34 minutes each). These release runs were made at ce47a6e,
+whose only change to the sign-off is the file list of one planted fault:
+the first `--release` run of the standard grade had failed its faults
+check, because the copy of that fault lacked a synthesis stage file (Runs,
+Release 2.1). Release 2.1 is therefore the signed-off release, and the
+figures of this README come from the `make signoff` run unless a row says
+otherwise. Later commits hold documents, records, the recorded
+`runs/signoff.csv`, the floorplan check's growth constant (which the flow
+does not read; the layout rebuilt from 173ad41 is byte for byte the same),
+a fix to `make drc-extra` and that fault's file list. CI passed 20 of 20
+steps on a fresh clone of ce47a6e with an empty home folder (18 minutes).
+Releases 2.0 (8808b73) and 1.3.1 (3523075) stay buildable from their own
+commits.
 
 | Release | Commit | Content | Rebuild |
 | --- | --- | --- | --- |
-| 2.0 (signed off) | 8808b73 | the 160 MHz grade on a new layout, signed off at 160 and 140 MHz, with the w flag in the RTL | `git checkout 8808b73 && make signoff` |
-| 1.3.1 | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views` |
+| 2.1 (signed off) | 07cc403 | the one-lane staging store and the eye normal's precision, on a new layout, signed off at 160 and 140 MHz | `git checkout 07cc403 && make signoff` |
+| 2.0 | 8808b73 | the 160 MHz grade on a new layout, signed off at 160 and 140 MHz, with the w flag in the RTL | `git checkout 8808b73 && make signoff` |
+| 1.3.1 | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views`; its scripts stay in `eco/release_1_3_1` |
 | 1.3 | f5e6630 | spare cells and decap on the 1.2 RTL | `git checkout f5e6630 && make signoff` |
 | 1.2 | 7031e2b | power recovery (RTL 9b6c525) | `git checkout 7031e2b && make signoff` |
 | 1.1.1 | dda6059 | park and reset checks | `git checkout dda6059 && make signoff` |
 | 1.1 | 15565cc | area recovery | `git checkout 15565cc && make signoff` |
 | 1.0 | 62a6cc0 | first release | `git checkout 62a6cc0 && make signoff` |
 
-Each commit rebuilds its layout from its own files. Note that the sign-off's
-lock holds the bench and expected beats of 1.3.1 as 2.0 has them, so a
-sign-off run of 1.3 or 1.3.1 from its own commit fails the lock on
-`tb/tnl_tb.sv` and `tests/cases/edges.exp`, while its layout is built as
+Each commit rebuilds its layout from its own files. The sign-off's lock
+holds the bench, `tests/cases/idle.exp` and the pending list, and no longer
+the expected beats of the lit runs. A sign-off run of 1.3 or 1.3.1 from its
+own commit fails the lock on `tb/tnl_tb.sv`, while its layout is built as
 before.
+
+## Release 2.1
+
+Release 2.1 mends two defects, each with a test that failed before the
+mend, and builds a new layout from the mended RTL with the flow; no ECO or
+metal change is involved (Runs, Release 2.1).
+
+- One lane. With `LANES = 1` the top level built none of lane 1's banks,
+  but the decoder keeps staged word n of a light, material or light-model
+  record in scratch bank n mod 2, so every odd staged word reached the light
+  bank as 0 when ENABLE turned lighting on. The one-lane build now keeps
+  `u_scr_bank1` with the decoder as its only user. `make bench-lanes1` runs
+  the locked bench on the RTL with `LANES = 1` and the case
+  `lanes1_staging` (every record staged with lighting off, then enabled):
+  it failed at beat 1 before the mend and passes now in 32,553 core
+  cycles, 78 per vertex.
+- Short eye normals. The normal matrix's exponent word was -14, so the eye
+  normal of a normal 0.05 long kept about 12 bits in S15.16 and the lit
+  programs' specular power at shininess 128 was off by up to 0.05. The
+  derived-matrix routine now writes -6 (the exponent of exp2(8)), which puts
+  the eye normal 114 to 456 times the normal and keeps about 18 bits at
+  0.05, with no vertex-program word changed and the throughput schedule as
+  it was. The routine's tail sits after light-prepare, so every ROM routine
+  keeps its word and the stock store image is that of 2.0.
+- Review of the mends (design review rows Y1 to Y4). A reviewer with the
+  requirements and the plan alone found two more colour faults at
+  shininess 128, which the ROM now mends with the same words: the
+  positional body multiplies n.L by 1/|n| before the light factor (a light
+  factor of 100 had saturated it), and light-prepare forms N^T H from the
+  unnormalized half vector (a white highlight was 2.04e-3 off). A modelview
+  with unequal axis scales stays outside the Accuracy section's uniform
+  scales and is a Known limit of the Microcode document.
+- Tests. `tests/ucode/test_short_normals.py` aims normals 0 to 8 degrees from
+  the half vectors of directional and positional lights, one- and two-sided,
+  at uniform scales of 0.001 to 100, with a white highlight and a strong
+  attenuation, all at 2^-9; the last part of `test=exponents` sends 33 such
+  vertices through the bench, and the case generator refuses to write it
+  while the model's beats miss the Accuracy limits (it refused before the
+  mend). Largest colour error over them: 1.0e-3 (limit 1.95e-3).
+- Layout. The fabric clock port drove the FIFO's eight entry gates and three
+  tree buffers in the first layout (11 pins, over the kit's fanout limit of
+  8). A buffer for the gates before the tree fixed that but left the
+  repairs on a path that routed at 54.3% and 54.4%, over the routed
+  floorplan check's 54%; the same placement without it routed at 53.9%,
+  with the port on two leaf buffers. The ECO stage now buffers a crowded
+  clock port's gates after routing instead (none in this layout; a probe
+  with the gates moved back onto the port took it from 10 pins to 3).
+- The metal change of release 1.3.1, which main no longer builds, stays in
+  `eco/release_1_3_1` and `tools/release_1_3_1`, outside the build and CI;
+  it runs at 3523075.
+
+Release 2.0 against 2.1 on the same outline, each from its own clean-checkout
+`make signoff`:
+
+| Figure | 2.0, 140 MHz / 160 MHz | 2.1, 140 MHz / 160 MHz |
+| --- | --- | --- |
+| Cells after synthesis / standard-cell area (at 6.25 ns) | 48,047 / 739,218 um2 | 48,114 / 740,885 um2 (+0.2%) |
+| Cells in the layout, buffers and ties aside (sign-off `size`) | 46,650 | 46,545 |
+| Flops, clock gates, gated share | 6,792, 751, 97.8% | 6,792, 751, 97.8% |
+| Routed utilization (floorplan check, band 52% to 54%) | 53.96% | 53.9% (943,778 um2 of cells) |
+| Placed `core_clk` WNS / TNS at 6.25 ns | -0.297 / -2.8 ns | -0.338 / -4.6 ns |
+| Setup, slow corner with OCV and 0.215 ns uncertainty (sign-off) | +1.016 / +0.124 ns | +0.927 / +0.035 ns |
+| Hold, every corner and mode (sign-off) | +0.057 ns | +0.054 ns, into `u_obuf_lo`'s data pins at the fast corner; shift +0.083 ns |
+| Power, idle / transform-only / full load (own runs, typical), 140 MHz | 3.083 / 9.807 / 32.963 mW | 3.171 / 9.927 / 33.145 mW |
+| The same at 160 MHz | 3.402 / 10.229 / 37.546 mW | 3.493 / 10.352 / 37.745 mW |
+| Idle standard-cell power, share of full load | 8.9% / 8.6% | 9.2% (2.706 mW) / 8.8% (2.962 mW) |
+| Full-load power (sign-off) | 30.695 / 34.949 mW | 30.922 / 35.198 mW |
+| IR drop at the workload's power, worse rail (sign-off) | 0.321% / 0.367% | 0.231% / 0.263% |
+| IR drop at 1.25 times full load, VDD / VSS (own) | 0.361% / 0.427%, 0.412% / 0.488% | 0.332% / 0.212%, 0.379% / 0.242% |
+| Clock-tree slew, slow corner, worst pin | 377.0 ps | 352.2 ps, at a leaf buffer of `fabric_clk` |
+| Cycles per vertex, one directional light | 39.00 | 39.00 |
+
+| Target | Bar | Measured | Run |
+| --- | --- | --- | --- |
+| Fast grade, routed setup, func and shift, slow corner with 5% OCV and uncertainty | at least +0.05 ns (with 0.1875 ns), SIGNOFF PASS | +0.035 ns with 0.215 ns, so +0.0625 ns with 0.1875 ns, set by the read of `u_obuf_lo` into its capture flops; SIGNOFF PASS (30 passed, faults 2 of 2) | sign-off `slack` of `moraine_tnl_160mhz.toml` |
+| Standard grade on the same layout, routed setup | at least +0.1 ns, SIGNOFF PASS | +0.927 ns; SIGNOFF PASS (30 passed, faults 25 of 25) | sign-off `slack` of `moraine_tnl.toml` |
+| Hold, every corner and mode, both grades | not negative | +0.054 ns (func, fast corner); shift +0.083 ns | sign-off `slack` |
+| Placed `core_clk` WNS at 6.25 ns | no worse than -0.31 ns (the plan of 2.0) | -0.338 ns (TNS -4.6 ns): missed by 28 ps, closed by the repairs after the tree | `make place` |
+| Port budgets, port skew, slew, capacitance, fanout | the sign-off's limits at both grades | all pass; port skew 0.151 ns at the slow corner (limit 0.5 ns); `fabric_clk` drives two buffers | sign-off `slack`, `clocks`, `electrical` |
+| Clock-tree slew, every pin of the tree | within 1 ns | 352.2 ps at the slow corner; 124.9 ps at the registers at the typical corner against 150 ps (sign-off `clocks`) | `make check-clock-slew` |
+| Throughput, one directional light | at most 40 cycles per vertex (aim 39.0) | 39.00 at both grades; the schedule table of every case unchanged | bench `+test=throughput`, `python3 model/schedule.py` |
+| Colours, Microcode Accuracy | within 2^-9 of the reference over the stated ranges | 1.4e-4 over the random scenes; 1.0e-3 over the directed short-normal, white-highlight and attenuation scenes; 4.5e-4 in `test=exponents` | `python3 tests/ucode/run.py`, the case generator |
+| One-lane build | the function of the two-lane build | `lanes1_staging` passes (32,553 cycles), with the same beats as with two lanes | `make bench-lanes1` |
+| Bench | 12 of 12 at the nominal period and at 6.25 ns | 12 of 12 (16 of 16 items) in both sign-offs; 12 of 12 at 6.25 ns from random initial values | sign-off `bench` of both, `make bench-fast` |
+| Gate-level runs | every run on the synthesis and the final netlist | 24 of 24 at each grade | sign-off `gatesim` |
+| Seeds 1 to 16 from random initial values | every run | 192 of 192 | `make bench-seeds` on the working tree of 33168e1's RTL |
+| Mutants | no survivor, or one caught by an own check | 30 of 30 and 20 of 20 at 140 MHz; at 160 MHz 27 of 30 and 20 of 20, the three survivors caught by the recovery check at 6.25 ns | sign-off `mutants`, `tests/faults/fast_survivors.sh` |
+| Coverage | at least 90% of lines and branches | 98.7% and 98.7% | sign-off `coverage` |
+| Final netlist proved equal to the RTL | proved | EQUIVALENT | `make final-equiv`, sign-off `equiv` and `rtl` |
+| Scan shift through every chain | each chain's length, every flop known | 8 chains (613, and 882 to 883), pass | `make check-scan` |
+| No unknown control output after reset | none | none, in three runs | `make check-reset` |
+| Reset recovery at 160 MHz | within the windows at 160 MHz | RECOVERY PASS, 19 ranges in 12 logs; the planted bad log fails | `make check-recovery-fast`, `make fault-recovery-fast` |
+| Cells | within the locked ceiling | 46,545 (ceiling 62,000 planned, 93,000 checked) | sign-off `size` |
+| Full-load power, standard grade | own run at most 34.90 mW, sign-off at most 32.51 mW | 33.145 and 30.922 mW | `make check-power`, sign-off `power` |
+| Full-load power, fast grade | own run at most 39.89 mW, sign-off at most 37.16 mW | 37.745 and 35.198 mW | `make own-checks-fast`, sign-off `power` |
+| Idle standard-cell power | at most 15% of full load; the 8% aim's pending row renewed | 9.2% (140 MHz) and 8.8% (160 MHz) | `make check-power`, `signoff/pending` |
+| Transform-only power; SRAM enables | at most 55% of full load; no SRAM in idle, no light bank in transform-only | 29.9% and 27.4%; none and none | `make check-power` at both grades |
+| Flops behind clock gates | at least 92% | 97.8% (6,642 of 6,792) | `make check-gating` |
+| Static IR drop | 1.6% at the workload's power; at most 2% per rail at 1.25 times full load | 0.231% and 0.263% (sign-off); 0.379% VDD and 0.242% VSS at 1.25 times the fast grade's 37.7 mW | sign-off `ir`, `make check-ir` at both grades |
+| DRC (main deck and the kit's extra decks), LVS, antennas | clean | clean; extra decks 0 markers on the final GDS (34 minutes) | sign-off `drc`, `lvs`, `antenna`; `make drc-extra` on the clean build |
+| Spares and decap | islands and mix by the 1.3 rules, 1% to 3% of the area after synthesis | 71 islands, 1,491 spares, 2.47% (2.89% with ties), every register within 193.2 um; 107,335 decap cells | `make check-floorplan-final`, `make check-spares` |
+| Rebuild | the final DEF and GDS byte for byte from a clean checkout | DEF `72246211ba474365fcb045ee80509e7b`, GDS `fa02cc0afd769321a9c53d74c384b6d5` in the working build, the clean build and the working build of 173ad41 | `md5sum` |
+| Sign-off | SIGNOFF PASS on both configurations with every own check, then `--release` on both | SIGNOFF PASS at both grades (30 passed each; faults 25 of 25 and 2 of 2), every own check of both grades, make exit 0 in 82 minutes; `--release` on both at ce47a6e: SIGNOFF PASS, 31 passed each, record 20 of 20 | `make signoff SIGNOFF_ARGS=--record`, `signoff run ... --release` |
 
 ## Release 2.0
 
@@ -689,46 +799,72 @@ Closed:
   with `--release` on both, the
   recovery windows at 160 MHz derived and checked, and the kit's extra DRC
   decks clean on its GDS.
+- Release 2.1: the one-lane build's staging store and the eye normal's
+  precision in every lit path mended, with a test of each that failed
+  before the mend, two more colour faults found by the review of the mends
+  mended with tests of their own, the stock store image and every ROM
+  routine's word kept, a new layout at the outline of 1.3 signed off at 140
+  and 160 MHz from one clean-checkout `make signoff` with every own check
+  of both grades and then with `--release` on both, the kit's extra DRC
+  decks clean on its GDS, and release 1.3.1's metal change kept in
+  `eco/release_1_3_1`.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
   on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
   checkout, every own check, the views and the known-risk figures, the
   release runs at 15565cc, and the kit's extra DRC decks clean on its
   layout.
 
-Open and known weak in release 2.0:
+Open and known weak in release 2.1:
 
-- The placed bar is met by 13 ps (-0.297 ns against -0.31 ns). The worst
-  group is now the lanes' byte products, which moved between -0.04 and
-  -0.30 ns from one placement to the next and which no round changed, and
-  the Newton multiply moved by 0.27 ns when only the flow's uncertainty
-  changed. Routed, the fast grade keeps +0.124 ns, set by the SRAM read into
-  its capture flop, which no RTL change moves.
-- Routed utilization is 53.96%, 0.04 points under the 54% that keeps the
-  outline, so a base-layer change that adds area needs the larger outline
-  that the plan sizes (about 2256 x 1504 um).
+- Routed utilization is 53.9%, 0.1 points under the 54% that keeps the
+  outline. The repairs after the tree and after global routing move the
+  cell area by about half a point between netlists that differ in a few
+  ROM words, or when one clock buffer is added before the tree: two layouts
+  of the mends routed at 54.3% and 54.4% (Runs, Release 2.1). 1,430 tie
+  cells drive one SRAM test or mask pin each (about 10,000 um2, 0.3 points),
+  which shared ties would save; the flow's power recovery after global
+  routing stops on a laypnr error (several scenes) and was not used.
+- The fast grade has +0.035 ns of setup slack with the locked 0.215 ns of
+  uncertainty, set by the read of `u_obuf_lo` into its capture flops, and
+  +0.0625 ns with 3% of 6.25 ns; hold is +0.054 ns at its worst.
+- Placed WNS is -0.338 ns, 28 ps beyond release 2.0's placement bar of
+  -0.31 ns; the repairs after the tree close it.
+- The ECO stage's rule for a clock port over the fanout limit acted only in
+  a probe (the FIFO's entry gates moved back onto the fabric clock port:
+  10 pins, then 3); the routed layout did not need it.
+- Timing repair after global routing moved the loads of `scan_en`,
+  `scan_in[5]` and `scan_in[6]` off their input buffers; the ECO stage puts
+  a buffer back, but the repair itself is unchanged.
+- The colour error at shininess 128 has a floor near 1e-3 from the S15.16
+  step of the LOG2 result, half the limit. A modelview with unequal axis
+  scales shortens the eye normal along the compressed axes (1.4e-3 at an
+  axis ratio of 10, up to 1e-2 at 100), and values formed from the eye
+  normal saturate for normals longer than about 36 (rotation with a uniform
+  scale) or 15 (any modelview); both are Known limits of the Microcode
+  document, outside the Accuracy ranges.
+- The one-lane build is checked by the bench run `lanes1_staging` alone,
+  with stand-ins for the lane 1 instances that the bench counts; the other
+  runs stop on limits set for two lanes, and no one-lane netlist was
+  synthesized or laid out.
 - The locked limits hold `core_clk`'s setup uncertainty to 0.215 ns in every
   func mode, so the fast grade is signed off with 0.215 ns, not 3% of
-  6.25 ns (0.1875 ns); its slack with 0.1875 ns is 27.5 ps more.
+  6.25 ns (0.1875 ns).
 - At 6.25 ns the locked bench checks only the general recovery limit of 16
   fabric cycles. Three mutants of the fast grade's draw survive the
   sign-off's bench there and are caught only by the project's recovery
   check (`tests/faults/fast_survivors.sh`). Resets of both pins are held to
-  the 16-cycle limit alone at both grades; the model gives no window for
-  them.
-- Timing repair after global routing moved the loads of `core_rst_n` and
-  `scan_in[5]` off their input buffers; the ECO stage puts a buffer back
-  (the first release run failed `electrical` on it), but the repair itself
-  is unchanged.
-- 146 of the 218 signal pins moved along their edges against 1.3 and 1.3.1,
-  within their regions; the chip takes the 2.0 positions from its DEF or
-  abstract.
-- Hold is +0.057 ns at its worst (1.3.1: +0.086 ns), into `u_obuf_lo`'s
-  data pins at the fast corner.
-- Idle standard-cell power is 8.9% (140 MHz) and 8.6% (160 MHz) of full
-  load, against the 8% aim of release 1.2 (pending row renewed).
-- The integration notes give the power, IR drop and clock insertion of 2.0
+  the 16-cycle limit alone at both grades.
+- 145 of the 218 signal pins moved along their edges against 2.0, within
+  their regions; the chip takes the 2.1 positions from its DEF or abstract.
+- Idle standard-cell power is 9.2% (140 MHz) and 8.8% (160 MHz) of full
+  load, against the 8% aim of release 1.2 (pending row renewed); it rose by
+  0.3 and 0.2 points against 2.0.
+- `make drc-extra` at 07cc403 could not copy its result line on an empty
+  build folder; the deck run itself passed (its report), and the target is
+  fixed at 911f4b8.
+- The integration notes give the power, IR drop and clock insertion of 2.1
   at both grades, but their checks table and the spare-cell and decap
-  sections keep the figures of the 1.3 run; those of 2.0 are in this README,
+  sections keep the figures of the 1.3 run; those of 2.1 are in this README,
   the Runs document and the views.
 
 Open and known weak from earlier releases, with their figures:
@@ -848,7 +984,8 @@ Open and known weak from earlier releases, with their figures:
 | `ucode/` | microcode programs, routine ROM sources and the assembler |
 | `model/` | bit-exact model of the engine, the Newton unit and the lanes; floating-point reference |
 | `tb/` | top-level testbench and its macro and cell models |
-| `tests/` | stimulus, expected beats and host programs of the bench runs (`tests/cases/`), unit benches, model tests, netlist benches, the random-start runs (`tests/seeds/`), the fabric-reset probe (`tests/probes/`) and the faults that the sign-off plants (`tests/faults/`) |
+| `tests/` | stimulus, expected beats and host programs of the bench runs (`tests/cases/`), unit benches, model tests, netlist benches, the random-start runs (`tests/seeds/`), the one-lane run (`tests/lanes1/`), the fabric-reset probe (`tests/probes/`) and the faults that the sign-off plants (`tests/faults/`) |
+| `eco/` | the scripts and patches of earlier metal changes that no layout of main needs, outside the build and CI, each with the commit at which it runs (`eco/README.rst`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, shared `common.sdc`, and the flow's `flow.sdc` |
 | `flow/` | floorplan, macro placement, pins, power grid, scan and placement hooks, the ECO stage, view and risk-figure scripts; the physical design document |
 | `scripts/` | the project's own checks: floorplan, spare cells, gating, scan shift, reset, power, IR drop, GDS and clock slew; the spare inventory and the decap and power reports |
@@ -862,8 +999,8 @@ Open and known weak from earlier releases, with their figures:
 The sign-off is the machine's `signoff` command (version 1.6d), configured in
 `signoff/moraine_tnl.toml` for the standard grade, `signoff/moraine_tnl_160mhz.toml`
 for the fast grade and `signoff/moraine_tnl_extra.toml`
-for the kit's extra DRC decks (release 1.3.1's commit also has
-`signoff/moraine_tnl_eco.toml` for its change); only its SIGNOFF PASS counts as signed off. The
+for the kit's extra DRC decks (release 1.3.1's change has its own,
+kept in `eco/release_1_3_1`); only its SIGNOFF PASS counts as signed off. The
 block also needs Verilator, OpenROAD (with OpenSTA) and OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys, KLayout, ImageMagick for the picture, the
 IHP SG13G2 kit under `$PDK_ROOT`, ngspice for the decap's capacitance, Python 3, and the team's synthesis, layout,
@@ -874,11 +1011,12 @@ simulation and equivalence tools, whose versions and command lines are in
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the flow to placement with its checks, equivalence and the early sign-off run |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the one-lane run, the bench at 6.25 ns with its recovery windows, the flow to placement with its checks, equivalence and the early sign-off run |
 | `make bench` | the twelve bench runs through sign-off, after `make bench-cases` copies the committed cases to `build/eco/src/tests/cases`, where the bench reads them by default |
 | `make bench-fast`, `make check-recovery-fast`, `make fault-recovery-fast` | the twelve bench runs at 6.25 ns from random initial values, their recovery ranges against the windows at 160 MHz, and the same check on a planted bad log |
 | `make own-checks-fast` | the fast grade's own checks: power, enables and IR drop from runs at 6.25 ns (`build/power/flow_160mhz`), the recovery windows, and the three survivors of its mutant draw (`tests/faults/fast_survivors.sh`) |
 | `make bench-seeds` | the twelve bench runs from Verilator's random initial values, seeds 1 to 16 (`BENCH_SEEDS=...` for others) |
+| `make bench-lanes1` | the bench run `lanes1_staging` on the RTL with `LANES = 1` (`LANES=2 bash tests/lanes1/run.sh` runs it with two) |
 | `make probe-reset-fabric` | `test=reset_fabric` with a probe in the decoder and the FIFO that checks the two lost-packet events |
 | `make ucode` | assembles the microcode image and regenerates the routine ROM |
 | `make cases` | regenerates the stimulus and expected beats from the model |
@@ -897,6 +1035,6 @@ simulation and equivalence tools, whose versions and command lines are in
 | `make probe-metal-fix` | a change in the metal layers alone on the final database with two spare inverters, its routing, cell comparison and proof |
 | `make decap-report` | the decap's count, area, capacitance and leakage, and the decap beside the clock trunk and root gates |
 | `python3 scripts/layout_cells.py DEF...` | the cells of final DEFs by kind, as in the release tables |
-| `make picture` | a picture of the final layout (`doc/layout.png`, release 2.0's) |
+| `make picture` | a picture of the final layout (`doc/layout.png`, release 2.1's) |
 
 `build/` is where every result goes; it can be a link to a cache folder.
