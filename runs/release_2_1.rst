@@ -164,8 +164,9 @@ found none.
 Two other ways to save area were tried or priced and dropped:
 
 - The flow's power recovery after global routing (``RECOVER_POWER``) stops
-  with ``[ERROR STA-0103] there are several scenes: name one with -scene``,
-  since the flow's helper reports power without a scene.
+  with an error of the layout tool, since the flow's helper reports power
+  without naming one of the design's corners (the message is in the tools'
+  log excerpts).
 - Keeping the synthesis buffers in the repair after the tree
   (``SKIP_BUFFER_REMOVAL``), since that repair removed about 2,600 buffers
   and the repair after global routing then buffered about 2,000 nets over
@@ -205,7 +206,10 @@ failed one item, while the fast grade passed (31 passed, record 20 of 20)::
 
     ERROR faults       24 of 25 items passed, 1812 s
             error final_netlist_gate: the command fails without the fault: make: *** [views.mk:131: prove-final] Error 1
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted 239 compare points are not decided: ...; ladder left out: stage scanned: missing or too large
+
+The equivalence checker ended undecided on 239 compare points when its
+budget ran out, and named the stage file ``scanned.v`` as missing (the
+message is in the tools' log excerpts).
 
 The build folder had grown past 3 GB, so the fault's copy took only the
 files of over 1 MB that its ``needs`` list named, and this synthesis writes

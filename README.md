@@ -823,7 +823,8 @@ Open and known weak in release 2.1:
   of the mends routed at 54.3% and 54.4% (Runs, Release 2.1). 1,430 tie
   cells drive one SRAM test or mask pin each (about 10,000 um2, 0.3 points),
   which shared ties would save; the flow's power recovery after global
-  routing stops on a laypnr error (several scenes) and was not used.
+  routing stops on an error of the layout tool and was not used
+  (`tools/log_excerpts.rst`).
 - The fast grade has +0.035 ns of setup slack with the locked 0.215 ns of
   uncertainty, set by the read of `u_obuf_lo` into its capture flops, and
   +0.0625 ns with 3% of 6.25 ns; hold is +0.054 ns at its worst.
