@@ -475,6 +475,41 @@ def throughput_machine(shininess=10.3):
     return machine, ivb
 
 
+def case_machines(shininess=10.3):
+    """The cases of the schedule table: (name, machine, vertex, program)."""
+    machine, ivb = throughput_machine(shininess)
+    import scenes
+
+    yield "one directional light (throughput case)", machine, ivb, "lit"
+    cases = (
+        ("the same, two-sided", ("directional",), True),
+        ("two directional lights", ("directional", "directional"), False),
+        ("one positional light", ("positional",), False),
+        ("one spot", ("spot",), False),
+        ("eight lights, four of them positional", ("directional", "positional") * 4, False),
+        ("lighting on, no light enabled", (), False),
+    )
+    for name, kinds, two_sided in cases:
+        machine, ivb = throughput_machine(shininess)
+        scene = machine.scene
+        scene.lights = [None] * 8
+        scene.two_sided = two_sided
+        for index, kind in enumerate(kinds):
+            if kind == "directional":
+                position = (0.3, 0.4 - 0.1 * index, 0.866, 0)
+            else:
+                position = (1.0 + index, -2.0, 1.0, 1)
+            scene.set_light(index, (0.1, 0.1, 0.1), (0.8, 0.8, 0.8), (1, 1, 1), position,
+                            spot_direction=(0, 0, -1), spot_exponent=10.3 if kind == "spot" else 0.0,
+                            spot_cutoff_cos=0.5 if kind == "spot" else -1.0, attenuation=(1, 0.05, 0.01))
+        machine = scenes.Machine(scene, scenes.space())
+        machine.configure()
+        yield name, machine, ivb, "lit"
+    machine, ivb = throughput_machine(shininess)
+    machine.scene.lighting = False
+    yield "lighting off", machine, ivb, "unlit"
+
+
 def pair_estimate(machine, ivb, program="lit", params=None):
     """Cycles per pair of a program on a configured scenes.Machine."""
     entry = entry_address(machine.space, program)
@@ -502,7 +537,14 @@ def main(argv=None):
     parser.add_argument("--newton-slots", type=int, default=DEFAULTS["newton_slots"],
                         help="Newton operations in flight per lane (default %d)" % DEFAULTS["newton_slots"])
     parser.add_argument("--table", action="store_true", help="print the schedule of one pair")
+    parser.add_argument("--cases", action="store_true", help="cycles per pair of each case of the schedule table")
     args = parser.parse_args(argv)
+    params = {"formatter": args.formatter, "newton_slots": args.newton_slots}
+    if args.cases:
+        for name, machine, ivb, program in case_machines(args.shininess):
+            period, _ = pair_estimate(machine, ivb, program, params)
+            print("%-40s %6.1f" % (name, period))
+        return 0
     machine, ivb = throughput_machine(args.shininess)
     if args.program == "unlit":
         machine.scene.lighting = False

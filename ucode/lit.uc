@@ -52,20 +52,27 @@ lit_more:
 # only after the window slots are formatted.
 lit_first_directional:
     mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1
-    mac 3x3 n = mtx 238/1/3^9 * ivb 4/0/1
+
+# n and n.L take the scale of the normal through the scan
+    mac 3x1 none = mtx 247/0 * ivb 4/1 nscan
+    mac 3x3 n = mtx 238/1/3 * ivb 4/0/1 nwrite
     mac 1x4 rcp rw = scr 85/0/1^16 * ivb 0/0/1
-    mac 1x1 fmt 11 = lgt 249 * one clamp01
     mac 1x3 log2 lgn = n/0/1 * n/0/1
     mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+    mac 1x1 fmt 11 = lgt 249 * one clamp01
     mac 1x1 exp2 rsqn = lgt 251 * lgn neg=0
     mac 1x2 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1
-    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0
+    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 nwrite
     mac 3x1 window = r0/1 * rw
     mac 3x1 dpr = lgti 21/1 * one
     mac 3x2 fmt 4 = mtx 248/2/1 * onereg window/1
     mac 3x1 front = lgt 246/1 * one
     mac 1x1 flag0 = ndl * one
-    mac 1x1 ndlr = ndl * rsqn
+    mac 1x1 ndlr = ndl * rsqn max0
+
+# The scan register is cleared in the wait for sp, after the last NWRITE of
+# this light. Any later body scans the normal again.
+    clrs
     mac 3x1 front = lgti 24/1 * sp maskf acc
     mac 4x1 fmt 0 = r0/1 * one
     bntwo lit_next_one_sided

@@ -2168,8 +2168,9 @@ ACCURACY_LIMITS = {"window coordinates": 1.0 / 64.0, "front colour": 2.0 ** -9, 
 
 
 def short_normal_highlights(run, settings):
-    """Specular highlights of short normals at shininess 128 under rotated and
-    scaled modelviews. The model's beats must lie within the limits of the
+    """Specular highlights of short and long normals at shininess 128 under
+    rotated, scaled and unequally scaled modelviews, and the diffuse term of
+    long normals. The model's beats must lie within the limits of the
     Microcode document's Accuracy section, or no case is written."""
     length = settings["short_normal_length"]
     shininess = settings["short_normal_shininess"]
@@ -2211,6 +2212,36 @@ def short_normal_highlights(run, settings):
     run.set_enable(True, 0x03, True)
     results += accuracy_errors(run, highlight_batch(run, lights, SHORT_NORMAL_SCALES[-1], length, backs=True))
     results += accuracy_errors(run, highlight_batch(run, lights, SHORT_NORMAL_SCALES[-1], 3.0, angles=(0.0,)))
+
+    # normals 16 to 10,000 long under a rotation, sent in S15.16 and normalized
+    rows = multiply(translate(0.0, 0.0, -5.0), multiply(rotate(1.1, "y"), rotate(0.9, "x")))
+    for normalize in (False, True):
+        run.set_matrix(rows, normalize=normalize)
+        for long_length in settings["long_normal_lengths"]:
+            results += accuracy_errors(run, highlight_batch(run, lights, 1.0, long_length, angles=(0.0,)))
+            results += accuracy_errors(run, highlight_batch(run, lights, 1.0, long_length, backs=True, angles=(1.0,)))
+
+    # short normals under modelviews that compress one axis
+    for ratio in settings["axis_ratios"]:
+        for normalize in (False, True):
+            run.set_matrix(multiply(rows, scale(1.0 / ratio, 1.0, 1.0)), normalize=normalize)
+            results += accuracy_errors(run, highlight_batch(run, lights, 1.0, length))
+            results += accuracy_errors(run, highlight_batch(run, lights, 1.0, length, backs=True, angles=(1.0,)))
+
+    # diffuse term of long normals, identity matrices, one light on the z axis
+    run.set_matrix(IDENTITY)
+    run.set_matrix(IDENTITY, projection=True)
+    run.set_viewport(100.0, 100.0, 100.0, 100.0, 0.5, 0.5)
+    run.set_enable(True, 0x01, False)
+    run.set_light(0, make_light((0.0, 0.0, 1.0, 0.0), diffuse=(1.0, 1.0, 1.0), specular=(0.0, 0.0, 0.0),
+                                ambient=(0.0, 0.0, 0.0), spot_direction=(0.0, 0.0, 0.0)))
+    run.set_material(make_material(emission=(0.0, 0.0, 0.0, 0.0), ambient=(0.0, 0.0, 0.0, 0.0),
+                                   diffuse=(1.0, 1.0, 1.0, 1.0), specular=(0.0, 0.0, 0.0, 0.0), shininess=0.0))
+    diffuse = [((0.0, 0.0, 0.0, 1.0), (0.6 * long_length, 0.0, 0.8 * long_length), (0.0, 0.0, 0.0, 0.0))
+               for long_length in (1, 10, 20, 50, 100, 200, 500, 1000, 10000)]
+    send_vertices(run, diffuse)
+    run.flush()
+    results += accuracy_errors(run, diffuse)
 
     misses = [(number, errors) for number, (errors, got, want) in enumerate(results)
               if any(error > ACCURACY_LIMITS[what] for what, error in errors.items())]
@@ -2363,7 +2394,7 @@ SETTINGS = {
     "idle_budget": 10000,
     "config_budget": 40000,
     "stack_budget": 65000,
-    "exponents_budget": 37000,
+    "exponents_budget": 46000,
     "edges_budget": 34000,
     "backpressure_fill": 100,
     "backpressure_hold": 6000,
@@ -2383,6 +2414,8 @@ SETTINGS = {
     "lanes1_budget": 49000,
     "short_normal_length": 0.05,
     "short_normal_shininess": 128.0,
+    "long_normal_lengths": (16.0, 100.0, 1000.0, 10000.0),
+    "axis_ratios": (30.0, 100.0),
 }
 
 RUNS = (run_workload, run_throughput, run_idle, run_transform, run_config, run_stack,

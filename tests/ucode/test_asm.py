@@ -14,8 +14,8 @@ BUILD = os.path.join(scenes.ROOT, "build", "ucode")
 ROM_FILE = os.path.join(scenes.ROOT, "rtl", "tnl_sequencer_rom.sv")
 
 # resident set, as listed in doc/microcode.rst
-STORE_USED = 61
-ROM_USED = 143
+STORE_USED = 63
+ROM_USED = 164
 
 
 def source_file(text):

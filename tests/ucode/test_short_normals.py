@@ -17,13 +17,13 @@ def cross(u, v):
     return [u[1] * v[2] - u[2] * v[1], u[2] * v[0] - u[0] * v[2], u[0] * v[1] - u[1] * v[0]]
 
 
-def highlight_scene(rng, kinds, scale, normalized=True, two_sided=False, shininess=128.0):
-    """A rotated object at a uniform scale under a perspective camera, lit by
-    one light of each kind given, with a dim diffuse term so that no colour
-    reaches the clamp."""
+def highlight_scene(rng, kinds, scale, normalized=True, two_sided=False, shininess=128.0, axes=(1, 1, 1)):
+    """A rotated object under a perspective camera, scaled along its own axes
+    by `scale` times `axes`, lit by one light of each kind given, with a dim
+    diffuse term so that no colour reaches the clamp."""
     scene = scenes.Scene()
     rows = scenes.rotation(scenes.random_unit(rng), rng.uniform(0.3, math.pi))
-    rows = [[x * scale for x in row] for row in rows]
+    rows = [[x * scale * axis for x, axis in zip(row, axes)] for row in rows]
     translate = (rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5), rng.uniform(-6, -4))
     scene.modelview = scenes.block(scenes.affine(rows, translate), normalized)
     scene.projection = scenes.block(scenes.frustum(-0.5, 0.5, -0.4, 0.4, 1, 50), True)
@@ -68,7 +68,7 @@ def highlight_vertices(rng, scene, count, lengths, backs=False):
     and for each a normal spread around the half vector of a light in turn."""
     state = scene.reference_state()
     lights = [light for light in state["lights"] if light is not None]
-    scale = math.sqrt(sum(x * x for x in state["modelview"][0:3]))
+    scale = max(math.sqrt(sum(x * x for x in state["modelview"][4 * c:4 * c + 3])) for c in range(3))
     for k in range(count):
         position = [rng.uniform(-1, 1) / scale for _ in range(3)] + [1.0]
         sent = scenes.quantized_vertex(position, [0, 0, 1], [0] * 4)["position"]
@@ -85,13 +85,13 @@ def highlight_vertices(rng, scene, count, lengths, backs=False):
         yield position, normal, colour, math.degrees(angle)
 
 
-def hold(seed, kinds, count=16, lengths=(0.05,), backs=False, **options):
+def hold(seed, kinds, count=16, lengths=(0.05,), backs=False, scales=None, **options):
     """Runs a scene at each scale, with S15.16 and normalized modelviews, and
     fails with the worst colour errors when any vertex is off by more than
     2^-9 in either colour."""
     worst = {"front": (0.0, None), "back": (0.0, None)}
     over = total = 0
-    for number, (scale, normalized) in enumerate((s, n) for s in SCALES for n in (True, False)):
+    for number, (scale, normalized) in enumerate((s, n) for s in scales or SCALES for n in (True, False)):
         rng = random.Random(seed + number)
         scene = highlight_scene(rng, kinds, scale, normalized, **options)
         machine = scenes.Machine(scene, SPACE)
@@ -156,6 +156,74 @@ def test_short_two_sided():
 
 def test_long_normals():
     hold(180, ["directional", "positional"], lengths=(3.0,), backs=True, two_sided=True)
+
+
+def test_normals_16_to_10000():
+    """Long normals, which must neither saturate the eye normal nor its
+    products with the light and half vectors."""
+    for seed, kinds in ((220, ["directional"]), (240, ["positional"]), (260, ["directional", "positional"])):
+        hold(seed, kinds, count=24, lengths=(16.0, 100.0, 1000.0, 10000.0), backs=True, two_sided=True)
+        hold(seed + 10, kinds, count=8, lengths=(16.0, 1000.0), two_sided=False)
+
+
+def test_largest_normals():
+    """Components near the ends of the S15.16 range, up to 56,000 long."""
+    hold(280, ["directional", "positional"], count=16, lengths=(32000.0, 56000.0), backs=True,
+         two_sided=True, scales=(0.001, 1.0, 100.0))
+
+
+def test_axis_ratios():
+    """Normals 0.05 long at shininess 128 under modelviews that scale one
+    axis by 1/30 or 1/100, or two axes apart by 100."""
+    for number, axes in enumerate(((1 / 30, 1, 1), (1 / 100, 1, 1), (1, 1, 100), (0.01, 0.1, 1))):
+        for kinds in (["directional"], ["positional"], ["directional", "positional"]):
+            hold(300 + 10 * number, kinds, count=16, lengths=(0.05, 1.0), backs=True, two_sided=True,
+                 scales=(0.01, 1.0), axes=axes)
+
+
+def test_long_normal_diffuse():
+    """Identity matrices, one directional light on the z axis and a normal
+    (0.6 L, 0, 0.8 L): n.L / |n| is 0.8 (0x0000cccd) for every length L."""
+    scene = scenes.Scene()
+    identity = [1.0 if k in (0, 5, 10, 15) else 0.0 for k in range(16)]
+    scene.projection = scenes.block(identity, False)
+    scene.modelview = scenes.block(identity, False)
+    scene.viewport = [scenes.s1516(v) for v in (100, 100, 100, 100, 0.5, 0.5)]
+    scene.lighting = True
+    scene.set_light(0, (0, 0, 0), (1, 1, 1), (0, 0, 0), (0, 0, 1.0, 0))
+    scene.set_material((0, 0, 0, 0), (0, 0, 0, 0), (1, 1, 1, 1), (0, 0, 0, 0), 0.0)
+    machine = scenes.Machine(scene, SPACE)
+    machine.configure()
+    wrong = []
+    for length in (1, 10, 20, 50, 100, 200, 500, 1000, 10000):
+        got = machine.vertex([0, 0, 0, 1], [0.6 * length, 0, 0.8 * length], [0, 0, 0, 0])
+        if [scenes.s1516(x) for x in got["front"][:3]] != [0xCCCD] * 3:
+            wrong.append("length %d: %s" % (length, fmt(got["front"])))
+    assert not wrong, "; ".join(wrong)
+
+
+def test_axis_ratio_example():
+    """A modelview that compresses x by 30, a normal 0.05 long and shininess
+    128: the reference (n.H)^128 is 0.997485."""
+    scene = scenes.Scene()
+    scene.projection = scenes.block([1.0 if k in (0, 5, 10, 15) else 0.0 for k in range(16)], False)
+    modelview = [0.0] * 16
+    modelview[0] = 0x889 / 65536
+    modelview[5] = modelview[10] = modelview[15] = 1.0
+    modelview[14] = -2.0
+    scene.modelview = scenes.block(modelview, False)
+    scene.viewport = [scenes.s1516(v) for v in (100, 100, 100, 100, 0.5, 0.5)]
+    scene.lighting = True
+    scene.set_light(0, (0, 0, 0), (0, 0, 0), (1, 1, 1), (0xCCCD / 65536, 0x3333 / 65536, 0x90E5 / 65536, 0),
+                    spot_direction=(0, 0, 0))
+    scene.set_material((0, 0, 0, 0), (0, 0, 0, 0), (0, 0, 0, 1), (1, 1, 1, 1), 128)
+    machine = scenes.Machine(scene, SPACE)
+    machine.configure()
+    position = [-0x332 / 65536, -0x5D7C / 65536, 0x3789 / 65536, 1]
+    normal = [0x38 / 65536, 0x1AE / 65536, 0xCB0 / 65536]
+    errors, got, ref = scenes.compare(machine, scene, position, normal, [0, 0, 0, 0])
+    assert abs(ref["front"][0] - 0.997485) < 1e-5, ref["front"]
+    assert errors["front"] <= COLOUR_TOL, "front colour %s, reference %s" % (fmt(got["front"]), fmt(ref["front"]))
 
 
 def test_unit_normals_shininess10():

@@ -42,20 +42,15 @@ derived_matrices:
 # 1 / det, with the modelview exponent
     mac 1x3 rcp r18 = curmv 0/0/1^16 * r12/0/1
 
-# Cofactors times 1/det stay below 2^62, and twice the square of a normalized
-# mantissa has 62 or 63 bits, so that scan keeps 28 to 31 bits.
+# The normal matrix is scanned over all nine products and written into the
+# registers at 31 bits, then divided by 64 into the bank, so that its largest
+# element has exactly 25 bits. The vertex programs read it without an exponent
+# and scale the eye normal by the normal's own length (see the lit programs).
     clrs
-    mac 1x2 none = r18/0/0 * r18/0/0 nscan
-    mac 3x1 mtx 238 = r12/1 * r18 nwrite
-    mac 3x1 mtx 241 = r15/1 * r18 nwrite
-    mac 3x1 mtx 244 = r8/1 * r18 nwrite
-
-# The normal is normalized per vertex, so the exponent word is a constant.
-# We take -6, that of exp2(8), which makes N x normal 114 to 456 times the
-# normal for a rotation at any uniform scale: a normal of length 0.05 then
-# keeps about 18 bits in S15.16, and normals up to about 36 long stay clear
-# of saturation. The routine ends in the tail after light-prepare, so that
-# no routine moves.
-    mac 1x1 r19 = one * one
-    mac 1x2 r19 = r19/0/0 * one
-    jmp normal_exponent
+    mac 3x1 none = r12/1 * r18 nscan
+    mac 3x1 none = r15/1 * r18 nscan
+    mac 3x1 none = r8/1 * r18 nscan
+    mac 3x1 r12 = r12/1 * r18 nwrite
+    mac 3x1 r15 = r15/1 * r18 nwrite
+    mac 3x1 r8 = r8/1 * r18 nwrite
+    jmp normal_matrix

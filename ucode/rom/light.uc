@@ -20,29 +20,31 @@
 # comes from the buffer
 .reg ndl 18
 directional:
+
+# scan the normal for the NWRITE of n.L
+    mac 3x1 none = mtx 247/0 * ivb 4/1 nscan
     mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1
-    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0
+    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 nwrite
     mac 3x1 dpr = lgti 21/1 * one
     mac 1x1 flag0 = ndl * one
-    mac 1x1 ndlr = ndl * rsqn
+    mac 1x1 ndlr = ndl * rsqn max0
     mac 1x2 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1
-    mac 3x1 front = lgti 24/1 * sp maskf acc
-    bntwo directional_done
+    jmp directional_specular
 
 directional_back:
     mac 1x3 log2 lgh = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
-    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
+    mac 1x3 ndl = lgti 14/0/1 * ivb 4/0/1 nwrite neg=0,1,2
     mac 1x1 flag1 = ndl * one
-    mac 1x1 ndlbr = ndl * rsqn
+    mac 1x1 ndlbr = ndl * rsqn max0
     mac 1x2 exp2 sp = lgt 240/0/5 * lgh/0/1 neg=1
     mac 3x1 back = lgti 24/1 * sp maskf f1 acc
 directional_done:
-    ret
+    jmp light_done
 
 # back colour of the first light, after lit_first_directional
 directional_back_first:
     mac 3x1 back = lgt 246/1 * one
-    jmp directional_back
+    jmp directional_back_scan
 
 # Positional light, P / w with w = 1 from light-prepare. With two-sided
 # lighting the back colour waits in SCR 89 - 91 while the front colour is
@@ -80,7 +82,7 @@ positional_direction:
 # spot cone and log2 of the spot cosine
     mac 1x4 flag1 = lgti 13/0/1 * onereg u/0/1 max0 neg=0,1,2,3
     mac 1x3 log2 lk = lgti 14/0/1 * u/0/1 neg=0,1,2
-    mac 1x3 nu = n/0/1 * u/0/1
+    mac 1x3 nu = n/0/1 * u/0/1 keep
 
 # light factor: a log2 for the specular term, linear inside the cone
     mac 1x2 lk = lgti 16/0/1 * r17/0/1 aone neg=0
@@ -98,7 +100,7 @@ positional_direction:
 # n.u is scaled by 1/|n| before the light factor, which reaches 1/k0, so
 # that the product stays clear of saturation whatever the normal's length.
     mac 1x1 ndl = nu * rsqn max0
-    mac 1x3 hn = u/0/1 * n/0/1
+    mac 1x3 hn = u/0/1 * n/0/1 keep
     mac 1x1 ndlr = ndl * kl
     mac 3x1 ambient = lgt 228/1 * kl
     mac 1x1 flag0 = ndlr * one
@@ -122,4 +124,4 @@ positional_direction:
     mac 3x1 back = lgti 0/1 * r17/1 acc
     mac 3x1 back = lgti 24/1 * sp maskf f1 acc
 positional_done:
-    ret
+    jmp light_done

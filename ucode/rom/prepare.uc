@@ -38,14 +38,14 @@ prepare_directional:
     mac 3x1 r16 = lgti 9/1 * one
     mac 1x3 rsq r11 = r16/0/1 * r16/0/1
     mac 3x1 r16 = r16/1 * r11
-    mac 3x3 lgti 14 = mtx 238/3/1^9 * r16/0/1
+    mac 3x3 lgti 14 = mtx 238/3/1 * r16/0/1
     mac 1x2 r18 = r18/0/1 * one
     mac 1x3 rsq r11 = r16/0/1 * r16/0/1
 
 # N^T H from the half vector as it stands, scaled by 1/|h| in the bank: a
 # unit H rounded to S15.16 first is off in length by up to 1.3e-5, which
 # shininess 128 makes 1.7e-3 of colour.
-    mac 3x3 lgti 18 = mtx 238/3/1^9 * r16/0/1
+    mac 3x3 lgti 18 = mtx 238/3/1 * r16/0/1
     mac 3x1 lgti 18 = lgti 18/1 * r11
     endl prepare_light
 

@@ -22,11 +22,13 @@ position:
 # N x normal, C0 into both colours, front alpha, log2 n.n and 1/|n|, with the
 # position in the Newton wait
 lit_begin:
-    mac 3x3 n = mtx 238/1/3^9 * ivb 4/0/1
+
+# n takes the scale of the normal through the scan
+    clrs
+    mac 3x1 none = mtx 247/0 * ivb 4/1 nscan
+    mac 3x3 n = mtx 238/1/3 * ivb 4/0/1 nwrite
     mac 1x3 log2 lgn = n/0/1 * n/0/1
     mac 3x1 front = lgt 246/1 * one
     mac 3x1 back = lgt 246/1 * one
     mac 1x1 fmt 11 = lgt 249 * one clamp01
-    call position
-    mac 1x1 exp2 rsqn = lgt 251 * lgn neg=0
-    ret
+    jmp lit_begin_position
