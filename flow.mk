@@ -108,7 +108,7 @@ cts: $(CTS_ODB)
 
 # global routing
 $(STAMPS)/grt: $(CTS_ODB) FORCE
-	@$(STAMP) $@ --config flow/config.mk "global routing" $(CTS_ODB) $(FLOW_RESULTS)/4_cts.sdc flow/route_layers.tcl
+	@$(STAMP) $@ --config flow/config.mk "global routing" $(CTS_ODB) $(FLOW_RESULTS)/4_cts.sdc flow/route_layers.tcl flow/power_recovery.tcl
 
 $(GRT_ODB): $(STAMPS)/grt
 	rm -f $(FLOW_RESULTS)/5_1_* $(FLOW_REPORTS)/congestion*

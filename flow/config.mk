@@ -104,6 +104,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/power_recovery.tcl
+export RECOVER_POWER_MARGIN = 0.1
 
 # detailed routing
 # Decap fills the free rows before the router starts, and fill cells the
@@ -119,7 +121,7 @@ export ECO_SDC_FILE = $(PROJECT_DIR)/constraints/eco.sdc
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Cell area of the last layout after routing over its placed area, which the
-# floorplan check uses to judge a placement: release 2.1, 943,778 over
-# 914,207 um2 (2.0: 1.038, 1.3 at 140 MHz: 1.052). It sits in the last
-# section, since the flow itself does not read it.
-export ROUTED_CELL_GROWTH = 1.032
+# floorplan check uses to judge a placement: release 2.2, 944,353 over
+# 918,048 um2 (2.1: 1.032, 2.0: 1.038, 1.3 at 140 MHz: 1.052). It sits in
+# the last section, since the flow itself does not read it.
+export ROUTED_CELL_GROWTH = 1.029
