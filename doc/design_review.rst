@@ -200,7 +200,7 @@ verification plan.
      - The Resets document gives the host's recovery: a FLUSH, a quiet
        output for 8,192 core cycles, the whole configuration with ENABLE
        last, and the vertices after the last one out. The longest gap
-       between output vertices of the stock programs is 4,887 cycles.
+       between output vertices of the stock programs is 4,945 cycles.
      - ``test=reset_fabric`` drops a held MATRIX with the ENABLE behind it,
        and a held VIEWPORT with an ENABLE and part of a MATERIAL, follows the
        recovery and checks every beat against the stream the host meant. It
@@ -759,10 +759,13 @@ verification plan.
      - A modelview of diag(1, 100, 100), a normal 0.05 long along z and
        shininess 128: the eye normal is 0.066 long, keeps about 12 bits, and
        the colour is off by 9.9e-3.
-     - None in the programs: the Accuracy section's modelview scales are
-       uniform scales, and the Known limits give the error of unequal axis
-       scales (1.4e-3 at a ratio of 10, up to 1e-2 at 100).
-     - The Microcode document, Accuracy and Known limits.
+     - The lit programs scale the eye normal by the normal's own length
+       (a scan of the normal and NWRITE) and hold the normal matrix at 25
+       bits, so the eye normal keeps about 17 bits at a ratio of 100. The
+       Accuracy section covers axis ratios up to 100, and the Known limits
+       give the bits left beyond that.
+     - ``test_axis_ratios``, ``test_axis_ratio_example``, the last part of
+       ``test=exponents``.
    * - Y3
      - serious
      - A white highlight (light and material specular 1) at shininess 128
@@ -777,6 +780,8 @@ verification plan.
        (not 110 to 360), and values formed from it saturate beyond about 36
        for a rotation with a uniform scale and 15 for any modelview (not 18
        and 10).
-     - The Microcode document and the routine's comment give the measured
-       figures.
-     - The Microcode document, Derived matrices and Known limits.
+     - The fixed scale is gone with Y2's repair. The eye normal's mantissas
+       lie between 2^24 (2^17 at an axis ratio of 100) and 2^29.4 for every
+       normal that a VERTEX packet can carry.
+     - ``test_normals_16_to_10000``, ``test_largest_normals``,
+       ``test_long_normal_diffuse``.

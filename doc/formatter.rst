@@ -173,7 +173,7 @@ once, because the macro latches the data at the read edge. The port reads both
 macros at ``read_pointer``, and only in a cycle in which neither is written, so
 each staging or header write can cost the port one beat slot. A pair takes at
 most 12 write cycles (11 slot writes and the headers) against a pair time of
-about 78 cycles. The port runs at one beat per cycle while nothing is written.
+about 80 cycles. The port runs at one beat per cycle while nothing is written.
 
 Lane 1's beats come out of the buffer with their halves swapped, so the
 formatter tracks the vertices in the beats that the port reads. A beat read

@@ -29,13 +29,13 @@ Newton unit.
      - Size
      - Spare
    * - Store (entry table and programs)
-     - 61
+     - 63
      - 64
-     - 3
+     - 1
    * - Routine ROM
-     - 143
+     - 164
      - 192
-     - 49
+     - 28
 
 Sources and tools
 =================
@@ -163,6 +163,27 @@ the flag ``n.L > 0``. Light-prepare stores ``N^T L`` and ``N^T H`` for each
 directional light, so ``n.L`` and ``n.H`` come from the normal as it stands in
 the buffer, without waiting for ``n``.
 
+The eye normal takes its scale from the normal in the buffer, which may be
+anything from a few LSBs to the full S15.16 range. Each lit path first scans
+the normal with ``mac 3x1 none = mtx 247/0 * ivb 4/1 nscan``. MTX 247 holds
+16384.0, whose mantissa is 2^30, so the scan register takes 30 plus the bit
+length of the largest component. ``n`` is then written with NWRITE, which
+shifts each result right by the scan less 31, and the directional bodies
+write ``n.L`` the same way. The normal matrix is read without an exponent,
+with its largest element at exactly 25 bits (see Derived matrices), so the
+mantissas of ``n`` reach at least 2^24 for a rotation at any uniform scale,
+and 2^17 where the modelview scales one axis 100 times less than another. The
+length of ``n`` stays below 2^29.4 in mantissa units whatever the normal and
+the matrix, so ``n.n``, ``n.L``, ``n.u`` and ``h.n`` never saturate. For
+example, a normal ``(600, 0, 800)`` under the identity has a largest
+component of 26 bits, the scan holds 56, and NWRITE shifts ``n`` by 25 bits.
+
+NWRITE gives every result the same exponent, so each value formed from ``n``
+is the true one, and the ratios ``n.H / |n|`` and ``n.L / |n|`` do not depend
+on the scale. The positional body writes ``n.u`` and ``h.n`` in KEEP mode,
+which keeps that exponent too. The diffuse factor ``max(0, n.L) / |n|`` is
+formed in MAX0 from the product with ``1/|n|``.
+
 ``lit`` selects one of three paths with LOOP and BDIR.
 
 * The first enabled light is directional (the throughput case).
@@ -171,7 +192,8 @@ the buffer, without waiting for ``n``.
   transform fills the LOG2 and EXP2 waits. With two-sided lighting,
   ``directional_back_first`` adds the back colour. This sequence is written
   out in the store rather than called in the ROM (see the schedule below).
-* The first light is positional. ``lit_begin`` forms ``n``, C0 in both colours,
+* The first light is positional. ``lit_begin`` scans the normal and forms
+  ``n``, C0 in both colours,
   the front alpha, ``log2(n.n)``, the position and ``1/|n|``, and the loop
   starts with that light.
 * No light is enabled. The position is computed and C0 with the alpha is
@@ -218,15 +240,14 @@ a single row.
 For the normal matrix we take the cross products of the modelview columns
 (``b x c``, ``c x a``, ``a x b`` are the columns of the cofactor matrix), scan
 and write them normalized into registers, and take the reciprocal of the
-determinant from the unsaturated accumulator of ``a . (b x c)``. The products
-of the cofactors and 1/det stay below 2^62, and a scan of twice the square of
-the normalized 1/det gives 62 or 63 bits, so NWRITE keeps 28 to 31 bits. The
-eye normal is normalized per vertex, so the stored exponent word is a
-constant instead of the true exponent. It is -6, the exponent of
-``exp2(8)``, so ``N x normal`` is 114 to 456 times the length of the normal
-for a rotation at any uniform scale. At that scale the S15.16 eye
-normal of a normal of length 0.05 still has about 18 significant bits, which ``log2(n.n)``,
-``1/|n|``, ``n.L`` and ``n.H`` need at a shininess of 128.
+determinant from the unsaturated accumulator of ``a . (b x c)``. The nine
+products of the cofactors and 1/det are scanned together and written into the
+registers with the largest at exactly 31 bits. KEEP then writes them into
+MTX 238 to 246 times 1/64, which leaves the largest at exactly 25 bits. The
+eye normal is normalized per vertex, so the matrix needs no exponent of its
+own, only a fixed size that the scale of ``n`` can rely on. The tail also
+writes the scan constant 16384.0 into MTX 247. Each value is built from sums
+and products of 1.0, and 1/64 from the reciprocal of 64, rounded to S15.16.
 
 With lighting on, the ``derived`` program also calls ``prepare_lights``,
 because the folded light vectors depend on the normal matrix and a new
@@ -256,6 +277,17 @@ No register survives from one program to the next. Calls nest at most two
 deep in the resident set (``lit`` calls ``lit_begin``, which calls
 ``position``). The return stack holds four, and ``model/isa.py`` stops a
 program that calls a fifth level or returns with an empty stack.
+
+Every program leaves the scan register clear, so that a lit program can scan
+the normal without a CLRS of its own in the throughput path. The derived
+program clears it after the normal matrix. ``lit_first_directional`` clears it
+after its last NWRITE, in a cycle in which the specular sum waits for its EXP2
+result, and every
+light body clears it on its way out (``light_done``). The directional bodies
+therefore scan the normal again before they write ``n.L``. ``lit_begin``
+clears the register before its scan, so a host's own program may call it in
+any state, but a host program that uses NSCAN and then runs the stock lit
+program must end with CLRS.
 
 Within ``lit`` the routines pass values in these registers.
 
@@ -393,11 +425,12 @@ vertex programs read nothing else that the host did not load.
    * - MTX 34 - 50
      - P x MV, block-normalized, column-major, exponent word at 50
    * - MTX 238 - 246
-     - inverse transpose of the modelview's upper 3 x 3, mantissas of 28 to 31
-       bits, column-major (element at row ``r``, column ``c`` is word
+     - inverse transpose of the modelview's upper 3 x 3, scaled so that the
+       largest mantissa has exactly 25 bits, read without an exponent,
+       column-major (element at row ``r``, column ``c`` is word
        ``238 + 3c + r``)
    * - MTX 247
-     - -6, the exponent word of the normal matrix
+     - 16384.0, the constant with which the lit programs scan the normal
    * - SCR 85 - 88, 101
      - row 3 of P x MV and its exponent word
 
@@ -439,8 +472,8 @@ vertex programs read nothing else that the host did not load.
      - not written
 
 ``N^T L`` is ``L`` through the transposed normal matrix, so that
-``(N^T L) . normal = (N x normal) . L``. It carries the normal matrix's
-exponent of -6 and is stored in S15.16.
+``(N^T L) . normal = (N x normal) . L``. It is formed from the matrix without
+an exponent, as ``n`` is, and stored in S15.16.
 
 .. list-table:: Light bank words after light-prepare, common part
    :header-rows: 1
@@ -472,12 +505,12 @@ encoding and labels in the text.
 
 .. code-block:: text
 
-     0  000000003a350501  entry table: unlit 1, lit 5, derived 53, prepare 58
+     0  000000003c370501  entry table: unlit 1, lit 5, derived 55, prepare 60
      1  1900000000000040  unlit                  call position
      2  0ce1009000410800                         mac 4x1 fmt 8 = ivb 8/1 * one clamp01
      3  1100000000000000                         emit
      4  1000000000000000                         end
-     5  140000000000002f  lit                    loop lit_none
+     5  1400000000000031  lit                    loop lit_none
      6  1600000000000017                         bdir lit_first_directional
      7  1900000000000046                         call lit_begin
      8  160000000000000b  lit_light              bdir lit_directional
@@ -496,74 +529,76 @@ encoding and labels in the text.
     21  0800e08000002002                         mac 3x1 r1 = r7/1 * r0 acc
     22  1300000000000008                         jmp lit_light
     23  026244090821e200  lit_first_directional  mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
-    24  0a3dccc908018000                         mac 3x3 r12 = mtx 238/1/3^9 * ivb 4/0/1
-    25  038aa42808222000                         mac 1x4 rcp r17 = scr 85/0/1^16 * ivb 0/0/1
-    26  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
+    24  083ee00901001000                         mac 3x1 none = mtx 247 * ivb 4/1 nscan
+    25  0a3dcc8908019400                         mac 3x3 r12 = mtx 238/1/3 * ivb 4/0/1 nwrite
+    26  038aa42808222000                         mac 1x4 rcp r17 = scr 85/0/1^16 * ivb 0/0/1
     27  0201840308220200                         mac 1x3 log2 r16 = r12/0/1 * r12/0/1
     28  0f2450a808000000                         mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-    29  005f600400216310                         mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
-    30  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
-    31  0261c40908024400                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0
-    32  0800008440008000                         mac 3x1 r4 = r0/1 * r17
-    33  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
-    34  093f051901408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r4/1
-    35  085ec09000008000                         mac 3x1 r4 = lgt 246/1 * one
-    36  0002401000600000                         mac 1x1 flag0 = r18 * one
-    37  00024002c0014000                         mac 1x1 r10 = r18 * r11
-    38  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
-    39  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
-    40  170000000000002b                         bntwo lit_next_one_sided
-    41  190000000000005d                         call directional_back_first
-    42  130000000000000c                         jmp lit_next
-    43  1500000000000013  lit_next_one_sided     endl lit_more
-    44  09008c9a80410800                         mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
-    45  1100000000000000                         emit
-    46  1000000000000000                         end
-    47  1900000000000040  lit_none               call position
-    48  1700000000000032                         bntwo lit_none_front
-    49  0c5ec09000418800                         mac 4x1 fmt 12 = lgt 246/1 * one clamp01
-    50  0c5ec09000410800  lit_none_front         mac 4x1 fmt 8 = lgt 246/1 * one clamp01
-    51  1100000000000000                         emit
-    52  1000000000000000                         end
-    53  1900000000000088  derived                call derived_matrices
-    54  1b00000000000038                         bnlit derived_done
-    55  19000000000000a9                         call prepare_lights
-    56  1200000000000000  derived_done           sync
-    57  1000000000000000                         end
-    58  19000000000000a9  prepare                call prepare_lights
-    59  1200000000000000                         sync
-    60  1000000000000000                         end
+    29  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
+    30  005f600400216310                         mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
+    31  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+    32  0261c40908025400                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 nwrite
+    33  0800008440008000                         mac 3x1 r4 = r0/1 * r17
+    34  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
+    35  093f051901408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r4/1
+    36  085ec09000008000                         mac 3x1 r4 = lgt 246/1 * one
+    37  0002401000600000                         mac 1x1 flag0 = r18 * one
+    38  00024002c0014400                         mac 1x1 r10 = r18 * r11 max0
+    39  1800000000000000                         clrs
+    40  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
+    41  0c00009000400000                         mac 4x1 fmt 0 = r0/1 * one
+    42  170000000000002d                         bntwo lit_next_one_sided
+    43  190000000000005d                         call directional_back_first
+    44  130000000000000c                         jmp lit_next
+    45  1500000000000013  lit_next_one_sided     endl lit_more
+    46  09008c9a80410800                         mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
+    47  1100000000000000                         emit
+    48  1000000000000000                         end
+    49  1900000000000040  lit_none               call position
+    50  1700000000000034                         bntwo lit_none_front
+    51  0c5ec09000418800                         mac 4x1 fmt 12 = lgt 246/1 * one clamp01
+    52  0c5ec09000410800  lit_none_front         mac 4x1 fmt 8 = lgt 246/1 * one clamp01
+    53  1100000000000000                         emit
+    54  1000000000000000                         end
+    55  1900000000000088  derived                call derived_matrices
+    56  1b0000000000003a                         bnlit derived_done
+    57  19000000000000a9                         call prepare_lights
+    58  1200000000000000  derived_done           sync
+    59  1000000000000000                         end
+    60  19000000000000a9  prepare                call prepare_lights
+    61  1200000000000000                         sync
+    62  1000000000000000                         end
     64  038aa42808200000  position               mac 1x4 rcp r0 = scr 85/0/1^16 * ivb 0/0/1
     65  0f2450a80800e000                         mac 4x4 r7 = mtx 34/1/4^16 * ivb 0/0/1
     66  0800e08000022000                         mac 3x1 r17 = r7/1 * r0
     67  0c00e09000400000                         mac 4x1 fmt 0 = r7/1 * one
     68  093f051c41408000                         mac 3x2 fmt 4 = mtx 248/2/1 * onereg r17/1
     69  1a00000000000000                         ret
-    70  0a3dccc908018000  lit_begin              mac 3x3 r12 = mtx 238/1/3^9 * ivb 4/0/1
-    71  0201840308220200                         mac 1x3 log2 r16 = r12/0/1 * r12/0/1
-    72  085ec09000008000                         mac 3x1 r4 = lgt 246/1 * one
-    73  085ec09000002000                         mac 3x1 r1 = lgt 246/1 * one
-    74  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
-    75  1900000000000040                         call position
-    76  005f600400216310                         mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
-    77  1a00000000000000                         ret
-    78  026244090821e200  directional            mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
-    79  0261c40908024400                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0
-    80  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
-    81  0002401000600000                         mac 1x1 flag0 = r18 * one
-    82  00024002c0014000                         mac 1x1 r10 = r18 * r11
-    83  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
-    84  08630083c0009802                         mac 3x1 r4 = lgti 24/1 * r15 maskf acc
-    85  170000000000005c                         bntwo directional_done
+    70  1800000000000000  lit_begin              clrs
+    71  083ee00901001000                         mac 3x1 none = mtx 247 * ivb 4/1 nscan
+    72  0a3dcc8908019400                         mac 3x3 r12 = mtx 238/1/3 * ivb 4/0/1 nwrite
+    73  0201840308220200                         mac 1x3 log2 r16 = r12/0/1 * r12/0/1
+    74  085ec09000008000                         mac 3x1 r4 = lgt 246/1 * one
+    75  085ec09000002000                         mac 3x1 r1 = lgt 246/1 * one
+    76  005f201000416800                         mac 1x1 fmt 11 = lgt 249 * one clamp01
+    77  13000000000000da                         jmp lit_begin_position
+    78  083ee00901001000  directional            mac 3x1 none = mtx 247 * ivb 4/1 nscan
+    79  026244090821e200                         mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
+    80  0261c40908025400                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 nwrite
+    81  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
+    82  0002401000600000                         mac 1x1 flag0 = r18 * one
+    83  00024002c0014400                         mac 1x1 r10 = r18 * r11 max0
+    84  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+    85  13000000000000dd                         jmp directional_specular
     86  026244090821e270  directional_back       mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1 neg=0,1,2
-    87  0261c40908024470                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0 neg=0,1,2
+    87  0261c40908025470                         mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 nwrite neg=0,1,2
     88  0002401000600004                         mac 1x1 flag1 = r18 * one
-    89  00024002c0000000                         mac 1x1 r0 = r18 * r11
+    89  00024002c0000400                         mac 1x1 r0 = r18 * r11 max0
     90  015e1403c821e320                         mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
     91  08630083c0003806                         mac 3x1 r1 = lgti 24/1 * r15 maskf acc f1
-    92  1a00000000000000  directional_done       ret
+    92  13000000000000e2  directional_done       jmp light_done
     93  085ec09000002000  directional_back_first mac 3x1 r1 = lgt 246/1 * one
-    94  1300000000000056                         jmp directional_back
+    94  13000000000000e0                         jmp directional_back_scan
     95  0861209000022000  positional             mac 3x1 r17 = lgti 9/1 * one
     96  0ba010a8080220f2                         mac 3x4 r17 = curmv 0/1/4^16 * ivb 0/0/1 neg=0,1,2,3 acc
     97  0862a0900000e000                         mac 3x1 r7 = lgti 21/1 * one
@@ -577,7 +612,7 @@ encoding and labels in the text.
    105  0102441a80222200                         mac 1x2 log2 r17 = r18/0/1 * onereg r10
    106  0361a418486004f4                         mac 1x4 flag1 = lgti 13/0/1 * onereg r1/0/1 max0 neg=0,1,2,3
    107  0261c40048224270                         mac 1x3 log2 r18 = lgti 14/0/1 * r1/0/1 neg=0,1,2
-   108  0201840048000000                         mac 1x3 r0 = r12/0/1 * r1/0/1
+   108  0201840048000c00                         mac 1x3 r0 = r12/0/1 * r1/0/1 keep
    109  0162040448024011                         mac 1x2 r18 = lgti 16/0/1 * r17/0/1 neg=0 aone
    110  0002401000226300                         mac 1x1 exp2 r19 = r18 * one
    111  0002401000eb8000                         mac 1x1 scr 92 = r18 * one
@@ -587,7 +622,7 @@ encoding and labels in the text.
    115  0200240048222200                         mac 1x3 log2 r17 = r1/0/1 * r1/0/1
    116  035e1403c821e360                         mac 1x4 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1,2
    117  00000002c0014400                         mac 1x1 r10 = r0 * r11 max0
-   118  0200240308024000                         mac 1x3 r18 = r1/0/1 * r12/0/1
+   118  0200240308024c00                         mac 1x3 r18 = r1/0/1 * r12/0/1 keep
    119  00014004c0014000                         mac 1x1 r10 = r10 * r19
    120  085c8084c0002000                         mac 3x1 r1 = lgt 228/1 * r19
    121  0001401000600000                         mac 1x1 flag0 = r10 * one
@@ -604,7 +639,7 @@ encoding and labels in the text.
    132  0000001000600004                         mac 1x1 flag1 = r0 * one
    133  0860008441002002                         mac 3x1 r1 = lgti 0/1 * r17/1 acc
    134  08630083c0003806                         mac 3x1 r1 = lgti 24/1 * r15 maskf acc f1
-   135  1a00000000000000  positional_done        ret
+   135  13000000000000e2  positional_done        jmp light_done
    136  0ca0009000000000  derived_matrices       mac 4x1 r0 = curmv 0/1 * one
    137  0ca0809000008000                         mac 4x1 r4 = curmv 4/1 * one
    138  0ca1009000010000                         mac 4x1 r8 = curmv 8/1 * one
@@ -631,13 +666,13 @@ encoding and labels in the text.
    159  0900040108011408                         mac 3x2 r8 = r0/0/1 * r4/0/1 nwrite cross
    160  02a0042308224000                         mac 1x3 rcp r18 = curmv 0/0/1^16 * r12/0/1
    161  1800000000000000                         clrs
-   162  0102400480001000                         mac 1x2 none = r18 * r18 nscan
-   163  08018084809dd400                         mac 3x1 mtx 238 = r12/1 * r18 nwrite
-   164  0801e084809e3400                         mac 3x1 mtx 241 = r15/1 * r18 nwrite
-   165  08010084809e9400                         mac 3x1 mtx 244 = r8/1 * r18 nwrite
-   166  0000001000026001                         mac 1x1 r19 = one * one
-   167  0102601000026000                         mac 1x2 r19 = r19 * one
-   168  13000000000000cc                         jmp normal_exponent
+   162  0801808480001000                         mac 3x1 none = r12/1 * r18 nscan
+   163  0801e08480001000                         mac 3x1 none = r15/1 * r18 nscan
+   164  0801008480001000                         mac 3x1 none = r8/1 * r18 nscan
+   165  0801808480019400                         mac 3x1 r12 = r12/1 * r18 nwrite
+   166  0801e0848001f400                         mac 3x1 r15 = r15/1 * r18 nwrite
+   167  0801008480011400                         mac 3x1 r8 = r8/1 * r18 nwrite
+   168  13000000000000cc                         jmp normal_matrix
    169  0c5c809000000000  prepare_lights         mac 4x1 r0 = lgt 228/1 * one
    170  0c5d009000008000                         mac 4x1 r4 = lgt 232/1 * one
    171  0c5d809000010000                         mac 4x1 r8 = lgt 236/1 * one
@@ -660,10 +695,10 @@ encoding and labels in the text.
    188  0861209000020000                         mac 3x1 r16 = lgti 9/1 * one
    189  0202040408216100                         mac 1x3 rsq r11 = r16/0/1 * r16/0/1
    190  08020082c0020000                         mac 3x1 r16 = r16/1 * r11
-   191  0a3dc5c408c1c000                         mac 3x3 lgti 14 = mtx 238/3/1^9 * r16/0/1
+   191  0a3dc58408c1c000                         mac 3x3 lgti 14 = mtx 238/3/1 * r16/0/1
    192  0102441000024000                         mac 1x2 r18 = r18/0/1 * one
    193  0202040408216100                         mac 1x3 rsq r11 = r16/0/1 * r16/0/1
-   194  0a3dc5c408c24000                         mac 3x3 lgti 18 = mtx 238/3/1^9 * r16/0/1
+   194  0a3dc58408c24000                         mac 3x3 lgti 18 = mtx 238/3/1 * r16/0/1
    195  08624082c0c24000                         mac 3x1 lgti 18 = lgti 18/1 * r11
    196  15000000000000b1                         endl prepare_light
    197  0c01809000bec000  prepare_done           mac 4x1 lgt 246 = r12/1 * one
@@ -673,10 +708,31 @@ encoding and labels in the text.
    201  0001601000bf6000                         mac 1x1 lgt 251 = r11 * one
    202  0000001000bfe001                         mac 1x1 lgt 255 = one * one
    203  1a00000000000000                         ret
-   204  0302601000226300  normal_exponent        mac 1x4 exp2 r19 = r19 * one
-   205  00026010009efc00                         mac 1x1 mtx 247 = r19 * one expw
-   206  1a00000000000000                         ret
-   store: 61 of 64 words, 3 spare; ROM: 143 of 192 words, 49 spare
+   204  1800000000000000  normal_matrix          clrs
+   205  0000001000026001                         mac 1x1 r19 = one * one
+   206  0302601000026000                         mac 1x4 r19 = r19 * one
+   207  00026004c0000000                         mac 1x1 r0 = r19 * r19
+   208  00000004c0002000                         mac 1x1 r1 = r0 * r19
+   209  0000201000204000                         mac 1x1 rcp r2 = r1 * one
+   210  0000200040006000                         mac 1x1 r3 = r1 * r1
+   211  0300601000006000                         mac 1x4 r3 = r3 * one
+   212  0000401000004000                         mac 1x1 r2 = r2 * one
+   213  08018080809dcc00                         mac 3x1 mtx 238 = r12/1 * r2 keep
+   214  0801e080809e2c00                         mac 3x1 mtx 241 = r15/1 * r2 keep
+   215  08010080809e8c00                         mac 3x1 mtx 244 = r8/1 * r2 keep
+   216  00006010009ee000                         mac 1x1 mtx 247 = r3 * one
+   217  1a00000000000000                         ret
+   218  1900000000000040  lit_begin_position     call position
+   219  005f600400216310                         mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
+   220  1a00000000000000                         ret
+   221  08630083c0009802  directional_specular   mac 3x1 r4 = lgti 24/1 * r15 maskf acc
+   222  17000000000000e2                         bntwo light_done
+   223  1300000000000056                         jmp directional_back
+   224  083ee00901001000  directional_back_scan  mac 3x1 none = mtx 247 * ivb 4/1 nscan
+   225  1300000000000056                         jmp directional_back
+   226  1800000000000000  light_done             clrs
+   227  1a00000000000000                         ret
+   store: 63 of 64 words, 1 spare; ROM: 164 of 192 words, 28 spare
 
 Accuracy
 ========
@@ -688,9 +744,12 @@ the bit-exact ``model/newton.py`` and compares each vertex with
 coordinates and 2^-9 for colours. The scenes cover directional, positional and
 spot lights with attenuation, up to eight lights, two-sided lighting, no light,
 modelview levels 5, 10, 11 and 15 and projection level 1, uniform modelview scales from
-0.001 to 100 with S15.16 and normalized matrices, normals of length 0.05 and
-3, shininess and spot exponents of 0, 2.5, 10.3 and 128, and a new modelview
-with lighting on followed by the derived program alone. These limits hold for
+0.001 to 100 with S15.16 and normalized matrices, modelviews that scale one
+axis 30 or 100 times less than the others, normals from 0.05 to 56,000 long,
+shininess and spot exponents of 0, 2.5, 10.3 and 128, and a new modelview
+with lighting on followed by the derived program alone. Normals near the half
+vector at shininess 128 (``tests/ucode/test_short_normals.py``) come within
+1.0e-3 of the reference over that whole range. These limits hold for
 every input in the ranges above, apart from the Known limits below, and the
 window limit holds where the clip w is at least 1. Below that, the S15.16
 clip coordinates alone can move ``x/w`` by more than 1/64 pixel.
@@ -748,7 +807,7 @@ ten runs, at the worst of the four phases of the Newton unit's priority.
 ``tnl_sequencer`` and ``tnl_newton`` in Verilator, with lanes that release
 registers and send Newton requests at W1 and a formatter that stays busy 4
 cycles per hand-over, and compares the hand-over interval with the model. Both
-give 78 cycles for ``lit`` and 43 for ``unlit``. The throughput path calls no
+give 80 cycles for ``lit`` and 43 for ``unlit``. The throughput path calls no
 routine, so this script does not notice a ROM module that is out of date.
 ``tests/ucode/test_asm.py`` compares the committed module with a fresh one
 instead.
@@ -761,34 +820,41 @@ take no issue cycle.
 .. code-block:: text
 
    0-2       23  mac 1x3 log2 r15 = lgti 18/0/1 * ivb 4/0/1
-   3-12      24  mac 3x3 r12 = mtx 238/1/3^9 * ivb 4/0/1
-   13-17     25  mac 1x4 rcp r17 = scr 85/0/1^16 * ivb 0/0/1
-   18        26  mac 1x1 fmt 11 = lgt 249 * one clamp01
-   19-21     27  mac 1x3 log2 r16 = r12/0/1 * r12/0/1
-   22-38     28  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
-   39        29  mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
-   40-41     30  mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
-   42-44     31  mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 max0
-   45-47     32  mac 3x1 r4 = r0/1 * r17
-   48-50     33  mac 3x1 r7 = lgti 21/1 * one
-   51-56     34  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r4/1
-   57-59     35  mac 3x1 r4 = lgt 246/1 * one
-   60        36  mac 1x1 flag0 = r18 * one
-   62        37  mac 1x1 r10 = r18 * r11
-   63-65     38  mac 3x1 r4 = lgti 24/1 * r15 maskf acc
-   66-69     39  mac 4x1 fmt 0 = r0/1 * one
-   70-75     44  mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
-   76        45  emit
+   3-5       24  mac 3x1 none = mtx 247 * ivb 4/1 nscan
+   6-14      25  mac 3x3 r12 = mtx 238/1/3 * ivb 4/0/1 nwrite
+   15-19     26  mac 1x4 rcp r17 = scr 85/0/1^16 * ivb 0/0/1
+   20-22     27  mac 1x3 log2 r16 = r12/0/1 * r12/0/1
+   23-39     28  mac 4x4 r0 = mtx 34/1/4^16 * ivb 0/0/1
+   40        29  mac 1x1 fmt 11 = lgt 249 * one clamp01
+   41        30  mac 1x1 exp2 r11 = lgt 251 * r16 neg=0
+   42-43     31  mac 1x2 exp2 r15 = lgt 240/0/5 * r15/0/1 neg=1
+   44-46     32  mac 1x3 r18 = lgti 14/0/1 * ivb 4/0/1 nwrite
+   47-49     33  mac 3x1 r4 = r0/1 * r17
+   50-52     34  mac 3x1 r7 = lgti 21/1 * one
+   53-58     35  mac 3x2 fmt 4 = mtx 248/2/1 * onereg r4/1
+   59-61     36  mac 3x1 r4 = lgt 246/1 * one
+   62        37  mac 1x1 flag0 = r18 * one
+   63        38  mac 1x1 r10 = r18 * r11 max0
+   64        39  clrs
+   65-67     40  mac 3x1 r4 = lgti 24/1 * r15 maskf acc
+   68-71     41  mac 4x1 fmt 0 = r0/1 * one
+   72-77     46  mac 3x2 fmt 8 = r4/1/3 * onereg r10 clamp01
+   78        47  emit
+   cycles per pair 80.0, per vertex 40.0
 
-The pair takes 78 cycles (39 per vertex), against the goal of 80. A shininess
-of 128 gives the same figure. Of the 78 cycles, 75 issue MAC cycles and
-exponent reads and one the EMIT, cycle 61 is a bubble (the diffuse factor waits
-for ``1/|n|``), and the END takes the last cycle in the control stage. The pair
-is therefore bound by the work it issues, but its longest chain (``n``,
-``log2(n.n)``, EXP2, the diffuse factor and the clamp) is nearly as long. The
-top-level bench measures the same 78 cycles for every pair of the throughput
-run, 39.00 cycles per vertex, because the sequencer starts the next job's
-program before the last pair of a buffer ends (see the Sequencer document).
+The pair takes 80 cycles (40 per vertex), the goal. A shininess of 128 gives
+the same figure. Of the 80 cycles, 77 issue MAC cycles and exponent reads,
+one the CLRS and one the EMIT, and the END takes the last cycle in the control
+stage. The CLRS sits in cycle 64, where the specular sum would otherwise wait
+for its EXP2 result, so it costs nothing. The pair is therefore bound by the
+work it issues, and its longest chain (the scan, ``n``, ``log2(n.n)``, EXP2,
+the diffuse factor and the clamp) is nearly as long. The scan of the normal
+costs three cycles and the normal matrix no longer needs an exponent read, so
+the pair takes two cycles more than the 78 of release 2.1, whose eye normal
+had a fixed scale. The top-level bench measures the same 80 cycles for every
+pair of the throughput run, 40.00 cycles per vertex, because the sequencer
+starts the next job's program before the last pair of a buffer ends (see the
+Sequencer document).
 
 The flow words decide the pair boundary. While the final clamp issues, the EMIT
 and the END wait in the fetch queue and hold two of its three places, so the
@@ -806,64 +872,57 @@ w takes the other slot during the LOG2 wait, and the two EXP2 operations share
 the slots after it. The clip transform fills the LOG2 wait, and the window
 coordinates and the colour set-up fill the EXP2 wait.
 
-.. list-table:: Cycles per pair, model of the RTL
+.. list-table:: Cycles per pair, model of the RTL (``python3 model/schedule.py --cases``)
    :header-rows: 1
 
    * - Case
-     - Earlier programs
+     - Release 2.1
      - Now
    * - One directional light (throughput case)
-     - 88
      - 78
+     - 80
    * - The same, two-sided
-     - 136
      - 134
+     - 140
    * - Two directional lights
-     - 146
      - 130
+     - 135
    * - One positional light, or one spot
-     - 249
      - 239
+     - 244
    * - Eight lights, four of them positional
-     - 1134
-     - 954
+     - 918
+     - 939
    * - Lighting on, no light enabled
-     - 59
+     - 44
      - 44
    * - Lighting off
-     - 45
+     - 43
      - 43
 
-The RTL takes exactly the cycles of the last column in steady state.
+``tests/ucode/pair_rate.sh`` confirms the first and the last row on the
+sequencer RTL. The other rows are the model's. They take up to 21 cycles more
+than in release 2.1, from the scan and the CLRS of each later light body.
 
-The earlier programs were the 159-word set before the split into store and
-ROM, placed in the ROM for this comparison. The estimator of that time gave
-97 cycles for them, because it charged every CTRL word an issue cycle and used
-Newton latencies of 18 and 14 cycles.
-
-Two changes of the instruction set were measured with the model against the
-earlier 80-cycle schedule, each with the sequence reordered to suit it, and
-neither gained enough to propose. Three Newton operations in flight per lane
-gave 79 cycles. Accumulation into a staging slot (``acc`` with an FMT
-destination, the slot taking ``mode(slot + result)``), which would drop the
-front registers, the copy of the diffuse product and the final clamp, gave 78,
-and both together 76.7. With the present schedule a third Newton slot gains
-nothing (``--newton-slots 3`` gives 78). The pair stays bound by its own MAC
+Two changes of the instruction set were measured with the model against an
+earlier 80-cycle schedule of the fixed-scale programs, each with the sequence
+reordered to suit it, and neither gained enough to propose. Three Newton
+operations in flight per lane gave 79 cycles. Accumulation into a staging
+slot (``acc`` with an FMT destination, the slot taking ``mode(slot +
+result)``), which would drop the front registers, the copy of the diffuse
+product and the final clamp, gave 78, and both together 76.7. With the present
+schedule a third Newton slot gains nothing (``--newton-slots 3`` gives 81,
+since the order was chosen for two). The pair stays bound by its own MAC
 cycles and by the chain through two dependent Newton operations.
 
 Known limits
 ============
 
-* The eye normal is held in S15.16 at 256 times the scale of the normalized
-  normal matrix, so values formed from it can saturate for normals longer
-  than about 36 where the modelview is a rotation with a uniform scale, or
-  about 15 for any modelview, and the colours of such a vertex are wrong.
-  The first to saturate is ``h.n`` of a positional light's back colour.
-* A modelview that scales its axes unequally shortens the eye normal along
-  the compressed axes by the same ratio, so a short normal there keeps fewer
-  bits. At an axis ratio of 10 a normal 0.05 long at shininess 128 stays
-  within 1.4e-3 of the reference, but at a ratio of 100 it is off by up to
-  1e-2.
+* Where the modelview scales one axis ``r`` times less than another, the eye
+  normal keeps about ``24 - log2(r)`` bits along that axis, whatever the
+  normal's length. The Accuracy section's range ends at ``r = 100``, and
+  beyond about ``r = 1000`` a normal near the half vector at shininess 128
+  can be off by more than 2^-9.
 * The eye position of a positional light is ``MV x position`` without a
   division by its w, which is right for the usual affine modelview.
 * The cone test of a spot is ``s.d - cos >= 0`` in S15.16. With the spot off

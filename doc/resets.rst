@@ -84,7 +84,7 @@ before, so the result is the same whether a lost packet had taken effect or
 not. The 8,192 cycles are more than the longest time between two output
 vertices of the stock programs with packets sent back to back. With eight
 spot lights, attenuation and two-sided lighting a pair takes 1,800 cycles,
-and the longest gap, 4,887 cycles, falls across an ENABLE that turns
+and the longest gap, 4,945 cycles, falls across an ENABLE that turns
 lighting off, eight LIGHT packets, a MATERIAL and an ENABLE that turns it
 on again, since the derived-matrix and light-prepare programs and the copy
 of the staged lights run in it (bench run ``test=reset_fabric``). A host

@@ -97,11 +97,13 @@ Block-normalized matrices
 A matrix is stored as 16 mantissas followed by one exponent word (17 words),
 column-major (element at row ``r``, column ``c`` is word ``4c + r``). Element
 ``k`` stands for ``m_k * 2^(E-16)``, where ``E`` is the signed integer in bits
-7:0 of the exponent word (bits 31:8 are its sign extension). The 3 x 3 normal
-matrix uses 9 mantissas (word ``3c + r``) and its exponent word at offset 9.
-Matrices that the engine computes are normalized so that the largest magnitude
-has exactly 31 significant bits. Loaded matrices are stored as the host sends
-them.
+7:0 of the exponent word (bits 31:8 are its sign extension). Matrices that
+the engine computes are normalized so that the largest magnitude has exactly
+31 significant bits. Loaded matrices are stored as the host sends them. The
+3 x 3 normal matrix is the exception. It has 9 mantissas (word ``3c + r``) and
+no exponent, and its largest magnitude has exactly 25 significant bits, since
+the lit programs scale the eye normal by the normal's own length (see the
+Microcode document).
 
 Accumulator and write-back
 --------------------------
@@ -422,7 +424,8 @@ Memories
    * - 51 - 237
      - modelview levels 0 to 10 (``51 + 17L``)
    * - 238 - 247
-     - normal matrix (3 x 3 and exponent)
+     - normal matrix (3 x 3), then the constant 16384.0 with which the lit
+       programs scan the normal
    * - 248 - 253
      - viewport ``ox``, ``sx``, ``oy``, ``sy``, ``oz``, ``sz``
    * - 254 - 255
@@ -506,15 +509,16 @@ Throughput
 ==========
 
 A vertex pair in the throughput case (one directional light, a material with
-specular colour and fractional shininess) issues 75 MAC cycles and their
-exponent reads, and the sequencer starts the next pair while the last results
-of the previous one are still in flight. The Microcode document gives the
-schedule of one pair cycle by cycle. It comes to 78 cycles per pair in the
-cycle model. The bench's throughput run measures 39.00 cycles per vertex over
-500 vertices in steady state, against the goal of 40, and the same at
-shininess 128. The first directional light's sequence lies in the store
-rather than the ROM, because a routine call and return cost two fetch
-bubbles per pair. With ``LANES = 1`` each vertex takes the pair's 78 cycles.
+specular colour and fractional shininess) issues 77 MAC cycles and their
+exponent reads and one CLRS, and the sequencer starts the next pair while the
+last results of the previous one are still in flight. The Microcode document
+gives the schedule of one pair cycle by cycle. It comes to 80 cycles per pair
+in the cycle model. The bench's throughput run measures 40.00 cycles per
+vertex over 500 vertices in steady state, which meets the goal of 40 with no
+margin, and the same at shininess 128. The first directional light's sequence
+lies in the store rather than the ROM, because a routine call and return cost
+two fetch bubbles per pair. With ``LANES = 1`` each vertex takes the pair's
+80 cycles.
 
 The decoder takes 12 core cycles to write a vertex into the input buffer and
 the west port 7 fabric cycles (about 10 core cycles) to take its packet, so
@@ -555,8 +559,8 @@ Clocks, resets and modes
 
 The fast grade takes the standard grade's setup uncertainty, which is more
 than 3% of its period (0.1875 ns). Every other limit, port budget and mode is
-the same at both grades, and the fast grade gives 160 MHz / 39 = 4.10 M
-vertices/s with one directional light against 3.59 M at 140 MHz.
+the same at both grades, and the fast grade gives 160 MHz / 40 = 4.00 M
+vertices/s with one directional light against 3.50 M at 140 MHz.
 
 The functional clocks are asynchronous. The only paths between them are the
 FIFO's gray pointers and reset handshake states through two-flop
@@ -825,7 +829,7 @@ area against the slack that is left.
 We leave three other candidates as they are. The Newton unit keeps four
 request slots: with one slot per lane, the reciprocal of ``w`` would wait for
 the inverse square root, log2 and exp2 chain of the light, about 58 cycles a
-pair in place of 39. The sequencer keeps its three-word fetch queue, which
+pair against 39 with the programs of release 2.1. The sequencer keeps its three-word fetch queue, which
 covers the two-cycle store read at one word per cycle. The read-capture
 registers at the memories stay, since memory read data must be registered at
 once and no unit takes the same data into a register without logic between.

@@ -576,14 +576,14 @@ stay below the host's quiet time of 8,192 core cycles.
    * - the whole configuration of the recovery
      - 4,597
    * - ENABLE off, eight LIGHT packets, MATERIAL and ENABLE on
-     - 4,887
+     - 4,945
 
-The last row is from release 2.1's bench run, the others from release 2.0's
+The last row is from release 2.2's bench run, the others from release 2.0's
 programs, whose derived-matrix routine took fewer cycles.
 
 The longest gap is thus not one pair but a pair after the derived-matrix and
 light-prepare programs and the copy of the staged lights, and the quiet time
-is 1.68 times that.
+is 1.66 times that.
 
 Recovery windows
 ----------------
@@ -1383,7 +1383,7 @@ Results
 
 All twelve runs pass in Verilator 5.046 at ``+period_ns=7.142``, in about 3 s
 together after a build of about 13 s on four threads. They also pass in the
-simulator. The table comes from the sign-off's bench run of release 2.1.
+simulator. The table comes from the sign-off's bench run of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -1393,59 +1393,59 @@ simulator. The table comes from the sign-off's bench run of release 2.1.
      - Vertices checked
      - Notes
    * - ``test=workload``
-     - 47,059
+     - 47,656
      - 56
-     - window 197,330 to 331,970 ns, every gate pulsed
+     - window 199,823 to 336,228 ns, every gate pulsed
    * - ``test=throughput``
-     - 34,934
+     - 35,782
      - 820
-     - 39.00 cycles per vertex, 39.00 at shininess 128
+     - 40.00 cycles per vertex, 40.00 at shininess 128
    * - ``test=idle``
-     - 5,642
+     - 5,677
      - 7
      - no SRAM enable and no gate pulse in either window
    * - ``test=transform``
-     - 57,229
+     - 57,313
      - 378
      - no light-bank enable with lighting off, 96 vertices in 2,064 cycles,
        96 vertices of the FMT alias program in 3,792 cycles
    * - ``test=config``
-     - 25,910
+     - 26,344
      - 91
      -
    * - ``test=stack``
-     - 47,460
+     - 48,913
      - 81
      - scratch banks alone for the push to level 12
    * - ``test=exponents``
-     - 22,740
-     - 97
-     - 33 of them short normals near a half vector (Short normals)
+     - 41,572
+     - 170
+     - 106 of them short, long and unequally scaled normals (Normal range)
    * - ``test=edges``
-     - 23,262
+     - 23,648
      - 358
      - among them the register, park, late-write and operand tests
    * - ``test=backpressure``
-     - 22,990
+     - 23,490
      - 216
      - output buffer reached 256 beats
    * - ``test=reset_core``
-     - 56,806
+     - 57,614
      - 72
      - 23 resets, 2 between beats, recovery 10 or 11 fabric cycles, the store
        image checked twice
    * - ``test=reset_fabric``
-     - 129,145
+     - 130,455
      - 396
      - 52 resets, 78 lossy vertices lost, recovery 10 or 11 fabric cycles,
-       longest gap 4,887 cycles
+       longest gap 4,945 cycles
    * - ``test=reset_both``
-     - 48,186
+     - 49,011
      - 65
-     - 26 resets; core resets 10 to 12, both pins 10 or 11, in test mode 9
-       (core) and 8 or 9 (fabric) fabric cycles
+     - 26 resets; core resets 10 to 12, both pins 10 or 11, in test mode 8
+       to 10 (core) and 8 or 9 (fabric) fabric cycles
 
-The throughput is within the goal of 40 cycles per vertex.
+The throughput meets the goal of 40 cycles per vertex with no margin.
 
 Over 100 phase seeds the reset runs all pass and show recoveries of 10 to 12
 cycles for core resets, 10 or 11 for fabric resets, and 8 to 10 and 8 or 9 in
@@ -1479,27 +1479,32 @@ at beat 1, whose green and alpha come out as 0. The one-lane build passes in
 32,553 core cycles, and with ``LANES=2`` the script runs the same case on the
 two-lane build, where it passes in 20,365.
 
-Short normals
-=============
+Normal range
+============
 
-The Accuracy limits of the Microcode document apply to normals of length 0.05
-to 3 at any shininess up to 128, but the random scenes there seldom put a
-normal close to a half vector, where ``(n.H)^128`` multiplies the relative
-error of ``n.H`` by 128. ``tests/ucode/test_short_normals.py``, which
+The Accuracy limits of the Microcode document apply to normals from 0.05 to
+56,000 long at any shininess up to 128, but the random scenes there seldom
+put a normal close to a half vector, where ``(n.H)^128`` multiplies the
+relative error of ``n.H`` by 128. ``tests/ucode/test_short_normals.py``, which
 ``tests/ucode/run.py`` runs, aims every normal 0 to 8 degrees from the half
 vector of a light, or from its opposite for the back colour, and holds both
 colours to 2^-9. We send the normal along M^T times the wanted eye
 direction, at the given length. The scenes have a directional light, a
 positional light or one of each, one- and two-sided, under rotated modelviews
-at uniform scales of 0.001 to 100, each sent as S15.16 and normalized.
+at uniform scales of 0.001 to 100 or scaled along their own axes, each sent
+as S15.16 and normalized.
 
-The last part of ``test=exponents`` sends 33 such vertices through the bench
-(0.05 long, and 3 long at the end), and the generator compares the model's
-beats with the reference at the Accuracy limits (1/64 pixel for window
+The last part of ``test=exponents`` sends 106 such vertices through the
+bench: normals 0.05 long at four uniform scales, 3 long, 16 to 10,000 long
+under a rotation, 0.05 long under modelviews that compress x by 30 and by
+100, both colours, and the diffuse example below. The generator compares the
+model's beats with the reference at the Accuracy limits (1/64 pixel for window
 coordinates, 2^-9 for colours) before it writes the case. If a vertex is
 outside them it writes no case, names the worst vertex and exits with an
-error, so the bench run then fails for want of a stimulus. The part is in
-``test=exponents`` because the sign-off takes at most twelve bench runs.
+error, so the bench run then fails for want of a stimulus. With the programs
+of release 2.1 it refuses the case (22 of 106 vertices outside, a back colour
+of 1.0 against 0.527). The part is in ``test=exponents`` because the sign-off
+takes at most twelve bench runs.
 
 .. list-table:: Largest colour error, front and back
    :header-rows: 1
@@ -1512,7 +1517,7 @@ error, so the bench run then fails for want of a stimulus. The part is in
      - 2.3e-4 (r 0.8212, reference 0.8214)
    * - ``test_short_directional``
      - 0.05, directional light
-     - 1.0e-3
+     - 7.6e-4
    * - ``test_short_positional``
      - 0.05, positional light
      - 1.0e-3
@@ -1521,10 +1526,27 @@ error, so the bench run then fails for want of a stimulus. The part is in
      - 5.6e-4
    * - ``test_short_two_sided``
      - 0.05, both lights, both colours
-     - 4.6e-4 and 5.0e-4
+     - 3.1e-4 and 5.0e-4
    * - ``test_long_normals``
      - 3, both lights, both colours
      - 4.1e-4 and 6.9e-4
+   * - ``test_normals_16_to_10000``
+     - 16, 100, 1,000 and 10,000, each light kind and both, one- and
+       two-sided
+     - 7.8e-4 and 8.8e-4
+   * - ``test_largest_normals``
+     - 32,000 and 56,000, both lights, both colours
+     - 4.9e-4 and 2.7e-4
+   * - ``test_axis_ratios``
+     - 0.05 and 1, one axis compressed 30 or 100 times, or axes 0.01,
+       0.1 and 1
+     - 7.6e-4 and 9.7e-4
+   * - ``test_axis_ratio_example``
+     - (0x38, 0x1AE, 0xCB0), x compressed 30 times, shininess 128
+     - 1.9e-4 (r 0.997299, reference 0.997485)
+   * - ``test_long_normal_diffuse``
+     - (0.6 L, 0, 0.8 L) for L from 1 to 10,000, light on the z axis
+     - exactly 0x0000cccd (0.8) at every length
    * - ``test_unit_normals_shininess10``
      - 1, shininess 10
      - 4.0e-5 and 4.8e-5
@@ -1535,14 +1557,18 @@ error, so the bench run then fails for want of a stimulus. The part is in
      - 1 and 3, a positional light with a light factor of 100 and 25
      - 9.3e-6
    * - ``test=exponents``, last part, in the generator
-     - 0.05 and 3, both lights
+     - all of the above kinds
      - 4.5e-4 and 6.7e-4
 
-The last two directed tests hold the two places where a value other than
-the eye normal's precision showed at shininess 128: the half vector rounded
-to a unit vector in S15.16 before ``N^T H`` was formed, and the product of
-``n.L`` with a light factor above 2, which saturated before the division by
-``|n|``.
+The five tests from ``test_normals_16_to_10000`` down to
+``test_long_normal_diffuse`` fail with the programs of release 2.1, whose eye
+normal had a fixed scale. There a normal 500 long lit 0.7071 instead of 0.8,
+normals of 56,000 gave colours up to 0.92 off, and the axis ratio example
+gave 0.99527. The directed tests at the end hold the two places where a value
+other than the eye normal's precision showed at shininess 128: the half vector
+rounded to a unit vector in S15.16 before ``N^T H`` was formed, and the
+product of ``n.L`` with a light factor above 2, which saturated before the
+division by ``|n|``.
 
 Netlist checks
 ==============
