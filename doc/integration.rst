@@ -14,17 +14,19 @@ document.
 Speed grades
 ============
 
-Release 2.1 is one layout, built for 6.25 ns and signed off twice: at
+Release 2.2 is one layout, built for 6.25 ns and signed off twice: at
 140 MHz with ``signoff/moraine_tnl.toml`` and at 160 MHz with
 ``signoff/moraine_tnl_160mhz.toml``. The outline, blockages, supply pins,
 pin edges and pin regions are those of release 1.3, so the footprint is
-unchanged, but the order along each edge follows the new placement: 145 of
-the 218 signal pins moved against release 2.0 (146 had moved from 1.3 to
-2.0). The chip takes the positions from the 2.1 DEF or abstract. The stock
-microcode image is that of release 2.0, and every ROM routine keeps its
-word, so a host's own store programs run unchanged. The normal matrix's
-exponent word (MTX 247) is -6 from release 2.1 on (Microcode, Derived
-matrices), which matters only to a program that reads that word itself. Both grades use the same netlist,
+unchanged, but the order along each edge follows the new placement: 206 of
+the 218 signal pins moved against release 2.1. The chip takes the positions
+from the 2.2 DEF or abstract. The stock microcode image is new in release
+2.2, so the host must load it from ``build/ucode/ucode.hex``. Every ROM
+routine that the stock store calls keeps its word, so a host's own store
+programs still call them, but from release 2.2 on the normal matrix has no
+exponent word (MTX 247 holds the scan constant 16384.0) and a program that
+uses NSCAN must leave the scan register clear (Microcode, Conventions
+between programs). Both grades use the same netlist,
 GDS, LEF, SPEF and timing models. The grade shows in the constraints and in
 the power:
 
@@ -46,8 +48,8 @@ the power:
 
 Every port budget, load, drive and hold figure is the same at both grades,
 and the recovery of ``pkt_ready`` after a reset is given at both clocks in
-the resets document. The figures of release 2.1 at each grade are in the
-README (Release 2.1) and the Runs document (Release 2.1). The sections
+the resets document. The figures of release 2.2 at each grade are in the
+README (Release 2.2) and the Runs document (Release 2.2). The sections
 below keep the figures of release 1.3 where the text says so.
 
 The figures here are those of release 1.3, from ``make signoff`` on a clean
@@ -168,30 +170,30 @@ the pins comes on top.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop, release 2.1
+   * - Static IR drop, release 2.2
      - Limit
      - VDD
      - VSS
      - Run
-   * - workload power, 140 MHz, 30.9 mW
+   * - workload power, 140 MHz, 30.8 mW
      - 1.6%
-     - 0.231%
-     - 0.157%
+     - 0.235%
+     - 0.176%
      - sign-off ``ir``, standard grade
-   * - workload power, 160 MHz, 35.2 mW
+   * - workload power, 160 MHz, 35.1 mW
      - 1.6%
-     - 0.263%
-     - 0.180%
+     - 0.269%
+     - 0.201%
      - sign-off ``ir``, fast grade
    * - 1.25 times the workload's simulated power at 140 MHz, 41.4 mW
      - 2%
-     - 0.332%
-     - 0.212%
+     - 0.316%
+     - 0.238%
      - ``make check-ir``
-   * - 1.25 times the workload's simulated power at 160 MHz, 47.2 mW
+   * - 1.25 times the workload's simulated power at 160 MHz, 47.1 mW
      - 2%
-     - 0.379%
-     - 0.242%
+     - 0.361%
+     - 0.272%
      - ``make own-checks-fast``
 
 Power by mode is at the typical corner (1.2 V, 25 C) with the flow's
@@ -201,35 +203,35 @@ glitch power is left out. Shift mode was not measured.
 .. list-table::
    :header-rows: 1
 
-   * - Mode, release 2.1
+   * - Mode, release 2.2
      - 140 MHz total (mW)
      - 140 MHz standard cells / SRAMs (mW)
      - 160 MHz total (mW)
      - 160 MHz standard cells / SRAMs (mW)
      - Run
    * - workload, lit vertices
-     - 30.9
+     - 30.8
      - 27.2 / 3.7
-     - 35.2
-     - 31.0 / 4.2
+     - 35.1
+     - 30.9 / 4.2
      - sign-off ``power``
    * - workload, lit vertices
      - 33.1
-     - 29.5 / 3.7
+     - 29.4 / 3.7
      - 37.7
      - 33.5 / 4.2
      - ``make check-power``
    * - transform only, lighting off
      - 9.9
-     - 7.4 / 2.6
-     - 10.4
-     - 7.7 / 2.7
+     - 7.3 / 2.6
+     - 10.3
+     - 7.6 / 2.7
      - ``make check-power``
    * - idle, clocks running, no packets
-     - 3.2
-     - 2.7 / 0.5
-     - 3.5
-     - 3.0 / 0.5
+     - 3.1
+     - 2.6 / 0.5
+     - 3.4
+     - 2.8 / 0.5
      - ``make check-power``
 
 Idle power is mostly the clock tree up to the root gates and to the free
@@ -243,7 +245,7 @@ Clocks
 Both clocks are asynchronous to each other and enter on their own edges
 (``fabric_clk`` west, ``core_clk`` east). Insertion delay is the arrival at
 the register and SRAM clock pins from the clock port, without the on-chip
-variation derates, on the 2.1 release run's sign-off extraction of each
+variation derates, on the 2.2 release run's sign-off extraction of each
 corner (``make risk-figures``). It does not depend on the grade. Port
 registers are the first and last registers on the paths of ports with a
 budget (packet, vertex and scan ports). Skew is the spread of the arrivals
@@ -262,39 +264,38 @@ over the set.
    * - ``core_clk``
      - 7.142 or 6.25
      - slow
-     - 2.25 to 2.49 (mean 2.34)
-     - 0.242
-     - 2.17 to 2.53 (mean 2.34)
-     - 0.363
+     - 2.22 to 2.37 (mean 2.32)
+     - 0.145
+     - 2.07 to 2.46 (mean 2.30)
+     - 0.397
    * - ``core_clk``
      - 7.142 or 6.25
      - fast
-     - 0.94 to 1.01 (mean 0.98)
-     - 0.072
-     - 0.86 to 1.01 (mean 0.97)
-     - 0.154
+     - 0.88 to 0.94 (mean 0.92)
+     - 0.063
+     - 0.80 to 0.97 (mean 0.91)
+     - 0.172
    * - ``fabric_clk``
      - 10.0
      - slow
-     - 0.91 to 0.99 (mean 0.97)
-     - 0.077
-     - 0.91 to 1.00 (mean 0.98)
-     - 0.088
+     - 0.93 to 1.01 (mean 0.98)
+     - 0.078
+     - 0.93 to 1.02 (mean 0.99)
+     - 0.083
    * - ``fabric_clk``
      - 10.0
      - fast
-     - 0.38 to 0.42 (mean 0.40)
-     - 0.039
-     - 0.38 to 0.42 (mean 0.41)
-     - 0.044
+     - 0.38 to 0.44 (mean 0.40)
+     - 0.057
+     - 0.38 to 0.44 (mean 0.43)
+     - 0.059
 
 There are 143 port registers on ``core_clk`` and 68 on ``fabric_clk``, and
 6,190 and 613 sinks in all. The sign-off's port-skew check, which counts from
 the mean over all sinks, finds every port register on ``core_clk`` within
-0.151 ns of 2.342 ns at the slow corner and within 0.036 ns of 0.972 ns at
-the fast one (limit 0.5 ns). The insertion of ``core_clk`` is about 0.4 ns
-shorter at the slow corner than in release 2.0 (2.81 ns); the views carry
-the new figures, and the budgets count from the mean arrival.
+0.076 ns of 2.297 ns at the slow corner and within 0.032 ns of 0.908 ns at
+the fast one (limit 0.5 ns). The views carry these figures, and the budgets
+count from the mean arrival.
 
 Port budgets
 ============
@@ -539,10 +540,10 @@ The SRAMs are black boxes to these decks, and density was not checked.
 Known limits
 ============
 
-* Hold slack is 54 ps at the fast corner inside the block. The port paths
+* Hold slack is 71 ps at the fast corner inside the block. The port paths
   carry the 0.12 ns margin of the physical design document.
 * The signal pins move along their edges from release to release with the
-  placement (129 of 218 from 1.2 to 1.3), within the same regions.
+  placement (206 of 218 from 2.1 to 2.2), within the same regions.
 * The outline moved from 2382 x 1588 um in release 1.0 to 2229 x 1486 um in
   release 1.1, and the supply taps and pins moved with it, so a chip
   floorplan made for 1.0 must be redone.

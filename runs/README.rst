@@ -508,6 +508,47 @@ its bar in every run (WNS 0.000 ns).
      - 20
      - 0 (main deck and extra decks)
      - `release_2_1.rst <release_2_1.rst>`_
+   * - fix-a
+     - the eye normal at the normal's own scale, the flow of 2.1 (8b5bab1)
+     - GDS, sign-off at 140 MHz
+     - 48,318 after synthesis
+     - 54.1%
+     - -0.175 / -4.6 placed; +1.070 at 140 MHz (sign-off)
+     - 0.038
+     - 19
+     - 0 (main deck)
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - fix-a, tie probe
+     - fix-a with the SRAMs' tie cells shared at the floorplan
+     - GDS
+     - 48,318 after synthesis
+     - 54.0%
+     - -0.175 / -4.6 placed
+     - not measured
+     - not measured
+     - not run
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - fix-b
+     - fix-a with power recovery after global routing (8b8e338)
+     - GDS, sign-off slack, electrical and clocks at 160 MHz
+     - 48,318 after synthesis
+     - 53.9%
+     - -0.175 / -4.6 placed; +0.192 at 160 MHz (sign-off)
+     - 0.071
+     - 5
+     - not run
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - release-2.2
+     - 8b8e338, from a clean checkout by ``make signoff``
+     - GDS, views, both sign-offs, own checks of both grades, the kit's
+       extra decks
+     - 47,049 (sign-off)
+     - 53.9%
+     - +0.192 at 160 MHz, +1.084 at 140 MHz (sign-off)
+     - 0.071
+     - 5
+     - 0 (main deck and extra decks)
+     - `release_2_2.rst <release_2_2.rst>`_
 
 The placement targets are -0.357 ns for ``core_clk`` and -0.5 ns for
 ``fabric_clk``. The floorplan check is seen failing on a macro moved into the

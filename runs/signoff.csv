@@ -1,40 +1,40 @@
 name,figure,value
-moraine_tnl,bench_cycles,47059
-moraine_tnl,bench_cycles_per_vertex,39
-moraine_tnl,bench_cycles_per_vertex_shininess128,39
-moraine_tnl,bench_window_end_ns,331971
-moraine_tnl,bench_window_start_ns,197330
-moraine_tnl,cell_area_um2,965163
+moraine_tnl,bench_cycles,47656
+moraine_tnl,bench_cycles_per_vertex,40
+moraine_tnl,bench_cycles_per_vertex_shininess128,40
+moraine_tnl,bench_window_end_ns,336228
+moraine_tnl,bench_window_start_ns,199823
+moraine_tnl,cell_area_um2,965749
 moraine_tnl,core_area_um2,3.17576e+06
 moraine_tnl,die_area_um2,3.31229e+06
 moraine_tnl,excepted_endpoints,612
 moraine_tnl,exceptions,21
-moraine_tnl,hold_slack_ns,0.054499
+moraine_tnl,hold_slack_ns,0.070981
 moraine_tnl,max_delays_ns,47.142
 moraine_tnl,period_ns,7.142
-moraine_tnl,power_mw,30.9217
-moraine_tnl,setup_slack_ns,0.927121
-moraine_tnl,synth_cells,48103
-moraine_tnl,timed_endpoints,31063
-moraine_tnl,wire_length_um,4.01362e+06
-moraine_tnl-160mhz,bench_cycles,47073
-moraine_tnl-160mhz,bench_cycles_per_vertex,39
-moraine_tnl-160mhz,bench_cycles_per_vertex_shininess128,39
-moraine_tnl-160mhz,bench_window_end_ns,290603
-moraine_tnl-160mhz,bench_window_start_ns,172778
-moraine_tnl-160mhz,cell_area_um2,965163
+moraine_tnl,power_mw,30.8108
+moraine_tnl,setup_slack_ns,1.08373
+moraine_tnl,synth_cells,48307
+moraine_tnl,timed_endpoints,31061
+moraine_tnl,wire_length_um,4.25459e+06
+moraine_tnl-160mhz,bench_cycles,47670
+moraine_tnl-160mhz,bench_cycles_per_vertex,40
+moraine_tnl-160mhz,bench_cycles_per_vertex_shininess128,40
+moraine_tnl-160mhz,bench_window_end_ns,294328
+moraine_tnl-160mhz,bench_window_start_ns,174960
+moraine_tnl-160mhz,cell_area_um2,965749
 moraine_tnl-160mhz,core_area_um2,3.17576e+06
 moraine_tnl-160mhz,die_area_um2,3.31229e+06
 moraine_tnl-160mhz,excepted_endpoints,612
 moraine_tnl-160mhz,exceptions,21
-moraine_tnl-160mhz,hold_slack_ns,0.054499
+moraine_tnl-160mhz,hold_slack_ns,0.070981
 moraine_tnl-160mhz,max_delays_ns,46.25
 moraine_tnl-160mhz,period_ns,6.25
-moraine_tnl-160mhz,power_mw,35.1981
-moraine_tnl-160mhz,setup_slack_ns,0.03512
-moraine_tnl-160mhz,synth_cells,48103
-moraine_tnl-160mhz,timed_endpoints,31063
-moraine_tnl-160mhz,wire_length_um,4.01362e+06
+moraine_tnl-160mhz,power_mw,35.0784
+moraine_tnl-160mhz,setup_slack_ns,0.191734
+moraine_tnl-160mhz,synth_cells,48307
+moraine_tnl-160mhz,timed_endpoints,31061
+moraine_tnl-160mhz,wire_length_um,4.25459e+06
 moraine_tnl-eco,bench_cycles,47027
 moraine_tnl-eco,bench_cycles_per_vertex,39
 moraine_tnl-eco,bench_cycles_per_vertex_shininess128,39

@@ -10,39 +10,33 @@ lit and clipped vertices to the rasterizer as 128-bit beats. It is one flat
 block, `moraine_tnl`, in IHP SG13G2 with eleven kit SRAMs, signed off at the
 slow corner (1.08 V, 125 C) at both grades on one layout.
 
-![Routed moraine_tnl, release 2.1](doc/layout.png)
+![Routed moraine_tnl, release 2.2](doc/layout.png)
 
-Final layout of release 2.1, 2229 x 1486 um, from the working build of
-07cc403, byte for byte the clean build's (`make picture`): the macros in their rows, the lanes mirrored about
-the centre line, the keep-out at the northeast corner, and the TopMetal1
-straps of the grid.
+Final layout of release 2.2, 2229 x 1486 um, from the working build of
+8b8e338, byte for byte the clean build's (`make picture`): the macros in
+their rows, the lanes mirrored about the centre line, the keep-out at the
+northeast corner, and the TopMetal1 straps of the grid.
 
 ## Releases
 
-Release 2.1 mends two defects of release 2.0 on a new layout and is built
-and signed off at both grades. `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of 07cc403 with an empty build folder gave SIGNOFF PASS for
-`signoff/moraine_tnl.toml` (140 MHz) and `signoff/moraine_tnl_160mhz.toml`
-(160 MHz) with every own check of both grades, make exit 0 in 82 minutes.
-`signoff run ... --release` on the same build then gave SIGNOFF PASS for
-both (31 passed each, record 20 of 20 against the rows that the first run
-wrote, about 34 minutes each). These release runs were made at ce47a6e,
-whose only change to the sign-off is the file list of one planted fault:
-the first `--release` run of the standard grade had failed its faults
-check, because the copy of that fault lacked a synthesis stage file (Runs,
-Release 2.1). Release 2.1 is therefore the signed-off release, and the
-figures of this README come from the `make signoff` run unless a row says
-otherwise. Later commits hold documents, records, the recorded
-`runs/signoff.csv`, the floorplan check's growth constant (which the flow
-does not read; the layout rebuilt from 173ad41 is byte for byte the same),
-a fix to `make drc-extra` and that fault's file list. CI passed 20 of 20
-steps on a fresh clone of ce47a6e with an empty home folder (18 minutes).
-Releases 2.0 (8808b73) and 1.3.1 (3523075) stay buildable from their own
-commits.
+Release 2.2 mends the fixed scale of the eye normal in the lit programs of
+release 2.1 on a new layout, and is built and signed off at both grades.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of 8b8e338 with an
+empty build folder gave SIGNOFF PASS for `signoff/moraine_tnl.toml`
+(140 MHz) and `signoff/moraine_tnl_160mhz.toml` (160 MHz) with every own
+check of both grades, make exit 0. `signoff run ... --release` on the same
+build then gave SIGNOFF PASS for both (31 passed each, record 20 of 20
+against the rows that the first run wrote). The figures of this README
+come from that run unless a row says otherwise. Later commits hold
+documents, records and the recorded `runs/signoff.csv`. CI passed 20 of 20
+steps on a fresh clone of 8b8e338 with an empty home folder (602 s of
+steps). Releases 2.1 (07cc403), 2.0 (8808b73) and 1.3.1 (3523075) stay
+buildable from their own commits.
 
 | Release | Commit | Content | Rebuild |
 | --- | --- | --- | --- |
-| 2.1 (signed off) | 07cc403 | the one-lane staging store and the eye normal's precision, on a new layout, signed off at 160 and 140 MHz | `git checkout 07cc403 && make signoff` |
+| 2.2 (signed off) | 8b8e338 | the eye normal at the normal's own scale, on a new layout with power recovery after global routing, signed off at 160 and 140 MHz | `git checkout 8b8e338 && make signoff` |
+| 2.1 | 07cc403 | the one-lane staging store and the eye normal's precision, on a new layout, signed off at 160 and 140 MHz | `git checkout 07cc403 && make signoff` |
 | 2.0 | 8808b73 | the 160 MHz grade on a new layout, signed off at 160 and 140 MHz, with the w flag in the RTL | `git checkout 8808b73 && make signoff` |
 | 1.3.1 | 3523075 | the w flag in header bit 118, a metal-only change on the 1.3 database | `git checkout 3523075 && make signoff` builds 1.3, then the change, its views in `build/eco/views`; its scripts stay in `eco/release_1_3_1` |
 | 1.3 | f5e6630 | spare cells and decap on the 1.2 RTL | `git checkout f5e6630 && make signoff` |
@@ -56,6 +50,108 @@ holds the bench, `tests/cases/idle.exp` and the pending list, and no longer
 the expected beats of the lit runs. A sign-off run of 1.3 or 1.3.1 from its
 own commit fails the lock on `tb/tnl_tb.sv`, while its layout is built as
 before.
+
+## Release 2.2
+
+Release 2.2 mends one defect of release 2.1, with tests that failed before
+the mend, and builds a new layout from the mended RTL with the flow and one
+change to it; no ECO or metal change is involved (Runs, Release 2.2).
+
+- Eye normal. Release 2.1 wrote the normal matrix's exponent word as the
+  constant -6, so the eye normal sat at 114 to 456 times the normal in
+  S15.16 whatever the normal's own length: normals longer than a few tens
+  saturated it (a normal (0.6 L, 0, 0.8 L) lit 0.7071 instead of 0.8 from
+  L = 500 on), and a normal 0.05 long under a modelview that compresses an
+  axis 30 times was 2.2e-3 off at shininess 128. Every lit path now scans
+  the normal in the buffer against the constant 16384.0 (MTX 247) and writes
+  the eye normal and n.L with NWRITE, so their mantissas follow the normal's
+  own length; the derived program writes the normal matrix with its largest
+  element at exactly 25 bits and no exponent. The eye normal then stays
+  below 2^29.4 for every normal that a VERTEX packet can carry, and keeps at
+  least 24 bits under a rotation and 17 at an axis ratio of 100. The two
+  Known limits of 2.1 are gone, and Microcode, Accuracy covers normals from
+  0.05 to 56,000 long and axis ratios up to 100.
+- Cycles. The scan costs three issue cycles and a CLRS one, and the normal
+  matrix no longer needs an exponent read: the throughput pair takes 80
+  cycles (40.00 per vertex) against 78, on the cycle model, the sequencer
+  RTL and the bench. That meets the requirement of at most 40 with no
+  margin and misses the project's aim of 39.0 (Runs, Release 2.2, Cycles).
+  The other cases take 0 to 21 cycles more a pair, and the longest gap of
+  `test=reset_fabric` is 4,945 core cycles (8,192 allowed). Every ROM
+  routine that the stock store calls keeps its word; the stock store image
+  is new (63 of 64 words), the ROM holds 164 of 192.
+- Tests. `tests/ucode/test_short_normals.py` gains normals 16 to 10,000 and
+  32,000 to 56,000 long, normals 0.05 long under axis ratios of 30 and 100
+  at shininess 128, and the filed diffuse and axis-ratio examples; all five
+  fail on the 2.1 programs and pass now (largest error 9.7e-4, limit
+  1.95e-3). The last part of `test=exponents` sends 106 such vertices
+  through the bench; the case generator refused it with the 2.1 model (22
+  vertices outside the limits) and writes it now (4.5e-4 front, 6.7e-4
+  back). Every lit case's expected beats are written again from the model.
+- Layout. The first layout of the mended ROM routed at 54.1%, over the
+  routed floorplan check's 54%, after the repairs behind the tree and after
+  global routing sized more cells up than in 2.1. The flow's own power
+  recovery stops on its power report once two corners are loaded, so
+  `flow/power_recovery.tcl` now runs it after global routing, keeping
+  0.1 ns of setup slack: 3,138 cells smaller, 53.9% routed, and the fast
+  grade at +0.192 ns of setup (2.1: +0.035 ns). Sharing the SRAMs' tie cells
+  was probed and undone by the placement's repair, which gives every
+  constant block pin a tie cell of its own.
+
+Release 2.1 against 2.2 on the same outline, each from its own clean-checkout
+`make signoff`:
+
+| Figure | 2.1, 140 MHz / 160 MHz | 2.2, 140 MHz / 160 MHz |
+| --- | --- | --- |
+| Cells after synthesis / standard-cell area (at 6.25 ns) | 48,114 / 740,885 um2 | 48,318 / 741,140 um2 |
+| Cells in the layout, buffers and ties aside (sign-off `size`) | 46,545 | 47,049 |
+| Flops, clock gates, gated share | 6,792, 751, 97.8% | 6,792, 751, 97.8% |
+| Routed utilization (floorplan check, band 52% to 54%) | 53.9% (943,778 um2 of cells) | 53.9% (944,353 um2 of cells) |
+| Placed `core_clk` WNS / TNS at 6.25 ns | -0.338 / -4.6 ns | -0.175 / -4.6 ns |
+| Setup, slow corner with OCV and 0.215 ns uncertainty (sign-off) | +0.927 / +0.035 ns | +1.084 / +0.192 ns, both on the read of `u_ivb1` |
+| Hold, every corner and mode (sign-off) | +0.054 ns; shift +0.083 ns | +0.071 ns, into `u_obuf_lo`'s data pins at the fast corner; shift +0.098 ns |
+| Power, idle / transform-only / full load (own runs, typical), 140 MHz | 3.171 / 9.927 / 33.145 mW | 3.058 / 9.853 / 33.099 mW |
+| The same at 160 MHz | 3.493 / 10.352 / 37.745 mW | 3.370 / 10.270 / 37.699 mW |
+| Idle standard-cell power, share of full load | 9.2% / 8.8% | 8.8% (2.593 mW) / 8.5% (2.839 mW) |
+| Full-load power (sign-off) | 30.922 / 35.198 mW | 30.811 / 35.078 mW |
+| IR drop at the workload's power, worse rail (sign-off) | 0.231% / 0.263% | 0.235% / 0.269% |
+| IR drop at 1.25 times full load, VDD / VSS (own) | 0.332% / 0.212%, 0.379% / 0.242% | 0.316% / 0.238%, 0.361% / 0.272% |
+| Clock-tree slew, slow corner, worst pin | 352.2 ps | 370.8 ps, at a buffer of `core_clk` |
+| Wire length (sign-off) | 4.014 m | 4.255 m |
+| Cycles per vertex, one directional light | 39.00 | 40.00 |
+
+| Target | Bar | Measured | Run |
+| --- | --- | --- | --- |
+| Fast grade, routed setup, func and shift, slow corner with 5% OCV and uncertainty | at least +0.05 ns (with 0.1875 ns), SIGNOFF PASS | +0.192 ns with 0.215 ns, so +0.219 ns with 0.1875 ns, set by the read of `u_ivb1` into its capture flops; SIGNOFF PASS (30 passed, faults 2 of 2) | sign-off `slack` of `moraine_tnl_160mhz.toml` |
+| Standard grade on the same layout, routed setup | at least +0.1 ns, SIGNOFF PASS | +1.084 ns; SIGNOFF PASS (30 passed, faults 25 of 25) | sign-off `slack` of `moraine_tnl.toml` |
+| Hold, every corner and mode, both grades | not negative | +0.071 ns (func, fast corner); shift +0.098 ns | sign-off `slack` |
+| Placed `core_clk` WNS at 6.25 ns | no worse than -0.31 ns (the plan of 2.0) | -0.175 ns (TNS -4.6 ns) | `make place` |
+| Port budgets, port skew, slew, capacitance, fanout | the sign-off's limits at both grades | all pass; port skew 0.076 ns at the slow corner (limit 0.5 ns) | sign-off `slack`, `clocks`, `electrical` |
+| Clock-tree slew, every pin of the tree | within 1 ns | 370.8 ps at the slow corner; 126.0 ps at the registers at the typical corner against 150 ps (sign-off `clocks`) | `make check-clock-slew` |
+| Throughput, one directional light | at most 40 cycles per vertex (aim 39.0) | 40.00 at both grades, the aim missed by 1.00 | bench `+test=throughput`, `python3 model/schedule.py` |
+| Colours, Microcode Accuracy | within 2^-9 of the reference over the stated ranges | 1.4e-4 over the random scenes; 1.0e-3 over the directed short-normal, long-normal, axis-ratio, white-highlight and attenuation scenes; 4.5e-4 and 6.7e-4 in `test=exponents` | `python3 tests/ucode/run.py`, the case generator |
+| Routed utilization | 52% to 54% | 53.9% | `make check-floorplan-final` |
+| One-lane build | the function of the two-lane build | `lanes1_staging` passes with the same beats as with two lanes | `make bench-lanes1` on the working tree of 8b5bab1 |
+| Bench | 12 of 12 at the nominal period and at 6.25 ns | 12 of 12 (16 of 16 items) in both sign-offs; 12 of 12 at 6.25 ns from random initial values | sign-off `bench` of both, `make bench-fast` |
+| Gate-level runs | every run on the synthesis and the final netlist | 24 of 24 at each grade | sign-off `gatesim` |
+| Seeds 1 to 16 from random initial values | every run | 192 of 192 | `make bench-seeds` on the working tree of 886d599 (the RTL and cases of 8b8e338) |
+| Mutants | no survivor, or one caught by an own check | 30 of 30 and 20 of 20 at 140 MHz; at 160 MHz 27 of 30 and 20 of 20, the three survivors caught by the recovery check at 6.25 ns | sign-off `mutants`, `tests/faults/fast_survivors.sh` |
+| Coverage | at least 90% of lines and branches | 98.7% and 98.6% | sign-off `coverage` |
+| Final netlist proved equal to the RTL | proved | EQUIVALENT | `make final-equiv`, sign-off `equiv` and `rtl` |
+| Scan shift through every chain | each chain's length, every flop known | 8 chains (613, and 882 to 883), pass | `make check-scan` |
+| No unknown control output after reset | none | none, in three runs | `make check-reset` |
+| Reset recovery at 160 MHz | within the windows at 160 MHz | RECOVERY PASS, 19 ranges in 12 logs; the planted bad log fails | `make check-recovery-fast`, `make fault-recovery-fast` |
+| Cells | within the locked ceiling | 47,049 (ceiling 62,000 planned, 93,000 checked) | sign-off `size` |
+| Full-load power, standard grade | own run at most 34.90 mW, sign-off at most 32.51 mW | 33.099 and 30.811 mW | `make check-power`, sign-off `power` |
+| Full-load power, fast grade | own run at most 39.89 mW, sign-off at most 37.16 mW | 37.699 and 35.078 mW | `make own-checks-fast`, sign-off `power` |
+| Idle standard-cell power | at most 15% of full load; the 8% aim's pending row renewed | 8.8% (140 MHz) and 8.5% (160 MHz) | `make check-power`, `signoff/pending` |
+| Transform-only power; SRAM enables | at most 55% of full load; no SRAM in idle, no light bank in transform-only | 29.8% and 27.2%; none and none | `make check-power` at both grades |
+| Flops behind clock gates | at least 92% | 97.8% (6,642 of 6,792) | `make check-gating` |
+| Static IR drop | 1.6% at the workload's power; at most 2% per rail at 1.25 times full load | 0.235% and 0.269% (sign-off); 0.361% VDD and 0.272% VSS at 1.25 times the fast grade's 37.7 mW | sign-off `ir`, `make check-ir` at both grades |
+| DRC (main deck and the kit's extra decks), LVS, antennas | clean | clean in both sign-offs; the kit's extra decks 0 markers on the clean build's GDS (2,276 s) | sign-off `drc`, `lvs`, `antenna`; `make drc-extra` on the clean build |
+| Spares and decap | islands and mix by the 1.3 rules, 1% to 3% of the area after synthesis | 71 islands, 1,491 spares, 2.47% (2.88% with ties), every register within 193.9 um; 107,037 decap cells | `make check-floorplan-final`, `make check-spares` |
+| Rebuild | the final DEF and GDS byte for byte from a clean checkout | DEF `adf5e3a9dcbcf31e1031eeb6ddc62451`, GDS `d2da80d50a083992772fed0e2d78f1ae` in the working build and the clean build | `md5sum` |
+| Sign-off | SIGNOFF PASS on both configurations with every own check, then `--release` on both | SIGNOFF PASS at both grades (30 passed each; faults 25 of 25 and 2 of 2), every own check of both grades, make exit 0; `--release` on both: SIGNOFF PASS, 31 passed each, record 20 of 20 | `make signoff SIGNOFF_ARGS=--record`, `signoff run ... --release` |
 
 ## Release 2.1
 
@@ -808,45 +904,57 @@ Closed:
   of both grades and then with `--release` on both, the kit's extra DRC
   decks clean on its GDS, and release 1.3.1's metal change kept in
   `eco/release_1_3_1`.
+- Release 2.2: the eye normal at the normal's own scale in every lit path,
+  with five tests and the last part of `test=exponents` that failed before
+  the mend, the two Known limits of 2.1 removed, the flow's power recovery
+  run in a hook of its own, and a new layout at the outline of 1.3 signed
+  off at 140 and 160 MHz from one clean-checkout `make signoff` with every
+  own check of both grades, with more setup and hold slack at both grades
+  than 2.1.
 - Release 1.1: 20.3% fewer cells and 22.3% less standard-cell area than 1.0,
   on a 12% smaller die, with a whole sign-off run (SIGNOFF PASS) from a clean
   checkout, every own check, the views and the known-risk figures, the
   release runs at 15565cc, and the kit's extra DRC decks clean on its
   layout.
 
-Open and known weak in release 2.1:
+Open and known weak in release 2.2:
 
+- The throughput case takes 40.00 cycles per vertex, which meets the
+  requirement of at most 40 with no margin and misses the project's aim of
+  39.0 by one cycle; the scan of the normal costs it, and no order of the
+  pair's words or rearrangement of its colour sum that we tried in the
+  cycle model came under 80 cycles a pair (Runs, Release 2.2, Cycles). The
+  plan's schedule bar of 72 cycles a pair (36 a vertex) is not met (80; 78
+  in 2.1). Every other case takes up to 21 cycles a pair more than in 2.1.
 - Routed utilization is 53.9%, 0.1 points under the 54% that keeps the
-  outline. The repairs after the tree and after global routing move the
-  cell area by about half a point between netlists that differ in a few
-  ROM words, or when one clock buffer is added before the tree: two layouts
-  of the mends routed at 54.3% and 54.4% (Runs, Release 2.1). 1,430 tie
-  cells drive one SRAM test or mask pin each (about 10,000 um2, 0.3 points),
-  which shared ties would save; the flow's power recovery after global
-  routing stops on an error of the layout tool and was not used
-  (`tools/log_excerpts.rst`).
-- The fast grade has +0.035 ns of setup slack with the locked 0.215 ns of
-  uncertainty, set by the read of `u_obuf_lo` into its capture flops, and
-  +0.0625 ns with 3% of 6.25 ns; hold is +0.054 ns at its worst.
-- Placed WNS is -0.338 ns, 28 ps beyond release 2.0's placement bar of
-  -0.31 ns; the repairs after the tree close it.
-- The ECO stage's rule for a clock port over the fanout limit acted only in
-  a probe (the FIFO's entry gates moved back onto the fabric clock port:
-  10 pins, then 3); the routed layout did not need it.
-- Timing repair after global routing moved the loads of `scan_en`,
-  `scan_in[5]` and `scan_in[6]` off their input buffers; the ECO stage puts
-  a buffer back, but the repair itself is unchanged.
+  outline, with power recovery after global routing; without it the same
+  placement routed at 54.1%. The repairs move the cell area by about half a
+  point between close netlists. 1,432 tie cells drive one SRAM test, mask or
+  delay pin each (about 10,400 um2); the placement's repair gives every
+  constant block pin a tie cell of its own again, so sharing them at the
+  floorplan saved nothing.
+- Power recovery keeps 0.1 ns of setup slack at the flow's estimate; the
+  fast grade signs off with +0.192 ns. After the repairs of global routing
+  the layout tool warns that switching neighbours could push the slew of 12
+  SRAM data inputs over the aim of its repair (13 before the recovery, 7 in
+  2.1; tools' log excerpts, Release 2.2). No limit asks for that, and the
+  sign-off's electrical check passes (worst SRAM input slew 0.548 ns against
+  0.595 ns).
+- The eye normal keeps about 24 - log2(r) bits under an axis ratio r; the
+  Accuracy section stops at 100 and beyond about 1,000 a highlight at
+  shininess 128 can be off by more than 2^-9 (a Known limit). A host
+  program that uses NSCAN must end with CLRS before the stock lit program
+  runs, and the normal matrix no longer has an exponent word.
 - The colour error at shininess 128 has a floor near 1e-3 from the S15.16
-  step of the LOG2 result, half the limit. A modelview with unequal axis
-  scales shortens the eye normal along the compressed axes (1.4e-3 at an
-  axis ratio of 10, up to 1e-2 at 100), and values formed from the eye
-  normal saturate for normals longer than about 36 (rotation with a uniform
-  scale) or 15 (any modelview); both are Known limits of the Microcode
-  document, outside the Accuracy ranges.
+  step of the LOG2 result, half the limit.
 - The one-lane build is checked by the bench run `lanes1_staging` alone,
   with stand-ins for the lane 1 instances that the bench counts; the other
   runs stop on limits set for two lanes, and no one-lane netlist was
   synthesized or laid out.
+- The ECO stage's rule for a clock port over the fanout limit acted only in
+  a probe in 2.1; neither routed layout needed it. Timing repair after
+  global routing moves the loads of scan ports off their input buffers, and
+  the ECO stage puts a buffer back; the repair itself is unchanged.
 - The locked limits hold `core_clk`'s setup uncertainty to 0.215 ns in every
   func mode, so the fast grade is signed off with 0.215 ns, not 3% of
   6.25 ns (0.1875 ns).
@@ -855,17 +963,15 @@ Open and known weak in release 2.1:
   sign-off's bench there and are caught only by the project's recovery
   check (`tests/faults/fast_survivors.sh`). Resets of both pins are held to
   the 16-cycle limit alone at both grades.
-- 145 of the 218 signal pins moved along their edges against 2.0, within
-  their regions; the chip takes the 2.1 positions from its DEF or abstract.
-- Idle standard-cell power is 9.2% (140 MHz) and 8.8% (160 MHz) of full
-  load, against the 8% aim of release 1.2 (pending row renewed); it rose by
-  0.3 and 0.2 points against 2.0.
-- `make drc-extra` at 07cc403 could not copy its result line on an empty
-  build folder; the deck run itself passed (its report), and the target is
-  fixed at 911f4b8.
-- The integration notes give the power, IR drop and clock insertion of 2.1
+- 206 of the 218 signal pins moved along their edges against 2.1, within
+  their regions; the chip takes the 2.2 positions from its DEF or abstract.
+  The stock microcode image is new, so a host must load the 2.2 image.
+- Idle standard-cell power is 8.8% (140 MHz) and 8.5% (160 MHz) of full
+  load, against the 8% aim of release 1.2 (pending row renewed), 0.4 and
+  0.3 points under 2.1.
+- The integration notes give the power, IR drop and clock insertion of 2.2
   at both grades, but their checks table and the spare-cell and decap
-  sections keep the figures of the 1.3 run; those of 2.1 are in this README,
+  sections keep the figures of the 1.3 run; those of 2.2 are in this README,
   the Runs document and the views.
 
 Open and known weak from earlier releases, with their figures:
