@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ucode cases bench-cases bench-fast check-recovery-fast fault-recovery-fast test-model test-units bench bench-seeds bench-lanes1 probe-reset-fabric probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
+.PHONY: all ucode cases bench-cases bench-fast check-recovery-fast fault-recovery-fast test-model test-units bench bench-seeds bench-lanes1 probe-reset-fabric probe-pair-cases probe-metal-fix check check-gating ci signoff own-checks picture drc-extra
 
 all: place
 
@@ -89,7 +89,12 @@ fault-recovery-fast: bench-fast
 probe-reset-fabric:
 	bash tests/probes/run.sh
 
-check: test-model test-units bench probe-reset-fabric
+# every case of the schedule table (Microcode, Schedule) on the top-level
+# bench, against the cycle model
+probe-pair-cases:
+	bash tests/probes/pair_cases.sh
+
+check: test-model test-units bench probe-reset-fabric probe-pair-cases
 
 # share of flops behind clock gates and the unit root gates
 check-gating: $(SYNTH_NETLIST)

@@ -475,21 +475,27 @@ def throughput_machine(shininess=10.3):
     return machine, ivb
 
 
+# The lit cases of the schedule table after the throughput case: name, the
+# kind of each enabled light from light 0 on, and two-sided lighting.
+LIT_CASES = (
+    ("the same, two-sided", ("directional",), True),
+    ("two directional lights", ("directional", "directional"), False),
+    ("one positional light", ("positional",), False),
+    ("one spot", ("spot",), False),
+    ("eight lights, 1, 3, 5 and 7 positional", ("directional", "positional") * 4, False),
+    ("eight lights, 0 to 3 positional", ("positional",) * 4 + ("directional",) * 4, False),
+    ("eight lights, 4 to 7 positional", ("directional",) * 4 + ("positional",) * 4, False),
+    ("lighting on, no light enabled", (), False),
+)
+
+
 def case_machines(shininess=10.3):
     """The cases of the schedule table: (name, machine, vertex, program)."""
     machine, ivb = throughput_machine(shininess)
     import scenes
 
     yield "one directional light (throughput case)", machine, ivb, "lit"
-    cases = (
-        ("the same, two-sided", ("directional",), True),
-        ("two directional lights", ("directional", "directional"), False),
-        ("one positional light", ("positional",), False),
-        ("one spot", ("spot",), False),
-        ("eight lights, four of them positional", ("directional", "positional") * 4, False),
-        ("lighting on, no light enabled", (), False),
-    )
-    for name, kinds, two_sided in cases:
+    for name, kinds, two_sided in LIT_CASES:
         machine, ivb = throughput_machine(shininess)
         scene = machine.scene
         scene.lights = [None] * 8
