@@ -58,6 +58,8 @@ then the store programs against the ROM labels.
    python3 tests/ucode/run.py                           # all microcode tests
    tests/ucode/pair_rate.sh                             # pair rate on the RTL
    python3 model/schedule.py --table                    # schedule of one pair
+   python3 model/schedule.py --cases                    # every case's pair
+   make probe-pair-cases                                # every case, top level
 
 ``build/ucode/ucode.hex`` holds the 64 store words as the host loads them, after
 a header line. ``rtl/tnl_sequencer_rom.sv`` is generated and must be written
@@ -849,9 +851,7 @@ stage. The CLRS sits in cycle 64, where the specular sum would otherwise wait
 for its EXP2 result, so it costs nothing. The pair is therefore bound by the
 work it issues, and its longest chain (the scan, ``n``, ``log2(n.n)``, EXP2,
 the diffuse factor and the clamp) is nearly as long. The scan of the normal
-costs three cycles and the normal matrix no longer needs an exponent read, so
-the pair takes two cycles more than the 78 of release 2.1, whose eye normal
-had a fixed scale. The top-level bench measures the same 80 cycles for every
+costs three cycles. The top-level bench measures the same 80 cycles for every
 pair of the throughput run, 40.00 cycles per vertex, because the sequencer
 starts the next job's program before the last pair of a buffer ends (see the
 Sequencer document).
@@ -876,33 +876,30 @@ coordinates and the colour set-up fill the EXP2 wait.
    :header-rows: 1
 
    * - Case
-     - Release 2.1
-     - Now
+     - Cycles
    * - One directional light (throughput case)
-     - 78
      - 80
    * - The same, two-sided
-     - 134
      - 140
    * - Two directional lights
-     - 130
      - 135
    * - One positional light, or one spot
-     - 239
      - 244
-   * - Eight lights, four of them positional
-     - 918
+   * - Eight lights, 1, 3, 5 and 7 positional
      - 939
+   * - Eight lights, 0 to 3 positional
+     - 978
+   * - Eight lights, 4 to 7 positional
+     - 937
    * - Lighting on, no light enabled
-     - 44
      - 44
    * - Lighting off
      - 43
-     - 43
 
-``tests/ucode/pair_rate.sh`` confirms the first and the last row on the
-sequencer RTL. The other rows are the model's. They take up to 21 cycles more
-than in release 2.1, from the scan and the CLRS of each later light body.
+The RTL takes exactly these cycles in steady state. ``make probe-pair-cases``
+runs each case on the top-level bench (128 vertices, 32 pairs measured after
+the first buffer) and compares; ``tests/ucode/pair_rate.sh`` checks the first
+and the last row on the sequencer alone.
 
 Two changes of the instruction set were measured with the model against an
 earlier 80-cycle schedule of the fixed-scale programs, each with the sequence

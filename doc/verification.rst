@@ -1446,6 +1446,10 @@ simulator. The table comes from the sign-off's bench run of release 2.2.
        to 10 (core) and 8 or 9 (fabric) fabric cycles
 
 The throughput meets the goal of 40 cycles per vertex with no margin.
+``make probe-pair-cases`` runs every case of the schedule table (Microcode,
+Schedule) on the same bench, 128 vertices each; every case takes exactly the
+cycle model's cycles a pair over 32 pairs in steady state, with every beat
+as the model's.
 
 Over 100 phase seeds the reset runs all pass and show recoveries of 10 to 12
 cycles for core resets, 10 or 11 for fabric resets, and 8 to 10 and 8 or 9 in

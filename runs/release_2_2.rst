@@ -78,15 +78,35 @@ reciprocal's 20 cycles then follow the transform). None beat 80.
    * - One positional light, or one spot
      - 239
      - 244
-   * - Eight lights, four of them positional
+   * - Eight lights, 1, 3, 5 and 7 positional
      - 918
      - 939
+   * - Eight lights, 0 to 3 positional
+     - 954
+     - 978
+   * - Eight lights, 4 to 7 positional
+     - 920
+     - 937
    * - Lighting on, no light enabled
      - 44
      - 44
    * - Lighting off
      - 43
      - 43
+
+The release 2.1 column runs the same cases on the programs and the cycle
+model of release 2.1. The lit cases take 0 to 24 cycles more a pair, from
+the scan and the CLRS of each later light body; the most is with lights 0
+to 3 positional. The release 2.1 documents gave 954 for "eight lights, four
+of them positional", which was that order.
+
+``make probe-pair-cases`` runs every case of the table on the top-level
+bench with the RTL of 8b8e338 (the RTL is the same at the commit that added
+the probe): the stock store, the case's lights, 128 vertices back to back,
+and 32 pairs measured after the first buffer. Every case took exactly the
+model's cycles a pair, with every beat as the model's. With one cycle a pair
+added to the model's figures (``OFFSET=1``) the probe fails on all ten
+cases.
 
 The longest gap between output vertices in ``test=reset_fabric`` rose from
 4,887 to 4,945 core cycles, under the host's quiet time of 8,192.

@@ -28,7 +28,10 @@ check of both grades, make exit 0. `signoff run ... --release` on the same
 build then gave SIGNOFF PASS for both (31 passed each, record 20 of 20
 against the rows that the first run wrote). The figures of this README
 come from that run unless a row says otherwise. Later commits hold
-documents, records and the recorded `runs/signoff.csv`. CI passed 20 of 20
+documents, records, the recorded `runs/signoff.csv` and a probe that runs
+every case of the schedule table on the top-level bench
+(`make probe-pair-cases`), with no change to the RTL, the programs or the
+flow. CI passed 20 of 20
 steps on a fresh clone of 8b8e338 with an empty home folder (602 s of
 steps). Releases 2.1 (07cc403), 2.0 (8808b73) and 1.3.1 (3523075) stay
 buildable from their own commits.
@@ -46,10 +49,9 @@ buildable from their own commits.
 | 1.0 | 62a6cc0 | first release | `git checkout 62a6cc0 && make signoff` |
 
 Each commit rebuilds its layout from its own files. The sign-off's lock
-holds the bench, `tests/cases/idle.exp` and the pending list, and no longer
-the expected beats of the lit runs. A sign-off run of 1.3 or 1.3.1 from its
-own commit fails the lock on `tb/tnl_tb.sv`, while its layout is built as
-before.
+holds the bench, the expected beats of every case and the pending list. A
+sign-off run of 1.3 or 1.3.1 from its own commit fails the lock on
+`tb/tnl_tb.sv`, while its layout is built as before.
 
 ## Release 2.2
 
@@ -76,7 +78,7 @@ change to it; no ECO or metal change is involved (Runs, Release 2.2).
   cycles (40.00 per vertex) against 78, on the cycle model, the sequencer
   RTL and the bench. That meets the requirement of at most 40 with no
   margin and misses the project's aim of 39.0 (Runs, Release 2.2, Cycles).
-  The other cases take 0 to 21 cycles more a pair, and the longest gap of
+  The other cases take 0 to 24 cycles more a pair, and the longest gap of
   `test=reset_fabric` is 4,945 core cycles (8,192 allowed). Every ROM
   routine that the stock store calls keeps its word; the stock store image
   is new (63 of 64 words), the ROM holds 164 of 192.
@@ -925,7 +927,8 @@ Open and known weak in release 2.2:
   pair's words or rearrangement of its colour sum that we tried in the
   cycle model came under 80 cycles a pair (Runs, Release 2.2, Cycles). The
   plan's schedule bar of 72 cycles a pair (36 a vertex) is not met (80; 78
-  in 2.1). Every other case takes up to 21 cycles a pair more than in 2.1.
+  in 2.1). Every other case takes up to 24 cycles a pair more than in 2.1
+  (eight lights with 0 to 3 positional: 978 against 954).
 - Routed utilization is 53.9%, 0.1 points under the 54% that keeps the
   outline, with power recovery after global routing; without it the same
   placement routed at 54.1%. The repairs move the cell area by about half a
@@ -1118,13 +1121,14 @@ simulation and equivalence tools, whose versions and command lines are in
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the bench from random starts at seeds 14 and 16, the one-lane run, the bench at 6.25 ns with its recovery windows, the flow to placement with its checks, equivalence and the early sign-off run |
+| `bash .ci/run` | the test command: model tests, unit benches, the bench, its mutants and coverage through sign-off, the fabric-reset probe, the schedule cases' probe, the bench from random starts at seeds 14 and 16, the one-lane run, the bench at 6.25 ns with its recovery windows, the flow to placement with its checks, equivalence and the early sign-off run |
 | `make bench` | the twelve bench runs through sign-off, after `make bench-cases` copies the committed cases to `build/eco/src/tests/cases`, where the bench reads them by default |
 | `make bench-fast`, `make check-recovery-fast`, `make fault-recovery-fast` | the twelve bench runs at 6.25 ns from random initial values, their recovery ranges against the windows at 160 MHz, and the same check on a planted bad log |
 | `make own-checks-fast` | the fast grade's own checks: power, enables and IR drop from runs at 6.25 ns (`build/power/flow_160mhz`), the recovery windows, and the three survivors of its mutant draw (`tests/faults/fast_survivors.sh`) |
 | `make bench-seeds` | the twelve bench runs from Verilator's random initial values, seeds 1 to 16 (`BENCH_SEEDS=...` for others) |
 | `make bench-lanes1` | the bench run `lanes1_staging` on the RTL with `LANES = 1` (`LANES=2 bash tests/lanes1/run.sh` runs it with two) |
 | `make probe-reset-fabric` | `test=reset_fabric` with a probe in the decoder and the FIFO that checks the two lost-packet events |
+| `make probe-pair-cases` | every case of the schedule table (Microcode, Schedule) on the top-level bench, its cycles per pair against the cycle model's |
 | `make ucode` | assembles the microcode image and regenerates the routine ROM |
 | `make cases` | regenerates the stimulus and expected beats from the model |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
