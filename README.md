@@ -33,7 +33,7 @@ every case of the schedule table on the top-level bench
 (`make probe-pair-cases`), with no change to the RTL, the programs or the
 flow. CI passed 20 of 20
 steps on a fresh clone of 8b8e338 with an empty home folder (602 s of
-steps). Releases 2.1 (07cc403), 2.0 (8808b73) and 1.3.1 (3523075) stay
+steps), and 21 of 21 with the probe on a fresh clone of 0c6b161 (715 s of steps). Releases 2.1 (07cc403), 2.0 (8808b73) and 1.3.1 (3523075) stay
 buildable from their own commits.
 
 | Release | Commit | Content | Rebuild |
